@@ -1,0 +1,327 @@
+Mooneye-HXE interface specification
+===================================
+
+This is what is seen at the ports and registers of ``hxe``. The line format, the link protocol and
+the arithmetic are given in the Mooneye-HXE specification, which this document relies on.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``laneN_clk`` (N 0 to 3)
+     - in
+     - 1
+     -
+     - recovered receive clock of lane N
+   * - ``laneN_rst_n``
+     - in
+     - 1
+     -
+     - reset of lane N, active low
+   * - ``laneN_rxd``
+     - in
+     - 16
+     - ``laneN_clk``
+     - received word, bit 15 earlier, arbitrary bit alignment
+   * - ``laneN_txd``
+     - out
+     - 16
+     - ``core_clk``
+     - transmitted word, one a cycle, zero while the core is in reset
+   * - ``axi_ar*``
+     - out / in
+     -
+     - ``core_clk``
+     - AXI4 read address channel: ``arvalid``, ``arready``, ``arid[3:0]``, ``araddr[39:0]``,
+       ``arlen[7:0]``, ``arsize[2:0]``, ``arburst[1:0]``
+   * - ``axi_r*``
+     - in / out
+     -
+     - ``core_clk``
+     - AXI4 read data channel: ``rvalid``, ``rready``, ``rid[3:0]``, ``rdata[511:0]``,
+       ``rresp[1:0]``, ``rlast``
+   * - ``staple_valid``, ``staple_ready``
+     - out, in
+     - 1
+     - ``core_clk``
+     - staple stream handshake
+   * - ``staple_link``
+     - out
+     - 1
+     - ``core_clk``
+     - link that the staple link came from
+   * - ``staple_data``
+     - out
+     - 288
+     - ``core_clk``
+     - reconstructed gauge link, 18 reals of Q1.14
+   * - ``corner_valid``, ``corner_ready``
+     - out, in
+     - 1
+     - ``core_clk``
+     - corner stream handshake
+   * - ``corner_data``
+     - out
+     - 192
+     - ``core_clk``
+     - compressed edge-region link, 12 reals of Q1.14
+   * - ``cfg_clk``, ``cfg_rst_n``
+     - in
+     - 1
+     -
+     - register port clock and its reset, active low
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 8, 32
+     - ``cfg_clk``
+     - register request
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - ``cfg_clk``
+     - register response
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     -
+     - core clock and reset (also the AXI port's ARESETn)
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+     - scan shift enable and test mode, low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - chain's own clock
+     - scan chains (chain to clock mapping in the specification)
+
+Streams
+-------
+
+``staple_*`` and ``corner_*`` follow the usual valid and ready rules. A transfer happens at a
+``core_clk`` edge with valid and ready both high. Once valid is high, it and the data stay unchanged
+until the transfer. Valid falls at the edge at which the core enters reset, whatever ready is, and
+the link that was offered is lost with the rest of the core's state.
+
+On the staple stream each link's face links leave in position order, and the two links take turns
+when both have one waiting. On the corner stream edge-region links leave in release-position order
+0, 1, 2 and so on up to ``CORNER_COUNT - 1``.
+
+AXI4 read manager
+-----------------
+
+Every read is one 64-byte beat: ``arlen`` 0, ``arsize`` 6, ``arburst`` 1 (INCR), ``araddr`` bits 5:0
+zero, ``arid`` = {3'b000, link}. Reads of one link come back in order. ``axi_rready`` is high out of
+reset and falls only while the beat buffer is nearly full. ``rlast`` is expected high on every beat
+and is not checked. An ``rresp`` other than OKAY sets ``ERRORS.AXI_RESPONSE`` and the beat is used as
+it came. ``axi_arvalid`` and ``axi_rready`` fall at the edge at which the core enters reset, two
+edges after ``core_rst_n`` falls. The interconnect is reset by the same pin.
+
+Register port protocol
+----------------------
+
+The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and keeps all four
+unchanged until it sees ``cfg_ack``. ``cfg_ack`` is high for exactly one ``cfg_clk`` cycle, and in
+that cycle ``cfg_rdata`` holds the read data (zero after a write). A write has been performed in the
+register file when ``cfg_ack`` rises. The cycle after ``cfg_ack``, ``cfg_req`` high starts a new
+request. ``cfg_rdata`` is zero whenever ``cfg_ack`` is low.
+
+Accesses are 32 bits wide. ``cfg_addr`` is a register number, not a byte address. A write to a
+read-only or unused register is ignored, and a read of an unused register returns zero. Unused
+bits of a register read as zero.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x48584531
+     - block identifier
+   * - 0x01
+     - CONTROL
+     - WO
+     - 0
+     - bit 0 START: starts an exchange on both links (reads as 0)
+   * - 0x02
+     - STATUS
+     - RO
+     - 0
+     - see below
+   * - 0x03
+     - ERRORS
+     - RW1C
+     - 0
+     - sticky error flags, a 1 written clears the bit
+   * - 0x04
+     - REPLAY_TIMEOUT
+     - RW
+     - 2048
+     - bits 15:0, core cycles without acknowledgement progress before a replay
+   * - 0x05
+     - CORNER_COUNT
+     - RW
+     - 0
+     - bits 11:0, release positions in an exchange
+   * - 0x06
+     - LANE_FILL
+     - RO
+     -
+     - bits 8n+4:8n, read-side fill ``fill_r`` of lane n
+   * - 0x10 + 0x10 L + 0x0
+     - TX_ADDRESS_LOW
+     - RW
+     - 0
+     - byte address bits 31:6 in bits 31:6 (bits 5:0 read as zero)
+   * - 0x10 + 0x10 L + 0x1
+     - TX_ADDRESS_HIGH
+     - RW
+     - 0
+     - byte address bits 39:32 in bits 7:0
+   * - 0x10 + 0x10 L + 0x2
+     - TX_STRIDE
+     - RW
+     - 0
+     - bits 31:6, byte step between links of a row
+   * - 0x10 + 0x10 L + 0x3
+     - TX_ROW_LENGTH
+     - RW
+     - 0
+     - bits 11:0, links in a row (0 is taken as 4096)
+   * - 0x10 + 0x10 L + 0x4
+     - TX_ROW_STRIDE
+     - RW
+     - 0
+     - bits 31:6, byte step between rows
+   * - 0x10 + 0x10 L + 0x5
+     - TX_COUNT
+     - RW
+     - 0
+     - bits 11:0, links sent in an exchange
+   * - 0x10 + 0x10 L + 0x6
+     - RX_COUNT
+     - RW
+     - 0
+     - bits 11:0, links received in an exchange
+   * - 0x10 + 0x10 L + 0x7
+     - RX_FACE_COUNT
+     - RW
+     - 0
+     - bits 11:0, leading positions that are face links
+   * - 0x10 + 0x10 L + 0x8
+     - CORNER_BASE
+     - RW
+     - 0
+     - bits 11:0, release position of edge index 0
+   * - 0x10 + 0x10 L + 0x9
+     - CORNER_BLOCK
+     - RW
+     - 0
+     - bits 11:0, edge links in a block (0 is taken as 4096)
+   * - 0x10 + 0x10 L + 0xA
+     - CORNER_STRIDE
+     - RW
+     - 0
+     - bits 11:0, release positions from one block to the next
+   * - 0x10 + 0x10 L + 0xB
+     - CRC_ERRORS
+     - RO, write clears
+     - 0
+     - bits 15:0, flits that failed their CRC while the link was up, saturating
+   * - 0x10 + 0x10 L + 0xC
+     - REPLAYS
+     - RO, write clears
+     - 0
+     - bits 15:0, replays started (NAK or timer), saturating
+
+L is the link, 0 or 1, so link 0's registers are at 0x10 to 0x1C and link 1's at 0x20 to 0x2C.
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - link n is Up
+   * - 5:2
+     - lane n's read side is running
+   * - 7:6
+     - link n is aligned (deskew)
+   * - 9:8
+     - link n's transmit side is done
+   * - 11:10
+     - link n's receiver has reached ``RX_COUNT``
+   * - 12
+     - the corner release has reached ``CORNER_COUNT``
+   * - 14:13
+     - link n's receiver is armed
+   * - 16:15
+     - link n has transmit links unacknowledged or reads outstanding (START is ignored while set)
+
+.. list-table:: ERRORS
+   :header-rows: 1
+
+   * - Bit
+     - Field
+   * - 0
+     - SATURATED: a real saturated in rounding (infinity included)
+   * - 1
+     - NAN: a real was NaN
+   * - 2
+     - AXI_RESPONSE: a read returned an error response
+   * - 6:3
+     - LOCK_LOST: lane n lost lock or its buffer overflowed or underflowed after running
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that can meet
+     - Outcome
+   * - replay store of a link
+     - transmitter read and writer store write in one cycle
+     - the read goes first, the write takes the next free cycle
+   * - halo ring of a link
+     - receiver write and reconstruction read
+     - the write goes first, the read waits a cycle
+   * - corner store
+     - two receivers' writes and the release read
+     - link 0's write, then link 1's, then the read, each in its own cycle
+   * - AR channel
+     - both links ready to read
+     - they take turns
+   * - staple stream
+     - both links' face links ready
+     - they take turns
+   * - schedule registers
+     - a register write while an exchange runs
+     - each link uses the value that the register holds when that link is read or placed, so
+       links already handled keep the old one; software writes the schedule before START
+   * - CONTROL.START
+     - START while a link has transmit links unacknowledged or reads outstanding
+     - ignored
+   * - ERRORS
+     - a write of 1 to a bit and a new error in the same cycle
+     - the bit stays set
+   * - CRC_ERRORS, REPLAYS
+     - a write and an increment in the same cycle
+     - the count becomes 0

@@ -1,0 +1,649 @@
+Mooneye-HXE specification
+=========================
+
+Mooneye-HXE is the halo exchange engine of one torus dimension of a lattice QCD node. It serves
+the dimension's two links. Link 0 faces the minus neighbour and link 1 the plus neighbour. For each
+link the engine gathers our boundary gauge links from memory, compresses them to their first two
+rows in 16-bit fixed point, and sends them as CRC-protected flits over two 16 Gb/s lanes with
+go-back-N replay. From the same link it receives the neighbour's flits, checks them, stores face
+links in the receive halo, rebuilds their third row for the staple engine, and holds edge-region
+links until they can be released in dimension order. The node has four engines, one per dimension.
+
+The block is implemented flat in ASAP7 at a 1.0 GHz core clock, with about 50,000 cells and 11
+SRAM macros. This document is the specification that the RTL, the testbench and the reference
+model are written from. What is seen at the ports and registers is given in the interface
+specification (Mooneye-HXE interface specification), and the review of this plan in the design
+review table.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Clock
+     - Function
+   * - ``hxe_lane_rx``
+     - 4
+     - laneN, core
+     - input register, word lock, skip removal, 16-entry elastic buffer with Gray pointers
+   * - ``hxe_flit_rx``
+     - 2
+     - core
+     - lane deskew, flit assembly, CRC-16 and sequence checks, acknowledgements and NAKs to the
+       local transmitter, halo or corner write
+   * - ``hxe_gather``
+     - 1
+     - core
+     - 512-bit AXI4 read manager, FP32 to fixed-point rounding, replay store writes
+   * - ``hxe_flit_tx``
+     - 2
+     - core
+     - link state, framing, CRC-16, replay store, go-back-N replay, skip insertion, striping
+   * - ``hxe_reconstruct``
+     - 1
+     - core
+     - halo reads, third row from ``MULTIPLIERS`` 16x16 multipliers, 288-bit staple stream
+   * - ``hxe_corner_order``
+     - 1
+     - core
+     - 128-entry reorder store, release in order on the 192-bit corner stream
+   * - ``hxe_cfg``
+     - 1
+     - cfg, core
+     - request and acknowledge register port, register file in the core domain
+
+Links 0 and 1 use lanes 0, 1 and lanes 2, 3. Every SRAM, clock gate, synchronizer and reset
+synchronizer stands behind a wrapper: ``hxe_sram_256x128``, ``hxe_sram_256x64``,
+``hxe_sram_128x64``, ``hxe_clock_gate``, ``hxe_sync`` and ``hxe_reset_sync``.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macros
+     - Word
+     - Contents
+   * - replay store, one per link
+     - 1 x ``fakeram_256x128``
+     - one flit
+     - 128 links as flit A and flit B, address ``{sequence, flit B}``
+   * - receive halo, one per link
+     - 3 x ``fakeram_256x64`` side by side
+     - one compressed link (192 bits)
+     - 256-slot ring of face links in position order
+   * - corner store
+     - 3 x ``fakeram7_128x64`` side by side
+     - one compressed link
+     - entry = release position mod 128
+
+Every macro is single-port, so each wrapper's user issues at most one access a cycle. A read
+request in cycle n gives its data in the wrapper's output register in cycle n+2. The macro output
+is registered at the wrapper with no logic in front, because its 218 ps access and the 10% derate of
+its typical-only timing view leave little of the period.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional period
+     - Shift period
+     - Source
+   * - core
+     - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - node PLL
+   * - lane n (0 to 3)
+     - ``laneN_clk``
+     - 0.9999 ns (1.0 GHz + 100 ppm, the fastest case)
+     - 10 ns
+     - PHY, recovered per lane
+   * - configuration
+     - ``cfg_clk``
+     - 5.0 ns
+     - 10 ns
+     - management fabric
+
+All six clocks are asynchronous to each other. A lane clock is 1.0 GHz within 100 ppm.
+
+Each domain has its own active-low reset pin: ``core_rst_n``, ``lane0_rst_n`` to ``lane3_rst_n``
+and ``cfg_rst_n``. A pin is never used as an asynchronous clear. It goes through a two-flop reset
+synchronizer (``hxe_reset_sync``) that samples both edges, and the synchronized reset clears the
+domain's registers synchronously, so that every register but the synchronizer stages can be a scan
+flop. We say a domain is in reset while its synchronized reset is low. It enters reset at the
+second edge of its clock after the pin falls and leaves it at the second edge after the pin rises.
+
+The handshake outputs ``axi_arvalid``, ``axi_rready``, ``staple_valid``, ``corner_valid`` and
+``cfg_ack`` are gated by their domain's synchronized reset. They fall at the clock edge at which
+the domain enters reset and never change between edges, so a neighbour that is not in reset
+never sees an asynchronous edge. No port takes part in a transfer while the logic behind it is in
+reset. ``core_rst_n`` is also the AXI port's ``ARESETn``. The interconnect side is reset by the same
+pin, so it takes no transfer in the two cycles before the domain enters reset, and no read data is
+owed after the reset.
+
+In scan mode (``scan_mode`` high) each reset synchronizer passes its pin straight through.
+
+What each reset clears
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``core_rst_n``
+     - every core register: register file (the schedule too), link state of both links (both go to
+       initialisation), replay windows, gather, outstanding-read counts, halo rings, corner store
+       state, reconstruction, the read side of all four elastic buffers; through its synchronizer
+       in each lane domain, the write side of all four elastic buffers and their lock
+     - the configuration domain's handshake state
+   * - ``laneN_rst_n``
+     - the write side of lane n (input register, word lock, write pointer) and, through a second
+       synchronizer in the core domain, the read side of lane n and the deskew of its link
+     - link state, sequence numbers, replay window, schedule position: a lane reset only drops
+       lock, and replay recovers the flits that were lost
+   * - ``cfg_rst_n``
+     - the configuration domain's request, acknowledge and read-data registers
+     - the register file, which lives in the core domain
+
+Each side of an elastic buffer is held in reset while either of its resets is low: the write side
+and the read side each have a reset synchronizer fed by the AND of ``laneN_rst_n`` and
+``core_rst_n``. So both pointers are zero together before either side runs again, whichever reset
+was asserted. The write side writes nothing until its lane locks, which takes at least one frame
+(1,025 words) after reset, so the read side is out of reset and its synchronizers hold zero pointers
+long before the first write.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset pin must stay low for at least 8 cycles of every clock that it reaches. The synchronizer
+takes two edges to assert, one more edge clears the registers, and a zero pointer then takes two
+more edges to cross each Gray synchronizer, which leaves three cycles of margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clocks it reaches
+     - Minimum low time
+   * - ``core_rst_n``
+     - ``core_clk``, ``lane0_clk`` to ``lane3_clk``
+     - 8 ns (8 cycles of each)
+   * - ``laneN_rst_n``
+     - ``laneN_clk``, ``core_clk``
+     - 8 ns
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 40 ns (8 cycles)
+
+These clocks must be running during the reset. A lane whose clock is stopped keeps its write side
+in whatever state it had until the clock runs again for 8 cycles with the reset low.
+
+Line format
+-----------
+
+Flits
+~~~~~
+
+A flit is 128 bits. Bits are numbered from 127, which is sent first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127:126
+     - type: 0 idle, 1 data A, 2 data B, 3 control
+   * - 125:119
+     - sequence number of the compressed link (data A and B), 0 otherwise
+   * - 118:112
+     - cumulative acknowledgement: the sequence number that the sender's receiver expects next
+   * - 111:16
+     - payload (96 bits)
+   * - 15:0
+     - CRC-16 over bits 127:16
+
+The CRC is CRC-16/CCITT: polynomial x^16 + x^12 + x^5 + 1 (0x1021), initial value 0xFFFF, bits fed
+from 127 down to 16, no reflection and no final inversion. The remainder goes into bits 15:0.
+
+A compressed link is twelve 16-bit reals (192 bits), real k in bits 16k+15:16k. Flit A carries
+reals 0 to 5 (the first row) and flit B reals 6 to 11 (the second row), real 0 or 6 in payload
+bits 111:96, and real 5 or 11 in bits 31:16. An idle flit has a zero payload and sequence. A control
+flit carries its code in payload bits 111:104 and zeros elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Control flit
+   * - 0x01
+     - NAK: its acknowledgement field is the sequence number from which the sender must replay
+   * - 0x02
+     - INIT: the sender is initialising and has not yet heard from us
+   * - 0x03
+     - INIT acknowledge: the sender is initialising and has heard from us
+
+Any other code is discarded as an error of the flit, as a CRC failure is.
+
+Lanes and frames
+~~~~~~~~~~~~~~~~
+
+A link's flit of eight 16-bit words is striped over its two lanes: word k is flit bits
+127-16k:112-16k and goes to lane 2L + (k mod 2), so the even lane carries words 0, 2, 4, 6 and the
+odd lane words 1, 3, 5, 7, one word a cycle each.
+
+Each lane sends frames of 1,025 words: one skip word (0xC35A) followed by 1,024 data words, which are
+256 flits. All four lanes send their skip words in the same core cycle, and a flit never straddles
+a frame, so a frame boundary is also a flit boundary. The skip words take one word in 1,025, which
+covers a 200 ppm difference between the two ends' clocks about five times over.
+
+The PHY delivers 16-bit words at arbitrary bit alignment. Bit 15 of a word is the earlier bit.
+
+Transmit words leave from registers on ``core_clk``. While the core is in reset every ``txd`` is
+zero, so the neighbour loses lock, and after reset the first word sent is a skip word.
+
+Lane receive
+------------
+
+Each lane's receiver runs on its own recovered clock up to the elastic buffer, and is read into the
+core domain from there.
+
+Word lock
+~~~~~~~~~
+
+The input register takes ``laneN_rxd`` at every ``laneN_clk`` edge. From the last two words the
+aligner forms 16 candidate words, one for each bit offset o (0 to 15): candidate o is bits
+31-o:16-o of ``{previous word, current word}``.
+
+- Searching: when some candidate equals the skip word (the lowest such offset wins), the lane keeps
+  that offset and starts counting words. If the candidate at the same offset is the skip word again
+  exactly 1,025 words later, the lane locks at that word. Otherwise it searches again from the next
+  word.
+- Locked: the lane passes the candidate at its offset on as the aligned word. The word at frame
+  position 0 must be the skip word. If it is not, the lane loses lock at once and searches again.
+- An elastic buffer overflow also drops lock.
+
+Only a locked lane writes into its elastic buffer, starting with the skip word that confirmed lock.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The buffer holds 16 entries of 17 bits: the aligned word and a skip flag. Its storage flops are
+written on the lane clock. Pointers are 5-bit binary counts (four address bits and a wrap bit)
+kept beside their Gray codes. Only the Gray codes cross: the write pointer through a two-flop
+synchronizer into the core, the read pointer through a two-flop synchronizer into the lane. The
+storage is read by a core-clock multiplexer at the read pointer into a core register. An entry is
+read at the earliest two core edges after the Gray write pointer that covers it was launched, so it
+has been stable for more than one period, and the multiplexer path is bounded to one period.
+
+Each side computes a fill from its own pointer and the synchronized copy of the other. The copy
+lags by two or three cycles, and each pointer moves by about one entry a cycle, so:
+
+- the write side's fill ``fill_w = write - synced read`` reads high by 2 to 3 entries,
+- the read side's fill ``fill_r = synced write - read`` reads low by 2 to 3 entries.
+
+The thresholds are corrected for that lag so that the true fill settles at 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decision
+     - Rule
+     - True fill when it acts
+   * - write side drops a skip word (does not write it)
+     - ``fill_w >= 11``
+     - 8 or 9
+   * - read side holds one extra cycle on a skip entry
+     - ``fill_r <= 5``
+     - 7 or 8
+   * - read side starts after a frame boundary
+     - ``fill_r >= 6``
+     - 8 or 9
+   * - overflow (write side)
+     - a word to write with ``fill_w >= 16``
+     - drops lock
+   * - underflow (read side, running)
+     - ``fill_r = 0``
+     - stops the read side
+
+A lane clock faster than the core fills the buffer by at most one word in 10 frames. It then
+reaches 9 and the next skip word is dropped. A slower lane clock drains it to 7 or 8 and the read
+side then holds one cycle on the next skip entry. Either correction is one word a frame, ten times the
+largest drift, so the fill stays between 7 and 9. The write-side and read-side bands overlap at a
+true fill of 8, which only means that at nominal frequency either correction can act once and the
+fill stays within the same band.
+
+The read side has three states:
+
+- Discard: the lane is not locked (as seen through the lock synchronizer), or the read side has just
+  stopped. Every available entry is read and thrown away. When the lane is locked and the entry
+  read is a skip entry, the read side goes to Wait.
+- Wait: nothing is read until ``fill_r >= 6``, then Run.
+- Run: one entry is read every cycle. A data entry is passed on as a valid word, and the first one
+  after a skip entry is marked frame start. A skip entry is removed: it produces no word, and when
+  ``fill_r <= 5`` the read pointer stays on it one more cycle. ``fill_r = 0`` (underflow) or loss of
+  lock sends the read side to Discard.
+
+The read side reports Run as ``lane running`` to the deskew. The lock bit crosses into the core
+through its own two-flop synchronizer.
+
+Receive latency
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - input register, aligner, buffer write (lane clock)
+     - 3
+   * - elastic buffer at a true fill of 8
+     - 8
+   * - read register, deskew
+     - 2
+   * - flit assembly, CRC-16 and sequence check
+     - 3
+   * - total, last word of a flit at the pins to the checked flit
+     - 16, plus up to 1 for clock phase
+
+The limit is 18 core cycles at a true fill of 8.
+
+Flit receive
+------------
+
+Deskew
+~~~~~~
+
+Each link pairs the words of its two lanes in a 4-entry deskew queue per lane. While either lane
+is not running, both queues are emptied. Once both run, each queue drops words until its head is a
+frame start. When both heads are frame starts the link is aligned, and from then on a pair (even
+word, odd word) leaves whenever both queues hold a word. Four pairs make a flit, counted from the
+frame start. The link falls back to alignment if a queue would overflow or if one head is a frame
+start and the other is not. The queues absorb up to three words of skew between a link's lanes.
+
+Checks and the receive rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each assembled flit is checked: CRC, then type and sequence. The receiver holds the expected
+sequence number ``expected`` (7 bits), a flag ``error`` (a NAK has been sent or a link was refused,
+and the receiver waits for the expected link), flit A of the expected link, the position ``position``
+of the next link in the exchange, and ``stored_count``, the number of links of this exchange already
+stored.
+
+While the link is up:
+
+- A flit that fails its CRC, or a control flit with an unknown code, is discarded, along with a held
+  flit A. If ``error`` is clear, the receiver asks its transmitter for one NAK and sets ``error``.
+- Every flit that passes its CRC hands its acknowledgement field to the local transmitter.
+- A NAK hands its acknowledgement field to the local transmitter as a replay request.
+- Data A whose sequence equals ``expected`` is held, replacing any held flit A.
+- Data B whose sequence equals ``expected``, with flit A of that sequence held, completes the link.
+- Any other data flit is out of sequence. It is discarded with the held flit A, and if ``error`` is
+  clear the receiver asks for one NAK and sets ``error``. While ``error`` is set, such flits are
+  discarded silently, so the flits already in flight cause no further NAKs.
+
+A completed link is then placed by its position:
+
+1. ``position < stored_count``: the link was stored before a restart of the link (see Link
+   initialisation). It is acknowledged and not stored again.
+2. The receiver is not armed (see Exchange): the link is refused.
+3. ``position < RX_FACE_COUNT``: a face link, for halo slot ``position mod 256``. It is refused
+   if that link's halo ring is full (256 links not yet read by reconstruction).
+4. Otherwise an edge-region link with edge index ``k = position - RX_FACE_COUNT`` and release
+   position ``r = CORNER_BASE + (k div CORNER_BLOCK) * CORNER_STRIDE + (k mod CORNER_BLOCK)``. It
+   is refused if ``r >= next release + 128`` or if entry ``r mod 128`` is occupied.
+
+An accepted link increments ``expected`` and ``position``, clears ``error``, and, when it was
+stored, increments ``stored_count``. The acknowledgement that the transmitter sends is
+``expected``, so an acknowledgement means stored. A refused link is discarded without
+acknowledgement and sets ``error`` without a NAK. The sender's window and its replay timer then
+throttle it, so no link is lost however long ``staple_ready`` or ``corner_ready`` stays low.
+
+The rule on release positions keeps the corner store from deadlocking when one link runs ahead:
+without it a link far ahead could fill an entry that an earlier position of the other link needs,
+and neither could move.
+
+Link protocol
+-------------
+
+Each link end has a link state, Down or Up, kept with its transmitter.
+
+Link initialisation
+~~~~~~~~~~~~~~~~~~~
+
+A core reset puts both links Down. A link end that is Down sends a control flit in every flit slot:
+INIT until it has received an INIT or an INIT acknowledge from the far end, and INIT acknowledge
+after that. It goes Up once it has received an INIT acknowledge and has sent at least one INIT
+acknowledge. While Down it ignores data, idle and NAK flits, acknowledgements and CRC failures.
+
+An end that is Up and receives an INIT knows that the far end has been reset. It goes Down at once,
+having heard from the far end, so it answers with INIT acknowledge. An INIT acknowledge received
+while Up is ignored.
+
+Stale INIT flits cannot restart a link: the lanes keep order, a far end stops sending INIT before it
+sends its first INIT acknowledge, and a near end goes Up only on an INIT acknowledge. So every INIT
+that arrives after an end went Up was sent after a new reset of the far end.
+
+When a link end goes Up:
+
+- both directions restart from sequence 0: ``expected``, ``position``, ``error``, the held flit A and
+  the whole transmit window are cleared,
+- if an exchange has been started on that link since the last core reset, its transmit side
+  restarts from the first link of the schedule,
+- ``stored_count`` and the armed flag are kept, so links that were stored before the far end's
+  reset are acknowledged and not delivered twice when they come again.
+
+A lane reset or a loss of lock does not touch the link state.
+
+Transmit window and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmitter keeps, modulo 128: ``unacked`` (oldest unacknowledged link), ``next`` (next link
+to send), ``sent`` (one past the highest link sent), ``filled`` (one past the last link written into
+the replay store) and ``reserved`` (one past the last replay entry reserved by the gather). In order:
+``unacked <= next <= sent <= filled <= reserved``, with at most 127 links from ``unacked`` to
+``reserved``.
+
+- An acknowledgement a with ``(a - unacked) mod 128 <= (sent - unacked) mod 128`` moves ``unacked``
+  to a. Any other value is stale and ignored.
+- A replay request (a NAK's acknowledgement field e) is taken as an acknowledgement of e, and then
+  starts a replay from e (``next = e``) unless a replay from e is already running (``next`` has not
+  yet reached ``sent`` since that replay began). The sender ignores that NAK, because it was caused
+  by a flit already in flight.
+- The replay timer counts core cycles while ``unacked`` differs from ``sent``, and restarts from
+  zero whenever ``unacked`` moves or a replay starts. When it reaches ``REPLAY_TIMEOUT`` it starts a
+  replay from ``unacked``. It covers a lost NAK, lost acknowledgements and refused links.
+- A replay or restart takes effect at a link boundary: data B always follows its flit A in the next
+  flit slot.
+
+Flit slots and their order
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every link has one flit slot every four cycles, aligned to the frame, and the skip word cycle stalls
+the slot sequence by one cycle. In each slot the transmitter sends, in this priority:
+
+1. while Down, INIT or INIT acknowledge,
+2. data B of the link whose flit A went in the last slot,
+3. a requested NAK, whose acknowledgement field is ``expected``,
+4. data A of link ``next`` if ``next`` differs from ``filled`` and ``(next - unacked) mod 128 < 127``,
+5. an idle flit.
+
+Every flit carries the receiver's current ``expected`` as its acknowledgement. A data flit is read
+from the replay store at address ``{sequence, 0}`` for A and ``{sequence, 1}`` for B, and the
+acknowledgement field and the CRC are filled in as it leaves the store.
+
+Exchange
+--------
+
+Software writes the schedule registers of both links and then sets ``CONTROL.START``. START is
+ignored unless both links' transmit windows are empty and no reads are outstanding. It then, on
+both links:
+
+- sets the transmit position to 0 and marks the exchange started,
+- clears ``position`` and ``stored_count``, and arms the receiver,
+- clears the corner store's occupied flags and sets its next release position to 0.
+
+The receiver disarms when ``position`` reaches ``RX_COUNT``. While it is not armed, data links beyond
+``stored_count`` are refused as above. That keeps a node that has not yet been configured from
+storing and acknowledging links at places that its reset-value schedule gives.
+
+The transmit side is done when it has sent ``TX_COUNT`` links and all are acknowledged. STATUS shows
+both done flags, and software starts the next exchange once both ends are done.
+
+Transmit path
+-------------
+
+Gather and AXI reads
+~~~~~~~~~~~~~~~~~~~~
+
+For each link the gather reads the links of the schedule in order, one 512-bit beat each. Link i of
+the exchange has the byte address
+
+``TX_ADDRESS + (i mod TX_ROW_LENGTH) * TX_STRIDE + (i div TX_ROW_LENGTH) * TX_ROW_STRIDE``
+
+modulo 2^40, with bits 5:0 forced to zero. The address generator steps it with adders, with no
+multiplier or divider. The first two rows of a gauge link stand in the low 384 bits of the beat:
+FP32 real k in bits 32k+31:32k, in the order re, im of elements (0,0), (0,1), (0,2), (1,0),
+(1,1), (1,2). Bits 511:384 are not used.
+
+Each read is a single beat: ``arlen = 0``, ``arsize = 6``, ``arburst = INCR``, ``arid`` = link (0 or
+1) in bit 0 and zeros above. Reads of one link therefore return in order. The two links take turns
+on the AR channel. A link issues a read only while it may reserve a replay entry
+(``(reserved - unacked) mod 128 < 127``), has an exchange started and unfinished, and is Up. The
+read's entry is ``reserved``, and the beat is written there when it returns.
+
+An error response (``rresp`` not OKAY) still delivers its beat as a link, and sets the sticky
+``ERRORS.AXI_RESPONSE`` bit.
+
+Outstanding reads per link are counted. When a link restarts (Up again, or START) while reads are
+outstanding, the gather takes and discards that many beats of the link before it issues the first
+read of the restarted exchange, because the interconnect still owes them and they belong to the
+old exchange.
+
+Beat buffer and store writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interconnect may return beats back to back on one link, which asks for two store writes a cycle
+while the transmitter also reads. So the rounded links wait in a 4-entry beat buffer shared by both
+links, and each link has a writer that takes one link from the buffer and writes flit A and flit B
+into its replay store in the store's free cycles. The transmitter's read has priority and uses at
+most one cycle in four, so a writer finishes a link within three cycles. ``axi_rready`` is high
+whenever the beat buffer has room for every beat that has been taken and not yet buffered. It is
+high out of reset and falls only while the buffer is nearly full. A stall is therefore bounded and
+never lasts because of one link's window, since the writers always drain.
+
+FP32 to fixed point
+~~~~~~~~~~~~~~~~~~~
+
+Each real is rounded to a signed 16-bit value in Q1.14 (1.0 is 0x4000), which covers the range of
+an SU(3) element with a bit of headroom.
+
+- For a normal number with biased exponent E and 24-bit significand M (hidden bit included),
+  ``n = M >> (136 - E)`` plus the last bit shifted out (round to nearest, ties away from zero), for
+  E from 112 to 135. E below 112 gives 0 and E of 136 or more saturates.
+- ``n`` above 32767 saturates to 32767. The result is ``-n`` for a negative number.
+- Zero and subnormal numbers give 0. Infinity saturates with its sign. NaN gives 0.
+- A saturation (infinity included) sets ``ERRORS.SATURATED`` and a NaN sets ``ERRORS.NAN``.
+
+Reconstruction
+--------------
+
+The reconstruction reads face links from the halo rings in position order and sends each on the
+staple stream with its third row rebuilt as the conjugate of the cross product of the first two:
+
+``u2[j] = conj(u0[j+1] * u1[j+2] - u0[j+2] * u1[j+1])``, with indices modulo 3.
+
+Each element ``u[j]`` is a complex number with the real part from real 2j and the imaginary part
+from real 2j+1 of its row. A real product of two Q1.14 values is exact in Q2.28. Each part of
+``u2[j]`` is the signed sum of four such products, kept exactly, then shifted right by 14 with
+rounding to nearest, ties away from zero, and saturated to the range -32767 to 32767.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Sum before rounding
+   * - re ``u2[j]``
+     - ``ar*br - ai*bi - cr*dr + ci*di``
+   * - im ``u2[j]``
+     - ``-(ar*bi + ai*br - cr*di - ci*dr)``
+
+with ``a = u0[j+1]``, ``b = u1[j+2]``, ``c = u0[j+2]``, ``d = u1[j+1]``.
+
+A link needs 24 products. ``MULTIPLIERS`` 16x16 multipliers (8 here, 6 to 12 accepted) take
+ceil(24 / ``MULTIPLIERS``) cycles a link, so 8 give one link every 3 cycles against one every 4
+cycles from both links together.
+
+``staple_data`` bits 16k+15:16k carry real k: reals 0 to 11 as received, then re and im of
+``u2[0]``, ``u2[1]``, ``u2[2]``. ``staple_link`` names the link. Each link's face links leave in
+position order. When both links have a link waiting they take turns. A halo slot is free again once
+its link has been read for reconstruction, and reads are only issued while the staple output queue
+has room for them.
+
+Corner ordering
+---------------
+
+Edge-region links wait in the corner store at entry ``r mod 128`` with an occupied flag, and leave on
+the corner stream in release-position order from 0 to ``CORNER_COUNT - 1``: whenever the entry of
+the next release position is occupied it is read, sent as ``corner_data`` (the twelve reals as
+received) and freed. Both links' receivers and the release share the single-port store. The
+receivers each complete at most one link every 8 cycles and wait at most one cycle for the store.
+
+Register port
+-------------
+
+The register port works on ``cfg_clk``. The request (``cfg_req`` with ``cfg_write``, ``cfg_addr``
+and ``cfg_wdata``) is held in configuration-domain registers and handed to the core by a level
+handshake through two-flop synchronizers. The core performs the access in its register file, holds
+the read data, and answers with an acknowledge level that crosses back. The held request and
+response data are only sampled while the handshake levels say they are stable. A register access
+takes about six ``cfg_clk`` cycles. The register map and the pin protocol are in the interface
+specification.
+
+A request made while the core is in reset waits until the core leaves reset and is then performed.
+A configuration reset during a request ends it, and the next request after the reset is taken only
+once the core has dropped its acknowledge.
+
+Scan
+----
+
+Every flop but the synchronizer and reset synchronizer stages is a scan flop. There are eight
+chains, each within one clock domain, so no lockup latches are needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+   * - 0, 1, 2
+     - ``core_clk``
+   * - 3, 4, 5, 6
+     - ``lane0_clk`` to ``lane3_clk``
+   * - 7
+     - ``cfg_clk``
+
+In shift mode every clock runs at 100 MHz with ``scan_en`` and ``scan_mode`` high. The RTL carries the
+scan ports with ``scan_out`` tied low, and the flow stitches the chains.
+
+Throughput
+----------
+
+Two lanes carry 32 bits a cycle, so a flit takes 4 cycles and a compressed link 8. A frame of 1,025
+cycles carries 128 links, so a link takes 8.008 cycles, and 8.009 when the far end is 100 ppm slow.
+The testbench's sustained workload prints ``FIGURE link_cycles X``, the larger of the transmit and
+receive mean cycles per link on one link, and the limit is 8.01.

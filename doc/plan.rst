@@ -315,7 +315,7 @@ The thresholds are corrected for that lag so that the true fill settles at 8:
      - ``fill_r >= 6``
      - 8 or 9
    * - overflow (write side)
-     - a word to write with ``fill_w >= 16``
+     - a data word to write with ``fill_w >= 16``
      - drops lock
    * - underflow (read side, running)
      - ``fill_r = 0``
@@ -334,10 +334,15 @@ The read side has three states:
   stopped. Every available entry is read and thrown away. When the lane is locked and the entry
   read is a skip entry, the read side goes to Wait.
 - Wait: nothing is read until ``fill_r >= 6``, then Run.
-- Run: one entry is read every cycle. A data entry is passed on as a valid word, and the first one
-  after a skip entry is marked frame start. A skip entry is removed: it produces no word, and when
-  ``fill_r <= 5`` the read pointer stays on it one more cycle. ``fill_r = 0`` (underflow) or loss of
-  lock sends the read side to Discard.
+- Run: one entry is read every cycle, the first in the cycle that Run is entered. A data entry is
+  passed on as a valid word. A skip entry is removed: it produces no word, and when ``fill_r <= 5``
+  the read side holds one more cycle before the next read. ``fill_r = 0`` (underflow) or loss of
+  lock sends the read side to Discard, and so does a loss of lock in Wait.
+
+The first data word after a skip entry is marked frame start, and so is the first data word after
+every 1,024 data words since the last frame start. The count is needed because a skip word dropped
+by the write side leaves no skip entry, and without it that frame would carry no frame start and the
+deskew would lose alignment about once in ten frames at 100 ppm.
 
 The read side reports Run as ``lane running`` to the deskew. The lock bit crosses into the core
 through its own two-flop synchronizer.
@@ -389,7 +394,8 @@ While the link is up:
 
 - A flit that fails its CRC, or a control flit with an unknown code, is discarded, along with a held
   flit A. If ``error`` is clear, the receiver asks its transmitter for one NAK and sets ``error``.
-- Every flit that passes its CRC hands its acknowledgement field to the local transmitter.
+- Every data, idle or NAK flit that passes its CRC hands its acknowledgement field to the local
+  transmitter.
 - A NAK hands its acknowledgement field to the local transmitter as a replay request.
 - Data A whose sequence equals ``expected`` is held, replacing any held flit A.
 - Data B whose sequence equals ``expected``, with flit A of that sequence held, completes the link.
@@ -402,8 +408,10 @@ A completed link is then placed by its position:
 1. ``position < stored_count``: the link was stored before a restart of the link (see Link
    initialisation). It is acknowledged and not stored again.
 2. The receiver is not armed (see Exchange): the link is refused.
-3. ``position < RX_FACE_COUNT``: a face link, for halo slot ``position mod 256``. It is refused
-   if that link's halo ring is full (256 links not yet read by reconstruction).
+3. ``position < RX_FACE_COUNT``: a face link, stored in the next slot of that link's 256-slot halo
+   ring in the order of acceptance. It is refused if the ring is full (256 links not yet read by
+   reconstruction). START does not clear the ring, so face links still unread at START are still
+   delivered.
 4. Otherwise an edge-region link with edge index ``k = position - RX_FACE_COUNT`` and release
    position ``r = CORNER_BASE + (k div CORNER_BLOCK) * CORNER_STRIDE + (k mod CORNER_BLOCK)``. It
    is refused if ``r >= next release + 128`` or if entry ``r mod 128`` is occupied.
@@ -421,7 +429,9 @@ and neither could move.
 Link protocol
 -------------
 
-Each link end has a link state, Down or Up, kept with its transmitter.
+Each link end has a link state, Down or Up, kept with its transmitter. The rules below were
+model-checked before the link-layer RTL was written, and four of them were changed by what the
+models found (see the protocol model notes).
 
 Link initialisation
 ~~~~~~~~~~~~~~~~~~~
@@ -429,7 +439,15 @@ Link initialisation
 A core reset puts both links Down. A link end that is Down sends a control flit in every flit slot:
 INIT until it has received an INIT or an INIT acknowledge from the far end, and INIT acknowledge
 after that. It goes Up once it has received an INIT acknowledge and has sent at least one INIT
-acknowledge. While Down it ignores data, idle and NAK flits, acknowledgements and CRC failures.
+acknowledge. A Down end that has received an INIT or INIT acknowledge and has sent at least one
+INIT acknowledge also goes Up when it receives an idle or data flit, and then handles that flit as an
+end that is Up. Without that rule one lost INIT acknowledge would keep the link Down for good, since
+the far end is already Up and ignores INIT acknowledges. Apart from that, a Down end ignores data,
+idle and NAK flits, acknowledgements and CRC failures.
+
+INIT and INIT acknowledge carry 0 in their acknowledgement field, and the field is never used, even
+when received while Up. A Down end's ``expected`` is stale, and taking it would free links that were
+never received.
 
 An end that is Up and receives an INIT knows that the far end has been reset. It goes Down at once,
 having heard from the far end, so it answers with INIT acknowledge. An INIT acknowledge received
@@ -450,6 +468,10 @@ When a link end goes Up:
 
 A lane reset or a loss of lock does not touch the link state.
 
+A core reset loses every flit in flight towards the reset end: its lanes lose lock and lock again
+more than a frame later, by which time the far end has taken and answered every flit sent before the
+reset. The delay of the wire and the PHY between the ends must therefore be far shorter than a frame.
+
 Transmit window and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -460,7 +482,9 @@ the replay store) and ``reserved`` (one past the last replay entry reserved by t
 ``reserved``.
 
 - An acknowledgement a with ``(a - unacked) mod 128 <= (sent - unacked) mod 128`` moves ``unacked``
-  to a. Any other value is stale and ignored.
+  to a, and moves ``next`` to a as well when ``next`` was behind it. Any other value is stale and
+  ignored. Without the second part, an acknowledgement that arrives during a replay would leave
+  ``next`` behind ``unacked`` and block the link.
 - A replay request (a NAK's acknowledgement field e) is taken as an acknowledgement of e, and then
   starts a replay from e (``next = e``) unless a replay from e is already running (``next`` has not
   yet reached ``sent`` since that replay began). The sender ignores that NAK, because it was caused
@@ -469,7 +493,10 @@ the replay store) and ``reserved`` (one past the last replay entry reserved by t
   zero whenever ``unacked`` moves or a replay starts. When it reaches ``REPLAY_TIMEOUT`` it starts a
   replay from ``unacked``. It covers a lost NAK, lost acknowledgements and refused links.
 - A replay or restart takes effect at a link boundary: data B always follows its flit A in the next
-  flit slot.
+  flit slot. A replay that waits for the boundary restarts from ``unacked`` as it stands at the
+  boundary.
+- ``REPLAY_TIMEOUT`` must exceed the round trip. A shorter timeout is safe, but replays links whose
+  acknowledgements are already on the way.
 
 Flit slots and their order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -502,7 +529,8 @@ The receiver disarms when ``position`` reaches ``RX_COUNT``. While it is not arm
 ``stored_count`` are refused as above. That keeps a node that has not yet been configured from
 storing and acknowledging links at places that its reset-value schedule gives.
 
-The transmit side is done when it has sent ``TX_COUNT`` links and all are acknowledged. STATUS shows
+The transmit side is done when an exchange has been started since reset, ``TX_COUNT`` reads have
+been issued since the last restart, the window is empty and no read is outstanding. STATUS shows
 both done flags, and software starts the next exchange once both ends are done.
 
 Transmit path
@@ -530,10 +558,11 @@ read's entry is ``reserved``, and the beat is written there when it returns.
 An error response (``rresp`` not OKAY) still delivers its beat as a link, and sets the sticky
 ``ERRORS.AXI_RESPONSE`` bit.
 
-Outstanding reads per link are counted. When a link restarts (Up again, or START) while reads are
-outstanding, the gather takes and discards that many beats of the link before it issues the first
-read of the restarted exchange, because the interconnect still owes them and they belong to the
-old exchange.
+Outstanding reads per link are counted from the cycle a read enters the AR register. When a link
+restarts (Up again, or START), its beats still in the rounding stages or the beat buffer are dropped,
+and every beat of that link that returns while its count is not zero is discarded. Only then does
+it issue the first read of the restarted exchange, because the interconnect still owes those beats
+and they belong to the old exchange.
 
 Beat buffer and store writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -542,9 +571,9 @@ The interconnect may return beats back to back on one link, which asks for two s
 while the transmitter also reads. So the rounded links wait in a 4-entry beat buffer shared by both
 links, and each link has a writer that takes one link from the buffer and writes flit A and flit B
 into its replay store in the store's free cycles. The transmitter's read has priority and uses at
-most one cycle in four, so a writer finishes a link within three cycles. ``axi_rready`` is high
-whenever the beat buffer has room for every beat that has been taken and not yet buffered. It is
-high out of reset and falls only while the buffer is nearly full. A stall is therefore bounded and
+most one cycle in four, so a writer finishes a link within three cycles. ``axi_rready`` is a register. It is high in a cycle when, one cycle earlier, the occupied buffer
+entries, the beats in the two stages before the buffer, and one more if ``axi_rready`` was high,
+came to at most three. So it is high out of reset and falls only while the buffer is nearly full. A stall is therefore bounded and
 never lasts because of one link's window, since the writers always drain.
 
 FP32 to fixed point
@@ -647,3 +676,58 @@ Two lanes carry 32 bits a cycle, so a flit takes 4 cycles and a compressed link 
 cycles carries 128 links, so a link takes 8.008 cycles, and 8.009 when the far end is 100 ppm slow.
 The testbench's sustained workload prints ``FIGURE link_cycles X``, the larger of the transmit and
 receive mean cycles per link on one link, and the limit is 8.01.
+
+Clock domain crossings
+----------------------
+
+Only these signals cross between clocks. Each crossing is bounded in the constraints by a maximum
+delay that ignores clock latency, and its hold check is cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+     - Bound
+   * - lane n
+     - core
+     - Gray write pointer, 5 bits (``write_gray`` into ``u_write_gray_sync``)
+     - two-flop synchronizer
+     - 500 ps, bits within 150 ps
+   * - core
+     - lane n
+     - Gray read pointer, 5 bits (``read_gray`` into ``u_read_gray_sync``)
+     - two-flop synchronizer
+     - 500 ps, bits within 150 ps
+   * - lane n
+     - core
+     - elastic storage (``storage`` into ``read_word``)
+     - qualified by the synchronized write pointer
+     - 1.0 ns
+   * - lane n
+     - core
+     - lock (``locked`` into ``u_lock_sync``)
+     - two-flop synchronizer
+     - 1.0 ns
+   * - cfg
+     - core
+     - request level, then the held address, write flag and write data
+     - synchronizer, held data qualified by it
+     - 1.0 ns
+   * - core
+     - cfg
+     - acknowledge level, then the held read data
+     - synchronizer, held data qualified by it
+     - 1.0 ns
+   * - reset pins
+     - every domain that they reach
+     - ``core_rst_n``, ``laneN_rst_n``, ``cfg_rst_n``
+     - reset synchronizer
+     - 1.0 ns
+
+The eight Gray buses carry 40 bits in all. Their delay is counted from the launching flop's clock
+pin, and their spread also counts the launch and capture clock arrivals. Two trees with 80 ps of skew
+each would use up the 150 ps alone, so each bus's five launch flops share one leaf buffer and its five
+capture flops another, with at most 15 ps of arrival spread on each side.

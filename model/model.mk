@@ -1,0 +1,4 @@
+.PHONY: model
+
+model:
+	model/run_models.sh

@@ -1,0 +1,60 @@
+# TESTBENCH WITH VERILATOR
+
+BENCH_DIR ?= build/bench
+BENCH_THREADS ?= 4
+BENCH_KIT_MODELS ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)/verilog
+
+BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_TB = tb/hxe_tb_pkg.sv tb/hxe_tb_lane_channel.sv tb/hxe_tb_far_end.sv tb/hxe_tb_axi_memory.sv \
+           tb/hxe_tb_cfg_master.sv tb/hxe_tb_port_check.sv tb/hxe_tb_stream_check.sv tb/hxe_tb.sv
+BENCH_CASES = tests/cases/schedule.hex tests/cases/tx_beat.hex tests/cases/rx_staple.hex
+
+BENCH_RUNS = workload ppm_slow errors stall withhold core_reset lane_reset reset_sweep far_reset ahead model_link \
+             corner_wrap
+
+# Each run has its own seed, so the lanes' clock phases and bit offsets differ from run to run.
+BENCH_ARGS_workload = +seed=1
+BENCH_ARGS_ppm_slow = +seed=2
+BENCH_ARGS_errors = +seed=3
+BENCH_ARGS_stall = +seed=4
+BENCH_ARGS_withhold = +seed=5
+BENCH_ARGS_core_reset = +seed=6
+BENCH_ARGS_lane_reset = +seed=7
+BENCH_ARGS_reset_sweep = +seed=8 +verilator+rand+reset+2 +verilator+seed+8
+BENCH_ARGS_far_reset = +seed=9
+BENCH_ARGS_ahead = +seed=10
+BENCH_ARGS_model_link = +seed=11
+BENCH_ARGS_corner_wrap = +seed=12
+
+.PHONY: bench bench-build bench-vectors $(addprefix bench-,$(BENCH_RUNS))
+
+bench-vectors: $(BENCH_CASES)
+
+$(BENCH_CASES): model/hxe_ref.py
+	python3 model/hxe_ref.py --output tests/cases
+
+# The kit's SRAM models OR each write into the old word, so the bench builds with a corrected copy.
+$(BENCH_DIR)/models/%.v: $(BENCH_KIT_MODELS)/%.v
+	mkdir -p $(dir $@)
+	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $< > $@
+
+BENCH_MODELS = $(BENCH_DIR)/models/fakeram_256x128.v $(BENCH_DIR)/models/fakeram_256x64.v $(wildcard tb/models/*.sv)
+
+bench-build: $(BENCH_DIR)/hxe_tb
+
+$(BENCH_DIR)/hxe_tb: $(BENCH_TB) $(BENCH_RTL) $(BENCH_MODELS) design.json
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs \
+	  --top-module hxe_tb -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/obj -o ../hxe_tb \
+	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/build.log; false)
+
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/hxe_tb $(BENCH_CASES)
+	@start=$$(date +%s%N); \
+	  $(BENCH_DIR)/hxe_tb +test=$* $(BENCH_ARGS_$*) +period_ns=1 > $(BENCH_DIR)/$*.log 2>&1; \
+	  end=$$(date +%s%N); \
+	  echo "$*: $$(( (end - start) / 1000000 )) ms, $$(grep -v "^- " $(BENCH_DIR)/$*.log | tail -1)"; \
+	  grep -h "FIGURE\|BENCH FAIL" $(BENCH_DIR)/$*.log | head -5; \
+	  grep -v "^- " $(BENCH_DIR)/$*.log | tail -1 | grep -qx "BENCH PASS"
+
+bench: $(BENCH_DIR)/hxe_tb
+	@status=0; for run in $(BENCH_RUNS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$run || status=1; done; exit $$status

@@ -1,0 +1,1238 @@
+`timescale 1ns/1fs
+
+module hxe_tb;
+  import hxe_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic core_clk;
+  logic core_rst_n;
+  logic cfg_clk;
+  logic cfg_rst_n;
+  logic lane_clk[4];
+  logic lane_rst_n[4];
+
+  // PORTS
+  logic [15:0]  lane_rxd[4];
+  logic [15:0]  lane_txd[4];
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [3:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [3:0]   axi_rid;
+  logic [511:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         staple_valid;
+  logic         staple_ready;
+  logic         staple_link;
+  logic [287:0] staple_data;
+  logic         corner_valid;
+  logic         corner_ready;
+  logic [191:0] corner_data;
+  logic         cfg_req;
+  logic         cfg_write;
+  logic [7:0]   cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+  logic [7:0]   scan_out;
+  logic [15:0]  far_even[2];
+  logic [15:0]  far_odd[2];
+
+  // RUN SETTINGS
+  string  test;
+  int     seed;
+  int     lane_ppm;
+  real    core_period;
+  real    lane_period[4];
+  real    cfg_period;
+  int     profile;
+  logic [31:0] schedule[7 * PROFILE_WORDS];
+  logic [31:0] random_state;
+  int     errors;
+  int     replay_timeout;
+  int     staple_ready_percent;
+  int     corner_ready_percent;
+  bit     staple_hold;
+  bit     corner_hold;
+  bit     readies_on;
+  int     fill_minimum[4];
+  int     fill_maximum[4];
+  int     fill_samples;
+  bit     check_crc_errors;
+  int     expected_crc_errors[2];
+  int     minimum_replays[2];
+  bit     exact_replays;
+
+  // DESIGN
+  hxe dut (
+    .lane0_clk    (lane_clk[0]),
+    .lane0_rst_n  (lane_rst_n[0]),
+    .lane0_rxd    (lane_rxd[0]),
+    .lane0_txd    (lane_txd[0]),
+    .lane1_clk    (lane_clk[1]),
+    .lane1_rst_n  (lane_rst_n[1]),
+    .lane1_rxd    (lane_rxd[1]),
+    .lane1_txd    (lane_txd[1]),
+    .lane2_clk    (lane_clk[2]),
+    .lane2_rst_n  (lane_rst_n[2]),
+    .lane2_rxd    (lane_rxd[2]),
+    .lane2_txd    (lane_txd[2]),
+    .lane3_clk    (lane_clk[3]),
+    .lane3_rst_n  (lane_rst_n[3]),
+    .lane3_rxd    (lane_rxd[3]),
+    .lane3_txd    (lane_txd[3]),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_arid     (axi_arid),
+    .axi_araddr   (axi_araddr),
+    .axi_arlen    (axi_arlen),
+    .axi_arsize   (axi_arsize),
+    .axi_arburst  (axi_arburst),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .axi_rid      (axi_rid),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp),
+    .axi_rlast    (axi_rlast),
+    .staple_valid (staple_valid),
+    .staple_ready (staple_ready),
+    .staple_link  (staple_link),
+    .staple_data  (staple_data),
+    .corner_valid (corner_valid),
+    .corner_ready (corner_ready),
+    .corner_data  (corner_data),
+    .cfg_clk      (cfg_clk),
+    .cfg_rst_n    (cfg_rst_n),
+    .cfg_req      (cfg_req),
+    .cfg_write    (cfg_write),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_ack      (cfg_ack),
+    .cfg_rdata    (cfg_rdata),
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .scan_en      (1'b0),
+    .scan_mode    (1'b0),
+    .scan_in      (8'h00),
+    .scan_out     (scan_out)
+  );
+
+  // FAR ENDS AND LANES
+  hxe_tb_far_end #(.LINK(0)) u_far0 (
+    .tx_clk        (lane_clk[0]),
+    .even_word     (far_even[0]),
+    .odd_word      (far_odd[0]),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .dut_even_word (lane_txd[0]),
+    .dut_odd_word  (lane_txd[1])
+  );
+
+  hxe_tb_far_end #(.LINK(1)) u_far1 (
+    .tx_clk        (lane_clk[2]),
+    .even_word     (far_even[1]),
+    .odd_word      (far_odd[1]),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .dut_even_word (lane_txd[2]),
+    .dut_odd_word  (lane_txd[3])
+  );
+
+  hxe_tb_lane_channel u_channel0 (
+    .source_clk  (lane_clk[0]),
+    .source_word (far_even[0]),
+    .lane_clk    (lane_clk[0]),
+    .rxd         (lane_rxd[0])
+  );
+
+  hxe_tb_lane_channel u_channel1 (
+    .source_clk  (lane_clk[0]),
+    .source_word (far_odd[0]),
+    .lane_clk    (lane_clk[1]),
+    .rxd         (lane_rxd[1])
+  );
+
+  hxe_tb_lane_channel u_channel2 (
+    .source_clk  (lane_clk[2]),
+    .source_word (far_even[1]),
+    .lane_clk    (lane_clk[2]),
+    .rxd         (lane_rxd[2])
+  );
+
+  hxe_tb_lane_channel u_channel3 (
+    .source_clk  (lane_clk[2]),
+    .source_word (far_odd[1]),
+    .lane_clk    (lane_clk[3]),
+    .rxd         (lane_rxd[3])
+  );
+
+  // MEMORY, REGISTER MASTER AND CHECKS
+  hxe_tb_axi_memory u_memory (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  hxe_tb_cfg_master u_cfg (
+    .clk        (cfg_clk),
+    .rst_n      (cfg_rst_n),
+    .req        (cfg_req),
+    .write      (cfg_write),
+    .address    (cfg_addr),
+    .write_data (cfg_wdata),
+    .ack        (cfg_ack),
+    .read_data  (cfg_rdata)
+  );
+
+  hxe_tb_port_check u_port_check (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .cfg_clk      (cfg_clk),
+    .cfg_rst_n    (cfg_rst_n),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_araddr   (axi_araddr),
+    .axi_arid     (axi_arid),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .staple_valid (staple_valid),
+    .staple_ready (staple_ready),
+    .staple_link  (staple_link),
+    .staple_data  (staple_data),
+    .corner_valid (corner_valid),
+    .corner_ready (corner_ready),
+    .corner_data  (corner_data),
+    .cfg_req      (cfg_req),
+    .cfg_write    (cfg_write),
+    .cfg_ack      (cfg_ack),
+    .cfg_rdata    (cfg_rdata),
+    .txd          ({lane_txd[3], lane_txd[2], lane_txd[1], lane_txd[0]})
+  );
+
+  hxe_tb_stream_check u_streams (
+    .clk          (core_clk),
+    .staple_valid (staple_valid),
+    .staple_ready (staple_ready),
+    .staple_link  (staple_link),
+    .staple_data  (staple_data),
+    .corner_valid (corner_valid),
+    .corner_ready (corner_ready),
+    .corner_data  (corner_data)
+  );
+
+  // HELPERS
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL: %s at %0t: %s", test, $realtime, message);
+  endfunction
+
+  function automatic int random_below(input int limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return limit <= 1 ? 0 : int'(random_state % limit);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_far0.errors + u_far1.errors + u_memory.errors + u_cfg.errors + u_port_check.errors
+           + u_streams.errors;
+  endfunction
+
+  function automatic logic [31:0] profile_word(input int index);
+    return schedule[profile * PROFILE_WORDS + index];
+  endfunction
+
+  function automatic int link_word(input int link, input int index);
+    return int'(profile_word(16 * link + index));
+  endfunction
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // REGISTER ACCESS
+  task automatic register_write(input logic [7:0] register, input logic [31:0] data);
+    logic [31:0] result;
+    bit done;
+    u_cfg.access(1, register, data, result, done);
+    if (!done)
+      fail($sformatf("write of register %h did not complete", register));
+  endtask
+
+  task automatic register_read(input logic [7:0] register, output logic [31:0] data);
+    bit done;
+    u_cfg.access(0, register, 32'h0, data, done);
+    if (!done)
+      fail($sformatf("read of register %h did not complete", register));
+  endtask
+
+  task automatic register_expect(input logic [7:0] register, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    register_read(register, data);
+    if (data !== expected)
+      fail($sformatf("%s (register %h) reads %h, expected %h", what, register, data, expected));
+  endtask
+
+  // PROGRAMMING AND START
+  task automatic program_schedule();
+    static logic [31:0] field_mask[11] = '{32'hFFFF_FFC0, 32'h0000_00FF, 32'hFFFF_FFC0, 32'h0000_0FFF,
+                                           32'hFFFF_FFC0, 32'h0000_0FFF, 32'h0000_0FFF, 32'h0000_0FFF,
+                                           32'h0000_0FFF, 32'h0000_0FFF, 32'h0000_0FFF};
+    for (int link = 0; link < 2; link++)
+      for (int index = 0; index < 11; index++)
+        register_write(REG_LINK_BASE + 8'(16 * link + index), profile_word(16 * link + index));
+    register_write(REG_CORNER_COUNT, profile_word(12));
+    register_write(REG_REPLAY_TIMEOUT, replay_timeout);
+    for (int link = 0; link < 2; link++)
+      for (int index = 0; index < 11; index++)
+        register_expect(REG_LINK_BASE + 8'(16 * link + index), profile_word(16 * link + index) & field_mask[index],
+                        $sformatf("link %0d schedule word %0d", link, index));
+    register_expect(REG_CORNER_COUNT, profile_word(12) & 32'hFFF, "CORNER_COUNT");
+    register_expect(REG_REPLAY_TIMEOUT, replay_timeout, "REPLAY_TIMEOUT");
+  endtask
+
+  task automatic configure_far_ends();
+    u_far0.send_total = link_word(0, 6);
+    u_far0.receive_total = link_word(0, 5);
+    u_far1.send_total = link_word(1, 6);
+    u_far1.receive_total = link_word(1, 5);
+  endtask
+
+  task automatic start_exchange();
+    register_write(REG_CONTROL, 32'h1);
+    $display("%s: START at %0t", test, $realtime);
+  endtask
+
+  task automatic read_fill();
+    logic [31:0] status;
+    logic [31:0] fill;
+    register_read(REG_STATUS, status);
+    register_read(REG_LANE_FILL, fill);
+    for (int lane = 0; lane < 4; lane++)
+      if (status[2 + lane]) begin
+        int value;
+        value = int'(fill[8 * lane +: 5]);
+        if (value < fill_minimum[lane])
+          fill_minimum[lane] = value;
+        if (value > fill_maximum[lane])
+          fill_maximum[lane] = value;
+        fill_samples++;
+      end
+  endtask
+
+  // Reads that go on during traffic: status, fill, identifier, an unused register and CONTROL.
+  task automatic traffic_reads();
+    read_fill();
+    register_expect(REG_ID, BLOCK_ID, "ID");
+    register_expect(8'h07, 32'h0, "unused register");
+    register_expect(REG_CONTROL, 32'h0, "CONTROL");
+  endtask
+
+  function automatic bit exchange_complete();
+    return u_streams.complete()
+           && u_far0.stored_count == link_word(0, 5) && u_far1.stored_count == link_word(1, 5)
+           && u_far0.unacked == link_word(0, 6) && u_far1.unacked == link_word(1, 6);
+  endfunction
+
+  task automatic wait_complete(input real limit_ns);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (!exchange_complete() && $realtime < deadline)
+      traffic_reads();
+    if (!exchange_complete())
+      fail($sformatf("exchange not complete: staple %0d/%0d %0d/%0d corner %0d/%0d, far end stored %0d/%0d %0d/%0d, acknowledged %0d/%0d %0d/%0d",
+                     u_streams.staple_next[0], link_word(0, 7), u_streams.staple_next[1], link_word(1, 7),
+                     u_streams.corner_next, profile_word(12), u_far0.stored_count, link_word(0, 5),
+                     u_far1.stored_count, link_word(1, 5), u_far0.unacked, link_word(0, 6),
+                     u_far1.unacked, link_word(1, 6)));
+    core_cycles(200);
+  endtask
+
+  task automatic check_status_done();
+    logic [31:0] status;
+    register_read(REG_STATUS, status);
+    if (status[1:0] != 2'b11 || status[9:8] != 2'b11 || status[11:10] != 2'b11 || !status[12]
+        || status[14:13] != 2'b00 || status[16:15] != 2'b00)
+      fail($sformatf("STATUS %h after the exchange: expected links up, both done, receivers at RX_COUNT and disarmed, corners released, nothing outstanding",
+                     status));
+  endtask
+
+  task automatic wait_up(input real limit_ns);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (!(u_far0.up && u_far1.up) && $realtime < deadline)
+      core_cycles(50);
+    if (!(u_far0.up && u_far1.up))
+      fail("links did not come up");
+  endtask
+
+  // RESETS
+  function automatic real longest_period(input bit with_lanes, input int lane);
+    real period;
+    period = core_period;
+    for (int index = 0; index < 4; index++)
+      if ((with_lanes || index == lane) && lane_period[index] > period)
+        period = lane_period[index];
+    return period;
+  endfunction
+
+  function automatic real core_reset_length();
+    return 8.0 * longest_period(1, -1) + 0.001;
+  endfunction
+
+  function automatic real lane_reset_length(input int lane);
+    return 8.0 * longest_period(0, lane) + 0.001;
+  endfunction
+
+  function automatic real cfg_reset_length();
+    return 8.0 * cfg_period + 0.001;
+  endfunction
+
+  // Pins change a quarter period after a core edge, never on one.
+  task automatic pulse_core_reset(input real length);
+    #(0.25 * core_period);
+    core_rst_n = 0;
+    #(length);
+    core_rst_n = 1;
+  endtask
+
+  task automatic pulse_lane_reset(input int lane, input real length);
+    #(0.25 * core_period);
+    lane_rst_n[lane] = 0;
+    #(length);
+    lane_rst_n[lane] = 1;
+  endtask
+
+  task automatic pulse_cfg_reset(input real length);
+    #(0.25 * core_period);
+    cfg_rst_n = 0;
+    #(length);
+    cfg_rst_n = 1;
+  endtask
+
+  // Every pin starts low and is released after its own minimum length, so this is the together case.
+  task automatic power_up();
+    fork
+      pulse_core_reset(core_reset_length());
+      pulse_lane_reset(0, lane_reset_length(0));
+      pulse_lane_reset(1, lane_reset_length(1));
+      pulse_lane_reset(2, lane_reset_length(2));
+      pulse_lane_reset(3, lane_reset_length(3));
+      pulse_cfg_reset(cfg_reset_length());
+    join
+    readies_on = 1;
+  endtask
+
+  // MEASUREMENT
+  function automatic real slope(input real times[LINKS_PER_SIDE], input int first, input int last);
+    real mean_index;
+    real mean_time;
+    real covariance;
+    real variance;
+    mean_index = 0;
+    mean_time = 0;
+    for (int index = first; index < last; index++) begin
+      mean_index += index;
+      mean_time += times[index];
+    end
+    mean_index /= (last - first);
+    mean_time /= (last - first);
+    covariance = 0;
+    variance = 0;
+    for (int index = first; index < last; index++) begin
+      covariance += (index - mean_index) * (times[index] - mean_time);
+      variance += (index - mean_index) * (index - mean_index);
+    end
+    return covariance / variance / core_period;
+  endfunction
+
+  function automatic bit times_present(input real times[LINKS_PER_SIDE], input int first, input int last);
+    for (int index = first; index < last; index++)
+      if (times[index] == 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic real link_cycles(input int link, input int first, input int last);
+    real transmit;
+    real receive;
+    if (link == 0) begin
+      if (!times_present(u_far0.store_time, first, last))
+        return -1;
+      transmit = slope(u_far0.store_time, first, last);
+    end
+    else begin
+      if (!times_present(u_far1.store_time, first, last))
+        return -1;
+      transmit = slope(u_far1.store_time, first, last);
+    end
+    receive = 0;
+    if (last <= link_word(link, 7)) begin
+      real staple_times[LINKS_PER_SIDE];
+      for (int index = 0; index < LINKS_PER_SIDE; index++)
+        staple_times[index] = u_streams.staple_time[link][index];
+      if (!times_present(staple_times, first, last))
+        return -1;
+      receive = slope(staple_times, first, last);
+    end
+    $display("link %0d: transmit %0.5f receive %0.5f cycles a link over links %0d to %0d", link, transmit, receive,
+             first, last - 1);
+    return transmit > receive ? transmit : receive;
+  endfunction
+
+  function automatic void report_latency(input int link, input int first, input int last);
+    real total;
+    real shortest;
+    real longest;
+    int count;
+    total = 0;
+    shortest = 1.0e9;
+    longest = 0;
+    count = 0;
+    for (int index = first; index < last; index++) begin
+      real sent;
+      real acknowledged;
+      sent = link == 0 ? u_far0.send_time[index] : u_far1.send_time[index];
+      acknowledged = link == 0 ? u_far0.ack_time[index] : u_far1.ack_time[index];
+      if (sent > 0 && acknowledged > sent) begin
+        real cycles;
+        cycles = (acknowledged - sent) / core_period;
+        total += cycles;
+        count++;
+        if (cycles < shortest)
+          shortest = cycles;
+        if (cycles > longest)
+          longest = cycles;
+      end
+    end
+    if (count > 0)
+      $display("LATENCY link %0d: far end flit A sent to acknowledgement back, %0.1f mean, %0.1f to %0.1f cycles over %0d links (lanes, elastic buffer, checks, a flit slot and the return path)",
+               link, total / count, shortest, longest, count);
+  endfunction
+
+  function automatic void report_fill(input int low, input int high);
+    $display("LANE_FILL read %0d times from running lanes", fill_samples);
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("LANE_FILL lane %0d: fill_r %0d to %0d (%0.4f ns lane clock)", lane, fill_minimum[lane],
+               fill_maximum[lane], lane_period[lane]);
+      if (fill_maximum[lane] < 0)
+        fail($sformatf("lane %0d never seen running", lane));
+      else if (fill_minimum[lane] < low || fill_maximum[lane] > high)
+        fail($sformatf("lane %0d fill_r %0d to %0d outside %0d to %0d", lane, fill_minimum[lane],
+                       fill_maximum[lane], low, high));
+    end
+  endfunction
+
+  // The bench builds its flits itself, so they are held against the reference model's first.
+  task automatic check_flit_builder();
+    logic [127:0] samples[20];
+    logic [127:0] built[20];
+    $readmemh("tests/cases/flit_sample.hex", samples);
+    for (int number = 0; number < 8; number++) begin
+      built[2 * number] = make_flit(FLIT_DATA_A, 7'(number * 37), 7'(127 - number),
+                                    link_payload(u_far0.send_links[number], 0));
+      built[2 * number + 1] = make_flit(FLIT_DATA_B, 7'(number * 37), 7'(127 - number),
+                                        link_payload(u_far0.send_links[number], 1));
+    end
+    built[16] = make_flit(FLIT_CONTROL, 7'd0, 7'd5, {CODE_NAK, 88'h0});
+    built[17] = make_flit(FLIT_CONTROL, 7'd0, 7'd5, {CODE_INIT, 88'h0});
+    built[18] = make_flit(FLIT_CONTROL, 7'd0, 7'd5, {CODE_INIT_ACK, 88'h0});
+    built[19] = make_flit(FLIT_IDLE, 7'd0, 7'd99, 96'h0);
+    for (int number = 0; number < 20; number++)
+      if (built[number] !== samples[number])
+        fail($sformatf("bench flit %0d %h differs from the model's %h", number, built[number], samples[number]));
+  endtask
+
+  // FINAL CHECKS
+  task automatic check_errors_register(input bit lock_lost_clear);
+    logic [31:0] value;
+    logic [3:0] delivered;
+    register_read(REG_ERRORS, value);
+    delivered = 4'h0;
+    for (int index = 0; index < link_word(0, 5); index++)
+      delivered |= u_memory.image_flags[index];
+    for (int index = 0; index < link_word(1, 5); index++)
+      delivered |= u_memory.image_flags[LINKS_PER_SIDE + index];
+    if ((value[1:0] & delivered[1:0]) != delivered[1:0] || (value[1:0] & ~u_memory.flags_returned[1:0]) != 0)
+      fail($sformatf("ERRORS %h: rounding flags of the links sent are %b, of all beats returned %b", value,
+                     delivered[1:0], u_memory.flags_returned[1:0]));
+    if (value[2] != u_memory.error_returned)
+      fail($sformatf("ERRORS %h: AXI_RESPONSE should be %b", value, u_memory.error_returned));
+    if (lock_lost_clear && value[6:3] != 0)
+      fail($sformatf("ERRORS %h: a lane lost lock", value));
+    if (value[31:7] != 0)
+      fail($sformatf("ERRORS %h: unused bits set", value));
+    $display("%s: ERRORS %h", test, value);
+  endtask
+
+  task automatic check_link_counters();
+    for (int link = 0; link < 2; link++) begin
+      logic [31:0] crc_errors;
+      logic [31:0] replays;
+      register_read(REG_LINK_BASE + 8'(16 * link) + REG_CRC_ERRORS, crc_errors);
+      register_read(REG_LINK_BASE + 8'(16 * link) + REG_REPLAYS, replays);
+      $display("link %0d: CRC_ERRORS %0d REPLAYS %0d, NAKs seen by far end %0d, far end replays %0d, CRC failures %0d, refused %0d",
+               link, crc_errors, replays, link == 0 ? u_far0.naks_received : u_far1.naks_received,
+               link == 0 ? u_far0.replays : u_far1.replays, link == 0 ? u_far0.crc_failures : u_far1.crc_failures,
+               link == 0 ? u_far0.refused : u_far1.refused);
+      if (check_crc_errors && crc_errors != expected_crc_errors[link])
+        fail($sformatf("link %0d CRC_ERRORS %0d, expected %0d", link, crc_errors, expected_crc_errors[link]));
+      if (replays < minimum_replays[link] || (exact_replays && replays != minimum_replays[link]))
+        fail($sformatf("link %0d REPLAYS %0d, expected %s%0d", link, replays, exact_replays ? "" : "at least ",
+                       minimum_replays[link]));
+    end
+  endtask
+
+  task automatic finish_run();
+    int count;
+    count = total_errors();
+    if (u_far0.first_slot_faults + u_far1.first_slot_faults > 0)
+      $display("%s: %0d and %0d first flit slots after a reset failed their CRC", test, u_far0.first_slot_faults,
+               u_far1.first_slot_faults);
+    $display("%s: %0d register accesses, longest %0d cfg cycles; %0d reads, peak outstanding %0d and %0d, longest R burst %0d",
+             test, u_cfg.accesses, u_cfg.longest, u_memory.reads, u_memory.outstanding_peak[0],
+             u_memory.outstanding_peak[1], u_memory.longest_burst);
+    $display("%s: staple %0d, corner %0d transfers, %0d staple cycles held by ready; far ends stored %0d and %0d",
+             test, u_streams.staple_transfers, u_streams.corner_transfers, u_streams.staple_stalls,
+             u_far0.stored_total, u_far1.stored_total);
+    if (count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %s: %0d errors", test, count);
+    $finish;
+  endtask
+
+  // STREAM READY
+  always @(posedge core_clk) begin
+    staple_ready <= readies_on && !staple_hold && random_below(100) < staple_ready_percent;
+    corner_ready <= readies_on && !corner_hold && random_below(100) < corner_ready_percent;
+  end
+
+  // STOP EARLY ON ERRORS
+  always @(posedge core_clk) begin
+    if (total_errors() >= 50) begin
+      $display("BENCH FAIL: %s: stopped after %0d errors", test, total_errors());
+      $finish;
+    end
+  end
+
+  // CLOCKS
+  initial begin
+    core_clk = 0;
+    cfg_clk = 0;
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_clk[lane] = 0;
+      lane_rst_n[lane] = 0;
+    end
+    staple_ready = 0;
+    corner_ready = 0;
+    readies_on = 0;
+    staple_hold = 0;
+    corner_hold = 0;
+    staple_ready_percent = 100;
+    corner_ready_percent = 100;
+    errors = 0;
+
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    random_state = 32'h1234567 ^ (seed * 32'h9E3779B9);
+
+    // Link 0's far end runs 100 ppm fast and link 1's 100 ppm slow unless the run says otherwise.
+    for (int lane = 0; lane < 4; lane++)
+      lane_period[lane] = core_period * (lane < 2 ? 0.9999 : 1.0001);
+    if (test == "workload")
+      for (int lane = 0; lane < 4; lane++)
+        lane_period[lane] = core_period * 0.9999;
+    if (test == "ppm_slow")
+      for (int lane = 0; lane < 4; lane++)
+        lane_period[lane] = core_period * 1.0001;
+    if ($value$plusargs("lane_ppm=%d", lane_ppm))
+      for (int lane = 0; lane < 4; lane++)
+        lane_period[lane] = core_period / (1.0 + lane_ppm * 1.0e-6);
+    cfg_period = 5.0 * core_period;
+
+    fork
+      begin
+        #(0.01 + 0.001 * random_below(900));
+        forever #(core_period / 2) core_clk = ~core_clk;
+      end
+      begin
+        #(0.01 + 0.001 * random_below(4900));
+        forever #(cfg_period / 2) cfg_clk = ~cfg_clk;
+      end
+      begin
+        #(0.01 + 0.001 * random_below(900));
+        forever #(lane_period[0] / 2) lane_clk[0] = ~lane_clk[0];
+      end
+      begin
+        #(0.01 + 0.001 * random_below(900));
+        forever #(lane_period[1] / 2) lane_clk[1] = ~lane_clk[1];
+      end
+      begin
+        #(0.01 + 0.001 * random_below(900));
+        forever #(lane_period[2] / 2) lane_clk[2] = ~lane_clk[2];
+      end
+      begin
+        #(0.01 + 0.001 * random_below(900));
+        forever #(lane_period[3] / 2) lane_clk[3] = ~lane_clk[3];
+      end
+    join_none
+  end
+
+  // WATCHDOG
+  initial begin
+    #60000;
+    $display("BENCH FAIL: watchdog at %0t", $realtime);
+    $finish;
+  end
+
+  // TEST SEQUENCES
+  initial begin
+    #0.005;
+    $readmemh("tests/cases/schedule.hex", schedule);
+    u_far0.load();
+    u_far1.load();
+    u_memory.load(seed);
+    u_far0.core_period = core_period;
+    u_far1.core_period = core_period;
+    replay_timeout = 400;
+    check_crc_errors = 1;
+    expected_crc_errors = '{0, 0};
+    minimum_replays = '{0, 0};
+    exact_replays = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      fill_minimum[lane] = 99;
+      fill_maximum[lane] = -1;
+    end
+    fill_samples = 0;
+
+    // Lanes of a link differ by up to two words of delay, and their clock phases add less than one more.
+    u_channel0.configure(random_below(16), 4, seed);
+    u_channel1.configure(random_below(16), 2 + random_below(5), seed + 1);
+    u_channel2.configure(random_below(16), 4, seed + 2);
+    u_channel3.configure(random_below(16), 2 + random_below(5), seed + 3);
+
+    case (test)
+      "workload": run_workload();
+      "ppm_slow": run_ppm_slow();
+      "errors": run_errors();
+      "stall": run_stall();
+      "withhold": run_withhold();
+      "core_reset": run_core_reset();
+      "lane_reset": run_lane_reset();
+      "reset_sweep": run_reset_sweep();
+      "far_reset": run_far_reset();
+      "ahead": run_ahead();
+      "model_link": run_model_link();
+      "corner_wrap": run_corner_wrap();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+  // Common opening: resets, schedule, START before the links come up.
+  task automatic prepare(input int profile_number);
+    profile = profile_number;
+    u_streams.load(profile, link_word(0, 7), link_word(1, 7), int'(profile_word(12)));
+    configure_far_ends();
+  endtask
+
+  task automatic program_and_start();
+    register_expect(REG_ID, BLOCK_ID, "ID after reset");
+    register_expect(REG_REPLAY_TIMEOUT, 32'd2048, "REPLAY_TIMEOUT reset value");
+    register_expect(REG_STATUS, 32'h0, "STATUS after reset");
+    program_schedule();
+    start_exchange();
+    u_far0.pause = 0;
+    u_far1.pause = 0;
+  endtask
+
+  task automatic open_exchange(input int profile_number);
+    prepare(profile_number);
+    u_far0.pause = 1;
+    u_far1.pause = 1;
+    power_up();
+    program_and_start();
+  endtask
+
+  // SUSTAINED WORKLOAD
+  task automatic run_workload();
+    real worst;
+    real cycles;
+    u_memory.latency_min = 40;
+    u_memory.latency_max = 90;
+    u_memory.arready_percent = 85;
+    open_exchange(0);
+    wait_complete(30000);
+    check_status_done();
+    worst = 0;
+    for (int link = 0; link < 2; link++) begin
+      cycles = link_cycles(link, 64, 704);
+      if (cycles < 0)
+        fail($sformatf("link %0d has no complete measurement window", link));
+      if (cycles > worst)
+        worst = cycles;
+      report_latency(link, 64, 704);
+    end
+    $display("FIGURE link_cycles %0.5f", worst);
+    if (worst > 8.01)
+      fail($sformatf("link_cycles %0.5f above the limit of 8.01", worst));
+    report_fill(4, 7);
+    check_errors_register(1);
+    check_link_counters();
+  endtask
+
+  // SLOW LANES
+  task automatic run_ppm_slow();
+    real end_time;
+    staple_ready_percent = 80;
+    corner_ready_percent = 70;
+    open_exchange(1);
+    wait_complete(20000);
+    check_status_done();
+    report_latency(0, 16, 144);
+    report_latency(1, 16, 144);
+
+    // A slow lane drains one word in ten frames, so the fill is watched for a while longer.
+    end_time = $realtime + 11000;
+    while ($realtime < end_time)
+      read_fill();
+    report_fill(4, 7);
+    check_errors_register(1);
+    check_link_counters();
+  endtask
+
+  // LINE ERRORS AND RECOVERY
+  task automatic run_errors();
+    // Faults are spaced further apart than a replay timer, so each one meets a receiver without an error.
+    replay_timeout = 200;
+    u_far0.replay_timeout = 200;
+    u_far1.replay_timeout = 200;
+    u_memory.error_period = 37;
+    u_memory.stall_period = 700;
+    u_memory.stall_length = 200;
+    u_far0.tx_faults.push_back('{FAULT_CORRUPT_A, 10});
+    u_far0.tx_faults.push_back('{FAULT_LOSE_B, 50});
+    u_far0.tx_faults.push_back('{FAULT_CORRUPT_B, 90});
+    u_far0.tx_faults.push_back('{FAULT_LOSE_A, 130});
+    u_far0.rx_faults.push_back('{FAULT_LOSE_NAK, -1});
+    u_far0.rx_faults.push_back('{FAULT_CORRUPT_B, 40});
+    u_far1.tx_faults.push_back('{FAULT_CORRUPT_A, 60});
+    u_far1.tx_faults.push_back('{FAULT_LOSE_A, 120});
+    u_far1.rx_faults.push_back('{FAULT_CORRUPT_A, 20});
+    u_far1.tx_faults.push_back('{FAULT_LOSE_NAK, -1});
+    u_far1.rx_faults.push_back('{FAULT_LOSE_A, 70});
+    u_far1.rx_faults.push_back('{FAULT_CORRUPT_B, 120});
+    expected_crc_errors = '{2, 1};
+    minimum_replays = '{1, 3};
+    open_exchange(1);
+    wait_complete(30000);
+    check_status_done();
+    if (u_far0.tx_faults.size() + u_far0.rx_faults.size() + u_far1.tx_faults.size() + u_far1.rx_faults.size() != 0)
+      fail("some planned line faults were never applied");
+    // One NAK and one replay for each outbound fault, however many links were in flight.
+    if (u_far0.naks_sent != 1 || u_far1.naks_sent != 3)
+      fail($sformatf("far ends sent %0d and %0d NAKs, expected 1 and 3", u_far0.naks_sent, u_far1.naks_sent));
+    exact_replays = 1;
+    if (u_far0.naks_received != 4 || u_far1.naks_received != 2)
+      fail($sformatf("NAKs from the design %0d and %0d, expected one for each inbound fault (4 and 2)",
+                     u_far0.naks_received, u_far1.naks_received));
+    $display("RECOVERY worst %0.0f cycles over %0d and %0d faults", u_far0.recovery_worst > u_far1.recovery_worst ?
+             u_far0.recovery_worst : u_far1.recovery_worst, u_far0.recovery_count, u_far1.recovery_count);
+    if (u_far0.recovery_worst > 3000 || u_far1.recovery_worst > 3000)
+      fail("recovery took longer than 3000 cycles");
+    if (u_memory.longest_burst < 8)
+      fail($sformatf("longest R burst %0d, the bunched case was not reached", u_memory.longest_burst));
+    check_errors_register(1);
+    check_link_counters();
+
+    // Counters clear on a write, and ERRORS bits on a 1 written.
+    register_write(REG_LINK_BASE + REG_CRC_ERRORS, 32'h0);
+    register_expect(REG_LINK_BASE + REG_CRC_ERRORS, 32'h0, "CRC_ERRORS after a write");
+    register_write(REG_LINK_BASE + 8'h10 + REG_REPLAYS, 32'h0);
+    register_expect(REG_LINK_BASE + 8'h10 + REG_REPLAYS, 32'h0, "REPLAYS after a write");
+    register_write(REG_ERRORS, 32'h7F);
+    register_expect(REG_ERRORS, 32'h0, "ERRORS after writing ones");
+  endtask
+
+  // STREAMS HELD BY READY
+  task automatic run_stall();
+    real release_time;
+    int corner_blocked;
+    u_memory.stall_period = 900;
+    u_memory.stall_length = 300;
+    staple_hold = 1;
+    open_exchange(2);
+    wait_up(10000);
+    core_cycles(2600);
+    if (u_streams.staple_stalls < 2100)
+      fail($sformatf("staple_valid waited only %0d cycles", u_streams.staple_stalls));
+    $display("stall: staple_ready released at %0t after %0d cycles of valid waiting", $realtime,
+             u_streams.staple_stalls);
+    staple_hold = 0;
+    corner_hold = 1;
+    corner_blocked = 0;
+    release_time = $realtime + 20000;
+    while (corner_blocked < 2200 && $realtime < release_time) begin
+      @(posedge core_clk);
+      if (corner_valid)
+        corner_blocked++;
+    end
+    corner_hold = 0;
+    $display("stall: corner_ready released at %0t after %0d cycles of valid waiting", $realtime, corner_blocked);
+    if (corner_blocked < 2200)
+      fail($sformatf("corner_valid waited only %0d cycles", corner_blocked));
+    wait_complete(30000);
+    check_status_done();
+    if (u_far0.naks_received + u_far1.naks_received != 0)
+      fail("the design sent a NAK for a refused link");
+    if (u_far0.refused + u_far1.refused != 0)
+      fail("far end refused links");
+    check_errors_register(1);
+    check_link_counters();
+  endtask
+
+  // ONE FAR END WITHHOLDS ACKNOWLEDGEMENTS
+  task automatic run_withhold();
+    real cycles;
+    replay_timeout = 1000;
+    u_far0.refuse = 1;
+    open_exchange(4);
+    while (u_far1.stored_count < 704 && $realtime < 20000)
+      traffic_reads();
+    if (u_far0.stored_count != 0)
+      fail("link 0 stored links while its far end refused them");
+    cycles = link_cycles(1, 64, 704);
+    $display("link 1 cycles while link 0 withholds acknowledgements: %0.5f", cycles);
+    if (cycles < 0 || cycles > 8.01)
+      fail($sformatf("link 1 at %0.5f cycles a link while link 0 was withheld (limit 8.01)", cycles));
+    u_far0.refuse = 0;
+    wait_complete(30000);
+    check_status_done();
+    check_errors_register(1);
+    check_link_counters();
+  endtask
+
+  // CORE RESET IN MID-TRAFFIC
+  task automatic run_core_reset();
+    logic [31:0] result;
+    bit done;
+    real deadline;
+    int up_before;
+    prepare(1);
+    u_far0.pause = 1;
+    u_far1.pause = 1;
+    power_up();
+
+    // First reset while the far end's INIT acknowledges are on their way to the design.
+    deadline = $realtime + 5000;
+    while (!(u_far0.sent_init_ack && !u_far0.up) && $realtime < deadline)
+      @(posedge core_clk);
+    if (!(u_far0.sent_init_ack && !u_far0.up))
+      fail("far end 0 never had an INIT acknowledge in flight");
+    $display("core_reset: core reset during initialisation at %0t", $realtime);
+    pulse_core_reset(core_reset_length());
+    program_and_start();
+
+    while (u_streams.staple_next[0] < 50 && $realtime < 20000)
+      core_cycles(10);
+    $display("core_reset: core reset at %0t with %0d and %0d links stored by the far ends, %0d reads outstanding",
+             $realtime, u_far0.stored_count, u_far1.stored_count, u_memory.outstanding[0] + u_memory.outstanding[1]);
+    if (u_memory.outstanding[0] + u_memory.outstanding[1] == 0)
+      fail("no reads outstanding at the core reset");
+    fork
+      pulse_core_reset(core_reset_length() + 3.0);
+      begin
+        core_cycles(3);
+        u_streams.restart();
+
+        // This request is made in reset, so it waits and is performed once the core is out of reset.
+        u_cfg.access(1, REG_REPLAY_TIMEOUT, 32'd777, result, done);
+        if (!done)
+          fail("write made during the core reset did not complete");
+      end
+    join
+    register_expect(REG_REPLAY_TIMEOUT, 32'd777, "REPLAY_TIMEOUT written during the core reset");
+    up_before = u_far0.up_count + u_far1.up_count;
+    register_expect(REG_STATUS, 32'h0, "STATUS just after the core reset");
+    program_schedule();
+    start_exchange();
+    wait_complete(30000);
+    check_status_done();
+    if (u_far0.up_count + u_far1.up_count < up_before + 2)
+      fail("the far ends did not go down and up again after the core reset");
+    check_crc_errors = 0;
+    check_errors_register(1);
+    check_link_counters();
+  endtask
+
+  // LANE AND CONFIGURATION RESETS IN MID-TRAFFIC
+  task automatic run_lane_reset();
+    logic [31:0] result;
+    bit done;
+    staple_ready_percent = 90;
+    open_exchange(1);
+    while (u_streams.staple_next[0] < 30 && $realtime < 20000)
+      core_cycles(10);
+    fork
+      pulse_lane_reset(0, lane_reset_length(0) + 1.7);
+      begin
+        #(400.0);
+        pulse_lane_reset(2, lane_reset_length(2));
+      end
+    join
+    while (u_streams.staple_next[1] < 80 && $realtime < 30000)
+      core_cycles(10);
+    fork
+      pulse_lane_reset(1, lane_reset_length(1));
+      begin
+        #(300.0);
+        pulse_lane_reset(3, lane_reset_length(3) + 4.2);
+      end
+    join
+
+    // Configuration reset during a request, then a request in the first cycle after it.
+    fork
+      u_cfg.access(1, REG_REPLAY_TIMEOUT, 32'd555, result, done);
+      begin
+        @(posedge cfg_clk);
+        @(posedge cfg_clk);
+        pulse_cfg_reset(cfg_reset_length());
+      end
+    join
+    register_expect(REG_LINK_BASE + 8'h05, 32'(link_word(0, 5)), "TX_COUNT after the configuration reset");
+    register_read(REG_REPLAY_TIMEOUT, result);
+    if (result != 555 && result != replay_timeout)
+      fail($sformatf("REPLAY_TIMEOUT %0d after a configuration reset during its write", result));
+    wait_complete(30000);
+    check_status_done();
+    check_crc_errors = 0;
+    check_errors_register(0);
+    check_link_counters();
+  endtask
+
+  // MINIMUM RESETS ACROSS A REGISTER TRANSFER
+  task automatic run_reset_sweep();
+    logic [31:0] result;
+    logic [31:0] previous;
+    bit done;
+    bit core_was_reset;
+    profile = 6;
+    u_streams.load(profile, link_word(0, 7), link_word(1, 7), int'(profile_word(12)));
+    power_up();
+    register_expect(REG_ID, BLOCK_ID, "ID after the first reset");
+    register_write(REG_REPLAY_TIMEOUT, 32'd99);
+    previous = 99;
+    core_was_reset = 0;
+
+    for (int step = 0; step < 60; step++) begin
+      int kind;
+      logic [31:0] value;
+      kind = step % 5;
+      value = 32'(100 + step);
+      fork
+        u_cfg.access(1, REG_REPLAY_TIMEOUT, value, result, done);
+        begin
+          @(posedge cfg_clk);
+          core_cycles(step / 2 + (step % 2) * 17);
+          case (kind)
+            0: pulse_core_reset(core_reset_length());
+            1: pulse_cfg_reset(cfg_reset_length());
+            2: fork
+                 pulse_core_reset(core_reset_length());
+                 pulse_cfg_reset(cfg_reset_length());
+                 pulse_lane_reset(0, lane_reset_length(0));
+                 pulse_lane_reset(1, lane_reset_length(1));
+                 pulse_lane_reset(2, lane_reset_length(2));
+                 pulse_lane_reset(3, lane_reset_length(3));
+               join
+            3: pulse_lane_reset((step / 5) % 4, lane_reset_length((step / 5) % 4));
+            default: fork
+                       pulse_core_reset(core_reset_length());
+                       pulse_cfg_reset(cfg_reset_length());
+                     join
+          endcase
+        end
+      join
+      if (kind != 3 && kind != 1)
+        core_was_reset = 1;
+
+      register_read(REG_REPLAY_TIMEOUT, result);
+      case (kind)
+        0: if (result != value && result != 2048)
+             fail($sformatf("step %0d core reset: REPLAY_TIMEOUT %0d, expected %0d or 2048", step, result, value));
+        1: if (result != value && result != previous)
+             fail($sformatf("step %0d configuration reset: REPLAY_TIMEOUT %0d, expected %0d or %0d", step, result,
+                            value, previous));
+        3: if (result != value)
+             fail($sformatf("step %0d lane reset: REPLAY_TIMEOUT %0d, expected %0d", step, result, value));
+        default: if (result != value && result != previous && result != 2048)
+                   fail($sformatf("step %0d resets together: REPLAY_TIMEOUT %0d", step, result));
+      endcase
+      previous = result;
+      register_expect(REG_ID, BLOCK_ID, $sformatf("ID after step %0d", step));
+    end
+    $display("reset_sweep: 60 resets done at %0t, %0d requests ended by a configuration reset", $realtime,
+             u_cfg.aborted);
+
+    // A short exchange afterwards shows that links, lanes and the register file work again.
+    configure_far_ends();
+    program_schedule();
+    start_exchange();
+    wait_complete(30000);
+    check_status_done();
+    check_crc_errors = 0;
+    check_errors_register(0);
+    check_link_counters();
+  endtask
+
+  // FAR END RESETS
+  task automatic run_far_reset();
+    logic [31:0] value;
+    u_memory.latency_min = 300;
+    u_memory.latency_max = 450;
+    open_exchange(1);
+    while (u_streams.staple_next[0] < 40 && $realtime < 20000)
+      core_cycles(10);
+    $display("far_reset: far end 0 reset with %0d reads of link 0 outstanding and %0d links stored by the design",
+             u_memory.outstanding[0], u_streams.staple_next[0]);
+    if (u_memory.outstanding[0] == 0)
+      fail("no reads outstanding at the far end reset");
+    u_far0.far_reset(40);
+    while (u_far1.stored_count < 40 && $realtime < 40000)
+      core_cycles(10);
+    $display("far_reset: far end 1 reset with %0d reads of link 1 outstanding and %0d links stored by the design",
+             u_memory.outstanding[1], u_streams.staple_next[1]);
+    if (u_memory.outstanding[1] == 0)
+      fail("no reads outstanding at the second far end reset");
+    u_far1.far_reset(40);
+    wait_complete(30000);
+    check_status_done();
+    if (u_far0.duplicates != 0 || u_far1.duplicates != 0)
+      fail("far ends saw links again that they had stored");
+    register_read(REG_ERRORS, value);
+    if (value[4:3] != 2'b11 || value[6:5] != 2'b11)
+      fail($sformatf("ERRORS %h: lanes did not report the lock lost at the far end resets", value));
+    check_crc_errors = 0;
+    check_errors_register(0);
+    check_link_counters();
+  endtask
+
+  // TRAFFIC BEFORE START, AND ONE LINK AHEAD ON THE CORNER STORE
+  task automatic run_ahead();
+    int faces[2];
+    int replays_before;
+    profile = 3;
+    faces[0] = link_word(0, 7);
+    faces[1] = link_word(1, 7);
+    u_streams.load(profile, faces[0], faces[1], int'(profile_word(12)));
+    configure_far_ends();
+    power_up();
+    program_schedule();
+    wait_up(10000);
+    core_cycles(1500);
+    if (u_far0.unacked != 0 || u_far1.unacked != 0 || u_streams.staple_transfers != 0)
+      fail($sformatf("links taken before START: acknowledged %0d and %0d, staple %0d", u_far0.unacked,
+                     u_far1.unacked, u_streams.staple_transfers));
+    if (u_far0.replays == 0 || u_far1.replays == 0)
+      fail("far ends did not send before START");
+    u_far0.pause = 1;
+    start_exchange();
+    replays_before = u_far1.replays;
+    while (u_far1.replays < replays_before + 3 && $realtime < 30000)
+      core_cycles(50);
+    $display("ahead: link 1 acknowledged %0d links, corner stream at %0d, while link 0 sends nothing", u_far1.unacked,
+             u_streams.corner_next);
+    if (u_streams.corner_next != 0)
+      fail("corner stream moved while release position 0 was missing");
+    u_far0.pause = 0;
+    wait_complete(30000);
+    check_status_done();
+    if (u_far0.naks_received + u_far1.naks_received != 0)
+      fail("the design sent a NAK for a refused link");
+    check_errors_register(1);
+    check_link_counters();
+  endtask
+
+  // PROTOCOL MODEL COUNTEREXAMPLES
+  // Lost INIT acknowledges on both links, a replay timer shorter than the round trip, and NAKs
+  // caused by corrupted idle flits while links are in flight.
+  task automatic run_model_link();
+    replay_timeout = 16;
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 300;
+    // Link 0: the design hears INIT, and every INIT acknowledge of the far end is lost, so the far
+    // end goes up first. Link 1: the design goes up first and its INIT acknowledges are lost.
+    u_far0.corrupt_near_inits = 1;
+    u_far0.corrupt_init_acks = 1;
+    u_far1.corrupt_near_init_acks = 1;
+    for (int index = 0; index < 5; index++) begin
+      u_far0.rx_faults.push_back('{FAULT_CORRUPT_IDLE, 10 + 20 * index});
+      u_far1.rx_faults.push_back('{FAULT_CORRUPT_IDLE, 10 + 20 * index});
+    end
+    minimum_replays = '{1, 1};
+    open_exchange(1);
+    wait_complete(30000);
+    check_status_done();
+    $display("model_link: %0d and %0d idle flits corrupted, far end ups %0d and %0d", u_far0.idle_faults,
+             u_far1.idle_faults, u_far0.up_count, u_far1.up_count);
+    if (u_far0.idle_faults + u_far1.idle_faults == 0)
+      fail("no idle flit was corrupted");
+    check_errors_register(1);
+    check_link_counters();
+  endtask
+
+  // Link 0 runs 128 release positions ahead and wraps onto the entries that link 1 still needs.
+  task automatic run_corner_wrap();
+    real deadline;
+    int replays_before;
+    prepare(5);
+    u_far0.pause = 1;
+    u_far1.pause = 1;
+    power_up();
+    program_and_start();
+    u_far1.pause = 1;
+    deadline = $realtime + 10000;
+    while (u_streams.corner_next < 128 && $realtime < deadline)
+      core_cycles(20);
+    replays_before = u_far0.replays;
+    while (u_far0.replays < replays_before + 2 && $realtime < deadline)
+      core_cycles(20);
+    $display("corner_wrap: release at %0d, link 0 acknowledged %0d links, %0d replays while held", u_streams.corner_next,
+             u_far0.unacked, u_far0.replays - replays_before);
+    if (u_streams.corner_next != 128 || u_far0.unacked != 144)
+      fail($sformatf("release at %0d and link 0 acknowledged %0d, expected 128 and 144 (position 256 refused)",
+                     u_streams.corner_next, u_far0.unacked));
+    u_far1.pause = 0;
+    wait_complete(30000);
+    check_status_done();
+    check_errors_register(1);
+    check_link_counters();
+  endtask
+
+endmodule

@@ -314,8 +314,10 @@ Where requests meet
      - they take turns
    * - schedule registers
      - a register write while an exchange runs
-     - each link uses the value that the register holds when that link is read or placed, so
-       links already handled keep the old one; software writes the schedule before START
+     - the address generator and the placement step from their current values, so a change of a
+       stride, length or count during an exchange gives undefined addresses and places for the
+       rest of it; ``TX_ADDRESS`` is taken only at START or a restart. Software writes the
+       schedule before START
    * - CONTROL.START
      - START while a link has transmit links unacknowledged or reads outstanding
      - ignored

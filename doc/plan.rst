@@ -645,6 +645,10 @@ takes about six ``cfg_clk`` cycles. The register map and the pin protocol are in
 specification.
 
 A request made while the core is in reset waits until the core leaves reset and is then performed.
+A core reset that ends while a request is still held performs that request again after the reset,
+even when it was performed before. So software reads STATUS after a core reset before it repeats a
+START. A new request is never taken in the cycle of ``cfg_ack``, when the pins still hold the request
+just answered.
 A configuration reset during a request ends it, and the next request after the reset is taken only
 once the core has dropped its acknowledge.
 

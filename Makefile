@@ -1,0 +1,81 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD_DIR ?= build/hxe
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC ?= sdc/hxe_func.sdc
+SDC_SHIFT ?= sdc/hxe_shift.sdc
+
+export FLOW_HOME PLATFORM_DIR BUILD_DIR RTL_FILES SDC_FUNC SDC_SHIFT
+export FLOW_DIR = flow
+
+PYTHON_EXE ?= python3
+YOSYS = yosys
+OPENROAD = openroad -no_init -no_splash -exit -threads 8
+LOG = $(BUILD_DIR)/logs
+
+.PHONY: all synth floorplan pdn scan place picture early floorcheck floorcheck-bad clean
+all: place
+
+# SYNTHESIS
+synth: $(BUILD_DIR)/1_synth.v
+
+$(BUILD_DIR)/1_synth.v: $(RTL_FILES) design.json flow/synth.tcl flow/abc.script
+	mkdir -p $(LOG)
+	$(YOSYS) -c flow/synth.tcl > $(LOG)/1_synth.log 2>&1 || (tail -20 $(LOG)/1_synth.log; false)
+
+# FLOORPLAN, POWER GRID, SCAN
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/common.tcl $(SDC_FUNC)
+	$(OPENROAD) flow/floorplan.tcl > $(LOG)/2_floorplan.log 2>&1 || (tail -20 $(LOG)/2_floorplan.log; false)
+
+pdn: $(BUILD_DIR)/3_pdn.odb
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl
+	$(OPENROAD) flow/pdn.tcl > $(LOG)/3_pdn.log 2>&1 || (tail -20 $(LOG)/3_pdn.log; false)
+
+scan: $(BUILD_DIR)/4_scan.odb
+
+$(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/3_pdn.odb flow/scan.tcl
+	$(OPENROAD) flow/scan.tcl > $(LOG)/4_scan.log 2>&1 || (tail -20 $(LOG)/4_scan.log; false)
+
+# PLACEMENT
+place: $(BUILD_DIR)/reports/place_timing.txt
+
+$(BUILD_DIR)/5_1_global_place.odb: $(BUILD_DIR)/4_scan.odb flow/global_place.tcl $(SDC_FUNC)
+	$(OPENROAD) flow/global_place.tcl > $(LOG)/5_1_global_place.log 2>&1 || (tail -20 $(LOG)/5_1_global_place.log; false)
+
+$(BUILD_DIR)/5_2_scan_stitch.odb: $(BUILD_DIR)/5_1_global_place.odb flow/scan_stitch.tcl
+	$(OPENROAD) flow/scan_stitch.tcl > $(LOG)/5_2_scan_stitch.log 2>&1 || (tail -20 $(LOG)/5_2_scan_stitch.log; false)
+
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_2_scan_stitch.odb flow/detail_place.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	$(OPENROAD) flow/detail_place.tcl > $(LOG)/5_3_detail_place.log 2>&1 || (tail -20 $(LOG)/5_3_detail_place.log; false)
+
+# The placement picture in runs/ is generated from the placed DEF.
+picture: runs/place.png
+
+runs/place.png: $(BUILD_DIR)/5_place.odb flow/picture.tcl flow/picture.py
+	$(OPENROAD) flow/picture.tcl > $(LOG)/picture.log 2>&1 || (tail -20 $(LOG)/picture.log; false)
+	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/place_shapes.txt $@
+
+$(BUILD_DIR)/reports/place_timing.txt: $(BUILD_DIR)/5_place.odb flow/place_report.tcl
+	$(OPENROAD) flow/place_report.tcl > $(LOG)/5_4_place_report.log 2>&1 || (tail -20 $(LOG)/5_4_place_report.log; false)
+
+# CHECKS
+early: $(BUILD_DIR)/5_place.odb
+	signoff run signoff/hxe.toml --early $(BUILD_DIR)/5_place.odb
+
+floorcheck: $(BUILD_DIR)/5_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a placed design with a turned macro, a pin on the wrong edge and a broken chain.
+floorcheck-bad: $(BUILD_DIR)/5_place.odb
+	$(OPENROAD) tests/cases/floorplan_bad.tcl > $(LOG)/floorplan_bad.log 2>&1
+	! CHECK_DB=$(BUILD_DIR)/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+include model/model.mk
+include tb/bench.mk
+include ci.mk

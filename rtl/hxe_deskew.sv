@@ -27,6 +27,8 @@ module hxe_deskew (
   logic [3:0]  odd_start;
   logic [2:0]  odd_count;
 
+  logic [3:0]  even_filled;                // entries below the count
+  logic [3:0]  odd_filled;
   logic        running;
   logic        even_ready;
   logic        odd_ready;
@@ -37,6 +39,10 @@ module hxe_deskew (
   logic        odd_drop;
   logic        even_pop;
   logic        odd_pop;
+  logic        even_holds_start;
+  logic        odd_holds_start;
+  logic        even_write;
+  logic        odd_write;
   logic        even_overflow;
   logic        odd_overflow;
   logic [2:0]  even_write_index;
@@ -54,14 +60,28 @@ module hxe_deskew (
   assign pair_word        = {even_data[0], odd_data[0]};
   assign pair_frame_start = even_start[0];
 
-  // While searching, each queue drops words until its head starts a frame.
-  assign even_drop = !aligned && even_ready && !even_start[0];
-  assign odd_drop  = !aligned && odd_ready && !odd_start[0];
+  // SEARCH
+  // While searching, each queue drops words until its head starts a frame,
+  // and takes no new word until it holds a frame start, so that a start
+  // reaches the head at once instead of queueing behind old words. A start
+  // at the head of a full queue is dropped too: the other lane has no start
+  // within three words of it, and it would otherwise pair with a later frame.
+  assign even_filled = {even_count > 3'd3, even_count > 3'd2, even_count > 3'd1, even_count > 3'd0};
+  assign odd_filled  = {odd_count > 3'd3, odd_count > 3'd2, odd_count > 3'd1, odd_count > 3'd0};
+
+  assign even_holds_start = |(even_start & even_filled);
+  assign odd_holds_start  = |(odd_start & odd_filled);
+
+  assign even_drop = !aligned && even_ready && (!even_start[0] || (even_valid && even_count == 3'd4));
+  assign odd_drop  = !aligned && odd_ready && (!odd_start[0] || (odd_valid && odd_count == 3'd4));
   assign even_pop  = pair_valid || even_drop;
   assign odd_pop   = pair_valid || odd_drop;
 
-  assign even_overflow = even_valid && !even_pop && (even_count == 3'd4);
-  assign odd_overflow  = odd_valid && !odd_pop && (odd_count == 3'd4);
+  assign even_write = even_valid && (aligned || even_holds_start || even_frame_start);
+  assign odd_write  = odd_valid && (aligned || odd_holds_start || odd_frame_start);
+
+  assign even_overflow = even_write && !even_pop && (even_count == 3'd4);
+  assign odd_overflow  = odd_write && !odd_pop && (odd_count == 3'd4);
 
   assign even_write_index = even_count - {2'b00, even_pop};
   assign odd_write_index  = odd_count - {2'b00, odd_pop};
@@ -88,21 +108,21 @@ module hxe_deskew (
     end
     else begin
       if (!even_overflow)
-        even_count <= even_count + {2'b00, even_valid} - {2'b00, even_pop};
+        even_count <= even_count + {2'b00, even_write} - {2'b00, even_pop};
       if (!odd_overflow)
-        odd_count <= odd_count + {2'b00, odd_valid} - {2'b00, odd_pop};
+        odd_count <= odd_count + {2'b00, odd_write} - {2'b00, odd_pop};
     end
   end
 
   // QUEUE ENTRIES
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 4; entry++) begin
-      if (even_valid && (even_write_index == 3'(entry)))
+      if (even_write && (even_write_index == 3'(entry)))
         even_data[entry] <= even_word;
       else if (even_pop && entry < 3)
         even_data[entry] <= even_data[(entry + 1) % 4];
 
-      if (odd_valid && (odd_write_index == 3'(entry)))
+      if (odd_write && (odd_write_index == 3'(entry)))
         odd_data[entry] <= odd_word;
       else if (odd_pop && entry < 3)
         odd_data[entry] <= odd_data[(entry + 1) % 4];
@@ -117,12 +137,12 @@ module hxe_deskew (
     end
     else begin
       for (int entry = 0; entry < 4; entry++) begin
-        if (even_valid && (even_write_index == 3'(entry)))
+        if (even_write && (even_write_index == 3'(entry)))
           even_start[entry] <= even_frame_start;
         else if (even_pop && entry < 3)
           even_start[entry] <= even_start[(entry + 1) % 4];
 
-        if (odd_valid && (odd_write_index == 3'(entry)))
+        if (odd_write && (odd_write_index == 3'(entry)))
           odd_start[entry] <= odd_frame_start;
         else if (odd_pop && entry < 3)
           odd_start[entry] <= odd_start[(entry + 1) % 4];

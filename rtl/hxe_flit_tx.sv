@@ -79,6 +79,9 @@ module hxe_flit_tx (
   localparam logic [1791:0] FLIT_MATRIX  = crc_matrix();   // 112 bits a row
   localparam logic [15:0]   CRC_CONSTANT = crc_serial(16'hFFFF, 112'd0);
 
+  localparam logic [111:0]  INIT_BODY    = {TYPE_CONTROL, 14'd0, CODE_INIT, 88'd0};
+  localparam logic [127:0]  INIT_FLIT    = {INIT_BODY, crc_serial(16'hFFFF, INIT_BODY)};
+
   // SLOT TIMING
   // A slot's flit is chosen five cycles before its first word leaves, which
   // covers the store read, the payload CRC and the header CRC.
@@ -466,9 +469,11 @@ module hxe_flit_tx (
                                 ^ (^({flit_header, 96'd0} & FLIT_MATRIX[112 * remainder_bit +: 112]));
   end
 
+  // The first slot after reset was decided before the reset ended, so it
+  // carries a fixed INIT, which is what a Down end that has heard nothing sends.
   always_ff @(posedge clk) begin
     if (slot_load)
-      flit_words <= flit_ready ? {flit_header, flit_payload, flit_crc} : 128'd0;
+      flit_words <= flit_ready ? {flit_header, flit_payload, flit_crc} : INIT_FLIT;
     else
       flit_words <= {flit_words[95:0], 32'd0};
   end

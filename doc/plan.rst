@@ -737,3 +737,55 @@ The eight Gray buses carry 40 bits in all. Their delay is counted from the launc
 pin, and their spread also counts the launch and capture clock arrivals. Two trees with 80 ps of skew
 each would use up the 150 ps alone, so each bus's five launch flops share one leaf buffer and its five
 capture flops another, with at most 15 ps of arrival spread on each side.
+
+Floorplan
+---------
+
+The block is flat. Data enters from the lanes on the west and from memory on the east, and leaves on
+both edges, so the units are placed from west to east in the order of the receive flow, with the
+transmit flow running the other way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, west to east
+     - Contents
+   * - lane band
+     - four lane fences at the west edge, lanes 0 and 1 in the north half and lanes 2 and 3 in the
+       south half, each beside its pins
+   * - link band
+     - flit receive and transmit of each link in its half
+   * - macro band
+     - replay 0 against the north edge and replay 1 against the south edge, pins facing west; three
+       halo columns, each with link 0's macro north of link 1's, and the corner column, pins facing
+       east
+   * - east band
+     - gather and rounding, reconstruction and its multipliers, corner ordering, and the stream port
+       registers beside their pins
+
+The register port sits at the middle of the north edge, and ``core_clk``, the resets and the scan
+ports at the middle of the south edge.
+
+The core is sized from the first synthesis. At 52% starting utilization (cells and macros over the
+core), 8,119 um2 of cells and 8,106 um2 of macros give a core of 31,243 um2. With the 1.4 to 1
+outline and a margin of 2.16 um (a whole number of rows and of M4 tracks) the die is 214.3 x 153.1 um
+and the core 210.0 x 148.8 um. The figures come from the run recorded in the runs folder as the full
+design placed.
+
+Signals are routed on M1 to M7. A third of the M7 tracks is kept free for node buses crossing the
+block, as evenly spaced vertical corridors. M8 and M9 carry only the power grid, and the M9 straps are
+the block's supply pins. Static drop is at most 3% on each rail, counting 4 mW for each 256x128
+macro, 2.5 mW for each 256x64 and 1.5 mW for each 128x64.
+
+Clocking
+--------
+
+The core tree starts at the south pin, with the SRAM clock pins on the register tree. Each lane has a
+small tree inside its fence. Every tree's insertion delay is at most 350 ps and its skew at most
+80 ps. The core port registers at the east and west edges are held within 25 ps of their mean
+arrival at SS and FF, since sign-off counts port budgets from that mean and allows 30 ps at most.
+The Gray buses are balanced as given under Clock domain crossings. Flops and clock buffers are LVT,
+and SLVT is kept to at most 35% of the cells.
+
+Timing is set up at SS (0.63 V, 100 C) with 5% OCV (10% on the typical-only SRAM views) and 30 ps of
+setup uncertainty (150 ps on ``cfg_clk``), and hold at SS and FF with 8 ps.

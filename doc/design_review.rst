@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and were given only the
+requirements and the plan. Each reader worked concrete cases through it and reported only faults
+shown by a failing case. A second reading of the plan added cases R1 to R6, writing the
+specification added S1 to S4, and the protocol models found M1 to M4. The specification holds the fix of every entry. The last column names
+the test or run that covers the entry, and says so where none has run yet.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A reset of one domain alone puts the link ends out of step. With lane 1 reset while the
+       receiver expects link 58, its sequence and acknowledgement return to reset values, and the far
+       end takes the reset acknowledgement as valid and frees 70 links that never arrived. A core reset
+       alone does the same the other way.
+     - serious
+     - A lane reset only drops lock and keeps the link state. A core reset at either end starts link
+       initialisation (INIT, INIT acknowledge), acknowledgements are ignored until it completes, then
+       both directions restart from sequence 0.
+     - message model (resets at both ends); bench runs ``core_reset``, ``lane_reset`` and ``far_reset``
+   * - DR2
+     - A NAK on every sequence error livelocks go-back-N. Flit 40A is corrupted, the 20 flits in
+       flight each send a NAK, each restarts the replay, and each replayed 40A after the first is out
+       of sequence again.
+     - serious
+     - One NAK per error, then silent discard until the expected link arrives. The sender ignores a
+       NAK for the replay already running, and the replay timer covers a lost NAK.
+     - message model (no livelock, no loss); bench runs ``errors`` and ``model_link``
+   * - DR3
+     - Reads outstanding at a core reset come back as data for new requests, and a synchronous reset
+       leaves ``axi_arvalid`` high until the next edge, so a transfer can complete in reset.
+     - serious
+     - ``core_rst_n`` is the AXI port's ARESETn. Handshake outputs are gated by the synchronized reset
+       and fall at the edge at which the domain enters reset (see R6).
+     - bench run ``core_reset`` (core reset with reads outstanding) and the port assertions of every run
+   * - DR4
+     - The elastic buffer does not settle at fill 8. Each side sees the other's pointer 2 to 3 cycles
+       late, so uncorrected thresholds make the fill dither at 5 to 6, one or two words from underflow.
+     - serious
+     - Both skip decisions use thresholds corrected for the synchronizer lag (drop at ``fill_w >= 11``,
+       hold at ``fill_r <= 5``, start at ``fill_r >= 6``), so the true fill stays between 7 and 9.
+     - bench runs ``workload`` (+100 ppm) and ``ppm_slow`` (-100 ppm) read ``LANE_FILL``; the latency script at a true fill of 8 has not been written yet
+   * - DR5
+     - No flow control. ``corner_ready`` low for 600 cycles brings about 150 edge links to a 128-entry
+       store, and ``staple_ready`` low past about 2,050 cycles overruns the halo.
+     - serious
+     - An acknowledgement means stored. A link whose slot or entry is taken is discarded without
+       acknowledgement, and the sender's window and replay timer throttle it.
+     - message model (full stores); bench run ``stall``
+   * - DR6
+     - One R channel serves both links. When link 0's window fills, its next beat cannot be taken and
+       link 1's beats behind it block too.
+     - serious
+     - The gather writes rounded links straight into the replay store and reads only against a
+       reserved entry, so ``axi_rready`` never falls because of a link's window.
+     - bench run ``withhold``
+   * - DR7
+     - Two replay macros of 84 um do not fit one column of a 146 um core.
+     - serious
+     - Replay 0 and replay 1 in separate columns against the north and south edges.
+     - floorplan run and ``scripts/check_floorplan.py``
+   * - DR8
+     - An 80 ps core skew fails the port-register window: with 1,065 east registers at A and 64
+       ``txd`` registers at A - 80 ps, the ``txd`` registers sit 75 ps from the mean against 30 ps.
+     - serious
+     - Core port registers are held within 25 ps of their mean at SS and FF.
+     - clock tree report and sign-off clocks check (not yet run)
+   * - DR9
+     - The Gray spread bound of 150 ps is used up by skew alone: 80 ps across the launch flops of a
+       bus plus 80 ps across its capture flops.
+     - serious
+     - Each bus's launch flops share one leaf buffer and its capture flops another, within 15 ps.
+     - Gray bus report at SS and FF (not yet run)
+   * - DR10
+     - The line cannot carry exactly one link per 8 cycles, because the skip words take one word in
+       1,025.
+     - serious
+     - The rate is stated as 8 cycles a link with skips and 100 ppm, 8.009 at most, limit 8.01.
+     - bench run ``workload`` (``FIGURE link_cycles``)
+   * - R1
+     - Link 0 has 64 reads outstanding and the interconnect returns all 64 beats back to back. That
+       needs 128 writes and 16 transmit reads in 64 cycles of one single-port store while
+       ``axi_rready`` stays high, so about 40 links are lost and stale entries are sent with a good CRC.
+     - serious
+     - A 4-entry beat buffer after rounding and a writer per link that uses the store's free cycles.
+       ``axi_rready`` falls while the buffer is nearly full, and the stall is bounded because the
+       writers always drain.
+     - bench run ``errors`` (bursts of 174 beats after a stall)
+   * - R2
+     - Link initialisation completes without software. Node A starts its exchange, node B has not
+       written its schedule, stores A's links where its reset-value schedule points and acknowledges
+       them, so A frees them and they cannot be replayed.
+     - serious
+     - A receiver is armed by START and disarms at the end of the exchange. While disarmed it refuses
+       data links without acknowledgement.
+     - bench run ``ahead`` (traffic before START)
+   * - R3
+     - After a reset of neighbour P alone, node Q restarts from the first link, stores link 0 again and
+       delivers it as the 41st staple link. A corner position already released is stored again and
+       its entry never empties.
+     - serious
+     - Q keeps ``stored_count`` through a restart of the link and acknowledges resent links below it
+       without storing them, until software starts a new exchange.
+     - message model; bench run ``far_reset``
+   * - R4
+     - Link 1 runs 2,000 cycles ahead while link 0 has lost lock, and fills entries 0 to 31 with
+       release positions 128 to 159. Position 0 then finds entry 0 occupied and is refused forever,
+       and both links and the corner stream hang.
+     - serious
+     - A corner link whose release position is 128 or more beyond the next release is refused
+       without acknowledgement.
+     - corner store model (with and without the rule); bench runs ``ahead`` and ``corner_wrap``
+   * - R5
+     - A neighbour's reset restarts the link while 20 reads of links 300 to 319 are outstanding. The
+       old beats return first and are sent as links 0 to 19 with correct sequence and CRC.
+     - serious
+     - Outstanding reads are counted per link. After a restart the gather discards that many beats
+       before it issues the first new read.
+     - bench run ``far_reset`` (memory latency of 300 to 450 cycles)
+   * - R6
+     - ``core_rst_n`` falls at an arbitrary time and a reset synchronizer that clears asynchronously
+       gates ``staple_valid`` low with no relation to ``core_clk``, inside the staple engine's setup
+       window.
+     - serious
+     - Both edges of every reset are synchronized, and the same registered reset clears the logic and
+       gates the handshake outputs, which therefore change only after a clock edge.
+     - sign-off timing (outputs timed from clocked launches only); bench port assertions in every run
+   * - S1
+     - Sequence numbers are 7 bits. With up to 128 links between the oldest unacknowledged and the
+       last reserved, an acknowledgement of 0 cannot be told from one of 128.
+     - serious
+     - At most 127 links from ``unacked`` to ``reserved``. An acknowledgement outside
+       ``unacked`` to ``sent`` is stale and ignored.
+     - transmit pipeline model
+   * - S2
+     - An end that is Up and receives a stale INIT (sent before the far end heard from it) restarts
+       a link that has just come up, and the two ends can restart each other in turn.
+     - serious
+     - INIT is only sent before hearing from the far end, and an end goes Up only on an INIT
+       acknowledge, so with ordered lanes no INIT can arrive after Up unless the far end was reset.
+     - message model
+   * - S3
+     - A lane reset alone zeroes the write pointer while the core's read pointer stays at, say, 5.
+       The read side computes a fill of 28 and reads stale entries.
+     - serious
+     - Both sides of an elastic buffer are reset by the AND of the lane and core resets, each
+       through its own synchronizer, so both pointers restart together.
+     - bench runs ``lane_reset`` and ``reset_sweep``
+   * - S4
+     - START while links of the previous exchange are still in the window makes the far end place
+       those links at positions of the new exchange.
+     - moderate
+     - START is ignored while a link has unacknowledged links or reads outstanding.
+     - not yet covered by a bench run
+   * - M1
+     - An acknowledgement that arrives during a replay moves ``unacked`` past ``next``. At full size
+       the link then stalls for good: the timer does not run and every flit A is blocked.
+     - serious
+     - An acknowledgement past ``next`` moves ``next`` with it.
+     - message and transmit pipeline models (variant ``link_next`` fails); bench run ``model_link``
+   * - M2
+     - A replay that waits for the link boundary can restart behind ``unacked`` after an
+       acknowledgement arrives in between.
+     - serious
+     - The replay restarts from ``unacked`` as it stands at the boundary.
+     - transmit pipeline model (variant ``pipeline_replay`` fails)
+   * - M3
+     - One lost INIT acknowledge keeps the link Down for good, because the far end is already Up and
+       ignores INIT acknowledges.
+     - serious
+     - A Down end that has answered goes Up on an idle or data flit.
+     - message model; bench run ``model_link`` (lost INIT acknowledges on both sides)
+   * - M4
+     - The acknowledgement field of an INIT acknowledge carries a Down end's stale ``expected`` and
+       frees links that were never received.
+     - serious
+     - INIT flits carry 0 and their field is never used.
+     - message model (variant ``link_control_ack`` fails)

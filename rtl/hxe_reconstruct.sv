@@ -446,11 +446,17 @@ module hxe_reconstruct #(
   logic [ENTRIES-1:0][287:0] entry_data;
   logic [ENTRIES-1:0]        entry_link;
   logic [ENTRIES-1:0]        entry_done;
-  logic                      out_valid;
-  logic                      out_link;
-  logic [287:0]              out_data;
+  logic [1:0]                out_full;
+  logic [1:0]                out_link;
+  logic [1:0][287:0]         out_data;
+  logic                      write_slot;
+  logic                      read_slot;
+  logic                      transfer;
 
-  assign move = entry_done[head] && (!out_valid || staple_ready);
+  // Two output slots, so that no load enable of the 288 data flops waits for
+  // staple_ready, which arrives late in the cycle from the staple engine.
+  assign move     = entry_done[head] && !out_full[write_slot];
+  assign transfer = out_full[read_slot] && staple_ready;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     always_ff @(posedge clk) begin
@@ -467,8 +473,10 @@ module hxe_reconstruct #(
       entry_done <= '0;
       head       <= 2'd0;
       credits    <= 3'(ENTRIES);
-      out_valid  <= 1'b0;
-      out_link   <= 1'b0;
+      out_full   <= '0;
+      out_link   <= '0;
+      write_slot <= 1'b0;
+      read_slot  <= 1'b0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (r2_valid && (r2_entry == 2'(entry)))
@@ -485,22 +493,32 @@ module hxe_reconstruct #(
         credits <= credits - 3'd1;
 
       if (move) begin
-        head      <= head + 2'd1;
-        out_valid <= 1'b1;
-        out_link  <= entry_link[head];
-      end else if (staple_ready) begin
-        out_valid <= 1'b0;
+        head                 <= head + 2'd1;
+        write_slot           <= !write_slot;
+        out_link[write_slot] <= entry_link[head];
+      end
+
+      if (transfer)
+        read_slot <= !read_slot;
+
+      for (int slot = 0; slot < 2; slot++) begin
+        if (move && (write_slot == 1'(slot)))
+          out_full[slot] <= 1'b1;
+        else if (transfer && (read_slot == 1'(slot)))
+          out_full[slot] <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move)
-      out_data <= entry_data[head];
+  for (genvar slot = 0; slot < 2; slot++) begin : g_out_slot
+    always_ff @(posedge clk) begin
+      if (move && (write_slot == 1'(slot)))
+        out_data[slot] <= entry_data[head];
+    end
   end
 
-  assign staple_valid = out_valid && rst_n;
-  assign staple_link  = out_link;
-  assign staple_data  = out_data;
+  assign staple_valid = out_full[read_slot] && rst_n;
+  assign staple_link  = out_link[read_slot];
+  assign staple_data  = out_data[read_slot];
 
 endmodule

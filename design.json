@@ -105,14 +105,14 @@
     "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=ppm_slow +seed=2",
+      "+test=ppm_slow +seed=2 +link1_ppm=100 +fill_watch=30000",
       "+test=errors +seed=3",
       "+test=stall +seed=4",
       "+test=withhold +seed=5",
       "+test=core_reset +seed=6",
       "+test=lane_reset +seed=7",
       "+test=reset_sweep +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=far_reset +seed=9",
+      "+test=far_reset +seed=9 +odd_delay=1",
       "+test=ahead +seed=10",
       "+test=model_link +seed=11",
       "+test=corner_wrap +seed=12"

@@ -14,14 +14,14 @@ BENCH_RUNS = workload ppm_slow errors stall withhold core_reset lane_reset reset
 
 # Each run has its own seed, so the lanes' clock phases and bit offsets differ from run to run.
 BENCH_ARGS_workload = +seed=1
-BENCH_ARGS_ppm_slow = +seed=2
+BENCH_ARGS_ppm_slow = +seed=2 +link1_ppm=100 +fill_watch=30000
 BENCH_ARGS_errors = +seed=3
 BENCH_ARGS_stall = +seed=4
 BENCH_ARGS_withhold = +seed=5
 BENCH_ARGS_core_reset = +seed=6
 BENCH_ARGS_lane_reset = +seed=7
 BENCH_ARGS_reset_sweep = +seed=8 +verilator+rand+reset+2 +verilator+seed+8
-BENCH_ARGS_far_reset = +seed=9
+BENCH_ARGS_far_reset = +seed=9 +odd_delay=1
 BENCH_ARGS_ahead = +seed=10
 BENCH_ARGS_model_link = +seed=11
 BENCH_ARGS_corner_wrap = +seed=12

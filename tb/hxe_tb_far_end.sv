@@ -33,6 +33,7 @@ module hxe_tb_far_end
   int  replay_timeout;
   int  line_delay;        // core cycles from near end txd to this receiver
   bit  refuse;            // withhold acknowledgements by refusing every link
+  int  refuse_at;         // start refusing at this link position, -1 for never
   bit  pause;             // send no new data
   bit  corrupt_init_acks;     // this end's INIT acknowledges until it goes up
   bit  corrupt_near_init_acks; // the near end's INIT acknowledges until this end goes up
@@ -89,6 +90,7 @@ module hxe_tb_far_end
   int    replays;
   int    refused;
   int    duplicates;
+  int    window_peak;     // furthest data A ahead of expected while refusing, -1 when not watched
   int    stored_total;
   int    errors;
   real   store_time[LINKS_PER_SIDE];
@@ -172,6 +174,7 @@ module hxe_tb_far_end
     replay_timeout = 400;
     line_delay = 6;
     refuse = 0;
+    refuse_at = -1;
     pause = 0;
     corrupt_init_acks = 0;
     corrupt_near_init_acks = 0;
@@ -185,6 +188,7 @@ module hxe_tb_far_end
     replays = 0;
     refused = 0;
     duplicates = 0;
+    window_peak = -1;
     stored_total = 0;
     errors = 0;
     recovery_count = 0;
@@ -424,6 +428,9 @@ module hxe_tb_far_end
     link = payload_link(held_payload, payload_b);
     held_valid = 0;
 
+    if (position == refuse_at)
+      refuse = 1;
+
     if (position < stored_count) begin
       duplicates++;
     end
@@ -555,6 +562,13 @@ module hxe_tb_far_end
     if (!up)
       return;
     events.push_back('{EVENT_ACK, checked[118:112]});
+
+    if (kind == FLIT_DATA_A && refuse && window_peak >= 0) begin
+      int distance;
+      distance = (int'(sequence_number) - expected) & 127;
+      if (distance > window_peak)
+        window_peak = distance;
+    end
 
     if (kind == FLIT_DATA_A && sequence_number == expected[6:0]) begin
       held_valid = 1;

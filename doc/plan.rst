@@ -380,8 +380,10 @@ frame start. While searching, a queue takes no new word once it holds a frame st
 head of a queue that would overflow is dropped, because the other lane then has no frame start within
 three words of it. When both heads are frame starts the link is aligned, and from then on a pair
 (even word, odd word) leaves whenever both queues hold a word. Four pairs make a flit, counted from the
-frame start. The link falls back to alignment if a queue would overflow or if one head is a frame
-start and the other is not. The queues absorb up to three words of skew between a link's lanes.
+frame start. The link falls back to alignment if one head is a frame start and the other is not,
+or if a queue would overflow. An overflow loses the word that did not fit, so both queues are then
+emptied and the search waits for the next frame start. The queues absorb up to three words of skew
+between a link's lanes.
 
 Checks and the receive rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

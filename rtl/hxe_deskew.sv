@@ -106,11 +106,15 @@ module hxe_deskew (
       even_count <= 3'd0;
       odd_count  <= 3'd0;
     end
+    else if (even_overflow || odd_overflow) begin
+      // The word that did not fit is lost, so what is left in either queue no longer pairs.
+      // Both queues empty and the search starts again at the next frame start.
+      even_count <= 3'd0;
+      odd_count  <= 3'd0;
+    end
     else begin
-      if (!even_overflow)
-        even_count <= even_count + {2'b00, even_write} - {2'b00, even_pop};
-      if (!odd_overflow)
-        odd_count <= odd_count + {2'b00, odd_write} - {2'b00, odd_pop};
+      even_count <= even_count + {2'b00, even_write} - {2'b00, even_pop};
+      odd_count  <= odd_count + {2'b00, odd_write} - {2'b00, odd_pop};
     end
   end
 

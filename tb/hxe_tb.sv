@@ -45,6 +45,7 @@ module hxe_tb;
   logic [15:0]  far_odd[2];
 
   // RUN SETTINGS
+  localparam real LANE_DRIFT = 600.0e-6;  // relative lane drift in the deskew test
   string  test;
   int     seed;
   int     lane_ppm;
@@ -312,20 +313,51 @@ module hxe_tb;
 
   // PROGRAMMING AND START
   task automatic program_schedule();
-    static logic [31:0] field_mask[11] = '{32'hFFFF_FFC0, 32'h0000_00FF, 32'hFFFF_FFC0, 32'h0000_0FFF,
-                                           32'hFFFF_FFC0, 32'h0000_0FFF, 32'h0000_0FFF, 32'h0000_0FFF,
-                                           32'h0000_0FFF, 32'h0000_0FFF, 32'h0000_0FFF};
     for (int link = 0; link < 2; link++)
       for (int index = 0; index < 11; index++)
         register_write(REG_LINK_BASE + 8'(16 * link + index), profile_word(16 * link + index));
     register_write(REG_CORNER_COUNT, profile_word(12));
     register_write(REG_REPLAY_TIMEOUT, replay_timeout);
+    check_schedule();
+  endtask
+
+  task automatic check_schedule();
+    static logic [31:0] field_mask[11] = '{32'hFFFF_FFC0, 32'h0000_00FF, 32'hFFFF_FFC0, 32'h0000_0FFF,
+                                           32'hFFFF_FFC0, 32'h0000_0FFF, 32'h0000_0FFF, 32'h0000_0FFF,
+                                           32'h0000_0FFF, 32'h0000_0FFF, 32'h0000_0FFF};
     for (int link = 0; link < 2; link++)
       for (int index = 0; index < 11; index++)
         register_expect(REG_LINK_BASE + 8'(16 * link + index), profile_word(16 * link + index) & field_mask[index],
                         $sformatf("link %0d schedule word %0d", link, index));
     register_expect(REG_CORNER_COUNT, profile_word(12) & 32'hFFF, "CORNER_COUNT");
     register_expect(REG_REPLAY_TIMEOUT, replay_timeout, "REPLAY_TIMEOUT");
+  endtask
+
+  // REGISTER MAP
+  function automatic bit register_used(input int address);
+    return address <= 6 || (address >= 16 && address < 48 && address % 16 <= 12);
+  endfunction
+
+  // Every unused register and the read-only ID, STATUS and LANE_FILL take a write of all ones, which
+  // must change no schedule register and start nothing. Every unused register then reads zero.
+  task automatic check_register_map();
+    logic [31:0] status;
+    int unused;
+    unused = 0;
+    for (int address = 0; address < 256; address++)
+      if (!register_used(address) || address == REG_ID || address == REG_STATUS || address == REG_LANE_FILL)
+        register_write(8'(address), 32'hFFFF_FFFF);
+    register_read(REG_STATUS, status);
+    if (status[16:15] != 2'b00)
+      fail($sformatf("STATUS %h: a write to an unused register started an exchange", status));
+    for (int address = 0; address < 256; address++)
+      if (!register_used(address)) begin
+        register_expect(8'(address), 32'h0, "unused register");
+        unused++;
+      end
+    register_expect(REG_ID, BLOCK_ID, "ID after a write");
+    check_schedule();
+    $display("%s: %0d unused registers written and read as zero at %0t", test, unused, $realtime);
   endtask
 
   task automatic configure_far_ends();
@@ -632,6 +664,7 @@ module hxe_tb;
     $display("%s: staple %0d, corner %0d transfers, %0d staple cycles held by ready; far ends stored %0d and %0d",
              test, u_streams.staple_transfers, u_streams.corner_transfers, u_streams.staple_stalls,
              u_far0.stored_total, u_far1.stored_total);
+    $display("%s: finished at %0t", test, $realtime);
     if (count == 0)
       $display("BENCH PASS");
     else
@@ -1046,6 +1079,10 @@ module hxe_tb;
     logic [31:0] result;
     bit done;
     staple_ready_percent = 90;
+
+    // Link 0's lines are six words longer, so that lane 1 can drift ahead of lane 0 at the end.
+    u_channel0.configure(u_channel0.offset, u_channel0.delay + 6, seed);
+    u_channel1.configure(u_channel1.offset, u_channel1.delay + 6, seed + 1);
     open_exchange(1);
     while (u_streams.staple_next[0] < 30 && $realtime < 20000)
       core_cycles(10);
@@ -1084,6 +1121,94 @@ module hxe_tb;
     check_crc_errors = 0;
     check_errors_register(0);
     check_link_counters();
+    drift_past_deskew();
+  endtask
+
+  // LANE DRIFT PAST THE DESKEW RANGE
+  // Lane 1 drifts ahead of lane 0 and lane 3 behind lane 2 by one word in about 1,700 until the
+  // link falls back to alignment, and then drifts back by as much, so that it aligns again. The
+  // elastic buffers follow a drift of up to one word a frame with their skip corrections, so every
+  // lane stays locked and running. A fall back loses only the flit being assembled, so no flit
+  // fails its CRC.
+  task automatic drift_past_deskew();
+    static int lanes[2] = '{1, 3};
+    real out_factor[2];
+    real nominal[2];
+    real started;
+    real deadline;
+    real fall_time[2];
+    real back_end[2];
+    int stage[2];
+    bit lane_stopped;
+    bit link_down;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] crc_before[2];
+
+    register_write(REG_ERRORS, 32'h78);
+    for (int link = 0; link < 2; link++)
+      register_read(REG_LINK_BASE + 8'(16 * link) + REG_CRC_ERRORS, crc_before[link]);
+    register_read(REG_STATUS, status);
+    if (status[7:2] != 6'h3F)
+      fail($sformatf("STATUS %h before the drift: links not aligned or lanes not running", status));
+
+    out_factor = '{1.0 - LANE_DRIFT, 1.0 + LANE_DRIFT};
+    started = $realtime;
+    for (int link = 0; link < 2; link++) begin
+      nominal[link] = lane_period[lanes[link]];
+      lane_period[lanes[link]] = nominal[link] * out_factor[link];
+      stage[link] = 0;
+    end
+    lane_stopped = 0;
+    link_down = 0;
+    deadline = started + 30000;
+    while (!(stage[0] == 2 && stage[1] == 2 && status[7:6] == 2'b11) && $realtime < deadline) begin
+      register_read(REG_STATUS, status);
+      if (status[5:2] != 4'hF && !lane_stopped) begin
+        fail($sformatf("STATUS %h: a lane stopped running during the drift", status));
+        lane_stopped = 1;
+      end
+      if (status[1:0] != 2'b11 && !link_down) begin
+        fail($sformatf("STATUS %h: a link went down during the drift", status));
+        link_down = 1;
+      end
+      for (int link = 0; link < 2; link++) begin
+        if (stage[link] == 0 && !status[6 + link]) begin
+          fall_time[link] = $realtime;
+          back_end[link] = $realtime + ($realtime - started);
+          lane_period[lanes[link]] = nominal[link] * out_factor[1 - link];
+          stage[link] = 1;
+        end
+        else if (stage[link] == 1 && $realtime >= back_end[link]) begin
+          lane_period[lanes[link]] = nominal[link];
+          stage[link] = 2;
+        end
+      end
+    end
+    for (int link = 0; link < 2; link++)
+      lane_period[lanes[link]] = nominal[link];
+
+    $display("%s: line delays %0d and %0d words on link 0, %0d and %0d on link 1", test, u_channel0.delay,
+             u_channel1.delay, u_channel2.delay, u_channel3.delay);
+    for (int link = 0; link < 2; link++)
+      if (stage[link] == 0)
+        fail($sformatf("link %0d stayed aligned through the drift", link));
+      else
+        $display("%s: link %0d fell back to alignment at %0t, after %0.1f words of drift", test, link,
+                 fall_time[link], (fall_time[link] - started) * LANE_DRIFT / nominal[link]);
+    if (status[7:6] != 2'b11)
+      fail($sformatf("STATUS %h: links not aligned again after the drift", status));
+    else
+      $display("%s: both links aligned again at %0t", test, $realtime);
+
+    register_read(REG_ERRORS, value);
+    if (value[6:3] != 0)
+      fail($sformatf("ERRORS %h: a lane lost lock during the drift", value));
+    for (int link = 0; link < 2; link++) begin
+      register_read(REG_LINK_BASE + 8'(16 * link) + REG_CRC_ERRORS, value);
+      if (value != crc_before[link])
+        fail($sformatf("link %0d CRC_ERRORS went from %0d to %0d during the drift", link, crc_before[link], value));
+    end
   endtask
 
   // MINIMUM RESETS ACROSS A REGISTER TRANSFER
@@ -1155,6 +1280,7 @@ module hxe_tb;
     // A short exchange afterwards shows that links, lanes and the register file work again.
     configure_far_ends();
     program_schedule();
+    check_register_map();
     start_exchange();
     wait_complete(30000);
     check_status_done();

@@ -41,7 +41,8 @@ module hxe_tb_lane_channel (
     words.push_back(source_word);
 
   // POP ON THE LANE CLOCK
-  // The two clocks of a link have one frequency, so the queue only moves by one word of phase.
+  // The two clocks of a link have one frequency, so the queue moves only by one word of phase, or by
+  // the drift that a run sets between them.
   always @(posedge lane_clk) begin
     logic [31:0] pair;
     previous = current;

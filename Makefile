@@ -13,8 +13,8 @@ YOSYS = yosys
 OPENROAD = openroad -no_init -no_splash -exit -threads 8
 LOG = $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan pdn scan place picture early floorcheck floorcheck-bad clean
-all: place
+.PHONY: all synth floorplan pdn scan place cts global-route route picture early floorcheck floorcheck-bad clean
+all: route
 
 # SYNTHESIS
 synth: $(BUILD_DIR)/1_synth.v
@@ -50,6 +50,23 @@ $(BUILD_DIR)/5_2_scan_stitch.odb: $(BUILD_DIR)/5_1_global_place.odb flow/scan_st
 
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_2_scan_stitch.odb flow/detail_place.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	$(OPENROAD) flow/detail_place.tcl > $(LOG)/5_3_detail_place.log 2>&1 || (tail -20 $(LOG)/5_3_detail_place.log; false)
+
+# CLOCK TREES
+cts: $(BUILD_DIR)/6_1_cts.odb
+
+$(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/fence.tcl $(SDC_FUNC)
+	$(OPENROAD) flow/cts.tcl > $(LOG)/6_1_cts.log 2>&1 || (tail -20 $(LOG)/6_1_cts.log; false)
+
+# ROUTING
+global-route: $(BUILD_DIR)/6_2_global_route.odb
+
+$(BUILD_DIR)/6_2_global_route.odb: $(BUILD_DIR)/6_1_cts.odb flow/global_route.tcl flow/fence.tcl $(SDC_FUNC)
+	$(OPENROAD) flow/global_route.tcl > $(LOG)/6_2_global_route.log 2>&1 || (tail -20 $(LOG)/6_2_global_route.log; false)
+
+route: $(BUILD_DIR)/6_final.odb
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_2_global_route.odb flow/detail_route.tcl
+	$(OPENROAD) flow/detail_route.tcl > $(LOG)/6_3_route.log 2>&1 || (tail -20 $(LOG)/6_3_route.log; false)
 
 # The placement picture in runs/ is generated from the placed DEF.
 picture: runs/place.png

@@ -7,7 +7,7 @@ model-selftest:
 
 # SIGNOFF OPEN (exit 0) is accepted here: every miss stands in signoff/pending.
 signoff-ci:
-	signoff run signoff/hxe.toml --only lock,design,bench,mutants
+	signoff run signoff/hxe.toml --only lock,design,bench,mutants,coverage
 
 ci:
 	bash .ci/run

@@ -264,6 +264,11 @@ set_io_pin_constraint -region top:[format %.3f [lindex $middle 0]]-[format %.3f 
 set_io_pin_constraint -region bottom:[format %.3f [lindex $middle 0]]-[format %.3f [lindex $middle 1]] \
   -pin_names [pin_names {core_* scan_*}]
 
+# The core clock pin sits on the M5 track nearest the middle of the south edge, straight below the root of
+# its tree, so that the port drives the shortest wire to the first buffer.
+set m5_track [expr {0.012 + round(($die_width / 2 - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name core_clk -layer M5 -location [list $m5_track 0.042] -pin_size {0.024 0.084}
+
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 4 -min_distance 1 -min_distance_in_tracks
 
 # M7 CORRIDORS

@@ -1,0 +1,201 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/fence.tcl
+
+read_db $build/5_place.odb
+read_libraries
+read_constraints $::env(SDC_FUNC)
+set_dont_use_cells
+set_parasitics
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set before [instance_names]
+
+# SRAM CLOCK PINS
+# The SRAM clock pins leave the core clock net while the tree is built and join register leaves afterwards.
+# Otherwise the tree builder balances the macros on a branch of their own, well ahead of the flops that they talk to.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  lappend sram_clock_pins $iterm
+  $iterm disconnect
+}
+
+# CLOCK TREES
+# Dummy loads are left out: the tree builder finds no layout for its dummy inverter (CTS-0118).
+# SLVT buffers keep insertion delay, and with it the OCV share of every path, low. The ICGs stay LVT.
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -root_buf BUFx12_ASAP7_75t_SL \
+  -sink_clustering_enable \
+  -apply_ndr none \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# Clock nets are traced from a port through buffers and clock gates. A leaf net drives a register clock pin.
+proc clock_leaf_nets {port} {
+  set block [ord::get_db_block]
+  set pending [list [[$block findBTerm $port] getNet]]
+  set leaves {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+# Each SRAM clock pin gets a leaf buffer of its own beside the pin, driven from the net above the nearest
+# ungated leaf of the core tree, so that it is clocked at the same depth as the registers around it.
+set core_leaves {}
+foreach net [clock_leaf_nets core_clk] {
+  set driver [driver_location $net]
+  if {[llength $driver]} {
+    lappend core_leaves [list $net {*}$driver]
+  }
+}
+foreach iterm $sram_clock_pins {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  foreach leaf $core_leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_driver ""
+  foreach candidate [$best getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set leaf_driver [$candidate getInst]
+    }
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set macro [$iterm getInst]
+  set name [string map {. _} [$macro getName]]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  # The buffer starts just outside the macro's halo on the pin side and is legalized with the repair cells.
+  set macro_box [$macro getBBox]
+  set outside [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -3000 : 3000}]
+  $buffer setLocation [expr {$pin_x + $outside}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "SRAM clock [$macro getName] on [$buffer getName], fed from [$parent getName]"
+}
+
+# GRAY POINTER LEAVES
+# The five launch flops of each Gray pointer, and its five first synchronizer stages, share one leaf net, so
+# that clock skew adds nothing to the spread of the bus (DR9).
+proc share_leaf {pattern} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend flops $inst
+    }
+  }
+  if {[llength $flops] != 5} {
+    utl::error FLW 30 "expected 5 flops for $pattern, found [llength $flops]"
+  }
+  set counts {}
+  foreach inst $flops {
+    dict incr counts [[[$inst findITerm CLK] getNet] getName]
+  }
+  set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set leaf [[ord::get_db_block] findNet $leaf_name]
+  set moved 0
+  foreach inst $flops {
+    set iterm [$inst findITerm CLK]
+    if {[[$iterm getNet] getName] ne $leaf_name} {
+      $iterm disconnect
+      $iterm connect $leaf
+      incr moved
+    }
+  }
+  puts "Gray leaf $pattern: $leaf_name, $moved flops moved onto it"
+}
+
+foreach lane {0 1 2 3} {
+  foreach bus {write_gray u_write_gray_sync.stage1 read_gray u_read_gray_sync.stage1} {
+    share_leaf [format {^u_lane_rx%d\.%s\\?\[\d\\?\]$} $lane [string map {. \\.} $bus]]
+  }
+}
+
+puts "Cells joined to lane fences after the tree: [join_fences $before]"
+detailed_placement
+check_placement -verbose
+
+# TIMING REPAIR AFTER THE TREE
+# The constraints are read again with propagated clocks, so port delays count from the mean arrival at the port registers.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+# The scan enable is left free during repair, so the shift paths from each scan flop to the next get hold repair as well.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# The scan enable reaches every scan flop. Held constant by case analysis during placement, it was never buffered.
+set before [instance_names]
+repair_design
+puts "Cells joined to lane fences after design repair: [join_fences $before]"
+estimate_parasitics -placement
+
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set before [instance_names]
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+puts "Cells joined to lane fences after repair: [join_fences $before]"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/cts_hold.txt
+
+write_db $build/6_1_cts.odb

@@ -33,6 +33,14 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
+# CORE CLOCK PORT BUFFER
+# A buffer at the pin drives the long wire up to the root of the tree, so the port's own driver sees a short net.
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -net core_clk -buffer_cell BUFx12_ASAP7_75t_SL \
+  -location [list [expr {double([$pin_box xMin]) / $dbu}] 3.0] \
+  -buffer_name clkbuf_port_core_clk -net_name clknet_port_core_clk
+
 # Clock nets are traced from a port through buffers and clock gates. A leaf net drives a register clock pin.
 proc clock_leaf_nets {port} {
   set block [ord::get_db_block]

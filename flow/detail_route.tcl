@@ -5,7 +5,9 @@ read_libraries
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
+# The router leaves nothing but markers it cannot clear after about five rounds, so twenty rounds bound the run.
 detailed_route \
+  -droute_end_iter 20 \
   -output_drc $reports/route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/timing_summary.tcl
 
 read_db $build/5_place.odb
 read_libraries
@@ -9,39 +10,7 @@ set_parasitics
 # Setup at the slow corner and hold at both, each clock's paths with OCV and uncertainty from the constraints.
 estimate_parasitics -placement
 set report $reports/place_timing.txt
-proc slack_summary {delay corner} {
-  set summary {}
-  utl::redirectStringBegin
-  report_checks -path_delay $delay -corner $corner -group_path_count 100000 -endpoint_path_count 1 -format end -digits 1
-  set text [utl::redirectStringEnd]
-  set group ""
-  foreach line [split $text "\n"] {
-    if {[regexp {^(?:max_delay/setup|min_delay/hold) group (.+)$} $line -> group]} continue
-    if {$group ne "" && [regexp {^\S+(?: \(\S+\))?\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+) \((?:MET|VIOLATED)\)} $line -> slack]} {
-      if {![dict exists $summary $group]} {
-        dict set summary $group [list $slack 0.0 0]
-      }
-      lassign [dict get $summary $group] worst total count
-      set worst [expr {min($worst, $slack)}]
-      if {$slack < 0} {
-        set total [expr {$total + $slack}]
-        incr count
-      }
-      dict set summary $group [list $worst $total $count]
-    }
-  }
-  return $summary
-}
-
-set file [open $report w]
-foreach {delay corner} {max slow min slow min fast} {
-  puts $file "[string map {max setup min hold} $delay] at $corner: group, WNS ps, TNS ps, failing endpoints"
-  dict for {group values} [slack_summary $delay $corner] {
-    lassign $values worst total count
-    puts $file [format "  %-12s %9.1f %11.1f %7d" $group $worst $total $count]
-  }
-}
-close $file
+write_slack_table $report
 
 tee -file $report -append {report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout slew cap} -digits 1}
 tee -file $report -append {report_checks -path_delay min -corner fast -group_path_count 1 -digits 1}

@@ -7,7 +7,7 @@ stage = "6_final"
 [files]
 synth = "build/hxe/1_synth.v"
 odb = "build/hxe/$stage.odb"
-gds = "build/hxe/6_final.gds"
+gds = "build/hxe/$stage.gds"
 
 [[mode]]
 name = "func"

@@ -12,14 +12,3 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 write_db $build/6_3_route.odb
-
-# FILL
-# Every empty site gets a filler or decap cell, which the DRC deck requires of each row.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-check_placement -verbose
-global_connect
-check_supplies
-
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v

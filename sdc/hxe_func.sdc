@@ -30,7 +30,10 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written without drivers, since write_timing_model adds the clock port's driver to every arc.
+if {![info exists ::hxe_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 

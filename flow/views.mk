@@ -1,0 +1,54 @@
+# HAND-OFF VIEWS
+FINAL_DB ?= $(BUILD_DIR)/6_final.odb
+GDS_FILE ?= $(BUILD_DIR)/6_final.gds
+GDS_DIR ?= $(BUILD_DIR)/gds
+VIEWS_DIR ?= $(BUILD_DIR)/views
+CLOCK_TREE_BUILT ?= 1
+VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads 2
+
+export FINAL_DB GDS_DIR VIEWS_DIR CLOCK_TREE_BUILT
+
+PHYSICAL_VIEWS = $(VIEWS_DIR)/hxe.lef $(VIEWS_DIR)/hxe.v $(VIEWS_DIR)/hxe_slow.spef $(VIEWS_DIR)/hxe_fast.spef
+TIMING_VIEWS = $(VIEWS_DIR)/hxe_slow.lib $(VIEWS_DIR)/hxe_fast.lib
+CONSTRAINT_VIEWS = $(VIEWS_DIR)/hxe_func.sdc $(VIEWS_DIR)/hxe_shift.sdc
+
+.PHONY: gds views views-check views-check-bad
+
+# GDS
+gds: $(GDS_FILE)
+
+$(GDS_FILE): $(FINAL_DB) flow/gds.tcl flow/gds.py
+	mkdir -p $(LOG)
+	$(VIEWS_OPENROAD) flow/gds.tcl > $(LOG)/7_1_gds_def.log 2>&1 || (tail -20 $(LOG)/7_1_gds_def.log; false)
+	$(PYTHON_EXE) flow/gds.py $(GDS_DIR)/hxe.def $@ > $(LOG)/7_2_gds.log 2>&1 || (tail -20 $(LOG)/7_2_gds.log; false)
+
+# VIEWS
+# A failed step removes its outputs, so that no partial view stands as up to date.
+views: $(PHYSICAL_VIEWS) $(TIMING_VIEWS) $(CONSTRAINT_VIEWS)
+
+$(PHYSICAL_VIEWS) &: $(FINAL_DB) flow/views.tcl
+	mkdir -p $(LOG)
+	rm -f $(PHYSICAL_VIEWS)
+	$(VIEWS_OPENROAD) flow/views.tcl > $(LOG)/7_3_views.log 2>&1 || (rm -f $(PHYSICAL_VIEWS); tail -20 $(LOG)/7_3_views.log; false)
+
+$(VIEWS_DIR)/hxe_%.lib: $(VIEWS_DIR)/hxe_%.spef $(FINAL_DB) flow/views_timing.tcl $(SDC_FUNC)
+	mkdir -p $(LOG)
+	rm -f $@
+	VIEW_CORNER=$* $(VIEWS_OPENROAD) flow/views_timing.tcl > $(LOG)/7_4_views_$*.log 2>&1 || (rm -f $@; tail -20 $(LOG)/7_4_views_$*.log; false)
+
+$(VIEWS_DIR)/hxe_%.sdc: sdc/hxe_%.sdc $(VIEWS_DIR)/hxe_slow.spef $(VIEWS_DIR)/hxe_fast.spef $(FINAL_DB) flow/views_sdc.tcl
+	mkdir -p $(LOG)
+	rm -f $@
+	VIEW_MODE=$* VIEW_SDC=$< $(VIEWS_OPENROAD) flow/views_sdc.tcl > $(LOG)/7_5_views_$*.log 2>&1 || (rm -f $@; tail -20 $(LOG)/7_5_views_$*.log; false)
+
+# CHECKS
+views-check: views
+	$(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR)
+
+# The check must fail on an abstract without the pin cfg_ack and on a fast view with the slow clock-to-output.
+views-check-bad: views
+	mkdir -p $(LOG)
+	$(PYTHON_EXE) tests/cases/views_bad.py $(VIEWS_DIR) $(BUILD_DIR)/views_bad
+	! $(PYTHON_EXE) scripts/check_views.py $(BUILD_DIR)/views_bad > $(LOG)/views_bad.log 2>&1
+	grep -q "hxe.lef: port cfg_ack of the netlist is missing" $(LOG)/views_bad.log
+	grep -q "hxe_fast.lib: clock to output is not faster" $(LOG)/views_bad.log

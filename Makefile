@@ -13,7 +13,7 @@ YOSYS = yosys
 OPENROAD = openroad -no_init -no_splash -exit -threads 8
 LOG = $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan pdn scan place cts global-route route picture early floorcheck floorcheck-bad clean
+.PHONY: all synth floorplan pdn scan place cts global-route route route-report picture route-picture early floorcheck floorcheck-bad clean
 all: route
 
 # SYNTHESIS
@@ -48,7 +48,7 @@ $(BUILD_DIR)/5_1_global_place.odb: $(BUILD_DIR)/4_scan.odb flow/global_place.tcl
 $(BUILD_DIR)/5_2_scan_stitch.odb: $(BUILD_DIR)/5_1_global_place.odb flow/scan_stitch.tcl
 	$(OPENROAD) flow/scan_stitch.tcl > $(LOG)/5_2_scan_stitch.log 2>&1 || (tail -20 $(LOG)/5_2_scan_stitch.log; false)
 
-$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_2_scan_stitch.odb flow/detail_place.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_2_scan_stitch.odb flow/detail_place.tcl $(SDC_FUNC)
 	$(OPENROAD) flow/detail_place.tcl > $(LOG)/5_3_detail_place.log 2>&1 || (tail -20 $(LOG)/5_3_detail_place.log; false)
 
 # CLOCK TREES
@@ -65,8 +65,16 @@ $(BUILD_DIR)/6_2_global_route.odb: $(BUILD_DIR)/6_1_cts.odb flow/global_route.tc
 
 route: $(BUILD_DIR)/6_final.odb
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_2_global_route.odb flow/detail_route.tcl
+$(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/6_2_global_route.odb flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl > $(LOG)/6_3_route.log 2>&1 || (tail -20 $(LOG)/6_3_route.log; false)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_3_route.odb flow/fill.tcl
+	$(OPENROAD) flow/fill.tcl > $(LOG)/6_4_fill.log 2>&1 || (tail -20 $(LOG)/6_4_fill.log; false)
+
+route-report: $(BUILD_DIR)/reports/route_timing.txt
+
+$(BUILD_DIR)/reports/route_timing.txt: $(BUILD_DIR)/6_final.odb flow/route_report.tcl flow/timing_summary.tcl
+	$(OPENROAD) flow/route_report.tcl > $(LOG)/6_5_route_report.log 2>&1 || (tail -20 $(LOG)/6_5_route_report.log; false)
 
 # The placement picture in runs/ is generated from the placed DEF.
 picture: runs/place.png
@@ -75,7 +83,13 @@ runs/place.png: $(BUILD_DIR)/5_place.odb flow/picture.tcl flow/picture.py
 	$(OPENROAD) flow/picture.tcl > $(LOG)/picture.log 2>&1 || (tail -20 $(LOG)/picture.log; false)
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/place_shapes.txt $@
 
-$(BUILD_DIR)/reports/place_timing.txt: $(BUILD_DIR)/5_place.odb flow/place_report.tcl
+# The picture of the routed block shows the signal layers M2 to M7 of the GDS.
+route-picture: runs/route.png
+
+runs/route.png: $(BUILD_DIR)/6_final.gds flow/route_picture.py
+	$(PYTHON_EXE) flow/route_picture.py $< $@
+
+$(BUILD_DIR)/reports/place_timing.txt: $(BUILD_DIR)/5_place.odb flow/place_report.tcl flow/timing_summary.tcl
 	$(OPENROAD) flow/place_report.tcl > $(LOG)/5_4_place_report.log 2>&1 || (tail -20 $(LOG)/5_4_place_report.log; false)
 
 # CHECKS
@@ -96,3 +110,28 @@ clean:
 include model/model.mk
 include tb/bench.mk
 include ci.mk
+include flow/views.mk
+include scripts/checks.mk
+include scripts/reports.mk
+include scripts/latency.mk
+
+# SIGN-OFF
+# The whole run: the flow to GDS and the views, every check of signoff in both modes, then the project's own
+# scripts. Every part runs even when one before it fails, and the target fails if any part failed.
+OWN_CHECKS = scan-sim scan-sim-bad xsim xsim-bad gray-report clock-report cell-report reports-bad \
+             latency latency-bad views-check views-check-bad floorcheck floorcheck-bad
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff own-checks
+signoff: gds views
+	status=0; \
+	signoff run signoff/hxe.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status

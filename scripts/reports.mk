@@ -1,0 +1,73 @@
+# PHYSICAL REPORTS
+REPORT_DB ?= $(BUILD_DIR)/6_final.odb
+REPORT_DIR ?= $(BUILD_DIR)/reports
+REPORT_SPEF_DIR ?= $(BUILD_DIR)/views
+UNROUTED_DB ?= $(BUILD_DIR)/5_place.odb
+BAD_DIR = $(REPORT_DIR)/bad
+REPORT_OPENROAD = openroad -no_init -no_splash -exit -threads 2
+
+export REPORT_DB REPORT_DIR REPORT_SPEF_DIR
+
+.PHONY: gray-report clock-report cell-report reports-bad gray-report-bad clock-report-bad cell-report-bad
+
+# Each corner is timed in a session of its own. A session's exit status is left to the joined table, which fails
+# when a corner is missing or fails.
+gray-report: $(REPORT_DB)
+	mkdir -p $(LOG) $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/gray_buses_slow.txt $(REPORT_DIR)/gray_buses_fast.txt
+	-REPORT_CORNER=slow $(REPORT_OPENROAD) scripts/gray_buses.tcl > $(LOG)/gray_buses_slow.log 2>&1
+	-REPORT_CORNER=fast $(REPORT_OPENROAD) scripts/gray_buses.tcl > $(LOG)/gray_buses_fast.log 2>&1
+	tclsh scripts/join_corners.tcl $(REPORT_DIR)/gray_buses.txt $(REPORT_DIR)/gray_buses_slow.txt $(REPORT_DIR)/gray_buses_fast.txt
+
+clock-report: $(REPORT_DB)
+	mkdir -p $(LOG) $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/clock_tree_slow.txt $(REPORT_DIR)/clock_tree_fast.txt
+	-REPORT_CORNER=slow $(REPORT_OPENROAD) scripts/clock_tree.tcl > $(LOG)/clock_tree_slow.log 2>&1
+	-REPORT_CORNER=fast $(REPORT_OPENROAD) scripts/clock_tree.tcl > $(LOG)/clock_tree_fast.log 2>&1
+	tclsh scripts/join_corners.tcl $(REPORT_DIR)/clock_tree.txt $(REPORT_DIR)/clock_tree_slow.txt $(REPORT_DIR)/clock_tree_fast.txt
+
+cell-report: $(REPORT_DB)
+	mkdir -p $(LOG) $(REPORT_DIR)
+	$(REPORT_OPENROAD) scripts/cell_report.tcl > $(LOG)/cell_report.log 2>&1 || (tail -30 $(LOG)/cell_report.log; false)
+
+# BAD INPUTS
+# Each report must fail on a database with a planted fault, and name the fault. Bad cases run at the slow corner.
+reports-bad: gray-report-bad clock-report-bad cell-report-bad
+
+# A Gray bit detoured through 80 buffers and a renamed synchronizer flop, then a table without its fast corner.
+gray-report-bad: $(REPORT_DB)
+	mkdir -p $(LOG) $(BAD_DIR)/gray
+	BAD_DB=$(BAD_DIR)/gray_bad.odb $(REPORT_OPENROAD) tests/cases/gray_bad.tcl > $(LOG)/gray_bad.log 2>&1 || (tail -20 $(LOG)/gray_bad.log; false)
+	rm -f $(BAD_DIR)/gray/gray_buses_*.txt
+	! REPORT_DB=$(BAD_DIR)/gray_bad.odb REPORT_DIR=$(BAD_DIR)/gray REPORT_CORNER=slow \
+	  $(REPORT_OPENROAD) scripts/gray_buses.tcl > $(LOG)/gray_bad_slow.log 2>&1
+	grep -q '^u_lane_rx1.read_gray .*FAIL delay over' $(BAD_DIR)/gray/gray_buses_slow.txt
+	grep -q '^u_lane_rx3.write_gray .*FAIL bit 4: no capture flop' $(BAD_DIR)/gray/gray_buses_slow.txt
+	! tclsh scripts/join_corners.tcl $(BAD_DIR)/gray/gray_buses.txt $(BAD_DIR)/gray/gray_buses_slow.txt $(BAD_DIR)/gray/gray_buses_fast.txt > /dev/null
+	grep -q '^gray_buses_fast.txt: missing' $(BAD_DIR)/gray/gray_buses.txt
+
+# A placed database without clock trees, and a transmit port register clocked through 20 extra buffers.
+clock-report-bad: $(REPORT_DB) $(UNROUTED_DB)
+	mkdir -p $(LOG) $(BAD_DIR)/untreed $(BAD_DIR)/clock
+	rm -f $(BAD_DIR)/untreed/clock_tree_*.txt $(BAD_DIR)/clock/clock_tree_*.txt
+	! REPORT_DB=$(UNROUTED_DB) REPORT_DIR=$(BAD_DIR)/untreed REPORT_CORNER=slow \
+	  $(REPORT_OPENROAD) scripts/clock_tree.tcl > $(LOG)/clock_untreed_slow.log 2>&1
+	grep -q '^core_clk .*FAIL no tree' $(BAD_DIR)/untreed/clock_tree_slow.txt
+	grep -q '^core port registers .*FAIL ideal clocks' $(BAD_DIR)/untreed/clock_tree_slow.txt
+	BAD_DB=$(BAD_DIR)/clock_bad.odb $(REPORT_OPENROAD) tests/cases/clock_bad.tcl > $(LOG)/clock_bad.log 2>&1 || (tail -20 $(LOG)/clock_bad.log; false)
+	! REPORT_DB=$(BAD_DIR)/clock_bad.odb REPORT_DIR=$(BAD_DIR)/clock REPORT_CORNER=slow \
+	  $(REPORT_OPENROAD) scripts/clock_tree.tcl > $(LOG)/clock_bad_slow.log 2>&1
+	grep -q '^core port registers .*FAIL offset' $(BAD_DIR)/clock/clock_tree_slow.txt
+	grep '^core port registers' $(BAD_DIR)/clock/clock_tree_slow.txt | grep -qF "$$(sed -n 's/^late port register //p' $(LOG)/clock_bad.log)/CLK"
+
+# A placed database for the routing items, and a routed one with a signal wire on M8 and another across the M7 corridors.
+cell-report-bad: $(REPORT_DB) $(UNROUTED_DB)
+	mkdir -p $(LOG) $(BAD_DIR)/unrouted $(BAD_DIR)/cell
+	rm -f $(BAD_DIR)/unrouted/cell_report.txt $(BAD_DIR)/cell/cell_report.txt
+	! REPORT_DB=$(UNROUTED_DB) REPORT_DIR=$(BAD_DIR)/unrouted $(REPORT_OPENROAD) scripts/cell_report.tcl > $(LOG)/cell_unrouted.log 2>&1
+	grep -q '^signal_layers .*FAIL not routed' $(BAD_DIR)/unrouted/cell_report.txt
+	grep -q '^m7_free_tracks .*FAIL not routed' $(BAD_DIR)/unrouted/cell_report.txt
+	BAD_DB=$(BAD_DIR)/cell_bad.odb $(REPORT_OPENROAD) tests/cases/cell_bad.tcl > $(LOG)/cell_bad.log 2>&1 || (tail -20 $(LOG)/cell_bad.log; false)
+	! REPORT_DB=$(BAD_DIR)/cell_bad.odb REPORT_DIR=$(BAD_DIR)/cell $(REPORT_OPENROAD) scripts/cell_report.tcl > $(LOG)/cell_bad_report.log 2>&1
+	grep -q '^signal_layers .*FAIL wires on M8' $(BAD_DIR)/cell/cell_report.txt
+	grep -q '^m7_corridors .*FAIL' $(BAD_DIR)/cell/cell_report.txt

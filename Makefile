@@ -13,7 +13,7 @@ YOSYS = yosys
 OPENROAD = openroad -no_init -no_splash -exit -threads 8
 LOG = $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan pdn scan place cts global-route route route-report picture route-picture early floorcheck floorcheck-bad clean
+.PHONY: all synth floorplan pdn scan place cts global-route route eco route-report picture route-picture early floorcheck floorcheck-bad clean
 all: route
 
 # SYNTHESIS
@@ -70,6 +70,14 @@ $(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/6_2_global_route.odb flow/detail_route.
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_3_route.odb flow/fill.tcl
 	$(OPENROAD) flow/fill.tcl > $(LOG)/6_4_fill.log 2>&1 || (tail -20 $(LOG)/6_4_fill.log; false)
+
+# ECO
+# The repair of the last timing and slew misses on the routed database. It has not yet run to its end,
+# so fill still starts from the routed database.
+eco: $(BUILD_DIR)/6_4_eco.odb
+
+$(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/6_3_route.odb flow/eco.tcl flow/fence.tcl $(SDC_FUNC)
+	$(OPENROAD) flow/eco.tcl > $(LOG)/6_4_eco.log 2>&1 || (tail -20 $(LOG)/6_4_eco.log; false)
 
 route-report: $(BUILD_DIR)/reports/route_timing.txt
 

@@ -50,7 +50,7 @@ Findings
      - serious
      - Both skip decisions use thresholds corrected for the synchronizer lag (drop at ``fill_w >= 11``,
        hold at ``fill_r <= 5``, start at ``fill_r >= 6``), so the true fill stays between 7 and 9.
-     - bench runs ``workload`` (+100 ppm) and ``ppm_slow`` (-100 ppm) read ``LANE_FILL``; the latency script at a true fill of 8 has not been written yet
+     - ``make latency``: 13 to 15 cycles at a true fill of 8, but the fill reaches 10 at +100 ppm, because ``fill_w`` reads 2 above the true lane-domain fill; not yet mended
    * - DR5
      - No flow control. ``corner_ready`` low for 600 cycles brings about 150 edge links to a 128-entry
        store, and ``staple_ready`` low past about 2,050 cycles overruns the halo.
@@ -75,13 +75,13 @@ Findings
        ``txd`` registers at A - 80 ps, the ``txd`` registers sit 75 ps from the mean against 30 ps.
      - serious
      - Core port registers are held within 25 ps of their mean at SS and FF.
-     - clock tree report and sign-off clocks check (not yet run)
+     - ``make clock-report``: -27.5 / +15.4 ps at SS, missed by 2.5 ps; sign-off's clocks check (30 ps) passes
    * - DR9
      - The Gray spread bound of 150 ps is used up by skew alone: 80 ps across the launch flops of a
        bus plus 80 ps across its capture flops.
      - serious
      - Each bus's launch flops share one leaf buffer and its capture flops another, within 15 ps.
-     - Gray bus report at SS and FF (not yet run)
+     - ``make gray-report``: launch and capture skew at most 1.2 ps, spread at most 38.4 ps at SS
    * - DR10
      - The line cannot carry exactly one link per 8 cycles, because the skip words take one word in
        1,025.

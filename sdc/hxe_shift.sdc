@@ -38,9 +38,11 @@ set cfg [at_mean_arrival cfg_clk]
 
 # FUNCTIONAL PORTS
 # Functional ports are quiet while the chains shift. They keep a clock for check_setup and the hold check, and a bound of one core period stands in for a budget.
+# The PHY launches receive words from the lane clock in every mode, 400 ps before they reach the pins.
 set lane_inputs [get_ports lane*_rxd*]
 foreach lane {0 1 2 3} {
-  set_input_delay -clock lane${lane}_clk 0 [get_ports lane${lane}_rxd*]
+  set_input_delay -clock lane${lane}_clk -min 400 [get_ports lane${lane}_rxd*]
+  set_input_delay -clock lane${lane}_clk -max 400 [get_ports lane${lane}_rxd*]
 }
 set core_inputs [get_ports {axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* axi_rlast staple_ready corner_ready}]
 set core_outputs [get_ports {lane*_txd* axi_arvalid axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst* axi_rready staple_valid staple_link staple_data* corner_valid corner_data*}]

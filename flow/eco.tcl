@@ -1,0 +1,75 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/fence.tcl
+
+read_db $build/6_3_route.odb
+read_libraries
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+# The scan enable is left free, so the shift paths keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+set_dont_use_cells
+set_parasitics
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ROUTED PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_3_route.spef
+read_spef -corner slow $build/6_3_route.spef
+read_spef -corner fast $build/6_3_route.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+set block [ord::get_db_block]
+set before [instance_names]
+set places {}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# TIE CELLS
+# One tie-low cell drove the output buffers of all constant ports along the east edge, at 1.8 ns of slew.
+# Each load now gets a tie cell of its own beside it.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+puts "Cells joined to lane fences: [join_fences $before]"
+detailed_placement
+
+# Nets of new, resized or moved cells lose their wires, so the incremental routes replace them.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+check_placement -verbose
+global_connect
+check_supplies
+
+# DETAILED ROUTE OF THE CHANGED NETS
+detailed_route \
+  -droute_end_iter 20 \
+  -output_drc $reports/eco_drc.rpt \
+  -verbose 1
+
+write_db $build/6_4_eco.odb

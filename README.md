@@ -34,6 +34,8 @@ an estimate. "Sign-off" is `signoff run signoff/hxe.toml --record` on the routed
 | Gray bus spread | at most 150 ps | 38.4 ps at most, clock arrivals included (SS) | same |
 | receive latency at a fill of 8 | at most 18 core cycles | 13 to 15 | `make latency`, `57e17a7` |
 | elastic buffer fill at +-100 ppm | 7 to 9 (specification) | 8 to 10 fast, 7 to 8 slow | same |
+| scan shift through every chain | all 8 chains | pass, 11,384 flops, 3,413 shifts | `make scan-sim`, `57e17a7` |
+| no unknown control output after reset | none | 0 unknowns in the RTL (Icarus, 8 us) | `make xsim`, `1651ab7` |
 | SLVT share of cells | at most 35% | 9.4% | `make cell-report`, `57e17a7` |
 | utilization | 52% at the start | 52% at the start, 57.5% routed | sign-off, `57e17a7` |
 | M7 tracks kept free | a third | 86.9% free, no wire in the 35 corridors | `make cell-report`, `57e17a7` |
@@ -73,8 +75,9 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 - After that run the shift constraints were corrected, and an ECO script for the routed database was
   written (`make eco`, `flow/eco.tcl`: a tie cell for each constant output, setup and hold repair with
   extracted parasitics). Its first run repaired 14 setup and 182 hold endpoints and added 253 cells,
-  but its incremental global route had not finished when this commit was made, so fill still starts
-  from the routed database and the ECO has not been through sign-off.
+  but its detailed route of the changed nets reported over a million markers and was stopped
+  (`runs/eco_first.rst`). Fill still starts from the routed database, and no ECO has been through
+  sign-off.
 - The core port registers spread 27.5 ps below their mean at SS, against 25 ps.
 - The elastic buffer fill reaches 10 with a lane 100 ppm fast, against the specified 7 to 9, because
   the write side's fill reads 2 above the true lane-domain fill. A drop threshold of 10 met the band

@@ -74,7 +74,10 @@ Its setup figure is 14 ps worse than sign-off's; the cause was not looked into.
      - 57.5%, 215.8 x 154.2 um
      - 52% at the start
 
-Fixes that followed (not yet signed off): the shift constraints give the lane inputs their 400 ps,
-and an ECO stage on the routed database (``flow/eco.tcl``) gives each constant output its own tie
-cell and repairs setup and hold with extracted parasitics. The corner SRAM gap needs a new
-floorplan and a full rebuild.
+With the shift constraints corrected (lane inputs 400 ps after their lane clock, as in functional
+mode), ``signoff run --only slack`` on the same database left only the 8 corner SRAM address pins
+at FF in shift mode (-4.8 ps), the same paths as in functional mode.
+
+An ECO script on the routed database (``flow/eco.tcl``) gives each constant output its own tie cell
+and repairs setup and hold with extracted parasitics. Its first run did not route clean
+(``eco_first.rst``). The corner SRAM gap needs a new floorplan and a full rebuild.

@@ -75,8 +75,9 @@ Its setup figure is 14 ps worse than sign-off's; the cause was not looked into.
      - 52% at the start
 
 With the shift constraints corrected (lane inputs 400 ps after their lane clock, as in functional
-mode), ``signoff run --only slack`` on the same database left only the 8 corner SRAM address pins
-at FF in shift mode (-4.8 ps), the same paths as in functional mode.
+mode), ``signoff run --only exceptions,slack,constrained,sdc,clocks`` on the same database left
+only the 8 corner SRAM address pins at FF in shift mode (-4.8 ps), the same paths as in functional
+mode. Exceptions, constraints, sdc and clocks passed.
 
 An ECO script on the routed database (``flow/eco.tcl``) gives each constant output its own tie cell
 and repairs setup and hold with extracted parasitics. Its first run did not route clean

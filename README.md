@@ -25,7 +25,7 @@ an estimate. "Sign-off" is `signoff run signoff/hxe.toml --record` on the routed
 | coverage | 90% of lines and branches | 100% and 100% | sign-off, `57e17a7` |
 | mutants caught | 85% general, 70% control | 93.3%, 95% | sign-off, `57e17a7` |
 | setup slack, SS 0.63 V 100 C, OCV, 30 ps | at least 0 | -1.5 ps (func, 2 endpoints), +277.8 ps (shift) | sign-off, `57e17a7` |
-| hold slack at SS and FF | at least 0 | func +10.1 ps SS, -4.8 ps FF; shift -157.8 ps SS, -4.8 ps FF with the corrected shift constraints | sign-off, `57e17a7`; `--only slack`, `1651ab7` |
+| hold slack at SS and FF | at least 0 | func +10.1 ps SS, -4.8 ps FF; shift -157.8 ps SS, -4.8 ps FF with the corrected shift constraints | sign-off, `57e17a7`; `--only exceptions,slack,constrained,sdc,clocks`, `1651ab7` |
 | slew, capacitance, fanout | Liberty's limits | 117 pins over slew (one tie cell) | sign-off, `57e17a7` |
 | insertion delay, every clock | at most 350 ps | core 341.7 ps, lanes 211 ps, cfg 117 ps (SS) | `make clock-report`, `57e17a7` |
 | skew per domain | at most 80 ps | core 52.0 ps, lanes 19 to 21 ps (SS) | same |
@@ -71,8 +71,8 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 - Sign-off misses, each in `signoff/pending`: two router markers at the stacked corner SRAMs, which
   need a gap between the macros; -1.5 ps of setup and -4.8 ps of hold at FF; shift-mode hold on the
   lane inputs, whose constraints lacked the 400 ps input delay (corrected, leaving -4.8 ps at FF on
-  the same SRAM address pins as in functional mode); slew on the net of one tie cell;
-  and exception reasons read from a constraint file edited during the run.
+  the same SRAM address pins as in functional mode); and slew on the net of one tie cell. The
+  exception reasons, read from a constraint file edited during the run, pass when run again.
 - After that run the shift constraints were corrected, and an ECO script for the routed database was
   written (`make eco`, `flow/eco.tcl`: a tie cell for each constant output, setup and hold repair with
   extracted parasitics). Its first run repaired 14 setup and 182 hold endpoints and added 253 cells,

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and were given only the
 requirements and the plan. Each reader worked concrete cases through it and reported only faults
 shown by a failing case. A second reading of the plan added cases R1 to R6, writing the
-specification added S1 to S4, and the protocol models found M1 to M4. The specification holds the fix of every entry. The last column names
+specification added S1 to S4, and the protocol models found M1 to M4. Simulation of the
+synthesized netlist added N1. The specification holds the fix of every entry. The last column names
 the test or run that covers the entry, and says so where none has run yet.
 
 Findings
@@ -48,9 +49,11 @@ Findings
      - The elastic buffer does not settle at fill 8. Each side sees the other's pointer 2 to 3 cycles
        late, so uncorrected thresholds make the fill dither at 5 to 6, one or two words from underflow.
      - serious
-     - Both skip decisions use thresholds corrected for the synchronizer lag (drop at ``fill_w >= 11``,
+     - Both skip decisions use thresholds corrected for the synchronizer lag (drop at ``fill_w >= 10``,
        hold at ``fill_r <= 5``, start at ``fill_r >= 6``), so the true fill stays between 7 and 9.
-     - ``make latency``: 13 to 15 cycles at a true fill of 8, but the fill reaches 10 at +100 ppm, because ``fill_w`` reads 2 above the true lane-domain fill; not yet mended
+       The drop threshold was first 11, which let the fill reach 10 at +100 ppm, because ``fill_w``
+       reads 2 above the lane-domain fill.
+     - ``make latency`` (latency at a true fill of 8, fill at +100 and -100 ppm)
    * - DR5
      - No flow control. ``corner_ready`` low for 600 cycles brings about 150 edge links to a 128-entry
        store, and ``staple_ready`` low past about 2,050 cycles overruns the halo.
@@ -187,3 +190,13 @@ Findings
      - serious
      - INIT flits carry 0 and their field is never used.
      - message model (variant ``link_control_ack`` fails)
+   * - N1
+     - With every reset released at its minimum length, the core leaves reset about 5 cycles
+       before the register port's request flop is cleared, so its power-up value can start one
+       access, and a write in flight when the core and configuration resets are asserted together
+       is performed again after the core reset.
+     - serious
+     - The core starts an access only while it sees ``cfg_rst_n`` high, through a reset
+       synchronizer of its own.
+     - bench run ``reset_sweep`` (core and configuration resets together in every core cycle of a
+       write, then every register read back at its reset value)

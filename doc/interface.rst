@@ -134,6 +134,10 @@ that cycle ``cfg_rdata`` holds the read data (zero after a write). A write has b
 register file when ``cfg_ack`` rises. The cycle after ``cfg_ack``, ``cfg_req`` high starts a new
 request. ``cfg_rdata`` is zero whenever ``cfg_ack`` is low.
 
+A request cut short by ``cfg_rst_n`` may or may not be performed. No access starts while
+``cfg_rst_n`` is low or within two core cycles after it rises, so when ``core_rst_n`` and
+``cfg_rst_n`` are asserted together every register reads its reset value afterwards.
+
 Accesses are 32 bits wide. ``cfg_addr`` is a register number, not a byte address. A write to a
 read-only or unused register is ignored, and a read of an unused register returns zero. Unused
 bits of a register read as zero.

@@ -86,7 +86,9 @@ module hxe_cfg (
   logic [31:0] port_rdata;
 
   // CORE DOMAIN
+  logic        port_reset_n;           // cfg_rst_n seen in the core domain
   logic        request_synced;
+  logic        access_start;
   logic        access_pending;         // the captured request is performed in this cycle
   logic        access_write;
   logic [7:0]  access_address;
@@ -162,6 +164,18 @@ module hxe_cfg (
     .sync_out (request_synced)
   );
 
+  // The core can leave reset while the request flop still holds its power-up
+  // value, since cfg_rst_n is longer. No access starts until the core has
+  // seen cfg_rst_n released, and the request flop is cleared by then.
+  hxe_reset_sync u_port_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (cfg_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (port_reset_n)
+  );
+
+  assign access_start = request_synced & port_reset_n & ~acknowledge & ~access_pending;
+
   // The held request is copied into core registers first, so the crossing
   // path ends at a plain register and the decode gets a full cycle.
   always_ff @(posedge clk) begin
@@ -171,8 +185,8 @@ module hxe_cfg (
       access_address <= '0;
       acknowledge    <= 1'b0;
     end else begin
-      access_pending <= request_synced & ~acknowledge & ~access_pending;
-      if (request_synced & ~acknowledge & ~access_pending) begin
+      access_pending <= access_start;
+      if (access_start) begin
         access_write   <= request_write;
         access_address <= request_address;
       end
@@ -181,7 +195,7 @@ module hxe_cfg (
   end
 
   always_ff @(posedge clk) begin
-    if (request_synced & ~acknowledge & ~access_pending)
+    if (access_start)
       access_wdata <= request_wdata;
   end
 

@@ -20,7 +20,7 @@ module hxe_lane_rx (
 
   localparam logic [15:0] SKIP_WORD = 16'hC35A;
   localparam logic [10:0] FRAME_LAST = 11'd1024;
-  localparam logic [4:0]  DROP_FILL = 5'd11;     // write side drops a skip word
+  localparam logic [4:0]  DROP_FILL = 5'd10;     // write side drops a skip word
   localparam logic [4:0]  HOLD_FILL = 5'd5;      // read side holds on a skip entry
   localparam int          ENTRIES = 16;
 

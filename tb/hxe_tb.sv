@@ -360,6 +360,15 @@ module hxe_tb;
     $display("%s: %0d unused registers written and read as zero at %0t", test, unused, $realtime);
   endtask
 
+  task automatic check_reset_values(input string when);
+    register_expect(REG_REPLAY_TIMEOUT, 32'd2048, $sformatf("REPLAY_TIMEOUT %s", when));
+    register_expect(REG_CORNER_COUNT, 32'h0, $sformatf("CORNER_COUNT %s", when));
+    for (int link = 0; link < 2; link++)
+      for (int index = 0; index < 11; index++)
+        register_expect(REG_LINK_BASE + 8'(16 * link + index), 32'h0,
+                        $sformatf("link %0d schedule word %0d %s", link, index, when));
+  endtask
+
   task automatic configure_far_ends();
     u_far0.send_total = link_word(0, 6);
     u_far0.receive_total = link_word(0, 5);
@@ -477,6 +486,17 @@ module hxe_tb;
     cfg_rst_n = 0;
     #(length);
     cfg_rst_n = 1;
+  endtask
+
+  task automatic pulse_resets_together(input bit with_lanes);
+    fork
+      pulse_core_reset(core_reset_length());
+      pulse_cfg_reset(cfg_reset_length());
+      if (with_lanes) pulse_lane_reset(0, lane_reset_length(0));
+      if (with_lanes) pulse_lane_reset(1, lane_reset_length(1));
+      if (with_lanes) pulse_lane_reset(2, lane_reset_length(2));
+      if (with_lanes) pulse_lane_reset(3, lane_reset_length(3));
+    join
   endtask
 
   // Every pin starts low and is released after its own minimum length, so this is the together case.
@@ -1216,15 +1236,22 @@ module hxe_tb;
     logic [31:0] result;
     logic [31:0] previous;
     bit done;
-    bit core_was_reset;
+    real started;
+    int write_cycles;
+    int together_steps;
     profile = 6;
     u_streams.load(profile, link_word(0, 7), link_word(1, 7), int'(profile_word(12)));
     power_up();
     register_expect(REG_ID, BLOCK_ID, "ID after the first reset");
-    register_write(REG_REPLAY_TIMEOUT, 32'd99);
-    previous = 99;
-    core_was_reset = 0;
+    check_reset_values("after power-up");
 
+    // The write starts at an acknowledge edge, so it ends a whole number of cfg_clk cycles later.
+    started = $realtime;
+    register_write(REG_REPLAY_TIMEOUT, 32'd99);
+    write_cycles = int'(($realtime - started) / cfg_period);
+    previous = 99;
+
+    // Each reset alone and together
     for (int step = 0; step < 60; step++) begin
       int kind;
       logic [31:0] value;
@@ -1238,24 +1265,12 @@ module hxe_tb;
           case (kind)
             0: pulse_core_reset(core_reset_length());
             1: pulse_cfg_reset(cfg_reset_length());
-            2: fork
-                 pulse_core_reset(core_reset_length());
-                 pulse_cfg_reset(cfg_reset_length());
-                 pulse_lane_reset(0, lane_reset_length(0));
-                 pulse_lane_reset(1, lane_reset_length(1));
-                 pulse_lane_reset(2, lane_reset_length(2));
-                 pulse_lane_reset(3, lane_reset_length(3));
-               join
+            2: pulse_resets_together(1);
             3: pulse_lane_reset((step / 5) % 4, lane_reset_length((step / 5) % 4));
-            default: fork
-                       pulse_core_reset(core_reset_length());
-                       pulse_cfg_reset(cfg_reset_length());
-                     join
+            default: pulse_resets_together(0);
           endcase
         end
       join
-      if (kind != 3 && kind != 1)
-        core_was_reset = 1;
 
       register_read(REG_REPLAY_TIMEOUT, result);
       case (kind)
@@ -1266,14 +1281,35 @@ module hxe_tb;
                             value, previous));
         3: if (result != value)
              fail($sformatf("step %0d lane reset: REPLAY_TIMEOUT %0d, expected %0d", step, result, value));
-        default: if (result != value && result != previous && result != 2048)
-                   fail($sformatf("step %0d resets together: REPLAY_TIMEOUT %0d", step, result));
+        default: if (result != 2048)
+                   fail($sformatf("step %0d resets together: REPLAY_TIMEOUT %0d, expected 2048", step, result));
       endcase
       previous = result;
       register_expect(REG_ID, BLOCK_ID, $sformatf("ID after step %0d", step));
     end
-    $display("reset_sweep: 60 resets done at %0t, %0d requests ended by a configuration reset", $realtime,
-             u_cfg.aborted);
+
+    // The together resets fall in every core cycle from the request to four cfg_clk cycles after the acknowledge.
+    together_steps = (write_cycles + 4) * int'(cfg_period / core_period);
+    for (int offset = 0; offset < together_steps; offset++) begin
+      logic [31:0] value;
+      value = 32'(200 + offset);
+      fork
+        u_cfg.access(1, REG_REPLAY_TIMEOUT, value, result, done);
+        begin
+          @(negedge cfg_clk);
+          core_cycles(offset + 1);
+          pulse_resets_together(offset % 2);
+        end
+      join
+
+      register_read(REG_REPLAY_TIMEOUT, result);
+      if (result != 2048)
+        fail($sformatf("resets together %0d core cycles after the request: REPLAY_TIMEOUT %0d, expected 2048",
+                       offset + 1, result));
+    end
+    check_reset_values("after resets together");
+    $display("reset_sweep: %0d resets done at %0t, writes of %0d cfg cycles, %0d requests ended by a configuration reset",
+             60 + together_steps, $realtime, write_cycles, u_cfg.aborted);
 
     register_burst(21);
 

@@ -158,8 +158,15 @@ What each reset clears
      - link state, sequence numbers, replay window, schedule position: a lane reset only drops
        lock, and replay recovers the flits that were lost
    * - ``cfg_rst_n``
-     - the configuration domain's request, acknowledge and read-data registers
-     - the register file, which lives in the core domain
+     - the configuration domain's request, acknowledge and read-data registers; through a
+       synchronizer in the core domain, it holds off the start of a register access
+     - the register file, which lives in the core domain, and an access that has already started
+
+The core starts a register access only while it sees ``cfg_rst_n`` high. At power-up the core
+leaves reset well before the request register of the configuration domain is cleared, so without
+this hold a power-up value there could perform one access. When ``core_rst_n`` and ``cfg_rst_n`` are
+asserted together, every register therefore reads its reset value afterwards, whatever access was
+in flight.
 
 Each side of an elastic buffer is held in reset while either of its resets is low: the write side
 and the read side each have a reset synchronizer fed by the AND of ``laneN_rst_n`` and
@@ -294,7 +301,8 @@ has been stable for more than one period, and the multiplexer path is bounded to
 Each side computes a fill from its own pointer and the synchronized copy of the other. The copy
 lags by two or three cycles, and each pointer moves by about one entry a cycle, so:
 
-- the write side's fill ``fill_w = write - synced read`` reads high by 2 to 3 entries,
+- the write side's fill ``fill_w = write - synced read`` reads high by 2 to 3 entries (2 against the
+  fill seen at the next lane edge),
 - the read side's fill ``fill_r = synced write - read`` reads low by 2 to 3 entries.
 
 The thresholds are corrected for that lag so that the true fill settles at 8:
@@ -306,7 +314,7 @@ The thresholds are corrected for that lag so that the true fill settles at 8:
      - Rule
      - True fill when it acts
    * - write side drops a skip word (does not write it)
-     - ``fill_w >= 11``
+     - ``fill_w >= 10``
      - 8 or 9
    * - read side holds one extra cycle on a skip entry
      - ``fill_r <= 5``
@@ -760,7 +768,7 @@ transmit flow running the other way.
    * - macro band
      - replay 0 against the north edge and replay 1 against the south edge, pins facing west; three
        halo columns, each with link 0's macro north of link 1's, and the corner column, pins facing
-       east
+       east, its three macros 2.16 um apart so that their lowest pins keep M4 spacing
    * - east band
      - gather and rounding, reconstruction and its multipliers, corner ordering, and the stream port
        registers beside their pins
@@ -786,8 +794,10 @@ The core tree starts at the south pin, with the SRAM clock pins on the register 
 small tree inside its fence. Every tree's insertion delay is at most 350 ps and its skew at most
 80 ps. The core port registers at the east and west edges are held within 25 ps of their mean
 arrival at SS and FF, since sign-off counts port budgets from that mean and allows 30 ps at most.
-The Gray buses are balanced as given under Clock domain crossings. Flops and clock buffers are LVT,
-and SLVT is kept to at most 35% of the cells.
+After the tree is built, the port registers more than 12 ps ahead of the mean get a buffer in front
+of their clock pins, one for the early registers of each leaf. The Gray buses are balanced as given
+under Clock domain crossings. Flops are LVT and clock buffers SLVT, which keeps the insertion delay
+and with it the OCV share of each path low. SLVT is kept to at most 35% of the cells.
 
 Timing is set up at SS (0.63 V, 100 C) with 5% OCV (10% on the typical-only SRAM views) and 30 ps of
 setup uncertainty (150 ps on ``cfg_clk``), and hold at SS and FF with 8 ps.

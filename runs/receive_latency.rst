@@ -75,55 +75,59 @@ with the bound taken at fill 13 (``tests/cases/latency_fill13.args``) and expect
 Fill at 100 ppm
 ---------------
 
-The runs 100 ppm off lasted 120 frames each, with 45 skip words dropped and 48 holds in all.
+The runs 100 ppm off lasted 120 frames each. The first build, with the drop threshold at
+``fill_w >= 11``, let the fill of a fast lane reach 10. The write side's ``fill_w`` reads exactly 2
+above the lane-domain fill, because the read pointer moves twice during the two synchronizer cycles,
+so ``fill_w >= 11`` dropped a skip at a lane-domain fill of 9 (core-domain 10). The read side's
+``fill_r`` reads exactly 2 below the core-domain fill, so ``fill_r <= 5`` holds at 7 and
+``fill_r >= 6`` starts at 8. The specification takes a lag of 2 to 3 on both sides of a single true
+fill.
+
+The drop threshold is now ``fill_w >= 10`` (commit ``13e6497``). All 49 drops then came at a
+core-domain fill of 9 and all 48 holds at 7.
 
 .. list-table::
    :header-rows: 1
 
    * - Lane clock
+     - Drop threshold
      - Core-domain fill
      - Lane-domain fill
      - ``LANE_FILL``
      - Fill at each correction
    * - nominal
+     - 10 or 11
      - 8
      - 7
      - 6
      - none
    * - +100 ppm
+     - 11
      - 8 to 10
      - 7 to 9
      - 6 to 8
      - drop at core 10 (lane 9), all 45
+   * - +100 ppm
+     - 10
+     - 8 to 9
+     - 7 to 8
+     - 6 to 7
+     - drop at core 9 (lane 8), all 49
    * - -100 ppm
+     - 10 or 11
      - 7 to 8
      - 6 to 7
      - 5 to 6
      - hold at core 7 (lane 6), all 48
 
-``LANE_FILL`` is the core-domain fill less the writes of the last two core cycles. It lagged by
-exactly 2 in 1,465,113 of 1,465,397 cycles. It lagged by 1 in the two cycles after a dropped skip or a
-slow lane's phase step, and by 3 at a fast lane's phase step. Of the 24,634 readings of 8, 24,544 came
-at a true fill of 10 and 90 at a fill of 9 just after a drop. So the 8 that the bench reads on a fast
-lane means that the true fill reaches 10. It does not come from a short lag.
-
-The cause lies in the lag that the thresholds assume. The write side's ``fill_w`` reads exactly 2
-above the lane-domain fill, because the read pointer moves twice during the two synchronizer
-cycles. So ``fill_w >= 11`` drops a skip at a lane-domain fill of 9. The read side's ``fill_r``
-reads exactly 2 below the core-domain fill, so ``fill_r <= 5`` holds at 7 and ``fill_r >= 6`` starts
-at 8. The two samples differ by the one word written between a core edge and the next lane edge.
-The specification takes a lag of 2 to 3 on both sides of a single true fill. The measured band is
-four entries wide in either domain, 7 to 10 in the core domain and 6 to 9 in the lane domain, against
-the specification's 7 to 9.
+``LANE_FILL`` is the core-domain fill less the writes of the last two core cycles. With the new
+threshold it lagged by exactly 2 in 1,465,105 of 1,465,397 cycles, by 1 in 194 cycles just after a
+dropped skip or a slow lane's phase step, and by 3 in 98 cycles at a fast lane's phase step.
 
 Status
 ------
 
-The latency check passes. The fill check fails, with a core-domain fill of 10 on both fast runs, and
-``make latency`` therefore fails. The fill at 10 costs one cycle (15 at the worst phase), still three
-under the limit.
-
-We also ran a copy of ``hxe_lane_rx`` built outside the repository with the drop threshold at
-``fill_w >= 10``. All ten runs passed both checks. The fast lanes then stayed at a core-domain fill of
-8 to 9, all 49 drops came at 9, and ``LANE_FILL`` read 5 to 7. The RTL and the specification are
-unchanged, so one of the two must follow before the check can pass.
+``make latency`` passes at commit ``13e6497``: 13 to 15 cycles at a fill of 8 against the limit of
+18, and a core-domain fill of 7 to 9 in every run. The latency figures above the fill table come
+from the first build. With the new threshold the same ten runs gave the same ranges (13 to 15 at
+nominal frequency, 13 to 14 at 100 ppm).

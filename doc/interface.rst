@@ -134,6 +134,11 @@ that cycle ``cfg_rdata`` holds the read data (zero after a write). A write has b
 register file when ``cfg_ack`` rises. The cycle after ``cfg_ack``, ``cfg_req`` high starts a new
 request. ``cfg_rdata`` is zero whenever ``cfg_ack`` is low.
 
+The port takes ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` in the cycle in which it takes the
+request. Should they change before ``cfg_ack``, the request is still performed as taken, also while
+it waits for the core to leave reset. A request raised while the port is idle is taken at the first ``cfg_clk``
+edge at which ``cfg_req`` is high.
+
 A request cut short by ``cfg_rst_n`` may or may not be performed. No access starts while
 ``cfg_rst_n`` is low or within two core cycles after it rises, so when ``core_rst_n`` and
 ``cfg_rst_n`` are asserted together every register reads its reset value afterwards.

@@ -1092,6 +1092,41 @@ module hxe_tb;
     check_crc_errors = 0;
     check_errors_register(1);
     check_link_counters();
+    check_changed_fields();
+  endtask
+
+  // REQUEST FIELDS CHANGED BEFORE THE ACKNOWLEDGE
+  // Each request starts on an idle port and has every field changed one cycle later. The last one is
+  // taken while the core is in reset, so the changed fields stay at the pins until the core can act.
+  task automatic check_changed_fields();
+    logic [31:0] result;
+    bit done;
+
+    repeat (10) @(posedge cfg_clk);
+    u_cfg.access_changed(1, REG_REPLAY_TIMEOUT, 32'd3001, 0, REG_CORNER_COUNT, 32'd3002, result, done);
+    if (!done || result != 0)
+      fail($sformatf("write with changed fields: done %b, read data %h", done, result));
+    register_expect(REG_REPLAY_TIMEOUT, 32'd3001, "REPLAY_TIMEOUT after a write whose fields changed");
+    register_expect(REG_CORNER_COUNT, profile_word(12) & 32'hFFF, "CORNER_COUNT named by the changed fields");
+
+    repeat (10) @(posedge cfg_clk);
+    u_cfg.access_changed(0, REG_ID, 32'h0, 0, REG_REPLAY_TIMEOUT, 32'h0, result, done);
+    if (!done || result != BLOCK_ID)
+      fail($sformatf("read of ID with a changed address: done %b, read data %h", done, result));
+
+    repeat (10) @(posedge cfg_clk);
+    fork
+      pulse_core_reset(core_reset_length() + 6.0 * cfg_period);
+      begin
+        core_cycles(3);
+        u_cfg.access_changed(1, REG_REPLAY_TIMEOUT, 32'd3003, 0, REG_CORNER_COUNT, 32'd3004, result, done);
+      end
+    join
+    if (!done || result != 0)
+      fail($sformatf("write with changed fields during a core reset: done %b, read data %h", done, result));
+    register_expect(REG_REPLAY_TIMEOUT, 32'd3003, "REPLAY_TIMEOUT written with changed fields during a core reset");
+    register_expect(REG_CORNER_COUNT, 32'h0, "CORNER_COUNT after a core reset and a write with changed fields");
+    $display("%s: requests with changed fields done at %0t", test, $realtime);
   endtask
 
   // LANE AND CONFIGURATION RESETS IN MID-TRAFFIC

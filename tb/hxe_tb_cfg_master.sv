@@ -91,4 +91,26 @@ module hxe_tb_cfg_master (
     end
   endtask
 
+  // The fields change at the falling edge after the edge that took the request, so the port must
+  // perform the request as it was taken. The caller leaves the port idle before it.
+  task automatic access_changed(input bit is_write, input logic [7:0] register, input logic [31:0] data,
+                                input bit later_write, input logic [7:0] later_register,
+                                input logic [31:0] later_data, output logic [31:0] result, output bit done);
+    fork
+      access(is_write, register, data, result, done);
+      begin
+        wait (req);
+        @(posedge clk);
+        @(negedge clk);
+        if (req && !ack) begin
+          write = later_write;
+          address = later_register;
+          write_data = later_data;
+        end
+        else
+          fail($sformatf("request for register %h ended before its fields could change", register));
+      end
+    join
+  endtask
+
 endmodule

@@ -384,7 +384,7 @@ Deskew
 
 Each link pairs the words of its two lanes in a 4-entry deskew queue per lane. While either lane
 is not running, both queues are emptied. Once both run, each queue drops words until its head is a
-frame start. While searching, a queue takes no new word once it holds a frame start, and a frame start at the
+frame start. While searching, a queue takes no new word until it holds a frame start, and a frame start at the
 head of a queue that would overflow is dropped, because the other lane then has no frame start within
 three words of it. When both heads are frame starts the link is aligned, and from then on a pair
 (even word, odd word) leaves whenever both queues hold a word. Four pairs make a flit, counted from the

@@ -54,7 +54,7 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_2_scan_stitch.odb flow/detail_place.tcl
 # CLOCK TREES
 cts: $(BUILD_DIR)/6_1_cts.odb
 
-$(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/fence.tcl $(SDC_FUNC)
+$(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/fence.tcl flow/port_registers.tcl $(SDC_FUNC)
 	$(OPENROAD) flow/cts.tcl > $(LOG)/6_1_cts.log 2>&1 || (tail -20 $(LOG)/6_1_cts.log; false)
 
 # ROUTING

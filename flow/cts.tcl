@@ -183,6 +183,33 @@ repair_design
 puts "Cells joined to lane fences after design repair: [join_fences $before]"
 estimate_parasitics -placement
 
+# CORE PORT REGISTERS
+# The port budgets count from the mean clock arrival at the port registers (DR8). Registers more than 12 ps ahead
+# of the mean get a buffer in front of their clock pins, one for the early pins of each leaf.
+source $::env(FLOW_DIR)/port_registers.tcl
+lassign [core_port_clock_pins] port_count port_pins other_clocks
+set arrivals [lmap pin $port_pins {get_property $pin arrival_max_rise}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set early {}
+foreach pin $port_pins arrival $arrivals {
+  if {$arrival < $mean - 12} {
+    dict lappend early [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+}
+puts "Port registers: [llength $port_pins], mean arrival [format %.1f $mean] ps, early pins on [dict size $early] leaves"
+
+# Without a name of our own, insert_buffer crashes in makeNewInstName.
+set before [instance_names]
+set index 0
+foreach net [dict keys $early] {
+  insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [dict get $early $net]] \
+    -buffer_name clkbuf_port_register_$index -net_name clknet_port_register_$index
+  puts "Port register leaf $net: [llength [dict get $early $net]] pins on clkbuf_port_register_$index"
+  incr index
+}
+puts "Cells joined to lane fences after port register buffers: [join_fences $before]"
+estimate_parasitics -placement
+
 report_clock_latency
 report_worst_slack -max
 report_worst_slack -min

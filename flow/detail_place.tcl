@@ -19,6 +19,11 @@ foreach inst [$block getInsts] {
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 repair_design
 
+# Synthesis leaves one tie cell for each constant, and after port buffering the tie-low cell drove the buffers
+# of all constant outputs along the east edge at 1.8 ns of slew. Each load now gets a tie cell beside it.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
 # Buffers added on nets inside a lane fence join its group, so legalization keeps them beside their cells.
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} continue

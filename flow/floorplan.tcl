@@ -157,11 +157,13 @@ foreach column {0 1 2} {
   set x [expr {$x + $macro_width + $pin_channel}]
 }
 
-# The corner column faces east, towards corner ordering, centred on the band.
-set y [expr {($core_y0 + $core_y1 - 3 * $corner_height) / 2}]
+# The corner column faces east, towards corner ordering, centred on the band. Abutted, the lowest
+# data pin of each macro sat too close to the macro below for M4 spacing, so they stand a gap apart.
+set corner_gap $back_gap
+set y [expr {($core_y0 + $core_y1 - 3 * $corner_height - 2 * $corner_gap) / 2}]
 foreach name $corner {
   place $name $x $y MY
-  set y [expr {$y + $corner_height}]
+  set y [expr {$y + $corner_height + $corner_gap}]
 }
 set east_x [expr {$x + $macro_width + $pin_channel}]
 

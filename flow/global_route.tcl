@@ -25,8 +25,10 @@ report_tns
 
 set before [instance_names]
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+# Detailed routing took up to 10 ps of hold at FF from the corner SRAM address pins and 6 ps of setup from
+# the output slot select, so both margins cover that.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 puts "Cells joined to lane fences after repair: [join_fences $before]"
 global_route -start_incremental
 detailed_placement

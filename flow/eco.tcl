@@ -40,7 +40,21 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 puts "Cells joined to lane fences: [join_fences $before]"
+
+# Only new and resized cells are legalized. The first run let legalization move their neighbours too, and
+# 2,022 nets lost their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Nets of new, resized or moved cells lose their wires, so the incremental routes replace them.
 set touched {}
@@ -66,7 +80,21 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# DETAILED ROUTE OF THE CHANGED NETS
+# DETAILED ROUTE
+# In a session of its own, the detailed router takes the wires left on the database as obstructions and routes
+# every net again from its guide, which gave 2.4 million markers in its first round. So every signal and clock
+# wire goes, and all nets are routed again from the guides of the incremental global route, with the cells where
+# they stand. On four cores this took 75 minutes.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "ECO: wires of $cleared nets cleared for detailed routing"
 detailed_route \
   -droute_end_iter 20 \
   -output_drc $reports/eco_drc.rpt \

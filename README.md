@@ -7,42 +7,51 @@ go-back-N replay. Received face links get their third row rebuilt for the staple
 edge-region links are released in dimension order on the corner stream. The block is flat, in ASAP7
 at a 1.0 GHz core clock, with 11 SRAM macros.
 
-The block is not signed off. The first whole sign-off run on the routed layout failed four checks,
-which stand with their figures in `signoff/pending` and below.
+The block is not signed off. The second whole sign-off run on the routed layout passed every check
+but one: 41 pins on 8 nets are up to 31 ps over the slew limit (`signoff/pending`). Setup and hold
+pass in both modes at every corner. RTL freeze is declared below.
 
 ![Routed block, signal layers M2 to M7](runs/route.png)
 
 ## Targets and results
 
 Figures come from the runs named beside them. Timing rests on the typical-only SRAM views, so it is
-an estimate. "Sign-off" is `signoff run signoff/hxe.toml --record` on the routed block of commit
-`57e17a7` (`runs/signoff_first.rst`); the project's own scripts ran on the same database.
+an estimate. "Sign-off" is `make signoff SIGNOFF_ARGS=--record` from synthesis to GDS at commit
+`6b3e1ed` (RTL of `13e6497`, `runs/signoff_second.rst`); the project's own checks ran in the same
+make on the same database.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| `link_cycles` (sustained workload) | at most 8.01 | 8.0077 | sign-off, `57e17a7` |
-| bench runs | all pass | 12 of 12 | sign-off, `57e17a7` |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off, `57e17a7` |
-| mutants caught | 85% general, 70% control | 93.3%, 95% | sign-off, `57e17a7` |
-| setup slack, SS 0.63 V 100 C, OCV, 30 ps | at least 0 | -1.5 ps (func, 2 endpoints), +277.8 ps (shift) | sign-off, `57e17a7` |
-| hold slack at SS and FF | at least 0 | func +10.1 ps SS, -4.8 ps FF; shift -157.8 ps SS, -4.8 ps FF with the corrected shift constraints | sign-off, `57e17a7`; `--only exceptions,slack,constrained,sdc,clocks`, `1651ab7` |
-| slew, capacitance, fanout | Liberty's limits | 117 pins over slew (one tie cell) | sign-off, `57e17a7` |
-| insertion delay, every clock | at most 350 ps | core 341.7 ps, lanes 211 ps, cfg 117 ps (SS) | `make clock-report`, `57e17a7` |
-| skew per domain | at most 80 ps | core 52.0 ps, lanes 19 to 21 ps (SS) | same |
-| core port registers (DR8) | within 25 ps of their mean | -27.5 / +15.4 ps at SS, -20.3 / +14.2 ps at FF | same |
-| Gray bus delay | at most 500 ps | 111.2 to 134.6 ps (SS) | `make gray-report`, `57e17a7` |
-| Gray bus spread | at most 150 ps | 38.4 ps at most, clock arrivals included (SS) | same |
-| receive latency at a fill of 8 | at most 18 core cycles | 13 to 15 | `make latency`, `57e17a7` |
-| elastic buffer fill at +-100 ppm | 7 to 9 (specification) | 8 to 10 fast, 7 to 8 slow | same |
-| scan shift through every chain | all 8 chains | pass, 11,384 flops, 3,413 shifts | `make scan-sim`, `57e17a7` |
-| no unknown control output after reset | none | 0 unknowns in the RTL (Icarus, 8 us) | `make xsim`, `1651ab7` |
-| SLVT share of cells | at most 35% | 9.4% | `make cell-report`, `57e17a7` |
-| utilization | 52% at the start | 52% at the start, 57.5% routed | sign-off, `57e17a7` |
-| M7 tracks kept free | a third | 86.9% free, no wire in the 35 corridors | `make cell-report`, `57e17a7` |
-| static IR drop per rail | at most 3% | 2.29% (16.0 mV) | sign-off, `57e17a7` |
-| DRC / LVS / router markers | none | 0 / pass / 2 | sign-off, `57e17a7` |
-| cells | about 50,000 | 59,786 after synthesis, 64,234 placed | sign-off, `57e17a7` |
-| power on the workload | | 95.8 mW at TT, 58.6 mW of it the SRAM budgets | sign-off, `57e17a7` |
+| `link_cycles` (sustained workload) | at most 8.01 | 8.0077 | sign-off, `6b3e1ed` |
+| bench runs | all pass | 12 of 12 | sign-off, `6b3e1ed` |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off, `6b3e1ed` |
+| mutants caught | 85% general, 70% control | 96.7%, 95% | sign-off, `6b3e1ed` |
+| setup slack, SS 0.63 V 100 C, OCV, 30 ps | at least 0 | +14.7 ps (func), +266.5 ps (shift), TNS 0 | sign-off, `6b3e1ed` |
+| hold slack at SS and FF | at least 0 | +31.8 ps SS, +3.4 ps FF, both modes | sign-off, `6b3e1ed` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 41 pins over slew, at most 0.351 ns against 0.32 | sign-off, `6b3e1ed` |
+| insertion delay, every clock | at most 350 ps | core 333.3 ps, lanes 205 to 214 ps, cfg 114 ps (SS) | `make clock-report`, `6b3e1ed` |
+| skew per domain | at most 80 ps | core 45.7 ps, lanes 15 to 20 ps (SS) | same |
+| core port registers (DR8) | within 25 ps of their mean | -22.1 / +15.3 ps at SS, -17.1 / +15.5 ps at FF | same |
+| Gray bus delay | at most 500 ps | 92.9 to 151.9 ps (SS) | `make gray-report`, `6b3e1ed` |
+| Gray bus spread | at most 150 ps | 46.0 ps at most, clock arrivals included (SS) | same |
+| receive latency at a fill of 8 | at most 18 core cycles | 13 to 15 | `make latency`, `6b3e1ed` |
+| elastic buffer fill at +-100 ppm | 7 to 9 (specification) | 8 to 9 fast, 7 to 8 slow | same |
+| scan shift through every chain | all 8 chains | pass, 11,384 flops, 3,413 shifts | `make scan-sim`, `6b3e1ed` |
+| no unknown control output after reset | none | 0 unknowns in the RTL (Icarus, 8 us) | `make xsim`, `6b3e1ed` |
+| SLVT share of cells | at most 35% | 10.4% | `make cell-report`, `6b3e1ed` |
+| utilization | 52% at the start | 52% at the start, 58.1% routed | `make cell-report`, `6b3e1ed` |
+| M7 tracks kept free | a third | 88.6% free, no wire in the 35 corridors | same |
+| static IR drop per rail | at most 3% | 2.22% (15.6 mV) | sign-off, `6b3e1ed` |
+| DRC / LVS / router markers | none | 0 / pass / 0 | sign-off, `6b3e1ed` |
+| cells | about 50,000 | 59,679 after synthesis, 66,635 routed | sign-off and `make cell-report`, `6b3e1ed` |
+| power on the workload | | 96.0 mW at TT, 58.6 mW of it the SRAM budgets | sign-off, `6b3e1ed` |
+
+## RTL freeze
+
+The RTL is frozen at commit `13e6497`. The die is 215.838 x 154.170 um (33,275.7 um2) and the core
+211.518 x 149.850 um (31,696 um2), from 52% starting utilization with 59,679 cells after synthesis
+and 11 SRAMs. A change to the RTL after freeze needs a reason from a report, a review or a failing
+test.
 
 ## Use
 
@@ -68,30 +77,16 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 
 ## Open items
 
-- Sign-off misses, each in `signoff/pending`: two router markers at the stacked corner SRAMs, which
-  need a gap between the macros; -1.5 ps of setup and -4.8 ps of hold at FF; shift-mode hold on the
-  lane inputs, whose constraints lacked the 400 ps input delay (corrected, leaving -4.8 ps at FF on
-  the same SRAM address pins as in functional mode); and slew on the net of one tie cell. The
-  exception reasons, read from a constraint file edited during the run, pass when run again.
-- After that run the shift constraints were corrected, and an ECO script for the routed database was
-  written (`make eco`, `flow/eco.tcl`: a tie cell for each constant output, setup and hold repair with
-  extracted parasitics). Its first run repaired 14 setup and 182 hold endpoints and added 253 cells,
-  but its detailed route of the changed nets reported over a million markers and was stopped
-  (`runs/eco_first.rst`). Fill still starts from the routed database, and no ECO has been through
-  sign-off.
-- The core port registers spread 27.5 ps below their mean at SS, against 25 ps.
-- The elastic buffer fill reaches 10 with a lane 100 ppm fast, against the specified 7 to 9, because
-  the write side's fill reads 2 above the true lane-domain fill. A drop threshold of 10 met the band
-  in a trial copy of the RTL. Until the RTL or the specification changes, `make latency` fails.
-- With every reset released together at its minimum length, the core leaves reset about 5 cycles
-  before the register port's request flop is cleared, so a random power-up value can start one
-  register access. The four-state simulation of the synthesized netlist shows it
-  (`make xsim-netlist`, which also shows two unknowns from gate-level pessimism and is not among the
-  own checks). The four-state simulation of the RTL passes.
-- RTL freeze is not declared: the two RTL faults above come first.
-- Two mutants survive the bench in the general draw (a lane storage clock gate clocked on the falling
-  edge, which zero-delay simulation cannot show, and the register port taking a request twice, which
-  reloads the same values), and one in the control draw (deskew's search drop held off while aligned).
+- Slew: 41 pins on 8 nets are up to 31 ps over the 320 ps limit with extracted wires (`signoff/pending`).
+  `flow/eco.tcl` repairs them with a 20% margin on the routed database and then routes every net
+  again from its guides, since the detailed router cannot route only the changed nets in a session
+  of its own (`runs/eco_second.rst`). That ECO has not been through sign-off, and fill still starts
+  from the routed database.
+- Two mutants survive the bench: a lane storage clock gate clocked on the falling edge, which
+  zero-delay simulation cannot show, and link 1's odd deskew queue never dropping a word while
+  searching, whose changed state the lane receivers keep out of reach (`runs/signoff_second.rst`).
 - A link of unit gauge links with the acknowledgement held at 45 (even lane) or 118 (odd lane) puts the
   skip word 0xC35A at a fixed frame position, where a searching lane can lock on it. No idle or
   control flit contains it.
+- The four-state simulation of the synthesized netlist (`make xsim-netlist`) is a diagnostic, not
+  an own check, and shows unknowns from gate-level pessimism.

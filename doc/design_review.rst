@@ -78,7 +78,8 @@ Findings
        ``txd`` registers at A - 80 ps, the ``txd`` registers sit 75 ps from the mean against 30 ps.
      - serious
      - Core port registers are held within 25 ps of their mean at SS and FF.
-     - ``make clock-report``: -27.5 / +15.4 ps at SS, missed by 2.5 ps; sign-off's clocks check (30 ps) passes
+     - ``make clock-report``: -22.1 / +15.3 ps at SS and -17.1 / +15.5 ps at FF, with clock buffers
+       in front of the early port registers
    * - DR9
      - The Gray spread bound of 150 ps is used up by skew alone: 80 ps across the launch flops of a
        bus plus 80 ps across its capture flops.

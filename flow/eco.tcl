@@ -31,14 +31,15 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# TIE CELLS
-# One tie-low cell drove the output buffers of all constant ports along the east edge, at 1.8 ns of slew.
-# Each load now gets a tie cell of its own beside it.
-repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
-repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+# SLEW
+# With extracted wires, eight nets came up to 31 ps over the 320 ps transition limit: long nets of small
+# drivers, and scan_in[3] with 115 um of wire to its first flop. The margin covers the gap between the
+# estimate and the extraction.
+repair_design -slew_margin 20 -cap_margin 20
 
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+# Detailed routing from the guides moves slack by a few ps, which the margins cover.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 8 -verbose
 puts "Cells joined to lane fences: [join_fences $before]"
 
 # Only new and resized cells are legalized. The first run let legalization move their neighbours too, and

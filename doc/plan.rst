@@ -776,11 +776,11 @@ transmit flow running the other way.
 The register port sits at the middle of the north edge, and ``core_clk``, the resets and the scan
 ports at the middle of the south edge.
 
-The core is sized from the first synthesis. At 52% starting utilization (cells and macros over the
-core), 8,119 um2 of cells and 8,106 um2 of macros give a core of 31,243 um2. With the 1.4 to 1
-outline and a margin of 2.16 um (a whole number of rows and of M4 tracks) the die is 214.3 x 153.1 um
-and the core 210.0 x 148.8 um. The figures come from the run recorded in the runs folder as the full
-design placed.
+The core is sized from the synthesized netlist. At 52% starting utilization (cells and macros over
+the core), the frozen RTL's 8,350 um2 of cells and 8,106 um2 of macros need a core of 31,646 um2.
+With the 1.4 to 1 outline and a margin of 2.16 um (a whole number of rows and of M4 tracks), and
+both sides rounded up to the grid, the die is 215.838 x 154.170 um and the core 211.518 x
+149.850 um (31,696 um2). The figures come from the floorplan of the second whole sign-off run.
 
 Signals are routed on M1 to M7. A third of the M7 tracks is kept free for node buses crossing the
 block, as evenly spaced vertical corridors. M8 and M9 carry only the power grid, and the M9 straps are

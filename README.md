@@ -89,4 +89,5 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
   skip word 0xC35A at a fixed frame position, where a searching lane can lock on it. No idle or
   control flit contains it.
 - The four-state simulation of the synthesized netlist (`make xsim-netlist`) is a diagnostic, not
-  an own check, and shows unknowns from gate-level pessimism.
+  an own check. On the netlist of `13e6497` every register access completes, and 8 samples of
+  `staple_data` read unknown in bits of one transfer. Their cause was not traced.

@@ -68,12 +68,12 @@ route: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/6_2_global_route.odb flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl > $(LOG)/6_3_route.log 2>&1 || (tail -20 $(LOG)/6_3_route.log; false)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_3_route.odb flow/fill.tcl
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_4_eco.odb flow/fill.tcl
 	$(OPENROAD) flow/fill.tcl > $(LOG)/6_4_fill.log 2>&1 || (tail -20 $(LOG)/6_4_fill.log; false)
 
 # ECO
-# The repair of the last timing and slew misses on the routed database, routed again in full from the
-# guides. The routed database now passes timing without it, so fill starts from the routed database.
+# The repair of the last slew and timing misses on the routed database, routed again in full from the
+# guides. Fill starts from its database.
 eco: $(BUILD_DIR)/6_4_eco.odb
 
 $(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/6_3_route.odb flow/eco.tcl flow/fence.tcl $(SDC_FUNC)

@@ -63,7 +63,7 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 | `bash .ci/run` | the landing test: reference model self-test, sign-off of sources and bench, flow to placement, early sign-off, floorplan check |
 | `make model` | model-checks the link protocol and the transmit pipeline (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement into `build/hxe/` |
-| `make route` | clock trees, global and detailed routing and fill, to `build/hxe/6_final.odb` |
+| `make route` | clock trees, global and detailed routing, the ECO on the routed database and fill, to `build/hxe/6_final.odb` |
 | `make gds views` | the GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make signoff` | from a clean checkout to GDS and views, then `signoff run signoff/hxe.toml` and the project's own checks |
 | `make own-checks` | scan shift and four-state simulations, Gray bus, clock and cell reports, latency, views and floorplan checks, each with its bad input |

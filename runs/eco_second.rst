@@ -57,7 +57,7 @@ macros.
 Status
 ------
 
-``make eco`` works as a scripted stage, at the cost of a full detailed route (75 minutes on four
-cores). It was not needed for the routed database of commit ``6b3e1ed``, whose timing passed
-sign-off without it, so it still stands apart from ``make route``. Its timing after the new route
-was not measured.
+``make eco`` works as a scripted stage, at the cost of a full detailed route. The script now repairs
+slew with a 20% margin. On the routed database of commit ``6b3e1ed`` it left 1 pin over the slew
+limit, against 41 before, and timing passed sign-off (``signoff_third.rst``). Fill now starts from
+its database, so ``make route`` and ``make signoff`` include it.

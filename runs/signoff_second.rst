@@ -138,4 +138,5 @@ Next
 ----
 
 ``flow/eco.tcl`` now repairs slew with a 20% margin on the routed database, then routes every net
-again from its guides (``eco_second.rst``). It is being tried on this database.
+again from its guides (``eco_second.rst``). Its run on this database is recorded in
+``signoff_third.rst``.

@@ -7,44 +7,45 @@ go-back-N replay. Received face links get their third row rebuilt for the staple
 edge-region links are released in dimension order on the corner stream. The block is flat, in ASAP7
 at a 1.0 GHz core clock, with 11 SRAM macros.
 
-The block is not signed off. The second whole sign-off run on the routed layout passed every check
-but one: 41 pins on 8 nets are up to 31 ps over the slew limit (`signoff/pending`). Setup and hold
-pass in both modes at every corner. RTL freeze is declared below.
+The block is not signed off. With the ECO on the routed layout, the last whole sign-off run passed
+every check but one: a single pin is 7.4 ps over the slew limit at SS (`signoff/pending`). Setup and
+hold pass in both modes at every corner. RTL freeze is declared below.
 
 ![Routed block, signal layers M2 to M7](runs/route.png)
 
 ## Targets and results
 
 Figures come from the runs named beside them. Timing rests on the typical-only SRAM views, so it is
-an estimate. "Sign-off" is `make signoff SIGNOFF_ARGS=--record` from synthesis to GDS at commit
-`6b3e1ed` (RTL of `13e6497`, `runs/signoff_second.rst`); the project's own checks ran in the same
-make on the same database.
+an estimate. "Sign-off" is `make signoff SIGNOFF_ARGS=--record` at commit `0c3bd08` (RTL of
+`13e6497`): the flow of the second whole run with the ECO on its routed database
+(`runs/signoff_third.rst`). The project's own reports ran on the same database; latency and the
+floorplan check come from the second run at `6b3e1ed`, whose RTL and placement are the same.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| `link_cycles` (sustained workload) | at most 8.01 | 8.0077 | sign-off, `6b3e1ed` |
-| bench runs | all pass | 12 of 12 | sign-off, `6b3e1ed` |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off, `6b3e1ed` |
-| mutants caught | 85% general, 70% control | 96.7%, 95% | sign-off, `6b3e1ed` |
-| setup slack, SS 0.63 V 100 C, OCV, 30 ps | at least 0 | +14.7 ps (func), +266.5 ps (shift), TNS 0 | sign-off, `6b3e1ed` |
-| hold slack at SS and FF | at least 0 | +31.8 ps SS, +3.4 ps FF, both modes | sign-off, `6b3e1ed` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 41 pins over slew, at most 0.351 ns against 0.32 | sign-off, `6b3e1ed` |
-| insertion delay, every clock | at most 350 ps | core 333.3 ps, lanes 205 to 214 ps, cfg 114 ps (SS) | `make clock-report`, `6b3e1ed` |
-| skew per domain | at most 80 ps | core 45.7 ps, lanes 15 to 20 ps (SS) | same |
-| core port registers (DR8) | within 25 ps of their mean | -22.1 / +15.3 ps at SS, -17.1 / +15.5 ps at FF | same |
-| Gray bus delay | at most 500 ps | 92.9 to 151.9 ps (SS) | `make gray-report`, `6b3e1ed` |
-| Gray bus spread | at most 150 ps | 46.0 ps at most, clock arrivals included (SS) | same |
+| `link_cycles` (sustained workload) | at most 8.01 | 8.0077 | sign-off, `0c3bd08` |
+| bench runs | all pass | 12 of 12 | sign-off, `0c3bd08` |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off, `0c3bd08` |
+| mutants caught | 85% general, 70% control | 96.7%, 95% | sign-off, `0c3bd08` |
+| setup slack, SS 0.63 V 100 C, OCV, 30 ps | at least 0 | +26.1 ps (func), +273.6 ps (shift), TNS 0 | sign-off, `0c3bd08` |
+| hold slack at SS and FF | at least 0 | +31.4 ps SS, +6.6 ps FF, both modes | sign-off, `0c3bd08` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 1 pin over slew, 0.327 ns against 0.32 at SS | sign-off, `0c3bd08` |
+| insertion delay, every clock | at most 350 ps | core 332.0 ps, lanes 205 to 215 ps, cfg 114 ps (SS) | `make clock-report`, `0c3bd08` |
+| skew per domain | at most 80 ps | core 44.5 ps, lanes 15 to 20 ps (SS) | same |
+| core port registers (DR8) | within 25 ps of their mean | -21.0 / +14.9 ps at SS, -16.2 / +14.8 ps at FF | same |
+| Gray bus delay | at most 500 ps | 93.1 to 147.9 ps (SS) | `make gray-report`, `0c3bd08` |
+| Gray bus spread | at most 150 ps | 42.3 ps at most, clock arrivals included (SS) | same |
 | receive latency at a fill of 8 | at most 18 core cycles | 13 to 15 | `make latency`, `6b3e1ed` |
 | elastic buffer fill at +-100 ppm | 7 to 9 (specification) | 8 to 9 fast, 7 to 8 slow | same |
-| scan shift through every chain | all 8 chains | pass, 11,384 flops, 3,413 shifts | `make scan-sim`, `6b3e1ed` |
-| no unknown control output after reset | none | 0 unknowns in the RTL (Icarus, 8 us) | `make xsim`, `6b3e1ed` |
-| SLVT share of cells | at most 35% | 10.4% | `make cell-report`, `6b3e1ed` |
-| utilization | 52% at the start | 52% at the start, 58.1% routed | `make cell-report`, `6b3e1ed` |
-| M7 tracks kept free | a third | 88.6% free, no wire in the 35 corridors | same |
-| static IR drop per rail | at most 3% | 2.22% (15.6 mV) | sign-off, `6b3e1ed` |
-| DRC / LVS / router markers | none | 0 / pass / 0 | sign-off, `6b3e1ed` |
-| cells | about 50,000 | 59,679 after synthesis, 66,635 routed | sign-off and `make cell-report`, `6b3e1ed` |
-| power on the workload | | 96.0 mW at TT, 58.6 mW of it the SRAM budgets | sign-off, `6b3e1ed` |
+| scan shift through every chain | all 8 chains | pass, 11,384 flops, 3,413 shifts | `make scan-sim`, `0c3bd08` |
+| no unknown control output after reset | none | 0 unknowns in the RTL (Icarus, 8 us) | `make xsim`, `0c3bd08` |
+| SLVT share of cells | at most 35% | 10.4% | `make cell-report`, `0c3bd08` |
+| utilization | 52% at the start | 52% at the start, 58.1% routed | `make cell-report`, `0c3bd08` |
+| M7 tracks kept free | a third | 88.8% free, no wire in the 35 corridors | same |
+| static IR drop per rail | at most 3% | 2.22% (15.6 mV) | sign-off, `0c3bd08` |
+| DRC / LVS / router markers | none | 0 / pass / 0 | sign-off, `0c3bd08` |
+| cells | about 50,000 | 59,679 after synthesis, 66,708 routed | sign-off and `make cell-report`, `0c3bd08` |
+| power on the workload | | 96.0 mW at TT, 58.6 mW of it the SRAM budgets | sign-off, `0c3bd08` |
 
 ## RTL freeze
 
@@ -77,11 +78,11 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 
 ## Open items
 
-- Slew: 41 pins on 8 nets are up to 31 ps over the 320 ps limit with extracted wires (`signoff/pending`).
-  `flow/eco.tcl` repairs them with a 20% margin on the routed database and then routes every net
-  again from its guides, since the detailed router cannot route only the changed nets in a session
-  of its own (`runs/eco_second.rst`). That ECO has not been through sign-off, and fill still starts
-  from the routed database.
+- Slew: one pin is 7.4 ps over the 320 ps limit at SS (`signoff/pending`), on a net where one BUFx2
+  drives 8 loads across 82 x 128 um. The ECO (`flow/eco.tcl`) repairs slew with a 20% margin on the
+  routed database and routes every net again from its guides, since the detailed router cannot
+  route only the changed nets in a session of its own (`runs/eco_second.rst`). It cleared 40 of the
+  41 pins but left this net as it was.
 - Two mutants survive the bench: a lane storage clock gate clocked on the falling edge, which
   zero-delay simulation cannot show, and link 1's odd deskew queue never dropping a word while
   searching, whose changed state the lane receivers keep out of reach (`runs/signoff_second.rst`).

@@ -58,6 +58,6 @@ Status
 ------
 
 ``make eco`` works as a scripted stage, at the cost of a full detailed route. The script now repairs
-slew with a 20% margin. On the routed database of commit ``6b3e1ed`` it left 1 pin over the slew
+slew with a 20% margin. On the routed database of commit ``44dba42`` it left 1 pin over the slew
 limit, against 41 before, and timing passed sign-off (``signoff_third.rst``). Fill now starts from
 its database, so ``make route`` and ``make signoff`` include it.

@@ -3,7 +3,7 @@ Second whole sign-off run
 
 The RTL faults and layout misses of the first run (``signoff_first.rst``) were fixed, and ``make
 signoff SIGNOFF_ARGS=--record`` rebuilt the block from synthesis to GDS and views and ran every check
-in both modes, then the project's own checks. The flow and RTL are those of commit ``6b3e1ed`` (RTL
+in both modes, then the project's own checks. The flow and RTL are those of commit ``44dba42`` (RTL
 of ``13e6497``). The flow took about 2 hours on 8 threads, sign-off 30 minutes and the own checks
 25 minutes. Its figures are in ``signoff.csv``.
 
@@ -58,7 +58,7 @@ them.
 
    * - Figure
      - First run (``57e17a7``)
-     - This run (``6b3e1ed``)
+     - This run (``44dba42``)
      - Limit
    * - setup WNS, func SS / TT / FF (ps)
      - -1.5 / +104.7 / +161.8

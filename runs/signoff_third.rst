@@ -40,7 +40,7 @@ next repair has to buffer this net by name, or ``repair_design`` at global route
    :header-rows: 1
 
    * - Figure
-     - Second run (``6b3e1ed``)
+     - Second run (``44dba42``)
      - With the ECO (``0c3bd08``)
      - Limit
    * - setup WNS, func SS / TT / FF (ps)

@@ -19,7 +19,7 @@ Figures come from the runs named beside them. Timing rests on the typical-only S
 an estimate. "Sign-off" is `make signoff SIGNOFF_ARGS=--record` at commit `0c3bd08` (RTL of
 `13e6497`): the flow of the second whole run with the ECO on its routed database
 (`runs/signoff_third.rst`). The project's own reports ran on the same database; latency and the
-floorplan check come from the second run at `6b3e1ed`, whose RTL and placement are the same.
+floorplan check come from the second run at `44dba42`, whose RTL and placement are the same.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
@@ -35,7 +35,7 @@ floorplan check come from the second run at `6b3e1ed`, whose RTL and placement a
 | core port registers (DR8) | within 25 ps of their mean | -21.0 / +14.9 ps at SS, -16.2 / +14.8 ps at FF | same |
 | Gray bus delay | at most 500 ps | 93.1 to 147.9 ps (SS) | `make gray-report`, `0c3bd08` |
 | Gray bus spread | at most 150 ps | 42.3 ps at most, clock arrivals included (SS) | same |
-| receive latency at a fill of 8 | at most 18 core cycles | 13 to 15 | `make latency`, `6b3e1ed` |
+| receive latency at a fill of 8 | at most 18 core cycles | 13 to 15 | `make latency`, `44dba42` |
 | elastic buffer fill at +-100 ppm | 7 to 9 (specification) | 8 to 9 fast, 7 to 8 slow | same |
 | scan shift through every chain | all 8 chains | pass, 11,384 flops, 3,413 shifts | `make scan-sim`, `0c3bd08` |
 | no unknown control output after reset | none | 0 unknowns in the RTL (Icarus, 8 us) | `make xsim`, `0c3bd08` |

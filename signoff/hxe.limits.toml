@@ -101,3 +101,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_link_cycles"
 max = 8.01
+
+[[goal]]
+figure = "die_area_um2"
+max = 33276

@@ -3,10 +3,15 @@
 BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 4
 BENCH_KIT_MODELS ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)/verilog
+# Study builds only: BENCH_MULTIPLIERS sets the multiplier count at the design's instance in a copy of the
+# bench top, and BENCH_EXTRA adds probes (tb/hxe_tb_halo_probe.sv). The sign-off bench uses neither.
+BENCH_MULTIPLIERS ?=
+BENCH_EXTRA ?=
+BENCH_TOP = $(if $(BENCH_MULTIPLIERS),$(BENCH_DIR)/hxe_tb.sv,tb/hxe_tb.sv)
 
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_TB = tb/hxe_tb_pkg.sv tb/hxe_tb_lane_channel.sv tb/hxe_tb_far_end.sv tb/hxe_tb_axi_memory.sv \
-           tb/hxe_tb_cfg_master.sv tb/hxe_tb_port_check.sv tb/hxe_tb_stream_check.sv tb/hxe_tb.sv
+           tb/hxe_tb_cfg_master.sv tb/hxe_tb_port_check.sv tb/hxe_tb_stream_check.sv $(BENCH_TOP)
 BENCH_CASES = tests/cases/schedule.hex tests/cases/tx_beat.hex tests/cases/rx_staple.hex
 
 BENCH_RUNS = workload ppm_slow errors stall withhold core_reset lane_reset reset_sweep far_reset ahead model_link \
@@ -42,10 +47,15 @@ BENCH_MODELS = $(BENCH_DIR)/models/fakeram_256x128.v $(BENCH_DIR)/models/fakeram
 
 bench-build: $(BENCH_DIR)/hxe_tb
 
+$(BENCH_DIR)/hxe_tb.sv: tb/hxe_tb.sv
+	mkdir -p $(dir $@)
+	sed 's/^  hxe dut ($$/  hxe #(.MULTIPLIERS ($(BENCH_MULTIPLIERS))) dut (/' $< > $@
+	grep -q "MULTIPLIERS ($(BENCH_MULTIPLIERS))" $@
+
 $(BENCH_DIR)/hxe_tb: $(BENCH_TB) $(BENCH_RTL) $(BENCH_MODELS) design.json
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs \
 	  --top-module hxe_tb -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/obj -o ../hxe_tb \
-	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) $(BENCH_EXTRA) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; false)
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/hxe_tb $(BENCH_CASES)

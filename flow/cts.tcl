@@ -179,7 +179,9 @@ estimate_parasitics -placement
 
 # The scan enable reaches every scan flop. Held constant by case analysis during placement, it was never buffered.
 set before [instance_names]
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 puts "Cells joined to lane fences after design repair: [join_fences $before]"
 estimate_parasitics -placement
 

@@ -16,6 +16,10 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+# Both test ports are constants under the mode's case analysis, and buffer_ports and repair_design pass over
+# constant nets. One buffer then drove scan_mode to reset synchronizers across the die at 327 ps of slew, so the
+# ports are free for the port buffers and the repair.
+unset_case_analysis [get_ports {scan_mode scan_en}]
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 repair_design
 

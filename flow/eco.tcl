@@ -20,8 +20,22 @@ read_spef -corner fast $build/6_3_route.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# REPAIR
+# DECISION
+# The ECO is judged on the extraction of the routed block. With nothing over a limit and no slack below zero, the
+# routed database stands, since each ECO costs a detailed route of every net.
 set block [ord::get_db_block]
+set electrical [sta::max_slew_violation_count]
+incr electrical [sta::max_capacitance_violation_count]
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+puts "ECO: $electrical slew and capacitance misses, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
+if {$electrical == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
+  puts "ECO: nothing to repair, the routed database stands"
+  write_db $build/6_4_eco.odb
+  exit
+}
+
+# REPAIR
 set before [instance_names]
 set places {}
 set masters {}
@@ -32,10 +46,15 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # SLEW
-# With extracted wires, eight nets came up to 31 ps over the 320 ps transition limit: long nets of small
-# drivers, and scan_in[3] with 115 um of wire to its first flop. The margin covers the gap between the
-# estimate and the extraction.
+# repair_design reads no SPEF (EST-0027) and with wire load models missed a 128 um scan_mode net at 327 ps, so
+# the repair works on placement estimates, which read that net at 373 ps. The margin covers the new routes.
+# Timing repair goes back to the extraction.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_mode]
+read_spef -corner slow $build/6_3_route.spef
+read_spef -corner fast $build/6_3_route.spef
 
 # Detailed routing from the guides moves slack by a few ps, which the margins cover.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose

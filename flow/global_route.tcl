@@ -24,7 +24,11 @@ report_worst_slack -min
 report_tns
 
 set before [instance_names]
-repair_design
+# The margin covers the detours of detailed routing. A scan_mode net that read under the limit here came out
+# 7.4 ps over it once routed and extracted.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 # Detailed routing took up to 10 ps of hold at FF from the corner SRAM address pins and 6 ps of setup from
 # the output slot select, so both margins cover that.
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose

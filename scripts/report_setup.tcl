@@ -76,8 +76,45 @@ if {!$routed} {
 }
 
 utl::redirectStringBegin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [utl::redirectStringEnd]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   utl::error FLW 62 "parasitic annotation report not understood: $annotation"
+}
+
+# UNANNOTATED DRIVERS
+# Unread inputs and unused SRAM outputs have no net or no wire, so the SPEF has nothing for them. A driver whose net
+# has a wire but no parasitics means an incomplete SPEF, and stops the report.
+set listed 0
+set wired {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  incr listed
+  set net "NULL"
+  if {[regexp {^(.+)/([^/]+)$} $name -> instance pin]} {
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} {
+      utl::error FLW 66 "unannotated driver $name not found in $database"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+    }
+  } else {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 67 "unannotated driver $name not found in $database"
+    }
+    set net [$bterm getNet]
+  }
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend wired $name
+  }
+}
+if {$listed != $unannotated} {
+  utl::error FLW 68 "parasitic annotation lists $listed of $unannotated unannotated drivers"
+}
+if {[llength $wired]} {
+  utl::error FLW 69 "[llength $wired] drivers with routed wires have no parasitics in $spef: [lrange $wired 0 9]"
 }

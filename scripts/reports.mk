@@ -8,7 +8,7 @@ REPORT_OPENROAD = openroad -no_init -no_splash -exit -threads 2
 
 export REPORT_DB REPORT_DIR REPORT_SPEF_DIR
 
-.PHONY: gray-report clock-report cell-report reports-bad gray-report-bad clock-report-bad cell-report-bad
+.PHONY: gray-report clock-report cell-report reports-bad gray-report-bad clock-report-bad cell-report-bad spef-report-bad
 
 # Each corner is timed in a session of its own. A session's exit status is left to the joined table, which fails
 # when a corner is missing or fails.
@@ -32,7 +32,7 @@ cell-report: $(REPORT_DB)
 
 # BAD INPUTS
 # Each report must fail on a database with a planted fault, and name the fault. Bad cases run at the slow corner.
-reports-bad: gray-report-bad clock-report-bad cell-report-bad
+reports-bad: gray-report-bad clock-report-bad cell-report-bad spef-report-bad
 
 # A Gray bit detoured through 80 buffers and a renamed synchronizer flop, then a table without its fast corner.
 gray-report-bad: $(REPORT_DB)
@@ -71,3 +71,12 @@ cell-report-bad: $(REPORT_DB) $(UNROUTED_DB)
 	! REPORT_DB=$(BAD_DIR)/cell_bad.odb REPORT_DIR=$(BAD_DIR)/cell $(REPORT_OPENROAD) scripts/cell_report.tcl > $(LOG)/cell_bad_report.log 2>&1
 	grep -q '^signal_layers .*FAIL wires on M8' $(BAD_DIR)/cell/cell_report.txt
 	grep -q '^m7_corridors .*FAIL' $(BAD_DIR)/cell/cell_report.txt
+
+# A SPEF without the parasitics of one routed Gray pointer net.
+spef-report-bad: $(REPORT_DB)
+	mkdir -p $(LOG) $(BAD_DIR)/spef
+	rm -f $(BAD_DIR)/spef/gray_buses_slow.txt
+	$(PYTHON_EXE) tests/cases/spef_bad.py $(REPORT_SPEF_DIR)/hxe_slow.spef $(BAD_DIR)/spef/hxe_slow.spef
+	! REPORT_SPEF_DIR=$(BAD_DIR)/spef REPORT_DIR=$(BAD_DIR)/spef REPORT_CORNER=slow \
+	  $(REPORT_OPENROAD) scripts/gray_buses.tcl > $(LOG)/gray_spef_bad.log 2>&1
+	grep -q 'FLW-0069.*have no parasitics' $(LOG)/gray_spef_bad.log

@@ -13,7 +13,7 @@ YOSYS = yosys
 OPENROAD = openroad -no_init -no_splash -exit -threads 8
 LOG = $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan pdn scan place cts global-route route eco route-report picture route-picture early floorcheck floorcheck-bad clean
+.PHONY: all synth floorplan pdn scan place cts global-route route eco route-report picture route-picture early floorcheck floorcheck-bad unit-cells clean
 all: route
 
 # SYNTHESIS
@@ -112,6 +112,16 @@ floorcheck-bad: $(BUILD_DIR)/5_place.odb
 	$(OPENROAD) tests/cases/floorplan_bad.tcl > $(LOG)/floorplan_bad.log 2>&1
 	! CHECK_DB=$(BUILD_DIR)/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# CELLS BY UNIT
+# Synthesis with the hierarchy kept gives the count of each unit for the specification.
+UNITS_DIR = build/units
+
+unit-cells: $(UNITS_DIR)/reports/synth_stat.txt
+
+$(UNITS_DIR)/reports/synth_stat.txt: $(RTL_FILES) design.json flow/synth.tcl flow/abc.script
+	mkdir -p $(UNITS_DIR)
+	SYNTH_UNITS=1 BUILD_DIR=$(UNITS_DIR) $(YOSYS) -c flow/synth.tcl > $(UNITS_DIR)/1_synth.log 2>&1 || (tail -20 $(UNITS_DIR)/1_synth.log; false)
+
 clean:
 	rm -rf $(BUILD_DIR)
 
@@ -131,10 +141,13 @@ OWN_CHECKS = scan-sim scan-sim-bad xsim xsim-bad gray-report clock-report cell-r
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff own-checks
+# The own checks run beside the sign-off command, on two threads, and print once both have ended.
 signoff: gds views
 	status=0; \
+	$(MAKE) --no-print-directory -k own-checks > $(LOG)/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/hxe.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	wait $$checks || status=1; \
+	cat $(LOG)/own_checks.log; \
 	exit $$status
 
 own-checks:

@@ -27,7 +27,11 @@ foreach pattern $dont_use {
 read_liberty -overwrite -setattr liberty_cell -lib {*}$cell_libs {*}$macro_libs
 
 # ELABORATION
-read_slang --top hxe -D SYNTHESIS --ignore-assertions {*}$::env(RTL_FILES)
+set slang_args {}
+if {[info exists ::env(SYNTH_UNITS)]} {
+  lappend slang_args --keep-hierarchy
+}
+read_slang --top hxe -D SYNTHESIS --ignore-assertions {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top hxe
 
 # GENERIC SYNTHESIS
@@ -44,7 +48,10 @@ synth {*}$synth_args -run fine:check
 # Flops take the name of their register in the module that holds them, before flattening joins it to the names of other modules' ports.
 splitnets
 yosys rename -wire -move-to-cell {t:$_*DFF*}
-flatten
+# The count by unit (make unit-cells) keeps the hierarchy, so it misses the optimization across unit boundaries.
+if {![info exists ::env(SYNTH_UNITS)]} {
+  flatten
+}
 opt -purge
 
 # FLOP AND LOGIC MAPPING

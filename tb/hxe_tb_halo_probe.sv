@@ -8,12 +8,15 @@ module hxe_tb_halo_probe (
 
   int refusals;
   int occupancy_max;
+  bit counting;
 
-  // Counts start once the unit is out of reset, since its counters start random in some runs.
+  // Counts start after the first reset, since some runs start every flop at a random value.
   always @(posedge clk) begin
-    if (rst_n && busy_refusal)
+    if (!rst_n)
+      counting = 1'b1;
+    if (counting && rst_n && busy_refusal)
       refusals++;
-    if (rst_n && int'(occupancy) > occupancy_max)
+    if (counting && rst_n && int'(occupancy) > occupancy_max)
       occupancy_max = int'(occupancy);
   end
 

@@ -274,12 +274,17 @@ place_pin -pin_name core_clk -layer M5 -location [list $m5_track 0.042] -pin_siz
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 4 -min_distance 1 -min_distance_in_tracks
 
 # M7 CORRIDORS
-# A third of the M7 tracks stays free for node buses over the block: every 96 tracks, 32 form a vertical corridor.
+# A third of the M7 tracks stays free for node buses over the block, as vertical corridors one every 96 tracks. The
+# die's ends hold part of a period with no corridor, so each corridor takes enough tracks for a third of the whole
+# width, and its edges fall between tracks.
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_pitch 0.064
 set period [expr {96 * $m7_pitch}]
-set corridor [expr {32 * $m7_pitch}]
-set x [expr {0.016 + ($period - $corridor) / 2 - $m7_pitch / 2}]
+set m7_tracks [expr {int(floor(($die_width - 0.016) / $m7_pitch)) + 1}]
+set corridor_count [expr {int(floor($die_width / $period))}]
+set corridor_tracks [expr {int(ceil($m7_tracks / 3.0 / $corridor_count))}]
+set corridor [expr {$corridor_tracks * $m7_pitch}]
+set x [expr {0.016 + (96 - $corridor_tracks) / 2 * $m7_pitch - $m7_pitch / 2}]
 set corridors 0
 while {$x + $corridor <= $die_width} {
   odb::dbObstruction_create $block $m7 [expr {round($x * $dbu)}] 0 \
@@ -287,6 +292,9 @@ while {$x + $corridor <= $die_width} {
   incr corridors
   set x [expr {$x + $period}]
 }
-puts "M7 corridors: $corridors of [format %.3f $corridor] um every [format %.3f $period] um"
+if {3 * $corridors * $corridor_tracks < $m7_tracks} {
+  utl::error FLW 70 "M7 corridors hold [expr {$corridors * $corridor_tracks}] of $m7_tracks tracks, less than a third"
+}
+puts "M7 corridors: $corridors of $corridor_tracks tracks ([format %.3f $corridor] um) every [format %.3f $period] um, [expr {$corridors * $corridor_tracks}] of $m7_tracks tracks"
 
 write_db $build/2_floorplan.odb

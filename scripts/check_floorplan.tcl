@@ -142,17 +142,20 @@ foreach net {VDD VSS} {
 check supply_pins [expr {[dict get $supply_layers VDD] eq "M9" && [dict get $supply_layers VSS] eq "M9"}] "VDD on [dict get $supply_layers VDD], VSS on [dict get $supply_layers VSS]"
 
 # ROUTING LAYERS
-# Signals stay on M1 to M7, and the M7 corridors keep at least a third of the width free.
+# Signals stay on M1 to M7, and the M7 corridors keep at least a third of the tracks free.
 set m7 [[ord::get_db_tech] findLayer M7]
-set covered 0
+set m7_grid [lsort -integer -unique [[$block findTrackGrid $m7] getGridX]]
+set blocked 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[$box getTechLayer] eq $m7 && [$box getDY] == [$die dy]} {
-    incr covered [$box getDX]
+  if {[$box getTechLayer] ne $m7 || [$box getDY] != [$die dy]} continue
+  foreach track $m7_grid {
+    if {$track > [$box xMin] && $track < [$box xMax]} {
+      incr blocked
+    }
   }
 }
-set share [expr {double($covered) / [$die dx]}]
-check m7_corridors [expr {$share >= 0.33}] [format "%.1f%% of the M7 width blocked for node buses" [expr {100 * $share}]]
+check m7_corridors [expr {3 * $blocked >= [llength $m7_grid]}] "$blocked of [llength $m7_grid] M7 tracks kept for node buses"
 
 set settings {}
 foreach script [glob flow/*.tcl] {

@@ -8,6 +8,12 @@ VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads 2
 
 export FINAL_DB GDS_DIR VIEWS_DIR CLOCK_TREE_BUILT
 
+# Every view is built from the routed database FINAL_DB, with the fill and the ECO in it.
+#   hxe.gds               FINAL_DB through its DEF, with the kit's cell layouts
+#   hxe.lef, hxe.v        FINAL_DB, the M7 corridors taken out of the abstract
+#   hxe_slow/fast.spef    FINAL_DB, extracted with the kit's rules (one process model, so both corners are equal)
+#   hxe_slow/fast.lib     FINAL_DB with that corner's SPEF and SDC_FUNC without port drivers, one session a corner
+#   hxe_func/shift.sdc    the mode's SDC, port delays counted from the register nearest the mean clock arrival
 PHYSICAL_VIEWS = $(VIEWS_DIR)/hxe.lef $(VIEWS_DIR)/hxe.v $(VIEWS_DIR)/hxe_slow.spef $(VIEWS_DIR)/hxe_fast.spef
 TIMING_VIEWS = $(VIEWS_DIR)/hxe_slow.lib $(VIEWS_DIR)/hxe_fast.lib
 CONSTRAINT_VIEWS = $(VIEWS_DIR)/hxe_func.sdc $(VIEWS_DIR)/hxe_shift.sdc
@@ -24,7 +30,11 @@ $(GDS_FILE): $(FINAL_DB) flow/gds.tcl flow/gds.py
 
 # VIEWS
 # A failed step removes its outputs, so that no partial view stands as up to date.
-views: $(PHYSICAL_VIEWS) $(TIMING_VIEWS) $(CONSTRAINT_VIEWS)
+views: $(VIEWS_DIR)/hxe.gds $(PHYSICAL_VIEWS) $(TIMING_VIEWS) $(CONSTRAINT_VIEWS)
+
+$(VIEWS_DIR)/hxe.gds: $(GDS_FILE)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 $(PHYSICAL_VIEWS) &: $(FINAL_DB) flow/views.tcl
 	mkdir -p $(LOG)
@@ -45,10 +55,14 @@ $(VIEWS_DIR)/hxe_%.sdc: sdc/hxe_%.sdc $(VIEWS_DIR)/hxe_slow.spef $(VIEWS_DIR)/hx
 views-check: views
 	$(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR)
 
-# The check must fail on an abstract without the pin cfg_ack and on a fast view with the slow clock-to-output.
+# The check must fail on an abstract without the pin cfg_ack, with a lane pin on the east edge and a wire in an M7
+# corridor, and on Liberty views with the slow clock-to-output at the fast corner and one output arc 10 ps late.
 views-check-bad: views
 	mkdir -p $(LOG)
 	$(PYTHON_EXE) tests/cases/views_bad.py $(VIEWS_DIR) $(BUILD_DIR)/views_bad
 	! $(PYTHON_EXE) scripts/check_views.py $(BUILD_DIR)/views_bad > $(LOG)/views_bad.log 2>&1
 	grep -q "hxe.lef: port cfg_ack of the netlist is missing" $(LOG)/views_bad.log
+	grep -q "hxe.lef: 1 pins off their side or layer, such as lane0_rxd\[0\] (east" $(LOG)/views_bad.log
+	grep -q "hxe.lef: 1 M7 corridors obstructed" $(LOG)/views_bad.log
 	grep -q "hxe_fast.lib: clock to output is not faster" $(LOG)/views_bad.log
+	grep -q "hxe_slow.lib: clock to output differs from the block's timing by more than 5.0 ps on 2 arcs, such as axi_arvalid" $(LOG)/views_bad.log

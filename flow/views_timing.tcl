@@ -35,4 +35,57 @@ if {[llength $warnings]} {
 report_parasitic_annotation
 
 # TIMING MODEL
-write_timing_model -library_name hxe_$corner -cell_name hxe $views/hxe_$corner.lib
+set model $views/hxe_$corner.lib
+write_timing_model -library_name hxe_$corner -cell_name hxe $model.written
+
+# OUTPUT TABLES
+# write_timing_model starts each output table at the port net's own capacitance instead of at no external load, so
+# clock to output read up to 17 ps fast at 10 fF (SS). Each output table is moved along its load axis by that capacitance.
+proc numbers {text} {
+  return [lmap value [split $text ,] {string trim $value}]
+}
+
+proc interpolate {loads values load} {
+  set last [expr {[llength $loads] - 2}]
+  set i 0
+  while {$i < $last && $load > [lindex $loads [expr {$i + 1}]]} {
+    incr i
+  }
+  lassign [lrange $loads $i [expr {$i + 1}]] load0 load1
+  lassign [lrange $values $i [expr {$i + 1}]] value0 value1
+  return [expr {$value0 + ($value1 - $value0) * ($load - $load0) / ($load1 - $load0)}]
+}
+
+set file [open $model.written]
+set lines [split [read $file] \n]
+close $file
+set direction ""
+set capacitance 0.0
+set loads {}
+set moved 0
+set text {}
+foreach line $lines {
+  if {[regexp {^\s*pin\(} $line]} {
+    set direction ""
+    set loads {}
+  }
+  regexp {^\s*direction : (\w+);} $line -> direction
+  regexp {^\s*capacitance : ([-0-9.]+);} $line -> capacitance
+  if {[regexp {index_1\("([^"]*)"\)} $line -> axis]} {
+    set loads [numbers $axis]
+  } elseif {$direction eq "output" && [llength $loads] > 1 && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+    set values [numbers $values]
+    set line $head[join [lmap load $loads {format %.5f [interpolate $loads $values [expr {$load + $capacitance}]]}] ,]$tail
+    set loads {}
+    incr moved
+  }
+  lappend text $line
+}
+if {$moved == 0} {
+  utl::error FLW 53 "no output table found in $model.written"
+}
+set file [open $model w]
+puts -nonewline $file [join $text \n]
+close $file
+file delete $model.written
+puts "Output tables moved by their port net capacitance: $moved"

@@ -626,9 +626,12 @@ rounding to nearest, ties away from zero, and saturated to the range -32767 to 3
 
 with ``a = u0[j+1]``, ``b = u1[j+2]``, ``c = u0[j+2]``, ``d = u1[j+1]``.
 
-A link needs 24 products. ``MULTIPLIERS`` 16x16 multipliers (8 here, 6 to 12 accepted) take
-ceil(24 / ``MULTIPLIERS``) cycles a link, so 8 give one link every 3 cycles against one every 4
-cycles from both links together.
+A link needs 24 products. ``MULTIPLIERS`` 16x16 multipliers (6 here, 6 to 12 accepted) take
+ceil(24 / ``MULTIPLIERS``) cycles a link, so 6 give one link every 4 cycles, exactly the rate at
+which both links together fill the halo. The whole bench at 6, 7 and 8 gave the same
+``link_cycles`` (8.0077), never held more than one link in a halo ring on the sustained workload, and
+refused a link for a busy slot only where the staple stream was stalled on purpose. So we use 6,
+the smallest count in the range.
 
 ``staple_data`` bits 16k+15:16k carry real k: reals 0 to 11 as received, then re and im of
 ``u2[0]``, ``u2[1]``, ``u2[2]``. ``staple_link`` names the link. Each link's face links leave in

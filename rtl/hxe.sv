@@ -1,6 +1,6 @@
 // Gauge-link halo exchange engine of one torus dimension.
 module hxe #(
-  parameter int MULTIPLIERS = 8,
+  parameter int MULTIPLIERS = 6,
   parameter int SCAN_CHAINS = 8
 ) (
   // LANES (west)

@@ -1,6 +1,6 @@
 // Receive halo rings and third-row reconstruction for the staple stream.
 module hxe_reconstruct #(
-  parameter int MULTIPLIERS = 8   // 6 to 12
+  parameter int MULTIPLIERS = 6   // 6 to 12
 ) (
   input  logic              clk,
   input  logic              rst_n,

@@ -9,8 +9,8 @@ go-back-N replay. From the same link it receives the neighbour's flits, checks t
 links in the receive halo, rebuilds their third row for the staple engine, and holds edge-region
 links until they can be released in dimension order. The node has four engines, one per dimension.
 
-The block is implemented flat in ASAP7 at a 1.0 GHz core clock, with about 50,000 cells and 11
-SRAM macros. This document is the specification that the RTL, the testbench and the reference
+The block is implemented flat in ASAP7 at a 1.0 GHz core clock, with about 55,500 cells after
+synthesis and 11 SRAM macros. This document is the specification that the RTL, the testbench and the reference
 model are written from. What is seen at the ports and registers is given in the interface
 specification (Mooneye-HXE interface specification), and the review of this plan in the design
 review table.
@@ -283,9 +283,69 @@ aligner forms 16 candidate words, one for each bit offset o (0 to 15): candidate
   word.
 - Locked: the lane passes the candidate at its offset on as the aligned word. The word at frame
   position 0 must be the skip word. If it is not, the lane loses lock at once and searches again.
-- An elastic buffer overflow also drops lock.
+- An elastic buffer overflow also drops lock, and so does a request from the flit receiver (see
+  False lock recovery).
 
 Only a locked lane writes into its elastic buffer, starting with the skip word that confirmed lock.
+
+False lock recovery
+~~~~~~~~~~~~~~~~~~~
+
+Data can hold the skip pattern at a fixed bit offset and frame position. With unit gauge links and the
+far end's acknowledgement held at 45, the header of data A with sequence 67 and the even-lane word
+after it hold 0xC35A at bit offset 1. With the acknowledgement held at 118, the CRC of data A with
+sequence 108 and the first odd-lane word of data B hold it. A frame carries 256 flits, exactly the
+128-link sequence period, and replay resends the same words at the same frame positions. A searching
+lane can therefore confirm lock on the pattern. When the deskew pairs that false frame start with the
+other lane's, every flit of the link fails its CRC from then on.
+
+The flit receiver counts consecutive flits that fail CRC on its link. After 8 consecutive failures it
+drops lock on both lanes of the link. A lane whose lock was dropped this way ignores, in its next
+search, a skip pattern at the bit offset and frame position of the lock that it lost, for one frame.
+A link whose lane locked on a false skip position receives checked flits again within 4 frames
+(4,100 core cycles) of its first CRC failure. A false frame start too far from the other lane's to be
+paired gives no CRC failures, so the flit receiver also drops lock on both lanes at the third
+even-lane frame start that passes unpaired while both lanes run. The link then receives checked flits
+within 7 frames (7,175 core cycles) of the moment both lanes run.
+
+- The count covers the flits that ``CRC_ERRORS`` counts, those that fail while the link is up. A flit
+  that passes its CRC clears it, and the eighth failure returns it to zero. Failures while the link
+  is Down are not counted. The far end then soon sends only INIT and INIT acknowledge, which never
+  hold the pattern, so a false lock ends at the lane's next frame boundary.
+- The request is a level from a core register. Each lane takes it through a two-flop synchronizer of
+  its own, and a locked lane that sees it high drops lock. The core holds the level until it sees
+  neither lane locked through the lock synchronizers. So every lane sees the request for at least two
+  edges of its clock, and no request can be lost. A lane that is not locked ignores the request, and
+  the level that remains after the drop has no further effect.
+- A lane that drops lock on the request keeps its offset and keeps counting frame positions. Until it
+  next passes position 0 of the lost frame, a skip pattern there at the lost offset is not taken. Any
+  other match starts the search as usual and ends the exclusion.
+- Both lanes drop lock because the core cannot tell which one is false. The true lane misses its skip
+  word once and locks one frame later than a plain search would.
+
+We derive the bound from the far end's frame boundaries B0, B1 and so on, 1,025 cycles apart. The
+deskew pairs the lanes only at frame starts, so the first failing flit is checked one receive latency
+R after a boundary B0 (16 cycles, see Receive latency). The eighth failure comes 28 cycles later, and
+the request reaches the lanes within 5 more cycles, long before B1. At B1 the true lane ignores its
+skip word, at B2 it takes it, and at B3 it locks. The false lane takes its own skip word at B1 at the
+latest and is locked by B2. The lane that locks last starts its read side when its buffer holds 6
+entries, and in some clock phases that is after the other lane's frame start has reached the deskew,
+which then pairs the lanes only at B4. The first checked flit follows at B4 + R, 4 frames after the
+first failure. The receive latency after the new lock can differ from that before it by the
+difference of the two buffer fills, which are both 7 to 9, so the bound holds to within 2 cycles.
+
+A false frame start more than three words from the other lane's is never paired by the deskew (see
+Deskew), so no flit reaches the CRC check. In normal operation the deskew pairs the lanes at the first
+or second common frame start after both run, so the third unpaired even-lane frame start is the
+earliest count that never cuts short a true lock. The request then follows the same steps as above
+from that frame start, which takes the place of B0, so the link receives checked flits within 3 + 4
+frames of the moment both lanes run.
+
+The rule does not act in normal operation. The deskew forms flits only from a frame start on both
+lanes, so without line errors every checked flit passes its CRC. Eight failures in a row take a burst
+of errors over 32 cycles or a far end whose words stop, as at its core reset, where the lanes would
+lose lock at their next boundary anyway. The lanes then lock again within 4 frames and replay recovers
+the links that were lost, as after any loss of lock.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -730,6 +790,11 @@ delay that ignores clock latency, and its hold check is cut.
      - lock (``locked`` into ``u_lock_sync``)
      - two-flop synchronizer
      - 1.0 ns
+   * - core
+     - lane n
+     - lock drop request (``drop_lock`` into ``u_drop_sync``)
+     - two-flop synchronizer, level held until the lock is seen to fall
+     - 1.0 ns
    * - cfg
      - core
      - request level, then the held address, write flag and write data
@@ -778,6 +843,41 @@ transmit flow running the other way.
 
 The register port sits at the middle of the north edge, and ``core_clk``, the resets and the scan
 ports at the middle of the south edge.
+
+The cell count by unit comes from a synthesis that keeps the hierarchy (``make unit-cells``), which
+misses the optimization across units, so its total of 60,345 is above the flat netlist's 55,521.
+Both are at six multipliers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Cells, all copies
+   * - reconstruction, with 6 multipliers (6,438) and the halo macros
+     - 1
+     - 22,031
+   * - gather and rounding
+     - 1
+     - 9,491
+   * - flit receive with deskew
+     - 2
+     - 7,930
+   * - lane receive
+     - 4
+     - 6,649
+   * - corner ordering
+     - 1
+     - 5,313
+   * - flit transmit with the replay macros
+     - 2
+     - 5,298
+   * - register port
+     - 1
+     - 3,346
+   * - top level
+     - 1
+     - 287
 
 The core is sized from the synthesized netlist. At 52% starting utilization (cells and macros over
 the core), the frozen RTL's 8,350 um2 of cells and 8,106 um2 of macros need a core of 31,646 um2.

@@ -86,6 +86,8 @@ module hxe #(
   logic [3:0]       lane_running;
   logic [3:0][4:0]  lane_fill;
   logic [3:0]       lane_lock_lost;
+  logic [3:0]       lane_locked;               // lock as seen in the core
+  logic [1:0]       drop_lock;                 // one request for both lanes of a link
 
   hxe_lane_rx u_lane_rx0 (
     .lane_clk         (lane0_clk),
@@ -94,6 +96,8 @@ module hxe #(
     .core_rst_n       (core_rst_n),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
+    .drop_lock        (drop_lock[0]),
+    .lock_synced      (lane_locked[0]),
     .lane_rxd         (lane0_rxd),
     .word_valid       (lane_word_valid[0]),
     .word             (lane_word[0]),
@@ -110,6 +114,8 @@ module hxe #(
     .core_rst_n       (core_rst_n),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
+    .drop_lock        (drop_lock[0]),
+    .lock_synced      (lane_locked[1]),
     .lane_rxd         (lane1_rxd),
     .word_valid       (lane_word_valid[1]),
     .word             (lane_word[1]),
@@ -126,6 +132,8 @@ module hxe #(
     .core_rst_n       (core_rst_n),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
+    .drop_lock        (drop_lock[1]),
+    .lock_synced      (lane_locked[2]),
     .lane_rxd         (lane2_rxd),
     .word_valid       (lane_word_valid[2]),
     .word             (lane_word[2]),
@@ -142,6 +150,8 @@ module hxe #(
     .core_rst_n       (core_rst_n),
     .scan_mode        (scan_mode),
     .scan_en          (scan_en),
+    .drop_lock        (drop_lock[1]),
+    .lock_synced      (lane_locked[3]),
     .lane_rxd         (lane3_rxd),
     .word_valid       (lane_word_valid[3]),
     .word             (lane_word[3]),
@@ -224,6 +234,9 @@ module hxe #(
     .odd_word            (lane_word[1]),
     .odd_frame_start     (lane_frame_start[1]),
     .odd_running         (lane_running[1]),
+    .even_locked         (lane_locked[0]),
+    .odd_locked          (lane_locked[1]),
+    .drop_lock           (drop_lock[0]),
     .link_up             (link_up[0]),
     .up_on_traffic       (up_on_traffic[0]),
     .exchange_start      (exchange_start),
@@ -265,6 +278,9 @@ module hxe #(
     .odd_word            (lane_word[3]),
     .odd_frame_start     (lane_frame_start[3]),
     .odd_running         (lane_running[3]),
+    .even_locked         (lane_locked[2]),
+    .odd_locked          (lane_locked[3]),
+    .drop_lock           (drop_lock[1]),
     .link_up             (link_up[1]),
     .up_on_traffic       (up_on_traffic[1]),
     .exchange_start      (exchange_start),

@@ -12,6 +12,9 @@ module hxe_flit_rx (
   input  logic [15:0]  odd_word,
   input  logic         odd_frame_start,
   input  logic         odd_running,
+  input  logic         even_locked,
+  input  logic         odd_locked,
+  output logic         drop_lock,            // to both lanes, held until neither is locked
 
   // LINK STATE AND EXCHANGE
   input  logic         link_up,
@@ -359,6 +362,49 @@ module hxe_flit_rx (
       settle <= 2'd3;
     else if (!settled)
       settle <= settle - 2'd1;
+  end
+
+  // FALSE LOCK RECOVERY
+  // Eight flits in a row that fail their CRC while the link is up mean that a
+  // lane has locked on the skip pattern inside the data, which replay repeats at
+  // the same frame position. A false lock far from the true boundary never
+  // pairs, so no flit is checked, and three even-lane frame starts without
+  // pairing while both lanes run count the same way. Both lanes are told to
+  // drop lock. The failure count wraps to zero at the eighth failure.
+  logic [2:0] failure_count;                 // consecutive flits failing CRC
+  logic [1:0] unpaired_starts;               // even-lane frame starts while not aligned
+  logic       lanes_running;
+  logic       even_start_seen;
+  logic       crc_drop;
+  logic       pairing_drop;
+
+  assign lanes_running   = even_running && odd_running;
+  assign even_start_seen = even_valid && even_frame_start;
+  assign crc_drop        = flit_done && link_up && !crc_good && failure_count == 3'd7;
+  assign pairing_drop    = lanes_running && !aligned && even_start_seen && unpaired_starts == 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      failure_count   <= 3'd0;
+      unpaired_starts <= 2'd0;
+      drop_lock       <= 1'b0;
+    end
+    else begin
+      if (flit_done && crc_good)
+        failure_count <= 3'd0;
+      else if (flit_done && link_up)
+        failure_count <= failure_count + 3'd1;
+
+      if (!lanes_running || aligned || pairing_drop)
+        unpaired_starts <= 2'd0;
+      else if (even_start_seen)
+        unpaired_starts <= unpaired_starts + 2'd1;
+
+      if (crc_drop || pairing_drop)
+        drop_lock <= 1'b1;
+      else if (!even_locked && !odd_locked)
+        drop_lock <= 1'b0;
+    end
   end
 
   // EXCHANGE STATUS

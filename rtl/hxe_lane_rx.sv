@@ -10,6 +10,8 @@ module hxe_lane_rx (
   input  logic        core_rst_n,       // pin, asynchronous
   input  logic        scan_mode,
   input  logic        scan_en,
+  input  logic        drop_lock,        // held until lock_synced falls
+  output logic        lock_synced,
   output logic        word_valid,
   output logic [15:0] word,
   output logic        word_frame_start,
@@ -104,25 +106,49 @@ module hxe_lane_rx (
     end
   end
 
+  // LOCK DROP REQUEST
+  logic drop_synced;
+
+  hxe_sync #(
+    .WIDTH (1)
+  ) u_drop_sync (
+    .clk      (lane_clk),
+    .async_in (drop_lock),
+    .sync_out (drop_synced)
+  );
+
   // WORD LOCK
   logic        locked;
   logic        confirming;                // skip seen once, waiting one frame for the next
+  logic        excluding;                 // lock dropped, its old boundary not yet passed
   logic [10:0] frame_count;               // frame position of the aligned word
   logic        at_boundary;               // frame position is 0
   logic [3:0]  first_offset;
   logic        searching;
+  logic        counting;
+  logic        excluded;
+  logic [15:0] search_match;
+  logic        drop;
   logic        boundary_skip;
   logic        boundary_lost;
   logic        overflow;
 
+  // A lane whose lock was dropped keeps counting the lost frame and ignores the
+  // skip pattern at the lost offset and boundary once, so that it cannot lock on
+  // a pattern in the data again. Any other match is taken.
+  assign excluded     = excluding && at_boundary;
+  assign search_match = skip_match & ~({16{excluded}} & (16'd1 << lock_offset));
+
   always_comb begin
     first_offset = '0;
     for (int offset = 15; offset >= 0; offset--)
-      if (skip_match[offset])
+      if (search_match[offset])
         first_offset = 4'(offset);
   end
 
   assign searching     = !locked && !confirming;
+  assign counting      = !searching || excluding;
+  assign drop          = locked && drop_synced;
   assign boundary_skip = at_boundary && aligned_skip;
   assign boundary_lost = locked && at_boundary && !aligned_skip;
 
@@ -130,17 +156,17 @@ module hxe_lane_rx (
     if (!lane_side_rst_n) begin
       locked      <= 1'b0;
       confirming  <= 1'b0;
+      excluding   <= 1'b0;
       lock_offset <= '0;
       frame_count <= '0;
       at_boundary <= 1'b0;
-    end else if (searching) begin
-      if (|skip_match) begin
-        confirming  <= 1'b1;
-        lock_offset <= first_offset;
-        frame_count <= 11'd1;
-        at_boundary <= 1'b0;
-      end
-    end else begin
+    end else if (searching && |search_match) begin
+      confirming  <= 1'b1;
+      excluding   <= 1'b0;
+      lock_offset <= first_offset;
+      frame_count <= 11'd1;
+      at_boundary <= 1'b0;
+    end else if (counting) begin
       if (frame_count == FRAME_LAST)
         frame_count <= '0;
       else
@@ -152,8 +178,13 @@ module hxe_lane_rx (
         locked     <= aligned_skip;
       end
 
-      if (boundary_lost || overflow)
+      if (boundary_lost || overflow || drop)
         locked <= 1'b0;
+
+      if (drop)
+        excluding <= 1'b1;
+      else if (at_boundary)
+        excluding <= 1'b0;
     end
   end
 
@@ -234,7 +265,6 @@ module hxe_lane_rx (
   // READ SIDE FILL
   logic [4:0]  write_gray_synced;
   logic [4:0]  write_pointer_synced;
-  logic        lock_synced;
   logic [4:0]  fill_read;
   logic        entry_available;
   logic        fill_low;

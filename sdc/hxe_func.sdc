@@ -118,6 +118,12 @@ foreach lane {0 1 2 3} {
   # Lock status is a level into a two-flop synchronizer.
   set_max_delay 1000 -ignore_clock_latency -from $locked -to $lock_sync
   set_false_path -hold -from $locked -to $lock_sync
+
+  set drop [get_cells u_flit_rx[expr {$lane / 2}].drop_lock]
+  set drop_sync [get_cells $unit.u_drop_sync.stage1*]
+  # Lock drop request, a level held until both lanes are seen unlocked, into a two-flop synchronizer.
+  set_max_delay 1000 -ignore_clock_latency -from $drop -to $drop_sync
+  set_false_path -hold -from $drop -to $drop_sync
 }
 
 # REGISTER PORT CROSSINGS

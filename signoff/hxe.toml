@@ -59,6 +59,11 @@ reason = "word lock status, a level, into the core domain"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_flit_rx*.drop_lock"]
+reason = "lock drop request of a link, a level held until both lanes are seen unlocked, into a two-flop synchronizer in each lane"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_cfg.request", "u_cfg.acknowledge"]
 reason = "register port request and acknowledge levels of the four-phase handshake"
 

@@ -70,6 +70,9 @@ module latency_tb;
     .rst_n_out (core_reset_n)
   );
 
+  logic       drop_lock;
+  logic [1:0] lane_locked;
+
   hxe_lane_rx u_lane_rx_even (
     .lane_clk         (lane_clk[0]),
     .lane_rst_n       (lane_rst_n),
@@ -78,6 +81,8 @@ module latency_tb;
     .core_rst_n       (core_rst_n),
     .scan_mode        (1'b0),
     .scan_en          (1'b0),
+    .drop_lock        (drop_lock),
+    .lock_synced      (lane_locked[0]),
     .word_valid       (word_valid[0]),
     .word             (word[0]),
     .word_frame_start (word_frame_start[0]),
@@ -94,6 +99,8 @@ module latency_tb;
     .core_rst_n       (core_rst_n),
     .scan_mode        (1'b0),
     .scan_en          (1'b0),
+    .drop_lock        (drop_lock),
+    .lock_synced      (lane_locked[1]),
     .word_valid       (word_valid[1]),
     .word             (word[1]),
     .word_frame_start (word_frame_start[1]),
@@ -114,6 +121,9 @@ module latency_tb;
     .odd_word            (word[1]),
     .odd_frame_start     (word_frame_start[1]),
     .odd_running         (running[1]),
+    .even_locked         (lane_locked[0]),
+    .odd_locked          (lane_locked[1]),
+    .drop_lock           (drop_lock),
     .link_up             (1'b1),
     .up_on_traffic       (1'b0),
     .exchange_start      (exchange_start),

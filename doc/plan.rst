@@ -9,7 +9,7 @@ go-back-N replay. From the same link it receives the neighbour's flits, checks t
 links in the receive halo, rebuilds their third row for the staple engine, and holds edge-region
 links until they can be released in dimension order. The node has four engines, one per dimension.
 
-The block is implemented flat in ASAP7 at a 1.0 GHz core clock, with about 55,500 cells after
+The block is implemented flat in ASAP7 at a 1.0 GHz core clock, with about 55,700 cells after
 synthesis and 11 SRAM macros. This document is the specification that the RTL, the testbench and the reference
 model are written from. What is seen at the ports and registers is given in the interface
 specification (Mooneye-HXE interface specification), and the review of this plan in the design
@@ -845,8 +845,7 @@ The register port sits at the middle of the north edge, and ``core_clk``, the re
 ports at the middle of the south edge.
 
 The cell count by unit comes from a synthesis that keeps the hierarchy (``make unit-cells``), which
-misses the optimization across units, so its total of 60,345 is above the flat netlist's 55,521.
-Both are at six multipliers.
+misses the optimization across units, so its total of 60,001 is above the flat netlist's 55,710.
 
 .. list-table::
    :header-rows: 1
@@ -854,24 +853,24 @@ Both are at six multipliers.
    * - Unit
      - Copies
      - Cells, all copies
-   * - reconstruction, with 6 multipliers (6,438) and the halo macros
+   * - reconstruction, with 6 multipliers (5,892) and the halo macros
      - 1
-     - 22,031
+     - 21,591
    * - gather and rounding
      - 1
-     - 9,491
+     - 9,492
    * - flit receive with deskew
      - 2
-     - 7,930
+     - 7,994
    * - lane receive
      - 4
-     - 6,649
+     - 6,602
    * - corner ordering
      - 1
      - 5,313
    * - flit transmit with the replay macros
      - 2
-     - 5,298
+     - 5,376
    * - register port
      - 1
      - 3,346
@@ -880,10 +879,12 @@ Both are at six multipliers.
      - 287
 
 The core is sized from the synthesized netlist. At 52% starting utilization (cells and macros over
-the core), the frozen RTL's 8,350 um2 of cells and 8,106 um2 of macros need a core of 31,646 um2.
-With the 1.4 to 1 outline and a margin of 2.16 um (a whole number of rows and of M4 tracks), and
-both sides rounded up to the grid, the die is 215.838 x 154.170 um and the core 211.518 x
-149.850 um (31,696 um2). The figures come from the floorplan of the second whole sign-off run.
+the core), the 7,810 um2 of cells and 8,106 um2 of macros at six multipliers need a core of
+30,607 um2. With the 1.4 to 1 outline and a margin of 2.16 um (a whole number of rows and of M4
+tracks), and both sides rounded up to the grid, the die is 212.436 x 151.740 um (32,235 um2) and
+the core 208.116 x 147.420 um (30,680 um2). The figures come from the floorplan of the closure run.
+The frozen RTL at eight multipliers had a die of 215.838 x 154.170 um (33,276 um2), which stays the
+largest outline that the block may take.
 
 Signals are routed on M1 to M7. A third of the M7 tracks is kept free for node buses crossing the
 block, as evenly spaced vertical corridors. M8 and M9 carry only the power grid, and the M9 straps are

@@ -295,7 +295,50 @@ L is the link, 0 or 1, so link 0's registers are at 0x10 to 0x1C and link 1's at
    * - 2
      - AXI_RESPONSE: a read returned an error response
    * - 6:3
-     - LOCK_LOST: lane n lost lock or its buffer overflowed or underflowed after running
+     - LOCK_LOST: lane n lost lock or its buffer overflowed or underflowed after running. A lock
+       dropped after 8 flits of the link failed CRC in a row counts as lost.
+
+Far-end reset
+-------------
+
+A core reset of the far end reaches a link's lanes when the far end's ``txd`` fall to zero, two
+far-end cycles after its reset pin falls, plus the line delay. Our lanes keep their lock until the
+next boundary of their own framing. There they find either zeros or a frame of the restarted far
+end, which starts wherever its reset ended, so they lose lock unless that frame happens to start on
+the boundary. A flit never straddles a frame, so only flits of the one frame in which the reset
+arrives can fail. Flits of the restarted far end that fall in step with our flit slots before the
+boundary pass, and its first INIT takes the link Down.
+
+From the far end's reset on, the receiver of that link therefore sees only the events below, and the
+other link sees none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Count
+     - When
+   * - CRC failure, counted in ``CRC_ERRORS``
+     - at most 256, the flits of one frame
+     - within 1,050 core cycles plus the line delay after the far end's reset pin falls
+   * - loss of lock, in ``ERRORS.LOCK_LOST``
+     - at most once on each lane of the link
+     - within the same window
+   * - NAK for the first CRC failure
+     - at most one, which the far end ignores because it is Down
+     - within the same window
+   * - NAK for a gap in sequence
+     - at most one, only when the lanes lose lock after both ends are Up again
+     - when the lanes lock again
+   * - any other NAK or error
+     - none
+     -
+
+The window is the sum of 2 cycles for the far end to enter reset, at most a whole frame for the
+rest of the frame (1,025.1 cycles on a lane clock 100 ppm slow), 19 cycles from the last word at the
+pins to its checked flit at a fill of 9, and 2 cycles to the count, rounded up. The rule on
+consecutive CRC failures under word lock in the specification usually ends the failures much
+earlier, and the bounds hold either way.
 
 Where requests meet
 -------------------

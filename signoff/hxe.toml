@@ -4,6 +4,14 @@ design = "design.json"
 [vars]
 stage = "6_final"
 
+# The bench allows twelve runs in design.json, and all twelve are taken, so the false word lock run stands as a
+# second bench of the same top.
+[[extra_bench]]
+top = "hxe_tb"
+files = ["tb/hxe_tb_pkg.sv", "tb/hxe_tb_lane_channel.sv", "tb/hxe_tb_far_end.sv", "tb/hxe_tb_axi_memory.sv", "tb/hxe_tb_cfg_master.sv", "tb/hxe_tb_port_check.sv", "tb/hxe_tb_stream_check.sv", "tb/hxe_tb.sv"]
+plusargs = ["+test=false_lock +seed=13"]
+timescale = "1ns/1fs"
+
 [files]
 synth = "build/hxe/1_synth.v"
 odb = "build/hxe/$stage.odb"

@@ -15,7 +15,7 @@ BENCH_TB = tb/hxe_tb_pkg.sv tb/hxe_tb_lane_channel.sv tb/hxe_tb_far_end.sv tb/hx
 BENCH_CASES = tests/cases/schedule.hex tests/cases/tx_beat.hex tests/cases/rx_staple.hex
 
 BENCH_RUNS = workload ppm_slow errors stall withhold core_reset lane_reset reset_sweep far_reset ahead model_link \
-             corner_wrap
+             corner_wrap false_lock
 
 # Each run has its own seed, so the lanes' clock phases and bit offsets differ from run to run.
 BENCH_ARGS_workload = +seed=1
@@ -30,6 +30,7 @@ BENCH_ARGS_far_reset = +seed=9 +odd_delay=1
 BENCH_ARGS_ahead = +seed=10
 BENCH_ARGS_model_link = +seed=11
 BENCH_ARGS_corner_wrap = +seed=12
+BENCH_ARGS_false_lock = +seed=13
 
 .PHONY: bench bench-build bench-vectors $(addprefix bench-,$(BENCH_RUNS))
 

@@ -46,6 +46,9 @@ module hxe_tb;
 
   // RUN SETTINGS
   localparam real LANE_DRIFT = 600.0e-6;  // relative lane drift in the deskew test
+  localparam int FAR_RESET_WINDOW = 1050;  // core cycles, plus the line delay, of CRC failures at a far end reset
+  localparam int FAR_RESET_FLITS = 256;    // most CRC failures at a far end reset, one frame of flits
+  localparam int FALSE_LOCK_LIMIT = 4100;  // core cycles from the first CRC failure to checked flits again
   string  test;
   int     seed;
   int     lane_ppm;
@@ -698,6 +701,32 @@ module hxe_tb;
     corner_ready <= readies_on && !corner_hold && random_below(100) < corner_ready_percent;
   end
 
+  // SKIP PATTERNS ON THE LINES
+  // Every bit offset of a lane's last two words is compared with the skip word, as in a searching
+  // lane, so that a run can see where false skip patterns stand on the line.
+  bit          line_watch;
+  logic [15:0] line_previous[4];
+  int          line_words[4];
+  int          pattern_count[4];
+  int          pattern_word[4][4];
+  int          pattern_offset[4][4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_line_watch
+    always @(posedge lane_clk[lane]) begin
+      logic [31:0] pair;
+      pair = {line_previous[lane], lane_rxd[lane]};
+      if (line_watch)
+        for (int offset = 0; offset < 16; offset++)
+          if (pair[31 - offset -: 16] == SKIP_WORD) begin
+            pattern_word[lane][pattern_count[lane] % 4] = line_words[lane];
+            pattern_offset[lane][pattern_count[lane] % 4] = offset;
+            pattern_count[lane]++;
+          end
+      line_previous[lane] = lane_rxd[lane];
+      line_words[lane]++;
+    end
+  end
+
   // STOP EARLY ON ERRORS
   always @(posedge core_clk) begin
     if (total_errors() >= 50) begin
@@ -719,6 +748,10 @@ module hxe_tb;
     staple_ready = 0;
     corner_ready = 0;
     readies_on = 0;
+    line_watch = 0;
+    line_words = '{0, 0, 0, 0};
+    pattern_count = '{0, 0, 0, 0};
+    line_previous = '{16'h0, 16'h0, 16'h0, 16'h0};
     staple_hold = 0;
     corner_hold = 0;
     staple_ready_percent = 100;
@@ -833,6 +866,7 @@ module hxe_tb;
       "ahead": run_ahead();
       "model_link": run_model_link();
       "corner_wrap": run_corner_wrap();
+      "false_lock": run_false_lock();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
@@ -1361,25 +1395,133 @@ module hxe_tb;
   endtask
 
   // FAR END RESETS
+  // CRC_ERRORS of both links and ERRORS are read in turn from before the first far end's reset until
+  // both INIT handshakes are done. A rise is placed after the start of the read before the one that
+  // saw it.
   task automatic run_far_reset();
     logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] count[2];
+    logic [1:0] lock_lost[2];
+    real errors_start;
+    real reset_time[2];
+    real window[2];
+    real previous_start[2];
+    real rise_after[2];
+    real rise_before[2];
+    real handshake_time[2];
+    real deadline;
+    real started;
+    bit reset_done[2];
+    bit handshake_done[2];
+    int up_before[2];
+    int naks_before[2];
+
     u_memory.latency_min = 300;
     u_memory.latency_max = 450;
     open_exchange(1);
     while (u_streams.staple_next[0] < 40 && $realtime < 20000)
       core_cycles(10);
+    for (int link = 0; link < 2; link++) begin
+      register_write(REG_LINK_BASE + 8'(16 * link) + REG_CRC_ERRORS, 32'h0);
+      count[link] = 0;
+      lock_lost[link] = 2'b00;
+      previous_start[link] = $realtime;
+      rise_after[link] = 0;
+      rise_before[link] = 0;
+      reset_done[link] = 0;
+      handshake_done[link] = 0;
+    end
+    register_write(REG_ERRORS, 32'h78);
+    errors_start = $realtime;
+    up_before = '{u_far0.up_count, u_far1.up_count};
+    naks_before = '{u_far0.naks_received, u_far1.naks_received};
+
+    // The line delay is the longer lane channel of the link and its output register.
+    window[0] = (FAR_RESET_WINDOW + 1 + (u_channel0.delay > u_channel1.delay ? u_channel0.delay : u_channel1.delay))
+                * core_period;
+    window[1] = (FAR_RESET_WINDOW + 1 + (u_channel2.delay > u_channel3.delay ? u_channel2.delay : u_channel3.delay))
+                * core_period;
+
     $display("far_reset: far end 0 reset with %0d reads of link 0 outstanding and %0d links stored by the design",
              u_memory.outstanding[0], u_streams.staple_next[0]);
     if (u_memory.outstanding[0] == 0)
       fail("no reads outstanding at the far end reset");
     u_far0.far_reset(40);
-    while (u_far1.stored_count < 40 && $realtime < 40000)
-      core_cycles(10);
-    $display("far_reset: far end 1 reset with %0d reads of link 1 outstanding and %0d links stored by the design",
-             u_memory.outstanding[1], u_streams.staple_next[1]);
-    if (u_memory.outstanding[1] == 0)
-      fail("no reads outstanding at the second far end reset");
-    u_far1.far_reset(40);
+    reset_time[0] = $realtime;
+    reset_done[0] = 1;
+
+    deadline = $realtime + 20000;
+    while (!(handshake_done[0] && handshake_done[1]) && $realtime < deadline) begin
+      if (!reset_done[1] && u_far1.stored_count >= 40) begin
+        $display("far_reset: far end 1 reset with %0d reads of link 1 outstanding and %0d links stored by the design",
+                 u_memory.outstanding[1], u_streams.staple_next[1]);
+        if (u_memory.outstanding[1] == 0)
+          fail("no reads outstanding at the second far end reset");
+        u_far1.far_reset(40);
+        reset_time[1] = $realtime;
+        reset_done[1] = 1;
+      end
+
+      for (int link = 0; link < 2; link++) begin
+        started = $realtime;
+        register_read(REG_LINK_BASE + 8'(16 * link) + REG_CRC_ERRORS, value);
+        if (value != count[link]) begin
+          if (!reset_done[link])
+            fail($sformatf("link %0d counted %0d CRC failures before its far end's reset", link, value));
+          else if (previous_start[link] > reset_time[link] + window[link])
+            fail($sformatf("link %0d CRC_ERRORS rose from %0d to %0d later than %0.0f cycles after its far end's reset (limit %0.0f)",
+                           link, count[link], value, (previous_start[link] - reset_time[link]) / core_period,
+                           window[link] / core_period));
+          count[link] = value;
+          rise_after[link] = previous_start[link] - reset_time[link];
+          rise_before[link] = $realtime - reset_time[link];
+        end
+        previous_start[link] = started;
+      end
+
+      started = $realtime;
+      register_read(REG_ERRORS, value);
+      for (int link = 0; link < 2; link++)
+        if (value[3 + 2 * link +: 2] != lock_lost[link]) begin
+          if (!reset_done[link])
+            fail($sformatf("ERRORS %h: link %0d lanes lost lock before its far end's reset", value, link));
+          else if (errors_start > reset_time[link] + window[link])
+            fail($sformatf("ERRORS %h: link %0d lanes lost lock later than %0.0f cycles after its far end's reset (limit %0.0f)",
+                           value, link, (errors_start - reset_time[link]) / core_period, window[link] / core_period));
+          lock_lost[link] = value[3 + 2 * link +: 2];
+        end
+      errors_start = started;
+
+      register_read(REG_STATUS, status);
+      for (int link = 0; link < 2; link++)
+        if (reset_done[link] && !handshake_done[link] && status[link]
+            && (link == 0 ? u_far0.up_count : u_far1.up_count) > up_before[link]) begin
+          handshake_done[link] = 1;
+          handshake_time[link] = $realtime - reset_time[link];
+        end
+    end
+
+    for (int link = 0; link < 2; link++) begin
+      if (!handshake_done[link]) begin
+        fail($sformatf("link %0d INIT handshake not done after its far end's reset", link));
+        continue;
+      end
+      $display("far_reset: link %0d counted %0d CRC failures, the last between %0.0f and %0.0f cycles after its far end's reset (limit %0.0f); INIT handshake done by %0.0f cycles",
+               link, count[link], rise_after[link] / core_period, rise_before[link] / core_period,
+               window[link] / core_period, handshake_time[link] / core_period);
+      if (count[link] > FAR_RESET_FLITS)
+        fail($sformatf("link %0d counted %0d CRC failures at its far end's reset, more than the %0d flits of a frame",
+                       link, count[link], FAR_RESET_FLITS));
+    end
+
+    // The far ends take NAKs only once up again. A lane that loses lock after the handshake loses flits,
+    // and its link sends one NAK for the gap once it locks again.
+    $display("far_reset: far ends saw %0d and %0d NAKs after their INIT handshakes", u_far0.naks_received - naks_before[0],
+             u_far1.naks_received - naks_before[1]);
+    if (u_far0.naks_received - naks_before[0] > 1 || u_far1.naks_received - naks_before[1] > 1)
+      fail("more than one NAK after a far end's INIT handshake");
+
     wait_complete(30000);
     check_status_done();
     if (u_far0.duplicates != 0 || u_far1.duplicates != 0)
@@ -1387,7 +1529,8 @@ module hxe_tb;
     register_read(REG_ERRORS, value);
     if (value[4:3] != 2'b11 || value[6:5] != 2'b11)
       fail($sformatf("ERRORS %h: lanes did not report the lock lost at the far end resets", value));
-    check_crc_errors = 0;
+    check_crc_errors = 1;
+    expected_crc_errors = '{int'(count[0]), int'(count[1])};
     check_errors_register(0);
     check_link_counters();
   endtask
@@ -1481,6 +1624,210 @@ module hxe_tb;
     wait_complete(30000);
     check_status_done();
     check_errors_register(1);
+    check_link_counters();
+  endtask
+
+  // FAR END OF A LINK
+  function automatic int far_unacked(input int link);
+    return link == 0 ? u_far0.unacked : u_far1.unacked;
+  endfunction
+
+  function automatic int far_naks(input int link);
+    return link == 0 ? u_far0.naks_received : u_far1.naks_received;
+  endfunction
+
+  function automatic int far_replays(input int link);
+    return link == 0 ? u_far0.replays : u_far1.replays;
+  endfunction
+
+  function automatic bit far_refusing(input int link);
+    return link == 0 ? u_far0.refuse : u_far1.refuse;
+  endfunction
+
+  function automatic void far_refuse_at(input int link, input int position);
+    if (link == 0) begin
+      u_far0.refuse = 0;
+      u_far0.refuse_at = position;
+    end
+    else begin
+      u_far1.refuse = 0;
+      u_far1.refuse_at = position;
+    end
+  endfunction
+
+  function automatic void far_replay_slot(input int link, input int slot);
+    if (link == 0)
+      u_far0.replay_slot = slot;
+    else
+      u_far1.replay_slot = slot;
+  endfunction
+
+  // FALSE WORD LOCK
+  // A far end sends unit links and holds its acknowledgement field, by refusing our links, at a value
+  // that puts the skip pattern into the link of one sequence number: data A of sequence 67 on the
+  // even lane at acknowledgement 45, and the CRC of data A of sequence 108 on the odd lane at 118. A
+  // frame carries 128 links but the window only 127, so new links cannot keep the pattern in place
+  // while a lane searches. The far end's replays do: with the lane in reset it gets no
+  // acknowledgement, and it replays its window once a frame from a flit slot chosen so that the
+  // pattern stands three or four words before the skip word. The lane is then released in mid-frame,
+  // meets the false pattern first, locks on it a frame later and pairs with the other lane.
+  task automatic false_lock_phase(input int lane, input int acknowledge, input int sequence_number,
+                                  input int data_a_slot);
+    int link;
+    int send_total;
+    real deadline;
+    real release_time;
+    real failure_time;
+    real recovery_time;
+    real restored;
+    real started;
+    real read_start;
+    real limit;
+    int unacked;
+    int distance;
+    int replays_before;
+    int naks_before;
+    logic [31:0] crc_errors;
+    logic [7:0] crc_register;
+    string measured_from;
+
+    link = lane / 2;
+    send_total = link_word(link, 6);
+    crc_register = REG_LINK_BASE + 8'(16 * link) + REG_CRC_ERRORS;
+    deadline = $realtime + 10000;
+    while (!far_refusing(link) && $realtime < deadline)
+      core_cycles(10);
+    if (!far_refusing(link)) begin
+      fail($sformatf("far end %0d never stored %0d links", link, acknowledge));
+      return;
+    end
+    register_write(crc_register, 32'h0);
+    core_cycles(300);
+
+    // Acknowledgements stop while the lane is in reset, and the far end replays from where they stopped.
+    #(0.25 * core_period);
+    lane_rst_n[lane] = 0;
+    core_cycles(300);
+    deadline = $realtime + 5000;
+    unacked = far_unacked(link);
+    distance = (sequence_number - unacked) & 127;
+    if (distance == 127 || unacked + distance >= send_total) begin
+      fail($sformatf("far end %0d window from %0d does not hold sequence %0d", link, unacked, sequence_number));
+      lane_rst_n[lane] = 1;
+      return;
+    end
+    far_replay_slot(link, (data_a_slot - 2 * distance) & 255);
+    replays_before = far_replays(link);
+    while (far_replays(link) < replays_before + 2 && $realtime < deadline)
+      core_cycles(10);
+    if (far_unacked(link) != unacked)
+      fail($sformatf("far end %0d acknowledged to %0d while lane %0d was in reset", link, far_unacked(link), lane));
+
+    // One frame of the line, then release in mid-frame.
+    line_watch = 1;
+    pattern_count[lane] = 0;
+    while (pattern_count[lane] < 3 && $realtime < deadline)
+      core_cycles(10);
+    line_watch = 0;
+    $display("false_lock: lane %0d carries the skip pattern at offsets %0d and %0d, %0d and %0d words apart, with far end %0d replaying links %0d to %0d from flit slot %0d",
+             lane, pattern_offset[lane][1], pattern_offset[lane][2], pattern_word[lane][1] - pattern_word[lane][0],
+             pattern_word[lane][2] - pattern_word[lane][1], link, unacked, unacked + 126,
+             (data_a_slot - 2 * distance) & 255);
+    if (pattern_word[lane][2] - pattern_word[lane][0] != FRAME_WORDS)
+      fail($sformatf("lane %0d does not carry exactly one false skip pattern a frame", lane));
+    repeat (300) @(posedge lane_clk[lane]);
+    #(0.25 * core_period);
+    lane_rst_n[lane] = 1;
+    release_time = $realtime;
+    naks_before = far_naks(link);
+
+    // First CRC failure and first acknowledgement beyond the frozen one. The failure is taken from
+    // the NAK that it causes or, when the receiver is already waiting after a refused link and sends
+    // none, from the start of the read before the one that saw CRC_ERRORS rise. The far end replays
+    // once a frame, and the replayed link then needs its flight and acknowledgement.
+    failure_time = 0;
+    recovery_time = 0;
+    measured_from = "";
+    read_start = $realtime;
+    limit = (FALSE_LOCK_LIMIT + FRAME_WORDS + 50) * core_period;
+    deadline = $realtime + 3 * FRAME_WORDS * core_period + limit + 1000.0 * core_period;
+    while (recovery_time == 0 && $realtime < deadline) begin
+      started = $realtime;
+      register_read(crc_register, crc_errors);
+      if (failure_time == 0 && far_naks(link) != naks_before) begin
+        failure_time = link == 0 ? u_far0.nak_time : u_far1.nak_time;
+        measured_from = "its first CRC failure (the NAK at the far end)";
+      end
+      else if (failure_time == 0 && crc_errors != 0) begin
+        failure_time = read_start;
+        measured_from = "its first CRC failure (CRC_ERRORS)";
+      end
+      read_start = started;
+      if (far_unacked(link) != unacked)
+        recovery_time = $realtime;
+    end
+    if (failure_time == 0) begin
+      failure_time = release_time + FRAME_WORDS * core_period;
+      measured_from = "the lane reset release plus one frame (no CRC failure seen)";
+    end
+
+    register_read(crc_register, crc_errors);
+    if (recovery_time == 0) begin
+      fail($sformatf("lane %0d: link %0d not acknowledged again %0.0f cycles after %s (limit %0.0f), %0d CRC failures counted",
+                     lane, link, ($realtime - failure_time) / core_period, measured_from, limit / core_period,
+                     crc_errors));
+      far_replay_slot(link, -1);
+      restored = $realtime;
+      while (far_unacked(link) == unacked && $realtime < restored + 20000)
+        core_cycles(10);
+      $display("false_lock: lane %0d: link %0d acknowledged again %0.0f cycles after far end %0d went back to replaying at once",
+               lane, link, ($realtime - restored) / core_period, link);
+    end
+    else begin
+      $display("false_lock: lane %0d: link %0d acknowledged again %0.0f cycles after %s (limit %0.0f), %0d CRC failures counted",
+               lane, link, (recovery_time - failure_time) / core_period, measured_from, limit / core_period, crc_errors);
+      if (recovery_time - failure_time > limit)
+        fail($sformatf("lane %0d: link %0d recovered from a false lock in %0.0f cycles, limit %0.0f", lane, link,
+                       (recovery_time - failure_time) / core_period, limit / core_period));
+    end
+    if (crc_errors == 0)
+      fail($sformatf("lane %0d: no CRC failure, so the lane did not pair at a false lock", lane));
+    far_replay_slot(link, -1);
+    far_refuse_at(link, -1);
+  endtask
+
+  // Lane 0 locks falsely on link 0, and lane 3 on link 1. The even lane's false frame start is
+  // three words ahead of the odd lane's real one, so lane 1's line is two words shorter than lane
+  // 0's. The odd lane's false frame start is four words ahead of the even lane's, so lane 3's line
+  // is three words longer than lane 2's.
+  task automatic run_false_lock();
+    prepare(2);
+    for (int link = 0; link < 2; link++)
+      for (int index = 0; index < LINKS_PER_SIDE; index++) begin
+        if (link == 0)
+          u_far0.send_links[index] = unit_link(16'(index));
+        else
+          u_far1.send_links[index] = unit_link(16'(index));
+        u_streams.set_link(link, index, unit_link(16'(index)), unit_staple(16'(index)));
+      end
+    u_channel1.configure(u_channel1.offset, 2, seed + 1);
+    u_channel3.configure(u_channel3.offset, 7, seed + 3);
+    far_refuse_at(0, 45);
+    far_refuse_at(1, 118);
+    u_far0.pause = 1;
+    u_far1.pause = 1;
+    power_up();
+    program_and_start();
+
+    false_lock_phase(0, 45, 67, 255);
+    false_lock_phase(3, 118, 108, 254);
+
+    wait_complete(30000);
+    check_status_done();
+    if (u_far0.duplicates != 0 || u_far1.duplicates != 0)
+      fail("far ends saw links again that they had stored");
+    check_crc_errors = 0;
+    check_errors_register(0);
     check_link_counters();
   endtask
 

@@ -31,6 +31,7 @@ module hxe_tb_far_end
   int  send_total;        // links this end sends (near end RX_COUNT)
   int  receive_total;     // links this end stores (near end TX_COUNT)
   int  replay_timeout;
+  int  replay_slot;       // flit slot of the frame at which a replay starts, -1 for at once
   int  line_delay;        // core cycles from near end txd to this receiver
   bit  refuse;            // withhold acknowledgements by refusing every link
   int  refuse_at;         // start refusing at this link position, -1 for never
@@ -49,6 +50,7 @@ module hxe_tb_far_end
   int          sent;
   bit          replay_running;
   int          replay_from;
+  bit          replay_waiting;
   int          timer;
   bit          pending_b;
   int          b_index;
@@ -82,6 +84,7 @@ module hxe_tb_far_end
 
   // COUNTS AND TIMES
   int    naks_received;
+  real   nak_time;        // arrival of the last NAK
   int    idle_faults;
   int    naks_sent;
   int    init_count;
@@ -133,6 +136,7 @@ module hxe_tb_far_end
     next = 0;
     sent = 0;
     replay_running = 0;
+    replay_waiting = 0;
     timer = 0;
     pending_b = 0;
     nak_request = 0;
@@ -172,6 +176,7 @@ module hxe_tb_far_end
     send_total = 0;
     receive_total = 0;
     replay_timeout = 400;
+    replay_slot = -1;
     line_delay = 6;
     refuse = 0;
     refuse_at = -1;
@@ -180,6 +185,7 @@ module hxe_tb_far_end
     corrupt_near_init_acks = 0;
     corrupt_near_inits = 0;
     naks_received = 0;
+    nak_time = 0;
     idle_faults = 0;
     naks_sent = 0;
     init_count = 0;
@@ -248,6 +254,13 @@ module hxe_tb_far_end
     replays++;
   endfunction
 
+  function automatic void request_replay();
+    if (replay_slot < 0)
+      start_replay(unacked);
+    else
+      replay_waiting = 1;
+  endfunction
+
   function automatic void check_recovery(input bit outbound);
     for (int entry = 0; entry < fault_time.size(); entry++) begin
       bit done;
@@ -290,7 +303,7 @@ module hxe_tb_far_end
       EVENT_NAK: begin
         if (up && take_acknowledge(item.value)) begin
           if (!(replay_running && replay_from == unacked))
-            start_replay(unacked);
+            request_replay();
         end
       end
     endcase
@@ -387,10 +400,14 @@ module hxe_tb_far_end
     if (up && unacked != sent) begin
       timer++;
       if (timer >= replay_timeout)
-        start_replay(unacked);
+        request_replay();
     end
     else
       timer = 0;
+    if (replay_waiting && replay_slot < 0) begin
+      replay_waiting = 0;
+      start_replay(unacked);
+    end
 
     if (reset_hold > 0) begin
       reset_hold--;
@@ -406,8 +423,13 @@ module hxe_tb_far_end
       else begin
         int slot_cycle;
         slot_cycle = (frame_position - 1) % 4;
-        if (slot_cycle == 0)
+        if (slot_cycle == 0) begin
+          if (replay_waiting && !pending_b && (frame_position - 1) / 4 == replay_slot) begin
+            replay_waiting = 0;
+            start_replay(unacked);
+          end
           flit = choose_flit();
+        end
         even_word <= flit_word(flit, 2 * slot_cycle);
         odd_word <= flit_word(flit, 2 * slot_cycle + 1);
       end
@@ -525,6 +547,7 @@ module hxe_tb_far_end
         end
     if (kind == FLIT_CONTROL && checked[111:104] == CODE_NAK && up) begin
       naks_received++;
+      nak_time = $realtime;
       if (take_fault(rx_faults, FAULT_LOSE_NAK, -1)) begin
         note_fault(unacked, 1);
         return;

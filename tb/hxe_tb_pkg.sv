@@ -79,6 +79,23 @@ package hxe_tb_pkg;
     return link;
   endfunction
 
+  // First two rows of the identity, tagged in real 9 (imaginary part of element (1,1)).
+  function automatic logic [191:0] unit_link(input logic [15:0] tag);
+    logic [191:0] link;
+    link = '0;
+    link[0 +: 16] = 16'h4000;
+    link[128 +: 16] = 16'h4000;
+    link[144 +: 16] = tag;
+    return link;
+  endfunction
+
+  // Its third row is (0, 0, 1 - i tag).
+  function automatic logic [287:0] unit_staple(input logic [15:0] tag);
+    logic [15:0] negative;
+    negative = -tag;
+    return {negative, 16'h4000, 64'h0, unit_link(tag)};
+  endfunction
+
   function automatic logic [15:0] flit_word(input logic [127:0] flit, input int index);
     return flit[112 - 16 * index +: 16];
   endfunction

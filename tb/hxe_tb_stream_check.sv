@@ -46,6 +46,13 @@ module hxe_tb_stream_check
     restart();
   endtask
 
+  // A run may send its own links in place of those of the case file.
+  function automatic void set_link(input int link, input int position, input logic [191:0] data,
+                                   input logic [287:0] staple);
+    rx_links[link * LINKS_PER_SIDE + position] = data;
+    staple_expect[link * LINKS_PER_SIDE + position] = staple;
+  endfunction
+
   // A core reset loses the exchange, which then starts again from its first link.
   function automatic void restart();
     staple_next = '{0, 0};

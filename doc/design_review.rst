@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and we
 requirements and the plan. Each reader worked concrete cases through it and reported only faults
 shown by a failing case. A second reading of the plan added cases R1 to R6, writing the
 specification added S1 to S4, and the protocol models found M1 to M4. Simulation of the
-synthesized netlist added N1. The specification holds the fix of every entry. The last column names
+synthesized netlist added N1, and reading the first whole sign-off run and its views added N2 to
+N10. The specification holds the fix of every entry. The last column names
 the test or run that covers the entry, and says so where none has run yet.
 
 Findings
@@ -201,3 +202,72 @@ Findings
        synchronizer of its own.
      - bench run ``reset_sweep`` (core and configuration resets together in every core cycle of a
        write, then every register read back at its reset value)
+   * - N2
+     - One BUFx2 drove ``scan_mode`` to reset synchronizers across 82 x 128 um at 327 ps of slew
+       against 320 at SS. Both test ports are constants under case analysis, which port buffering
+       and ``repair_design`` pass over, and the ECO's ``repair_design`` reads no SPEF, so it never saw
+       the net.
+     - serious
+     - The test ports are free of case analysis for every design repair (placement, tree, global
+       route), with a 10% slew margin at global route. The ECO is judged on the extraction and
+       repairs on placement estimates.
+     - whole sign-off run, electrical check (``runs/signoff_closure.rst``)
+   * - N3
+     - Eight multipliers were kept on reasoning that six would fall behind the halo writes, which
+       was never run.
+     - minor
+     - Six, after the whole bench at 6, 7 and 8 gave the same ``link_cycles`` and no refusal
+       outside the stall run.
+     - ``runs/multipliers.rst``
+   * - N4
+     - The four-state simulation of the synthesized netlist shows unknown bits in every staple
+       transfer.
+     - none
+     - No fix. The reconstruction's accumulators have no reset, and synthesis folded their masking
+       in phase 0 into an AO21 whose inputs are a signal and its complement, which the cell models
+       evaluate as unknown. With the accumulators set to zeros, ones or random values the output is
+       known and equal to the RTL's.
+     - ``make xsim-netlist`` with the accumulators deposited (``runs/signoff_closure.rst``)
+   * - N5
+     - The Gray bus report read 178 unannotated drivers from the hand-off SPEF.
+     - none
+     - No fix. They are 128 unread ``axi_rdata`` bits, 3 ``axi_rid`` bits, ``axi_rlast`` and 46
+       unused replay macro outputs, none with a wire. The reports now stop when an unannotated
+       driver has a wire.
+     - ``make spef-report-bad`` (one Gray net left out of the SPEF)
+   * - N6
+     - With unit gauge links and the far end's acknowledgement held at 45 or 118, the skip pattern
+       stands in the data at a fixed frame position, a searching lane locks on it, and the link
+       never recovers.
+     - serious
+     - Lock is dropped on both lanes after 8 consecutive CRC failures or 3 unpaired even-lane frame
+       starts, and the lost position is ignored for one frame (specification, False lock recovery).
+     - extra bench run ``false_lock``, which fails on the frozen RTL
+   * - N7
+     - ``far_reset`` logged CRC errors on link 0 around the far end's reset without judging them.
+     - minor
+     - The interface specification bounds them: at most 256 CRC failures and one loss of lock a
+       lane, within 1,050 core cycles and the line delay after the far end's reset, and at most
+       one NAK.
+     - bench run ``far_reset``, which failed with the bounds tightened to 200 cycles and 40 flits
+   * - N8
+     - Two mutants survived the bench: a lane storage clock gate clocked on the falling edge and link
+       1's odd deskew queue never dropping a word while searching.
+     - minor
+     - No fix. Entry 6 captures the same stable word half a lane cycle early and is read only after
+       the synchronized pointer covers it, and the odd queue's frame start check is reached only
+       after the full-queue drop, so no port sequence in a zero-delay bench differs. The runs tried
+       are listed in the README.
+     - ``signoff`` mutants (both still survive)
+   * - N9
+     - The M7 corridors held 1,120 of 3,372 tracks, 4 short of a third, since the die's ends hold
+       part of a period with no corridor.
+     - serious
+     - Corridors of 33 tracks, sized from the die for a third of all tracks.
+     - floorplan check ``m7_corridors``, which failed on the old layout
+   * - N10
+     - The Liberty models gave clock to output up to 17 ps fast at 10 fF, because the model writer
+       starts each output table at the port net's own capacitance.
+     - serious
+     - Each output table is moved along its load axis by that capacitance.
+     - ``make views-check`` (port arcs against the block's timing within 5 ps)

@@ -295,8 +295,9 @@ L is the link, 0 or 1, so link 0's registers are at 0x10 to 0x1C and link 1's at
    * - 2
      - AXI_RESPONSE: a read returned an error response
    * - 6:3
-     - LOCK_LOST: lane n lost lock or its buffer overflowed or underflowed after running. A lock
-       dropped after 8 flits of the link failed CRC in a row counts as lost.
+     - LOCK_LOST: lane n lost lock or its buffer overflowed or underflowed after running. Both lanes
+       of a link count as lost when it drops their lock after 8 flits failed CRC in a row or at the
+       third even-lane frame start that passed unpaired.
 
 Far-end reset
 -------------

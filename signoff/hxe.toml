@@ -9,7 +9,7 @@ stage = "6_final"
 [[extra_bench]]
 top = "hxe_tb"
 files = ["tb/hxe_tb_pkg.sv", "tb/hxe_tb_lane_channel.sv", "tb/hxe_tb_far_end.sv", "tb/hxe_tb_axi_memory.sv", "tb/hxe_tb_cfg_master.sv", "tb/hxe_tb_port_check.sv", "tb/hxe_tb_stream_check.sv", "tb/hxe_tb.sv"]
-plusargs = ["+test=false_lock +seed=13"]
+plusargs = ["+test=false_lock +seed=13", "+test=false_lock +seed=24 +false_far=1"]
 timescale = "1ns/1fs"
 
 [files]

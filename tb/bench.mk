@@ -15,7 +15,7 @@ BENCH_TB = tb/hxe_tb_pkg.sv tb/hxe_tb_lane_channel.sv tb/hxe_tb_far_end.sv tb/hx
 BENCH_CASES = tests/cases/schedule.hex tests/cases/tx_beat.hex tests/cases/rx_staple.hex
 
 BENCH_RUNS = workload ppm_slow errors stall withhold core_reset lane_reset reset_sweep far_reset ahead model_link \
-             corner_wrap false_lock
+             corner_wrap false_lock false_far
 
 # Each run has its own seed, so the lanes' clock phases and bit offsets differ from run to run.
 BENCH_ARGS_workload = +seed=1
@@ -31,6 +31,10 @@ BENCH_ARGS_ahead = +seed=10
 BENCH_ARGS_model_link = +seed=11
 BENCH_ARGS_corner_wrap = +seed=12
 BENCH_ARGS_false_lock = +seed=13
+
+# A run named apart from its test selects a variant by its arguments.
+BENCH_TEST_false_far = false_lock
+BENCH_ARGS_false_far = +seed=24 +false_far=1
 
 .PHONY: bench bench-build bench-vectors $(addprefix bench-,$(BENCH_RUNS))
 
@@ -61,7 +65,7 @@ $(BENCH_DIR)/hxe_tb: $(BENCH_TB) $(BENCH_RTL) $(BENCH_MODELS) design.json
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/hxe_tb $(BENCH_CASES)
 	@start=$$(date +%s%N); \
-	  $(BENCH_DIR)/hxe_tb +test=$* $(BENCH_ARGS_$*) +period_ns=1 > $(BENCH_DIR)/$*.log 2>&1; \
+	  $(BENCH_DIR)/hxe_tb +test=$(or $(BENCH_TEST_$*),$*) $(BENCH_ARGS_$*) +period_ns=1 > $(BENCH_DIR)/$*.log 2>&1; \
 	  end=$$(date +%s%N); \
 	  echo "$*: $$(( (end - start) / 1000000 )) ms, $$(grep -v "^- " $(BENCH_DIR)/$*.log | tail -1)"; \
 	  grep -h "FIGURE\|BENCH FAIL" $(BENCH_DIR)/$*.log | head -5; \

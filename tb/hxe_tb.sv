@@ -49,10 +49,12 @@ module hxe_tb;
   localparam int FAR_RESET_WINDOW = 1050;  // core cycles, plus the line delay, of CRC failures at a far end reset
   localparam int FAR_RESET_FLITS = 256;    // most CRC failures at a far end reset, one frame of flits
   localparam int FALSE_LOCK_LIMIT = 4100;  // core cycles from the first CRC failure to checked flits again
+  localparam int FALSE_FAR_LIMIT = 7175;   // core cycles from both lanes running to checked flits again
   string  test;
   int     seed;
   int     lane_ppm;
   int     odd_delay;                  // words of line delay on lane 1, against 4 on lane 0
+  int     false_far;                  // false skip pattern in mid-frame, never paired
   int     fill_watch;                 // ns of LANE_FILL reads after the exchange
   real    core_period;
   real    lane_period[4];
@@ -726,6 +728,16 @@ module hxe_tb;
       line_words[lane]++;
     end
   end
+
+  // A lane's skip word stands on its line at the channel's bit offset.
+  function automatic int line_offset(input int lane);
+    case (lane)
+      0: return u_channel0.offset;
+      1: return u_channel1.offset;
+      2: return u_channel2.offset;
+      default: return u_channel3.offset;
+    endcase
+  endfunction
 
   // STOP EARLY ON ERRORS
   always @(posedge core_clk) begin
@@ -1671,29 +1683,52 @@ module hxe_tb;
   // acknowledgement, and it replays its window once a frame from a flit slot chosen so that the
   // pattern stands three or four words before the skip word. The lane is then released in mid-frame,
   // meets the false pattern first, locks on it a frame later and pairs with the other lane.
+  //
+  // With +false_far=1 the pattern stands in flit slot 128 instead, about 512 words from the skip
+  // word, so the false frame start never pairs and no flit is checked. The lane is released 300 words
+  // before a false pattern and meets it. The far end then moves its replay by 64 flit slots, so the
+  // pattern is missing a frame later and the lane searches again. It meets the pattern 256 words
+  // further on, locks there a frame later, and the recovery is timed from that word on the line. Both
+  // lanes run a few cycles after it (the buffer fills to 6 and the lock crosses a synchronizer), so
+  // this start is a little early and the bound a little strict. A lane seen running before it is a
+  // lane that locked where the pattern did not repeat.
   task automatic false_lock_phase(input int lane, input int acknowledge, input int sequence_number,
                                   input int data_a_slot);
     int link;
     int send_total;
     real deadline;
     real release_time;
-    real failure_time;
+    real origin_time;
     real recovery_time;
     real restored;
     real started;
     real read_start;
     real limit;
+    real running_time;
+    real status_time;
+    real early_time;
     int unacked;
     int distance;
     int replays_before;
     int naks_before;
+    int false_word;
+    int skip_word;
+    int release_word;
+    int skip_distance;
+    bit both_running;
+    bit lock_dropped;
+    bit paired_early;
     logic [31:0] crc_errors;
+    logic [31:0] status;
+    logic [31:0] error_flags;
     logic [7:0] crc_register;
+    logic [3:0] link_lock_lost;
     string measured_from;
 
     link = lane / 2;
     send_total = link_word(link, 6);
     crc_register = REG_LINK_BASE + 8'(16 * link) + REG_CRC_ERRORS;
+    link_lock_lost = 4'(3 << (2 * link));
     deadline = $realtime + 10000;
     while (!far_refusing(link) && $realtime < deadline)
       core_cycles(10);
@@ -1702,6 +1737,7 @@ module hxe_tb;
       return;
     end
     register_write(crc_register, 32'h0);
+    register_write(REG_ERRORS, {25'h0, link_lock_lost, 3'b000});
     core_cycles(300);
 
     // Acknowledgements stop while the lane is in reset, and the far end replays from where they stopped.
@@ -1735,46 +1771,99 @@ module hxe_tb;
              (data_a_slot - 2 * distance) & 255);
     if (pattern_word[lane][2] - pattern_word[lane][0] != FRAME_WORDS)
       fail($sformatf("lane %0d does not carry exactly one false skip pattern a frame", lane));
-    repeat (300) @(posedge lane_clk[lane]);
+
+    // The skip word stands at the channel's own bit offset, and the false pattern at another.
+    false_word = -1;
+    skip_word = -1;
+    for (int index = 0; index < 3; index++)
+      if (pattern_offset[lane][index] == line_offset(lane))
+        skip_word = pattern_word[lane][index];
+      else
+        false_word = pattern_word[lane][index];
+    skip_distance = -1;
+    if (skip_word >= 0 && false_word >= 0)
+      skip_distance = (false_word - skip_word + FRAME_WORDS) % FRAME_WORDS;
+    if (false_far) begin
+      if (skip_distance < FRAME_WORDS / 4 || skip_distance > 3 * FRAME_WORDS / 4)
+        fail($sformatf("lane %0d: false pattern %0d words after the skip word, not in mid-frame", lane, skip_distance));
+      while (line_words[lane] < false_word + FRAME_WORDS - 300)
+        @(posedge lane_clk[lane]);
+    end
+    else
+      repeat (300) @(posedge lane_clk[lane]);
     #(0.25 * core_period);
     lane_rst_n[lane] = 1;
     release_time = $realtime;
+    release_word = line_words[lane];
     naks_before = far_naks(link);
 
     // First CRC failure and first acknowledgement beyond the frozen one. The failure is taken from
     // the NAK that it causes or, when the receiver is already waiting after a refused link and sends
     // none, from the start of the read before the one that saw CRC_ERRORS rise. The far end replays
-    // once a frame, and the replayed link then needs its flight and acknowledgement.
-    failure_time = 0;
+    // once a frame, and the replayed link then needs its flight and acknowledgement. An unpaired
+    // false lock gives no failure, so STATUS shows instead that both lanes ran unaligned until one
+    // of them dropped lock.
+    origin_time = 0;
     recovery_time = 0;
+    running_time = 0;
+    early_time = 0;
+    both_running = 0;
+    lock_dropped = 0;
+    paired_early = 0;
     measured_from = "";
     read_start = $realtime;
-    limit = (FALSE_LOCK_LIMIT + FRAME_WORDS + 50) * core_period;
-    deadline = $realtime + 3 * FRAME_WORDS * core_period + limit + 1000.0 * core_period;
+    if (false_far) begin
+      while (line_words[lane] < false_word + FRAME_WORDS + 4)
+        @(posedge lane_clk[lane]);
+      far_replay_slot(link, (data_a_slot + 64 - 2 * distance) & 255);
+      origin_time = release_time + (false_word + 3 * FRAME_WORDS + 256 - release_word) * lane_period[lane];
+      measured_from = "the lane's lock on the moved false pattern (line word, release plus lock time)";
+      limit = (FALSE_FAR_LIMIT + FRAME_WORDS + 50) * core_period;
+      deadline = origin_time + limit + 1000.0 * core_period;
+    end
+    else begin
+      limit = (FALSE_LOCK_LIMIT + FRAME_WORDS + 50) * core_period;
+      deadline = $realtime + 3 * FRAME_WORDS * core_period + limit + 1000.0 * core_period;
+    end
     while (recovery_time == 0 && $realtime < deadline) begin
       started = $realtime;
       register_read(crc_register, crc_errors);
-      if (failure_time == 0 && far_naks(link) != naks_before) begin
-        failure_time = link == 0 ? u_far0.nak_time : u_far1.nak_time;
+      if (false_far) begin
+        status_time = $realtime;
+        register_read(REG_STATUS, status);
+        if (status[2 + 2 * link] && status[3 + 2 * link]) begin
+          if (!both_running)
+            running_time = status_time;
+          if (early_time == 0 && $realtime < origin_time)
+            early_time = $realtime;
+          both_running = 1;
+        end
+        else if (both_running)
+          lock_dropped = 1;
+        if (status[6 + link] && !lock_dropped)
+          paired_early = 1;
+      end
+      else if (origin_time == 0 && far_naks(link) != naks_before) begin
+        origin_time = link == 0 ? u_far0.nak_time : u_far1.nak_time;
         measured_from = "its first CRC failure (the NAK at the far end)";
       end
-      else if (failure_time == 0 && crc_errors != 0) begin
-        failure_time = read_start;
+      else if (origin_time == 0 && crc_errors != 0) begin
+        origin_time = read_start;
         measured_from = "its first CRC failure (CRC_ERRORS)";
       end
       read_start = started;
       if (far_unacked(link) != unacked)
         recovery_time = $realtime;
     end
-    if (failure_time == 0) begin
-      failure_time = release_time + FRAME_WORDS * core_period;
+    if (origin_time == 0) begin
+      origin_time = release_time + FRAME_WORDS * core_period;
       measured_from = "the lane reset release plus one frame (no CRC failure seen)";
     end
 
     register_read(crc_register, crc_errors);
     if (recovery_time == 0) begin
       fail($sformatf("lane %0d: link %0d not acknowledged again %0.0f cycles after %s (limit %0.0f), %0d CRC failures counted",
-                     lane, link, ($realtime - failure_time) / core_period, measured_from, limit / core_period,
+                     lane, link, ($realtime - origin_time) / core_period, measured_from, limit / core_period,
                      crc_errors));
       far_replay_slot(link, -1);
       restored = $realtime;
@@ -1785,13 +1874,36 @@ module hxe_tb;
     end
     else begin
       $display("false_lock: lane %0d: link %0d acknowledged again %0.0f cycles after %s (limit %0.0f), %0d CRC failures counted",
-               lane, link, (recovery_time - failure_time) / core_period, measured_from, limit / core_period, crc_errors);
-      if (recovery_time - failure_time > limit)
+               lane, link, (recovery_time - origin_time) / core_period, measured_from, limit / core_period, crc_errors);
+      if (recovery_time - origin_time > limit)
         fail($sformatf("lane %0d: link %0d recovered from a false lock in %0.0f cycles, limit %0.0f", lane, link,
-                       (recovery_time - failure_time) / core_period, limit / core_period));
+                       (recovery_time - origin_time) / core_period, limit / core_period));
     end
-    if (crc_errors == 0)
+
+    if (false_far) begin
+      $display("false_lock: lane %0d: false pattern %0d words after the skip word, lock %0.0f cycles after release, both lanes seen running in a STATUS read from %0.0f cycles after it",
+               lane, skip_distance, (origin_time - release_time) / core_period,
+               running_time == 0 ? -1.0 : (running_time - origin_time) / core_period);
+      if (early_time != 0)
+        fail($sformatf("lane %0d: STATUS showed both lanes of link %0d running %0.0f cycles before the lane could lock on the moved pattern",
+                       lane, link, (origin_time - early_time) / core_period));
+      if (!both_running)
+        fail($sformatf("lane %0d: STATUS never showed both lanes of link %0d running, so the lane did not lock", lane,
+                       link));
+      else if (!lock_dropped)
+        fail($sformatf("lane %0d: STATUS never showed link %0d drop lock after both lanes ran", lane, link));
+      if (paired_early)
+        fail($sformatf("lane %0d: STATUS showed link %0d aligned before the lanes dropped lock", lane, link));
+      if (crc_errors != 0)
+        fail($sformatf("lane %0d: %0d CRC failures, so the false frame start was paired", lane, crc_errors));
+    end
+    else if (crc_errors == 0)
       fail($sformatf("lane %0d: no CRC failure, so the lane did not pair at a false lock", lane));
+
+    // Both lanes of the link drop lock while running, so both count as lost.
+    register_read(REG_ERRORS, error_flags);
+    if ((error_flags[6:3] & link_lock_lost) != link_lock_lost)
+      fail($sformatf("lane %0d: ERRORS %h, expected LOCK_LOST of both lanes of link %0d", lane, error_flags, link));
     far_replay_slot(link, -1);
     far_refuse_at(link, -1);
   endtask
@@ -1799,8 +1911,11 @@ module hxe_tb;
   // Lane 0 locks falsely on link 0, and lane 3 on link 1. The even lane's false frame start is
   // three words ahead of the odd lane's real one, so lane 1's line is two words shorter than lane
   // 0's. The odd lane's false frame start is four words ahead of the even lane's, so lane 3's line
-  // is three words longer than lane 2's.
+  // is three words longer than lane 2's. With +false_far=1 both false frame starts stand in mid-frame,
+  // and the lines keep the delays that the seed gives them.
   task automatic run_false_lock();
+    if (!$value$plusargs("false_far=%d", false_far))
+      false_far = 0;
     prepare(2);
     for (int link = 0; link < 2; link++)
       for (int index = 0; index < LINKS_PER_SIDE; index++) begin
@@ -1810,8 +1925,10 @@ module hxe_tb;
           u_far1.send_links[index] = unit_link(16'(index));
         u_streams.set_link(link, index, unit_link(16'(index)), unit_staple(16'(index)));
       end
-    u_channel1.configure(u_channel1.offset, 2, seed + 1);
-    u_channel3.configure(u_channel3.offset, 7, seed + 3);
+    if (!false_far) begin
+      u_channel1.configure(u_channel1.offset, 2, seed + 1);
+      u_channel3.configure(u_channel3.offset, 7, seed + 3);
+    end
     far_refuse_at(0, 45);
     far_refuse_at(1, 118);
     u_far0.pause = 1;
@@ -1819,8 +1936,8 @@ module hxe_tb;
     power_up();
     program_and_start();
 
-    false_lock_phase(0, 45, 67, 255);
-    false_lock_phase(3, 118, 108, 254);
+    false_lock_phase(0, 45, 67, false_far ? 128 : 255);
+    false_lock_phase(3, 118, 108, false_far ? 128 : 254);
 
     wait_complete(30000);
     check_status_done();

@@ -7,11 +7,12 @@ parasitics of each corner and the constraints of both modes. What the ports do i
 interface specification (Mooneye-HXE interface specification), and the clocking and floorplan in the
 specification (Mooneye-HXE specification, Clocks and resets, Floorplan, Clocking).
 
-The block is not signed off. Every figure below names the run that made it. Most come from the
-sign-off run with the ECO at commit ``0c3bd08`` (RTL of ``13e6497``) and from the project's reports
-on the same routed database. The views check figures come from ``make views-check`` on the views
-of that database. When the release run replaces that database, each figure is taken again from the
-run of the same name.
+The block is signed off. ``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF PASS at commit
+``4180f5f`` (the closure run, with six multipliers and a die of 212.436 x 151.740 um). Its figures
+stand in the README and in the closure record of the runs. The figures below name the run that made
+each. Most still come from the first whole pass with the ECO at commit ``0c3bd08`` (die 215.838 x
+154.170 um) and are not yet taken again from the closure database, so pin positions, corridor
+positions and tree figures differ from the hand-off views of the release by the change of outline.
 
 Abstract
 --------

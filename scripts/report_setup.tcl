@@ -87,9 +87,14 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 # has a wire but no parasitics means an incomplete SPEF, and stops the report.
 set listed 0
 set wired {}
+set section ""
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} continue
+  if {[regexp {^Found \d+ (partially )?unannotated drivers} $name -> partial]} {
+    set section [expr {$partial eq "" ? "whole" : "partial"}]
+    continue
+  }
+  if {$name eq "" || $section ne "whole"} continue
   incr listed
   set net "NULL"
   if {[regexp {^(.+)/([^/]+)$} $name -> instance pin]} {

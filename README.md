@@ -7,52 +7,52 @@ go-back-N replay. Received face links get their third row rebuilt for the staple
 edge-region links are released in dimension order on the corner stream. The block is flat, in ASAP7
 at a 1.0 GHz core clock, with 11 SRAM macros.
 
-The block is not signed off. With the ECO on the routed layout, the last whole sign-off run passed
-every check but one: a single pin is 7.4 ps over the slew limit at SS (`signoff/pending`). Setup and
-hold pass in both modes at every corner. RTL freeze is declared below.
+The block is signed off: `make signoff SIGNOFF_ARGS=--record` from a clean checkout gave SIGNOFF PASS
+at commit `4180f5f` (28 checks passed, 6 not applicable), and the project's own checks passed on the
+same database. Release 1.0 is that commit; its `--release` run is recorded in
+`runs/signoff_closure.rst`. `signoff/pending` is empty.
 
 ![Routed block, signal layers M2 to M7](runs/route.png)
 
 ## Targets and results
 
-Figures come from the runs named beside them. Timing rests on the typical-only SRAM views, so it is
-an estimate. "Sign-off" is `make signoff SIGNOFF_ARGS=--record` at commit `0c3bd08` (RTL of
-`13e6497`): the flow of the second whole run with the ECO on its routed database
-(`runs/signoff_third.rst`). The project's own reports ran on the same database; latency and the
-floorplan check come from the second run at `44dba42`, whose RTL and placement are the same.
+Figures come from the closure run (`runs/signoff_closure.rst`): the flow from a clean checkout to
+the routed block at `dab11f5`, then `make signoff SIGNOFF_ARGS=--record` at `4180f5f` on it, whose
+own checks ran on the same database. Later commits change only records and documents. Timing
+rests on the typical-only SRAM views, so it is an estimate.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| `link_cycles` (sustained workload) | at most 8.01 | 8.0077 | sign-off, `0c3bd08` |
-| bench runs | all pass | 12 of 12 | sign-off, `0c3bd08` |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off, `0c3bd08` |
-| mutants caught | 85% general, 70% control | 96.7%, 95% | sign-off, `0c3bd08` |
-| setup slack, SS 0.63 V 100 C, OCV, 30 ps | at least 0 | +26.1 ps (func), +273.6 ps (shift), TNS 0 | sign-off, `0c3bd08` |
-| hold slack at SS and FF | at least 0 | +31.4 ps SS, +6.6 ps FF, both modes | sign-off, `0c3bd08` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 1 pin over slew, 0.327 ns against 0.32 at SS | sign-off, `0c3bd08` |
-| insertion delay, every clock | at most 350 ps | core 332.0 ps, lanes 205 to 215 ps, cfg 114 ps (SS) | `make clock-report`, `0c3bd08` |
-| skew per domain | at most 80 ps | core 44.5 ps, lanes 15 to 20 ps (SS) | same |
-| core port registers (DR8) | within 25 ps of their mean | -21.0 / +14.9 ps at SS, -16.2 / +14.8 ps at FF | same |
-| Gray bus delay | at most 500 ps | 93.1 to 147.9 ps (SS) | `make gray-report`, `0c3bd08` |
-| Gray bus spread | at most 150 ps | 42.3 ps at most, clock arrivals included (SS) | same |
-| receive latency at a fill of 8 | at most 18 core cycles | 13 to 15 | `make latency`, `44dba42` |
-| elastic buffer fill at +-100 ppm | 7 to 9 (specification) | 8 to 9 fast, 7 to 8 slow | same |
-| scan shift through every chain | all 8 chains | pass, 11,384 flops, 3,413 shifts | `make scan-sim`, `0c3bd08` |
-| no unknown control output after reset | none | 0 unknowns in the RTL (Icarus, 8 us) | `make xsim`, `0c3bd08` |
-| SLVT share of cells | at most 35% | 10.4% | `make cell-report`, `0c3bd08` |
-| utilization | 52% at the start | 52% at the start, 58.1% routed | `make cell-report`, `0c3bd08` |
-| M7 tracks kept free | a third | 88.8% free, no wire in the 35 corridors | same |
-| static IR drop per rail | at most 3% | 2.22% (15.6 mV) | sign-off, `0c3bd08` |
-| DRC / LVS / router markers | none | 0 / pass / 0 | sign-off, `0c3bd08` |
-| cells | about 50,000 | 59,679 after synthesis, 66,708 routed | sign-off and `make cell-report`, `0c3bd08` |
-| power on the workload | | 96.0 mW at TT, 58.6 mW of it the SRAM budgets | sign-off, `0c3bd08` |
+| `link_cycles` (sustained workload) | at most 8.01 | 8.0077 | sign-off, `4180f5f` |
+| bench runs | all pass | 12 of 12, and the 2 false lock runs | sign-off, `4180f5f` |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off, `4180f5f` |
+| mutants caught | 85% general, 70% control | 96.7% (29 of 30), 95% (19 of 20) | sign-off, `4180f5f` |
+| setup slack, SS 0.63 V 100 C, OCV, 30 ps | at least 0 | +27.7 ps func, +284.6 ps shift; TNS 0 at every corner | sign-off, `4180f5f` |
+| hold slack at SS and FF | at least 0 | +30.7 ps SS, +7.6 ps FF, both modes | sign-off, `4180f5f` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | all met, worst slew 317.1 ps against 320 (SS) | sign-off, `4180f5f` |
+| insertion delay, every clock | at most 350 ps | core 334.9 ps, lanes 207.8 to 214.5 ps, cfg 115.1 ps (SS) | `make clock-report`, `4180f5f` |
+| skew per domain | at most 80 ps | core 51.1 ps, lanes 14.0 to 21.8 ps, cfg 5.5 ps (SS) | same |
+| core port registers | within 25 ps of their mean | -20.4 / +18.6 ps at SS, -16.5 / +13.7 ps at FF | same |
+| Gray bus delay | at most 500 ps | 86.9 to 138.8 ps at SS, 44.6 to 70.5 ps at FF | `make gray-report`, `4180f5f` (`runs/gray_buses.txt`) |
+| Gray bus spread | at most 150 ps | 36.3 ps at most with clock arrivals (SS) | same |
+| receive latency at a fill of 8 | at most 18 core cycles | 13 to 15 (fill 7 to 9 at +-100 ppm), RTL of `dab11f5` | `make latency`, `4180f5f` |
+| scan shift through every chain | all 8 chains | pass, 8 chains, 3,353 shifts | `make scan-sim`, `4180f5f` |
+| no unknown control output after reset | none | 0 unknowns in the RTL (Icarus) | `make xsim`, `4180f5f` |
+| SLVT share of cells | at most 35% | 8.9% | `make cell-report`, `4180f5f` |
+| utilization | 52% at the start | 52% at the start, 57.6% routed | same |
+| M7 tracks kept free | a third | 1,122 of 3,320 tracks in 34 corridors, none used | same |
+| die area | at most 33,276 um2 | 32,235 um2 (212.436 x 151.740 um) | sign-off, `4180f5f` |
+| static IR drop per rail | at most 3% | 2.22% (15.5 mV) | sign-off, `4180f5f` |
+| DRC / LVS / router markers | none | 0 / pass (SRAMs as black boxes) / 0 | sign-off, `4180f5f` |
+| cells | about 55,700 (specification) | 55,699 after synthesis, 62,359 routed | sign-off and `make cell-report`, `4180f5f` |
+| power on the workload | | 94.6 mW at TT, 58.6 mW of it in the 11 macros | sign-off, `4180f5f` |
 
-## RTL freeze
+## RTL
 
-The RTL is frozen at commit `13e6497`. The die is 215.838 x 154.170 um (33,275.7 um2) and the core
-211.518 x 149.850 um (31,696 um2), from 52% starting utilization with 59,679 cells after synthesis
-and 11 SRAMs. A change to the RTL after freeze needs a reason from a report, a review or a failing
-test.
+The RTL was frozen at `13e6497`. Two changes followed, each for a finding of the design review
+(`doc/design_review.rst`): six multipliers in place of eight (`3301cb6`, N3, `runs/multipliers.rst`)
+and the false word lock recovery (`dab11f5`, N6). With them the die shrank from 215.838 x 154.170 um
+to 212.436 x 151.740 um at the same 52% starting utilization.
 
 ## Use
 
@@ -78,17 +78,18 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 
 ## Open items
 
-- Slew: one pin is 7.4 ps over the 320 ps limit at SS (`signoff/pending`), on a net where one BUFx2
-  drives 8 loads across 82 x 128 um. The ECO (`flow/eco.tcl`) repairs slew with a 20% margin on the
-  routed database and routes every net again from its guides, since the detailed router cannot
-  route only the changed nets in a session of its own (`runs/eco_second.rst`). It cleared 40 of the
-  41 pins but left this net as it was.
-- Two mutants survive the bench: a lane storage clock gate clocked on the falling edge, which
-  zero-delay simulation cannot show, and link 1's odd deskew queue never dropping a word while
-  searching, whose changed state the lane receivers keep out of reach (`runs/signoff_second.rst`).
-- A link of unit gauge links with the acknowledgement held at 45 (even lane) or 118 (odd lane) puts the
-  skip word 0xC35A at a fixed frame position, where a searching lane can lock on it. No idle or
-  control flit contains it.
-- The four-state simulation of the synthesized netlist (`make xsim-netlist`) is a diagnostic, not
-  an own check. On the netlist of `13e6497` every register access completes, and 8 samples of
-  `staple_data` read unknown in bits of one transfer. Their cause was not traced.
+- Two mutants survive the bench: a lane storage clock gate clocked on the falling edge (entry 6
+  captures the same stable word half a lane cycle early) and link 1's odd deskew queue never dropping
+  a word while searching. No port sequence in a zero-delay bench shows either. The runs tried were
+  lane 3 reset alone while lane 2 runs, lane 3 locking a frame later, lane 3 line delays of 0 to 9
+  words, false locks on lane 3 paired and unpaired, and the drift of the lane reset run.
+- The false lock runs (`false_lock`, `false_far`) stand as a second bench in `signoff/hxe.toml`,
+  since design.json holds its limit of twelve runs. They count for coverage and mutants but not at
+  a release.
+- The four-state simulation of the synthesized netlist (`make xsim-netlist`) shows unknown
+  `staple_data` bits. They come from cell models that give X for an AO21 fed a signal and its
+  complement, not from the design (design review N4).
+- Timing rests on typical-only SRAM views, with a 10% derate on their delays that does not cover
+  their setup and hold times. The worst FF hold (+7.6 ps) is at an SRAM data input.
+- Global route repairs slew before hold repair and legalization, which can lengthen a net after it
+  was judged, so the ECO still reroutes the block (29 cells in this run).

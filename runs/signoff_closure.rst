@@ -133,8 +133,8 @@ What failed or was not run
 - In that ``make signoff``, the own check ``reports-bad`` failed. The new count of unannotated
   drivers also read the list of partially unannotated drivers, which the planted bad databases
   have, and stopped with ``FLW-0068 parasitic annotation lists 266 of 258 unannotated drivers``
-  before the planted faults could be judged. The parser now reads only the first list. The SPEF bad
-  case itself passed (``FLW-0069`` on the missing Gray net). The reports on the good database
+  before the planted faults could be judged. The parser now reads only the first list, and ``gray-report-bad`` and ``clock-report-bad`` passed
+  on the same database with it. The SPEF bad case itself passed (``FLW-0069`` on the missing Gray net). The reports on the good database
   passed: scan shift (8 chains, 3,353 shifts), four-state simulation, Gray buses, clock trees and
   cells.
 - The latency, views and floorplan own checks of that run were still running when this record

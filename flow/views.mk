@@ -12,7 +12,8 @@ export FINAL_DB GDS_DIR VIEWS_DIR CLOCK_TREE_BUILT
 #   hxe.gds               FINAL_DB through its DEF, with the kit's cell layouts
 #   hxe.lef, hxe.v        FINAL_DB, the M7 corridors taken out of the abstract
 #   hxe_slow/fast.spef    FINAL_DB, extracted with the kit's rules (one process model, so both corners are equal)
-#   hxe_slow/fast.lib     FINAL_DB with that corner's SPEF and SDC_FUNC without port drivers, one session a corner
+#   hxe_slow/fast.lib     FINAL_DB with that corner's SPEF and SDC_FUNC without port drivers, one session a corner,
+#                         its output tables set to the port times of a session of their own at the constraints' load
 #   hxe_func/shift.sdc    the mode's SDC, port delays counted from the register nearest the mean clock arrival
 PHYSICAL_VIEWS = $(VIEWS_DIR)/hxe.lef $(VIEWS_DIR)/hxe.v $(VIEWS_DIR)/hxe_slow.spef $(VIEWS_DIR)/hxe_fast.spef
 TIMING_VIEWS = $(VIEWS_DIR)/hxe_slow.lib $(VIEWS_DIR)/hxe_fast.lib
@@ -41,10 +42,11 @@ $(PHYSICAL_VIEWS) &: $(FINAL_DB) flow/views.tcl
 	rm -f $(PHYSICAL_VIEWS)
 	$(VIEWS_OPENROAD) flow/views.tcl > $(LOG)/7_3_views.log 2>&1 || (rm -f $(PHYSICAL_VIEWS); tail -20 $(LOG)/7_3_views.log; false)
 
-$(VIEWS_DIR)/hxe_%.lib: $(VIEWS_DIR)/hxe_%.spef $(FINAL_DB) flow/views_timing.tcl $(SDC_FUNC)
+$(VIEWS_DIR)/hxe_%.lib: $(VIEWS_DIR)/hxe_%.spef $(FINAL_DB) flow/views_corner.tcl flow/views_ports.tcl flow/views_timing.tcl $(SDC_FUNC)
 	mkdir -p $(LOG)
-	rm -f $@
-	VIEW_CORNER=$* $(VIEWS_OPENROAD) flow/views_timing.tcl > $(LOG)/7_4_views_$*.log 2>&1 || (rm -f $@; tail -20 $(LOG)/7_4_views_$*.log; false)
+	rm -f $@ $(LOG)/port_times_$*.txt
+	VIEW_CORNER=$* PORT_TIMES=$(LOG)/port_times_$*.txt $(VIEWS_OPENROAD) flow/views_ports.tcl > $(LOG)/7_4_ports_$*.log 2>&1 || (tail -20 $(LOG)/7_4_ports_$*.log; false)
+	VIEW_CORNER=$* PORT_TIMES=$(LOG)/port_times_$*.txt $(VIEWS_OPENROAD) flow/views_timing.tcl > $(LOG)/7_4_views_$*.log 2>&1 || (rm -f $@; tail -20 $(LOG)/7_4_views_$*.log; false)
 
 $(VIEWS_DIR)/hxe_%.sdc: sdc/hxe_%.sdc $(VIEWS_DIR)/hxe_slow.spef $(VIEWS_DIR)/hxe_fast.spef $(FINAL_DB) flow/views_sdc.tcl
 	mkdir -p $(LOG)

@@ -132,13 +132,16 @@ for supply in ("VDD", "VSS"):
 m9_straps = {supply: len(found) for supply, found in supply_shapes.items()}
 
 # M7 CORRIDORS
-# The floorplan keeps 32 of every 96 M7 tracks (offset 0.016 um, pitch 0.064 um) as a corridor for node buses.
+# The floorplan's rule (flow/floorplan.tcl): one corridor every 96 M7 tracks (offset 0.016 um, pitch 0.064 um), each
+# wide enough that the corridors hold a third of all tracks, its edges between tracks.
 obstructions = macro.group(1).split("\n  OBS\n", 1)
 m7_shapes = [shape for shape in shapes(obstructions[1]) if shape[0] == "M7"] if len(obstructions) == 2 else []
 m7_shapes += [shape for found in list(signal_shapes.values()) + list(supply_shapes.values()) for shape in found if shape[0] == "M7"]
 pitch, offset = 0.064, 0.016
-period, corridor = 96 * pitch, 32 * pitch
-start = offset + (period - corridor) / 2 - pitch / 2
+period = 96 * pitch
+corridor_width = -(-(int((width - offset) / pitch) + 1) // (3 * int(width / period)))
+corridor = corridor_width * pitch
+start = offset + (96 - corridor_width) // 2 * pitch - pitch / 2
 corridors = []
 while start + corridor <= width:
     corridors.append((start, start + corridor))
@@ -151,6 +154,8 @@ if blocked:
 tracks = [t for t in (offset + k * pitch for k in range(int(width / pitch) + 1)) if pitch / 4 <= t <= width - pitch / 4]
 free = [t for t in tracks if not any(s[1] < t + pitch / 4 and t - pitch / 4 < s[3] for s in m7_shapes)]
 corridor_tracks = sum(1 for t in tracks if any(x0 < t < x1 for x0, x1 in corridors))
+if 3 * corridor_tracks < len(tracks):
+    failures.append(f"hxe.lef: the M7 corridors hold {corridor_tracks} of {len(tracks)} tracks, less than a third")
 if 3 * len(free) < len(tracks):
     failures.append(f"hxe.lef: {len(free)} of {len(tracks)} M7 tracks free, less than a third")
 notes.append(f"M7: {len(corridors)} corridors free ({corridor_tracks} tracks), {len(free)} of {len(tracks)} tracks free over the whole height")

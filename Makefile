@@ -137,7 +137,8 @@ include scripts/latency.mk
 # The whole run: the flow to GDS and the views, every check of signoff in both modes, then the project's own
 # scripts. Every part runs even when one before it fails, and the target fails if any part failed.
 OWN_CHECKS = scan-sim scan-sim-bad xsim xsim-bad gray-report clock-report cell-report reports-bad \
-             latency latency-bad views-check views-check-bad floorcheck floorcheck-bad
+             latency latency-bad views-check views-check-bad floorcheck floorcheck-bad \
+             macro-report macro-report-bad bench-cases-bad
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff own-checks

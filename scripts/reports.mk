@@ -8,7 +8,7 @@ REPORT_OPENROAD = openroad -no_init -no_splash -exit -threads 2
 
 export REPORT_DB REPORT_DIR REPORT_SPEF_DIR
 
-.PHONY: gray-report clock-report cell-report reports-bad gray-report-bad clock-report-bad cell-report-bad spef-report-bad
+.PHONY: gray-report clock-report cell-report macro-report macro-report-bad reports-bad gray-report-bad clock-report-bad cell-report-bad spef-report-bad
 
 # Each corner is timed in a session of its own. A session's exit status is left to the joined table, which fails
 # when a corner is missing or fails.
@@ -29,6 +29,14 @@ clock-report: $(REPORT_DB)
 cell-report: $(REPORT_DB)
 	mkdir -p $(LOG) $(REPORT_DIR)
 	$(REPORT_OPENROAD) scripts/cell_report.tcl > $(LOG)/cell_report.log 2>&1 || (tail -30 $(LOG)/cell_report.log; false)
+
+# Macro paths on the hand-off views, one corner a session: the room that the typical-only SRAM views leave.
+macro-report: views
+	mkdir -p $(LOG) $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/macro_paths_slow.txt $(REPORT_DIR)/macro_paths_fast.txt
+	REPORT_CORNER=slow sta -no_splash -exit scripts/macro_paths.tcl > $(LOG)/macro_paths_slow.log 2>&1 || (tail -5 $(LOG)/macro_paths_slow.log; false)
+	REPORT_CORNER=fast sta -no_splash -exit scripts/macro_paths.tcl > $(LOG)/macro_paths_fast.log 2>&1 || (tail -5 $(LOG)/macro_paths_fast.log; false)
+	cat $(REPORT_DIR)/macro_paths_slow.txt $(REPORT_DIR)/macro_paths_fast.txt
 
 # BAD INPUTS
 # Each report must fail on a database with a planted fault, and name the fault. Bad cases run at the slow corner.
@@ -80,3 +88,13 @@ spef-report-bad: $(REPORT_DB)
 	! REPORT_SPEF_DIR=$(BAD_DIR)/spef REPORT_DIR=$(BAD_DIR)/spef REPORT_CORNER=slow \
 	  $(REPORT_OPENROAD) scripts/gray_buses.tcl > $(LOG)/gray_spef_bad.log 2>&1
 	grep -q 'FLW-0069.*have no parasitics' $(LOG)/gray_spef_bad.log
+
+# Views without the constraints: the macro path report must stop and name the missing view.
+macro-report-bad: views
+	mkdir -p $(LOG) $(BAD_DIR)/views
+	rm -f $(BAD_DIR)/views/* $(BAD_DIR)/macro_paths_slow.txt
+	cp $(VIEWS_DIR)/hxe.v $(VIEWS_DIR)/hxe_slow.spef $(BAD_DIR)/views
+	! VIEWS_DIR=$(BAD_DIR)/views REPORT_DIR=$(BAD_DIR) REPORT_CORNER=slow \
+	  sta -no_splash -exit scripts/macro_paths.tcl > $(LOG)/macro_paths_bad.log 2>&1
+	grep -q 'MACRO PATHS FAIL: .*hxe_func.sdc is missing' $(LOG)/macro_paths_bad.log
+	test ! -e $(BAD_DIR)/macro_paths_slow.txt

@@ -36,7 +36,7 @@ BENCH_ARGS_false_lock = +seed=13
 BENCH_TEST_false_far = false_lock
 BENCH_ARGS_false_far = +seed=24 +false_far=1
 
-.PHONY: bench bench-build bench-vectors $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-build bench-vectors bench-cases-bad $(addprefix bench-,$(BENCH_RUNS))
 
 bench-vectors: $(BENCH_CASES)
 
@@ -73,3 +73,11 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/hxe_tb $(BENCH_CASES)
 
 bench: $(BENCH_DIR)/hxe_tb
 	@status=0; for run in $(BENCH_RUNS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$run || status=1; done; exit $$status
+
+# Bad input: the bench started from a folder without the case files must stop and name the missing file.
+bench-cases-bad: $(BENCH_DIR)/hxe_tb
+	rm -rf $(BENCH_DIR)/nocases
+	mkdir -p $(BENCH_DIR)/nocases
+	! (cd $(BENCH_DIR)/nocases && $(abspath $(BENCH_DIR))/hxe_tb +test=workload +seed=1 +period_ns=1 > ../nocases.log 2>&1)
+	grep -q "BENCH FAIL: case file tests/cases/.*hex not found" $(BENCH_DIR)/nocases.log
+	@echo "bench-cases-bad: $$(grep -o 'case file [^ ]* not found' $(BENCH_DIR)/nocases.log | head -1)"

@@ -621,6 +621,7 @@ module hxe_tb;
   task automatic check_flit_builder();
     logic [127:0] samples[20];
     logic [127:0] built[20];
+    require_case("tests/cases/flit_sample.hex");
     $readmemh("tests/cases/flit_sample.hex", samples);
     for (int number = 0; number < 8; number++) begin
       built[2 * number] = make_flit(FLIT_DATA_A, 7'(number * 37), 7'(127 - number),
@@ -834,6 +835,7 @@ module hxe_tb;
   // TEST SEQUENCES
   initial begin
     #0.005;
+    require_case("tests/cases/schedule.hex");
     $readmemh("tests/cases/schedule.hex", schedule);
     u_far0.load();
     u_far1.load();

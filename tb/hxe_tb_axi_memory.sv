@@ -78,8 +78,11 @@ module hxe_tb_axi_memory
   endfunction
 
   task automatic load(input int seed);
+    require_case("tests/cases/tx_address.hex");
     $readmemh("tests/cases/tx_address.hex", image_address);
+    require_case("tests/cases/tx_beat.hex");
     $readmemh("tests/cases/tx_beat.hex", image_beat);
+    require_case("tests/cases/tx_flags.hex");
     $readmemh("tests/cases/tx_flags.hex", image_flags);
     index_of.delete();
     for (int index = 0; index < 2 * LINKS_PER_SIDE; index++)

@@ -38,6 +38,16 @@ package hxe_tb_pkg;
   localparam logic [7:0] REG_REPLAYS = 8'h0C;
   localparam logic [31:0] BLOCK_ID = 32'h48584531;
 
+  // A case file that cannot be opened stops the run. $readmemh only warns, and an image left empty could meet an
+  // expectation left empty.
+  function automatic void require_case(input string name);
+    int handle;
+    handle = $fopen(name, "r");
+    if (handle == 0)
+      $fatal(1, "BENCH FAIL: case file %s not found (the bench runs from the checkout's top folder)", name);
+    $fclose(handle);
+  endfunction
+
   function automatic logic [15:0] crc16(input logic [111:0] bits);
     logic [15:0] crc;
     logic feedback;

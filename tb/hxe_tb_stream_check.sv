@@ -36,10 +36,13 @@ module hxe_tb_stream_check
   endfunction
 
   task automatic load(input int profile, input int faces0, input int faces1, input int corners);
+    require_case("tests/cases/rx_staple.hex");
     $readmemh("tests/cases/rx_staple.hex", staple_expect);
+    require_case("tests/cases/rx_link.hex");
     $readmemh("tests/cases/rx_link.hex", rx_links);
     for (int index = 0; index < 4096; index++)
       corner_source[index] = 16'h0;
+    require_case($sformatf("tests/cases/corner_%0d.hex", profile));
     $readmemh($sformatf("tests/cases/corner_%0d.hex", profile), corner_source);
     face_count = '{faces0, faces1};
     corner_count = corners;

@@ -23,7 +23,7 @@ window are model-checked with rumur, an explicit-state Murphi checker. There are
 ``make model`` runs all of them through ``model/run_models.sh``, which needs the Debian package
 ``rumur`` and a C compiler. It translates each model, compiles the verifier with
 ``cc -O2 -mcx16 -pthread``, runs it on 4 threads pinned to CPUs 0 to 3, and fails on any error, on a
-run without a verdict and on a run past five minutes. It is not part of CI. Every field that holds no
+run without a verdict and on a run past ten minutes. It is not part of CI. Every field that holds no
 value in a state (empty channel slots, free replay entries, an empty halo slot, a flit B not owed)
 is undefined, so that states differ only in what matters.
 
@@ -137,8 +137,11 @@ minutes on the largest state space.
      - 176 s
      - pass
 
-The times are for 4 threads. ``link_faults`` spends most of its time in the liveness search and is
-the run closest to the five-minute limit. A full ``make model`` takes about eight minutes. Every
+The times are for 4 threads on an otherwise idle machine. ``link_faults`` spends most of its time in
+the liveness search and is the run closest to the limit. A full ``make model`` takes about eight
+minutes. With the flow running beside it on the same CPUs, ``link_resets`` took 74 s and
+``link_mixed`` 287 s, and ``link_faults`` passed five minutes without a verdict, so the limit is ten
+minutes. Every
 broken variant fails within 25 seconds, except ``link_traffic``, which needs the liveness search
 and is therefore run with one link each way (258,028 states, 6 s).
 

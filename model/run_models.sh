@@ -43,13 +43,13 @@ check() {
 
   local start=$SECONDS
   local status=0
-  timeout 300 taskset -c 0-3 "$work_dir/$name" > "$work_dir/$name.log" 2>&1 || status=$?
+  timeout 600 taskset -c 0-3 "$work_dir/$name" > "$work_dir/$name.log" 2>&1 || status=$?
   local seconds=$((SECONDS - start))
   local states
   states=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' "$work_dir/$name.log" | tail -1 || true)
 
   if [ "$status" -eq 124 ]; then
-    echo "FAIL $name: past five minutes" >&2
+    echo "FAIL $name: past ten minutes" >&2
     return 1
   fi
   if grep -q 'No error found' "$work_dir/$name.log" && [ "$status" -eq 0 ]; then

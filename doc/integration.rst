@@ -7,24 +7,23 @@ parasitics of each corner and the constraints of both modes. What the ports do i
 interface specification (Mooneye-HXE interface specification), and the clocking and floorplan in the
 specification (Mooneye-HXE specification, Clocks and resets, Floorplan, Clocking).
 
-The block is signed off. ``make signoff SIGNOFF_ARGS=--record`` gave SIGNOFF PASS at commit
-``4180f5f`` (the closure run, with six multipliers and a die of 212.436 x 151.740 um). Its figures
-stand in the README and in the closure record of the runs. The figures below name the run that made
-each. Most still come from the first whole pass with the ECO at commit ``0c3bd08`` (die 215.838 x
-154.170 um) and are not yet taken again from the closure database, so pin positions, corridor
-positions and tree figures differ from the hand-off views of the release by the change of outline.
+The figures below come from the database of release 1.0 (the release run: ``make signoff
+SIGNOFF_ARGS=--record`` and ``signoff run signoff/hxe.toml --release`` at commit ``4d31859``, on the
+routed block that ``make route`` built at ``dab11f5``, whose flow inputs are those of ``4d31859``).
+Each names the command that made it. The run record (release 1.0 in the runs folder) gives the
+verdicts.
 
 Abstract
 --------
 
-The die is 215.838 x 154.170 um (33,275.7 um2), with the core 2.16 um inside it on every side. The
+The die is 212.436 x 151.740 um (32,235.0 um2), with the core 2.16 um inside it on every side. The
 abstract ``hxe.lef`` has the die as its size, the signal pins on the die edge, the supply pins on M9,
 and obstructions that follow the block's own shapes, with the M7 corridors left free.
 
 Signal pins
 ~~~~~~~~~~~
 
-The pin positions are those of the abstract. Positions run south to north on the west and east
+The pin positions are those of the abstract (pin centres). Positions run south to north on the west and east
 edges and west to east on the north and south edges.
 
 .. list-table::
@@ -39,52 +38,52 @@ edges and west to east on the north and south edges.
      - 34
      - west
      - M4
-     - 114.588 to 116.172
+     - 112.764 to 114.348
    * - lane 1
      - 34
      - west
      - M4
-     - 77.100 to 78.684
+     - 75.900 to 77.484
    * - lane 2
      - 34
      - west
      - M4
-     - 75.468 to 77.052
+     - 74.268 to 75.852
    * - lane 3
      - 34
      - west
      - M4
-     - 38.028 to 39.612
+     - 37.404 to 38.988
    * - corner stream (``corner_*``)
      - 194
      - east
      - M4, M6
-     - 42.444 to 51.372
+     - 42.448 to 50.576
    * - memory read (``axi_*``)
      - 580
      - east
      - M4, M6
-     - 51.420 to 89.744
+     - 50.604 to 79.356
    * - staple stream (``staple_*``)
      - 291
      - east
      - M4, M6
-     - 102.780 to 112.332
+     - 101.196 to 110.748
    * - register port (``cfg_*``)
      - 77
      - north
      - M5
-     - 106.092 to 109.740
+     - 104.412 to 108.060
    * - core clock and reset (``core_*``)
      - 2
      - south
      - M5
-     - 107.916 to 108.204
+     - 105.948 to 106.236
    * - scan (``scan_*``)
      - 18
      - south
      - M5
-     - 71.964 to 108.156
+     - 70.812 to 106.476
 
 Each lane's pins lie beside its fence, lanes 0 and 1 in the north half and lanes 2 and 3 in the south
 half. ``core_clk`` sits on the M5 track nearest the middle of the south edge, straight below the root
@@ -94,7 +93,9 @@ M7 corridors
 ~~~~~~~~~~~~
 
 The block routes signals on M1 to M7 and keeps vertical M7 corridors free for node buses that cross
-it. The M7 tracks run at x = 0.016 + 0.064 k um. Of every 96 tracks, the middle 32 form a corridor.
+it. The M7 tracks run at x = 0.016 + 0.064 k um. One corridor lies in every 96 tracks, and each is
+wide enough that the corridors hold a third of all M7 tracks (``flow/floorplan.tcl``), with its
+edges between tracks.
 
 .. list-table::
    :header-rows: 1
@@ -102,24 +103,24 @@ it. The M7 tracks run at x = 0.016 + 0.064 k um. Of every 96 tracks, the middle 
    * - Item
      - Value
    * - corridors
-     - 35
+     - 34
    * - width
-     - 2.048 um (32 tracks)
+     - 2.112 um (33 tracks)
    * - pitch
      - 6.144 um (96 tracks)
    * - first corridor
-     - x = 2.032 to 4.080 um
+     - x = 1.968 to 4.080 um
    * - last corridor
-     - x = 210.928 to 212.976 um
+     - x = 204.720 to 206.832 um
    * - corridor tracks
-     - 1,120 of 3,372 (33.2%)
+     - 1,122 of 3,319 (33.8%)
    * - M7 tracks free over the whole height in the abstract
-     - 2,532 of 3,372 (75.1%)
+     - 2,703 of 3,319 (81.4%)
 
-The corridors carry no M7 shape of the block, and the abstract shows them free. The corridors alone hold
-4 tracks fewer than a third of the M7 tracks. The other free tracks lie between the block's own M7
-wires and power straps and can take node buses too. The two track counts come from the views check.
-The routed database has no signal wire in any corridor (``make cell-report``, ``0c3bd08``).
+The corridors carry no M7 shape of the block, and the abstract shows them free. The other free
+tracks lie between the block's own M7 wires and power straps and can take node buses too. The two
+track counts come from the views check (``make views-check``, release run). The routed database has
+no signal wire in any corridor (``make cell-report``, release run: 0 of 1,122 corridor tracks).
 
 Power grid
 ~~~~~~~~~~
@@ -146,14 +147,14 @@ its grid on them.
      - 20.0 um
      - obstruction
    * - M9
-     - 9 VSS straps from x = 9.36 um, 9 VDD straps from x = 12.56 um, y = 2.151 to 152.019 um
+     - 9 VSS straps from x = 9.36 um (y = 2.151 to 149.589 um), 9 VDD straps from x = 12.56 um (y = 2.151 to 150.160 um)
      - 1.6 um
      - 24.576 um
      - pins ``VSS`` and ``VDD``
 
-The static IR drop inside the block is 2.22% (15.6 mV) of the supply, against the specification's
+The static IR drop inside the block is 2.22% (15.5 mV) of the supply, against the specification's
 limit of 3% a rail. It was computed at the block's power on the sustained workload at TT, with the
-grid fed at its M9 pins (sign-off with the ECO, ``0c3bd08``). So the chip's grid may drop at most
+grid fed at its M9 pins (sign-off, release run). So the chip's grid may drop at most
 0.78% of the supply between its bumps and the block's M9 pins, since the two drops add.
 
 Clocks
@@ -184,7 +185,8 @@ fabric, so no clock of the block needs to be balanced against another.
      - 100 MHz
 
 Each tree is built inside the block from its pin. The table gives the range of late arrivals at the
-registers, with 5% OCV and the constraints' port driver (``make clock-report``, ``0c3bd08``).
+registers, with 5% OCV and the constraints' port driver (``make clock-report``, release run;
+``runs/clock_tree.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -196,46 +198,46 @@ registers, with 5% OCV and the constraints' port driver (``make clock-report``, 
      - Insertion FF (ps)
      - Skew FF (ps)
    * - ``core_clk``
-     - 9,926
-     - 287.5 to 332.0
-     - 44.5
-     - 180.8 to 215.0
+     - 9,746
+     - 283.7 to 334.9
+     - 51.1
+     - 180.2 to 214.5
      - 34.3
    * - ``lane0_clk``
-     - 376
-     - 195.0 to 214.7
-     - 19.7
-     - 115.8 to 124.5
-     - 8.7
+     - 379
+     - 192.1 to 211.9
+     - 19.9
+     - 114.3 to 123.3
+     - 9.0
    * - ``lane1_clk``
-     - 376
-     - 190.2 to 205.2
-     - 15.1
-     - 113.3 to 119.7
-     - 6.4
+     - 379
+     - 192.7 to 214.5
+     - 21.8
+     - 115.0 to 124.6
+     - 9.6
    * - ``lane2_clk``
-     - 376
-     - 194.3 to 209.4
-     - 15.1
-     - 115.3 to 123.2
-     - 7.9
+     - 379
+     - 193.9 to 207.8
+     - 14.0
+     - 115.4 to 121.0
+     - 5.6
    * - ``lane3_clk``
-     - 376
-     - 193.1 to 213.4
-     - 20.3
-     - 115.0 to 124.8
-     - 9.8
+     - 379
+     - 193.0 to 213.5
+     - 20.5
+     - 114.5 to 124.2
+     - 9.7
    * - ``cfg_clk``
      - 79
-     - 110.2 to 114.4
-     - 4.1
-     - 60.8 to 64.5
-     - 3.7
+     - 109.5 to 115.1
+     - 5.5
+     - 61.5 to 66.8
+     - 5.4
 
-The 1,266 core port registers lie within -21.0 and +14.9 ps of their mean arrival of 314.7 ps at SS,
-and within -16.2 and +14.8 ps of 200.2 ps at FF (same run). The Liberty model gives the insertion
+The 1,266 core port registers lie within -20.4 and +18.6 ps of their mean arrival of 316.3 ps at SS,
+and within -16.5 and +13.7 ps of 200.8 ps at FF (same run). The Liberty model gives the insertion
 from the pin without a driver and without OCV, as ``min_clock_tree_path`` and ``max_clock_tree_path``
-(265.3 ps rise at the latest for ``core_clk`` at SS). The chip's own tree reaches the pin, so the
+(267.6 ps rise at the latest for ``core_clk`` at SS). The chip's own tree reaches the pin, so the
 chip adds its own delay to those figures.
 
 Resets
@@ -334,11 +336,11 @@ is the rest of the period.
 Port budgets count from the clock arrival at the block's registers, not from the pin. The hand-off
 constraints express this with ``-reference_pin`` on every port delay of a core or configuration
 port. It names the clock pin of the register nearest the mean clock arrival at every corner, which is
-chosen again each time the constraints view is written. For the views of ``0c3bd08`` these are:
+chosen again each time the constraints view is written. For the views of the release these are:
 
-- ``u_reconstruct.high_sum_operand[36]/CLK`` for the core clock, whose registers' mean latency is
-  289 ps at SS (sign-off with the ECO),
-- ``u_cfg.u_cfg_reset_sync.stage1/CLK`` for the configuration clock.
+- ``u_reconstruct.g_multiplier[3].u_multiplier.multiplicand_q[12]/CLK`` for the core clock, whose
+  registers' mean latency is 288 ps at SS (sign-off, release run),
+- ``u_cfg.u_acknowledge_sync.sync_out/CLK`` for the configuration clock.
 
 So an east output is valid at most 470 ps (the 1.0 ns period less the 500 ps budget and 30 ps of
 uncertainty) after the core clock reaches the reference register, and an east input may arrive up
@@ -353,22 +355,27 @@ Liberty model
 ~~~~~~~~~~~~~
 
 The model ``hxe_slow.lib`` and ``hxe_fast.lib`` is written from the routed database with the
-functional constraints, one corner in a session of its own, without port drivers, and with the
-derates set aside. It holds a setup and hold arc at every input, the latest clock to output at every
-output, and the clock tree paths. The chip applies its own OCV to these arcs as to any cell.
+functional constraints, one corner in a session of its own and without port drivers. It holds a
+setup and hold arc at every input, the latest clock to output at every output, and the clock tree
+paths, all without OCV. The chip applies its own OCV to these arcs as to any cell.
 
 - ``write_timing_model`` starts each output table at the port net's own capacitance instead of at no
-  external load. On the model as it was written, the views check found clock to output up to 17.0 ps
-  fast at 10 fF at SS and 9.0 ps at FF (``axi_araddr[7]``). The flow now moves each output table along
-  its load axis by that capacitance.
+  external load, and its arcs leave out part of the delay of the wire from an output's driver to
+  the pin. On the closure database the views check found clock to output up to 8.1 ps fast at SS
+  and 10.8 ps at FF on 6 arcs (``axi_araddr[35]``, whose driver sits 12.9 fF of wire from its pin),
+  against the 5 ps that it allows. The flow now times every output at the pin in a session of its
+  own at the constraints' 10 fF (``flow/views_ports.tcl``), moves each output table along its load
+  axis by the port net's capacitance, and then moves its delay and transition values so that they
+  equal that time at 10 fF. Away from 10 fF the tables follow the driver's slope. The wire added
+  0.5 to 8.1 ps of delay at SS and 0.5 to 10.8 ps at FF, and up to 59 and 67 ps of transition at the
+  pin (``axi_araddr[35]``); transitions at 651 outputs' tables at SS grew by 5 ps or more.
 - The views check holds each corner's model to the block's own timing in a separate sta session on
   the hand-off netlist, parasitics and functional constraints. All 1,250 clock-to-output arcs and the
-  setup and hold arcs of 30 sampled inputs agree within 5 ps. The worst differences are -3.1 ps at
-  SS and -2.6 ps at FF on clock to output, where the model reads fast, and below 0.1 ps on setup and
-  hold.
+  setup and hold arcs of 60 sampled inputs agree within 0.1 ps at both corners (``make
+  views-check``, release run).
 - The model holds only the latest clock to output. The earliest change at an output comes up to
-  269.0 ps earlier at SS (``lane1_txd[13]``) and 153.9 ps earlier at FF (``staple_data[282]``),
-  from the views check. Outputs with several paths show it, such as the handshake outputs that the
+  297.2 ps earlier at SS (``lane1_txd[1]``) and 211.5 ps earlier at FF (``lane1_txd[10]``), from the
+  views check. Outputs with several paths show it, such as the handshake outputs that the
   domain's reset gates. Hold at the chip's registers behind these outputs must be judged against the
   constraints' minimum delays or by flat timing, not from the Liberty model.
 - The model is of the functional mode. Shift timing at the chip uses the netlist and parasitics.
@@ -378,8 +385,8 @@ Scan
 
 Every flop but the synchronizer and reset synchronizer stages is a scan flop, in eight chains, each
 within one clock domain and without lockup latches. The chains were stitched by location and traced
-from the routed database (``make scan-sim``, ``0c3bd08``), where all 8 chains shifted their pattern
-through in 3,413 shifts.
+from the routed database (``make scan-sim``, release run), where all 8 chains shifted their pattern
+through in 3,353 shifts.
 
 .. list-table::
    :header-rows: 1
@@ -390,11 +397,11 @@ through in 3,413 shifts.
      - Ports
    * - 0, 1, 2
      - ``core_clk``
-     - 3,285, 3,285, 3,283
+     - 3,225, 3,225, 3,223
      - ``scan_in[0:2]``, ``scan_out[0:2]``
    * - 3 to 6
      - ``lane0_clk`` to ``lane3_clk``
-     - 364 each
+     - 365 each
      - ``scan_in[3:6]``, ``scan_out[3:6]``
    * - 7
      - ``cfg_clk``
@@ -416,8 +423,7 @@ In functional operation ``scan_en`` and ``scan_mode`` are held low.
 Power
 -----
 
-On the testbench's sustained workload at TT, the block takes 96.0 mW (sign-off with the ECO,
-``0c3bd08``). The 11 SRAMs take 58.6 mW of it. That includes the specification's SRAM budgets, which
+On the testbench's sustained workload at TT, the block takes 94.6 mW (sign-off, release run). The 11 SRAMs take 58.6 mW of it. That includes the specification's SRAM budgets, which
 sign-off adds to each macro (4 mW for each of the 2 macros of 256x128, 2.5 mW for each of the 6 of
 256x64 and 1.5 mW for each of the 3 of 128x64, 27.5 mW in all), and the power of the kit's SRAM
 models. The IR drop figure above was computed at this power.
@@ -431,10 +437,11 @@ Targets and results). The constraints derate the SRAM cells by 10%, twice the ce
 21.8 ps to the 218 ps access at the latest. The derate does not change the macros' setup and hold
 times.
 
-We timed the hand-off views of ``0c3bd08`` in an sta session with the constraints as handed off.
-Its worst core setup slack (+26.1 ps at SS) and worst hold slack (+6.6 ps at FF) equal sign-off's. No
-path joins a port and a macro, so the Liberty model's port arcs and the port budgets do not rest on
-the SRAM views. The macro paths leave this room:
+``make macro-report`` times the hand-off views (netlist, each corner's SPEF and the functional
+constraints as handed off, derates included) one corner a session (``scripts/macro_paths.tcl``). On
+the release views its worst setup slack (+27.7 ps at SS) and worst hold slack (+7.6 ps at FF) equal
+sign-off's. No path joins a port and a macro, so the Liberty model's port arcs and the port budgets
+do not rest on the SRAM views. The macro paths leave this room:
 
 .. list-table::
    :header-rows: 1
@@ -443,21 +450,27 @@ the SRAM views. The macro paths leave this room:
      - Corner
      - Worst slack
      - A real view may differ by
-   * - macro output to its register (read)
+   * - macro output to its register (read), setup
      - SS
-     - +643.7 ps
-     - a read access up to 643 ps slower than the derated 240 ps
+     - +630.7 ps
+     - a read access up to 630 ps slower than the derated 240 ps
+   * - macro output to its register (read), hold
+     - SS
+     - +158.1 ps
+     - an earliest output change up to 158 ps sooner
    * - register to macro input, setup
      - SS
-     - +169.7 ps
-     - a setup time up to 169 ps longer than the typical 50 ps
+     - +219.4 ps
+     - a setup time up to 219 ps longer than the typical 50 ps
    * - register to macro input, hold
      - FF
-     - +6.6 ps
-     - a hold time up to 6 ps longer than the typical view's
+     - +8.2 ps
+     - a hold time up to 8 ps longer than the typical view's
 
-The block's worst hold slack at FF (+6.6 ps in sign-off) is at a macro data input, so it rests on the
-typical hold time of the SRAM view. It is the first figure to recheck when real SRAM views arrive.
+The macro input hold at FF (+8.2 ps at ``u_corner_order.u_corner_col1.u_macro/wd_in[24]``) rests on
+the typical hold time of the SRAM view. It is the first figure to recheck when real SRAM views
+arrive. The block's worst hold at FF (+7.6 ps) is at the scan input of a register
+(``u_gather.r0_data[92]/SI``) and does not involve a macro.
 
 Open items
 ----------
@@ -468,28 +481,25 @@ Open items
    * - Item
      - State
      - Run
-   * - slew
-     - one pin 7.4 ps over the 320 ps limit at SS (``_068998_/A``, 0.327 ns), listed as pending
-     - sign-off with the ECO, ``0c3bd08``
-   * - whole sign-off
-     - SIGNOFF OPEN, 27 checks pass, electrical open
-     - sign-off with the ECO, ``0c3bd08``
-   * - release run
-     - not run
-     -
-   * - receive latency and floorplan check on the ECO database
-     - not run on it. Both passed on the second whole sign-off's database (``44dba42``), whose RTL and
-       placement are the same.
-     - ``make latency``, ``make floorcheck``, ``44dba42``
-   * - mutants
-     - two survive the bench
-     - sign-off with the ECO, ``0c3bd08``
-   * - four-state simulation of the netlist
-     - a diagnostic, not a check. 8 samples of ``staple_data`` read unknown, cause not traced.
-     - ``make xsim-netlist``, ``13e6497``
+   * - SRAM views
+     - typical only, so every macro path above and the block's slack figures are estimates
+     - ``make macro-report``, release run
    * - flat timing with the chip
-     - not run
+     - not run. The block's worst FF hold is +7.6 ps, which leaves little room if hold inside the
+       block reads worse in flat timing.
      -
+   * - mutants
+     - two survive the whole bench (a lane storage clock gate on the falling edge, link 1's odd
+       deskew queue while searching); the README lists what was tried
+     - sign-off, release run
+   * - false lock runs
+     - a second bench (``false_lock``, ``false_far``) that counts for coverage and mutants but not
+       at a release, since the design description holds its limit of twelve runs
+     - sign-off, release run
+   * - four-state simulation of the netlist
+     - a diagnostic, not a check. Unknown ``staple_data`` bits come from cell models that give X for
+       an AO21 fed a signal and its complement, not from the design.
+     - ``make xsim-netlist``, ``13e6497``
    * - current density in the grid
      - not judged, since the kit states no limits
      -
@@ -500,33 +510,42 @@ Hand-off views
 ``make gds views`` builds every view from the routed database ``build/hxe/6_final.odb`` into
 ``build/hxe/views``. ``make views-check`` checks them, and ``make views-check-bad`` shows that the
 check fails on an abstract without a pin, with a lane pin on the east edge and with a wire in a
-corridor, and on Liberty views of the wrong corner or with an arc 10 ps late.
+corridor, and on Liberty views of the wrong corner or with an arc 10 ps late. The sizes are those of
+the release build.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Size
      - Built from
      - Check that covers it
    * - ``hxe.gds``
+     - 91.1 MB
      - the routed database through its DEF, with the kit's cell layouts and the SRAMs as empty cells
      - DRC and LVS in sign-off (on ``build/hxe/6_final.gds``), and the views check (top cell, outline,
        11 SRAMs)
    * - ``hxe.lef``
+     - 3.4 MB
      - the routed database, with the M7 corridors taken out of its obstructions
      - views check (pins against the netlist, sides and layers, corridors, M9 supply pins)
    * - ``hxe.v``
+     - 7.6 MB
      - the routed database, without fill, decap and tap cells
      - views check (ports, and the port timing that reads it)
    * - ``hxe_slow.spef``, ``hxe_fast.spef``
+     - 105.9 MB each
      - the routed database, extracted with the kit's rules. They hold a single process model, so both
        corners are the same extraction.
      - views check (ports, and the port timing it is read for)
    * - ``hxe_slow.lib``, ``hxe_fast.lib``
-     - the routed database with that corner's SPEF and the functional constraints, one session a corner
+     - 1.0 MB each
+     - the routed database with that corner's SPEF and the functional constraints, one session a
+       corner, the output tables set to the port times of a session of their own
      - views check (pins, clocks, the fast view faster than the slow one, arcs within 5 ps of the
        block's timing)
    * - ``hxe_func.sdc``, ``hxe_shift.sdc``
+     - 0.80 MB, 0.61 MB
      - each mode's constraints, with the reference registers found on the routed database at both
        corners
      - views check (clocks), and the port timing that reads ``hxe_func.sdc``

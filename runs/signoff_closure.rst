@@ -1,5 +1,5 @@
-Closure run and release 1.0
-===========================
+Closure run
+===========
 
 The first whole pass left one pin 7.4 ps over the slew limit (``signoff_third.rst``). This run
 rebuilt the block from a clean checkout with six multipliers, the false lock recovery and the flow
@@ -142,4 +142,9 @@ What failed or was not run
   ``make views-check`` at ``11f2235`` on the first pass's database, and the floorplan check from
   CI at ``2f71382`` on its own placement.
 - ``signoff run signoff/hxe.toml --release`` ran beside the recorded run on the same build with its
-  own output folder. Its verdict stands in the closing records of release 1.0 if it ended in time.
+  own output folder and printed ``SIGNOFF PASS hxe: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults``.
+- The views check, run afterwards on this database at ``5758019``, failed: clock to output in the
+  Liberty models read up to 8.1 ps fast at SS and 10.8 ps at FF on 6 arcs (``axi_araddr[35]`` and
+  ``[39]``), whose drivers sit far from their pins. So this run is not release 1.0. The views were
+  corrected and release 1.0 was made on the same routed block (``release_1_0.rst``).

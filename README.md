@@ -7,45 +7,48 @@ go-back-N replay. Received face links get their third row rebuilt for the staple
 edge-region links are released in dimension order on the corner stream. The block is flat, in ASAP7
 at a 1.0 GHz core clock, with 11 SRAM macros.
 
-The block is signed off: `make signoff SIGNOFF_ARGS=--record` from a clean checkout gave SIGNOFF PASS
-at commit `4180f5f` (28 checks passed, 6 not applicable), and the project's own checks passed on the
-same database. Release 1.0 is that commit; its `--release` run is recorded in
-`runs/signoff_closure.rst`. `signoff/pending` is empty.
+Release 1.0 is commit `4d31859`, and the block is signed off at it. In a clean checkout,
+`make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS (28 checks passed, 6 not applicable) and
+every own check of the project passed on the same database; `signoff run signoff/hxe.toml
+--release` on the same build gave SIGNOFF PASS (29 passed, 5 not applicable). `signoff/pending` is
+empty. The run is recorded in `runs/release_1_0.rst`, and the notes for chip integration are in
+`doc/integration.rst`.
 
 ![Routed block, signal layers M2 to M7](runs/route.png)
 
 ## Targets and results
 
-Figures come from the closure run (`runs/signoff_closure.rst`): the flow from a clean checkout to
-the routed block at `dab11f5`, then `make signoff SIGNOFF_ARGS=--record` at `4180f5f` on it, whose
-own checks ran on the same database. Later commits change only records and documents. Timing
-rests on the typical-only SRAM views, so it is an estimate.
+Figures come from the release run (`runs/release_1_0.rst`) at `4d31859`: the sign-off command
+("sign-off") and the own checks of its `make signoff`, on the routed block that `make route` built
+at `dab11f5` in the same checkout (the flow's inputs are unchanged since). Timing rests on the
+typical-only SRAM views, so it is an estimate.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| `link_cycles` (sustained workload) | at most 8.01 | 8.0077 | sign-off, `4180f5f` |
-| bench runs | all pass | 12 of 12, and the 2 false lock runs | sign-off, `4180f5f` |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off, `4180f5f` |
-| mutants caught | 85% general, 70% control | 96.7% (29 of 30), 95% (19 of 20) | sign-off, `4180f5f` |
-| setup slack, SS 0.63 V 100 C, OCV, 30 ps | at least 0 | +27.7 ps func, +284.6 ps shift; TNS 0 at every corner | sign-off, `4180f5f` |
-| hold slack at SS and FF | at least 0 | +30.7 ps SS, +7.6 ps FF, both modes | sign-off, `4180f5f` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | all met, worst slew 317.1 ps against 320 (SS) | sign-off, `4180f5f` |
-| insertion delay, every clock | at most 350 ps | core 334.9 ps, lanes 207.8 to 214.5 ps, cfg 115.1 ps (SS) | `make clock-report`, `4180f5f` |
+| `link_cycles` (sustained workload) | at most 8.01 | 8.0077 | sign-off, `4d31859` |
+| bench runs | all pass | 12 of 12, and the 2 false lock runs | sign-off, `4d31859` |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off, `4d31859` |
+| mutants caught | 85% general, 70% control | 96.7% (29 of 30), 95% (19 of 20) with both benches; 90.0% and 80.0% by the design's own bench alone | sign-off, `4d31859` |
+| setup slack, SS 0.63 V 100 C, OCV, 30 ps | at least 0 | +27.7 ps func, +284.6 ps shift; TNS 0 at every corner | sign-off, `4d31859` |
+| hold slack at SS and FF | at least 0 | +30.7 ps SS, +7.6 ps FF, both modes | sign-off, `4d31859` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | all met, worst slew 317.1 ps against 320 (SS) | sign-off, `4d31859` |
+| insertion delay, every clock | at most 350 ps | core 334.9 ps, lanes 207.8 to 214.5 ps, cfg 115.1 ps (SS) | `make clock-report`, `4d31859` |
 | skew per domain | at most 80 ps | core 51.1 ps, lanes 14.0 to 21.8 ps, cfg 5.5 ps (SS) | same |
 | core port registers | within 25 ps of their mean | -20.4 / +18.6 ps at SS, -16.5 / +13.7 ps at FF | same |
-| Gray bus delay | at most 500 ps | 86.9 to 138.8 ps at SS, 44.6 to 70.5 ps at FF | `make gray-report`, `4180f5f` (`runs/gray_buses.txt`) |
+| Gray bus delay | at most 500 ps | 86.9 to 138.8 ps at SS, 44.6 to 70.5 ps at FF | `make gray-report`, `4d31859` (`runs/gray_buses.txt`) |
 | Gray bus spread | at most 150 ps | 36.3 ps at most with clock arrivals (SS) | same |
-| receive latency at a fill of 8 | at most 18 core cycles | 13 to 15 (fill 7 to 9 at +-100 ppm), RTL of `dab11f5` | `make latency`, `4180f5f` |
-| scan shift through every chain | all 8 chains | pass, 8 chains, 3,353 shifts | `make scan-sim`, `4180f5f` |
-| no unknown control output after reset | none | 0 unknowns in the RTL (Icarus) | `make xsim`, `4180f5f` |
-| SLVT share of cells | at most 35% | 8.9% | `make cell-report`, `4180f5f` |
+| receive latency at a fill of 8 | at most 18 core cycles | 13 to 15 (fill 7 to 9 at +-100 ppm) | `make latency`, `4d31859` |
+| scan shift through every chain | all 8 chains | pass, 8 chains, 3,353 shifts | `make scan-sim`, `4d31859` |
+| no unknown control output after reset | none | 0 unknowns in the RTL (Icarus) | `make xsim`, `4d31859` |
+| SLVT share of cells | at most 35% | 8.9% | `make cell-report`, `4d31859` |
 | utilization | 52% at the start | 52% at the start, 57.6% routed | same |
 | M7 tracks kept free | a third | 1,122 of 3,320 tracks in 34 corridors, none used | same |
-| die area | at most 33,276 um2 | 32,235 um2 (212.436 x 151.740 um) | sign-off, `4180f5f` |
-| static IR drop per rail | at most 3% | 2.22% (15.5 mV) | sign-off, `4180f5f` |
-| DRC / LVS / router markers | none | 0 / pass (SRAMs as black boxes) / 0 | sign-off, `4180f5f` |
-| cells | about 55,700 (specification) | 55,699 after synthesis, 62,359 routed | sign-off and `make cell-report`, `4180f5f` |
-| power on the workload | | 94.6 mW at TT, 58.6 mW of it in the 11 macros | sign-off, `4180f5f` |
+| Liberty port arcs against the block's timing | within 5 ps (the views check's tolerance) | within 0.1 ps, 1,250 arcs at SS and FF | `make views-check`, `4d31859` |
+| die area | at most 33,276 um2 | 32,235 um2 (212.436 x 151.740 um) | sign-off, `4d31859` |
+| static IR drop per rail | at most 3% | 2.22% (15.5 mV) | sign-off, `4d31859` |
+| DRC / LVS / router markers | none | 0 / pass (SRAMs as black boxes) / 0 | sign-off, `4d31859` |
+| cells | about 55,700 (specification) | 55,699 after synthesis, 62,359 routed | sign-off and `make cell-report`, `4d31859` |
+| power on the workload | | 94.6 mW at TT, 58.6 mW of it in the 11 macros | sign-off, `4d31859` |
 
 ## RTL
 
@@ -67,13 +70,16 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 | `make route` | clock trees, global and detailed routing, the ECO on the routed database and fill, to `build/hxe/6_final.odb` |
 | `make gds views` | the GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make signoff` | from a clean checkout to GDS and views, then `signoff run signoff/hxe.toml` and the project's own checks |
-| `make own-checks` | scan shift and four-state simulations, Gray bus, clock and cell reports, latency, views and floorplan checks, each with its bad input |
+| `make own-checks` | scan shift and four-state simulations, Gray bus, clock, cell and macro path reports, latency, views and floorplan checks, the bench's case-file guard, each with its bad input |
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with its floorplan and clocking.
 - `doc/interface.rst`: ports, registers and transfer outcomes.
 - `doc/design_review.rst`: the review table.
+- `doc/integration.rst`: notes for chip integration (abstract, clocks, resets, port budgets, scan,
+  power, estimates, hand-off views).
+- `doc/protocol_model.rst`: the model checks of the link protocol (`make model`).
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Open items
@@ -90,6 +96,9 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
   `staple_data` bits. They come from cell models that give X for an AO21 fed a signal and its
   complement, not from the design (design review N4).
 - Timing rests on typical-only SRAM views, with a 10% derate on their delays that does not cover
-  their setup and hold times. The worst FF hold (+7.6 ps) is at an SRAM data input.
+  their setup and hold times. The worst hold at an SRAM input is +8.2 ps at FF (`make
+  macro-report`); the block's worst FF hold, +7.6 ps, is at a register's scan input.
+- Flat timing with the chip has not been run. The block's FF hold margin of +7.6 ps is small
+  against the few ps by which hold inside a block can read worse in flat timing.
 - Global route repairs slew before hold repair and legalization, which can lengthen a net after it
   was judged, so the ECO still reroutes the block (29 cells in this run).

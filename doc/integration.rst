@@ -368,11 +368,13 @@ paths, all without OCV. The chip applies its own OCV to these arcs as to any cel
   axis by the port net's capacitance, and then moves its delay and transition values so that they
   equal that time at 10 fF. Away from 10 fF the tables follow the driver's slope. The wire added
   0.5 to 8.1 ps of delay at SS and 0.5 to 10.8 ps at FF, and up to 59 and 67 ps of transition at the
-  pin (``axi_araddr[35]``); transitions at 651 outputs' tables at SS grew by 5 ps or more.
+  pin (``axi_araddr[35]``); 651 of the 1,250 transition tables at SS grew by 5 ps or more.
 - The views check holds each corner's model to the block's own timing in a separate sta session on
   the hand-off netlist, parasitics and functional constraints. All 1,250 clock-to-output arcs and the
-  setup and hold arcs of 60 sampled inputs agree within 0.1 ps at both corners (``make
-  views-check``, release run).
+  60 setup and 60 hold arcs of the sampled inputs agree within 0.1 ps at both corners (``make
+  views-check``, release run). For clock to output at 10 fF this agreement follows from the
+  correction above, which measures the same time on the database; the check still shows that the
+  hand-off netlist and SPEF give that time. At other loads the model's tables are not checked.
 - The model holds only the latest clock to output. The earliest change at an output comes up to
   297.2 ps earlier at SS (``lane1_txd[1]``) and 211.5 ps earlier at FF (``lane1_txd[10]``), from the
   views check. Outputs with several paths show it, such as the handshake outputs that the

@@ -89,8 +89,8 @@ Every own check of the same ``make signoff`` passed, each bad input failing as i
    * - ``bench-cases-bad``
      - the bench started without its case files stops on ``tests/cases/schedule.hex``
 
-``make model`` passed at ``4d31859`` in another checkout of the same commit (link_faults 338 s,
-link_mixed 331 s with the flow running beside it), and ``.ci/run`` passed in a clean clone with an
+``make model`` passed in the release checkout at ``4d31859`` (``link_faults`` 333 s, ``link_mixed``
+305 s, with the flow running beside it), and ``.ci/run`` passed in a clean clone with an
 empty HOME (6 passed, 0 failed).
 
 Figures

@@ -16,7 +16,13 @@ changed at ``dc55427``). The own checks and the sign-off command then ran on tha
 
 The same flow ran again from an empty build folder in a clean checkout of ``5758019``, whose flow
 inputs are those of ``4d31859``, to compare the layout. Its placement and clock tree databases
-came out byte for byte equal to the release's, and its global route log equal line for line.
+came out byte for byte equal to the release's, its global route log equal line for line, and the
+extraction of its detailed-routed block (``6_3_route.spef``) equal to the release's but for the date
+in its header. Its ECO log equalled the release's (1 slew miss, 29 cells, 54 nets
+rerouted), and its final DEF and netlist came out byte for byte equal to the release's. Its GDS
+differs only in the dates that GDS records carry: ``strmcmp`` found the layouts equal. So the
+release's routed block rebuilds from the committed files from an empty build folder. That run was
+stopped at the views, since the sign-off of its database would repeat the release's.
 
 Why the closure run is not the release
 --------------------------------------

@@ -11,7 +11,8 @@ Release 1.0 is commit `4d31859`, and the block is signed off at it. In a clean c
 `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS (28 checks passed, 6 not applicable) and
 every own check of the project passed on the same database; `signoff run signoff/hxe.toml
 --release` on the same build gave SIGNOFF PASS (29 passed, 5 not applicable). `signoff/pending` is
-empty. The run is recorded in `runs/release_1_0.rst`, and the notes for chip integration are in
+empty. The flow run again from an empty build folder reproduced the routed block byte for byte (final
+DEF and netlist). The run is recorded in `runs/release_1_0.rst`, and the notes for chip integration are in
 `doc/integration.rst`.
 
 ![Routed block, signal layers M2 to M7](runs/route.png)

@@ -90,6 +90,8 @@ $(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/6_3_route.odb flow/eco.tcl flow/fence.tcl
 	ECO_STEP=repair ECO_DIR=$(BUILD_DIR)/6_4_eco $(OPENROAD) flow/eco.tcl > $(LOG)/6_4_eco.log 2>&1 || (tail -20 $(LOG)/6_4_eco.log; false)
 	grep "^ECO:" $(LOG)/6_4_eco.log
 	flow/eco_route.sh $(BUILD_DIR) $(LOG) $(BUILD_DIR)/reports $(ECO_TECH_LEF) $(ECO_HALOS)
+	ECO_STEP=limits $(OPENROAD) flow/eco.tcl > $(LOG)/6_4_eco_limits.log 2>&1 || (tail -20 $(LOG)/6_4_eco_limits.log; false)
+	grep "^ECO:" $(LOG)/6_4_eco_limits.log
 
 route-report: $(BUILD_DIR)/reports/route_timing.txt
 

@@ -1,7 +1,11 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/fence.tcl
 
-read_db $build/6_3_route.odb
+if {$::env(ECO_STEP) eq "limits"} {
+  read_db $build/6_4_eco.odb
+} else {
+  read_db $build/6_3_route.odb
+}
 read_libraries
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
@@ -18,6 +22,24 @@ if {$::env(ECO_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/6_3_route.spef
+  exit
+}
+
+# LIMITS AFTER THE ECO
+# A report for the stage's log, read before fill and sign-off, which extract and judge the block themselves
+if {$::env(ECO_STEP) eq "limits"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/6_4_eco.spef
+  read_spef -corner slow $build/6_4_eco.spef
+  read_spef -corner fast $build/6_4_eco.spef
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set log [utl::teeStringEnd]
+  set file [open $reports/eco_limits.rpt w]
+  puts $file $log
+  close $file
+  puts "ECO: [regexp -all {VIOLATED} $log] pins over the slew or capacitance limit after the ECO, see $reports/eco_limits.rpt"
   exit
 }
 read_spef -corner slow $build/6_3_route.spef
@@ -120,6 +142,88 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# EXTRACTED SLEW
+# The release run's extraction read two nets over the slew limit that the placement estimates read under it: a
+# 67 um net whose AOI21x1 driver is over the limit at its own pin, and the far end of a fanout-81 select net whose
+# BUFx10 meets the limit at its pin. A buffer goes beside a driver that is over the limit, and otherwise at the
+# centre of the loads as far from the driver as the nearest load that is over, driving those loads.
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set log [utl::teeStringEnd]
+set over {}
+foreach line [split $log \n] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      utl::error FLW 116 "pin $name of the limit report not found"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend over [[$iterm getNet] getName] $iterm
+  } elseif {[string match *VIOLATED* $line]} {
+    utl::error FLW 117 "unparsed line of the limit report: $line"
+  }
+}
+set slew_buffers 0
+dict for {name iterms} $over {
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]]} {
+    utl::error FLW 118 "net $name is over a limit and has a port or no cell driver"
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  if {[lsearch -exact $iterms $driver] >= 0} {
+    set far $loads
+    set x $driver_x
+    set y $driver_y
+    set cell BUFx4_ASAP7_75t_L
+  } else {
+    set reach inf
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] - load_x load_y
+      set reach [expr {min($reach, abs($load_x - $driver_x) + abs($load_y - $driver_y))}]
+    }
+    set far {}
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] - load_x load_y
+      if {abs($load_x - $driver_x) + abs($load_y - $driver_y) >= $reach} {
+        lappend far $iterm
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+    }
+    set x [expr {$x / [llength $far]}]
+    set y [expr {$y / [llength $far]}]
+    set cell BUFx6f_ASAP7_75t_L
+  }
+  # insert_buffer crashes in naming when given no names
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set sta_net [get_nets [string map {\\ ""} $name]]
+  if {[llength $far] == [llength $loads]} {
+    insert_buffer -buffer_cell $cell -net $sta_net -location $location -buffer_name eco_slew -net_name eco_slew
+  } else {
+    set pins {}
+    foreach iterm $far {
+      lappend pins [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -buffer_cell $cell -net $sta_net -load_pins $pins -location $location -buffer_name eco_slew \
+      -net_name eco_slew
+  }
+  puts [format "ECO: %s over a limit at %d pins, %s at (%.2f, %.2f) um drives %d of its %d loads" $name \
+    [llength $iterms] $cell {*}$location [llength $far] [llength $loads]]
+  incr slew_buffers
+}
+puts "ECO: $slew_buffers buffers for nets over a limit in the extraction"
 
 # SLEW
 # repair_design reads no SPEF (EST-0027) and with wire load models missed a 128 um scan_mode net at 327 ps, so

@@ -79,8 +79,11 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_4_eco.odb flow/fill.tcl
 # ECO
 # The repair of the last slew and timing misses and router markers on the routed database. Only the nets whose
 # pins changed and those with wires in a window around new cells and markers are routed again, every other wire
-# held, and the window widens from ECO_HALOS um until the router leaves no marker. Fill starts from its database.
-ECO_HALOS = 0 0.5 1 2
+# held, in rounds until the router leaves no marker and the whole block no new one. Each round adds the markers of
+# the last, and ECO_HALOS gives each round's halo round them in um. On the 1.1 routed block, a window
+# widened to 0.5 um took in 138 nets at the crowded east edge and the router ended with thousands of markers,
+# while rounds at no halo went from 11 new corner spacing markers to 1. Fill starts from the stage's database.
+ECO_HALOS = 0 0 0 0 0 0.5
 eco: $(BUILD_DIR)/6_4_eco.odb
 
 $(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/6_3_route.odb flow/eco.tcl flow/fence.tcl flow/eco_route.sh \

@@ -621,8 +621,16 @@ def markers(args):
         state = "new" if marker in new else "gone"
         print(f"  {state}: {marker[0]} on {marker[1]} at {marker[2]} ({' '.join(marker[3])})")
     # The routed start already carries corner and end-of-line markers that the router passed and sign-off accepted.
-    # A new marker of such a kind is listed, and a short or a kind that the start lacks fails.
-    failing = [marker for marker in new if args.strict or marker[0] == "Short" or marker[0] not in start_kinds]
+    # A new marker of such a kind is listed, and a short or a kind that the start lacks fails. In strict mode every
+    # new marker fails but one on M3 or above whose sources are all nets with their start wiring. The checker's
+    # tiles report such markers by what lies round them: a same-net end-of-line marker of net2713 on M3 was new
+    # after an ECO round on the 1.1 block, and a check of a box round it read the same markers on the start.
+    def caused(marker):
+        nets = [source.split(":", 1)[1] for source in marker[3] if source.startswith("net:")]
+        return (len(nets) < len(marker[3]) or not nets or any(net in changed for net in nets)
+                or marker[1] in ("M1", "M2"))
+    failing = [marker for marker in new if (args.strict and caused(marker)) or marker[0] == "Short"
+               or marker[0] not in start_kinds]
     if failing and args.strict:
         print(f"[ERROR ECO] {len(failing)} new markers")
         sys.exit(1)

@@ -1045,17 +1045,28 @@ first, legalizes, and ends with slew and capacitance repair at a 15% margin, in 
 the added and resized cells are legalized and every other cell is locked, and their nets are routed
 again before the next round. A buffer legalized among locked cells can land a few sites away and
 need another round, so the stage allows eight and warns if the last still changes a cell. The
-routed block should then need no ECO. Where the ECO stage still finds a miss on the extracted
-block, or a marker that the detailed router left, it repairs it with unchanged cells locked and
-reports the cells added, resized and moved and the nets whose pins changed or moved. It then routes
-only those nets, the nets with wires over a new cell, and the nets with wires within a window round
-each marker on its layer and the layers next to it, with every other wire held as in the metal-only
-procedure below. The window starts at the marker's own box and widens to 0.5, 1 and 2 um round the
-markers still left. Nets with new pins take their guides from a global route of the whole repaired
-block, and the others the guides that their held neighbours were routed from. A marker between a
-signal and a supply via stack from a rail to a strap removes that stack, whose rail the stacks of
-the other straps feed (review finding E17). A check of the whole block by the router's checker ends
-the stage.
+routed block should then need no ECO.
+
+Where the extraction of the routed block still reads a net over the slew or capacitance limit, the
+ECO stage buffers that net. A driver that is itself over the limit gets a BUFx4 beside it, and
+otherwise a BUFx6f at the centre of the loads lying at least as far from the driver as the nearest
+load over the limit drives those loads. The stage's ``repair_design``, which judges placement
+estimates, and its setup and hold repair follow. Unchanged cells stay locked, and the stage reports
+the cells added, resized and moved and the nets whose pins changed or moved. It then routes only
+those nets, the nets with wires over a new cell, and the nets with wires at each router marker on
+its layer and the layers next to it, with every other wire held as in the metal-only procedure
+below. Nets with new pins take their guides from a global route of the whole repaired block, and
+the others the guides that their held neighbours were routed from. A marker between a signal and a
+supply via stack from a rail to a strap removes that stack, whose rail the stacks of the other
+straps feed (review finding E17).
+
+The router in the scratch design does not report every corner spacing marker against held wires,
+so the router's checker judges each round on the whole spliced block against the routed block. A
+new marker fails the round if it involves a rerouted net, lies on M1 or M2, is a short or is of a
+kind that the routed block lacks. A new marker on M3 or above between nets that all keep their start
+wiring passes, since the checker's tiles report such markers by what lies round them. The next round adds the markers of the last, and
+the stage allows five rounds with no halo before a round at 0.5 um. A final extraction reports the
+pins over the slew or capacitance limit.
 
 Metal-only ECO procedure
 ~~~~~~~~~~~~~~~~~~~~~~~~

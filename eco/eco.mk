@@ -48,7 +48,7 @@ $(ECO_DIR)/edits.tcl: $(ECO_START_SYNTH) $(ECO_DIR)/1_synth.v eco/cones.py
 # The edit list on the routed database, with only the changed nets routed again (flow/eco_metal.mk), then the
 # GDS, the views and the reports of the changed block, each in the change's folder.
 ECO_VIEWS = FINAL_DB=$(ECO_DIR)/final.odb GDS_FILE=$(ECO_DIR)/final.gds GDS_DIR=$(ECO_DIR)/gds \
-            VIEWS_DIR=$(ECO_DIR)/views LOG=$(ECO_DIR)/logs
+            VIEWS_DIR=$(ECO_DIR)/views ABSTRACT_SHAPES=$(ECO_DIR)/hxe_shapes.lef LOG=$(ECO_DIR)/logs
 ECO_REPORTS = REPORT_DB=$(ECO_DIR)/final.odb REPORT_DIR=$(ECO_DIR)/reports REPORT_SPEF_DIR=$(ECO_DIR)/views \
               LOG=$(ECO_DIR)/logs
 

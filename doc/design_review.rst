@@ -327,8 +327,12 @@ Findings
        pins at SS, worst 358.6 ps). Upsizing the driver of each pin that the extraction read over the
        limit, or buffering it at the driver where its family had no stronger cell, took the driver
        of the fanout-22 net from BUFx10 to BUFx24 and raised the stage's own count from 24 to 48 pins,
-       so it was reverted. The slow end of that net is its long wire, which calls for a buffer near
-       its loads. Global route still reads such nets short of the extraction. Open.
+       so it was reverted. The ECO stage now buffers each net that the extraction reads over the
+       limit, beside a driver that is itself over it and otherwise at the centre of the far loads. In
+       the 1.1 release run it put a BUFx4 after ``_55717_`` and a BUFx6f before 23 of the 81 loads of
+       the select net, its final extraction read no pin over the limit, and sign-off's electrical
+       check passed with a worst slew of 304.6 ps (``runs/release_1_1.rst``). Global route still
+       reads such nets short of the extraction, so the routed block needs the ECO.
    * - E7
      - The last slew rounds can upsize a driver on a short path that hold repair padded, and they
        judge parasitics that legalization made stale.
@@ -350,9 +354,12 @@ Findings
        sees no held wire; a window of 599 nets so guided gave 30,525 markers in the first round.
      - ECO stage of the first 1.1 release run: 62 nets routed with every other net held, 0 markers
        from the router, 64,206 other nets identical (``runs/release_1_1.rst``). Sign-off's routing
-       check then failed on 2 new corner spacing markers that the stage had let pass. The stage now
-       widens its window round any marker that the routed block lacks (``5119a16``), which has not
-       run on a full build yet. Open.
+       check then failed on 2 new corner spacing markers that the stage had let pass, since the
+       router in the scratch design does not report corner spacing against held wires. The stage now
+       judges each round on the whole block and routes the next round with the new markers' nets. In
+       the 1.1 release run it took five rounds (80 to 94 nets, 11, 1, 1 and 0 new markers on rerouted
+       nets), 64,176 other nets stayed identical, and sign-off's routing check passed with 0
+       violations. A round at a 0.5 um halo took in 138 nets at the east edge and did not converge.
    * - E9
      - Spare flops are not port registers, so the port-register window does not cover them, and a fix
        that turns a spare into a port register could land outside it.
@@ -453,4 +460,5 @@ Findings
      - The core tree's insertion delay is 334.9 ps against 350 at SS, and the spare flops add sinks.
      - moderate
      - The spare flops of the core are spread over the units' regions like their cells.
-     - clock report on the routed 1.1 block before its ECO: 324.7 ps at SS with 119 spare sinks
+     - clock report of the 1.1 release run: 324.8 ps at SS with 9,865 sinks, 119 of them spare
+       flops, and core port registers within -20.4 / +12.8 ps of their mean (``runs/release_1_1.rst``)

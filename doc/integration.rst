@@ -14,9 +14,14 @@ Each names the command that made it. The run record (release 1.0 in the runs fol
 verdicts.
 
 Release 1.1 adds the revision register, spare cells and a metal-only change procedure, and keeps the
-outline, the pins and the corridors of 1.0. It is not yet signed off: its first release run failed
-on slew at two nets and on two corner spacing markers (``runs/release_1_1.rst``). Where a section below speaks of
-1.1 it says so, and every other figure is still release 1.0's.
+outline, the pins and the corridors of 1.0. It is signed off: its release run gave SIGNOFF PASS from
+``make signoff`` and from ``signoff run signoff/hxe.toml --release``, and every own check passed on
+the same database (the 1.1 run record in the runs folder, checkout at ``5e18de6``). Its timing, clock
+and power figures are in the README's table. Where a section below speaks of 1.1 it says so, and
+every other figure is still release 1.0's. Against 1.0, the 1.1 block keeps setup and hold at every
+corner in both modes (worst +37.7 ps setup at SS and +7.9 ps hold at FF, the latter at an SRAM
+input), a core tree of 324.8 ps and 41.9 ps of skew at SS, and core port registers within -20.4 and
++12.8 ps of their mean at SS and -15.1 and +8.2 ps at FF.
 
 Abstract
 --------
@@ -488,12 +493,12 @@ so they are counted in the scan chains and the clock trees below.
      - 10.10
 
 The 1,820 spare cells take 187.6 um2, 2.15% of the 8,734 um2 of the design's own cells in the placed
-database of the first 1.1 flow, and 1.99% of the 9,413.9 um2 of the routed block of the second
-(``make spare-report``). Spare instances are named ``spare_<region>_<group>_<kind>``, and ``make
-spare-report`` lists them from any database. On that routed block, before its ECO, the core tree
-reached its 9,865 sinks (119 of them spare flops) in 324.7 ps at SS with 41.4 ps of skew, and the core
-port registers lay within -20.2 and +12.8 ps of their mean (``runs/flow_1_1_second.rst``). These are
-estimates until the 1.1 block is signed off.
+database of the first 1.1 flow, and 1.99% of the 9,414.9 um2 of the 1.1 release block (``make
+spare-report``). Spare instances are named ``spare_<region>_<group>_<kind>``, and ``make
+spare-report`` lists them from any database. On the 1.1 release block the core tree reaches its 9,865
+sinks (119 of them spare flops) in 324.8 ps at SS with 41.9 ps of skew, and the core port registers
+lie within -20.4 and +12.8 ps of their mean (``make clock-report``). The 130 spare flops are on the
+scan chains, and ``make scan-sim`` shifts through all 8 chains.
 
 Metal-only changes
 ------------------
@@ -529,10 +534,18 @@ nets, every cell and the fill stayed equal to the start (``runs/flow_1_1_second.
 routing was also proven on the release 1.0 database with input swaps. A tie change in its crowded
 east corner still ended with two shorts when routed alone.
 
-The normal flow's ECO stage routes the same way: on the 1.1 release block it added 8 buffers and
-routed 62 nets with every other wire held, and it removed one VDD via stack between an M2 rail and
-an M5 strap at (202.452, 62.37) um, where a signal wire crossed the stack's M3 pad
-(``runs/release_1_1.rst``). The stacks of the other straps feed that rail.
+On the 1.1 release database the trial's edits changed four nets, routed with no marker, while the
+other 64,266 nets, every cell and the fill stayed equal to the start. Its clock, Gray bus and spare
+reports passed (core tree 324.8 ps and 41.9 ps at SS, as on the start), and its own sign-off
+configuration gave SIGNOFF PASS, with no cell added, removed, moved or resized, 4 nets rerouted and the
+base layers, pins, outline, ports and clock tree unchanged.
+
+The normal flow's ECO stage routes the same way: on the 1.1 release block it added 10 buffers (2 for
+the nets that the extraction read over the slew limit, 4 from ``repair_design`` and 4 for hold),
+routed 94 nets in five rounds with every other wire held, and removed one VDD via stack between an M2
+rail and an M5 strap at (202.452, 62.37) um, where a signal wire crossed the stack's M3 pad
+(``runs/release_1_1.rst``). The stacks of the other straps feed that rail, and sign-off's drop
+analysis passed at 2.22%.
 
 Power
 -----

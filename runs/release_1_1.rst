@@ -1,8 +1,194 @@
 Release 1.1
 ===========
 
+The release run
+---------------
+
 The build
----------
+~~~~~~~~~
+
+A clean clone of ``1c4bdfe`` with an empty build folder built the routed block with ``make
+build/hxe/6_3_route.odb`` in two hours. Its synthesized netlist and placed DEF came out byte for byte
+equal to those of the first release run, and detailed routing again ended with the one short
+against VDD at (202.4, 62.35) um. The checkout was then pulled to ``34f92c1``, and ``make signoff
+SIGNOFF_ARGS=--record`` ran the ECO stage, fill, GDS and views, the sign-off command and the own
+checks. During the stage's second round the checkout was pulled to ``e927c67``, which changes only
+the stage's comparison of router markers, before that comparison first ran, and after the stage to
+``5e18de6``, which changes only the metal-only procedure's abstract folder and the specification.
+The ECO stage had already run in the same way in a test folder that started from copies of the
+first release run's routed block, and its final DEF here is byte for byte equal to that one.
+
+The signal layers M2 to M7 of this run's GDS (``make route-picture``) are in ``route_1_1.png``.
+
+ECO stage
+~~~~~~~~~
+
+The extraction of the routed block read the same two nets over the slew limit as in the first
+run, and the stage now buffers them before its other repairs::
+
+   ECO: 24 slew and capacitance misses, setup 37.2 ps, hold 4.7 ps
+   ECO: 1 markers left by the detailed router
+   ECO: VDD via stack at (202.452, 62.37) um removed, 4 shapes
+   ECO: u_gather.g_real\[3\].u_round.shifted\[27\] over a limit at 2 pins, BUFx4_ASAP7_75t_L at (183.49, 51.99) um drives 1 of its 1 loads
+   ECO: net2708 over a limit at 22 pins, BUFx6f_ASAP7_75t_L at (205.91, 126.83) um drives 23 of its 81 loads
+   ECO: 10 cells added, 0 resized, 0 moved, 18 nets with changed or moved pins
+
+The first net runs 67 um from an AOI21x1 (``_55717_``) to its flop and carried 22.7 fF, and the
+driver's own pin was at 354.9 ps, so the buffer sits at the driver. The second is a select net of
+fanout 81 from a BUFx10 at (190, 106) um whose far loads, about 35 um away, were at up to 336.4 ps at FF
+while the driver's pin was under the limit, so the buffer drives the 23 loads beyond the nearest one
+over the limit. The other 8 cells are 4 buffers from ``repair_design`` on placement estimates and 4
+hold buffers.
+
+The nets were routed with every other wire held, in rounds judged on the whole block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Router markers
+     - New markers on the whole block
+   * - 1
+     - 80
+     - 4 (end of line on M2, ``_27328_`` and ``net2718``)
+     - not checked
+   * - 2
+     - 81
+     - 0
+     - 11 corner spacing, all on rerouted nets
+   * - 3
+     - 92
+     - 0
+     - 1 corner spacing (``_27318_``, ``net5770``)
+   * - 4
+     - 93
+     - 0
+     - 1 corner spacing (``_27318_``, ``net5663``)
+   * - 5
+     - 94
+     - 0
+     - 1 end of line on ``net2713`` alone, a net with its start wiring
+
+::
+
+   ECO nets: 64270 at start, 64176 unchanged nets identical, 0 differ
+   ECO nets: 94 changed, 94 carry the routed wiring, 89 with new wires, 0 removed
+   ECO comparison: PASS
+   ECO markers: 215 at start, 214 final, 1 new, 2 gone, 0 on changed nets
+   ECO markers: PASS, 1 new markers of kinds that the start has
+   ECO: 0 pins over the slew or capacitance limit after the ECO, see build/hxe/reports/eco_limits.rpt
+
+The router in the scratch design reported no corner spacing marker against held wires in rounds 2
+to 4, although the whole block then had them. Each round adds the markers of the last, so their nets
+are routed as regular nets in the next. The marker of ``net2713`` in round 5 lies on M3, at no
+rerouted net, and the router's checker run on a box round it read the same markers on the routed
+block before the ECO, so the stage passes such markers. In the test folder a round at a 0.5 um halo
+after the first took in 138 nets at the crowded east edge and had over 2,000 markers after five
+router iterations, so the stage now allows five rounds with no halo first. The stage took 100
+minutes, of which the start check and four whole-block checks took about 20.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` printed::
+
+   SIGNOFF PASS hxe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``signoff run signoff/hxe.toml --release --out build/signoff_release`` on the same build::
+
+   SIGNOFF PASS hxe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A few item lines of the first::
+
+   slew/func/SS: 0 pins over; worst _81491_/B 0.3046 ns (at most 0.32)
+   setup/func/SS: 0.037712 ns (at least 0), corner_ready to u_corner_order.queue_count[1]/D
+   hold/func/FF: 0.007939 ns (at least 0), u_flit_rx0.link_data[113]/QN to u_reconstruct.u_halo0_col1.u_macro/wd_in[49]
+   port_skew/func/SS/core_clk: 0.018492 ns (at most 0.05), u_gather.r0_data[159]/CLK at 0.3023, mean 0.2839; 0 of 1266 port registers over
+   drop/VDD: 2.2206 % (at most 3), 15.5 mV at u_corner_order.u_corner_col1.u_macro (163.178, 75.84)
+   rules: 0 violations
+   all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+
+The recorded figures (``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 release
+     - 1.1 release
+   * - setup slack (ns)
+     - 0.027719
+     - 0.037712
+   * - hold slack (ns)
+     - 0.007554
+     - 0.007939
+   * - cell area (um2)
+     - 9,404.04
+     - 9,602.55
+   * - cells after synthesis
+     - 55,699
+     - 55,847
+   * - wire length (um)
+     - 486,839
+     - 498,358
+   * - power (mW)
+     - 94.5891
+     - 94.9247
+
+Own checks
+~~~~~~~~~~
+
+Every own check passed on the same database, each bad case failing as it must:
+
+- ``scan-sim``: 8 chains of 3 x 3,264, 4 x 367 and 78 flops with the 130 spare flops, every flop
+  matched, 3,392 shifts.
+- ``xsim``: 0 unknown samples after reset in the RTL.
+- ``clock-report``: core 324.8 ps and 41.9 ps at SS (9,865 sinks, 119 spare), lanes 207.7 to
+  217.6 ps, cfg 166.8 ps; core port registers -20.4 / +12.8 ps at SS and -15.1 / +8.2 ps at FF.
+- ``gray-report``: 8 buses, 90.5 to 130.5 ps at SS, spread at most 31.1 ps with clock arrivals.
+- ``cell-report``: SLVT 9.0%, 58.2% routed utilization, no signal wire in the 1,122 corridor
+  tracks.
+- ``latency``: 13 to 15 core cycles at a fill of 8.
+- ``views-check``: port arcs within 0.1 ps of the block's timing at SS and FF.
+- ``macro-report``: the worst FF hold at an SRAM input is the block's worst, +7.9 ps.
+- ``spare-report``: 1,820 spares in 130 groups, 1.99% of the design's own cell area, every lane
+  spare in its fence, REVISION reading 0x0101.
+- ``abstract-check``: the 1.1 LEF against the pin table of 1.0, same size, 1,300 pins (1,316
+  shapes), 34 M7 corridors free, M1 to M8 obstructed but pin access and the corridors.
+- ``hold-report``: 4,945 hold buffers, 7.7% of the cells, 2,838 of them reaching scan inputs, 1,187
+  SRAM inputs, none a crossing or an output port, and 1,893 other flop inputs.
+- ``floorcheck``, ``bench-cases-bad`` and ``eco-cones-bad`` passed as well.
+
+Trial
+~~~~~
+
+In the same checkout, ``make eco-cones`` found 2 changed registers of 11,341 and two pin moves, each
+from one tie cell of a REVISION bit to the other, and ``make eco-metal-route`` applied them to
+``build/hxe/6_final.odb``::
+
+   ECO cells: 184060 at start, 184060 final, 0 added, 0 removed, 0 moved, 0 resized, 0 otherwise changed
+   ECO fill: 114177 of 114177 fill cells identical
+   ECO nets: 64270 at start, 64266 unchanged nets identical, 0 differ
+   ECO nets: 4 changed, 4 carry the routed wiring, 4 with new wires, 0 removed
+   ECO comparison: PASS
+
+``make eco-reports`` passed the clock report (core 324.8 ps and 41.9 ps at SS, port registers -20.4
+/ +12.8 ps, as on the start), the Gray bus report (8 buses) and the spare report, which reads
+REVISION as 0x0102. ``make eco-signoff SIGNOFF_ARGS=--record`` printed::
+
+   SIGNOFF PASS hxe-revision_1_2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its ``frozen`` check found no change to the base layers, pins, pin order, outline, ports or clock
+tree of the 1.1 database, and its goals held: 0 cells added, removed, resized or moved, and 4 nets
+rerouted, the four nets that the two pin moves touched. Its figures are in ``runs/signoff.csv``
+under ``hxe-revision_1_2``. The trial is not a release.
+
+The first release run
+---------------------
+
+The build
+~~~~~~~~~
 
 A clean clone of ``a83301e`` with an empty build folder built the routed block with ``make
 build/hxe/6_3_route.odb``. Its synthesized netlist, placed database and clock tree database came out
@@ -14,10 +200,10 @@ checks on that database. No input of the stages before the ECO changed between `
 ``b495e07``.
 
 The signal layers M2 to M7 of this run's GDS (``make route-picture``, ``flow/route_picture.py``) are
-in ``route_1_1.png``.
+in ``route_1_1_first.png``.
 
 Global route and detailed route
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -34,7 +220,7 @@ Detailed routing took 38 min 31 s on twelve threads and left one marker::
    	bbox = (202.4070, 62.3530) - (202.4100, 62.3870) on Layer M3
 
 ECO stage
----------
+~~~~~~~~~
 
 The stage extracts the routed block in a session of its own and judges it::
 
@@ -44,8 +230,8 @@ The stage extracts the routed block in a session of its own and judges it::
    ECO: 1 supply via stacks removed
    ECO: 8 cells added, 0 resized, 0 moved, 14 nets with changed or moved pins
 
-The 8 cells are 4 buffers on the two nets over the slew limit and 4 hold buffers. The nets to route
-again are the 14 nets with new pins, 47 nets with wires over the new cells and the marker's own net,
+The 8 cells are 4 buffers that ``repair_design`` put on two nets that the placement estimates read
+over the limit, not the two nets of the extraction, and 4 hold buffers. The nets to route again are the 14 nets with new pins, 47 nets with wires over the new cells and the marker's own net,
 routed with every other wire held::
 
    ECO window: halo 0.0 um, 8 cells and 1 markers, 14 nets with changed pins, 48 nets with wires in the window (47 at cells, 1 at markers)
@@ -68,7 +254,7 @@ The stage took 34 minutes, of which the two whole-block checks took about 10. Th
 earlier ECO took 60 and moved every net.
 
 How the stage came to this
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each step was tried on the routed block of the second 1.1 flow:
 
@@ -90,7 +276,7 @@ Each step was tried on the routed block of the second 1.1 flow:
   runs in a session that writes only the SPEF.
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff SIGNOFF_ARGS=--record`` at ``b495e07`` printed::
 
@@ -145,7 +331,7 @@ not committed since the run failed:
      - 94.9248
 
 Own checks
-----------
+~~~~~~~~~~
 
 The own checks ran beside the sign-off command on the same database. ``scan-sim`` and
 ``scan-sim-bad`` failed in the scan trace, which called a spare flop's name as a command, and
@@ -159,7 +345,7 @@ insertion and 41.8 ps skew at SS, core port registers -20.4 / +12.8 ps; at FF 20
 -15.1 / +8.2 ps. The Gray bus report passed (8 buses).
 
 Trial
------
+~~~~~
 
 In the same checkout, ``make eco-cones`` found the two changed registers and two pin moves, ``make
 eco-metal-route`` applied them to ``build/hxe/6_final.odb``::

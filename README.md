@@ -87,6 +87,7 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 | `make route` | clock trees, global and detailed routing, the ECO on the routed database and fill, to `build/hxe/6_final.odb` |
 | `make gds views` | the GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
 | `make signoff` | from a clean checkout to GDS and views, then `signoff run signoff/hxe.toml` and the project's own checks |
+| `make eco-cones eco-metal-route eco-reports eco-signoff` | the metal-only change of `eco/revision_1_2.patch` (or `ECO_NAME`) on `build/hxe/6_final.odb`, in `build/eco/NAME/`, with its reports and its own sign-off |
 | `make own-checks` | scan shift and four-state simulations, Gray bus, clock, cell, macro path, spare and hold buffer reports, latency, views, abstract and floorplan checks, the bench's case-file guard, each with its bad input |
 
 ## Documents
@@ -126,7 +127,9 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
   wires, so the stage judges each round on the whole block and routes again with the new markers'
   nets; on the 1.1 block it took five rounds and 100 minutes, against 60 for a whole reroute. In the
   1.1 release run it removed one VDD stack at (202.452, 62.37) um, where input hold buffers crowd the
-  east edge beside the read data pins. That crowding is not fixed.
+  east edge beside the read data pins. That crowding is not fixed. The stage names each round's logs
+  and marker reports by its halo, so rounds at the same halo overwrite them; the make log keeps
+  every round's lines.
 - The metal-only routing handles reconnections of existing cells. It was proven on the release 1.0
   database with input swaps and on the 1.1 block with the trial's edits; a tie change routed alone in
   the crowded east corner of the 1.0 block ended with two shorts. Its route has the same blind spot

@@ -357,8 +357,8 @@ Findings
        check then failed on 2 new corner spacing markers that the stage had let pass, since the
        router in the scratch design does not report corner spacing against held wires. The stage now
        judges each round on the whole block and routes the next round with the new markers' nets. In
-       the 1.1 release run it took five rounds (80 to 94 nets, 11, 1, 1 and 0 new markers on rerouted
-       nets), 64,176 other nets stayed identical, and sign-off's routing check passed with 0
+       the 1.1 release run it took five rounds of 80 to 94 nets: the first left 4 router markers, and
+       the others left 11, 1, 1 and 0 new markers on rerouted nets. 64,176 other nets stayed identical, and sign-off's routing check passed with 0
        violations. A round at a 0.5 um halo took in 138 nets at the east edge and did not converge.
    * - E9
      - Spare flops are not port registers, so the port-register window does not cover them, and a fix

@@ -62,7 +62,7 @@ cts: $(BUILD_DIR)/6_1_cts.odb
 $(BUILD_DIR)/6_1_tree.odb: $(BUILD_DIR)/5_place.odb flow/cts_tree.tcl flow/gated_branches.tcl $(SDC_FUNC)
 	$(OPENROAD) flow/cts_tree.tcl > $(LOG)/6_1_tree.log 2>&1 || (tail -20 $(LOG)/6_1_tree.log; false)
 
-$(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/6_1_tree.odb flow/cts.tcl flow/fence.tcl flow/port_registers.tcl flow/scan_order.tcl $(SDC_FUNC)
+$(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/6_1_tree.odb flow/cts.tcl flow/fence.tcl flow/port_registers.tcl flow/scan_order.tcl flow/gated_branches.tcl flow/sram_clocks.tcl $(SDC_FUNC)
 	$(OPENROAD) flow/cts.tcl > $(LOG)/6_1_cts.log 2>&1 || (tail -20 $(LOG)/6_1_cts.log; false)
 
 # ROUTING

@@ -945,16 +945,29 @@ below them faster than the ICGx1 of synthesis (up to 49 ps at SS), and then take
 tree's extra buffer and the delay buffers out. At the tree stage that gave 346.8 ps of insertion
 and 50.7 ps of skew at SS, with the port registers within -9.8 and +9.4 ps of their mean.
 
+With the delay buffers out, each gated branch reaches its flops as early as its gate's place in the
+tree allows: from 297.5 to 342.7 ps at SS on their means, against a median of 322.3 ps for the
+ungated registers. Flops on the early branches launched into the SRAMs and into ungated flops well
+ahead of the clock that captured them. After the tree, a branch whose mean is more than 10 ps
+ahead of that median gets a BUFx2 (LVT) in front of its gate, one more each round for up to three
+rounds (``flow/gated_branches.tcl``, report ``gate_balance.txt``). On the 1.2 tree that put 13
+buffers on 13 gates and brought every gated mean within -8 and +19 ps of the median. The late
+branches are the gates' own place in the tree and stay as built.
+
 SRAM clocks
 ~~~~~~~~~~~
 
 The SRAM views give a flat 50 ps hold time at every corner, from a typical view. A flop launching
 into an SRAM on the same clock arrival has about 20 ps of clock to output and wire at FF, so in
-1.1 each SRAM input needed two or three hold buffers. Each SRAM clock buffer is now driven from
-the net two levels above the nearest leaf, which puts the SRAM one buffer stage ahead of the
-registers round it: about 30 ps at SS and 20 ps at FF. Paths into the SRAMs had at least 219 ps of
-setup slack at SS in 1.1 and lose that stage; read paths gain it. The SRAMs stay within the core
-tree's 80 ps of skew.
+1.1 each SRAM input needed two or three hold buffers. Each SRAM clock pin gets a buffer of its own
+beside the pin, first driven from the net two levels above the nearest leaf. On the 1.1 block and on
+the first gated block that still left the SRAMs among the latest sinks of the tree, since the SRAM
+buffer drives the macro's clock pin and its wire. After the tree and the gated branch balance, each
+SRAM buffer moves up the register tree one buffer at a time, each round timed again, until its SRAM
+arrives 40 ps (SS, late) ahead of the earliest register that launches into it, and no more than 70 ps
+ahead of the latest register clock pin, which keeps the core tree's 80 ps skew limit; a move past that
+floor is taken back (``flow/sram_clocks.tcl``, report ``sram_clocks.txt``). Paths into the SRAMs had
+at least 219 ps of setup slack at SS in 1.1 and lose what the SRAM gains; read paths gain it.
 
 Scan order by leaf
 ~~~~~~~~~~~~~~~~~~
@@ -1005,6 +1018,16 @@ swaps took below its margin. The clock network's cells, the SLVT tree buffers an
 are held out, since their delay sets the insertion delay and the port window. Cells are not
 downsized: ``repair_timing -recover_power`` keeps no setup margin, and on the 1.2 netlist it took the
 worst setup slack at global route from 47.5 to 24.0 ps for 0.1% of the cell area.
+
+Clock wires at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global route, and the ECO and metal-only routes after it, weigh wire resistance
+(``global_route -resistance_aware``). Without it, on the first gated block, one trunk net of the core
+tree took a route whose resistance gave 72 ps of slew at the next buffer, and with global-route
+parasitics the latest register clock pin read 385.7 ps at SS, the median 334.0; the same tree routed
+with resistance weighed read 331.2 and 311.9. Setup is repaired at global route with a 30 ps margin
+against the release's goal of +25 ps at SS; at 15 ps the first gated block stopped at +20.9 ps.
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -186,6 +186,19 @@ read_constraints $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# GATED BRANCHES AND SRAM CLOCKS
+# Gated branches that reach their flops more than 10 ps ahead of the ungated registers' median get delay buffers
+# in front of their gates (flow/gated_branches.tcl). Then each SRAM clock moves up the register tree until it is
+# 40 ps ahead of the registers launching into it, and no more than 70 ps ahead of the latest register, against the
+# 80 ps skew limit (flow/sram_clocks.tcl).
+source $::env(FLOW_DIR)/gated_branches.tcl
+source $::env(FLOW_DIR)/sram_clocks.tcl
+set before [instance_names]
+balance_gate_branches core_clk BUFx2_ASAP7_75t_L 10 3 $reports/gate_balance.txt
+place_sram_clocks 40 70 5 $reports/sram_clocks.txt
+puts "Cells joined to lane fences after gate delay buffers: [join_fences $before]"
+estimate_parasitics -placement
+
 # CORE PORT REGISTERS
 # The port budgets count from the mean clock arrival at the port registers (DR8). Registers more than 12 ps ahead
 # of the mean get a buffer in front of their clock pins, one for the early pins of each leaf.

@@ -281,6 +281,6 @@ write_def $eco_dir/patched.def
 # the whole repaired block, after the databases are written.
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_eco.rpt
+global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $reports/congestion_eco.rpt
 
 write_guides $eco_dir/route.guide

@@ -131,7 +131,7 @@ if {$step eq "route"} {
     read_guides $eco_dir/scratch.guide
   } else {
     set_global_routing_layer_adjustment M2-M7 0.25
-    global_route -congestion_report_file $eco_dir/congestion.rpt -verbose
+    global_route -resistance_aware -congestion_report_file $eco_dir/congestion.rpt -verbose
   }
 
   # DETAILED ROUTE

@@ -51,3 +51,95 @@ proc upsize_clock_gates {port master_name} {
   }
   puts "Gate branches: $count gates of $port now $master_name"
 }
+
+# GATED BRANCH BALANCE
+# With the gate tree's delay buffers taken out, a gated branch reaches its flops as early as its gate's place in
+# the tree allows. A branch whose mean arrival is more than the tolerance ahead of the median of the ungated
+# registers gets a delay buffer in front of its gate's clock pin, one more each round, so that flops on early
+# branches do not launch into the SRAMs and into ungated flops ahead of the clock that captures them.
+
+# Clock pins below each gate of a port's tree, and the ungated register clock pins under the key "".
+proc clock_sinks_by_gate {port} {
+  set block [ord::get_db_block]
+  set sinks [dict create "" {}]
+  set pending [list [list "" [[$block findBTerm $port] getNet]]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] gate net
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        lappend pending [list $gate [[$inst findITerm Y] getNet]]
+      } elseif {[string match ICG* $master]} {
+        set gclk [[$inst findITerm GCLK] getNet]
+        if {$gclk ne "NULL"} {
+          dict set sinks [$inst getName] {}
+          lappend pending [list [$inst getName] $gclk]
+        }
+      } elseif {![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+        dict lappend sinks $gate "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set arrivals [lmap pin $pins {get_property [get_pins [string map {\\ ""} $pin]] arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc median_arrival {pins} {
+  set arrivals [lsort -real [lmap pin $pins {get_property [get_pins [string map {\\ ""} $pin]] arrival_max_rise}]]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+proc balance_gate_branches {port cell tolerance rounds report} {
+  set block [ord::get_db_block]
+  set sinks [clock_sinks_by_gate $port]
+  set gates [lsort [lsearch -all -inline -not -exact [dict keys $sinks] ""]]
+  set median [median_arrival [dict get $sinks ""]]
+  set first {}
+  set added {}
+  foreach gate $gates {
+    if {![llength [dict get $sinks $gate]]} continue
+    dict set first $gate [mean_arrival [dict get $sinks $gate]]
+    dict set added $gate 0
+  }
+  set index 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set inserted 0
+    foreach gate [dict keys $first] {
+      set mean [mean_arrival [dict get $sinks $gate]]
+      if {$median - $mean <= $tolerance} continue
+      set inst [$block findInst $gate]
+      set clock [$inst findITerm CLK]
+      set location [$inst getLocation]
+      insert_buffer -net [[$clock getNet] getName] -buffer_cell $cell \
+        -load_pins [get_pins [string map {\\ ""} $gate]/CLK] \
+        -location [list [expr {double([lindex $location 0]) / [$block getDbUnitsPerMicron]}] \
+                        [expr {double([lindex $location 1]) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name clkbuf_gate_delay_$index -net_name clknet_gate_delay_$index
+      [[$inst findITerm CLK] getNet] setSigType CLOCK
+      incr index
+      incr inserted
+      dict incr added $gate
+    }
+    if {!$inserted} break
+    estimate_parasitics -placement
+    set median [median_arrival [dict get $sinks ""]]
+  }
+  set file [open $report w]
+  puts $file "Gated branches of $port against the median ungated register arrival, [format %.1f $median] ps (late, SS)"
+  puts $file "A branch more than $tolerance ps ahead gets a $cell in front of its gate, one a round, $rounds rounds at most."
+  puts $file [format "%-50s %6s %9s %9s %8s" gate flops before after buffers]
+  foreach gate [dict keys $first] {
+    puts $file [format "%-50s %6d %9.1f %9.1f %8d" $gate [llength [dict get $sinks $gate]] [dict get $first $gate] \
+      [mean_arrival [dict get $sinks $gate]] [dict get $added $gate]]
+  }
+  close $file
+  puts "Gate branches: $index delay buffers on [llength [lsearch -all -not [dict values $added] 0]] gates of $port"
+}

@@ -13,9 +13,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # GLOBAL ROUTE
 # The M7 corridors for the node buses are obstructions from the floorplan, so global routing counts only the free two thirds.
+# The router weighs wire resistance (-resistance_aware). Without it, on the first gated 1.2 block, one trunk net of the
+# core tree took a route whose resistance gave 72 ps of slew at the next buffer, and the latest register clock pin
+# read 385.7 ps at SS against 331.2 with it, from the same tree (median 334.0 against 311.9).
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR WITH ROUTED PARASITICS
 estimate_parasitics -global_routing
@@ -26,12 +29,13 @@ report_tns
 # TIMING REPAIR
 # A first slew repair gives timing repair sharp edges. Setup is repaired, then power is recovered, then hold, and
 # all is legalized, so that the slew and capacitance repair below is the last step to change a net. Detailed
-# routing took 6 ps of setup from the output slot select in release 1.0, which the setup margin covers.
+# routing took 6 ps of setup from the output slot select in release 1.0. The setup margin is 30 ps against the
+# release goal of +25 ps at SS: at 15 ps the first gated 1.2 block stopped at +20.9 ps here.
 set before [instance_names]
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 
 # VT RECOVERY
 # An SLVT cell whose outputs keep more than 60 ps of setup slack moves to the LVT cell of the same footprint, and
@@ -67,7 +71,7 @@ foreach {inst lvt} $candidates {
   $inst swapMaster $lvt
 }
 puts "Vt recovery: [expr {[llength $candidates] / 2}] SLVT cells moved to LVT"
-repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 report_worst_slack -max
 
 # HOLD REPAIR

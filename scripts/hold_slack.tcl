@@ -9,7 +9,7 @@ if {[string match 6_2_* $stage]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   pin_access
-  global_route -congestion_iterations 50
+  global_route -congestion_iterations 50 -resistance_aware
   estimate_parasitics -global_routing
   set parasitics "estimated from global routing"
 }

@@ -15,7 +15,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The M7 corridors for the node buses are obstructions from the floorplan, so global routing counts only the free two thirds.
 # The router weighs wire resistance (-resistance_aware). Without it, on the first gated 1.2 block, one trunk net of the
 # core tree took a route whose resistance gave 72 ps of slew at the next buffer, and the latest register clock pin
-# read 385.7 ps at SS against 331.2 with it, from the same tree (median 334.0 against 311.9).
+# read 385.7 ps at SS against 331.2 with it, from the same tree (median 334.0 against 311.9). global_route takes the
+# flag afresh at each call, so the incremental routes below name it too.
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $reports/congestion.rpt -verbose
@@ -92,9 +93,9 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 unset_disable_timing -from CLK -to SI $scan_flops
 set_clock_uncertainty -hold 8 $sram_clock_pins
 puts "Cells joined to lane fences after timing repair: [join_fences $before]"
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # SLEW AND CAPACITANCE REPAIR
@@ -134,12 +135,12 @@ for {set round 1} {$round <= 8} {incr round} {
       lappend locked $inst
     }
   }
-  global_route -start_incremental
+  global_route -start_incremental -resistance_aware
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  global_route -end_incremental -congestion_report_file $reports/congestion_slew_$round.rpt
+  global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_slew_$round.rpt
   estimate_parasitics -global_routing
 }
 # Each round legalizes its buffers among locked cells, which can put one a few sites away and lengthen its net

@@ -97,6 +97,39 @@ global_route -start_incremental -resistance_aware
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# SETUP AFTER HOLD
+# On the gated block the hold buffers, the legalization and the route of the nets they touched took setup from
+# 38.9 to 16.2 ps, on paths whose cells did not move. Setup is repaired again at the same margin; run on that
+# stage's database it resized 19 cells, 18 of them Vt swaps, for 32.3 ps and no change to hold. Any cell it adds
+# or resizes is legalized with every other cell locked, as in the slew rounds below.
+set before [instance_names]
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
+puts "Cells joined to lane fences after the second setup repair: [join_fences $before]"
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental -resistance_aware
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_setup.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 
 # SLEW AND CAPACITANCE REPAIR
 # In release 1.0 this came before hold repair, whose buffers and legalization lengthened nets after it, and one

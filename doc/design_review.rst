@@ -10,7 +10,8 @@ N10. The plan for release 1.1 (spare cells, the revision register and metal-only
 same review: E1 to E5 were found with the plan, E6 to E15 by its readers, E16 and E17 by the first runs
 of the 1.1 flow, and L1 to L3 come from the release 1.0 layout. The plan for release 1.2 (clock gating, scan order by
 leaf, hold margins from measured losses and the revision rule) had the same review, which found P1 to
-P5, V1 to V4 come from reading the 1.1 release, and G1 from the first 1.2 tree. The specification holds the fix of every entry. The last column names
+P5, V1 to V4 come from reading the 1.1 release, G1 from the first 1.2 tree, and G2 to G4 from the first
+gated block at global route. The specification holds the fix of every entry. The last column names
 the test or run that covers the entry, and says so where none has run yet.
 
 Findings
@@ -544,4 +545,33 @@ Findings
        the delay buffers are taken out.
      - tree stage of the first 1.2 runs: 346.8 ps and 50.7 ps of skew at SS
        (``runs/clock_gating_1_2.rst``); the routed block's clock report is not run yet
+   * - G2
+     - With the gate tree's delay buffers out, gated branches reached their flops up to 25 ps (SS)
+       ahead of the ungated median, and the SRAM clocks, fed two levels above the nearest leaf, were
+       among the latest sinks. Flops of early branches launched into SRAMs clocked after them: before
+       repair, at FF with global-route parasitics, SRAM write data read -67.6 ps, and hold repair at
+       global route stalled at -13.4 ps on one SRAM input.
+     - serious
+     - A gated branch more than 10 ps ahead of the ungated median gets a delay buffer in front of its
+       gate, one a round. Each SRAM clock buffer then moves up the register tree until the SRAM
+       leads its earliest launching register by 40 ps (SS), within 70 ps of the latest register.
+     - tree stage (``gate_balance.txt``, ``sram_clocks.txt``) and global route of the 1.2 release
+       run: hold before repair -16.3 ps at FF; the routed block's figures are in the release record
+   * - G3
+     - Global route placed one trunk net of the core tree on a route whose resistance gave 72 ps of
+       slew at the next buffer; with global-route parasitics the latest register clock pin read
+       385.7 ps at SS, over the 350 ps limit, though the tree stage read 346.1.
+     - serious
+     - Every global route of the flow weighs resistance (``-resistance_aware``), the incremental
+       routes too, since the command takes the flag afresh at each call.
+     - the same database routed again with the flag: 331.2 ps; the routed block's clock report is
+       in the release record
+   * - G4
+     - Hold buffers, their legalization and the reroute of the nets they touched took setup at global
+       route from 38.9 to 16.2 ps on paths whose cells did not move, under the 30 ps margin.
+     - moderate
+     - Setup is repaired again after the hold repair's legalization, with every unchanged cell locked
+       for the legalization of what it adds or resizes.
+     - the stage's database repaired again: 32.3 ps by 19 resizes, hold unchanged; the release run's
+       global route
 

@@ -1028,6 +1028,11 @@ tree took a route whose resistance gave 72 ps of slew at the next buffer, and wi
 parasitics the latest register clock pin read 385.7 ps at SS, the median 334.0; the same tree routed
 with resistance weighed read 331.2 and 311.9. Setup is repaired at global route with a 30 ps margin
 against the release's goal of +25 ps at SS; at 15 ps the first gated block stopped at +20.9 ps.
+On the gated block the hold buffers, their legalization and the route of the nets that they touched
+then took setup from 38.9 to 16.2 ps, on paths whose cells did not move. Setup is therefore repaired
+a second time after the hold repair, at the same margin, and whatever that repair adds or resizes is
+legalized with every other cell locked; on that stage's database it resized 19 cells, 18 of them Vt
+swaps, for 32.3 ps with hold unchanged.
 
 Spare cells and metal-only changes
 ----------------------------------

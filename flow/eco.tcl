@@ -189,8 +189,10 @@ read_spef -corner slow $build/6_3_route.spef
 read_spef -corner fast $build/6_3_route.spef
 
 # Detailed routing from the guides moves slack by a few ps, which the setup margin covers. The held reroute of the
-# 1.1 ECO stage moved hold slack at FF by 1.1 ps at most (make hold-loss), so the hold margin is 2 ps.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# 1.1 ECO stage moved hold slack at FF by 1.1 ps at most (make hold-loss), so the hold margin is 2 ps. The setup
+# margin is the release goal's 25 ps and 5 more: on the first routed gated block the extraction read -13.9 ps
+# against +16.2 at global route, on a path launched from a gated branch, and a 10 ps margin ended at +19.4.
+repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 2 -verbose
 puts "Cells joined to lane fences: [join_fences $before]"
 

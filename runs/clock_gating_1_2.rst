@@ -150,9 +150,85 @@ Taking out every delay buffer brings the latest gated branches under the limit a
 ps ahead of the register tree. The delay buffers are to be taken out only where a branch is late. The stage had not ended when this
 record was written, and the release run from a clean clone of ``b996dd4`` was at the same stage.
 
+The second gated block
+----------------------
+
+A scratch build took the placed database of that run, ran the tree stage at ``45f38c2`` and global
+route at ``eab7858``, and then detailed routing and the ECO stage's repair. Its figures
+served to judge the fixes below; the release record gives those of the release run.
+
+Gated branches and SRAM clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the tree, 13 gated branches more than 10 ps ahead of the ungated median (323.6 ps at SS) got
+one BUFx2 in front of their gates, and every gated mean then lay within -7.6 and +18.6 ps of the
+median (``gate_balance.txt``). Each SRAM clock buffer moved one tree buffer up, to the third level of
+the register tree. Six stopped there because a second step went past the floor of 70 ps ahead of the
+latest register (347.7 ps), one met its target, and four met it during the rounds but ended above it,
+since later moves loaded the same tree nets. The SRAM clock pins came to 278.4 to 308.1 ps against
+299.6 to 322.5 before (``sram_clocks.txt``). A first version that stood each moved buffer beside the
+tree buffer feeding it, driving the long wire to its SRAM, left the far SRAMs no earlier (303.2 to
+305.1 ps for the flit transmitter's store after four steps), so the buffer stays at its SRAM.
+
+Clock wires at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With global-route parasitics the gated block's latest register clock pin read 385.7 ps at SS,
+against 346.1 at the tree stage; the 1.1 block read 341.8 there and 324.8 at sign-off. One trunk net,
+``clknet_2_3_0_core_clk_regs``, gave 72 ps of slew at ``clkbuf_3_6_0_core_clk_regs`` and took that
+buffer from 29.9 to 52.8 ps, with about the same capacitance as the placement estimate, so its route
+had the resistance. Routed again from the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Registers, median (ps, SS)
+     - Registers, latest (ps, SS)
+   * - clock nets on M4 to M7 (the flow)
+     - 334.0
+     - 385.7
+   * - clock nets on M5 to M7
+     - 327.0
+     - 362.3, gated leaves to 396.5
+   * - M4 to M7, ``-resistance_aware``
+     - 311.9
+     - 331.2
+   * - M5 to M7, ``-resistance_aware``
+     - 312.1
+     - 331.3
+
+The flow now routes with ``-resistance_aware``. The command takes its flags afresh at each call, so
+the incremental routes after repair name it too; without that the stage ended at +6.1 ps of setup,
+against +16.2 with it.
+
+Setup after hold repair
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup read +38.9 ps after the Vt swap (3,523 cells) and +16.2 ps at the end of the stage, on
+``u_flit_rx1.position[11]``, launched from a gated branch whose gate hangs on a gate-tree leaf that
+spans four gates over 55 um. None of the path's cells had moved; 839 other cells had, in the
+legalization of 133 hold buffers. A setup repair on that database resized 19 cells (18 Vt swaps)
+for +32.3 ps with hold unchanged, and the stage now repairs setup once more after hold.
+
+Detailed routing and the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing ended with no router marker in 21 minutes. The clock report on the routed block's
+extraction (``scripts/clock_tree.tcl``)::
+
+   core_clk       9865    119          343.1          267.6    75.5  PASS     (SS)
+   core port registers    1129      1266    322.9       -17.6        11.9  (SS)
+   core_clk       9865    119          220.4          167.0    53.4  PASS     (FF)
+
+The earliest core sinks are the SRAMs. The ECO stage read setup at -13.9 ps on the extraction against
++16.2 at global route, again on ``u_flit_rx1.position[11]``, and hold at +0.2 ps; its setup repair at
+a 10 ps margin resized 3 cells for +19.4 ps and its hold repair added 6 buffers. The ECO stage now
+repairs setup to a 30 ps margin.
+
 Not run
 -------
 
-No 1.2 block has been routed or signed off, so power, cell area, hold buffers on a routed block, the
-ECO stage and the trial metal-only change on 1.2 have no figures yet. CI passed at ``b4501a0`` and at
-``20a6f13`` (6 passed, 0 failed each).
+The scratch build's ECO stage was stopped in the route of its first round, to free the cores for
+the release run, and the build was not carried on to sign-off. The release run is recorded in
+``release_1_2.rst``. CI passed at ``b4501a0`` and at ``20a6f13`` (6 passed, 0 failed each).

@@ -33,6 +33,7 @@ if {$::env(ECO_STEP) eq "limits"} {
   write_spef $build/6_4_eco.spef
   read_spef -corner slow $build/6_4_eco.spef
   read_spef -corner fast $build/6_4_eco.spef
+  unset_case_analysis [get_ports scan_mode]
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
   set log [utl::teeStringEnd]
@@ -54,8 +55,11 @@ report_worst_slack -min
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
 set_clock_uncertainty -hold 16 $sram_clock_pins
 set block [ord::get_db_block]
+# The scan mode is left free for the limits, so that its net, held constant in the functional mode, is judged too.
+unset_case_analysis [get_ports scan_mode]
 set electrical [sta::max_slew_violation_count]
 incr electrical [sta::max_capacitance_violation_count]
+set_case_analysis 0 [get_ports scan_mode]
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts "ECO: $electrical slew and capacitance misses, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
@@ -100,9 +104,11 @@ foreach inst [$block getInsts] {
 # 67 um net whose AOI21x1 driver is over the limit at its own pin, and the far end of a fanout-81 select net whose
 # BUFx10 meets the limit at its pin. A buffer goes beside a driver that is over the limit, and otherwise at the
 # centre of the loads as far from the driver as the nearest load that is over, driving those loads.
+unset_case_analysis [get_ports scan_mode]
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set log [utl::teeStringEnd]
+set_case_analysis 0 [get_ports scan_mode]
 set over {}
 foreach line [split $log \n] {
   if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
@@ -178,13 +184,11 @@ dict for {name iterms} $over {
 puts "ECO: $slew_buffers buffers for nets over a limit in the extraction"
 
 # SLEW
-# repair_design reads no SPEF (EST-0027) and with wire load models missed a 128 um scan_mode net at 327 ps, so
-# the repair works on placement estimates, which read that net at 373 ps. The margin covers the new routes.
-# Timing repair goes back to the extraction.
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports scan_mode]
+# The limits are judged on the extraction alone, with the scan mode free, and the nets over them buffered above.
+# In release 1.0 and 1.1 repair_design followed on placement estimates with a 20% margin, since it reads no SPEF
+# (EST-0027) and with wire load models had missed a 128 um scan_mode net. On the 1.2 routed block, whose extraction
+# read no pin over a limit, it still put 12 buffers on 6 nets, and the router could not clear their windows in
+# three rounds (16, 25 and more markers), so it is left out.
 read_spef -corner slow $build/6_3_route.spef
 read_spef -corner fast $build/6_3_route.spef
 

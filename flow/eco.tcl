@@ -188,7 +188,10 @@ puts "ECO: $slew_buffers buffers for nets over a limit in the extraction"
 # In release 1.0 and 1.1 repair_design followed on placement estimates with a 20% margin, since it reads no SPEF
 # (EST-0027) and with wire load models had missed a 128 um scan_mode net. On the 1.2 routed block, whose extraction
 # read no pin over a limit, it still put 12 buffers on 6 nets, and the router could not clear their windows in
-# three rounds (16, 25 and more markers), so it is left out.
+# three rounds (16, 25 and more markers), so it is left out. The placement estimates are still made before the
+# extraction is read again, as then: without them repair_timing crashed in the global router's callback for dirty
+# nets (signal 11 in grt::GlobalRouter::addDirtyNet) at its first resize.
+estimate_parasitics -placement
 read_spef -corner slow $build/6_3_route.spef
 read_spef -corner fast $build/6_3_route.spef
 

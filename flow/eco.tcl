@@ -184,14 +184,18 @@ dict for {name iterms} $over {
 puts "ECO: $slew_buffers buffers for nets over a limit in the extraction"
 
 # SLEW
-# The limits are judged on the extraction alone, with the scan mode free, and the nets over them buffered above.
-# In release 1.0 and 1.1 repair_design followed on placement estimates with a 20% margin, since it reads no SPEF
-# (EST-0027) and with wire load models had missed a 128 um scan_mode net. On the 1.2 routed block, whose extraction
-# read no pin over a limit, it still put 12 buffers on 6 nets, and the router could not clear their windows in
-# three rounds (16, 25 and more markers), so it is left out. The placement estimates are still made before the
-# extraction is read again, as then: without them repair_timing crashed in the global router's callback for dirty
-# nets (signal 11 in grt::GlobalRouter::addDirtyNet) at its first resize.
+# The limits are judged on the extraction, with the scan mode free, and the nets over them buffered above. In
+# release 1.0 and 1.1 repair_design followed on placement estimates with a 20% margin and the tool's wire length
+# limit, since it reads no SPEF (EST-0027) and with wire load models had missed a 128 um scan_mode net. On the 1.2
+# routed block, whose extraction read no pin over a limit, that put 12 buffers on 6 nets, and the router left 16
+# and then 25 markers in their windows in two rounds. The repair now runs with no margin and a 1,000 um wire
+# length limit, so that it buffers only nets that the placement estimates read over a limit themselves (one on
+# that block). It is not left out: without it repair_timing below crashed at its first resize (signal 11 in
+# grt::GlobalRouter::addDirtyNet), with or without the guides written above.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 0 -cap_margin 0 -max_wire_length 1000
+set_case_analysis 0 [get_ports scan_mode]
 read_spef -corner slow $build/6_3_route.spef
 read_spef -corner fast $build/6_3_route.spef
 

@@ -1,0 +1,97 @@
+Release 1.2
+===========
+
+Release 1.2 keeps the function, die, pins and corridors of 1.1 and takes back hold buffers and power:
+core clock gating in the RTL, gated branches balanced after the tree, SRAM clocks ahead of the
+registers that launch into them, scan chains stitched again by leaf, one hold repair at global route
+with margins from the measured loss, a Vt swap by setup slack, a resistance-aware global route and
+setup repaired again after hold. The plan is in the specification (Power and hold recovery), the
+first runs in ``clock_gating_1_2.rst``.
+
+The release run
+---------------
+
+The build
+~~~~~~~~~
+
+A clean clone of ``eab7858`` with an empty build folder ran ``make signoff SIGNOFF_ARGS=--record``.
+Synthesis, floorplan, power grid, scan, placement and the tree stage ran there; its global route
+ended at +16.2 ps of setup after hold repair (finding G4), and the run was stopped. ``82e5eb6`` repairs
+setup again after hold and changes nothing else. A clean clone of ``82e5eb6`` took that run's
+databases up to the tree stage (``6_1_cts.odb`` and those before it, with their logs and reports),
+whose inputs are the same at both commits, and ran ``make signoff SIGNOFF_ARGS=--record`` from global
+route. After its detailed routing the ECO stage's setup margin changed (``6239ea6``, finding in
+``clock_gating_1_2.rst``), and the run was stopped at the start of the ECO stage. The ECO stage then
+ran four times, each in a clean clone with that run's databases up to the routed block
+(``6_3_route.odb``, with global route's databases, logs and reports), by ``make signoff
+SIGNOFF_ARGS=--record`` (ECO stage below): at ``6e3b72c``, stopped in its third round; at ``8020d27``
+and ``d1baa7d``, which both stopped when ``repair_timing`` crashed; and at ``bef0349``. Only
+``flow/eco.tcl`` and documents changed from ``82e5eb6`` to ``bef0349``, and only
+``flow/global_route.tcl`` and documents from ``eab7858`` to ``82e5eb6``. No checkout was pulled
+during a run. The copied files were given new times in stage order, so that make rebuilt only the
+stages after them.
+
+Tree stage
+~~~~~~~~~~
+
+Synthesis gave 48,100 cells. After the tree, 13 gated branches got a delay buffer in front of their
+gates and every gated mean came within -7.6 and +18.6 ps of the ungated median of 323.6 ps at SS
+(``gate_balance.txt``). Each SRAM clock buffer moved one tree buffer up, and the SRAM clock pins came
+to 278.4 to 308.1 ps at SS against 299.6 to 322.5 ps before (``sram_clocks.txt``). The stage read
++39.3 ps of setup and -28.5 ps of hold (scan enable free) on placement estimates, and its port
+registers' mean arrival was 329.0 ps with no register more than 12 ps ahead of it.
+
+Global route
+~~~~~~~~~~~~
+
+Global route had no overflow. Before repair it read -54.6 ps of setup and -16.3 ps of hold, with the
+scan enable free; the first gated block, before the fixes of ``45f38c2``, had read -67.6 ps of hold
+there. Setup repair, the Vt swap (3,525 SLVT
+cells moved to LVT) and setup repair again gave +43.5 ps. Hold repair found 926 endpoints under the
+shift margin and added 77 buffers, then 49 under the other margins and added 25. The 102 hold buffers
+and their legalization took setup to +6.9 ps, and the second setup repair brought it back to +31.1 ps
+with 2 resizes; the slew rounds added 10 buffers in the first round and none in the second. The stage
+ended at +31.1 ps of setup and +0.8 ps of hold with the SDC's 8 ps.
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+Detailed routing ended with no marker in 20 minutes, so no router marker was left for the ECO stage.
+
+ECO stage
+~~~~~~~~~
+
+The extraction of the routed block read no pin over a slew or capacitance limit (with the scan mode
+free from ``8020d27`` on), setup at +19.6 ps and hold at -3.5 ps at FF, with SRAM clock pins
+counting 8 ps more hold uncertainty. Each attempt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Repair on placement estimates
+     - Result
+   * - ``6e3b72c``
+     - 20% margin, as in 1.1: 12 buffers on 6 nets, then 2 resizes for setup (+33.5 ps) and 7 hold
+       buffers (+2.3 ps)
+     - routed rounds left 16 and 25 markers at the new buffers' nets; stopped in round 3 with 426
+       markers in its first router pass
+   * - ``8020d27``
+     - left out
+     - ``repair_timing`` crashed at its first resize (signal 11 in ``grt::GlobalRouter::addDirtyNet``)
+   * - ``d1baa7d``
+     - left out, placement estimates still made
+     - the same crash
+   * - ``bef0349``
+     - no margin and a 1,000 um wire length limit
+     - running when this record was written
+
+Run alone on the routed block, the crash came with and without the guides written and went away once
+``repair_design`` had run; with no margin it added one buffer where the 20% margin added twelve.
+
+Sign-off
+~~~~~~~~
+
+Not reached when this record was written: fill, GDS, views, the sign-off command, the own checks,
+``signoff run signoff/hxe.toml --release`` and the trial metal-only change on 1.2 follow the ECO
+stage of the run at ``bef0349``.

@@ -29,13 +29,15 @@ in `runs/release_1_0.rst`.
 
 Release 1.2 is in progress on the main branch, which is not signed off. It keeps the function, die,
 pins and corridors of 1.1 and adds core clock gating (33 gates over 4,116 flops, synthesis down
-from 55,858 to 48,100 cells), SRAM clocks one buffer stage ahead of their registers, scan chains
-stitched again by clock leaf after the tree, one hold repair at global route with margins from the
-measured loss between stages, a Vt swap by setup slack, and an ECO stage that keeps the power grid
-as designed. With the gates, the core clock tree reads 346.8 ps of insertion delay and 50.7 ps of
-skew at SS at the tree stage, close to the 350 ps limit. No 1.2 block has been routed and signed off
-yet. The measurements and runs so far are in `runs/clock_gating_1_2.rst`. The figures below are
-those of release 1.1.
+from 55,858 to 48,100 cells), gated branches balanced to the ungated registers after the tree, SRAM
+clocks moved up the register tree ahead of the registers that launch into them, scan chains stitched
+again by clock leaf after the tree, one hold repair at global route with margins from the measured
+loss between stages, a Vt swap by setup slack, a resistance-aware global route, setup repaired again
+after hold, and an ECO stage that keeps the power grid as designed. Its release run is recorded in
+`runs/release_1_2.rst`: global route ended with 102 hold buffers (4,945 on the 1.1 block), +31.1 ps
+of setup and no overflow, and detailed routing with no marker. Its ECO stage was still running when
+this was written, so no 1.2 figure of a routed and signed-off block stands in the table below; the
+first runs are in `runs/clock_gating_1_2.rst`. The figures below are those of release 1.1.
 
 ![Routed block, signal layers M2 to M7](runs/route.png)
 
@@ -114,14 +116,11 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 
 ## Open items
 
-- Release 1.2: the core clock tree with the clock gates reads 346.8 ps of insertion delay at SS at
-  the tree stage (skew 50.7 ps, port registers within -9.8 / +9.4 ps), 3.2 ps under the limit. The
-  tree builder hangs the gates on a tree of its own and builds 75 to 130 ps of tree below each gate,
-  and the flow takes its extra buffers out (`runs/clock_gating_1_2.rst`). At global route the gated
-  block read +20.9 ps of setup after repair, under the +25 ps goal, and SRAM write data inputs down to
-  -67.6 ps of hold before repair, since with every delay buffer of the gate tree taken out some gated
-  flops are clocked up to 40 ps ahead of the register tree. No 1.2 block has been routed, so
-  power, area and hold buffers on a routed 1.2 block have no figures yet.
+- Release 1.2 is not released. Its release run (`runs/release_1_2.rst`) had not reached sign-off
+  when this was written. A scratch build of the gated block, routed and extracted, read a core
+  insertion delay of 343.1 ps and a skew of 75.5 ps at SS against the limits of 350 and 80 ps, and
+  the SRAM clock pins are the earliest core sinks (`runs/clock_gating_1_2.rst`). The ECO stage's
+  repair on placement estimates is kept only because `repair_timing` crashed without it.
 - Two mutants survive the bench: a lane storage clock gate clocked on the falling edge (entry 6
   captures the same stable word half a lane cycle early) and link 1's odd deskew queue never dropping
   a word while searching. No port sequence in a zero-delay bench shows either. The runs tried were

@@ -85,9 +85,9 @@ counting 8 ps more hold uncertainty. Each attempt:
    * - ``bef0349``
      - no margin and a 1,000 um wire length limit: 1 buffer, then 2 resizes for setup (+33.5 ps)
        and 7 hold buffers (+2.3 ps); 8 cells added, 18 nets with changed pins
-     - routed rounds at no halo: the router cleared its window each time, and the whole block then
-       had 21 new markers after round 1 and 5 after round 3 (535 at the start); round 4 was running
-       when this record was written
+     - routed rounds at no halo: the router cleared its window in rounds 1 and 3 and left 3 markers
+       in round 2; the whole block then had 21 new markers after round 1 and 5 after round 3 (535
+       at the start); round 4 was running when this record was written
 
 Run alone on the routed block, the crash came with and without the guides written and went away once
 ``repair_design`` had run; with no margin it added one buffer where the 20% margin added twelve.

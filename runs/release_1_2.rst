@@ -85,12 +85,19 @@ counting 8 ps more hold uncertainty. Each attempt:
    * - ``bef0349``
      - no margin and a 1,000 um wire length limit: 1 buffer, then 2 resizes for setup (+33.5 ps)
        and 7 hold buffers (+2.3 ps); 8 cells added, 18 nets with changed pins
-     - routed rounds at no halo: the router cleared its window in rounds 1 and 3 and left 3 markers
-       in round 2; the whole block then had 21 new markers after round 1 and 5 after round 3 (535
-       at the start); round 4 was running when this record was written
+     - routed rounds at no halo: the router cleared its window in rounds 1, 3, 4 and 5 and left 3
+       markers in round 2; the whole block then had 21 new markers after round 1, 5 after round 3,
+       and 3 after rounds 4 and 5 (535 at the start); round 6, at a halo of 0.5 um with 472 nets,
+       was running when this record was written
 
 Run alone on the routed block, the crash came with and without the guides written and went away once
 ``repair_design`` had run; with no margin it added one buffer where the 20% margin added twelve.
+
+The 3 markers left after rounds 4 and 5 are one end-of-line keep-out on M5 at (101.71, 77.61) um,
+whose only source is ``net2337``, the 60 um net from the placement buffer ``place2337`` to
+``wd_in[99]`` of the flit transmitter 1 replay store. It entered the window round a round-3 marker.
+The router's own check in the scratch design, where every other net is held as special wiring, read
+no marker on it in rounds 4 and 5, and the check of the whole block read the same marker each time.
 
 Sign-off
 ~~~~~~~~

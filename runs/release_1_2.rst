@@ -94,8 +94,9 @@ Run alone on the routed block, the crash came with and without the guides writte
 ``repair_design`` had run; with no margin it added one buffer where the 20% margin added twelve.
 
 The 3 markers left after rounds 4 and 5 are one end-of-line keep-out on M5 at (101.71, 77.61) um,
-whose only source is ``net2337``, the net from the placement buffer ``place2337`` at (113.62, 72.63) um to
-``wd_in[99]`` of the flit transmitter 1 replay store. It entered the window round a round-3 marker.
+whose only source is ``net2337``, the net from the placement buffer ``place2337`` at (113.62,
+72.63) um to ``wd_in[99]`` of the flit transmitter 1 replay store. It entered the window round a
+round-3 marker.
 The router's own check in the scratch design, where every other net is held as special wiring, read
 no marker on it in rounds 4 and 5, and the check of the whole block read the same marker each time.
 

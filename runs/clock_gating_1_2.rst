@@ -208,7 +208,7 @@ Setup after hold repair
 Setup read +38.9 ps after the Vt swap (3,523 cells) and +16.2 ps at the end of the stage, on
 ``u_flit_rx1.position[11]``, launched from a gated branch whose gate hangs on a gate-tree leaf that
 spans four gates over 55 um. None of the path's cells had moved; 839 other cells had, in the
-legalization of 133 hold buffers. A setup repair on that database resized 19 cells (18 Vt swaps)
+legalization of 1,229 hold buffers. A setup repair on that database resized 19 cells (18 Vt swaps)
 for +32.3 ps with hold unchanged, and the stage now repairs setup once more after hold.
 
 Detailed routing and the ECO stage

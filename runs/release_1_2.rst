@@ -48,8 +48,9 @@ Global route had no overflow. Before repair it read -54.6 ps of setup and -16.3 
 scan enable free; the first gated block, before the fixes of ``45f38c2``, had read -67.6 ps of hold
 there. Setup repair, the Vt swap (3,525 SLVT
 cells moved to LVT) and setup repair again gave +43.5 ps. Hold repair found 926 endpoints under the
-shift margin and added 77 buffers, then 49 under the other margins and added 25. The 102 hold buffers
-and their legalization took setup to +6.9 ps, and the second setup repair brought it back to +31.1 ps
+shift margin, then 49 under the other margins. The tool's closing lines (RSZ-0032) name 77 and 25
+inserted buffers, while its iteration table of the first pass had reached 206 buffers by round 100,
+and the stage's database holds 1,188 cells named ``hold<N>`` (``scripts/hold_buffers.tcl`` below). The hold buffers and their legalization took setup to +6.9 ps, and the second setup repair brought it back to +31.1 ps
 with 2 resizes; the slew rounds added 10 buffers in the first round and none in the second. The stage
 ended at +31.1 ps of setup and +0.8 ps of hold with the SDC's 8 ps.
 

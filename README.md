@@ -34,8 +34,8 @@ clocks moved up the register tree ahead of the registers that launch into them, 
 again by clock leaf after the tree, one hold repair at global route with margins from the measured
 loss between stages, a Vt swap by setup slack, a resistance-aware global route, setup repaired again
 after hold, and an ECO stage that keeps the power grid as designed. Its release run is recorded in
-`runs/release_1_2.rst`: global route ended with 102 hold buffers (4,945 on the 1.1 block), +31.1 ps
-of setup and no overflow, and detailed routing with no marker. Its ECO stage was still running when
+`runs/release_1_2.rst`: global route ended with 1,188 hold buffers (4,945 on the routed 1.1 block),
++31.1 ps of setup and no overflow, and detailed routing with no marker. Its ECO stage was still running when
 this was written, so no 1.2 figure of a routed and signed-off block stands in the table below; the
 first runs are in `runs/clock_gating_1_2.rst`. The figures below are those of release 1.1.
 

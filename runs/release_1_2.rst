@@ -59,6 +59,13 @@ Detailed routing
 
 Detailed routing ended with no marker in 20 minutes, so no router marker was left for the ECO stage.
 
+``scripts/hold_buffers.tcl`` on the routed block (``hold_buffers_1_2_routed.txt``) counts 1,188 hold
+buffers, 2.2% of the cells and 86.6 um2 (1.0% of the cell area), all from global route, against
+4,945 (7.7%) on the routed 1.1 block. By the endpoints they reach: 124 scan inputs (2,838 on 1.1),
+496 SRAM inputs (1,187), 948 other flop inputs (1,893), none a crossing or an output port; 376 reach
+more than one class, 371 of them SRAM inputs and other flops. Of the other flop inputs, 376 pins are
+fed from input ports, 394 from flops and 48 from logic. The ECO stage adds its own.
+
 ECO stage
 ~~~~~~~~~
 

@@ -41,6 +41,14 @@ to 278.4 to 308.1 ps at SS against 299.6 to 322.5 ps before (``sram_clocks.txt``
 +39.3 ps of setup and -28.5 ps of hold (scan enable free) on placement estimates, and its port
 registers' mean arrival was 329.0 ps with no register more than 12 ps ahead of it.
 
+Hold slack before repair (``scripts/hold_slack.tcl``, ``hold_slack_1_2.txt``; 1.1 in
+``hold_slack_1_1.txt``), at FF on the tree stage's database: with the chains stitched again by leaf,
+9,984 shift steps stay on one leaf and 1,346 go between leaves, against 2,505 and 8,825 in 1.1. Steps
+to a later leaf are at -9.7 ps at worst, 22 under zero (6 in 1.1, -4.9 ps); SRAM inputs at -28.5 ps,
+144 under zero (351 in 1.1, -28.9 ps); input ports at -14.7 ps, 355 under zero (370 in 1.1); other
+endpoints at -1.4 ps, 8 under zero (none in 1.1). With global-route parasitics, before the stage's hold
+repair, SRAM inputs read -7.7 ps and 40 under zero, and input ports -15.6 ps and 370.
+
 Global route
 ~~~~~~~~~~~~
 

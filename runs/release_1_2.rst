@@ -103,8 +103,9 @@ counting 8 ps more hold uncertainty. Each attempt:
        and 7 hold buffers (+2.3 ps); 8 cells added, 18 nets with changed pins
      - routed rounds at no halo: the router cleared its window in rounds 1, 3, 4 and 5 and left 3
        markers in round 2; the whole block then had 21 new markers after round 1, 5 after round 3,
-       and 3 after rounds 4 and 5 (535 at the start); round 6, at a halo of 0.5 um with 472 nets,
-       was running when this record was written
+       and 3 after rounds 4 and 5 (535 at the start). Round 6, at a halo of 0.5 um, took in 472 nets
+       round the markers, and the router left 104 markers in it. The stage stopped with "markers
+       left at every halo" after 101 minutes, and the run with it
 
 Run alone on the routed block, the crash came with and without the guides written and went away once
 ``repair_design`` had run; with no margin it added one buffer where the 20% margin added twelve.
@@ -116,9 +117,21 @@ round-3 marker.
 The router's own check in the scratch design, where every other net is held as special wiring, read
 no marker on it in rounds 4 and 5, and the check of the whole block read the same marker each time.
 
-Sign-off
-~~~~~~~~
+What the ECO stage was given
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Not reached when this record was written: fill, GDS, views, the sign-off command, the own checks,
-``signoff run signoff/hxe.toml --release`` and the trial metal-only change on 1.2 follow the ECO
-stage of the run at ``bef0349``.
+Global route ended at +31.1 ps of setup and +0.8 ps of hold, below the 8 ps hold margin of its
+repair, since the second setup repair and the slew rounds come after hold repair. The extraction of
+the routed block read +19.6 and -3.5 ps: 11.5 ps of setup and 4.3 ps of hold lost from global route.
+Two resizes for setup and seven hold buffers were enough to close both, and their 18 nets with
+changed pins and the nets round them then took six rounds and did not route clean. A global route
+stage that ends with its hold margin kept and setup above the ECO stage's margin plus that loss
+would leave the ECO stage nothing to do on this block, as detailed routing left no marker.
+
+Not run
+~~~~~~~
+
+The run stopped in the ECO stage, so fill, GDS, views, the sign-off command, the own checks,
+``signoff run signoff/hxe.toml --release`` and the trial metal-only change on 1.2 did not run. No 1.2
+figure of power, cell area, sign-off timing, IR drop, DRC or LVS exists, and release 1.2 is not
+signed off.

@@ -120,8 +120,9 @@ no marker on it in rounds 4 and 5, and the check of the whole block read the sam
 What the ECO stage was given
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Global route ended at +31.1 ps of setup and +0.8 ps of hold, below the 8 ps hold margin of its
-repair, since the second setup repair and the slew rounds come after hold repair. The extraction of
+Hold repair ended at +7.5 ps (its first pass, at the shift margin, over every endpoint) and +8.0 ps
+(its second); the legalization of its buffers and the route of the nets they touched then took hold
+to +0.8 ps, and setup to +6.9 ps, which the second setup repair brought to +31.1. The extraction of
 the routed block read +19.6 and -3.5 ps: 11.5 ps of setup and 4.3 ps of hold lost from global route.
 Two resizes for setup and seven hold buffers were enough to close both, and their 18 nets with
 changed pins and the nets round them then took six rounds and did not route clean. A global route

@@ -35,9 +35,10 @@ again by clock leaf after the tree, one hold repair at global route with margins
 loss between stages, a Vt swap by setup slack, a resistance-aware global route, setup repaired again
 after hold, and an ECO stage that keeps the power grid as designed. Its release run is recorded in
 `runs/release_1_2.rst`: global route ended with 1,188 hold buffers (4,945 on the routed 1.1 block),
-+31.1 ps of setup and no overflow, and detailed routing with no marker. Its ECO stage was still running when
-this was written, so no 1.2 figure of a routed and signed-off block stands in the table below; the
-first runs are in `runs/clock_gating_1_2.rst`. The figures below are those of release 1.1.
++31.1 ps of setup and no overflow, and detailed routing with no marker, but the ECO stage stopped
+after six rounds with router markers left at every halo, so fill, GDS, views and sign-off did not
+run. No 1.2 figure of a signed-off block exists, and the table below holds those of release 1.1. The
+first runs are in `runs/clock_gating_1_2.rst`.
 
 ![Routed block, signal layers M2 to M7](runs/route.png)
 
@@ -116,11 +117,21 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 
 ## Open items
 
-- Release 1.2 is not released. Its release run (`runs/release_1_2.rst`) had not reached sign-off
-  when this was written. A scratch build of the gated block, routed and extracted, read a core
-  insertion delay of 343.1 ps and a skew of 75.5 ps at SS against the limits of 350 and 80 ps, and
-  the SRAM clock pins are the earliest core sinks (`runs/clock_gating_1_2.rst`). The ECO stage's
-  repair on placement estimates is kept only because `repair_timing` crashed without it.
+- Release 1.2 is not released. Its release run (`runs/release_1_2.rst`) stopped in the ECO stage:
+  the extraction of the routed block read +19.6 ps of setup and -3.5 ps of hold at FF (11.5 and 4.3
+  ps lost from the end of global route), and the 9 cells that closed both left markers round their
+  nets in every one of six routed rounds, the last 3 of them one end-of-line marker of `net2337` on M5
+  that the router's own check in the ECO's scratch design did not read. Global route loses 6.7 ps of
+  hold and 36.6 ps of setup in the legalization and route after its hold repair; a stage that ends
+  with its margins kept would leave the ECO stage nothing to repair on this block.
+- On a scratch build of the gated block, routed and extracted, the core tree read 343.1 ps of
+  insertion delay and 75.5 ps of skew at SS against the limits of 350 and 80 ps; the SRAM clock pins
+  are the earliest core sinks (`runs/clock_gating_1_2.rst`).
+- The ECO stage's repair on placement estimates is kept, with no margin, only because
+  `repair_timing` crashed without it (signal 11 in `grt::GlobalRouter::addDirtyNet`).
+- About one hold buffer per AXI read data input stays (376 flop inputs fed from input ports on the
+  routed 1.2 block, 379 on 1.1): the specification gives those inputs a 0 ps minimum input delay
+  against the mean arrival at the port registers, with 8 ps of hold uncertainty.
 - Two mutants survive the bench: a lane storage clock gate clocked on the falling edge (entry 6
   captures the same stable word half a lane cycle early) and link 1's odd deskew queue never dropping
   a word while searching. No port sequence in a zero-delay bench shows either. The runs tried were

@@ -119,10 +119,10 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 
 - Release 1.2 is not released. Its release run (`runs/release_1_2.rst`) stopped in the ECO stage:
   the extraction of the routed block read +19.6 ps of setup and -3.5 ps of hold at FF (11.5 and 4.3
-  ps lost from the end of global route), and the 9 cells that closed both left markers round their
-  nets in every one of six routed rounds, the last 3 of them one end-of-line marker of `net2337` on M5
-  that the router's own check in the ECO's scratch design did not read. Global route loses 6.7 ps of
-  hold and 36.6 ps of setup in the legalization and route after its hold repair; a stage that ends
+  ps lost from the end of global route), and the 8 cells added and 1 resized to close both left
+  markers round their nets in every one of six routed rounds, the last 3 of them one end-of-line
+  marker of `net2337` on M5 that the router's own check in the ECO's scratch design did not read. Global route loses 6.7 ps of
+  hold and 36.5 ps of setup in the legalization and route after its hold repair; a stage that ends
   with its margins kept would leave the ECO stage nothing to repair on this block.
 - On a scratch build of the gated block, routed and extracted, the core tree read 343.1 ps of
   insertion delay and 75.5 ps of skew at SS against the limits of 350 and 80 ps; the SRAM clock pins

@@ -556,7 +556,7 @@ Findings
        gate, one a round. Each SRAM clock buffer then moves up the register tree until the SRAM
        leads its earliest launching register by 40 ps (SS), within 70 ps of the latest register.
      - tree stage (``gate_balance.txt``, ``sram_clocks.txt``) and global route of the 1.2 release
-       run: hold before repair -16.3 ps at FF; the routed block's figures are in the release record
+       run: hold before repair -16.3 ps (``runs/release_1_2.rst``); sign-off has not run on 1.2
    * - G3
      - Global route placed one trunk net of the core tree on a route whose resistance gave 72 ps of
        slew at the next buffer; with global-route parasitics the latest register clock pin read
@@ -564,8 +564,9 @@ Findings
      - serious
      - Every global route of the flow weighs resistance (``-resistance_aware``), the incremental
        routes too, since the command takes the flag afresh at each call.
-     - the same database routed again with the flag: 331.2 ps; the routed block's clock report is
-       in the release record
+     - the same database routed again with the flag: 331.2 ps; on a routed scratch build's
+       extraction 343.1 ps and 75.5 ps of skew at SS (``runs/clock_gating_1_2.rst``); the release
+       block's clock report has not run
    * - G4
      - Hold buffers, their legalization and the reroute of the nets they touched took setup at global
        route from 38.9 to 16.2 ps on paths whose cells did not move, under the 30 ps margin.
@@ -573,5 +574,5 @@ Findings
      - Setup is repaired again after the hold repair's legalization, with every unchanged cell locked
        for the legalization of what it adds or resizes.
      - the stage's database repaired again: 32.3 ps by 19 resizes, hold unchanged; the release run's
-       global route
+       global route: +6.9 ps after hold repair, +31.1 ps after the second repair
 

@@ -11,7 +11,7 @@ same review: E1 to E5 were found with the plan, E6 to E15 by its readers, E16 an
 of the 1.1 flow, and L1 to L3 come from the release 1.0 layout. The plan for release 1.2 (clock gating, scan order by
 leaf, hold margins from measured losses and the revision rule) had the same review, which found P1 to
 P5, V1 to V4 come from reading the 1.1 release, G1 from the first 1.2 tree, and G2 to G4 from the first
-gated block at global route. The specification holds the fix of every entry. The last column names
+gated block at global route, and G5 and G6 from the 1.2 release run's ECO stage. The specification holds the fix of every entry. The last column names
 the test or run that covers the entry, and says so where none has run yet.
 
 Findings
@@ -575,4 +575,22 @@ Findings
        for the legalization of what it adds or resizes.
      - the stage's database repaired again: 32.3 ps by 19 resizes, hold unchanged; the release run's
        global route: +6.9 ps after hold repair, +31.1 ps after the second repair
+   * - G5
+     - The ECO stage's repair on placement estimates, at a 20% margin, put 12 buffers on 6 nets of the
+       1.2 routed block whose extraction read no pin over a limit, and the router left 16 and then 25
+       markers round them. Left out, ``repair_timing`` crashed at its first resize.
+     - moderate
+     - The repair runs with no margin and a 1,000 um wire length limit, and the limits are judged on
+       the extraction with the scan mode free.
+     - ECO stage of the 1.2 release run at ``bef0349``: 1 buffer (``runs/release_1_2.rst``)
+   * - G6
+     - On the 1.2 routed block the ECO stage's six rounds did not route its 18 nets with changed pins
+       clean: 3 new markers after rounds 4 and 5, one end-of-line marker of ``net2337`` that the
+       scratch design's check did not read, and 104 at the 0.5 um halo. The stage stopped, and the
+       release run with it.
+     - serious
+     - Open. Global route loses 6.7 ps of hold and 36.5 ps of setup after its hold repair, and the
+       extraction 4.3 and 11.5 ps more; a global route that ends with its margins kept would leave the
+       ECO stage nothing to repair.
+     - not run
 

@@ -15,9 +15,10 @@ The build
 ~~~~~~~~~
 
 A clean clone of ``eab7858`` with an empty build folder ran ``make signoff SIGNOFF_ARGS=--record``.
-Synthesis, floorplan, power grid, scan, placement and the tree stage ran there; its global route
-ended at +16.2 ps of setup after hold repair (finding G4), and the run was stopped. ``82e5eb6`` repairs
-setup again after hold and changes nothing else. A clean clone of ``82e5eb6`` took that run's
+Synthesis, floorplan, power grid, scan, placement and the tree stage ran there, and the run was
+stopped in global route's hold repair once a scratch build with the same flow had ended that stage at
++16.2 ps of setup (finding G4, ``clock_gating_1_2.rst``). ``82e5eb6`` repairs setup again after hold
+and changes nothing else. A clean clone of ``82e5eb6`` took that run's
 databases up to the tree stage (``6_1_cts.odb`` and those before it, with their logs and reports),
 whose inputs are the same at both commits, and ran ``make signoff SIGNOFF_ARGS=--record`` from global
 route. After its detailed routing the ECO stage's setup margin changed (``6239ea6``, finding in
@@ -54,13 +55,14 @@ Global route
 
 Global route had no overflow. Before repair it read -54.6 ps of setup and -16.3 ps of hold, with the
 scan enable free; the first gated block, before the fixes of ``45f38c2``, had read -67.6 ps of hold
-there. Setup repair, the Vt swap (3,525 SLVT
-cells moved to LVT) and setup repair again gave +43.5 ps. Hold repair found 926 endpoints under the
-shift margin, then 49 under the other margins. The tool's closing lines (RSZ-0032) name 77 and 25
-inserted buffers, while its iteration table of the first pass had reached 206 buffers by round 100,
-and the stage's database holds 1,188 cells named ``hold<N>`` (``scripts/hold_buffers.tcl`` below). The hold buffers and their legalization took setup to +6.9 ps, and the second setup repair brought it back to +31.1 ps
-with 2 resizes; the slew rounds added 10 buffers in the first round and none in the second. The stage
-ended at +31.1 ps of setup and +0.8 ps of hold with the SDC's 8 ps.
+there. Setup repair, the Vt swap (3,525 SLVT cells moved to LVT) and setup repair again gave +43.5
+ps. Hold repair found 926 endpoints under the shift margin, then 49 under the other margins. The
+tool's closing lines (RSZ-0032) name 77 and 25 inserted buffers, while its iteration table of the
+first pass had reached 206 buffers by round 100, and the stage's database holds 1,188 cells named
+``hold<N>`` (``scripts/hold_buffers.tcl`` below). The hold buffers and their legalization took setup
+to +6.9 ps, and the second setup repair brought it back to +31.1 ps with 2 resizes; the slew rounds
+added 10 buffers in the first round and none in the second. The stage ended at +31.1 ps of setup
+and +0.8 ps of hold with the SDC's 8 ps.
 
 Detailed routing
 ~~~~~~~~~~~~~~~~
@@ -113,8 +115,7 @@ Run alone on the routed block, the crash came with and without the guides writte
 The 3 markers left after rounds 4 and 5 are one end-of-line keep-out on M5 at (101.71, 77.61) um,
 whose only source is ``net2337``, the net from the placement buffer ``place2337`` at (113.62,
 72.63) um to ``wd_in[99]`` of the flit transmitter 1 replay store. It entered the window round a
-round-3 marker.
-The router's own check in the scratch design, where every other net is held as special wiring, read
+round-3 marker. The router's own check in the scratch design, where every other net is held as special wiring, read
 no marker on it in rounds 4 and 5, and the check of the whole block read the same marker each time.
 
 What the ECO stage was given

@@ -153,9 +153,10 @@ record was written, and the release run from a clean clone of ``b996dd4`` was at
 The second gated block
 ----------------------
 
-A scratch build took the placed database of that run, ran the tree stage at ``45f38c2`` and global
-route at ``eab7858``, and then detailed routing and the ECO stage's repair. Its figures
-served to judge the fixes below; the release record gives those of the release run.
+A scratch build took the placed database of the clean-clone run of ``b996dd4`` (whose synthesis and
+placement inputs are those of the later commits), ran the tree stage at ``45f38c2`` and global route
+at ``eab7858``, and then detailed routing and the ECO stage's repair. Its figures served to judge
+the fixes below; the release record gives those of the release run.
 
 Gated branches and SRAM clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

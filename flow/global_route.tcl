@@ -29,14 +29,58 @@ report_tns
 
 # TIMING REPAIR
 # A first slew repair gives timing repair sharp edges. Setup is repaired, then power is recovered, then hold, and
-# all is legalized, so that the slew and capacitance repair below is the last step to change a net. Detailed
-# routing took 6 ps of setup from the output slot select in release 1.0. The setup margin is 30 ps against the
-# release goal of +25 ps at SS: at 15 ps the first gated 1.2 block stopped at +20.9 ps here.
+# all is legalized; closing rounds then repair slew, setup and hold together until a round changes no cell. The
+# setup margin is 40 ps against the release goal of +25 ps at SS: the 1.2 release run's extraction read 11.5 ps
+# less than the end of this stage (+31.1 ps at a 30 ps margin, +19.6 extracted), and at 15 ps the first gated 1.2
+# block stopped at +20.9 ps here.
+set setup_margin 40
+# Cells that are new or resized since the snapshot, here those that the repairs and the Vt recovery below add or
+# resize, are legalized with every other cell locked. In the 1.2 release run the hold buffers were legalized with
+# every cell free: cells moved up to 91.9 um, the wire length grew 3%, and setup fell from 43.5 to 6.9 ps and hold
+# from 7.5 to 0.8 ps with the nets routed again.
+proc snapshot {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+proc changed_cells {masters} {
+  set added [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $masters]}]
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  return [list $added $resized]
+}
+proc legalize_changed {masters report} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental -resistance_aware
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -resistance_aware -congestion_report_file $report
+  estimate_parasitics -global_routing
+}
+
+set masters [snapshot]
 set before [instance_names]
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # VT RECOVERY
 # An SLVT cell whose outputs keep more than 60 ps of setup slack moves to the LVT cell of the same footprint, and
@@ -72,7 +116,7 @@ foreach {inst lvt} $candidates {
   $inst swapMaster $lvt
 }
 puts "Vt recovery: [expr {[llength $candidates] / 2}] SLVT cells moved to LVT"
-repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 report_worst_slack -max
 
 # HOLD REPAIR
@@ -80,107 +124,57 @@ report_worst_slack -max
 # (p99.9 on the 1.1 block: 5.4 ps on shift paths, 5.7 ps on other flop inputs and ports, 10.1 ps at SRAM inputs),
 # plus the ECO stage's 2 ps (make hold-loss). Shift paths are repaired first at their own margin, then the other
 # paths at theirs with the scan input checks disabled. SRAM inputs are to keep 8 ps at FF after routing, since
-# their hold times come from a typical view, so their clock pins take 10 ps more hold uncertainty during repair.
+# their hold times come from a typical view, so their clock pins take 12 ps more hold uncertainty during repair:
+# the 10.1 ps of loss and 2 ps over the ECO stage's 8.
 set shift_hold_margin 7.5
 set hold_margin 8
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
-write_db $build/6_2_global_route_pre_hold.odb
-set_clock_uncertainty -hold 18 $sram_clock_pins
-repair_timing -hold -hold_margin $shift_hold_margin -verbose
 set scan_flops [get_lib_cells */SDFH*]
-set_disable_timing -from CLK -to SI $scan_flops
-repair_timing -hold -hold_margin $hold_margin -verbose
-unset_disable_timing -from CLK -to SI $scan_flops
-set_clock_uncertainty -hold 8 $sram_clock_pins
+proc repair_hold {} {
+  global shift_hold_margin hold_margin sram_clock_pins scan_flops
+  set_clock_uncertainty -hold 20 $sram_clock_pins
+  repair_timing -hold -hold_margin $shift_hold_margin -verbose
+  set_disable_timing -from CLK -to SI $scan_flops
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  unset_disable_timing -from CLK -to SI $scan_flops
+  set_clock_uncertainty -hold 8 $sram_clock_pins
+}
+
+write_db $build/6_2_global_route_pre_hold.odb
+repair_hold
 puts "Cells joined to lane fences after timing repair: [join_fences $before]"
-global_route -start_incremental -resistance_aware
-detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_repair.rpt
-estimate_parasitics -global_routing
+legalize_changed $masters $reports/congestion_repair.rpt
 report_worst_slack -max
 report_worst_slack -min
 
-# SETUP AFTER HOLD
-# On the gated block the hold buffers, the legalization and the route of the nets they touched took setup from
-# 38.9 to 16.2 ps, on paths whose cells did not move. Setup is repaired again at the same margin; run on that
-# stage's database it resized 19 cells, 18 of them Vt swaps, for 32.3 ps and no change to hold. Any cell it adds
-# or resizes is legalized with every other cell locked, as in the slew rounds below.
-set before [instance_names]
-set masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
-puts "Cells joined to lane fences after the second setup repair: [join_fences $before]"
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_route -start_incremental -resistance_aware
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_setup.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
-# SLEW AND CAPACITANCE REPAIR
-# In release 1.0 this came before hold repair, whose buffers and legalization lengthened nets after it, and one
-# net came out over the slew limit once routed. Now only the cells that the repair adds or resizes are legalized,
-# with every other cell locked, and the round repeats until the repair changes nothing. The margin of 15% covers
-# the detours of detailed routing. A scan_mode net that read under the limit here came out 7.4 ps over it once
-# routed and extracted.
+# CLOSING ROUNDS
+# Each round repairs slew and capacitance, then setup, then hold, on the parasitics of the last route, and
+# legalizes what it changed among locked cells. The rounds repeat until one changes no cell, so that the stage
+# ends with its margins met on its own final route. The slew and capacitance margin of 15% covers the detours of
+# detailed routing: a scan_mode net that read under the limit here came out 7.4 ps over it once routed and
+# extracted, so the scan mode is free for that repair. In release 1.0 the slew repair came before hold repair,
+# whose buffers and legalization lengthened nets after it, and one net came out over the slew limit once routed.
+# Setup repair after hold: on the gated block the hold buffers, the legalization and the route of the nets they
+# touched took setup from 38.9 to 16.2 ps on paths whose cells did not move.
 for {set round 1} {$round <= 8} {incr round} {
+  set masters [snapshot]
   set before [instance_names]
-  set masters {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
   unset_case_analysis [get_ports scan_mode]
   repair_design -slew_margin 15 -cap_margin 15
   set_case_analysis 0 [get_ports scan_mode]
-  set added [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before]}]
-  set resized 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      incr resized
-    }
-  }
-  puts "Slew repair round $round: $added cells added, $resized resized"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_hold
+  lassign [changed_cells $masters] added resized
+  puts "Closing round $round: $added cells added, $resized resized"
   if {$added == 0 && $resized == 0} break
-  puts "Cells joined to lane fences after slew repair: [join_fences $before]"
-
-  # Only cells that are new or resized may move.
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  global_route -start_incremental -resistance_aware
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_slew_$round.rpt
-  estimate_parasitics -global_routing
+  puts "Cells joined to lane fences in closing round $round: [join_fences $before]"
+  legalize_changed $masters $reports/congestion_close_$round.rpt
+  report_worst_slack -max
+  report_worst_slack -min
 }
-# Each round legalizes its buffers among locked cells, which can put one a few sites away and lengthen its net
-# again. In the first run the rounds added 27, 5, 2 and 1 cells. Should the last round still change a cell, the
-# ECO stage judges the routed and extracted block.
+# Should the last round still change a cell, the ECO stage judges the routed and extracted block.
 if {$round > 8} {
-  utl::warn FLW 60 "slew repair still changed cells in the eighth round"
+  utl::warn FLW 60 "the closing rounds still changed cells in the eighth round"
 }
 check_placement -verbose
 global_connect

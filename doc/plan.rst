@@ -1000,13 +1000,13 @@ lost at FF between stages (``make hold-loss``):
      - 8 ps
    * - SRAM inputs
      - 10.1 ps
-     - 18 ps
+     - 20 ps
 
 The ECO stage's held reroute moved hold slack by 1.1 ps at most, so its margin is 2 ps, and each
 margin at global route is the loss plus those 2 ps, rounded up. SRAM inputs are to keep 8 ps at FF
-after routing, since their hold times come from a typical view, so their margin adds 8 ps to the
-loss. The flow gives it as 10 ps more hold uncertainty on the SRAM clock pins during repair, and
-the ECO stage as 8 ps more. Shift paths are repaired first, then the other paths with the scan
+after routing, since their hold times come from a typical view, so their margin adds those 8 ps and
+the ECO stage's 2 ps to the loss. The flow gives it as 12 ps more hold uncertainty on the SRAM clock
+pins during repair, and the ECO stage as 8 ps more. Shift paths are repaired first, then the other paths with the scan
 input checks disabled.
 
 Vt recovery
@@ -1026,13 +1026,13 @@ Global route, and the ECO and metal-only routes after it, weigh wire resistance
 (``global_route -resistance_aware``). Without it, on the first gated block, one trunk net of the core
 tree took a route whose resistance gave 72 ps of slew at the next buffer, and with global-route
 parasitics the latest register clock pin read 385.7 ps at SS, the median 334.0; the same tree routed
-with resistance weighed read 331.2 and 311.9. Setup is repaired at global route with a 30 ps margin
-against the release's goal of +25 ps at SS; at 15 ps the first gated block stopped at +20.9 ps.
-On the gated block the hold buffers, their legalization and the route of the nets that they touched
-then took setup from 38.9 to 16.2 ps, on paths whose cells did not move. Setup is therefore repaired
-a second time after the hold repair, at the same margin, and whatever that repair adds or resizes is
-legalized with every other cell locked; on that stage's database it resized 19 cells, 18 of them Vt
-swaps, for 32.3 ps with hold unchanged.
+with resistance weighed read 331.2 and 311.9. Setup is repaired at global route with a 40 ps margin
+against the release's goal of +25 ps at SS: at 15 ps the first gated block stopped at +20.9 ps, and
+in the first 1.2 release run the extraction of the routed block read 11.5 ps less than the end of
+global route (+19.6 ps against +31.1 at a 30 ps margin). On the gated block the hold buffers, their
+legalization and the route of the nets that they touched then took setup from 38.9 to 16.2 ps, on
+paths whose cells did not move. Setup is therefore repaired again after the hold repair, in the
+closing rounds below.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -1171,11 +1171,16 @@ Routing without a late repair
 In release 1.0, global route repaired slew and capacitance before hold, and the hold buffers and
 their legalization lengthened nets after it. One net came out of detailed routing over the slew
 limit, and the ECO stage then routed the whole block again. Global route now repairs setup and hold
-first, legalizes, and ends with slew and capacitance repair at a 15% margin, in rounds in which only
-the added and resized cells are legalized and every other cell is locked, and their nets are routed
-again before the next round. A buffer legalized among locked cells can land a few sites away and
-need another round, so the stage allows eight and warns if the last still changes a cell. The
-routed block should then need no ECO.
+first and legalizes what the repairs added or resized, with every other cell locked. In the first
+1.2 release run that legalization left every cell free: cells moved up to 91.9 um, the wire
+length grew 3%, setup fell from 43.5 to 6.9 ps and hold from 7.5 to 0.8 ps, and the stage ended
+below its own hold margin, so that the extraction read -3.5 ps and the ECO stage had to repair a
+routed block. The stage then runs closing rounds: each repairs slew and capacitance at a 15% margin,
+then setup, then hold, on the parasitics of the last route, legalizes what it changed among locked
+cells and routes their nets again. A buffer legalized among locked cells can land a few sites away
+and need another round, so the rounds repeat until one changes no cell, eight at most, and the stage
+warns if the last still changes a cell. The stage thus ends with its margins met on its own final
+route, and the routed block should need no ECO.
 
 Where the extraction of the routed block still reads a net over the slew or capacitance limit, the
 ECO stage buffers that net. A driver that is itself over the limit gets a BUFx4 beside it, and

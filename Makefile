@@ -80,23 +80,19 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_4_eco.odb flow/fill.tcl
 	$(OPENROAD) flow/fill.tcl > $(LOG)/6_4_fill.log 2>&1 || (tail -20 $(LOG)/6_4_fill.log; false)
 
 # ECO
-# The repair of the last slew and timing misses and router markers on the routed database. Only the nets whose
-# pins changed and those with wires in a window around new cells and markers are routed again, every other wire
-# held, in rounds until the router leaves no marker and the whole block no new one. Each round adds the markers of
-# the last, and ECO_HALOS gives each round's halo round them in um. On the 1.1 routed block, a window
-# widened to 0.5 um took in 138 nets at the crowded east edge and the router ended with thousands of markers,
-# while rounds at no halo went from 11 new corner spacing markers to 1. Fill starts from the stage's database.
-ECO_HALOS = 0 0 0 0 0 0.5
+# The repair of the last slew and timing misses and router markers on the routed database. With anything
+# repaired, the whole block is routed again, each unchanged net from the guides it was first routed from
+# (flow/eco_route.sh). Fill starts from the stage's database.
 eco: $(BUILD_DIR)/6_4_eco.odb
 
 $(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/6_3_route.odb flow/eco.tcl flow/fence.tcl flow/eco_route.sh \
-                          flow/eco_metal_route.tcl flow/eco_def.py $(SDC_FUNC)
+                          flow/eco_reroute.tcl flow/eco_def.py $(SDC_FUNC)
 	rm -rf $(BUILD_DIR)/6_4_eco $@
 	date +%s > $(LOG)/6_4_eco.start
 	ECO_STEP=extract $(OPENROAD) flow/eco.tcl > $(LOG)/6_4_eco_extract.log 2>&1 || (tail -20 $(LOG)/6_4_eco_extract.log; false)
 	ECO_STEP=repair ECO_DIR=$(BUILD_DIR)/6_4_eco $(OPENROAD) flow/eco.tcl > $(LOG)/6_4_eco.log 2>&1 || (tail -20 $(LOG)/6_4_eco.log; false)
 	grep "^ECO:" $(LOG)/6_4_eco.log
-	flow/eco_route.sh $(BUILD_DIR) $(LOG) $(BUILD_DIR)/reports $(ECO_TECH_LEF) $(ECO_HALOS)
+	flow/eco_route.sh $(BUILD_DIR) $(LOG)
 	ECO_STEP=limits $(OPENROAD) flow/eco.tcl > $(LOG)/6_4_eco_limits.log 2>&1 || (tail -20 $(LOG)/6_4_eco_limits.log; false)
 	grep "^ECO:" $(LOG)/6_4_eco_limits.log
 	echo "ECO: stage took $$(( ($$(date +%s) - $$(cat $(LOG)/6_4_eco.start) + 30) / 60 )) minutes"

@@ -1002,12 +1002,19 @@ lost at FF between stages (``make hold-loss``):
      - 10.1 ps
      - 20 ps
 
-The ECO stage's held reroute moved hold slack by 1.1 ps at most, so its margin is 2 ps, and each
-margin at global route is the loss plus those 2 ps, rounded up. SRAM inputs are to keep 8 ps at FF
-after routing, since their hold times come from a typical view, so their margin adds those 8 ps and
-the ECO stage's 2 ps to the loss. The flow gives it as 12 ps more hold uncertainty on the SRAM clock
-pins during repair, and the ECO stage as 8 ps more. Shift paths are repaired first, then the other paths with the scan
-input checks disabled.
+Each margin at global route is the loss plus 2 ps, rounded up: the margin of the 1.1 ECO stage,
+whose held reroute moved hold slack by 1.1 ps at most. SRAM inputs are to keep 8 ps at FF after
+routing, since their hold times come from a typical view, so their margin adds those 8 ps and the
+2 ps to the loss. The flow gives it as 12 ps more hold uncertainty on the SRAM clock pins during
+repair, and the ECO stage as 8 ps more. Shift paths are repaired first, then the other paths with
+the scan input checks disabled.
+
+On the 1.2 block the loss from the end of global route to the routed extraction was larger than on
+1.1: at p99.9, 16.6 ps at input ports, 12.3 ps at other flop inputs, 17.8 ps on shift steps to an
+earlier leaf and 19.1 ps at SRAM inputs, where the gated branches and the SRAM clock buffers sit on
+clock nets whose estimates differ most from the extraction. Margins that covered this would add
+hold buffers on thousands of endpoints for the few dozen that fall under zero, so the ECO stage
+repairs those on the extraction, with an 8 ps margin (Routing without a late repair).
 
 Vt recovery
 ~~~~~~~~~~~
@@ -1187,21 +1194,20 @@ ECO stage buffers that net. A driver that is itself over the limit gets a BUFx4 
 otherwise a BUFx6f at the centre of the loads lying at least as far from the driver as the nearest
 load over the limit drives those loads. The stage's ``repair_design``, which judges placement
 estimates, and its setup and hold repair follow. Unchanged cells stay locked, and the stage reports
-the cells added, resized and moved and the nets whose pins changed or moved. It then routes only
-those nets, the nets with wires over a new cell, and the nets with wires at each router marker on
-its layer and the layers next to it, with every other wire held as in the metal-only procedure
-below. Nets with new pins take their guides from a global route of the whole repaired block, and
-the others the guides that their held neighbours were routed from. The power grid is kept as designed: a
-marker against a supply shape is routed again like any other, and the stage fails if the router
-cannot clear it (review finding V2).
+the cells added, resized and moved and the nets whose pins changed or moved. It then routes the
+whole repaired block again with the detailed routing stage's threads and rounds: every net whose
+pins stayed in place follows the guide it was first routed from, and the nets with new or moved pins
+take theirs from a global route of the whole repaired block. Away from the repair the router thus
+meets the problem it solved in detailed routing. The power grid is kept as designed: a marker
+against a supply shape is routed again like any other, and the stage fails if the router leaves a
+marker (review finding V2). A final extraction reports the pins over the slew or capacitance limit.
 
-The router in the scratch design does not report every corner spacing marker against held wires,
-so the router's checker judges each round on the whole spliced block against the routed block. A
-new marker fails the round if it involves a rerouted net, lies on M1 or M2, is a short or is of a
-kind that the routed block lacks. A new marker on M3 or above between nets that all keep their start
-wiring passes, since the checker's tiles report such markers by what lies round them. The next round adds the markers of the last, and
-the stage allows five rounds with no halo before a round at 0.5 um. A final extraction reports the
-pins over the slew or capacitance limit.
+Until release 1.2 the stage routed only the nets round the repair, with every other wire held as
+in the metal-only procedure below, in rounds judged by the router's checker on the whole block. On
+the 1.1 block that took five rounds and 100 minutes, against 60 for a whole route. On the first 1.2
+release run's block it took six rounds and 101 minutes and still left an end-of-line marker that
+only the check of the whole block read, while detailed routing of the whole block had taken 20
+minutes with no marker (review finding G6).
 
 Metal-only ECO procedure
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -41,6 +41,13 @@ if {$::env(ECO_STEP) eq "limits"} {
   puts $file $log
   close $file
   puts "ECO: [regexp -all {VIOLATED} $log] pins over the slew or capacitance limit after the ECO, see $reports/eco_limits.rpt"
+  # Timing after the ECO, with the SRAM clock pins' 8 ps more hold uncertainty of the decision below
+  set_case_analysis 0 [get_ports scan_mode]
+  set setup_slack [worst_slack -max]
+  set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+  set_clock_uncertainty -hold 16 $sram_clock_pins
+  set hold_slack [worst_slack -min]
+  puts "ECO: after the ECO, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
   exit
 }
 read_spef -corner slow $build/6_3_route.spef
@@ -63,8 +70,7 @@ set_case_analysis 0 [get_ports scan_mode]
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts "ECO: $electrical slew and capacitance misses, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
-# A marker that the detailed router left calls for the ECO too. Routing the marker's own net again with every other
-# net held kept a short against VDD in the first 1.1 run, so the nets around each marker are routed again as well.
+# A marker that the detailed router left calls for the ECO too, whose route of the whole block clears it.
 set markers 0
 set file [open $reports/route_drc.rpt]
 foreach line [split [read $file] \n] {
@@ -82,11 +88,11 @@ if {$electrical == 0 && $setup_slack >= 0 && $hold_slack >= 0 && $markers == 0} 
 
 # The power grid is kept as designed. In release 1.1 this stage removed a VDD via stack that a marker touched beside
 # crowded input hold buffers at the east edge. A marker against a supply shape is now routed again like any other,
-# with the nets round it, and the stage fails if the router cannot clear it.
+# and the stage fails if the router cannot clear it.
 
 # REPAIR
-# The guides of the routed block, which the nets routed again around new cells and markers follow, since every
-# held wire was routed from them too
+# The guides of the routed block, which every net whose pins the repair leaves in place follows when the block is
+# routed again
 set eco_dir $::env(ECO_DIR)
 file mkdir $eco_dir
 write_guides $eco_dir/start.guide
@@ -199,12 +205,14 @@ set_case_analysis 0 [get_ports scan_mode]
 read_spef -corner slow $build/6_3_route.spef
 read_spef -corner fast $build/6_3_route.spef
 
-# Detailed routing from the guides moves slack by a few ps, which the setup margin covers. The held reroute of the
-# 1.1 ECO stage moved hold slack at FF by 1.1 ps at most (make hold-loss), so the hold margin is 2 ps. The setup
-# margin is the release goal's 25 ps and 5 more: on the first routed gated block the extraction read -13.9 ps
-# against +16.2 at global route, on a path launched from a gated branch, and a 10 ps margin ended at +19.4.
+# Detailed routing from the guides moves slack by a few ps, which the margins cover. The setup margin is the release
+# goal's 25 ps and 5 more: on the first routed gated block the extraction read -13.9 ps against +16.2 at global
+# route, on a path launched from a gated branch, and a 10 ps margin ended at +19.4. The hold margin is 8 ps. At 2 ps,
+# on the 1.2 block, 27 hold buffers took the extraction's -4.5 ps to +2.1 on this session's parasitics, and after
+# their legalization and the route of the whole block the extraction read -3.3 ps; that route moved hold at FF by
+# up to 3.5 ps at input ports, 3.9 ps at SRAM inputs and 6.6 ps at other flop inputs (make hold-loss).
 repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 2 -verbose
+repair_timing -hold -hold_margin 8 -verbose
 puts "Cells joined to lane fences: [join_fences $before]"
 
 # Only new and resized cells are legalized. The first run let legalization move their neighbours too, and
@@ -222,13 +230,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets of new, resized or moved cells lose their wires, and only they and the nets around new cells and markers are
-# routed again, with every other wire held (flow/eco_route.sh).
+# Nets of new, resized or moved cells take new guides for the route of the whole block (flow/eco_route.sh).
 set touched {}
 set added 0
 set resized 0
 set moved 0
-set boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $places $name]} {
@@ -242,8 +248,6 @@ foreach inst [$block getInsts] {
     }
   }
   if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-  set box [$inst getBBox]
-  lappend boxes "cell $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -251,47 +255,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 puts "ECO: $added cells added, $resized resized, $moved moved, [dict size $touched] nets with changed or moved pins"
 check_placement -verbose
 global_connect
 check_supplies
 
-# MARKERS
-# Each marker of the detailed router, its layer and box in database units, for the window of nets routed again
-# around it.
-set file [open $reports/route_drc.rpt]
-foreach line [split [read $file] \n] {
-  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
-    lappend boxes [format "marker %s %d %d %d %d" $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
-  }
+# The routing step reads these
+set file [open $eco_dir/touched_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $file $name
 }
 close $file
-if {[llength [lsearch -all $boxes marker*]] != $markers} {
-  utl::error FLW 110 "[llength [lsearch -all $boxes marker*]] marker boxes read for $markers markers"
-}
-
-# The routing step reads these
-foreach {path lines} [list $eco_dir/touched_nets.txt [lsort [dict keys $touched]] $eco_dir/boxes.txt $boxes] {
-  set file [open $path w]
-  puts -nonewline $file [join $lines \n]
-  if {[llength $lines]} {
-    puts $file ""
-  }
-  close $file
-}
 write_db $eco_dir/patched.odb
-write_def $eco_dir/patched.def
 
 # GUIDES
-# A global route in the scratch session sees only the nets that it routes, and guided 599 nets through held wiring
-# into 30,525 markers in the first round. So the nets whose pins changed take their guides from a global route of
-# the whole repaired block, after the databases are written.
+# The nets whose pins changed take their guides from a global route of the whole repaired block, after the
+# database is written.
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $reports/congestion_eco.rpt

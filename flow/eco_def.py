@@ -422,100 +422,8 @@ def compare(args):
     print("ECO comparison: PASS")
 
 
-# WINDOW
-# The nets to route again in an ECO of the flow: those whose pins changed, every net with a wire over a new, resized
-# or moved cell, and every net with a wire within HALO um of a marker on the marker's layer or a layer next to it.
-# Long wires that pass above a marker stay held. A via counts as a square of twice the width on both its layers.
-def wire_boxes(net, wiring, widths, vias):
-    boxes = []
-    for statement in wiring:
-        layer, items = parse_statement(net, statement)
-        previous = None
-        for item in items:
-            width = widths.get(layer, 0)
-            if item[0] == "point":
-                half = width // 2
-                if previous is not None:
-                    x0, x1 = sorted((previous[1], item[1]))
-                    y0, y1 = sorted((previous[2], item[2]))
-                    boxes.append((layer, x0 - half, y0 - half, x1 + half, y1 + half))
-                else:
-                    boxes.append((layer, item[1] - half, item[2] - half, item[1] + half, item[2] + half))
-                previous = item
-            elif item[0] == "via":
-                if previous is None:
-                    fail(f"net {net}: via {item[1]} without a point")
-                others = vias.get(item[1], set()) - {layer}
-                if len(others) != 1:
-                    fail(f"net {net}: via {item[1]} does not join {layer} to one other routing layer")
-                for side in (layer, *others):
-                    size = widths[side]
-                    boxes.append((side, previous[1] - size, previous[2] - size, previous[1] + size, previous[2] + size))
-                layer = others.pop()
-                previous = ("point", previous[1], previous[2], None)
-            else:
-                if previous is None:
-                    fail(f"net {net}: patch without a point")
-                x, y = previous[1], previous[2]
-                boxes.append((layer, x + item[1], y + item[2], x + item[3], y + item[4]))
-    return boxes
-
-
-def window(args):
-    order, sections = read_def(args.patched_def)
-    units = def_units(order)
-    widths = layer_widths(args.tech_lef, units)
-    vias = via_layers(args.tech_lef, sections.get("VIAS", []), widths)
-    levels = {name: index for index, name in enumerate(widths)}
-    touched = read_list(args.touched)
-    nets = by_name(sections["NETS"])
-    missing = [name for name in touched if name not in nets]
-    if missing:
-        fail(f"{len(missing)} touched nets not in {args.patched_def}: {missing[:5]}")
-    halo = round(args.halo * units)
-    areas = []
-    with open(args.boxes) as handle:
-        for line in handle:
-            fields = line.split()
-            if not fields:
-                continue
-            if len(fields) != 6 or fields[0] not in ("cell", "marker"):
-                fail(f"{args.boxes}: line not understood: {line.strip()}")
-            x0, y0, x1, y1 = (int(value) for value in fields[2:])
-            if fields[0] == "marker":
-                if fields[1] not in levels:
-                    fail(f"{args.boxes}: marker on {fields[1]}, which is no routing layer")
-                layers = {name for name, level in levels.items() if abs(level - levels[fields[1]]) <= 1}
-                areas.append(("marker", layers, x0 - halo, y0 - halo, x1 + halo, y1 + halo))
-            else:
-                areas.append(("cell", set(levels), x0, y0, x1, y1))
-    if not areas:
-        fail(f"{args.boxes} holds no box")
-    found = {}
-    for name, entry in nets.items():
-        if name in touched:
-            continue
-        _, _, wiring, _ = parse_net(entry)
-        for layer, *box in wire_boxes(name, wiring, widths, vias):
-            kinds = {area[0] for area in areas if layer in area[1] and
-                     box[0] <= area[4] and box[2] >= area[2] and box[1] <= area[5] and box[3] >= area[3]}
-            if kinds:
-                found.setdefault(name, set()).update(kinds)
-    cleared = sorted(found)
-    with open(args.changed, "w") as handle:
-        handle.write("".join(f"{name}\n" for name in touched + cleared))
-    with open(args.cleared, "w") as handle:
-        handle.write("".join(f"{name}\n" for name in cleared))
-    near_cells = sum(1 for kinds in found.values() if "cell" in kinds)
-    near_markers = sum(1 for kinds in found.values() if "marker" in kinds)
-    print(f"ECO window: halo {args.halo} um, {sum(1 for a in areas if a[0] == 'cell')} cells and "
-          f"{sum(1 for a in areas if a[0] == 'marker')} markers, {len(touched)} nets with changed pins, "
-          f"{len(cleared)} nets with wires in the window ({near_cells} at cells, {near_markers} at markers)")
-
-
 # GUIDES
-# The guides of the nets to route: a net whose pins changed takes its guide from the global route of the repaired
-# block, and every other net the guide that its held neighbours were routed from.
+# The guide of each wanted net in a guide file, as its lines from the name to the closing bracket.
 def read_guides(path, wanted):
     found = {}
     with open(path) as handle:
@@ -541,25 +449,42 @@ def read_guides(path, wanted):
     return found
 
 
-def guides(args):
-    changed = read_list(args.changed)
+# WHOLE-BLOCK GUIDES
+# The guides of every net for a route of the whole repaired block: a net whose pins changed or moved takes its
+# guide from the global route of the repaired block, and every other net the guide that it was routed from, so
+# that the router meets the same problem as in detailed routing away from the repair.
+def all_names(path):
+    names = []
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    for index, line in enumerate(lines):
+        if line.strip() == "(" and index > 0:
+            names.append(lines[index - 1].strip())
+    return names
+
+
+def full_guides(args):
     touched = set(read_list(args.touched))
-    found = read_guides(args.repaired_guides, touched)
-    found.update(read_guides(args.start_guides, set(changed) - touched))
-    pins = {}
-    _, sections = read_def(args.scratch_def)
-    for entry in sections["NETS"]:
-        pins[entry_name(entry)] = parse_net(entry)[0].count("(")
-    missing = [name for name in changed if name not in found and pins.get(name, 0) > 1]
+    repaired_names = all_names(args.repaired_guides)
+    if not repaired_names:
+        fail(f"{args.repaired_guides} holds no guide")
+    repaired = read_guides(args.repaired_guides, set(repaired_names))
+    start = read_guides(args.start_guides, set(repaired_names) - touched)
+    if not start:
+        fail(f"{args.start_guides} holds no guide of an unchanged net")
+    missing = [name for name in touched if name not in repaired and name in start]
     if missing:
-        fail(f"{len(missing)} nets to route have no guide: {missing[:5]}")
+        fail(f"{len(missing)} nets with changed pins have no guide in the repaired block's global route: {missing[:5]}")
+    kept = 0
     with open(args.output, "w") as handle:
-        for name in changed:
-            if name in found:
-                handle.write("\n".join(found[name]) + "\n")
-    fresh = sum(1 for name in found if name in touched)
-    print(f"ECO guides: {len(found)} of {len(changed)} nets to route, {fresh} from the repaired block's global route, "
-          f"{len(found) - fresh} from the routed block")
+        for name in repaired_names:
+            if name in start:
+                handle.write("\n".join(start[name]) + "\n")
+                kept += 1
+            else:
+                handle.write("\n".join(repaired[name]) + "\n")
+    print(f"ECO guides: {len(repaired_names)} nets, {kept} with the guides they were routed from, "
+          f"{len(repaired_names) - kept} from the repaired block's global route")
 
 
 # DRC MARKERS
@@ -577,30 +502,6 @@ def read_markers(path):
             fail(f"{path}: marker without a box: {block[:80]}")
         markers.append((kind, box.group(2), box.group(1), sources.group(1).split() if sources else []))
     return markers
-
-
-def boxes(args):
-    units = None
-    with open(args.def_file) as handle:
-        for line in handle:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-                break
-            if line.startswith("COMPONENTS"):
-                break
-    if units is None:
-        fail(f"{args.def_file} has no UNITS line before its components")
-    found = read_markers(args.report)
-    if args.new_against:
-        known = {marker[:3] for marker in read_markers(args.new_against)}
-        found = [marker for marker in found if marker[:3] not in known]
-    if not found:
-        fail(f"{args.report} holds no marker{' that the start lacks' if args.new_against else ''}")
-    for kind, layer, box, sources in found:
-        values = re.findall(r"-?\d+(?:\.\d+)?", box)
-        if len(values) != 4:
-            fail(f"{args.report}: box {box} not understood")
-        print(f"marker {layer} " + " ".join(str(round(float(value) * units)) for value in values))
 
 
 def markers(args):
@@ -621,19 +522,8 @@ def markers(args):
         state = "new" if marker in new else "gone"
         print(f"  {state}: {marker[0]} on {marker[1]} at {marker[2]} ({' '.join(marker[3])})")
     # The routed start already carries corner and end-of-line markers that the router passed and sign-off accepted.
-    # A new marker of such a kind is listed, and a short or a kind that the start lacks fails. In strict mode every
-    # new marker fails but one on M3 or above whose sources are all nets with their start wiring. The checker's
-    # tiles report such markers by what lies round them: a same-net end-of-line marker of net2713 on M3 was new
-    # after an ECO round on the 1.1 block, and a check of a box round it read the same markers on the start.
-    def caused(marker):
-        nets = [source.split(":", 1)[1] for source in marker[3] if source.startswith("net:")]
-        return (len(nets) < len(marker[3]) or not nets or any(net in changed for net in nets)
-                or marker[1] in ("M1", "M2"))
-    failing = [marker for marker in new if (args.strict and caused(marker)) or marker[0] == "Short"
-               or marker[0] not in start_kinds]
-    if failing and args.strict:
-        print(f"[ERROR ECO] {len(failing)} new markers")
-        sys.exit(1)
+    # A new marker of such a kind is listed, and a short or a kind that the start lacks fails.
+    failing = [marker for marker in new if marker[0] == "Short" or marker[0] not in start_kinds]
     if failing:
         print(f"[ERROR ECO] {len(failing)} new markers are shorts or of a kind that the start does not have")
         sys.exit(1)
@@ -666,30 +556,13 @@ def main():
     command.add_argument("changed")
     command.add_argument("--removed")
     command.set_defaults(run=compare)
-    command = commands.add_parser("window")
-    command.add_argument("patched_def")
-    command.add_argument("touched")
-    command.add_argument("boxes")
-    command.add_argument("tech_lef")
-    command.add_argument("halo", type=float)
-    command.add_argument("changed")
-    command.add_argument("cleared")
-    command.set_defaults(run=window)
-    command = commands.add_parser("guides")
+    command = commands.add_parser("full_guides")
     command.add_argument("repaired_guides")
     command.add_argument("start_guides")
     command.add_argument("touched")
-    command.add_argument("changed")
-    command.add_argument("scratch_def")
     command.add_argument("output")
-    command.set_defaults(run=guides)
-    command = commands.add_parser("boxes")
-    command.add_argument("--new-against")
-    command.add_argument("report")
-    command.add_argument("def_file")
-    command.set_defaults(run=boxes)
+    command.set_defaults(run=full_guides)
     command = commands.add_parser("markers")
-    command.add_argument("--strict", action="store_true")
     command.add_argument("start_report")
     command.add_argument("final_report")
     command.add_argument("changed")

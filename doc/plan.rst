@@ -979,6 +979,17 @@ nearest neighbour. A strict order by arrival sent the core chains back and forth
 with 90 mm of scan wire against 36 mm for the placement order, while groups of 2 ps gave 25 mm, with
 about 200 steps a core chain to a leaf at most 1.9 ps later at SS. The shift hold margin covers that.
 
+Restitching moves only scan inputs and the path from the last flop to the scan output. Where that
+path runs through a buffer that also drives logic, the buffer stays on the old last flop and the
+first element of the path that carries nothing else moves instead; an inverter that also drives
+logic stops the stage. In the first 1.2 release run the path of a configuration chain ran through a
+slew buffer that also fed the logic of its last flop, ``u_cfg.request_address[3]``; the buffer was
+moved to the new last flop, and sign-off's equivalence check found ``u_cfg.access_address[3]`` fed
+from ``u_cfg.request_wdata[7]`` (review finding G8). The stage now records, for every logic input
+pin, its source through buffers before restitching, and stops if any pin's source has changed after
+it. On that run's tree database the check passed on 100,818 pins with the fix, and stopped on that
+one pin with the old choice of the moved path.
+
 Hold margins
 ~~~~~~~~~~~~
 
@@ -1182,12 +1193,18 @@ first and legalizes what the repairs added or resized, with every other cell loc
 1.2 release run that legalization left every cell free: cells moved up to 91.9 um, the wire
 length grew 3%, setup fell from 43.5 to 6.9 ps and hold from 7.5 to 0.8 ps, and the stage ended
 below its own hold margin, so that the extraction read -3.5 ps and the ECO stage had to repair a
-routed block. The stage then runs closing rounds: each repairs slew and capacitance at a 15% margin,
+routed block. With the unchanged cells locked, the second release run still read +7.1 ps of setup
+and +5.3 ps of hold after that legalization and route, with 13 nets over the slew limit at its
+15% margin. The stage then runs closing rounds: each repairs slew and capacitance at a 15% margin,
 then setup, then hold, on the parasitics of the last route, legalizes what it changed among locked
 cells and routes their nets again. A buffer legalized among locked cells can land a few sites away
 and need another round, so the rounds repeat until one changes no cell, eight at most, and the stage
-warns if the last still changes a cell. The stage thus ends with its margins met on its own final
-route, and the routed block should need no ECO.
+warns if the last still changes a cell. In the second release run the first round buffered those
+13 nets with 24 buffers, added 3 hold buffers and resized 3 cells, which brought setup to +42.1 ps
+and hold to +7.5 ps, and the second changed nothing. The stage thus ends with its margins met on its own final
+route. The extraction of the routed block still reads a few dozen endpoints under zero, since the
+loss from global route to the extraction is larger than the margins at those endpoints (Hold
+margins), and the ECO stage repairs them.
 
 Where the extraction of the routed block still reads a net over the slew or capacitance limit, the
 ECO stage buffers that net. A driver that is itself over the limit gets a BUFx4 beside it, and

@@ -32,14 +32,14 @@ detailed_route \
 
 # The router's report holds one 'violation type' line a marker, and the stage fails on any.
 if {![file exists $eco_dir/route_drc.rpt]} {
-  utl::error FLW 120 "the detailed router wrote no marker report"
+  utl::error FLW 125 "the detailed router wrote no marker report"
 }
 set file [open $eco_dir/route_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 puts "ECO reroute: $markers markers left by the detailed router"
 if {$markers > 0} {
-  utl::error FLW 121 "the route of the repaired block left $markers markers, see $eco_dir/route_drc.rpt"
+  utl::error FLW 126 "the route of the repaired block left $markers markers, see $eco_dir/route_drc.rpt"
 }
 set unrouted 0
 foreach net [$block getNets] {
@@ -49,6 +49,6 @@ foreach net [$block getNets] {
   }
 }
 if {$unrouted} {
-  utl::error FLW 122 "$unrouted nets have no wire after the route of the repaired block"
+  utl::error FLW 127 "$unrouted nets have no wire after the route of the repaired block"
 }
 write_db $build/6_4_eco.odb

@@ -89,8 +89,66 @@ proc chain_wire {flops} {
   return $total
 }
 
+# LOGIC KEPT
+# The source of every logic input pin, through buffers, from the driving pin of the first cell that is not a buffer.
+# Restitching may move scan inputs, scan enables and the paths to the scan outputs only (buffers and the odd
+# chains' inverters), so every other input pin must keep its source; the stage stops on any that does not.
+proc logic_source {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return "net [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return "[$inst getName]/A open"
+    }
+    set net $input
+  }
+}
+
+proc logic_sources {} {
+  set sources {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]] || [string match scan_out_inverter_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI SE}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+      dict set sources "[$inst getName]/[[$iterm getMTerm] getName]" [logic_source $net]
+    }
+  }
+  return $sources
+}
+
+proc check_logic_kept {before} {
+  set after [logic_sources]
+  set changed {}
+  dict for {pin source} $before {
+    if {![dict exists $after $pin]} {
+      lappend changed "$pin lost"
+    } elseif {[dict get $after $pin] ne $source} {
+      lappend changed "$pin from [dict get $after $pin] in place of $source"
+    }
+  }
+  if {[llength $changed]} {
+    utl::error FLW 77 "restitching changed the source of [llength $changed] logic input pins: [lrange $changed 0 4]"
+  }
+  puts "Scan order by leaf: [dict size $before] logic input pins keep their sources"
+}
+
 proc order_chains_by_leaf {chain_count tolerance report} {
   set block [ord::get_db_block]
+  set sources [logic_sources]
   set dbu [$block getDbUnitsPerMicron]
   set file [open $report w]
   puts $file [format "%-6s %6s %7s %14s %14s %12s %12s" chain flops leaves "wire before" "wire after" "later steps" "worst later"]
@@ -176,6 +234,7 @@ proc order_chains_by_leaf {chain_count tolerance report} {
   }
   close $file
   puts "Scan order by leaf: [remove_unloaded_buffers] buffers left without loads removed"
+  check_logic_kept $sources
 }
 
 # STITCHING
@@ -195,26 +254,57 @@ proc reaches_port {net port} {
   return 0
 }
 
+# A net whose only load is the path to the port: the port itself, or one buffer or inverter whose output net is such
+# a net.
+proc only_port_path {net port} {
+  set bterms [lmap bterm [$net getBTerms] {$bterm getName}]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {$bterms eq [list $port] && ![llength $loads]} {
+    return 1
+  }
+  if {[llength $bterms] || [llength $loads] != 1} {
+    return 0
+  }
+  set inst [[lindex $loads 0] getInst]
+  return [expr {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [only_port_path [[$inst findITerm Y] getNet] $port]}]
+}
+
+# The pin that moves to the new last flop: the port, or the first buffer or inverter on the path to it whose output
+# carries nothing else. A buffer on the path that also drives logic stays on the old last flop, and the path is
+# followed through it. In the first 1.2 release run the path from the last flop of a configuration chain to its
+# port went through a slew buffer that also drove the flop's logic loads; that buffer was moved, and sign-off's
+# equivalence check found u_cfg.access_address[3] fed from u_cfg.request_wdata[7] in place of
+# u_cfg.request_address[3]. An inverter that also drives logic cannot be followed, since the port would lose its
+# inversion, and stops the stage.
+proc port_tail {net port chain} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {![reaches_port $output $port]} continue
+    if {[only_port_path $output $port]} {
+      return $iterm
+    }
+    if {![string match BUF* $master]} {
+      utl::error FLW 76 "the path to $port of chain $chain goes through [$inst getName], an inverter that also drives logic"
+    }
+    return [port_tail $output $port $chain]
+  }
+  utl::error FLW 72 "$port is not reached from the last flop of chain $chain"
+}
+
 proc restitch_chain {chain start order} {
   set block [ord::get_db_block]
   set port scan_out\[$chain\]
   set old_out [[[lindex [lindex [chain_flops $chain] 1] end] findITerm QN] getNet]
-  set tail ""
-  foreach bterm [$old_out getBTerms] {
-    if {[$bterm getName] eq $port} {
-      set tail $bterm
-    }
-  }
-  foreach iterm [$old_out getITerms] {
-    if {$tail ne "" || ![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [reaches_port [[$inst findITerm Y] getNet] $port]} {
-      set tail $iterm
-    }
-  }
-  if {$tail eq ""} {
-    utl::error FLW 72 "$port is not reached from the last flop of chain $chain"
-  }
+  set tail [port_tail $old_out $port $chain]
 
   set net $start
   foreach inst $order {

@@ -11,7 +11,7 @@ same review: E1 to E5 were found with the plan, E6 to E15 by its readers, E16 an
 of the 1.1 flow, and L1 to L3 come from the release 1.0 layout. The plan for release 1.2 (clock gating, scan order by
 leaf, hold margins from measured losses and the revision rule) had the same review, which found P1 to
 P5, V1 to V4 come from reading the 1.1 release, G1 from the first 1.2 tree, and G2 to G4 from the first
-gated block at global route, and G5 and G6 from the 1.2 release run's ECO stage. The specification holds the fix of every entry. The last column names
+gated block at global route, G5 and G6 from the 1.2 release run's ECO stage, G7 from a scratch build of its fix, and G8 and G9 from the second release run's sign-off and trial. The specification holds the fix of every entry. The last column names
 the test or run that covers the entry, and says so where none has run yet.
 
 Findings
@@ -572,9 +572,11 @@ Findings
        route from 38.9 to 16.2 ps on paths whose cells did not move, under the 30 ps margin.
      - moderate
      - Setup is repaired again after the hold repair's legalization, with every unchanged cell locked
-       for the legalization of what it adds or resizes.
-     - the stage's database repaired again: 32.3 ps by 19 resizes, hold unchanged; the release run's
-       global route: +6.9 ps after hold repair, +31.1 ps after the second repair
+       for the legalization of what it adds or resizes; from ``d2850a4`` in closing rounds of slew,
+       setup and hold repair until a round changes no cell.
+     - the stage's database repaired again: 32.3 ps by 19 resizes, hold unchanged; the first release
+       run's global route: +6.9 ps after hold repair, +31.1 ps after the second repair; the second
+       release run's: +7.1 ps after hold repair, +42.1 ps after the first closing round
    * - G5
      - The ECO stage's repair on placement estimates, at a 20% margin, put 12 buffers on 6 nets of the
        1.2 routed block whose extraction read no pin over a limit, and the router left 16 and then 25
@@ -587,10 +589,39 @@ Findings
      - On the 1.2 routed block the ECO stage's six rounds did not route its 18 nets with changed pins
        clean: 3 new markers after rounds 4 and 5, one end-of-line marker of ``net2337`` that the
        scratch design's check did not read, and 104 at the 0.5 um halo. The stage stopped, and the
-       release run with it.
+       release run with it. Global route had ended at +0.8 ps of hold, under its own margin.
      - serious
-     - Open. Global route loses 6.7 ps of hold and 36.5 ps of setup after its hold repair, and the
-       extraction 4.3 and 11.5 ps more; a global route that ends with its margins kept would leave the
-       ECO stage nothing to repair.
-     - not run
+     - Global route legalizes its repairs among locked cells and ends with closing rounds, so that it
+       ends with its margins met (``d2850a4``). The ECO stage routes the whole repaired block again,
+       each unchanged net from the guides it was first routed from (``64f5598``).
+     - scratch build of ``d2850a4``: global route ended at +7.55 ps of hold, the whole route of the
+       repaired block left no marker in 10 rounds; second release run's ECO stage
+       (``runs/release_1_2.rst``)
+   * - G7
+     - On the scratch build of ``d2850a4`` the ECO stage's hold repair at a 2 ps margin took the
+       extraction's -4.5 ps to +2.1 ps on its parasitics, and after the legalization of its buffers
+       and the route of the whole block the extraction read -3.3 ps at SRAM inputs and the gather
+       register of the AXI read data. The route moved hold at FF by up to 6.6 ps.
+     - moderate
+     - The ECO stage's hold margin is 8 ps.
+     - second release run's ECO stage (``runs/release_1_2.rst``)
+   * - G8
+     - In the second 1.2 release run sign-off's equivalence and RTL checks found
+       ``u_cfg.access_address[3]`` fed from ``u_cfg.request_wdata[7]`` in place of
+       ``u_cfg.request_address[3]``, and the gate-level runs read 0 from a schedule register. The
+       scan restitch after the tree had moved a slew buffer that lay on the path from a chain's last
+       flop to ``scan_out`` and also drove that flop's logic loads.
+     - serious
+     - The path moves from its first element that carries nothing else, and an inverter that also
+       drives logic stops the stage. The stage compares each logic input pin's source through buffers
+       before and after restitching and stops on any change (``e5c3240``).
+     - the check on the second run's tree database: 100,818 pins kept with the fix, and it stopped on
+       ``_60209_/A1`` with the old choice; sign-off of the third release run not yet run
+   * - G9
+     - The trial metal-only change on the second run's 1.2 block (REVISION to 0x0102) could not route:
+       the tie-low net of REVISION bit 0 kept 4 markers on M2 against a held neighbour,
+       ``net3966``, whose wire ends on the same track 36 nm from the tie cell's pin access.
+     - moderate
+     - Open.
+     - ``make eco-metal-route`` on the second run's block (``runs/release_1_2.rst``)
 

@@ -7,24 +7,29 @@ parasitics of each corner and the constraints of both modes. What the ports do i
 interface specification (Mooneye-HXE interface specification), and the clocking and floorplan in the
 specification (Mooneye-HXE specification, Clocks and resets, Floorplan, Clocking).
 
-The figures below come from the database of release 1.0 (the release run: ``make signoff
-SIGNOFF_ARGS=--record`` and ``signoff run signoff/hxe.toml --release`` at commit ``4d31859``, on the
-routed block that ``make route`` built at ``dab11f5``, whose flow inputs are those of ``4d31859``).
-Each names the command that made it. The run record (release 1.0 in the runs folder) gives the
-verdicts.
+Each figure below names the release it comes from and the command that made it. The figures of
+release 1.0 come from its release run (``make signoff SIGNOFF_ARGS=--record`` and ``signoff run
+signoff/hxe.toml --release`` at commit ``4d31859``, on the routed block that ``make route`` built at
+``dab11f5``, whose flow inputs are those of ``4d31859``). Its run record (Release 1.0, in the runs
+folder) gives the verdicts.
 
 Release 1.1 adds the revision register, spare cells and a metal-only change procedure, and keeps the
 outline, the pins and the corridors of 1.0. It is signed off: its release run gave SIGNOFF PASS from
 ``make signoff`` and from ``signoff run signoff/hxe.toml --release``, and every own check passed on
-the same database (the 1.1 run record in the runs folder, checkout at ``5e18de6``). Its timing, clock
-and power figures are in the README's table. Where a section below speaks of 1.1 it says so, and
-every other figure is still release 1.0's. Against 1.0, the 1.1 block keeps setup and hold at every
-corner in both modes (worst +37.7 ps setup at SS and +7.9 ps hold at FF, the latter at an SRAM
-input), a core tree of 324.8 ps and 41.9 ps of skew at SS, and core port registers within -20.4 and
-+12.8 ps of their mean at SS and -15.1 and +8.2 ps at FF.
+the same database (the run record Release 1.1 in the runs folder, checkout at ``5e18de6``). Its
+timing, clock and power figures are in the README's table. Against 1.0, the 1.1 block keeps setup
+and hold at every corner in both modes (worst +37.7 ps setup at SS and +7.9 ps hold at FF, the latter
+at an SRAM input), a core tree of 324.8 ps and 41.9 ps of skew at SS, and core port registers within
+-20.4 and +12.8 ps of their mean at SS and -15.1 and +8.2 ps at FF.
 
-Release 1.2 is in progress and not signed off. Nothing in these notes describes it yet, apart from
-REVISION (Revision register below), and every figure here is release 1.1's or 1.0's as stated.
+Release 1.2 keeps the function, die, pins, corridors and power grid of 1.1 and takes back power and
+hold buffers (Mooneye-HXE specification, Power and hold recovery). The core's register banks that are
+loaded one entry or slot at a time are clock gated, each SRAM clock leads the registers that launch
+into its macro, and the scan chains are stitched again by clock leaf after the tree. Hold is repaired
+once, at global route, which ends with closing rounds of slew, setup and hold repair. The ECO stage
+runs only when the extraction of the routed block has something to repair, and it then routes the
+whole repaired block again with the power grid as designed. The sections below describe the flow of
+release 1.2. It is not signed off yet, so every figure here is release 1.1's or 1.0's, as each says.
 
 Abstract
 --------
@@ -133,12 +138,13 @@ edges between tracks.
    * - corridor tracks
      - 1,122 of 3,319 (33.8%)
    * - M7 tracks free over the whole height in the abstract
-     - 2,703 of 3,319 (81.4%)
+     - 1,122 of 3,319 (33.8%), the corridors alone, from release 1.1 (2,703 in release 1.0)
 
-The corridors carry no M7 shape of the block, and the abstract shows them free. The other free
-tracks lie between the block's own M7 wires and power straps and can take node buses too. The two
-track counts come from the views check (``make views-check``, release run). The routed database has
-no signal wire in any corridor (``make cell-report``, release run: 0 of 1,122 corridor tracks).
+The corridors carry no M7 shape of the block, and the abstract shows them free. Since release 1.1
+the abstract obstructs every other M7 track, so node buses can cross the block in the corridors
+only. The two track counts come from the views check (``make views-check``). The routed database has
+no signal wire in any corridor (``make cell-report``, releases 1.0 and 1.1: 0 of 1,122 corridor
+tracks).
 
 Power grid
 ~~~~~~~~~~
@@ -170,10 +176,11 @@ its grid on them.
      - 24.576 um
      - pins ``VSS`` and ``VDD``
 
-The static IR drop inside the block is 2.22% (15.5 mV) of the supply, against the specification's
-limit of 3% a rail. It was computed at the block's power on the sustained workload at TT, with the
-grid fed at its M9 pins (sign-off, release run). So the chip's grid may drop at most
-0.78% of the supply between its bumps and the block's M9 pins, since the two drops add.
+In releases 1.0 and 1.1 the static IR drop inside the block is 2.22% (15.5 mV) of the supply,
+against the specification's limit of 3% a rail. It was computed at the block's power on the
+sustained workload at TT, with the grid fed at its M9 pins (sign-off, release run). So the chip's
+grid may drop at most 0.78% of the supply between its bumps and the block's M9 pins, since the two
+drops add.
 
 Clocks
 ------
@@ -202,8 +209,20 @@ fabric, so no clock of the block needs to be balanced against another.
      - 200 MHz
      - 100 MHz
 
-Each tree is built inside the block from its pin. The table gives the range of late arrivals at the
-registers, with 5% OCV and the constraints' port driver (``make clock-report``, release run;
+Each tree is built inside the block from its pin. From release 1.2 the core's register banks that
+are loaded one entry or slot at a time, and hold their value otherwise, are clocked through the
+clock gate wrapper ``hxe_clock_gate``, one gate per entry or slot (33 gates over 4,116 flops). The
+lane storage entries have been gated in the same way on their lane clocks since release 1.0. Every
+gate takes ``scan_en`` as its test enable. The port registers and the Gray pointer launch and
+capture flops stay on ungated leaves, so the port register window and the crossings do not depend on
+a gate.
+
+The core tree holds the gates, built as ICGx4, with up to three delay buffers in front of each gate
+whose branch arrives more than 10 ps ahead of the median of the ungated registers at SS. Each SRAM
+clock pin has a buffer of its own, which is moved up the register tree until the SRAM arrives 40 ps
+(SS) ahead of the earliest register that launches into it. The table gives the range of late
+arrivals at the sinks (register and SRAM clock pins, not the gates), with 5% OCV and the
+constraints' port driver, in release 1.0 (``make clock-report``, release run;
 ``runs/clock_tree.txt``).
 
 .. list-table::
@@ -252,11 +271,11 @@ registers, with 5% OCV and the constraints' port driver (``make clock-report``, 
      - 61.5 to 66.8
      - 5.4
 
-The 1,266 core port registers lie within -20.4 and +18.6 ps of their mean arrival of 316.3 ps at SS,
-and within -16.5 and +13.7 ps of 200.8 ps at FF (same run). The Liberty model gives the insertion
-from the pin without a driver and without OCV, as ``min_clock_tree_path`` and ``max_clock_tree_path``
-(267.6 ps rise at the latest for ``core_clk`` at SS). The chip's own tree reaches the pin, so the
-chip adds its own delay to those figures.
+In release 1.0 the 1,266 core port registers lie within -20.4 and +18.6 ps of their mean arrival of
+316.3 ps at SS, and within -16.5 and +13.7 ps of 200.8 ps at FF (same run). The Liberty model gives
+the insertion from the pin without a driver and without OCV, as ``min_clock_tree_path`` and
+``max_clock_tree_path`` (267.6 ps rise at the latest for ``core_clk`` at SS in release 1.0). The
+chip's own tree reaches the pin, so the chip adds its own delay to those figures.
 
 Resets
 ------
@@ -354,10 +373,11 @@ is the rest of the period.
 Port budgets count from the clock arrival at the block's registers, not from the pin. The hand-off
 constraints express this with ``-reference_pin`` on every port delay of a core or configuration
 port. It names the clock pin of the register nearest the mean clock arrival at every corner, which is
-chosen again each time the constraints view is written. For the views of the release these are:
+chosen again each time the constraints view is written, so it can differ from one release to the
+next. For the views of release 1.0 these are:
 
 - ``u_reconstruct.g_multiplier[3].u_multiplier.multiplicand_q[12]/CLK`` for the core clock, whose
-  registers' mean latency is 288 ps at SS (sign-off, release run),
+  registers' mean latency is 288 ps at SS (sign-off, release 1.0),
 - ``u_cfg.u_acknowledge_sync.sync_out/CLK`` for the configuration clock.
 
 So an east output is valid at most 470 ps (the 1.0 ns period less the 500 ps budget and 30 ps of
@@ -378,35 +398,43 @@ setup and hold arc at every input, the latest clock to output at every output, a
 paths, all without OCV. The chip applies its own OCV to these arcs as to any cell.
 
 - ``write_timing_model`` starts each output table at the port net's own capacitance instead of at no
-  external load, and its arcs leave out part of the delay of the wire from an output's driver to
-  the pin. On the closure database the views check found clock to output up to 8.1 ps fast at SS
-  and 10.8 ps at FF on 6 arcs (``axi_araddr[35]``, whose driver sits 12.9 fF of wire from its pin),
-  against the 5 ps that it allows. The flow now times every output at the pin in a session of its
-  own at the constraints' 10 fF (``flow/views_ports.tcl``), moves each output table along its load
-  axis by the port net's capacitance, and then moves its delay and transition values so that they
-  equal that time at 10 fF. Away from 10 fF the tables follow the driver's slope. The wire added
-  0.5 to 8.1 ps of delay at SS and 0.5 to 10.8 ps at FF, and up to 59 and 67 ps of transition at the
-  pin (``axi_araddr[35]``); 651 of the 1,250 transition tables at SS grew by 5 ps or more.
+  external load, and its arcs leave out part of the delay of the wire from an output's driver to the
+  pin. On the closure database of release 1.0 the views check found clock to output up to 8.1 ps
+  fast at SS and 10.8 ps at FF on 6 arcs (``axi_araddr[35]``, whose driver sits 12.9 fF of wire from
+  its pin), against the 5 ps that it allows. The flow now times every output at the pin in a session
+  of its own at the constraints' 10 fF (``flow/views_ports.tcl``), moves each output table along its
+  load axis by the port net's capacitance, and then moves its delay and transition values so that
+  they equal that time at 10 fF. Away from 10 fF the tables follow the driver's slope. In release
+  1.0 the wire added 0.5 to 8.1 ps of delay at SS and 0.5 to 10.8 ps at FF, and up to 59 and 67 ps
+  of transition at the pin (``axi_araddr[35]``). 651 of the 1,250 transition tables at SS grew by
+  5 ps or more.
 - The views check holds each corner's model to the block's own timing in a separate sta session on
-  the hand-off netlist, parasitics and functional constraints. All 1,250 clock-to-output arcs and the
-  60 setup and 60 hold arcs of the sampled inputs agree within 0.1 ps at both corners (``make
-  views-check``, release run). For clock to output at 10 fF this agreement follows from the
-  correction above, which measures the same time on the database; the check still shows that the
-  hand-off netlist and SPEF give that time. At other loads the model's tables are not checked.
-- The model holds only the latest clock to output. The earliest change at an output comes up to
-  297.2 ps earlier at SS (``lane1_txd[1]``) and 211.5 ps earlier at FF (``lane1_txd[10]``), from the
-  views check. Outputs with several paths show it, such as the handshake outputs that the
-  domain's reset gates. Hold at the chip's registers behind these outputs must be judged against the
-  constraints' minimum delays or by flat timing, not from the Liberty model.
+  the hand-off netlist, parasitics and functional constraints. All 1,250 clock-to-output arcs and
+  the 60 setup and 60 hold arcs of the sampled inputs agree within 0.1 ps at both corners (``make
+  views-check``, release runs of 1.0 and 1.1). For clock to output at 10 fF this agreement follows
+  from the correction above, which measures the same time on the database. The check still shows
+  that the hand-off netlist and SPEF give that time. At other loads the model's tables are not
+  checked.
+- The model holds only the latest clock to output. In release 1.0 the earliest change at an output
+  comes up to 297.2 ps earlier at SS (``lane1_txd[1]``) and 211.5 ps earlier at FF
+  (``lane1_txd[10]``), from the views check. Outputs with several paths show it, such as the
+  handshake outputs that the domain's reset gates. Hold at the chip's registers behind these outputs
+  must be judged against the constraints' minimum delays or by flat timing, not from the Liberty
+  model.
 - The model is of the functional mode. Shift timing at the chip uses the netlist and parasitics.
 
 Scan
 ----
 
 Every flop but the synchronizer and reset synchronizer stages is a scan flop, in eight chains, each
-within one clock domain and without lockup latches. The chains were stitched by location and traced
-from the routed database (``make scan-sim``, release run), where all 8 chains shifted their pattern
-through in 3,353 shifts.
+within one clock domain and without lockup latches. The chains are stitched by location after
+placement. From release 1.2 they are stitched again once the clock tree is built. Each chain keeps
+its flops, ports and clock domain and visits the leaves from the latest mean arrival to the earliest,
+with the flops of a leaf in nearest neighbour order. Leaves that arrive within 2 ps of the first of a
+group are visited as one group. A chain's flop order thus follows the layout, and the hand-off
+netlist holds it. ``make scan-sim`` traces the chains from the routed database and shifts a pattern
+through each. In release 1.0 all 8 chains shifted their pattern through in 3,353 shifts (release
+run), with the flops of the table.
 
 .. list-table::
    :header-rows: 1
@@ -438,18 +466,20 @@ Shift mode sets:
 - every reset pin high,
 - the functional ports quiet, bounded at 1.0 ns.
 
-In functional operation ``scan_en`` and ``scan_mode`` are held low.
+In functional operation ``scan_en`` and ``scan_mode`` are held low. ``scan_en`` is also the test
+enable of every clock gate, so in shift mode every flop is clocked, and in functional operation each
+gate follows its own enable.
 
 Revision register
 -----------------
 
-REVISION (register 0x07) reads 0x00000101 on release 1.1: base-layer revision 1 in bits 15:8 and
-metal revision 1 in bits 7:0. REVISION counts silicon revisions, not block releases. Every release
-before the chip's tape-out is one silicon revision and reads 0x00000101, release 1.2 included, and the
-first metal-only change on the taped-out release reads 0x00000102. Software can tell a metal revision of the block by it. Each of bits
-15:0 comes from its own tie cell (``u_cfg.g_revision[n].u_revision_bit.u_tie_high`` or
-``u_tie_low``), with the cell of the other value placed beside it, so a metal-only change can set
-any bit either way.
+REVISION (register 0x07) reads 0x00000101 on releases 1.1 and 1.2: base-layer revision 1 in bits
+15:8 and metal revision 1 in bits 7:0. REVISION counts silicon revisions, not block releases. Every
+release before the chip's tape-out is one silicon revision and reads 0x00000101, although release
+1.2 changes every base layer. The first metal-only change on the taped-out release reads
+0x00000102. Software can tell a metal revision of the block by it. Each of bits 15:0 comes from its
+own tie cell (``u_cfg.g_revision[n].u_revision_bit.u_tie_high`` or ``u_tie_low``), with the cell
+of the other value placed beside it, so a metal-only change can set any bit either way.
 
 Spare cells
 -----------
@@ -459,7 +489,8 @@ The block holds 130 groups of spare cells, placed in each unit's region in propo
 two inverters, a BUFx2 and a BUFx4, an AO21, an XOR2, an AO22 that serves as a two-input
 multiplexer, a scan flop and a tie cell of each value. Gate inputs are tied low and outputs are
 open. The spare flops are clocked by their region's clocks and stitched into their domain's chains,
-so they are counted in the scan chains and the clock trees below.
+so from release 1.1 they count among the sinks of the clock trees and the flops of the scan chains.
+The tables under Clocks and Scan above give release 1.0's figures, which hold no spare flop.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +534,7 @@ spare-report``). Spare instances are named ``spare_<region>_<group>_<kind>``, an
 spare-report`` lists them from any database. On the 1.1 release block the core tree reaches its 9,865
 sinks (119 of them spare flops) in 324.8 ps at SS with 41.9 ps of skew, and the core port registers
 lie within -20.4 and +12.8 ps of their mean (``make clock-report``). The 130 spare flops are on the
-scan chains, and ``make scan-sim`` shifts through all 8 chains.
+scan chains, and in release 1.1 ``make scan-sim`` shifted through all 8 chains.
 
 Metal-only changes
 ------------------
@@ -531,13 +562,14 @@ procedure is a set of make targets on a change's patch under ``eco/``:
      - a whole run of the change's own sign-off configuration, with the released database frozen
 
 The trial change sets REVISION to 0x00000102 (``eco/revision_1_2.patch``, signed off by
-``signoff/hxe_revision_1_2.toml``). Its cone comparison on the netlists of the first 1.1 flow finds
-two changed registers (``u_cfg.response_data[0]`` and ``[1]``) and two pin moves, each from one tie
-cell of a revision bit to the other. Applied to the routed and filled block of the second 1.1 flow
-before its ECO, the edits changed four nets, which were routed with no marker, while the other 64,256
-nets, every cell and the fill stayed equal to the start (``runs/flow_1_1_second.rst``). The metal-only
-routing was also proven on the release 1.0 database with input swaps. A tie change in its crowded
-east corner still ended with two shorts when routed alone.
+``signoff/hxe_revision_1_2.toml``). The 1.2 in those names is the silicon revision that the change
+makes, not block release 1.2. Its cone comparison on the netlists of the first 1.1 flow finds two
+changed registers (``u_cfg.response_data[0]`` and ``[1]``) and two pin moves, each from one tie cell
+of a revision bit to the other. Applied to the routed and filled block of the second 1.1 flow before
+its ECO, the edits changed four nets, which were routed with no marker, while the other 64,256 nets,
+every cell and the fill stayed equal to the start (run record Second flow of release 1.1, Trial
+edits on the 1.1 block). The metal-only routing was also proven on the release 1.0 database with
+input swaps. A tie change in its crowded east corner still ended with two shorts when routed alone.
 
 On the 1.1 release database the trial's edits changed four nets, routed with no marker, while the
 other 64,266 nets, every cell and the fill stayed equal to the start. Its clock, Gray bus and spare
@@ -545,20 +577,40 @@ reports passed (core tree 324.8 ps and 41.9 ps at SS, as on the start), and its 
 configuration gave SIGNOFF PASS, with no cell added, removed, moved or resized, 4 nets rerouted and the
 base layers, pins, outline, ports and clock tree unchanged.
 
-The normal flow's ECO stage routes the same way: on the 1.1 release block it added 10 buffers (2 for
-the nets that the extraction read over the slew limit, 4 from ``repair_design`` and 4 for hold),
-routed 94 nets in five rounds with every other wire held, and removed one VDD via stack between an M2
-rail and an M5 strap at (202.452, 62.37) um, where a signal wire crossed the stack's M3 pad
-(``runs/release_1_1.rst``). The stacks of the other straps feed that rail, and sign-off's drop
-analysis passed at 2.22%.
+From release 1.2 the normal flow's ECO stage does not route like the metal-only procedure. It
+extracts the routed block and goes on only if the extraction reads a pin over the slew or
+capacitance limit (with ``scan_mode`` free) or setup or hold slack below zero (with 8 ps more hold
+uncertainty on the SRAM clock pins), or if the detailed router left a marker. Otherwise the routed
+database stands as it is. With something to repair, the stage buffers each net that the extraction
+reads over a limit, repairs setup and hold with every unchanged cell locked, and routes the whole
+repaired block again with the detailed routing stage's twelve threads and 20 iterations. Each net
+whose pins stayed in place follows the guide it was first routed from, and each net with changed or
+moved pins takes its guide from a global route of the repaired block. The stage fails on any marker
+that the router leaves. The power grid is kept as designed. A marker against a supply shape is
+routed again like any other, so no via stack is removed.
+
+Global route, the stage before detailed routing, ends with closing rounds. Each round repairs slew
+and capacitance at a 15% margin, then setup at a 40 ps margin, then hold, on the parasitics of the
+last route, and then legalizes the cells that it changed among locked ones and routes their nets
+again. The rounds repeat until one changes no cell, eight at most, and the stage warns if the eighth
+still changes a cell. So the ECO stage repairs only what the extraction of the routed block still
+reads.
+
+In release 1.1 the ECO stage routed only the nets round the repair, with every other wire held as in
+the metal-only procedure. On the 1.1 release block it added 10 buffers (2 for the nets that the
+extraction read over the slew limit, 4 from ``repair_design`` and 4 for hold), routed 94 nets in
+five rounds, and removed one VDD via stack between an M2 rail and an M5 strap at (202.452, 62.37) um,
+where a signal wire crossed the stack's M3 pad (run record Release 1.1, ECO stage). The stacks of the
+other straps fed that rail, and sign-off's drop analysis passed at 2.22% on that block.
 
 Power
 -----
 
-On the testbench's sustained workload at TT, the block takes 94.6 mW (sign-off, release run). The 11 SRAMs take 58.6 mW of it. That includes the specification's SRAM budgets, which
+On the testbench's sustained workload at TT, the block takes 94.6 mW in release 1.0 (sign-off,
+release run). The 11 SRAMs take 58.6 mW of it. That includes the specification's SRAM budgets, which
 sign-off adds to each macro (4 mW for each of the 2 macros of 256x128, 2.5 mW for each of the 6 of
 256x64 and 1.5 mW for each of the 3 of 128x64, 27.5 mW in all), and the power of the kit's SRAM
-models. The IR drop figure above was computed at this power.
+models. The IR drop figure above was computed at each release's own power on this workload.
 
 Estimates
 ---------
@@ -571,9 +623,9 @@ times.
 
 ``make macro-report`` times the hand-off views (netlist, each corner's SPEF and the functional
 constraints as handed off, derates included) one corner a session (``scripts/macro_paths.tcl``). On
-the release views its worst setup slack (+27.7 ps at SS) and worst hold slack (+7.6 ps at FF) equal
-sign-off's. No path joins a port and a macro, so the Liberty model's port arcs and the port budgets
-do not rest on the SRAM views. The macro paths leave this room:
+the release 1.0 views its worst setup slack (+27.7 ps at SS) and worst hold slack (+7.6 ps at FF)
+equal sign-off's. No path joins a port and a macro, so the Liberty model's port arcs and the port
+budgets do not rest on the SRAM views. In release 1.0 the macro paths leave this room:
 
 .. list-table::
    :header-rows: 1
@@ -599,10 +651,16 @@ do not rest on the SRAM views. The macro paths leave this room:
      - +8.2 ps
      - a hold time up to 8 ps longer than the typical view's
 
-The macro input hold at FF (+8.2 ps at ``u_corner_order.u_corner_col1.u_macro/wd_in[24]``) rests on
-the typical hold time of the SRAM view. It is the first figure to recheck when real SRAM views
-arrive. The block's worst hold at FF (+7.6 ps) is at the scan input of a register
-(``u_gather.r0_data[92]/SI``) and does not involve a macro.
+The macro input hold at FF rests on the typical hold time of the SRAM view. It is the first figure
+to recheck when real SRAM views arrive. In release 1.0 it was +8.2 ps at
+``u_corner_order.u_corner_col1.u_macro/wd_in[24]``, and the block's worst hold at FF (+7.6 ps) was
+at the scan input of a register (``u_gather.r0_data[92]/SI``), away from any macro. In release 1.1
+the block's worst hold at FF, +7.9 ps, is at an SRAM input
+(``u_reconstruct.u_halo0_col1.u_macro/wd_in[49]``), so in 1.1 the macro input hold is the block's
+worst (sign-off and ``make macro-report``). From release 1.2 each SRAM clock leads the registers
+that launch into its macro (Clocks). Hold at the SRAM inputs is repaired at global route with 12 ps
+more hold uncertainty on the SRAM clock pins, and the ECO stage judges and repairs it with 8 ps
+more, so that each SRAM input is to keep at least 8 ps of hold slack at FF.
 
 Margins at scan inputs and ports
 --------------------------------
@@ -627,12 +685,15 @@ and the output ports. On release 1.0 (``runs/path_margins_1_0.txt``):
      - +27.7 / +560.6 ps
      - +65.6 / +65.6 ps
 
-The worst FF hold, +7.6 ps, is a shift path from ``u_reconstruct.out_data[105]`` to the scan input
-of ``u_gather.r0_data[92]``. The core chains are cut from one serpentine ordered by position alone,
-so a chain steps between units where their flops sit side by side, and a shift path has no logic
-between the two leaves' clock pins. The input ports keep +10.9 ps of hold at FF
-(``axi_rdata[152]`` to ``u_gather.r0_data[152]``). Flat timing with the chip has not been run, and
-hold inside a block can read a few ps worse there, so these two margins are the ones to watch.
+In release 1.0 the worst FF hold, +7.6 ps, was a shift path from ``u_reconstruct.out_data[105]`` to
+the scan input of ``u_gather.r0_data[92]``. Up to release 1.1 the core chains were cut from one
+serpentine ordered by position alone, so a chain stepped between units where their flops sat side by
+side, and a shift path had no logic between the two leaves' clock pins. From release 1.2 a shift
+step stays on one leaf or goes to a leaf that arrives earlier or at most 2 ps later (Scan), so the
+clock skew between leaves takes little from shift hold. In release 1.0 the input ports keep +10.9 ps
+of hold at FF (``axi_rdata[152]`` to ``u_gather.r0_data[152]``). Flat timing with the chip has not
+been run, and hold inside a block can read a few ps worse there, so these two margins are the ones
+to watch.
 
 Open items
 ----------
@@ -647,12 +708,12 @@ Open items
      - typical only, so every macro path above and the block's slack figures are estimates
      - ``make macro-report``, release run
    * - flat timing with the chip
-     - not run. The block's worst FF hold is +7.6 ps, which leaves little room if hold inside the
-       block reads worse in flat timing.
+     - not run. The block's worst FF hold is +7.6 ps in release 1.0, which leaves little room if
+       hold inside the block reads worse in flat timing.
      -
    * - mutants
-     - two survive the whole bench (a lane storage clock gate on the falling edge, link 1's odd
-       deskew queue while searching); the README lists what was tried
+     - in releases 1.0 and 1.1 two survive the whole bench (a lane storage clock gate on the
+       falling edge, link 1's odd deskew queue while searching). The README lists what was tried.
      - sign-off, release run
    * - false lock runs
      - a second bench (``false_lock``, ``false_far``) that counts for coverage and mutants but not
@@ -661,7 +722,7 @@ Open items
    * - four-state simulation of the netlist
      - a diagnostic, not a check. Unknown ``staple_data`` bits come from cell models that give X for
        an AO21 fed a signal and its complement, not from the design.
-     - ``make xsim-netlist``, ``13e6497``
+     - ``make xsim-netlist`` at ``13e6497``, before release 1.0
    * - current density in the grid
      - not judged, since the kit states no limits
      -
@@ -673,7 +734,7 @@ Hand-off views
 ``build/hxe/views``. ``make views-check`` checks them, and ``make views-check-bad`` shows that the
 check fails on an abstract without a pin, with a lane pin on the east edge and with a wire in a
 corridor, and on Liberty views of the wrong corner or with an arc 10 ps late. The sizes are those of
-the release build.
+the release 1.0 build.
 
 .. list-table::
    :header-rows: 1
@@ -689,8 +750,10 @@ the release build.
        11 SRAMs)
    * - ``hxe.lef``
      - 3.4 MB
-     - the routed database, with the M7 corridors taken out of its obstructions
-     - views check (pins against the netlist, sides and layers, corridors, M9 supply pins)
+     - the routed database, with M1 to M7 obstructed over the whole block but the M7 corridors and
+       the pin access, and M8 over the whole block (since release 1.1)
+     - views check (pins against the netlist, sides and layers, corridors, M9 supply pins), and the
+       abstract check (size and pins against the 1.0 pin table, obstructions)
    * - ``hxe.v``
      - 7.6 MB
      - the routed database, without fill, decap and tap cells

@@ -1,18 +1,161 @@
 Release 1.2
 ===========
 
+Release 1.2 is not signed off. This record holds three release runs and a scratch build. The first
+run stopped in the ECO stage; the second reached sign-off, which failed on one connection that the
+scan restitch had changed; the third was started from the tree stage with that fixed.
+
 Release 1.2 keeps the function, die, pins and corridors of 1.1 and takes back hold buffers and power:
 core clock gating in the RTL, gated branches balanced after the tree, SRAM clocks ahead of the
 registers that launch into them, scan chains stitched again by leaf, one hold repair at global route
-with margins from the measured loss, a Vt swap by setup slack, a resistance-aware global route and
-setup repaired again after hold. The plan is in the specification (Power and hold recovery), the
-first runs in ``clock_gating_1_2.rst``.
+with margins from the measured loss and closing rounds after it, a Vt swap by setup slack, a
+resistance-aware global route, and an ECO stage that routes the whole repaired block again. The plan
+is in the specification (Power and hold recovery, Routing without a late repair), the first runs in
+``clock_gating_1_2.rst``.
 
-The release run
----------------
+Second release run
+------------------
 
 The build
 ~~~~~~~~~
+
+A clean clone of ``d2850a4`` with an empty build folder ran ``make signoff SIGNOFF_ARGS=--record``
+from 09:15 UTC. It ran synthesis, floorplan, power grid, scan, placement, the tree stage, global
+route and detailed routing, and was stopped at the start of the ECO stage at 11:42, since a scratch
+build of the same commit (below) had shown that the ECO stage's rounds of routed windows did not
+route its repair clean, and that a route of the whole repaired block did. ``64f5598`` makes the ECO
+stage route the whole repaired block again and raises its hold margin from 2 to 8 ps. From
+``d2850a4`` to ``64f5598`` only the ECO stage's files changed (``flow/eco.tcl``,
+``flow/eco_route.sh``, the new ``flow/eco_reroute.tcl``, ``flow/eco_def.py`` and the ECO rule of the
+Makefile) and the specification. A clean clone of ``64f5598`` took that run's databases up to the
+routed block (``6_3_route.odb`` and those before it, with their logs and reports), whose inputs are
+the same at both commits, and ran ``make signoff SIGNOFF_ARGS=--record`` from the ECO stage at
+11:43. The copied files were given new times in stage order, so that make rebuilt only the stages
+after them. No checkout was pulled during a run.
+
+Tree stage
+~~~~~~~~~~
+
+Synthesis gave 48,100 cells. The tree stage read +39.3 ps of setup and -28.5 ps of hold (scan
+enable free) on placement estimates, as in the first release run below. The stage took 21 minutes
+from the start of synthesis.
+
+Global route
+~~~~~~~~~~~~
+
+Global route had no overflow. Before repair it read -54.4 ps of setup and -12.5 ps of hold, with the
+scan enable free. Setup repair, the Vt swap (3,525 SLVT cells moved to LVT) and setup repair again
+gave +40.8 ps. Hold repair found 983 endpoints under the shift margin, then 51 under the other
+margins. After the legalization of what the repairs had added or resized, with every other cell
+locked (4,841 cells, one of them moved 94.6 um), and the route of their nets, the stage read +7.1 ps
+of setup and +5.3 ps of hold. The first closing round buffered 13 nets over the slew limit with 24
+buffers, added 3 hold buffers and resized 3 cells, which brought setup to +42.1 ps and hold to +7.5
+ps with the SDC's 8 ps; the second round changed nothing. The stage took 75 minutes, 44 of them in
+the first closing round's slew repair on one thread.
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+Detailed routing ended with no marker in 47 minutes, beside the scratch build's ECO route on the
+same machine.
+
+ECO stage
+~~~~~~~~~
+
+The extraction of the routed block read no pin over a slew or capacitance limit and no marker,
+setup at +34.2 ps and hold at -2.5 ps at FF, with SRAM clock pins counting 8 ps more hold
+uncertainty. The repair added 117 cells (the placement-estimate repair buffered one net, and hold
+repair at its 8 ps margin found 115 endpoints), with none resized or moved and 232 nets with changed
+or moved pins; their legalization moved one hold buffer 89.6 um. The route of the whole repaired
+block took 52,995 nets from the guides they were first routed from and 232 from the repaired block's
+global route, and the router left no marker after 12 rounds in 37 minutes. The stage's extraction
+after the ECO read no pin over a limit, +29.7 ps of setup and +1.0 ps of hold with the SRAM clock
+pins' 8 ps more. The stage took 58 minutes, while the landing test ran on the same machine for part
+of its repair. ``scripts/clock_tree.tcl`` on the ECO stage's database and extraction read a core tree
+of 334.1 ps insertion and 75.2 ps skew at SS (214.6 and 53.4 ps at FF), and core port registers
+within -24.1 and +14.1 ps of their mean at SS and -16.1 and +11.4 ps at FF, against limits of 350,
+80 and 25 ps.
+
+Sign-off
+~~~~~~~~
+
+Fill, GDS and views followed, and ``signoff run signoff/hxe.toml -j 8 --record`` gave SIGNOFF FAIL:
+22 checks passed, and equiv, rtl, gatesim, power, ir and goals failed. The equivalence check found
+one of 11,451 registers whose next state differs from the synthesized netlist,
+``u_cfg.access_address[3]``, and the RTL check the same register. Twelve of the 24 gate-level runs
+failed (``link 0 schedule word 0 (register 10) reads 00000000, expected 34567800``), and the power
+and IR drop checks could not run, since the workload fails on the final netlist; so the run has no
+power figure, and the goals check failed on it.
+
+In the final netlist the A1 input of ``_60209_``, the AOI21 that feeds ``u_cfg.access_address[3]``,
+is driven by the slew buffer ``load_slew5337`` from ``u_cfg.request_wdata[7]``, and in the
+synthesized netlist from ``u_cfg.request_address[3]``. The placed database has the buffer's input on
+``u_cfg.request_address[3]``, and the tree stage's output database on ``u_cfg.request_wdata[7]``.
+``u_cfg.request_address[3]`` was the last flop of a configuration chain, and its output reached
+``scan_out`` through that buffer, which also fed the flop's logic loads. The scan restitch by leaf
+moved the first buffer on the path to ``scan_out`` to the new last flop, ``u_cfg.request_wdata[7]``,
+with the logic loads on it (review finding G8). The fix is in ``e5c3240``.
+
+Figures that the run measured, on a block with that one wrong connection: 48,089 cells after
+synthesis and 53,498 placed, 8,730.4 um2 of cell area (9,602.5 in 1.1), +33.4 ps of setup at SS in
+the functional mode and +288.7 ps in shift, +2.3 ps of hold at FF and +22.8 ps at SS, no DRC
+violation and no router marker, every mutant bar met (100% and 95%), and 8.0077 link cycles on the
+RTL bench. None of them is signed off.
+
+Trial metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-cones`` on that build found 2 of 11,341 registers with a changed cone and mapped them to
+two tie moves, as on 1.1. ``make eco-metal-route`` stopped: the route of the 4 tie nets left 4
+markers on M2, a spacing and three end-of-line markers between the tie-low net of REVISION bit 0 and
+the held ``net3966``, whose M2 wire ends on the track of the tie cell's pin access (review finding
+G9). The rest of the trial did not run.
+
+Third release run
+-----------------
+
+A clean clone of ``e5c3240`` took the second run's databases up to the tree (``6_1_tree.odb`` and
+those before it, with their logs and reports), whose inputs are the same at both commits, and runs
+``make signoff SIGNOFF_ARGS=--record`` from the stage after the tree, from 13:21 UTC. Its tree stage
+ran the new check, which passed on 100,818 logic input pins, and read +39.3 ps of setup and -28.5 ps
+of hold on placement estimates. Nothing of it is signed off yet.
+
+Scratch build of d2850a4
+------------------------
+
+A clean clone of ``d2850a4`` took the first release run's databases up to the tree stage (below)
+and ran ``make eco``, beside the release run. Global route had no overflow and read -54.6 ps of
+setup and -16.3 ps of hold before repair, as in the first run. After hold repair and the
+legalization among locked cells it read +6.7 and +3.7 ps; the first closing round added 22 cells and
+resized 3, and the stage ended at +43.5 ps of setup and +7.55 ps of hold in 24 minutes. Detailed
+routing left no marker in 26 minutes.
+
+The extraction of the routed block read +33.7 ps of setup and -4.5 ps of hold at FF (SRAM clock
+pins at 8 ps more), with 25 endpoints under zero: SRAM inputs of the halo stores, the first gather
+register from the AXI read data, and shift inputs. The loss of hold slack at FF from the end of
+global route to the extraction (``make hold-loss`` tables, ``hold_loss_1_2_scratch.txt``) was larger
+than on 1.1 at p99.9: 16.6 ps at input ports, 12.3 ps at other flop inputs, 17.8 ps on shift steps to
+an earlier leaf, 11.9 ps to a later one, 2.7 ps on one leaf and 19.1 ps at SRAM inputs. One SRAM
+input path read +14.6 ps on a fresh global route of the stage's database and -4.5 ps extracted: its launching clock
+arrived 6.3 ps earlier, its data 6.8 ps faster and the SRAM clock pin 5.9 ps later.
+
+At ``d2850a4`` the ECO stage's repair, at a 2 ps hold margin, added 30 cells and took hold to +2.1 ps
+on its parasitics. Its first round of a routed window (215 nets) still had 22 markers in the scratch
+design after the router's fifth round of stubborn tiles, and the build was stopped there. The route
+of the whole repaired block (``flow/eco_reroute.tcl`` of ``64f5598`` on that repaired database, with
+the detailed routing stage's 12 threads and 20 rounds) ended with no marker after 10 rounds in 41
+minutes, beside the release run's detailed routing. Its extraction read +32.6 ps of setup at SS and
+-3.3 ps of hold at FF, with 12 endpoints under zero, at the SRAM inputs and the gather register of
+the AXI read data, where the repair had left +2.1 ps. Against the routed block's extraction the whole
+route moved hold at FF by 3.5 ps at most at input ports, 3.9 ps at SRAM inputs, 6.6 ps at other flop
+inputs (5.9 ps at p99.9) and 3.3 ps on shift steps (second table of ``hold_loss_1_2_scratch.txt``).
+So the ECO stage's hold margin became 8 ps at ``64f5598``.
+
+First release run, stopped in the ECO stage
+-------------------------------------------
+
+The build (first run)
+~~~~~~~~~~~~~~~~~~~~~
 
 A clean clone of ``eab7858`` with an empty build folder ran ``make signoff SIGNOFF_ARGS=--record``.
 Synthesis, floorplan, power grid, scan, placement and the tree stage ran there, and the run was
@@ -32,8 +175,8 @@ and ``d1baa7d``, which both stopped when ``repair_timing`` crashed; and at ``bef
 during a run. The copied files were given new times in stage order, so that make rebuilt only the
 stages after them.
 
-Tree stage
-~~~~~~~~~~
+Tree stage (first run)
+~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis gave 48,100 cells. After the tree, 13 gated branches got a delay buffer in front of their
 gates and every gated mean came within -7.6 and +18.6 ps of the ungated median of 323.6 ps at SS
@@ -50,8 +193,8 @@ to a later leaf are at -9.7 ps at worst, 22 under zero (6 in 1.1, -4.9 ps); SRAM
 endpoints at -1.4 ps, 8 under zero (none in 1.1). With global-route parasitics, before the stage's hold
 repair, SRAM inputs read -7.7 ps and 40 under zero, and input ports -15.6 ps and 370.
 
-Global route
-~~~~~~~~~~~~
+Global route (first run)
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Global route had no overflow. Before repair it read -54.6 ps of setup and -16.3 ps of hold, with the
 scan enable free; the first gated block, before the fixes of ``45f38c2``, had read -67.6 ps of hold
@@ -64,8 +207,8 @@ to +6.9 ps, and the second setup repair brought it back to +31.1 ps with 2 resiz
 added 10 buffers in the first round and none in the second. The stage ended at +31.1 ps of setup
 and +0.8 ps of hold with the SDC's 8 ps.
 
-Detailed routing
-~~~~~~~~~~~~~~~~
+Detailed routing (first run)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Detailed routing ended with no marker in 20 minutes, so no router marker was left for the ECO stage.
 
@@ -76,8 +219,8 @@ buffers, 2.2% of the cells and 86.6 um2 (1.0% of the cell area), all from global
 more than one class, 371 of them SRAM inputs and other flops. Of the other flop inputs, 376 pins are
 fed from input ports, 394 from flops and 48 from logic. The ECO stage adds its own.
 
-ECO stage
-~~~~~~~~~
+ECO stage (first run)
+~~~~~~~~~~~~~~~~~~~~~
 
 The extraction of the routed block read no pin over a slew or capacitance limit (with the scan mode
 free from ``8020d27`` on), setup at +19.6 ps and hold at -3.5 ps at FF, with SRAM clock pins

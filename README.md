@@ -32,13 +32,30 @@ pins and corridors of 1.1 and adds core clock gating (33 gates over 4,116 flops,
 from 55,858 to 48,100 cells), gated branches balanced to the ungated registers after the tree, SRAM
 clocks moved up the register tree ahead of the registers that launch into them, scan chains stitched
 again by clock leaf after the tree, one hold repair at global route with margins from the measured
-loss between stages, a Vt swap by setup slack, a resistance-aware global route, setup repaired again
-after hold, and an ECO stage that keeps the power grid as designed. Its release run is recorded in
-`runs/release_1_2.rst`: global route ended with 1,188 hold buffers (4,945 on the routed 1.1 block),
-+31.1 ps of setup and no overflow, and detailed routing with no marker, but the ECO stage stopped
-after six rounds with router markers left at every halo, so fill, GDS, views and sign-off did not
-run. No 1.2 figure of a signed-off block exists, and the table below holds those of release 1.1. The
-first runs are in `runs/clock_gating_1_2.rst`.
+loss between stages and closing rounds after it, a Vt swap by setup slack, a resistance-aware global
+route, and an ECO stage that routes the whole repaired block again and keeps the power grid as
+designed. Its release runs are recorded in `runs/release_1_2.rst`. The first stopped in the ECO
+stage. The second, from a clean clone of `d2850a4` to detailed routing and of `64f5598` from the ECO
+stage, reached sign-off, which failed (SIGNOFF FAIL, 22 passed; equiv, rtl, gatesim, power, ir and
+goals failed): the scan restitch after the tree had moved a slew buffer that also drove logic, so
+one input of the logic of `u_cfg.access_address[3]` was fed from the wrong flop. `e5c3240` fixes
+that and checks every logic input pin's source across the restitch. The third run, from a clean
+clone of `e5c3240` with the second run's databases up to the tree, had not ended when this was
+written. The table below holds the figures of release 1.1; the second run's figures, on a block
+with that one wrong connection, are beside them in the next table. The first runs are in
+`runs/clock_gating_1_2.rst`.
+
+| Figure | Release 1.1 (signed off, `5e18de6`) | Second 1.2 run, not signed off (`64f5598`) | Goal of 1.2 |
+| --- | --- | --- | --- |
+| power on the workload at TT | 94.9 mW | not measured: the workload fails on the final netlist | at most 92.0 mW |
+| cell area | 9,602.55 um2 | 8,730.4 um2 | at most 9,400 um2 |
+| setup at SS, func | +37.7 ps | +33.4 ps | at least +25 ps |
+| hold at FF | +7.9 ps | +2.3 ps | at least 0, SRAM inputs at least +7.9 ps |
+| core insertion, skew at SS | 324.8 ps, 41.9 ps | 334.1 ps, 75.2 ps (ECO stage database, `scripts/clock_tree.tcl`) | at most 350 ps, 80 ps |
+| core port registers at SS | -20.4 / +12.8 ps | -24.1 / +14.1 ps (same) | within 25 ps |
+| cells after synthesis, placed | 55,847, 64,347 | 48,089, 53,498 | |
+| router markers left for the ECO stage | 1 | 0 | none |
+| supply via stacks removed by the ECO stage | 1 | 0 | none |
 
 ![Routed block, signal layers M2 to M7](runs/route.png)
 
@@ -117,16 +134,13 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 
 ## Open items
 
-- Release 1.2 is not released. Its release run (`runs/release_1_2.rst`) stopped in the ECO stage:
-  the extraction of the routed block read +19.6 ps of setup and -3.5 ps of hold at FF (11.5 and 4.3
-  ps lost from the end of global route), and the 8 cells added and 1 resized to close both left
-  markers round their nets in every one of six routed rounds, the last 3 of them one end-of-line
-  marker of `net2337` on M5 that the router's own check in the ECO's scratch design did not read. Global route loses 6.7 ps of
-  hold and 36.5 ps of setup in the legalization and route after its hold repair; a stage that ends
-  with its margins kept would leave the ECO stage nothing to repair on this block.
-- On a scratch build of the gated block, routed and extracted, the core tree read 343.1 ps of
-  insertion delay and 75.5 ps of skew at SS against the limits of 350 and 80 ps; the SRAM clock pins
-  are the earliest core sinks (`runs/clock_gating_1_2.rst`).
+- Release 1.2 is not released. Its second release run failed sign-off on one wrong connection that
+  the scan restitch made (design review G8, fixed in `e5c3240`), so no 1.2 block is signed off, and
+  `--release` and the trial metal-only change on a signed-off 1.2 block have not run. The third run
+  started from the tree stage with the fix (`runs/release_1_2.rst`).
+- The core tree's skew is close to its limit: 75.2 ps at SS against 80 ps on the second run's ECO
+  stage database (75.5 ps on a scratch build), since the SRAM clock pins are the earliest core sinks,
+  and the core port registers reach -24.1 ps of their mean against 25 ps.
 - The ECO stage's repair on placement estimates is kept, with no margin, only because
   `repair_timing` crashed without it (signal 11 in `grt::GlobalRouter::addDirtyNet`).
 - About one hold buffer per AXI read data input stays (376 flop inputs fed from input ports on the
@@ -148,21 +162,20 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
   (`u_reconstruct.u_halo0_col1.u_macro/wd_in[49]`, sign-off and `make macro-report`, `5e18de6`).
 - Flat timing with the chip has not been run. The block's FF hold margin of +7.9 ps is small
   against the few ps by which hold inside a block can read worse in flat timing.
-- Global route still reads some long or heavily loaded nets within its 15% slew margin that the
-  extraction reads over the limit (design review E6). On the 1.1 block there were two, and the ECO
-  stage now buffers each net that the extraction reads over, so the routed block needs an ECO.
-- The ECO stage routes only the nets whose pins changed, the nets over new cells and the nets at each
-  router marker, with every other wire held, and removes a supply via stack that a marker touches
-  (design review E8, E17). The router in the scratch design misses corner spacing against held
-  wires, so the stage judges each round on the whole block and routes again with the new markers'
-  nets; on the 1.1 block it took five rounds and 100 minutes, against 60 for a whole reroute. In the
-  1.1 release run it removed one VDD stack at (202.452, 62.37) um, where input hold buffers crowd the
-  east edge beside the read data pins. That crowding is not fixed. The stage names each round's logs
-  and marker reports by its halo, so rounds at the same halo overwrite them; the make log keeps
-  every round's lines.
+- Global route's estimates still differ from the extraction. On a scratch build of the 1.2 block the
+  hold slack at FF lost from the end of global route to the extraction reached 16.6 ps at input
+  ports and 19.1 ps at SRAM inputs at p99.9 (`runs/hold_loss_1_2_scratch.txt`), so the routed block
+  still needs the ECO stage: in the second run it added 117 cells for 115 endpoints under its 8 ps
+  hold margin.
+- The ECO stage routes the whole repaired block again (design review G6). In the second run that
+  took 37 of the stage's 58 minutes and left no marker; the whole route moves hold slack at FF by
+  up to 6.6 ps against the extraction before it (scratch build), which the 8 ps margin covers (G7).
+  The crowding of input hold buffers at the east edge, where the 1.1 ECO stage removed a VDD stack,
+  is not measured on 1.2.
 - The metal-only routing handles reconnections of existing cells. It was proven on the release 1.0
-  database with input swaps and on the 1.1 block with the trial's edits; a tie change routed alone in
-  the crowded east corner of the 1.0 block ended with two shorts. Its route has the same blind spot
-  for corner spacing against held wires, which only sign-off's routing check covers. The cone
-  comparison maps only pin moves between existing cells and stops on any other difference (design
-  review E11, E14).
+  database with input swaps and on the 1.1 block with the trial's edits. On the second 1.2 run's
+  block the trial's tie-low net of REVISION bit 0 kept 4 M2 markers against a held neighbour whose
+  wire ends on the track of the tie cell's pin access (design review G9), so the trial did not
+  route. Its route has the same blind spot for corner spacing against held wires, which only
+  sign-off's routing check covers. The cone comparison maps only pin moves between existing cells
+  and stops on any other difference (design review E11, E14).

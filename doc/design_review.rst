@@ -11,7 +11,7 @@ same review: E1 to E5 were found with the plan, E6 to E15 by its readers, E16 an
 of the 1.1 flow, and L1 to L3 come from the release 1.0 layout. The plan for release 1.2 (clock gating, scan order by
 leaf, hold margins from measured losses and the revision rule) had the same review, which found P1 to
 P5, V1 to V4 come from reading the 1.1 release, G1 from the first 1.2 tree, and G2 to G4 from the first
-gated block at global route, G5 and G6 from the 1.2 release run's ECO stage, G7 from a scratch build of its fix, and G8 and G9 from the second release run's sign-off and trial. The specification holds the fix of every entry. The last column names
+gated block at global route, G5 and G6 from the 1.2 release run's ECO stage, G7 from a scratch build of its fix, and G8 to G10 from the second release run's sign-off, trial and own checks. The specification holds the fix of every entry. The last column names
 the test or run that covers the entry, and says so where none has run yet.
 
 Findings
@@ -622,6 +622,17 @@ Findings
        the tie-low net of REVISION bit 0 kept 4 markers on M2 against a held neighbour,
        ``net3966``, whose wire ends on the same track 36 nm from the tie cell's pin access.
      - moderate
-     - Open.
-     - ``make eco-metal-route`` on the second run's block (``runs/release_1_2.rst``)
+     - The metal-only route gives every pin at least eight access points (``detailed_route
+       -min_access_points 8``).
+     - the route, splice and comparison steps and the whole-block check on a copy of that trial: no
+       marker left, comparison PASS, 0 new markers against the start (``runs/release_1_2.rst``); the
+       trial on a signed-off 1.2 block not yet run
+   * - G10
+     - The scan shift check (``make scan-sim``) and its bad case could not elaborate the netlist of the
+       second 1.2 run's block: the core tree's clock gates are ICGx4 there, and the check had a model
+       only for the ICGx1 of the bench.
+     - moderate
+     - A behavioural ICGx4 model beside the check's other models (``tests/models``).
+     - the check's shift simulation of that block's netlist with the model: SCAN PASS, 3,392 shifts
+       through the 8 chains
 

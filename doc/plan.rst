@@ -1246,7 +1246,8 @@ targets:
 #. Route only the changed nets. Every other net, the clock trees and the power grid are held as
    fixed special wiring in a scratch session read from the DEF, and the new wiring is spliced back.
    The detailed router on the whole block would route every net again and move neighbours and clock
-   trunks.
+   trunks. Every pin gets at least eight access points, so that a pin whose nearest access lies on
+   the track of a held wire's end can be reached from another (review finding G9).
 #. Write the GDS and the views, and sign the change off with its own configuration, a variant of
    ``hxe`` with the same limits, which points at the patched copy's design description and the new
    netlist, and whose ``[frozen]`` table keeps the base layers, the pins and the outline of the

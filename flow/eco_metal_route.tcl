@@ -140,8 +140,10 @@ if {$step eq "route"} {
   # the rounds leave the guides and rip up only nets with markers. That routed the same eight nets clean in four
   # rounds, while the tie net alone still kept two shorts, which stop the step below. The fields of step_dr: size,
   # offset, maze rounds, DRC, marker and fixed-shape costs, marker decay, rip-up mode (1 every net, 0 nets with
-  # markers), follow guides.
-  detailed_route -single_step_dr -output_drc $eco_dir/route_drc.rpt -verbose 1
+  # markers), follow guides. Each pin gets at least eight access points: on the second 1.2 release run's block
+  # the tie-low net of REVISION bit 0 kept 4 M2 markers against a held wire that ends on the track of the tie
+  # cell's pin access, and with eight access points a pin the same route left none.
+  detailed_route -single_step_dr -output_drc $eco_dir/route_drc.rpt -verbose 1 -min_access_points 8
   drt::step_dr 7 0 3 8 0 512 1.0 1 true
   drt::step_dr 7 -2 3 8 32 512 0.95 1 true
   drt::step_dr 7 -5 3 8 32 512 0.95 1 true

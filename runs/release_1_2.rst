@@ -102,6 +102,11 @@ the functional mode and +288.7 ps in shift, +2.3 ps of hold at FF and +22.8 ps a
 violation and no router marker, every mutant bar met (100% and 95%), and 8.0077 link cycles on the
 RTL bench. None of them is signed off.
 
+The own checks ran beside sign-off. The scan shift check and its bad case could not elaborate the
+block's netlist, since the core tree's clock gates are ICGx4 and the check had a model only for the
+bench's ICGx1 (review finding G10); with an ICGx4 model added, the same simulation of that netlist
+gave SCAN PASS over 3,392 shifts in 273 s. The power report had no power figure to read.
+
 Trial metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -109,7 +114,11 @@ Trial metal-only change
 two tie moves, as on 1.1. ``make eco-metal-route`` stopped: the route of the 4 tie nets left 4
 markers on M2, a spacing and three end-of-line markers between the tie-low net of REVISION bit 0 and
 the held ``net3966``, whose M2 wire ends on the track of the tie cell's pin access (review finding
-G9). The rest of the trial did not run.
+G9). The rest of the trial did not run in that build. On a copy of its folder, the route step with
+at least eight access points a pin (``detailed_route -min_access_points 8``) left no marker, the
+splice gave the 4 nets their wires, the comparison with the start passed (53,417 unchanged nets
+identical), and the router's checker on the whole start and final databases read 239 markers on
+each, none new. That setting is in the metal-only route from the commit after ``5077803``.
 
 Third release run
 -----------------

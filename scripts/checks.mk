@@ -24,9 +24,12 @@ $(MODEL_DIR)/fakeram_%.v: $(PLATFORM_DIR)/verilog/fakeram_%.v
 	mkdir -p $(MODEL_DIR)
 	sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' -e '/^ *specify/,/endspecify/d' $< > $@
 
-# The tie cell models serve the RTL only, since the cell models from Liberty hold the tie cells too
+# The tie cell models serve the RTL only, since the cell models from Liberty hold the tie cells too. The clock gates
+# have no model from Liberty: the bench's ICGx1 model serves the RTL and the synthesized netlist, and the ICGx4 of
+# the routed core tree (release 1.2) has its own in tests/models.
 TIE_MODELS = $(wildcard tb/models/TIE*.sv)
-MACRO_MODELS = $(MODEL_DIR)/fakeram_256x128.v $(MODEL_DIR)/fakeram_256x64.v $(filter-out $(TIE_MODELS),$(wildcard tb/models/*.sv))
+MACRO_MODELS = $(MODEL_DIR)/fakeram_256x128.v $(MODEL_DIR)/fakeram_256x64.v $(filter-out $(TIE_MODELS),$(wildcard tb/models/*.sv)) \
+               tests/models/ICGx4_ASAP7_75t_L.sv
 
 # SCAN SHIFT
 # The chain table is traced from the database. SCAN_NETLIST may name another netlist, which is then

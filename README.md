@@ -175,7 +175,8 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 - The metal-only routing handles reconnections of existing cells. It was proven on the release 1.0
   database with input swaps and on the 1.1 block with the trial's edits. On the second 1.2 run's
   block the trial's tie-low net of REVISION bit 0 kept 4 M2 markers against a held neighbour whose
-  wire ends on the track of the tie cell's pin access (design review G9), so the trial did not
-  route. Its route has the same blind spot for corner spacing against held wires, which only
+  wire ends on the track of the tie cell's pin access (design review G9). With at least eight access
+  points a pin the same route left none and the whole block no new marker, on a copy of that trial;
+  the trial itself has not run again. Its route has the same blind spot for corner spacing against held wires, which only
   sign-off's routing check covers. The cone comparison maps only pin moves between existing cells
   and stops on any other difference (design review E11, E14).

@@ -71,7 +71,8 @@ block took 52,995 nets from the guides they were first routed from and 232 from 
 global route, and the router left no marker after 12 rounds in 37 minutes. The stage's extraction
 after the ECO read no pin over a limit, +29.7 ps of setup and +1.0 ps of hold with the SRAM clock
 pins' 8 ps more. The stage took 58 minutes, while the landing test ran on the same machine for part
-of its repair. ``scripts/clock_tree.tcl`` on the ECO stage's database and extraction read a core tree
+of its repair. ``scripts/clock_tree.tcl`` on the ECO stage's database and extraction
+(``clock_tree_1_2_second_run.txt``) read a core tree
 of 334.1 ps insertion and 75.2 ps skew at SS (214.6 and 53.4 ps at FF), and core port registers
 within -24.1 and +14.1 ps of their mean at SS and -16.1 and +11.4 ps at FF, against limits of 350,
 80 and 25 ps.
@@ -106,6 +107,14 @@ The own checks ran beside sign-off. The scan shift check and its bad case could 
 block's netlist, since the core tree's clock gates are ICGx4 and the check had a model only for the
 bench's ICGx1 (review finding G10); with an ICGx4 model added, the same simulation of that netlist
 gave SCAN PASS over 3,392 shifts in 273 s. The power report had no power figure to read.
+The hold buffer report (``make hold-report``, ``hold_buffers_1_2_second_run.txt``) counts 1,419
+hold buffers on the routed block, 2.7%
+of the cells and 103.4 um2, 1,303 from global route and 116 from the ECO stage (4,945 on 1.1). By
+the endpoints they reach, 169 buffers reach scan inputs, 570 SRAM inputs and 1,129 other flop
+inputs, and 445 more than one class; of the other flop input pins reached, 381 are fed from input
+ports. The macro path report read +9.0 ps of hold at
+SRAM inputs at FF (``u_reconstruct.u_halo0_col2.u_macro/wd_in[49]``) and +2.0 ps for the block,
+at ``u_gather.r0_data[250]`` from ``axi_rdata[250]``.
 
 Trial metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -145,7 +154,8 @@ register from the AXI read data, and shift inputs. The loss of hold slack at FF 
 global route to the extraction (``make hold-loss`` tables, ``hold_loss_1_2_scratch.txt``) was larger
 than on 1.1 at p99.9: 16.6 ps at input ports, 12.3 ps at other flop inputs, 17.8 ps on shift steps to
 an earlier leaf, 11.9 ps to a later one, 2.7 ps on one leaf and 19.1 ps at SRAM inputs. One SRAM
-input path read +14.6 ps on a fresh global route of the stage's database and -4.5 ps extracted: its launching clock
+input path read +14.6 ps on a fresh global route of the stage's database and -4.5 ps extracted: its
+launching clock
 arrived 6.3 ps earlier, its data 6.8 ps faster and the SRAM clock pin 5.9 ps later.
 
 At ``d2850a4`` the ECO stage's repair, at a 2 ps hold margin, added 30 cells and took hold to +2.1 ps

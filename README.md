@@ -54,6 +54,8 @@ with that one wrong connection, are beside them in the next table. The first run
 | core insertion, skew at SS | 324.8 ps, 41.9 ps | 334.1 ps, 75.2 ps (ECO stage database, `scripts/clock_tree.tcl`) | at most 350 ps, 80 ps |
 | core port registers at SS | -20.4 / +12.8 ps | -24.1 / +14.1 ps (same) | within 25 ps |
 | cells after synthesis, placed | 55,847, 64,347 | 48,089, 53,498 | |
+| hold buffers on the routed block, ECO included (`make hold-report`) | 4,945 | 1,419 (1,303 from global route, 116 from the ECO stage) | at most 1,500 |
+| SRAM input hold at FF (`make macro-report`) | +7.9 ps | +9.0 ps | at least +7.9 ps |
 | router markers left for the ECO stage | 1 | 0 | none |
 | supply via stacks removed by the ECO stage | 1 | 0 | none |
 
@@ -143,8 +145,8 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
   and the core port registers reach -24.1 ps of their mean against 25 ps.
 - The ECO stage's repair on placement estimates is kept, with no margin, only because
   `repair_timing` crashed without it (signal 11 in `grt::GlobalRouter::addDirtyNet`).
-- About one hold buffer per AXI read data input stays (376 flop inputs fed from input ports on the
-  routed 1.2 block, 379 on 1.1): the specification gives those inputs a 0 ps minimum input delay
+- About one hold buffer per AXI read data input stays (381 flop inputs fed from input ports on the
+  second 1.2 run's routed block, 379 on 1.1): the specification gives those inputs a 0 ps minimum input delay
   against the mean arrival at the port registers, with 8 ps of hold uncertainty.
 - Two mutants survive the bench: a lane storage clock gate clocked on the falling edge (entry 6
   captures the same stable word half a lane cycle early) and link 1's odd deskew queue never dropping

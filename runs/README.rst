@@ -279,6 +279,6 @@ brown, the register port in pink, other cells in grey, and the M7 corridors as l
 with the ECO (commit ``0c3bd08``). ``gray_buses.txt`` is the Gray bus report of the
 hand-off, with each bus's delay and spread at SS and FF.
 
-``hold_loss_1_2_scratch.txt``, ``hold_buffers_1_2_second_run.txt`` and ``clock_tree_1_2_second_run.txt`` are
-copies of reports from the scratch build and the second release run of 1.2, each described in
+``hold_loss_1_2_scratch.txt``, ``hold_loss_1_2_second_run.txt``, ``hold_buffers_1_2_second_run.txt`` and
+``clock_tree_1_2_second_run.txt`` are copies of reports from the scratch build and the second release run of 1.2, each described in
 ``release_1_2.rst``.

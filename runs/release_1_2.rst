@@ -115,6 +115,14 @@ inputs, and 445 more than one class; of the other flop input pins reached, 381 a
 ports. The macro path report read +9.0 ps of hold at
 SRAM inputs at FF (``u_reconstruct.u_halo0_col2.u_macro/wd_in[49]``) and +2.0 ps for the block,
 at ``u_gather.r0_data[250]`` from ``axi_rdata[250]``.
+The hold loss tables (``make hold-loss``, ``hold_loss_1_2_second_run.txt``) read, at p99.9, 14.4 ps
+lost at input ports and at SRAM inputs, 9.1 ps at other flop inputs and 9.3 ps on shift steps
+between leaves from the end of global route to the routed extraction, and at most 6.3 ps at input
+ports, 5.7 ps at other flop inputs, 5.4 ps at SRAM inputs and 6.2 ps on shift steps from that
+extraction to the one after the ECO stage, which read +1.0 ps at worst with its 8 ps repair margin. Every other own check
+passed: the Gray bus, clock, cell, spare, macro path, hold buffer and hold slack reports, the
+four-state simulation, latency, views, abstract, floorplan and bench case checks, each with its bad
+input, and the metal-only cone comparison's bad case.
 
 Trial metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -41,11 +41,14 @@ goals failed): the scan restitch after the tree had moved a slew buffer that als
 one input of the logic of `u_cfg.access_address[3]` was fed from the wrong flop. `e5c3240` fixes
 that and checks every logic input pin's source across the restitch. The third run, from a clean
 clone of `e5c3240` with the second run's databases up to the tree, had not ended when this was
-written. The table below holds the figures of release 1.1; the second run's figures, on a block
-with that one wrong connection, are beside them in the next table. The first runs are in
-`runs/clock_gating_1_2.rst`.
+written. The next table sets the second run's figures, on a block with that one wrong connection
+and not signed off, beside those of release 1.1 and the goals of 1.2; the table of targets and
+results further down holds the signed-off figures of release 1.1. On that block every own check
+ran, and all passed but the scan shift check and its bad case, which lacked a model of the core
+tree's ICGx4 clock gates (design review G10, fixed in `6446762`) and the power report, which had no
+power figure to read. The first runs are in `runs/clock_gating_1_2.rst`.
 
-| Figure | Release 1.1 (signed off, `5e18de6`) | Second 1.2 run, not signed off (`64f5598`) | Goal of 1.2 |
+| Figure | Release 1.1 (signed off, `5e18de6`) | Second 1.2 run, not signed off (`64f5598`, sign-off and own checks) | Goal of 1.2 |
 | --- | --- | --- | --- |
 | power on the workload at TT | 94.9 mW | not measured: the workload fails on the final netlist | at most 92.0 mW |
 | cell area | 9,602.55 um2 | 8,730.4 um2 | at most 9,400 um2 |

@@ -13,7 +13,7 @@ YOSYS = yosys
 OPENROAD = openroad -no_init -no_splash -exit -threads 8
 LOG = $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan pdn scan place cts global-route route eco route-report picture route-picture early floorcheck floorcheck-bad unit-cells clean
+.PHONY: all synth floorplan pdn scan place cts global-route route eco hold-swap route-report picture route-picture early floorcheck floorcheck-bad unit-cells clean
 all: route
 
 # SYNTHESIS
@@ -76,13 +76,13 @@ route: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/6_2_global_route.odb flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl > $(LOG)/6_3_route.log 2>&1 || (tail -20 $(LOG)/6_3_route.log; false)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_4_eco.odb flow/fill.tcl
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_5_hold_swap.odb flow/fill.tcl
 	$(OPENROAD) flow/fill.tcl > $(LOG)/6_4_fill.log 2>&1 || (tail -20 $(LOG)/6_4_fill.log; false)
 
 # ECO
 # The repair of the last slew and timing misses and router markers on the routed database. With anything
 # repaired, the whole block is routed again, each unchanged net from the guides it was first routed from
-# (flow/eco_route.sh). Fill starts from the stage's database.
+# (flow/eco_route.sh). The hold swap below starts from the stage's database.
 eco: $(BUILD_DIR)/6_4_eco.odb
 
 $(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/6_3_route.odb flow/eco.tcl flow/fence.tcl flow/eco_route.sh \
@@ -96,6 +96,17 @@ $(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/6_3_route.odb flow/eco.tcl flow/fence.tcl
 	ECO_STEP=limits $(OPENROAD) flow/eco.tcl > $(LOG)/6_4_eco_limits.log 2>&1 || (tail -20 $(LOG)/6_4_eco_limits.log; false)
 	grep "^ECO:" $(LOG)/6_4_eco_limits.log
 	echo "ECO: stage took $$(( ($$(date +%s) - $$(cat $(LOG)/6_4_eco.start) + 30) / 60 )) minutes"
+
+# HOLD BY VT SWAP
+# The last hold misses of the ECO stage's database, which its route of the whole block can leave, are closed by
+# moving logic cells on their paths from LVT or SLVT to RVT. The cells keep their footprint, pins and wires, so the
+# ECO stage's extraction stands, and each is moved only with room for setup at SS (flow/hold_swap.sh).
+hold-swap: $(BUILD_DIR)/6_5_hold_swap.odb
+
+$(BUILD_DIR)/6_5_hold_swap.odb: $(BUILD_DIR)/6_4_eco.odb flow/hold_swap.sh flow/hold_swap.tcl scripts/report_setup.tcl \
+                                $(SDC_FUNC)
+	rm -f $@
+	flow/hold_swap.sh $(BUILD_DIR) $(LOG)
 
 route-report: $(BUILD_DIR)/reports/route_timing.txt
 

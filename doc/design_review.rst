@@ -11,7 +11,7 @@ same review: E1 to E5 were found with the plan, E6 to E15 by its readers, E16 an
 of the 1.1 flow, and L1 to L3 come from the release 1.0 layout. The plan for release 1.2 (clock gating, scan order by
 leaf, hold margins from measured losses and the revision rule) had the same review, which found P1 to
 P5, V1 to V4 come from reading the 1.1 release, G1 from the first 1.2 tree, and G2 to G4 from the first
-gated block at global route, G5 and G6 from the 1.2 release run's ECO stage, G7 from a scratch build of its fix, and G8 to G10 from the second release run's sign-off, trial and own checks. The specification holds the fix of every entry. The last column names
+gated block at global route, G5 and G6 from the 1.2 release run's ECO stage, G7 from a scratch build of its fix, G8 to G10 from the second release run's sign-off, trial and own checks, each with its evidence from the release run, and G11 from the release run's own checks before its hold stage. The specification holds the fix of every entry. The last column names
 the test or run that covers the entry, and says so where none has run yet.
 
 Findings
@@ -616,7 +616,8 @@ Findings
        drives logic stops the stage. The stage compares each logic input pin's source through buffers
        before and after restitching and stops on any change (``e5c3240``).
      - the check on the second run's tree database: 100,818 pins kept with the fix, and it stopped on
-       ``_60209_/A1`` with the old choice; sign-off of the third release run not yet run
+       ``_60209_/A1`` with the old choice; the 1.2 release run's tree stage kept all 100,818, and its
+       sign-off passed equivalence, the RTL check and all 24 gate-level runs (``runs/release_1_2.rst``)
    * - G9
      - The trial metal-only change on the second run's 1.2 block (REVISION to 0x0102) could not route:
        the tie-low net of REVISION bit 0 kept 4 markers on M2 against a held neighbour,
@@ -626,7 +627,7 @@ Findings
        -min_access_points 8``).
      - the route, splice and comparison steps and the whole-block check on a copy of that trial: no
        marker left, comparison PASS, 0 new markers against the start (``runs/release_1_2.rst``); the
-       trial on a signed-off 1.2 block not yet run
+       trial on the signed-off 1.2 block: its 4 nets routed with no marker, comparison PASS, and SIGNOFF PASS from the trial's own configuration
    * - G10
      - The scan shift check (``make scan-sim``) and its bad case could not elaborate the netlist of the
        second 1.2 run's block: the core tree's clock gates are ICGx4 there, and the check had a model
@@ -634,5 +635,16 @@ Findings
      - moderate
      - A behavioural ICGx4 model beside the check's other models (``tests/models``).
      - the check's shift simulation of that block's netlist with the model: SCAN PASS, 3,392 shifts
-       through the 8 chains
+       through the 8 chains; on the 1.2 release block ``make scan-sim`` gave SCAN PASS over 3,392 shifts
+   * - G11
+     - On the 1.2 release run's block without a stage after the ECO, ``make macro-report`` read +7.1
+       ps of hold at an SRAM input at FF (``u_reconstruct.u_halo0_col2.u_macro/wd_in[49]``), under the
+       release's 7.9 ps, after the ECO stage's route of the whole block had moved hold again; the
+       flow's own timing read the same figure.
+     - moderate
+     - A hold stage after the ECO moves the LVT and SLVT logic cells on the worst hold path of each
+       endpoint under 2 ps at FF (SRAM clock pins at 8 ps more) to RVT where setup at SS keeps 50 ps,
+       with no wire changed (``a669e16``, ``flow/hold_swap.sh``).
+     - the 1.2 release run: 30 buffers moved, SRAM input hold +10.7 ps at FF (``make
+       macro-report``), sign-off hold at FF from +1.6 to +3.8 ps with setup unchanged, SIGNOFF PASS
 

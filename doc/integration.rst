@@ -7,29 +7,44 @@ parasitics of each corner and the constraints of both modes. What the ports do i
 interface specification (Mooneye-HXE interface specification), and the clocking and floorplan in the
 specification (Mooneye-HXE specification, Clocks and resets, Floorplan, Clocking).
 
-Each figure below names the release it comes from and the command that made it. The figures of
-release 1.0 come from its release run (``make signoff SIGNOFF_ARGS=--record`` and ``signoff run
-signoff/hxe.toml --release`` at commit ``4d31859``, on the routed block that ``make route`` built at
-``dab11f5``, whose flow inputs are those of ``4d31859``). Its run record (Release 1.0, in the runs
-folder) gives the verdicts.
-
-Release 1.1 adds the revision register, spare cells and a metal-only change procedure, and keeps the
-outline, the pins and the corridors of 1.0. It is signed off: its release run gave SIGNOFF PASS from
-``make signoff`` and from ``signoff run signoff/hxe.toml --release``, and every own check passed on
-the same database (the run record Release 1.1 in the runs folder, checkout at ``5e18de6``). Its
-timing, clock and power figures are in the README's table. Against 1.0, the 1.1 block keeps setup
-and hold at every corner in both modes (worst +37.7 ps setup at SS and +7.9 ps hold at FF, the latter
-at an SRAM input), a core tree of 324.8 ps and 41.9 ps of skew at SS, and core port registers within
--20.4 and +12.8 ps of their mean at SS and -15.1 and +8.2 ps at FF.
+Release 1.2 is signed off, with the design and flow of commit ``a669e16``. In its release run, ``make
+signoff SIGNOFF_ARGS=--record`` in a clean clone of that commit, from databases of earlier stages that
+clean clones of earlier commits with the same stage inputs had built, gave SIGNOFF PASS from the sign-off
+command (28 checks passed, and the frozen, antenna, rebuilt, levels, faults and record checks do not
+apply to this configuration). ``signoff run signoff/hxe.toml --release --out build/signoff_release``
+on the same build gave SIGNOFF PASS as a release (29 checks passed, and the frozen, antenna, rebuilt,
+levels and faults checks do not apply). Every own check that ``make signoff`` runs passed on the same
+database. The run record (Release 1.2, in the runs folder) gives the verdicts and how the build was
+made. Every figure below is release 1.2's, from that run and that build, unless it names another
+release, and each names the command that made it. ``make margin-report`` and the trial metal-only
+change are not part of ``make signoff`` and were run on the same build.
 
 Release 1.2 keeps the function, die, pins, corridors and power grid of 1.1 and takes back power and
 hold buffers (Mooneye-HXE specification, Power and hold recovery). The core's register banks that are
 loaded one entry or slot at a time are clock gated, each SRAM clock leads the registers that launch
 into its macro, and the scan chains are stitched again by clock leaf after the tree. Hold is repaired
-once, at global route, which ends with closing rounds of slew, setup and hold repair. The ECO stage
-runs only when the extraction of the routed block has something to repair, and it then routes the
-whole repaired block again with the power grid as designed. The sections below describe the flow of
-release 1.2. It is not signed off yet, so every figure here is release 1.1's or 1.0's, as each says.
+at global route instead of at the tree stage, and global route ends with closing rounds of slew, setup
+and hold repair. The ECO stage runs only when the extraction of the routed block has something to
+repair, and it then routes the whole repaired block again with the power grid as designed. A last
+hold stage moves logic cells on the paths still short of hold to RVT cells of the same footprint,
+without touching a wire.
+Against 1.1, the 1.2 block takes 85.6 mW on the workload instead of 94.9 mW. It keeps setup and hold at every
+corner in both modes, with less room. The worst setup is +33.2 ps at SS, at an output port (+37.7 ps
+in 1.1), and the worst hold +3.8 ps at FF, from an input port (+7.9 ps at an SRAM input in 1.1). Its
+core tree reaches 334.4 ps with 75.4 ps of skew at SS (324.8 and 41.9 ps in 1.1), and the core port
+registers lie within -23.8 and +11.0 ps of their mean at SS and -15.9 and +9.8 ps at FF.
+
+Release 1.1 added the revision register, spare cells and a metal-only change procedure, and kept the
+outline, the pins and the corridors of 1.0. Its release run gave SIGNOFF PASS from ``make signoff``
+and from ``signoff run signoff/hxe.toml --release``, and every own check passed on the same database
+(the run record Release 1.1 in the runs folder, checkout at ``5e18de6``). Against 1.0, the 1.1 block
+kept setup and hold at every corner in both modes (worst +37.7 ps setup at SS and +7.9 ps hold at
+FF), a core tree of 324.8 ps and 41.9 ps of skew at SS, and core port registers within -20.4 and
++12.8 ps of their mean at SS and -15.1 and +8.2 ps at FF. The figures below that name release 1.0
+come from its release run (``make signoff SIGNOFF_ARGS=--record`` and ``signoff run signoff/hxe.toml
+--release`` at commit ``4d31859``, on the routed block that ``make route`` built at ``dab11f5``, whose
+flow inputs are those of ``4d31859``), and its run record (Release 1.0, in the runs folder) gives the
+verdicts.
 
 Abstract
 --------
@@ -40,8 +55,10 @@ In release 1.0 its obstructions followed the block's own shapes, with the M7 cor
 From release 1.1 the abstract obstructs M1 to M7 over the whole block except the M7 corridors and the
 pin access of each signal pin (the pin shape and one track pitch inward from it), so the chip routes
 over the block in the corridors only. M8 is obstructed over the whole block, since the chip's M8
-grid must stay off the block's own. The size and pins are unchanged from release 1.0, as
-``make abstract-check`` shows against the committed pin table of the 1.0 abstract.
+grid must stay off the block's own. The size and pins are unchanged from release 1.0, as ``make
+abstract-check`` shows against the committed pin table of the 1.0 abstract. On release 1.2 it compared
+1,300 pins (1,316 shapes), found the 34 corridors free of obstructions and pins, and found no gap in
+the obstructions of M1 to M8 other than the pin access and the corridors (release run).
 
 Signal pins
 ~~~~~~~~~~~
@@ -143,8 +160,8 @@ edges between tracks.
 The corridors carry no M7 shape of the block, and the abstract shows them free. Since release 1.1
 the abstract obstructs every other M7 track, so node buses can cross the block in the corridors
 only. The two track counts come from the views check (``make views-check``). The routed database has
-no signal wire in any corridor (``make cell-report``, releases 1.0 and 1.1: 0 of 1,122 corridor
-tracks).
+no signal wire in any corridor (``make cell-report``, release run: 0 of 1,122 corridor tracks, as in
+releases 1.0 and 1.1).
 
 Power grid
 ~~~~~~~~~~
@@ -176,11 +193,12 @@ its grid on them.
      - 24.576 um
      - pins ``VSS`` and ``VDD``
 
-In releases 1.0 and 1.1 the static IR drop inside the block is 2.22% (15.5 mV) of the supply,
-against the specification's limit of 3% a rail. It was computed at the block's power on the
-sustained workload at TT, with the grid fed at its M9 pins (sign-off, release run). So the chip's
-grid may drop at most 0.78% of the supply between its bumps and the block's M9 pins, since the two
-drops add.
+The static IR drop inside the block is 2.18% (15.3 mV) of the supply on VDD and 2.08% (14.6 mV) on
+VSS, both worst at the SRAM ``u_corner_order.u_corner_col1.u_macro``, against the specification's
+limit of 3% a rail (2.22% in releases 1.0 and 1.1). It was computed at the block's power on the
+sustained workload at TT, with the grid fed at its M9 pins (sign-off, release run). So the chip's grid
+may drop at most 0.81% of the supply (3% less 2.182%, rounded down) between its bumps and the block's
+M9 pins, since the two drops add.
 
 Clocks
 ------
@@ -218,12 +236,16 @@ capture flops stay on ungated leaves, so the port register window and the crossi
 a gate.
 
 The core tree holds the gates, built as ICGx4, with up to three delay buffers in front of each gate
-whose branch arrives more than 10 ps ahead of the median of the ungated registers at SS. Each SRAM
-clock pin has a buffer of its own, which is moved up the register tree until the SRAM arrives 40 ps
-(SS) ahead of the earliest register that launches into it. The table gives the range of late
-arrivals at the sinks (register and SRAM clock pins, not the gates), with 5% OCV and the
-constraints' port driver, in release 1.0 (``make clock-report``, release run;
-``runs/clock_tree.txt``).
+whose branch arrives more than 10 ps ahead of the median of the ungated registers at SS (13 buffers on
+13 gates in release 1.2, tree stage report ``gate_balance.txt``). Each SRAM clock pin has a buffer of
+its own, which is moved up the register tree until the SRAM arrives 40 ps (SS) ahead of the earliest
+register that launches into it, unless that move would take the SRAM more than 70 ps ahead of the
+latest register clock pin, which keeps the core tree within its 80 ps skew limit. On the 1.2 tree,
+with placement estimates, one SRAM reached the 40 ps, and the 11 SRAMs arrive from 3.0 to 44.2 ps
+ahead of their earliest launching register (tree stage report ``sram_clocks.txt``). The table gives
+the range of late arrivals at the sinks (register and SRAM clock pins, not the gates), with 5% OCV and
+the constraints' port driver, on the routed block of release 1.2 (``make clock-report``, release run).
+The sinks include the spare flops (Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -235,47 +257,49 @@ constraints' port driver, in release 1.0 (``make clock-report``, release run;
      - Insertion FF (ps)
      - Skew FF (ps)
    * - ``core_clk``
-     - 9,746
-     - 283.7 to 334.9
-     - 51.1
-     - 180.2 to 214.5
-     - 34.3
+     - 9,865
+     - 259.0 to 334.4
+     - 75.4
+     - 161.2 to 214.8
+     - 53.5
    * - ``lane0_clk``
-     - 379
-     - 192.1 to 211.9
-     - 19.9
-     - 114.3 to 123.3
-     - 9.0
+     - 381
+     - 195.0 to 208.3
+     - 13.3
+     - 115.9 to 122.6
+     - 6.7
    * - ``lane1_clk``
-     - 379
-     - 192.7 to 214.5
-     - 21.8
-     - 115.0 to 124.6
-     - 9.6
+     - 381
+     - 195.8 to 210.0
+     - 14.2
+     - 116.3 to 122.3
+     - 6.0
    * - ``lane2_clk``
-     - 379
-     - 193.9 to 207.8
-     - 14.0
-     - 115.4 to 121.0
-     - 5.6
+     - 381
+     - 195.4 to 207.4
+     - 12.0
+     - 116.3 to 121.2
+     - 4.9
    * - ``lane3_clk``
-     - 379
-     - 193.0 to 213.5
-     - 20.5
-     - 114.5 to 124.2
-     - 9.7
+     - 381
+     - 196.8 to 206.6
+     - 9.8
+     - 115.6 to 120.7
+     - 5.1
    * - ``cfg_clk``
-     - 79
-     - 109.5 to 115.1
-     - 5.5
-     - 61.5 to 66.8
-     - 5.4
+     - 82
+     - 120.6 to 128.2
+     - 7.5
+     - 68.2 to 74.3
+     - 6.1
 
-In release 1.0 the 1,266 core port registers lie within -20.4 and +18.6 ps of their mean arrival of
-316.3 ps at SS, and within -16.5 and +13.7 ps of 200.8 ps at FF (same run). The Liberty model gives
-the insertion from the pin without a driver and without OCV, as ``min_clock_tree_path`` and
-``max_clock_tree_path`` (267.6 ps rise at the latest for ``core_clk`` at SS in release 1.0). The
-chip's own tree reaches the pin, so the chip adds its own delay to those figures.
+The core tree's skew at SS is 75.4 ps against the specification's limit of 80 ps (51.1 ps in release
+1.0 and 41.9 ps in 1.1). The 1,266 core port registers lie within -23.8 and +11.0 ps of their mean
+arrival of 315.2 ps at SS, and within -15.9 and +9.8 ps of 199.3 ps at FF (same run). The Liberty
+model gives the insertion from the pin without a driver and without OCV, as ``min_clock_tree_path``
+and ``max_clock_tree_path`` (269.2 ps rise at the latest for ``core_clk`` at SS, 267.6 ps in release
+1.0 and 257.8 ps in 1.1). The chip's own tree reaches the pin, so the chip adds its own delay to
+those figures.
 
 Resets
 ------
@@ -374,11 +398,15 @@ Port budgets count from the clock arrival at the block's registers, not from the
 constraints express this with ``-reference_pin`` on every port delay of a core or configuration
 port. It names the clock pin of the register nearest the mean clock arrival at every corner, which is
 chosen again each time the constraints view is written, so it can differ from one release to the
-next. For the views of release 1.0 these are:
+next. For the views of release 1.2 these are:
 
-- ``u_reconstruct.g_multiplier[3].u_multiplier.multiplicand_q[12]/CLK`` for the core clock, whose
-  registers' mean latency is 288 ps at SS (sign-off, release 1.0),
-- ``u_cfg.u_acknowledge_sync.sync_out/CLK`` for the configuration clock.
+- ``u_reconstruct.g_entry[2].received[50]/CLK`` for the core clock, whose registers' mean latency is
+  291.1 ps at SS (sign-off, release run, against 288 ps in release 1.0 and 283.9 ps in 1.1),
+- ``u_cfg.request_wdata[5]/CLK`` for the configuration clock.
+
+In release 1.0 they were ``u_reconstruct.g_multiplier[3].u_multiplier.multiplicand_q[12]/CLK`` and
+``u_cfg.u_acknowledge_sync.sync_out/CLK``, and in release 1.1 ``u_reconstruct.accumulator_sum[56]/CLK``
+and ``u_cfg.request_address[3]/CLK``.
 
 So an east output is valid at most 470 ps (the 1.0 ns period less the 500 ps budget and 30 ps of
 uncertainty) after the core clock reaches the reference register, and an east input may arrive up
@@ -405,22 +433,26 @@ paths, all without OCV. The chip applies its own OCV to these arcs as to any cel
   of its own at the constraints' 10 fF (``flow/views_ports.tcl``), moves each output table along its
   load axis by the port net's capacitance, and then moves its delay and transition values so that
   they equal that time at 10 fF. Away from 10 fF the tables follow the driver's slope. In release
-  1.0 the wire added 0.5 to 8.1 ps of delay at SS and 0.5 to 10.8 ps at FF, and up to 59 and 67 ps
-  of transition at the pin (``axi_araddr[35]``). 651 of the 1,250 transition tables at SS grew by
-  5 ps or more.
-- The views check holds each corner's model to the block's own timing in a separate sta session on
-  the hand-off netlist, parasitics and functional constraints. All 1,250 clock-to-output arcs and
-  the 60 setup and 60 hold arcs of the sampled inputs agree within 0.1 ps at both corners (``make
-  views-check``, release runs of 1.0 and 1.1). For clock to output at 10 fF this agreement follows
-  from the correction above, which measures the same time on the database. The check still shows
-  that the hand-off netlist and SPEF give that time. At other loads the model's tables are not
-  checked.
-- The model holds only the latest clock to output. In release 1.0 the earliest change at an output
-  comes up to 297.2 ps earlier at SS (``lane1_txd[1]``) and 211.5 ps earlier at FF
-  (``lane1_txd[10]``), from the views check. Outputs with several paths show it, such as the
-  handshake outputs that the domain's reset gates. Hold at the chip's registers behind these outputs
-  must be judged against the constraints' minimum delays or by flat timing, not from the Liberty
-  model.
+  1.2 the wire added 0.4 to 2.7 ps of delay at SS and 0.4 to 2.3 ps at FF, the most at
+  ``lane2_txd[10]`` at both corners, and up to 9.7 ps of transition at SS (``cfg_rdata[0]``) and
+  9.3 ps at FF (``lane2_txd[10]``). 555 of the 1,250 transition tables at SS and 209 at FF grew by
+  5 ps or more, and no delay table (``make views``, release run). In release 1.0 the wire had added
+  up to 8.1 ps of delay at SS and 10.8 ps at FF and up to 59 and 67 ps of transition
+  (``axi_araddr[35]``), and in release 1.1 up to 8.4 and 11.6 ps of delay and 69.0 and 78.7 ps of
+  transition (``axi_araddr[24]``).
+- The views check holds each corner's model to the block's own timing in a separate sta session on the
+  hand-off netlist, parasitics and functional constraints. All 1,250 clock-to-output arcs and the 60
+  setup and 60 hold arcs of the sampled inputs agree within 0.1 ps at both corners (``make
+  views-check``, release run, as in the release runs of 1.0 and 1.1). For clock to output at 10 fF
+  this agreement follows from the correction above, which measures the same time on the database. The
+  check still shows that the hand-off netlist and SPEF give that time. At other loads the model's
+  tables are not checked.
+- The model holds only the latest clock to output. In release 1.2 the earliest change at an output
+  comes up to 297.0 ps earlier at SS and 206.7 ps earlier at FF, both at ``lane0_txd[13]``, from the
+  views check (297.2 and 211.5 ps in release 1.0, 265.4 and 153.3 ps in 1.1). Outputs with several
+  paths show it, such as the handshake outputs that the domain's reset gates. Hold at the chip's
+  registers behind these outputs must be judged against the constraints' minimum delays or by flat
+  timing, not from the Liberty model.
 - The model is of the functional mode. Shift timing at the chip uses the netlist and parasitics.
 
 Scan
@@ -433,8 +465,9 @@ its flops, ports and clock domain and visits the leaves from the latest mean arr
 with the flops of a leaf in nearest neighbour order. Leaves that arrive within 2 ps of the first of a
 group are visited as one group. A chain's flop order thus follows the layout, and the hand-off
 netlist holds it. ``make scan-sim`` traces the chains from the routed database and shifts a pattern
-through each. In release 1.0 all 8 chains shifted their pattern through in 3,353 shifts (release
-run), with the flops of the table.
+through each. In release 1.2 all 8 chains shifted their pattern through in 3,392 shifts (release
+run), with the flops of the table, the 130 spare flops included (3,353 shifts in release 1.0, whose
+chains held no spare flop).
 
 .. list-table::
    :header-rows: 1
@@ -445,15 +478,15 @@ run), with the flops of the table.
      - Ports
    * - 0, 1, 2
      - ``core_clk``
-     - 3,225, 3,225, 3,223
+     - 3,264 each
      - ``scan_in[0:2]``, ``scan_out[0:2]``
    * - 3 to 6
      - ``lane0_clk`` to ``lane3_clk``
-     - 365 each
+     - 367 each
      - ``scan_in[3:6]``, ``scan_out[3:6]``
    * - 7
      - ``cfg_clk``
-     - 75
+     - 78
      - ``scan_in[7]``, ``scan_out[7]``
 
 The scan flops have only an inverted output, so each chain inverts at every flop. An odd chain ends
@@ -473,13 +506,14 @@ gate follows its own enable.
 Revision register
 -----------------
 
-REVISION (register 0x07) reads 0x00000101 on releases 1.1 and 1.2: base-layer revision 1 in bits
-15:8 and metal revision 1 in bits 7:0. REVISION counts silicon revisions, not block releases. Every
-release before the chip's tape-out is one silicon revision and reads 0x00000101, although release
-1.2 changes every base layer. The first metal-only change on the taped-out release reads
-0x00000102. Software can tell a metal revision of the block by it. Each of bits 15:0 comes from its
-own tie cell (``u_cfg.g_revision[n].u_revision_bit.u_tie_high`` or ``u_tie_low``), with the cell
-of the other value placed beside it, so a metal-only change can set any bit either way.
+REVISION (register 0x07) reads 0x00000101 on releases 1.1 and 1.2 (``make spare-report``, release
+run), with base-layer revision 1 in bits 15:8 and metal revision 1 in bits 7:0. REVISION counts
+silicon revisions, not block releases. Every release before the chip's tape-out is one silicon
+revision and reads 0x00000101, although release 1.2 changes every base layer. The first metal-only
+change on the taped-out release reads 0x00000102. Software can tell a metal revision of the block by
+it. Each of bits 15:0 comes from its own tie cell (``u_cfg.g_revision[n].u_revision_bit.u_tie_high``
+or ``u_tie_low``), with the cell of the other value placed beside it, so a metal-only change can set
+any bit either way.
 
 Spare cells
 -----------
@@ -489,8 +523,8 @@ The block holds 130 groups of spare cells, placed in each unit's region in propo
 two inverters, a BUFx2 and a BUFx4, an AO21, an XOR2, an AO22 that serves as a two-input
 multiplexer, a scan flop and a tie cell of each value. Gate inputs are tied low and outputs are
 open. The spare flops are clocked by their region's clocks and stitched into their domain's chains,
-so from release 1.1 they count among the sinks of the clock trees and the flops of the scan chains.
-The tables under Clocks and Scan above give release 1.0's figures, which hold no spare flop.
+so from release 1.1 they count among the sinks of the clock trees and the flops of the scan chains,
+and the tables under Clocks and Scan above count them.
 
 .. list-table::
    :header-rows: 1
@@ -528,13 +562,15 @@ The tables under Clocks and Scan above give release 1.0's figures, which hold no
      - 3 on ``cfg_clk``, 4 on ``core_clk``
      - 10.10
 
-The 1,820 spare cells take 187.6 um2, 2.15% of the 8,734 um2 of the design's own cells in the placed
-database of the first 1.1 flow, and 1.99% of the 9,414.9 um2 of the 1.1 release block (``make
-spare-report``). Spare instances are named ``spare_<region>_<group>_<kind>``, and ``make
-spare-report`` lists them from any database. On the 1.1 release block the core tree reaches its 9,865
-sinks (119 of them spare flops) in 324.8 ps at SS with 41.9 ps of skew, and the core port registers
-lie within -20.4 and +12.8 ps of their mean (``make clock-report``). The 130 spare flops are on the
-scan chains, and in release 1.1 ``make scan-sim`` shifted through all 8 chains.
+The 1,820 spare cells take 187.6 um2, 2.20% of the 8,544.3 um2 of the design's own cells in the
+release 1.2 block (``make spare-report``, release run), against 1.99% of the 9,414.9 um2 of the 1.1
+release block and 2.15% of the 8,734 um2 in the placed database of the first 1.1 flow. Spare
+instances are named ``spare_<region>_<group>_<kind>``, and ``make spare-report`` lists them from any
+database. On the release 1.2 block the core tree reaches its 9,865 sinks (119 of them spare flops)
+in 334.4 ps at SS with 75.4 ps of skew, and the core port registers lie within -23.8 and +11.0 ps of
+their mean (``make clock-report``). The 130 spare flops are on the scan chains (40, 38 and 41 on the
+core chains, 2 on each lane chain and 3 on the configuration chain), and ``make scan-sim`` shifted
+through all 8 chains.
 
 Metal-only changes
 ------------------
@@ -563,19 +599,27 @@ procedure is a set of make targets on a change's patch under ``eco/``:
 
 The trial change sets REVISION to 0x00000102 (``eco/revision_1_2.patch``, signed off by
 ``signoff/hxe_revision_1_2.toml``). The 1.2 in those names is the silicon revision that the change
-makes, not block release 1.2. Its cone comparison on the netlists of the first 1.1 flow finds two
-changed registers (``u_cfg.response_data[0]`` and ``[1]``) and two pin moves, each from one tie cell
-of a revision bit to the other. Applied to the routed and filled block of the second 1.1 flow before
-its ECO, the edits changed four nets, which were routed with no marker, while the other 64,256 nets,
-every cell and the fill stayed equal to the start (run record Second flow of release 1.1, Trial
-edits on the 1.1 block). The metal-only routing was also proven on the release 1.0 database with
-input swaps. A tie change in its crowded east corner still ended with two shorts when routed alone.
+makes, not block release 1.2. On the release 1.2 block, ``make eco-cones`` compared 11,341 registers
+and macros and found two with a changed fan-in cone (``u_cfg.response_data[0]`` and ``[1]``), which it
+mapped to two pin moves, each from one tie cell of a revision bit to the other. ``make
+eco-metal-route`` applied them to the routed and filled block and routed the four tie nets that they
+changed, with no marker. The comparison with the start found the other 53,438 of its 53,442 nets
+identical, no cell added, removed, moved or resized (163,970 at the start and at the end), and the
+104,915 fill cells, the 1,300 pins and the supply wiring unchanged. ``make eco-reports`` then passed
+its clock, Gray bus and spare reports (core tree 334.4 ps and 75.4 ps of skew at SS, as on the start,
+and REVISION reading 0x0102). ``make eco-signoff`` ran the change's own sign-off configuration on the
+changed block and gave SIGNOFF PASS (29 checks passed), with no cell added, removed, moved or resized,
+4 nets rerouted, and the base layers, pins, pin order, outline, ports and clock tree of the released
+block unchanged.
 
-On the 1.1 release database the trial's edits changed four nets, routed with no marker, while the
-other 64,266 nets, every cell and the fill stayed equal to the start. Its clock, Gray bus and spare
-reports passed (core tree 324.8 ps and 41.9 ps at SS, as on the start), and its own sign-off
-configuration gave SIGNOFF PASS, with no cell added, removed, moved or resized, 4 nets rerouted and the
-base layers, pins, outline, ports and clock tree unchanged.
+The procedure was first tried on release 1.1. There the cone comparison found the same two registers
+and two moves, and on the 1.1 release database the edits changed four nets, routed with no marker,
+while the other 64,266 nets, every cell and the fill stayed equal to the start. Its own sign-off
+configuration gave SIGNOFF PASS (run record Release 1.1). The metal-only routing had also been proven
+on the release 1.0 database with input swaps, where a tie change in its crowded east corner still
+ended with two shorts when routed alone. From release 1.2 the metal-only route gives every pin at
+least eight access points, so that a pin whose nearest access lies on the track of a held wire's end
+can be reached from another (Mooneye-HXE specification, Metal-only ECO procedure).
 
 From release 1.2 the normal flow's ECO stage does not route like the metal-only procedure. It
 extracts the routed block and goes on only if the extraction reads a pin over the slew or
@@ -594,7 +638,25 @@ and capacitance at a 15% margin, then setup at a 40 ps margin, then hold, on the
 last route, and then legalizes the cells that it changed among locked ones and routes their nets
 again. The rounds repeat until one changes no cell, eight at most, and the stage warns if the eighth
 still changes a cell. So the ECO stage repairs only what the extraction of the routed block still
-reads.
+reads. In the release run of 1.2 the first closing round added 28 cells and resized 3, and the
+second changed none.
+
+The extraction of that routed block read no pin over a limit and no marker, +37.6 ps of setup, and
+-1.2 ps of hold with the SRAM clock pins' 8 ps more (at
+``u_reconstruct.u_halo0_col2.u_macro/wd_in[43]``), so the ECO stage ran. It added 156 cells, resized
+and moved none, and changed or moved the pins of 311 nets. The route of the whole block took 52,937
+nets from the guides they were first routed from and the 311 from the repaired block's global route,
+and left no marker. The stage's extraction after the ECO read no pin over a limit, +38.4 ps of setup
+and -0.9 ps of hold, again with the SRAM clock pins' 8 ps more. That session's hold figure is not
+sign-off's (run record Release 1.2, ECO stage of the release run).
+
+The hold stage after the ECO (``flow/hold_swap.sh``) then lists, at FF, the LVT and SLVT logic cells
+on the worst hold path of each endpoint under 2 ps, with the SRAM clock pins at 8 ps more, and moves
+each that keeps more than 50 ps of setup slack at SS to the RVT cell of the same footprint and pins.
+In the release run it found 30 endpoints, among them the SRAM input
+``u_reconstruct.u_halo0_col2.u_macro/wd_in[49]`` and gather registers fed from the AXI read data,
+moved the 30 LVT buffers on their paths, and left setup at SS at +37.9 ps. No wire changed, so the ECO
+stage's extraction stood for its timing.
 
 In release 1.1 the ECO stage routed only the nets round the repair, with every other wire held as in
 the metal-only procedure. On the 1.1 release block it added 10 buffers (2 for the nets that the
@@ -606,11 +668,12 @@ other straps fed that rail, and sign-off's drop analysis passed at 2.22% on that
 Power
 -----
 
-On the testbench's sustained workload at TT, the block takes 94.6 mW in release 1.0 (sign-off,
-release run). The 11 SRAMs take 58.6 mW of it. That includes the specification's SRAM budgets, which
-sign-off adds to each macro (4 mW for each of the 2 macros of 256x128, 2.5 mW for each of the 6 of
-256x64 and 1.5 mW for each of the 3 of 128x64, 27.5 mW in all), and the power of the kit's SRAM
-models. The IR drop figure above was computed at each release's own power on this workload.
+On the testbench's sustained workload at TT, the block takes 85.6 mW in release 1.2 (sign-off, release
+run), against 94.6 mW in release 1.0 and 94.9 mW in 1.1. The 11 SRAMs take 58.6 mW of it, as in 1.0
+and 1.1. That includes the specification's SRAM budgets, which sign-off adds to each macro (4 mW for
+each of the 2 macros of 256x128, 2.5 mW for each of the 6 of 256x64 and 1.5 mW for each of the 3 of
+128x64, 27.5 mW in all), and the power of the kit's SRAM models. The IR drop figure above was computed
+at each release's own power on this workload.
 
 Estimates
 ---------
@@ -623,9 +686,11 @@ times.
 
 ``make macro-report`` times the hand-off views (netlist, each corner's SPEF and the functional
 constraints as handed off, derates included) one corner a session (``scripts/macro_paths.tcl``). On
-the release 1.0 views its worst setup slack (+27.7 ps at SS) and worst hold slack (+7.6 ps at FF)
-equal sign-off's. No path joins a port and a macro, so the Liberty model's port arcs and the port
-budgets do not rest on the SRAM views. In release 1.0 the macro paths leave this room:
+the release 1.2 views its worst setup slack (+33.8 ps at SS) and worst hold slack (+4.2 ps at FF) lie
+on the same paths as sign-off's and read 0.6 and 0.4 ps more than sign-off's +33.2 and +3.8 ps. In
+release 1.0 the two reports agreed exactly, and in 1.1 the setup slack read 0.2 ps more. No path
+joins a port and a macro, so the Liberty model's port arcs and the port budgets do not rest on the
+SRAM views. In release 1.2 the macro paths leave this room:
 
 .. list-table::
    :header-rows: 1
@@ -636,38 +701,46 @@ budgets do not rest on the SRAM views. In release 1.0 the macro paths leave this
      - A real view may differ by
    * - macro output to its register (read), setup
      - SS
-     - +630.7 ps
-     - a read access up to 630 ps slower than the derated 240 ps
+     - +696.8 ps
+     - a read access up to 696 ps slower than the derated 240 ps
    * - macro output to its register (read), hold
      - SS
-     - +158.1 ps
-     - an earliest output change up to 158 ps sooner
+     - +106.8 ps
+     - an earliest output change up to 106 ps sooner
    * - register to macro input, setup
      - SS
-     - +219.4 ps
-     - a setup time up to 219 ps longer than the typical 50 ps
+     - +82.4 ps
+     - a setup time up to 82 ps longer than the typical 50 ps
    * - register to macro input, hold
      - FF
-     - +8.2 ps
-     - a hold time up to 8 ps longer than the typical view's
+     - +10.7 ps
+     - a hold time up to 10 ps longer than the typical view's
+
+The same paths read +630.7, +158.1, +219.4 and +8.2 ps in release 1.0, and +640.1, +159.6, +116.2
+and +7.9 ps in 1.1. Against 1.1 the read paths gain setup and lose hold, and the paths into the
+macros lose setup, as the specification expects of SRAM clocks that arrive ahead of the registers
+that launch into them (Mooneye-HXE specification, SRAM clocks).
 
 The macro input hold at FF rests on the typical hold time of the SRAM view. It is the first figure
 to recheck when real SRAM views arrive. In release 1.0 it was +8.2 ps at
 ``u_corner_order.u_corner_col1.u_macro/wd_in[24]``, and the block's worst hold at FF (+7.6 ps) was
 at the scan input of a register (``u_gather.r0_data[92]/SI``), away from any macro. In release 1.1
-the block's worst hold at FF, +7.9 ps, is at an SRAM input
-(``u_reconstruct.u_halo0_col1.u_macro/wd_in[49]``), so in 1.1 the macro input hold is the block's
-worst (sign-off and ``make macro-report``). From release 1.2 each SRAM clock leads the registers
-that launch into its macro (Clocks). Hold at the SRAM inputs is repaired at global route with 12 ps
-more hold uncertainty on the SRAM clock pins, and the ECO stage judges and repairs it with 8 ps
-more, so that each SRAM input is to keep at least 8 ps of hold slack at FF.
+the block's worst hold at FF, +7.9 ps, was at an SRAM input
+(``u_reconstruct.u_halo0_col1.u_macro/wd_in[49]``), so in 1.1 the macro input hold was the block's
+worst (sign-off and ``make macro-report``). From release 1.2 hold at the SRAM inputs is repaired at
+global route with 12 ps more hold uncertainty on the SRAM clock pins, and the ECO stage judges and
+repairs it with 8 ps more, and the hold stage after it keeps 2 ps over those 8 ps, so that each
+SRAM input is to keep at least 8 ps of hold slack at FF. In release 1.2 the macro input hold at FF
+is +10.7 ps, at ``u_reconstruct.u_halo0_col2.u_macro/wd_in[49]`` from ``u_flit_rx0.second_row[81]``,
+which read +7.1 ps before the hold stage moved one buffer on its path to RVT. The block's worst hold
+at FF is at an input port (Margins at scan inputs and ports), not at a macro.
 
 Margins at scan inputs and ports
 --------------------------------
 
 ``make margin-report`` times the hand-off views one corner and mode a session
 (``scripts/path_margins.tcl``) and gives the worst setup and hold at the scan inputs, the input ports
-and the output ports. On release 1.0 (``runs/path_margins_1_0.txt``):
+and the output ports. It is not part of ``make signoff``, and was run on the release 1.2 build:
 
 .. list-table::
    :header-rows: 1
@@ -676,24 +749,28 @@ and the output ports. On release 1.0 (``runs/path_margins_1_0.txt``):
      - Setup at SS, func / shift
      - Hold at FF, func / shift
    * - to scan inputs
-     - +392.3 / +392.3 ps
-     - +7.6 / +7.6 ps
+     - +398.7 / +399.4 ps
+     - +5.9 / +8.1 ps
    * - from input ports
-     - +32.4 / +284.6 ps
-     - +10.9 / +10.9 ps
+     - +44.0 / +298.5 ps
+     - +4.2 / +6.4 ps
    * - to output ports
-     - +27.7 / +560.6 ps
-     - +65.6 / +65.6 ps
+     - +33.8 / +563.6 ps
+     - +51.7 / +65.2 ps
 
-In release 1.0 the worst FF hold, +7.6 ps, was a shift path from ``u_reconstruct.out_data[105]`` to
-the scan input of ``u_gather.r0_data[92]``. Up to release 1.1 the core chains were cut from one
-serpentine ordered by position alone, so a chain stepped between units where their flops sat side by
-side, and a shift path had no logic between the two leaves' clock pins. From release 1.2 a shift
-step stays on one leaf or goes to a leaf that arrives earlier or at most 2 ps later (Scan), so the
-clock skew between leaves takes little from shift hold. In release 1.0 the input ports keep +10.9 ps
-of hold at FF (``axi_rdata[152]`` to ``u_gather.r0_data[152]``). Flat timing with the chip has not
-been run, and hold inside a block can read a few ps worse there, so these two margins are the ones
-to watch.
+In release 1.2 the worst FF hold of the block is at the input ports, +4.2 ps in the functional mode
+from ``axi_rdata[342]`` to ``u_gather.r0_data[342]``, the path on which sign-off reads +3.8 ps. That
+path holds the input buffer and one hold buffer, both RVT, so the hold stage could do no more there. In
+release 1.0 the input ports kept +10.9 ps (``axi_rdata[152]`` to ``u_gather.r0_data[152]``), and the
+worst FF hold, +7.6 ps, was a shift path from ``u_reconstruct.out_data[105]`` to the scan input of
+``u_gather.r0_data[92]``. Up to release 1.1 the core chains were cut from one serpentine ordered by
+position alone, so a chain stepped between units where their flops sat side by side, and a shift path
+had no logic between the two leaves' clock pins. From release 1.2 a shift step stays on one leaf or
+goes to a leaf that arrives earlier or at most 2 ps later (Scan), so the clock skew between leaves
+takes little from shift hold. The worst scan input hold at FF is +5.9 ps in the functional mode, at
+the scan input of ``u_reconstruct.u_halo1_col1.read_data[62]``, and +8.1 ps in the shift mode. Flat
+timing with the chip has not been run, and hold inside a block can read a few ps worse there, so the
+input port and scan input hold margins are the ones to watch.
 
 Open items
 ----------
@@ -707,13 +784,20 @@ Open items
    * - SRAM views
      - typical only, so every macro path above and the block's slack figures are estimates
      - ``make macro-report``, release run
+   * - SRAM input hold
+     - +10.7 ps at FF in release 1.2, against the 8 ps that the flow aims to keep at the SRAM inputs
+       for the typical view's hold time (Estimates)
+     - ``make macro-report``, release run
    * - flat timing with the chip
-     - not run. The block's worst FF hold is +7.6 ps in release 1.0, which leaves little room if
+     - not run. The block's worst FF hold is +3.8 ps in release 1.2, from the input port
+       ``axi_rdata[342]`` (+7.6 ps in release 1.0 and +7.9 ps in 1.1), which leaves little room if
        hold inside the block reads worse in flat timing.
      -
    * - mutants
-     - in releases 1.0 and 1.1 two survive the whole bench (a lane storage clock gate on the
-       falling edge, link 1's odd deskew queue while searching). The README lists what was tried.
+     - in release 1.2 one survives the whole bench (link 1's odd deskew queue while searching, as in
+       1.0 and 1.1). 30 of 30 general and 19 of 20 control mutants are caught with both benches, 28
+       and 16 by the design's own bench alone. The lane storage clock gate on the falling edge,
+       which survived in 1.0 and 1.1, was not drawn in 1.2. The README lists what was tried.
      - sign-off, release run
    * - false lock runs
      - a second bench (``false_lock``, ``false_far``) that counts for coverage and mutants but not
@@ -734,7 +818,7 @@ Hand-off views
 ``build/hxe/views``. ``make views-check`` checks them, and ``make views-check-bad`` shows that the
 check fails on an abstract without a pin, with a lane pin on the east edge and with a wire in a
 corridor, and on Liberty views of the wrong corner or with an arc 10 ps late. The sizes are those of
-the release 1.0 build.
+the release 1.2 build, in MB of 1,000,000 bytes.
 
 .. list-table::
    :header-rows: 1
@@ -744,22 +828,22 @@ the release 1.0 build.
      - Built from
      - Check that covers it
    * - ``hxe.gds``
-     - 91.1 MB
+     - 85.4 MB
      - the routed database through its DEF, with the kit's cell layouts and the SRAMs as empty cells
      - DRC and LVS in sign-off (on ``build/hxe/6_final.gds``), and the views check (top cell, outline,
        11 SRAMs)
    * - ``hxe.lef``
-     - 3.4 MB
+     - 2.3 MB
      - the routed database, with M1 to M7 obstructed over the whole block but the M7 corridors and
        the pin access, and M8 over the whole block (since release 1.1)
      - views check (pins against the netlist, sides and layers, corridors, M9 supply pins), and the
        abstract check (size and pins against the 1.0 pin table, obstructions)
    * - ``hxe.v``
-     - 7.6 MB
+     - 7.1 MB
      - the routed database, without fill, decap and tap cells
      - views check (ports, and the port timing that reads it)
    * - ``hxe_slow.spef``, ``hxe_fast.spef``
-     - 105.9 MB each
+     - 91.4 MB each
      - the routed database, extracted with the kit's rules. They hold a single process model, so both
        corners are the same extraction.
      - views check (ports, and the port timing it is read for)
@@ -770,7 +854,7 @@ the release 1.0 build.
      - views check (pins, clocks, the fast view faster than the slow one, arcs within 5 ps of the
        block's timing)
    * - ``hxe_func.sdc``, ``hxe_shift.sdc``
-     - 0.80 MB, 0.61 MB
+     - 0.74 MB, 0.57 MB
      - each mode's constraints, with the reference registers found on the routed database at both
        corners
      - views check (clocks), and the port timing that reads ``hxe_func.sdc``

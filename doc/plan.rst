@@ -1027,6 +1027,19 @@ clock nets whose estimates differ most from the extraction. Margins that covered
 hold buffers on thousands of endpoints for the few dozen that fall under zero, so the ECO stage
 repairs those on the extraction, with an 8 ps margin (Routing without a late repair).
 
+The ECO stage's route of the whole block moves hold slack again, and on the 1.2 release block it
+left 30 endpoints under 2 ps at FF with the SRAM clock pins at their 8 ps more: gather registers fed
+from the AXI read data at -1.8 ps at worst, and SRAM inputs at +7.1 ps without the 8 ps. A last
+stage after the ECO (``flow/hold_swap.sh``) closes these without touching a wire. At FF it lists the
+LVT and SLVT logic cells on the worst hold path of each endpoint under 2 ps (SRAM clock pins at 8
+ps more). At SS it moves each one that keeps more than 50 ps of setup slack to the RVT cell of the
+same footprint and pins. The ECO stage's extraction therefore stands, and rounds repeat until no
+cell is left to try, four at most. In the release run one round moved 30 buffers and left 4
+gather endpoints at +0.4 to +1.8 ps in the flow's timing, with setup at SS unchanged at +37.9 ps, and
+the SRAM inputs then kept +10.7 ps at FF (``make macro-report``). An endpoint whose path holds only RVT cells and registers is left as it is. Sign-off reads
+the input ports at FF a few ps better than the flow does (+1.6 ps against -1.8 ps on the same path
+before the swap).
+
 Vt recovery
 ~~~~~~~~~~~
 

@@ -1,9 +1,11 @@
 Release 1.2
 ===========
 
-Release 1.2 is not signed off. This record holds three release runs and a scratch build. The first
-run stopped in the ECO stage; the second reached sign-off, which failed on one connection that the
-scan restitch had changed; the third was started from the tree stage with that fixed.
+Release 1.2 is signed off, with the design and flow of commit ``a669e16``. Its release run, the
+third release run and the first section below, gave SIGNOFF PASS from ``make signoff
+SIGNOFF_ARGS=--record`` and from ``signoff run signoff/hxe.toml --release``, and the trial metal-only
+change on its block got SIGNOFF PASS from its own configuration. The first release run stopped in the ECO stage; the second reached sign-off,
+which failed on one connection that the scan restitch had changed.
 
 Release 1.2 keeps the function, die, pins and corridors of 1.1 and takes back hold buffers and power:
 core clock gating in the RTL, gated branches balanced after the tree, SRAM clocks ahead of the
@@ -12,6 +14,267 @@ with margins from the measured loss and closing rounds after it, a Vt swap by se
 resistance-aware global route, and an ECO stage that routes the whole repaired block again. The plan
 is in the specification (Power and hold recovery, Routing without a late repair), the first runs in
 ``clock_gating_1_2.rst``.
+
+Release 1.1 against release 1.2
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``5e18de6``)
+     - Release 1.2 (``a669e16``)
+     - Source
+   * - power on the workload at TT
+     - 94.92 mW
+     - 85.63 mW (goal: at most 92.0)
+     - sign-off
+   * - clock network
+     - 12.96 mW, 1,666 cells
+     - 9.10 mW, 1,711 cells
+     - ``make power-report``
+   * - registers
+     - 15.09 mW, 11,460 cells
+     - 10.82 mW, 11,460 cells
+     - same
+   * - combinational logic
+     - 7.99 mW, 46,276 cells
+     - 7.03 mW, 38,908 cells
+     - same
+   * - hold buffers
+     - 0.28 mW, 4,945 cells
+     - 0.08 mW, 1,440 cells
+     - same
+   * - macros
+     - 58.61 mW
+     - 58.60 mW
+     - same
+   * - leakage
+     - 1.55 mW
+     - 1.53 mW
+     - sign-off
+   * - cell area
+     - 9,602.5 um2
+     - 8,731.9 um2 (goal: at most 9,400)
+     - sign-off
+   * - cells after synthesis, placed
+     - 55,847, 64,347
+     - 48,089, 53,519
+     - sign-off
+   * - setup, func, SS / TT / FF
+     - +37.7 / +143.2 / +198.4 ps
+     - +33.2 / +139.0 / +198.0 ps (goal at SS: at least +25)
+     - sign-off
+   * - setup, shift, SS
+     - +297.6 ps
+     - +298.4 ps
+     - sign-off
+   * - hold, both modes, SS / TT / FF
+     - +34.8 / +19.4 / +7.9 ps
+     - +23.4 / +13.0 / +3.8 ps
+     - sign-off
+   * - hold at SRAM inputs, FF
+     - +7.9 ps
+     - +10.7 ps (goal: at least +7.9)
+     - ``make macro-report``
+   * - hold buffers on the routed block
+     - 4,945: 1,483 at the tree stage, 3,458 at global route, 4 in the ECO stage
+     - 1,440: none at the tree stage, 1,285 at global route, 155 in the ECO stage (goal: at most 1,500)
+     - ``make hold-report``
+   * - hold buffers by endpoint class (a buffer counts under each class it reaches)
+     - 2,838 scan inputs, 1,187 SRAM inputs, 1,893 other flop inputs, 875 mixed
+     - 169 scan inputs, 608 SRAM inputs, 1,151 other flop inputs, 484 mixed
+     - same
+   * - core clock at SS: insertion, skew
+     - 324.8 ps, 41.9 ps
+     - 334.4 ps, 75.4 ps (limits 350 and 80)
+     - ``make clock-report``
+   * - core clock at FF: insertion, skew
+     - 203.7 ps, 27.2 ps
+     - 214.8 ps, 53.5 ps
+     - same
+   * - core port registers round their mean, SS / FF
+     - -20.4 / +12.8 ps, -15.1 / +8.2 ps
+     - -23.8 / +11.0 ps, -15.9 / +9.8 ps (limit 25)
+     - same
+   * - router markers left for the ECO stage
+     - 1
+     - 0
+     - detailed routing
+   * - supply via stacks removed by the ECO stage
+     - 1
+     - 0
+     - ECO stage
+   * - static IR drop
+     - 2.22% (15.5 mV)
+     - 2.18% (15.3 mV)
+     - sign-off
+
+Release run
+-----------
+
+The build (release run)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The run was made in four clean clones, each starting from the databases of the one before, since
+a session of the build machine ended during it and fixes landed between its stages:
+
+- synthesis, floorplan, power grid, scan, placement and the tree stage ran in the second run's clean
+  clone of ``d2850a4`` with an empty build folder (second release run below);
+- a clean clone of ``e5c3240`` took those databases up to the tree (``6_1_tree.odb`` and those
+  before it, with their logs and reports) and ran ``make signoff SIGNOFF_ARGS=--record`` from the
+  stage after the tree from 13:21 UTC. It ran that stage and global route, and ended in detailed
+  routing at the end of the session;
+- a clean clone of ``cd5d38e`` took that clone's databases up to global route
+  (``6_2_global_route.odb`` and those before it, with their logs and reports) and ran ``make signoff
+  SIGNOFF_ARGS=--record`` from detailed routing from 15:09 UTC, through detailed routing, the ECO
+  stage, fill, GDS, the views, the sign-off command and the own checks. That block is described
+  under "The block without the hold stage" below;
+- a clean clone of ``a669e16`` took that clone's databases up to the ECO stage (``6_4_eco.odb``
+  and its extraction ``6_4_eco.spef``, those before them, and their logs and reports) and ran
+  ``make signoff SIGNOFF_ARGS=--record`` from the new hold stage from 17:47 UTC, through fill, GDS,
+  the views, the sign-off command and the own checks.
+
+From ``d2850a4`` to ``e5c3240`` the stages up to the tree kept their inputs (only the stage after the
+tree, the ECO stage and documents changed). From ``e5c3240`` to ``cd5d38e`` no stage of the flow
+changed (only the metal-only route, a model of the scan shift check, and documents). From
+``cd5d38e`` to ``a669e16`` only the new hold stage, the input of fill and the Makefile's rules for
+them changed. The copied files were given new times in stage order, so that make rebuilt only the
+stages after them. No checkout was pulled during a run.
+
+Tree stage (release run)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis gave 48,089 cells. The scan restitch by leaf after the tree kept the source of every one of
+100,818 logic input pins, as its new check reported (``Scan order by leaf: 100818 logic input pins
+keep their sources``). The stage read +39.3 ps of setup and -28.5 ps of hold (scan enable free) on
+placement estimates.
+
+Global route (release run)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global route had no overflow. Before repair it read -54.7 ps of setup and -12.5 ps of hold, with the
+scan enable free. Setup repair, the Vt swap (3,525 SLVT cells moved to LVT) and setup repair again
+gave +40.5 ps. Hold repair found 981 endpoints under the shift margin, then 48 under the other
+margins. After the legalization of what the repairs had added or resized, with every other cell
+locked (7 cells joined to lane fences), and the route of their nets, the stage read +7.1 ps of setup
+and +5.3 ps of hold. The first closing round added 28 cells and resized 3, which brought setup to
++40.8 ps and hold to +7.5 ps with the SDC's 8 ps; the second round changed nothing. The stage took 70
+minutes, about 46 of them in one incremental route on one thread.
+
+Detailed routing (release run)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing ended with no marker in 36 minutes.
+
+ECO stage (release run)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The extraction of the routed block read no pin over a slew or capacitance limit and no marker,
+setup at +37.6 ps and hold at -1.2 ps at FF, with SRAM clock pins counting 8 ps more hold
+uncertainty. The repair added 156 cells (one buffer for a slew miss on placement estimates, and 155
+hold buffers for the 155 endpoints under the 8 ps margin), with none resized or moved and 311 nets
+with changed or moved pins. The route of the whole repaired block took 52,937 nets from the guides
+they were first routed from and 311 from the repaired block's global route, and the router left no
+marker after 6 rounds in 24 minutes. The stage's extraction after the ECO read no pin over a limit,
++38.4 ps of setup and -0.9 ps of hold, both corners loaded and the SRAM clock pins at 8 ps more.
+The stage took 43 minutes. It removed no supply via stack.
+
+The ECO stage's hold figure is not sign-off's. With one corner loaded at a time, on that extraction,
+``scripts/report_setup.tcl`` at FF read -1.8 ps at ``u_gather.r0_data[342]`` from ``axi_rdata[342]``
+and 3 more gather registers from the AXI read data under zero (-1.0, -0.6 and -0.2 ps), with the
+SRAM clock pins at their own uncertainty. On the same path sign-off read +1.6 ps, and ``make
+margin-report`` on the hand-off views +2.0 ps. The 3.4 ps between the flow's figure and sign-off's
+lies in how the two model the input port at FF; it was not traced further. At SRAM inputs the two
+agree: ``u_reconstruct.u_halo0_col2.u_macro/wd_in[49]``, fed from ``u_flit_rx0.second_row[81]``,
+read +7.1 ps in both, under the release's 7.9 ps.
+
+Hold stage (release run)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold stage (``flow/hold_swap.sh``, specification, Hold margins) read -1.8 ps at FF with the
+SRAM clock pins at 8 ps more, and 30 endpoints under its 2 ps target, with 30 LVT buffers on their
+worst paths and no endpoint without one. Its swap at SS moved all 30 to RVT, none held back for setup, with setup at SS at
++37.9 ps before and after. The second list read +0.4 ps, with 4 gather registers from the AXI read
+data between +0.4 and +1.8 ps and no LVT or SLVT cell left on their paths (an input buffer and a
+hold buffer, both RVT), so the stage ended after one round in 6 minutes. The same stage, run on a
+copy of the ECO database before it was in the flow, gave the same figures.
+
+Sign-off (release run)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Fill, GDS and views followed, and ``signoff run signoff/hxe.toml -j 8 --record`` gave SIGNOFF PASS:
+28 checks passed, and frozen, antenna, rebuilt, levels, faults and record did not apply. It read
+85.63 mW on the workload at TT (58.60 mW in the macros), 8,731.9 um2 of cells, 48,089 cells after
+synthesis and 53,519 placed, +33.2 ps of setup at SS in the functional mode (to ``staple_data[130]``;
++44.5 ps inside the block) and +298.4 ps in shift, +3.8 ps of hold at FF (``axi_rdata[342]`` to
+``u_gather.r0_data[342]``) and +23.4 ps at SS in both modes, a worst slew of 290.7 ps against 320
+ps, a static IR drop of 2.18% (15.3 mV on VDD), no DRC violation, no router marker, LVS passed with
+the SRAMs as black boxes, every mutant bar met (30 of 30 and 19 of 20 caught, mutant 93 surviving),
+100% line and branch coverage and 8.0077 link cycles. Against the block without the hold stage
+(below), sign-off's figures differ only in hold at FF (+3.8 against +1.6 ps). ``signoff run
+signoff/hxe.toml --release --out build/signoff_release`` on the same build gave SIGNOFF PASS: 29
+checks passed, among them the record of ``runs/signoff.csv``, and frozen, antenna, rebuilt, levels
+and faults did not apply.
+
+The own checks ran beside sign-off and all passed, each with its bad input: the scan shift check
+(SCAN PASS over 3,392 shifts through the 8 chains, with all 130 spare flops on them), the four-state
+simulation (0 unknowns), the Gray bus report (94.2 to 138.1 ps at SS, 47.6 to 71.5 ps at FF, 38.7 ps of
+spread at most with clock arrivals), the clock report (core 334.4 ps and 75.4 ps of skew at SS, lanes
+206.6 to 210.0 ps, cfg 128.2 ps; core port registers within -23.8 and +11.0 ps of their mean at SS
+and -15.9 and +9.8 ps at FF), the cell report (3.0% SLVT, 55.4% routed utilization, 2,173 of 3,319
+M7 tracks free, no wire in the corridors), the receive latency (13 to 15 cycles at a fill of 8), the
+views and abstract checks (1,250 output arcs and 60 setup and hold arcs within 0.1 ps; 1,300 pins,
+34 corridors free), the floorplan check, the macro path report (+10.7 ps of hold at SRAM inputs at
+FF, at ``u_reconstruct.u_halo0_col2.u_macro/wd_in[49]``), the spare report (1,820 spares, 2.20% of
+the design's own cells, REVISION 0x0101), the hold buffer report, the hold slack and hold loss
+tables, the bench case guard and the cone comparison's bad case. The power report
+(``power_groups_1_2.txt``) splits the 85.63 mW into 9.10 mW for the clock network, 10.82 mW for the
+registers, 7.03 mW for logic, 0.08 mW for hold buffers and 58.60 mW for the macros.
+
+The hold buffer report (``hold_buffers_1_2_release_run.txt``) counts 1,440 hold buffers, 2.7% of the
+cells and 105.0 um2: none from the tree stage, 1,285 from global route and 155 from the ECO stage.
+By the endpoints they reach, 169 reach scan inputs, 608 SRAM inputs and 1,151 other flop inputs,
+and 484 more than one class; 382 of the other flop input pins reached are fed from input ports. The
+hold loss tables (``hold_loss_1_2_release_run.txt``) are those of the block without the hold stage
+below, since they end at the ECO stage. ``make margin-report`` on the hand-off views read the input
+ports' hold at FF at +4.2 ps in the functional mode and +6.4 ps in shift, and the scan inputs' at
++5.9 and +8.1 ps.
+
+Trial metal-only change (release run)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-cones eco-metal-route eco-reports eco-signoff SIGNOFF_ARGS=--record`` on the release build
+found 2 of 11,341 registers with a changed cone (``u_cfg.response_data[0]`` and ``[1]``) and mapped
+them to two tie moves, as on 1.1. The metal-only route of the 4 changed nets left no marker, and the
+comparison with the start passed: 53,438 of the 53,442 nets identical and the 4 changed nets
+carrying the routed wiring, every cell, the fill and the supplies unchanged. Its reports read the
+core tree at 334.4 ps and 75.4 ps of skew at SS, as on the start, the Gray buses passed, and
+REVISION reads 0x0102. Its own configuration (``signoff/hxe_revision_1_2.toml``) gave SIGNOFF PASS:
+29 checks passed, with 0 cells added, removed, resized or moved, 4 nets rerouted, and the base
+layers, pins, pin order, outline, ports and clock tree unchanged. The same trial on the block without
+the hold stage gave SIGNOFF PASS too (29 passed).
+
+The block without the hold stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean clone of ``cd5d38e`` went on from the ECO stage to fill, GDS and the views, and ``make
+signoff SIGNOFF_ARGS=--record`` gave SIGNOFF PASS (28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record), with every own check passed; ``signoff run signoff/hxe.toml
+--release --out build/signoff_release`` gave SIGNOFF PASS (29 passed) on the same build, and the
+trial metal-only change (below) SIGNOFF PASS (29 passed). Sign-off read 85.63 mW on the workload at
+TT, 8,731.9 um2 of cells, +33.2 ps of setup at SS in the functional mode (to ``staple_data[130]``)
+and +298.4 ps in shift, and +1.6 ps of hold at FF (``axi_rdata[342]`` to
+``u_gather.r0_data[342]``) and +23.4 ps at SS. ``make macro-report`` read +7.1 ps of hold at SRAM
+inputs at FF (``u_reconstruct.u_halo0_col2.u_macro/wd_in[49]``, from
+``u_flit_rx0.second_row[81]``), under the release's 7.9 ps, which is why the hold stage was added
+and the release block is the one after it. ``make hold-report`` counted 1,440 hold buffers (1,285
+from global route, 155 from the ECO stage). The hold loss tables (``make hold-loss``,
+``hold_loss_1_2_release_run.txt``) read at p99.9, from the end of global route to the routed
+extraction, 17.3 ps at input ports, 12.3 ps at other flop inputs, 13.3 ps on shift steps to an
+earlier leaf, 9.8 ps to a later one and 15.3 ps at SRAM inputs, and through the ECO stage 7.1 ps at
+input ports, 6.3 ps at other flop inputs, 5.3 ps at SRAM inputs and 4.1 ps on shift steps. That
+block is not the release.
 
 Second release run
 ------------------
@@ -136,15 +399,6 @@ at least eight access points a pin (``detailed_route -min_access_points 8``) lef
 splice gave the 4 nets their wires, the comparison with the start passed (53,417 unchanged nets
 identical), and the router's checker on the whole start and final databases read 239 markers on
 each, none new. That setting is in the metal-only route from the commit after ``5077803``.
-
-Third release run
------------------
-
-A clean clone of ``e5c3240`` took the second run's databases up to the tree (``6_1_tree.odb`` and
-those before it, with their logs and reports), whose inputs are the same at both commits, and runs
-``make signoff SIGNOFF_ARGS=--record`` from the stage after the tree, from 13:21 UTC. Its tree stage
-ran the new check, which passed on 100,818 logic input pins, and read +39.3 ps of setup and -28.5 ps
-of hold on placement estimates. Nothing of it is signed off yet.
 
 Scratch build of d2850a4
 ------------------------

@@ -655,8 +655,8 @@ on the worst hold path of each endpoint under 2 ps, with the SRAM clock pins at 
 each that keeps more than 50 ps of setup slack at SS to the RVT cell of the same footprint and pins.
 In the release run it found 30 endpoints, among them the SRAM input
 ``u_reconstruct.u_halo0_col2.u_macro/wd_in[49]`` and gather registers fed from the AXI read data,
-moved the 30 LVT buffers on their paths, and left setup at SS at +37.9 ps. No wire changed, so the ECO
-stage's extraction stood for its timing.
+moved the 30 LVT or SLVT buffers on their paths to RVT, and left setup at SS at +37.9 ps. No wire
+changed, so the ECO stage's extraction stood for its timing.
 
 In release 1.1 the ECO stage routed only the nets round the repair, with every other wire held as in
 the metal-only procedure. On the 1.1 release block it added 10 buffers (2 for the nets that the

@@ -4,16 +4,18 @@ Release 1.2
 Release 1.2 is signed off, with the design and flow of commit ``a669e16``. Its release run, the
 third release run and the first section below, gave SIGNOFF PASS from ``make signoff
 SIGNOFF_ARGS=--record`` and from ``signoff run signoff/hxe.toml --release``, and the trial metal-only
-change on its block got SIGNOFF PASS from its own configuration. The first release run stopped in the ECO stage; the second reached sign-off,
-which failed on one connection that the scan restitch had changed.
+change on its block got SIGNOFF PASS from its own configuration. The first release run stopped in
+the ECO stage; the second reached sign-off, which failed on one connection that the scan restitch
+had changed.
 
 Release 1.2 keeps the function, die, pins and corridors of 1.1 and takes back hold buffers and power:
 core clock gating in the RTL, gated branches balanced after the tree, SRAM clocks ahead of the
 registers that launch into them, scan chains stitched again by leaf, one hold repair at global route
 with margins from the measured loss and closing rounds after it, a Vt swap by setup slack, a
-resistance-aware global route, and an ECO stage that routes the whole repaired block again. The plan
-is in the specification (Power and hold recovery, Routing without a late repair), the first runs in
-``clock_gating_1_2.rst``.
+resistance-aware global route, an ECO stage that routes the whole repaired block again, and a hold
+stage after it that moves logic cells on the last short paths to RVT. The plan is in the
+specification (Power and hold recovery, Hold margins, Routing without a late repair), the first runs
+in ``clock_gating_1_2.rst``.
 
 Release 1.1 against release 1.2
 -------------------------------
@@ -193,9 +195,9 @@ Hold stage (release run)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hold stage (``flow/hold_swap.sh``, specification, Hold margins) read -1.8 ps at FF with the
-SRAM clock pins at 8 ps more, and 30 endpoints under its 2 ps target, with 30 LVT buffers on their
-worst paths and no endpoint without one. Its swap at SS moved all 30 to RVT, none held back for setup, with setup at SS at
-+37.9 ps before and after. The second list read +0.4 ps, with 4 gather registers from the AXI read
+SRAM clock pins at 8 ps more, and 30 endpoints under its 2 ps target, with 30 LVT or SLVT buffers
+on their worst paths and no endpoint without one. Its swap at SS moved all 30 to RVT, none held back
+for setup, with setup at SS at +37.9 ps before and after. The second list read +0.4 ps, with 4 gather registers from the AXI read
 data between +0.4 and +1.8 ps and no LVT or SLVT cell left on their paths (an input buffer and a
 hold buffer, both RVT), so the stage ended after one round in 6 minutes. The same stage, run on a
 copy of the ECO database before it was in the flow, gave the same figures.

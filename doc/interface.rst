@@ -196,7 +196,7 @@ Register map
    * - 0x07
      - REVISION
      - RO
-     - 0x00000101
+     - 0x00000102 (0x00000101 before 1.2.1)
      - bits 15:8 base-layer revision, bits 7:0 metal revision (see below)
    * - 0x10 + 0x10 L + 0x0
      - TX_ADDRESS_LOW
@@ -293,6 +293,23 @@ bits 7:0 metal revisions, both from 1. Block releases before the chip's tape-out
 revision and read 0x00000101, and the first metal-only revision after it reads 0x00000102. Bits 31:16 read as zero. A metal-only change can set any of bits 15:0 either way,
 because each bit comes from its own tie cell with a cell of the other value placed beside it.
 
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - REVISION
+     - Release
+     - Change seen by software
+   * - 0x00000101
+     - 1.0 to 1.2
+     - none (ERRORS bits 31:7 read as zero)
+   * - 0x00000102
+     - 1.2.1, metal-only on the 1.2 base layers
+     - ERRORS bit 7, START_IGNORED
+
+Software that uses START_IGNORED reads REVISION first. On 0x00000101 the bit reads as zero, so a
+zero there cannot tell a START that was taken from one that was ignored, and STATUS bits 16:15 must
+be read before each START as before.
+
 .. list-table:: ERRORS
    :header-rows: 1
 
@@ -308,6 +325,18 @@ because each bit comes from its own tie cell with a cell of the other value plac
      - LOCK_LOST: lane n lost lock or its buffer overflowed or underflowed after running. Both lanes
        of a link count as lost when it drops their lock after 8 flits failed CRC in a row or at the
        third even-lane frame start that passed unpaired.
+   * - 7
+     - START_IGNORED: a write of 1 to CONTROL.START was ignored because a link was busy (STATUS
+       bits 16:15). Present from REVISION 0x00000102, zero on 0x00000101.
+
+The busy state that decides a START is the one in the core cycle in which the write is performed
+in the register file. Each write of 1 to CONTROL.START therefore has exactly one outcome: an
+exchange starts, or START_IGNORED is set. This holds also for a START in the cycle in which the
+last acknowledgement or the last read of an exchange makes its link idle. A START write and an
+ERRORS write are separate accesses, so a set and a clear of START_IGNORED never meet. The core
+reset clears the bit and leaves both links idle, so the first START after it is taken. A
+configuration reset alone keeps the bit, as it keeps the rest of the register file, and a START
+cut short by it may or may not be performed, with either outcome.
 
 Far-end reset
 -------------
@@ -383,7 +412,7 @@ Where requests meet
        schedule before START
    * - CONTROL.START
      - START while a link has transmit links unacknowledged or reads outstanding
-     - ignored
+     - ignored, and from REVISION 0x00000102 ERRORS.START_IGNORED is set
    * - ERRORS
      - a write of 1 to a bit and a new error in the same cycle
      - the bit stays set

@@ -1,11 +1,14 @@
 # METAL-ONLY ECO
 # A change is a patch under eco/ that make applies to a copy of the sources. The signed-off design keeps its own
 # sources, and its routed database ECO_START is the change's start.
-ECO_NAME ?= revision_1_2
+ECO_NAME ?= revision_1_2_1
 ECO_PATCH ?= eco/$(ECO_NAME).patch
 ECO_DIR ?= build/eco/$(ECO_NAME)
 ECO_SOURCES = $(ECO_DIR)/src
-ECO_EDITS ?= $(ECO_DIR)/edits.tcl
+
+# A change with an edit list of its own under eco/ uses it, since the cone comparison maps only pin moves between
+# existing cells. Otherwise the comparison writes the list.
+ECO_EDITS ?= $(or $(wildcard eco/$(ECO_NAME).tcl),$(ECO_DIR)/edits.tcl)
 
 .PHONY: eco-sources eco-synth
 
@@ -62,7 +65,7 @@ eco-reports: eco-layout
 
 # SIGN-OFF
 # A whole run of the change's own configuration, which judges the patched copy and freezes the start database.
-eco-signoff: eco-layout
+eco-signoff: eco-layout eco-synth
 	signoff run signoff/hxe_$(ECO_NAME).toml -j 4 $(SIGNOFF_ARGS)
 
 # The comparison must stop on a change of logic that no pin move between existing cells makes.
@@ -75,3 +78,34 @@ eco-cones-bad:
 	grep -q "differences need logic that this procedure does not map onto spares" $(LOG)/eco_cones_bad.log
 	grep -q "build/eco/logic_change/edits.tcl" $(LOG)/eco_cones_bad.log
 	test ! -e build/eco/logic_change/edits.tcl
+
+# OWN CHECKS OF THE CHANGE
+# The project's checks on the changed database, its views and the patched sources. The receive latency reads
+# only lane and flit receive RTL, which the change keeps, and the hold slack, hold loss and floorplan checks read
+# the stages before routing, which are the start's.
+ECO_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCES)/design.json)
+ECO_OWN_CHECKS = scan-sim scan-sim-bad xsim xsim-bad xsim-netlist gray-report clock-report cell-report reports-bad \
+                 latency views-check views-check-bad macro-report macro-report-bad abstract-check abstract-check-bad \
+                 spare-report spare-report-bad hold-report
+ECO_CHECK_VARS = $(ECO_VIEWS) $(ECO_REPORTS) SCAN_DB=$(ECO_DIR)/final.odb CHECK_DIR=$(ECO_DIR)/checks \
+                 XSIM_NETLIST=$(ECO_DIR)/views/hxe.v SIGNOFF_DIR=build/signoff/hxe-$(ECO_NAME) \
+                 HOLD_STAGE_DBS="$(BUILD_DIR)/6_1_cts.odb $(BUILD_DIR)/6_2_global_route.odb"
+
+.PHONY: eco-own-checks eco-power-report
+eco-own-checks: eco-layout eco-sources
+	status=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) CHECK_RTL="$(ECO_RTL)" $$check || { echo "own check $$check on $(ECO_NAME): FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# The power table comes from the change's sign-off run.
+eco-power-report:
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) power-report power-report-bad
+
+# The picture of the changed region in runs/ is generated from the change's DEF and new wiring.
+.PHONY: eco-picture
+eco-picture: runs/$(ECO_NAME)_region.png
+
+runs/$(ECO_NAME)_region.png: $(ECO_DIR)/final.odb eco/region_picture.py $(ECO_EDITS)
+	$(PYTHON_EXE) eco/region_picture.py $(ECO_DIR)/final.def $(ECO_DIR)/wires.tcl $(ECO_EDITS) $@

@@ -11,11 +11,21 @@ proc move_pin {load pin old_cell old_pin new_cell new_pin} {
   set new_net [$driver getNet]
   if {$new_net eq "NULL"} {
     set new_net [odb::dbNet_create $block ${new_cell}_$new_pin]
-    $driver connect $new_net
+    with_touch [$driver getInst] {$driver connect $new_net}
   }
-  $iterm disconnect
-  $iterm connect $new_net
+  with_touch [$iterm getInst] {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
   puts "ECO: $load/$pin moved from [$old_net getName] to [$new_net getName]"
+}
+
+# Spare cells are dont_touch, which also stops a change of their pins. The flag is lifted for the change alone.
+proc with_touch {inst script} {
+  set untouchable [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  uplevel 1 $script
+  $inst setDoNotTouch $untouchable
 }
 
 # The database keeps the brackets of a name from the netlist escaped.

@@ -88,11 +88,13 @@ xsim-bad: $(CHECK_RTL) $(MACRO_MODELS) $(TIE_MODELS) tests/xprop_tb.sv tests/cas
 	  > $(XSIM_DIR)/xprop_floating_request.build.log 2>&1 || (tail -20 $(XSIM_DIR)/xprop_floating_request.build.log; false)
 	$(call xsim_run,xprop_floating_request,fail)
 
-# The same bench on the synthesized netlist, where an unknown select gives an unknown output instead
-# of the RTL's else branch. Gate logic also turns some known values unknown (an unknown ANDed with its
-# own inverse), so a failure here must be traced to its source before it counts against the design.
+# The same bench on a netlist, where an unknown select gives an unknown output instead of the RTL's else
+# branch. Gate logic also turns some known values unknown (an unknown ANDed with its own inverse), so a failure
+# here must be traced to its source before it counts against the design. In a layout netlist each scan output is
+# the last flop of its chain, which the functional reset need not clear (a data register, say), so scan_out is
+# not sampled there. The RTL ties it low.
 xsim-netlist: $(XSIM_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tests/xprop_tb.sv
 	mkdir -p $(XSIM_DIR)
-	$(IVERILOG) -o $(XSIM_DIR)/xprop_netlist.vvp -s xprop_tb $(XSIM_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tests/xprop_tb.sv \
+	$(IVERILOG) -P xprop_tb.CHECK_SCAN_OUT=0 -o $(XSIM_DIR)/xprop_netlist.vvp -s xprop_tb $(XSIM_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tests/xprop_tb.sv \
 	  > $(XSIM_DIR)/xprop_netlist.build.log 2>&1 || (tail -20 $(XSIM_DIR)/xprop_netlist.build.log; false)
 	$(call xsim_run,xprop_netlist,pass)

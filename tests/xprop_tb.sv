@@ -1,7 +1,8 @@
 `timescale 1ns/1fs
 
 module xprop_tb #(
-  parameter bit FLOATING_REQUEST = 0
+  parameter bit FLOATING_REQUEST = 0,
+  parameter bit CHECK_SCAN_OUT = 1
 );
 
   // CLOCKS
@@ -208,7 +209,7 @@ module xprop_tb #(
         report_unknown("staple_link", $sformatf("%h", staple_link));
       if (unknown(corner_valid))
         report_unknown("corner_valid", $sformatf("%h", corner_valid));
-      if (unknown(scan_out))
+      if (CHECK_SCAN_OUT && unknown(scan_out))
         report_unknown("scan_out", $sformatf("%h", scan_out));
       for (int lane = 0; lane < 4; lane++)
         if (unknown(lane_txd[lane]))

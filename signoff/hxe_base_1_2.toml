@@ -1,0 +1,42 @@
+# The release 1.2 layout rebuilt in one run from one checkout, compared with the database that made the 1.2
+# hand-off GDS. Only the frozen comparison is meant to run:
+#   signoff run signoff/hxe_base_1_2.toml --only frozen,goals -D rebuild=BUILD -D released=FOLDER
+include = ["signoff/hxe.limits.toml", "signoff/hxe_settings.toml"]
+name = "hxe-base_1_2"
+design = "design.json"
+
+[vars]
+rebuild = "build/hxe"
+released = "build/release_1_2"
+
+[files]
+synth = "$rebuild/1_synth.v"
+odb = "$rebuild/6_final.odb"
+gds = "$rebuild/6_final.gds"
+
+# Every cell, connection, place and wire, fill and supply shapes too.
+[frozen]
+start = "$released/6_final.odb"
+keep = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a rebuild may stand in for the released database only if it is the same layout"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0

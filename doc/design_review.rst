@@ -11,7 +11,10 @@ same review: E1 to E5 were found with the plan, E6 to E15 by its readers, E16 an
 of the 1.1 flow, and L1 to L3 come from the release 1.0 layout. The plan for release 1.2 (clock gating, scan order by
 leaf, hold margins from measured losses and the revision rule) had the same review, which found P1 to
 P5, V1 to V4 come from reading the 1.1 release, G1 from the first 1.2 tree, and G2 to G4 from the first
-gated block at global route, G5 and G6 from the 1.2 release run's ECO stage, G7 from a scratch build of its fix, G8 to G10 from the second release run's sign-off, trial and own checks, each with its evidence from the release run, and G11 from the release run's own checks before its hold stage. The specification holds the fix of every entry. The last column names
+gated block at global route, G5 and G6 from the 1.2 release run's ECO stage, G7 from a scratch build of its fix, G8 to G10 from the second release run's sign-off, trial and own checks, each with its evidence from the release run, and G11 from the release run's own checks before its hold stage. The plan for release 1.2.1 (the
+first metal-only revision with a function) had the same review, which found Q1 to Q5. Q6 comes from
+the first sign-off of that revision, Q7 from writing its testbench cases, and Q8 from tracing the flow's
+input port timing against sign-off's. The specification holds the fix of every entry. The last column names
 the test or run that covers the entry, and says so where none has run yet.
 
 Findings
@@ -382,8 +385,10 @@ Findings
      - On a routed block, held M1 and M2 wiring can cover every access point of a spare's output, so
        that spare cannot be used.
      - moderate
-     - Open. The router stops on a pin without access, and the procedure then needs another spare.
-     - none yet
+     - Spares are chosen where the metal-only route reaches their pins. The router stops on a pin
+       without access, and the edit list then takes another spare (Metal-only ECO procedure).
+     - release 1.2.1: its 12 spare cells in three groups, every pin reached, no marker left by the
+       router (``runs/release_1_2_1.rst``)
    * - E12
      - The abstract check compared pins only, so a LEF with 1.0's shape-following obstructions
        passed it, and M8 stayed open to the chip's routing.
@@ -647,4 +652,83 @@ Findings
        with no wire changed (``a669e16``, ``flow/hold_swap.sh``).
      - the 1.2 release run: 30 buffers moved, SRAM input hold +10.7 ps at FF (``make
        macro-report``), sign-off hold at FF from +1.6 to +3.8 ps with setup unchanged, SIGNOFF PASS
-
+   * - Q1
+     - The 1.2 hand-off GDS came from a build stitched at four commits. A rebuild at one commit,
+       judged only by the record check (2%), can differ by one hold buffer or Vt swap, while the
+       hand-written edit list names generated cells and nets of one database, so its metal masks
+       would not fit the 1.2 base layers.
+     - serious
+     - The start is the database that made the 1.2 hand-off GDS. A rebuild from one clean checkout
+       at one commit may stand in only after a frozen comparison of netlist, placement, base layers
+       and wires finds it identical (``signoff/hxe_base_1_2.toml``). Checksums of GDS, DEF and
+       netlist go into the run record.
+     - the released database still exists and is the start; the rebuild at ``a669e16`` and its
+       comparison, with the checksums (``runs/release_1_2_1.rst``)
+   * - Q2
+     - A START write and an ERRORS write are separate accesses, and after a core reset the links are
+       idle, so the meetings first planned cannot happen. The meeting that can, START in the cycle in
+       which the link goes idle, had no outcome.
+     - serious
+     - ``link_busy`` is sampled in the write's cycle, and exactly one of an exchange start or bit 7
+       follows. The interface states that a set and a clear never meet and that the first START
+       after a core reset is taken.
+     - the patched bench's ``start_sweep`` run: START stepped cycle by cycle across the last
+       acknowledgement (6 steps ignored, 8 taken, none both or neither) and across the last R beat
+       (15 steps, all ignored)
+   * - Q3
+     - The trial revision ran only some own checks, so the SRAM input hold, the four-state
+       simulation of a used flop with no reset pin, corridors, SLVT, latency and power were not
+       measured on it.
+     - moderate
+     - Every own check and the power report run on the revision's database (``make eco-own-checks
+       eco-power-report``, part of ``make signoff``).
+     - the revision's own checks and power report (``runs/release_1_2_1.rst``)
+   * - Q4
+     - An interface that gives bit 7 unconditionally describes 1.2 silicon wrongly, and software
+       could not tell "not ignored" from "no such bit".
+     - moderate
+     - Bit 7 is present from REVISION 0x0102 and reads 0 on 0x0101. The 1.2 bench checks bits 31:7
+       of ERRORS as unused, the patched bench bits 31:8.
+     - both benches: the 1.2 sources in ``signoff/hxe.toml`` and the patched copy in
+       ``signoff/hxe_revision_1_2_1.toml``
+   * - Q5
+     - The cone comparison stops on an added register, so the default metal-only make chain fails,
+       and spare pins may sit under held M1 and M2 wiring (E11).
+     - minor
+     - The new register is mapped by the hand-written edit list ``eco/revision_1_2_1.tcl``, which
+       the make targets take in place of the comparison's, on spares whose pins can be reached.
+     - the revision's metal-only route: 27 nets, no marker left by the router
+   * - Q6
+     - The first sign-off of the revision failed its routing check on 7 corner spacing markers on M2
+       and M3, each between a changed net and a held one, such as ``net3027`` against ``net3444`` at
+       96.293, 107.901 um. The metal-only route holds every other net as special wiring, and the
+       router does not check corner spacing against it. Three of the markers were on the buffered
+       reset net that the edit list tapped, whose 42 loads were all routed again.
+     - serious
+     - After the splice the router's checker reads the window of the changed nets against the
+       start, each new marker becomes a keepout on its layer and the nets are routed again
+       (``flow/eco_metal_rounds.sh``). The reset is tapped at the root of its tree, which has two
+       loads.
+     - the revision's route: 4 new markers after the first round, none after the second with 4
+       keepouts; sign-off's routing check on the revision
+   * - Q7
+     - Raising ``TX_COUNT`` after an exchange has finished makes the transmit side read and send
+       the added links with no START (the bench saw 118 and 98 reads), and STATUS then shows the
+       links busy, so a following START is ignored.
+     - moderate
+     - The interface states the behaviour (Where requests meet, schedule registers). A change of
+       the transmit side is a base-layer change and waits for the next such release.
+     - none; the bench's START_IGNORED run orders its cases so that no count is raised after an
+       exchange
+   * - Q8
+     - The flow's timing reads every core-clock input port 3.4 ps worse for hold at FF than
+       sign-off, and the output ports up to 4.7 ps better for setup at SS, on the same database.
+       ``scripts/report_setup.tcl`` reads the constraints before the parasitics, so the port
+       budgets count from the register nearest the mean clock arrival without wire parasitics,
+       whose early clock is 3.4 ps ahead of the one sign-off finds.
+     - moderate
+     - Open. The constraints must be read after the parasitics. The hold stage of the 1.2 flow
+       reads the same setup, so the change waits for the next base-layer release, which the 1.2
+       base would otherwise not rebuild unchanged.
+     - the trace in ``runs/release_1_2_1.rst``: 393 core-clock input endpoints 3.40 ps apart,
+       register to register endpoints within 0.001 ps

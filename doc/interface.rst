@@ -332,7 +332,9 @@ be read before each START as before.
 The busy state that decides a START is the one in the core cycle in which the write is performed
 in the register file. Each write of 1 to CONTROL.START therefore has exactly one outcome: an
 exchange starts, or START_IGNORED is set. This holds also for a START in the cycle in which the
-last acknowledgement or the last read of an exchange makes its link idle. A START write and an
+last acknowledgement of an exchange makes its link idle. A link's last read always ends before
+that, because a link stays in the transmit window from its read until it is acknowledged, so a
+START around the last read is ignored. A START write and an
 ERRORS write are separate accesses, so a set and a clear of START_IGNORED never meet. The core
 reset clears the bit and leaves both links idle, so the first START after it is taken. A
 configuration reset alone keeps the bit, as it keeps the rest of the register file, and a START
@@ -409,7 +411,9 @@ Where requests meet
      - the address generator and the placement step from their current values, so a change of a
        stride, length or count during an exchange gives undefined addresses and places for the
        rest of it; ``TX_ADDRESS`` is taken only at START or a restart. Software writes the
-       schedule before START
+       schedule before START. The transmit side reads while its count of links read differs from
+       ``TX_COUNT``, so a ``TX_COUNT`` raised after the links are done makes it read and send the
+       added links without a START, and STATUS shows the link busy until they are acknowledged
    * - CONTROL.START
      - START while a link has transmit links unacknowledged or reads outstanding
      - ignored, and from REVISION 0x00000102 ERRORS.START_IGNORED is set

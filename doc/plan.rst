@@ -727,6 +727,15 @@ just answered.
 A configuration reset during a request ends it, and the next request after the reset is taken only
 once the core has dropped its acknowledge.
 
+From release 1.2.1 (REVISION 0x0102) a START that is ignored because a link is busy sets
+``ERRORS.START_IGNORED`` (bit 7). The register that holds it takes ``link_busy`` in the cycle of the
+write, the same sample that decides the start, so every START gives either an exchange start or the
+bit, also in the cycle in which the last acknowledgement or the last read makes the link idle. The
+bit is sticky, cleared by a write of 1 and by the core reset, and kept through a configuration reset
+like the rest of the register file. A START write and an ERRORS write are separate accesses, so a set
+and a clear never meet. The bit is added as a metal-only change on the spares of the 1.2 layout
+(Metal-only ECO procedure), so release 1.2 silicon reads it as zero.
+
 Scan
 ----
 
@@ -1260,11 +1269,32 @@ targets:
    fixed special wiring in a scratch session read from the DEF, and the new wiring is spliced back.
    The detailed router on the whole block would route every net again and move neighbours and clock
    trunks. Every pin gets at least eight access points, so that a pin whose nearest access lies on
-   the track of a held wire's end can be reached from another (review finding G9).
+   the track of a held wire's end can be reached from another (review finding G9). A changed net
+   loses all its wires, so a tap takes the net with the fewest loads that carries the signal.
+#. Check the window of the changed nets on the spliced database with the router's checker, against
+   the start in the same window. The router does not see corner spacing against held special
+   wiring, so each marker that the start lacks becomes a keepout of one and a half tracks round it
+   on its layer, and the changed nets are routed again, in up to four rounds (review finding Q6).
 #. Write the GDS and the views, and sign the change off with its own configuration, a variant of
    ``hxe`` with the same limits, which points at the patched copy's design description and the new
    netlist, and whose ``[frozen]`` table keeps the base layers, the pins and the outline of the
    start database.
 
-The first such change is a trial that sets REVISION to 0x0102 on the 1.1 layout. Bit 0 goes from
-the tie-high to the tie-low cell and bit 1 the other way, so it moves a bit each way.
+A change starts from the database that made the hand-off GDS of the release it changes. A rebuild
+of that release may stand in for it only when a frozen comparison of netlist, placement, base layers
+and wires finds the two identical (``signoff/hxe_base_1_2.toml``), because an edit list names
+generated cells and nets that fit one database only. Where that database is gone, a rebuild from one
+clean checkout at one commit becomes the base of record, and the run record says so.
+
+Spares are chosen from the groups nearest the logic that the change joins, and for each pin that the
+metal-only route can reach past the held M1 and M2 wiring (review finding E11). The route stops on a
+pin that it cannot reach, and the edit list then takes another spare of the group or of the next one.
+
+Release 1.2.1 is the first such change with a function. It adds ``ERRORS.START_IGNORED`` and sets
+REVISION to 0x0102 on the 1.2 layout (``eco/revision_1_2_1.patch``). The cone comparison stops on the
+added register, so the edit list ``eco/revision_1_2_1.tcl`` is written by hand. The register is the
+spare flop of configuration group 01, on the ungated root of ``core_clk`` like the other ERRORS flops
+and on its chain. Its set, clear and synchronous reset take five gates of configuration group 02 and
+three of group 01, and the read multiplexer gains its bit through two gates and the tie-high cell of
+flit receive group 04, the group nearest the multiplexer's flop. The two REVISION bits move between
+their tie cells as in the earlier trial, which did only that.

@@ -109,3 +109,14 @@ eco-picture: runs/$(ECO_NAME)_region.png
 
 runs/$(ECO_NAME)_region.png: $(ECO_DIR)/final.odb eco/region_picture.py $(ECO_EDITS)
 	$(PYTHON_EXE) eco/region_picture.py $(ECO_DIR)/final.def $(ECO_DIR)/wires.tcl $(ECO_EDITS) $@
+
+# Setup and hold of the change's own paths at SS and FF (eco/NAME_paths.tcl).
+.PHONY: eco-paths
+eco-paths: eco-layout
+	mkdir -p $(ECO_DIR)/reports
+	for corner in slow fast; do \
+	  REPORT_CORNER=$$corner REPORT_DB=$(ECO_DIR)/final.odb REPORT_DIR=$(ECO_DIR)/reports REPORT_SPEF_DIR=$(ECO_DIR)/views \
+	    $(REPORT_OPENROAD) eco/$(ECO_NAME)_paths.tcl > $(ECO_DIR)/logs/paths_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/logs/paths_$$corner.log; exit 1; }; \
+	done
+	cat $(ECO_DIR)/reports/new_paths_slow.txt $(ECO_DIR)/reports/new_paths_fast.txt

@@ -10,18 +10,20 @@ move_pin {_60857_} A {u_cfg.g_revision[0].u_revision_bit.u_tie_high} H {u_cfg.g_
 # links' idle signals, and hold = NOR2(AO21(errors_write, wdata7, ~bit), reset).
 
 # CLEAR AND HOLD
-# access_wdata[7] is only there inverted (its flop's QN and buffers), so a spare inverter restores it.
+# access_wdata[7] is only there inverted (its flop's QN and buffers), so a spare inverter restores it. The core
+# reset is taken from the root of its buffer tree, which has two loads: a changed net loses all its wires, and
+# the buffered net beside the group has 42 loads, whose new wires met held ones at a corner.
 move_pin spare_cfg_02_inv_0 A spare_cfg_02_tielo L place4149 Y
 move_pin spare_cfg_02_ao21 A1 spare_cfg_02_tielo L _62462_ Y
 move_pin spare_cfg_02_ao21 A2 spare_cfg_02_tielo L spare_cfg_02_inv_0 Y
 move_pin spare_cfg_02_ao21 B spare_cfg_02_tielo L spare_cfg_01_ff QN
 move_pin spare_cfg_02_nor2_0 A spare_cfg_02_tielo L spare_cfg_02_ao21 Y
-move_pin spare_cfg_02_nor2_0 B spare_cfg_02_tielo L place3445 Y
+move_pin spare_cfg_02_nor2_0 B spare_cfg_02_tielo L _48757_ Y
 
 # SET
 move_pin spare_cfg_02_inv_1 A spare_cfg_02_tielo L _78369_ Y
 move_pin spare_cfg_02_nor2_1 A spare_cfg_02_tielo L spare_cfg_02_inv_1 Y
-move_pin spare_cfg_02_nor2_1 B spare_cfg_02_tielo L place3445 Y
+move_pin spare_cfg_02_nor2_1 B spare_cfg_02_tielo L _48757_ Y
 move_pin spare_cfg_01_inv_0 A spare_cfg_01_tielo L _60537_ Y
 move_pin spare_cfg_01_nand2_0 A spare_cfg_01_tielo L spare_cfg_01_inv_0 Y
 move_pin spare_cfg_01_nand2_0 B spare_cfg_01_tielo L place2638 Y

@@ -27,14 +27,11 @@ $(ECO_DIR)/patched.odb: $(ECO_START) $(ECO_EDITS) flow/eco_metal_route.tcl flow/
 $(ECO_DIR)/scratch.def: $(ECO_DIR)/patched.odb flow/eco_def.py
 	$(PYTHON_EXE) flow/eco_def.py scratch $(ECO_DIR)/patched.def $(ECO_DIR)/changed_nets.txt $(ECO_TECH_LEF) $@ > $(ECO_DIR)/2_scratch.log 2>&1 || (tail -20 $(ECO_DIR)/2_scratch.log; rm -f $@; false)
 
-$(ECO_DIR)/routed.def: $(ECO_DIR)/scratch.def flow/eco_metal_route.tcl
-	ECO_STEP=route $(ECO_OPENROAD) flow/eco_metal_route.tcl > $(ECO_DIR)/3_route.log 2>&1 || (tail -20 $(ECO_DIR)/3_route.log; rm -f $@; false)
-
-$(ECO_DIR)/wires.tcl: $(ECO_DIR)/routed.def flow/eco_def.py
-	$(PYTHON_EXE) flow/eco_def.py wires $< $(ECO_DIR)/changed_nets.txt $@ > $(ECO_DIR)/4_wires.log 2>&1 || (tail -20 $(ECO_DIR)/4_wires.log; rm -f $@; false)
-
-$(ECO_DIR)/final.odb: $(ECO_DIR)/wires.tcl flow/eco_metal_route.tcl
-	ECO_STEP=splice $(ECO_OPENROAD) flow/eco_metal_route.tcl > $(ECO_DIR)/5_splice.log 2>&1 || (tail -20 $(ECO_DIR)/5_splice.log; rm -f $@; false)
+# Route, wires and splice run in rounds with the window check (flow/eco_metal_rounds.sh), which also write
+# routed.def and wires.tcl.
+$(ECO_DIR)/final.odb: $(ECO_DIR)/scratch.def flow/eco_metal_route.tcl flow/eco_metal_rounds.sh flow/eco_keepouts.py \
+                      flow/eco_def.py
+	flow/eco_metal_rounds.sh $(ECO_DIR) $(PYTHON_EXE)
 
 # The comparison fails on any cell, fill, supply or net entry of the final DEF that differs from the start, apart
 # from the changed nets, which must carry exactly the routed wiring.

@@ -125,6 +125,20 @@ if {$step eq "route"} {
     utl::error FLW 93 "scratch design routes [llength $regular] nets, the ECO changed [llength $changed]"
   }
 
+  # KEEPOUTS
+  # Held nets are special wiring here, and the router does not check corner spacing against them, while the
+  # checker of the whole database does. Each such marker of an earlier round is a keepout on its layer, which the
+  # changed nets route round (flow/eco_keepouts.py).
+  if {[file exists $eco_dir/keepouts.txt]} {
+    set file [open $eco_dir/keepouts.txt]
+    foreach line [split [string trim [read $file]] "\n"] {
+      if {$line eq ""} continue
+      lassign $line layer x0 y0 x1 y1
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    close $file
+  }
+
   set_routing_layers -signal M2-M7 -clock M4-M7
   # The flow's ECO brings guides from a global route of the whole block, the metal-only ECO routes its few nets here
   if {[file exists $eco_dir/scratch.guide]} {
@@ -245,4 +259,38 @@ if {$step eq "splice"} {
 if {$step eq "check"} {
   read_db $::env(ECO_CHECK_DB)
   drt::check_drc -output_file $::env(ECO_CHECK_REPORT)
+}
+
+# The same checker in the window of the changed nets: the cells on them and 3 um round those. The start is checked
+# in the window that the final database wrote.
+if {$step eq "window"} {
+  read_db $::env(ECO_CHECK_DB)
+  set block [ord::get_db_block]
+  set box_file $eco_dir/window_box.txt
+  if {$::env(ECO_CHECK_DB) eq "$eco_dir/final.odb"} {
+    set margin [expr {3 * [$block getDbUnitsPerMicron]}]
+    set file [open $eco_dir/changed_nets.txt]
+    set window {}
+    foreach name [split [string trim [read $file]] "\n"] {
+      set net [$block findNet $name]
+      foreach box [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}] {
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$window eq ""} {
+          set window $corners
+        } else {
+          lassign $window x0 y0 x1 y1
+          set window [list [expr {min($x0, [lindex $corners 0])}] [expr {min($y0, [lindex $corners 1])}] \
+                        [expr {max($x1, [lindex $corners 2])}] [expr {max($y1, [lindex $corners 3])}]]
+        }
+      }
+    }
+    close $file
+    lassign $window x0 y0 x1 y1
+    write_lines $box_file [list [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]]
+  }
+  set file [open $box_file]
+  set window [string trim [read $file]]
+  close $file
+  puts "ECO window: $window"
+  drt::check_drc -box $window -output_file $::env(ECO_CHECK_REPORT)
 }

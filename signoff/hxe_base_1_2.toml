@@ -16,7 +16,7 @@ gds = "$rebuild/6_final.gds"
 
 # Every cell, connection, place and wire, fill and supply shapes too.
 [frozen]
-start = "$released/6_final.odb"
+start = "$released/6_final.def"
 keep = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a rebuild may stand in for the released database only if it is the same layout"

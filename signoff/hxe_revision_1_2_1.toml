@@ -4,10 +4,11 @@ include = ["signoff/hxe.limits.toml", "signoff/hxe_settings.toml"]
 name = "hxe-revision_1_2_1"
 design = "build/eco/revision_1_2_1/src/design.json"
 
+# The false lock runs as in signoff/hxe.toml, and the cases of START_IGNORED, which the patch adds.
 [[extra_bench]]
 top = "hxe_tb"
 files = ["build/eco/revision_1_2_1/src/tb/hxe_tb_pkg.sv", "build/eco/revision_1_2_1/src/tb/hxe_tb_lane_channel.sv", "build/eco/revision_1_2_1/src/tb/hxe_tb_far_end.sv", "build/eco/revision_1_2_1/src/tb/hxe_tb_axi_memory.sv", "build/eco/revision_1_2_1/src/tb/hxe_tb_cfg_master.sv", "build/eco/revision_1_2_1/src/tb/hxe_tb_port_check.sv", "build/eco/revision_1_2_1/src/tb/hxe_tb_stream_check.sv", "build/eco/revision_1_2_1/src/tb/hxe_tb.sv"]
-plusargs = ["+test=false_lock +seed=13", "+test=false_lock +seed=24 +false_far=1"]
+plusargs = ["+test=false_lock +seed=13", "+test=false_lock +seed=24 +false_far=1", "+test=start_ignored +seed=25", "+test=start_sweep +seed=26"]
 timescale = "1ns/1fs"
 
 [files]

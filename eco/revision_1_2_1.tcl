@@ -35,11 +35,12 @@ move_pin spare_cfg_01_ao21 B spare_cfg_01_tielo L spare_cfg_02_nor2_0 Y
 move_pin spare_cfg_01_ff D spare_cfg_01_tielo L spare_cfg_01_ao21 Y
 
 # READ MULTIPLEXER
-# The ERRORS read of bit 7 was constant 0, so the bit is ORed into the multiplexer's output for that bit. The
-# group's tie-high turns the AO21 into an OR.
+# The ERRORS read of bit 7 was constant 0, so the bit is ORed into the multiplexer's output for that bit. Both AND
+# inputs of the AO21 take the same net, which makes it an OR. The group's tie-high would serve as well, but a cell
+# without a connection is no cell of the start's netlist, so sign-off would count it as added.
 move_pin spare_flit_rx0_04_nor2_0 A spare_flit_rx0_04_tielo L _60740_ Y
 move_pin spare_flit_rx0_04_nor2_0 B spare_flit_rx0_04_tielo L spare_cfg_01_ff QN
 move_pin spare_flit_rx0_04_ao21 A1 spare_flit_rx0_04_tielo L spare_flit_rx0_04_nor2_0 Y
-move_pin spare_flit_rx0_04_ao21 A2 spare_flit_rx0_04_tielo L spare_flit_rx0_04_tiehi H
+move_pin spare_flit_rx0_04_ao21 A2 spare_flit_rx0_04_tielo L spare_flit_rx0_04_nor2_0 Y
 move_pin spare_flit_rx0_04_ao21 B spare_flit_rx0_04_tielo L _60735_ Y
 move_pin _60736_ B2 _60735_ Y spare_flit_rx0_04_ao21 Y

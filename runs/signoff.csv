@@ -13,17 +13,3 @@ hxe,setup_slack_ns,0.033222
 hxe,synth_cells,48089
 hxe,timed_endpoints,48562
 hxe,wire_length_um,437877
-hxe-revision_1_2,bench_link_cycles,8.00774
-hxe-revision_1_2,cell_area_um2,8731.93
-hxe-revision_1_2,core_area_um2,30680.5
-hxe-revision_1_2,die_area_um2,32235
-hxe-revision_1_2,excepted_endpoints,2142
-hxe-revision_1_2,exceptions,49
-hxe-revision_1_2,hold_slack_ns,0.003758
-hxe-revision_1_2,max_delays_ns,1.5
-hxe-revision_1_2,period_ns,1
-hxe-revision_1_2,power_mw,85.6303
-hxe-revision_1_2,setup_slack_ns,0.033222
-hxe-revision_1_2,synth_cells,48089
-hxe-revision_1_2,timed_endpoints,48562
-hxe-revision_1_2,wire_length_um,437877

@@ -38,12 +38,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The edit list changes 27 nets: 4 revision tie nets, 3 spare tie nets, 11 new spare outputs and 9 nets that gain
+# The edit list changes 26 nets: 4 revision tie nets, 3 spare tie nets, 10 new spare outputs and 9 nets that gain
 # or lose a load.
 [[goal]]
 figure = "nets_rerouted"
-min = 27
-max = 27
+min = 26
+max = 26
 
 # RELEASE 1.2 GOALS
 [[goal]]

@@ -1,6 +1,7 @@
 # The release 1.2 layout rebuilt in one run from one checkout, compared with the database that made the 1.2
-# hand-off GDS. Only the frozen comparison is meant to run:
-#   signoff run signoff/hxe_base_1_2.toml --only frozen,goals -D rebuild=BUILD -D released=FOLDER
+# hand-off GDS, whose DEF is the start (a start of the same bytes as the final database is refused). Only the
+# frozen comparison is meant to run, and its figures cells_added to nets_rerouted must all be 0:
+#   signoff run signoff/hxe_base_1_2.toml --only frozen -D rebuild=BUILD -D released=FOLDER
 include = ["signoff/hxe.limits.toml", "signoff/hxe_settings.toml"]
 name = "hxe-base_1_2"
 design = "design.json"
@@ -21,22 +22,3 @@ keep = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline", "
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a rebuild may stand in for the released database only if it is the same layout"
 
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0

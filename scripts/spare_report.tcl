@@ -413,20 +413,26 @@ foreach {name entry} $spares {
   if {[string match scan_in* $si]} {
     set si chain
   }
+  # A used flop's QN drives its logic beside the chain, like any scan flop of the design.
   set qn_net [[$inst findITerm QN] getNet]
-  set qn open
+  set qn_chain 0
+  set qn_logic 0
   if {$qn_net ne "NULL"} {
     foreach pin [sinks $qn_net] {
       if {[string match *dbBTerm* $pin]} {
-        set qn [expr {[string match scan_out* [$pin getName]] ? "chain" : "logic"}]
+        if {[string match scan_out* [$pin getName]]} {
+          set qn_chain 1
+        } else {
+          set qn_logic 1
+        }
       } elseif {[[$pin getMTerm] getName] eq "SI" && [string match SDF* [[[$pin getInst] getMaster] getName]]} {
-        set qn chain
+        set qn_chain 1
       } else {
-        set qn logic
+        set qn_logic 1
       }
-      if {$qn eq "logic"} break
     }
   }
+  set qn [expr {$qn_chain ? ($qn_logic ? "chain+logic" : "chain") : ($qn_logic ? "logic" : "open")}]
   set problems {}
   if {$clock_net eq "NULL"} {
     lappend problems "CLK open"
@@ -441,10 +447,13 @@ foreach {name entry} $spares {
   if {$se ne "scan_en"} {
     lappend problems "SE $se, not scan_en"
   }
-  if {$si ne "chain" || $qn ne "chain"} {
+  if {$si ne "chain" || !$qn_chain} {
     lappend problems "not in a chain (SI $si, QN $qn)"
   }
   set state [expr {$d eq "tie" ? "free" : "used"}]
+  if {$state eq "free" && $qn_logic} {
+    lappend problems "free with QN driving logic"
+  }
   if {[llength $problems]} {
     fail $name [join $problems ", "]
   }

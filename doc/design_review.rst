@@ -387,7 +387,7 @@ Findings
      - moderate
      - Spares are chosen where the metal-only route reaches their pins. The router stops on a pin
        without access, and the edit list then takes another spare (Metal-only ECO procedure).
-     - release 1.2.1: its 12 spare cells in three groups, every pin reached, no marker left by the
+     - release 1.2.1: its 11 spare cells in three groups, every pin reached, no marker left by the
        router (``runs/release_1_2_1.rst``)
    * - E12
      - The abstract check compared pins only, so a LEF with 1.0's shape-following obstructions
@@ -662,8 +662,9 @@ Findings
        at one commit may stand in only after a frozen comparison of netlist, placement, base layers
        and wires finds it identical (``signoff/hxe_base_1_2.toml``). Checksums of GDS, DEF and
        netlist go into the run record.
-     - the released database still exists and is the start; the rebuild at ``a669e16`` and its
-       comparison, with the checksums (``runs/release_1_2_1.rst``)
+     - the released database still exists and is the start; the rebuild in one clean clone of
+       ``a669e16``: frozen comparison 25 of 25 items, no cell, connection, place or wire changed, DEF
+       and netlist byte for byte the released ones; checksums in ``runs/release_1_2_1.rst``
    * - Q2
      - A START write and an ERRORS write are separate accesses, and after a core reset the links are
        idle, so the meetings first planned cannot happen. The meeting that can, START in the cycle in
@@ -682,7 +683,9 @@ Findings
      - moderate
      - Every own check and the power report run on the revision's database (``make eco-own-checks
        eco-power-report``, part of ``make signoff``).
-     - the revision's own checks and power report (``runs/release_1_2_1.rst``)
+     - the revision's own checks and power report in its release run (``runs/release_1_2_1.rst``):
+       SRAM input hold +10.7 ps at FF, 0 unknown samples in the netlist four-state simulation, the
+       used flop shifted through its chain, 85.63 mW
    * - Q4
      - An interface that gives bit 7 unconditionally describes 1.2 silicon wrongly, and software
        could not tell "not ignored" from "no such bit".
@@ -697,7 +700,7 @@ Findings
      - minor
      - The new register is mapped by the hand-written edit list ``eco/revision_1_2_1.tcl``, which
        the make targets take in place of the comparison's, on spares whose pins can be reached.
-     - the revision's metal-only route: 27 nets, no marker left by the router
+     - the revision's metal-only route: 26 nets, no marker left by the router
    * - Q6
      - The first sign-off of the revision failed its routing check on 7 corner spacing markers on M2
        and M3, each between a changed net and a held one, such as ``net3027`` against ``net3444`` at
@@ -709,8 +712,8 @@ Findings
        start, each new marker becomes a keepout on its layer and the nets are routed again
        (``flow/eco_metal_rounds.sh``). The reset is tapped at the root of its tree, which has two
        loads.
-     - the revision's route: 4 new markers after the first round, none after the second with 4
-       keepouts; sign-off's routing check on the revision
+     - the revision's release run: 3 new markers in the window after the first round, none after the
+       second with 3 keepouts; sign-off's routing check then passed with 0 violations
    * - Q7
      - Raising ``TX_COUNT`` after an exchange has finished makes the transmit side read and send
        the added links with no START (the bench saw 118 and 98 reads), and STATUS then shows the

@@ -7,6 +7,16 @@ parasitics of each corner and the constraints of both modes. What the ports do i
 interface specification (Mooneye-HXE interface specification), and the clocking and floorplan in the
 specification (Mooneye-HXE specification, Clocks and resets, Floorplan, Clocking).
 
+Release 1.2.1 is a metal-only revision of release 1.2: the same base layers, pins, abstract and
+clock trees, with ERRORS bit 7 (START_IGNORED) added on spare cells and REVISION reading 0x00000102
+(Revision register, Metal-only changes). Its release run, in a clean clone of ``aab1ea3`` on the released 1.2
+database, gave SIGNOFF PASS from ``signoff run signoff/hxe_revision_1_2_1.toml --record`` (29 checks
+passed) and from the same configuration with ``--release`` (30 passed), with no cell added, removed,
+moved or resized and 26 nets rerouted. Its figures are those of 1.2 below unless a section names
+1.2.1: power 85.63 mW, setup +33.2 ps at SS, hold +3.8 ps at FF, SRAM input hold +10.7 ps at FF.
+The hand-off views of 1.2.1 come from ``make eco-layout`` into ``build/eco/revision_1_2_1/views``
+(Hand-off views). Run record Release 1.2.1 gives the verdicts and how the build was made.
+
 Release 1.2 is signed off, with the design and flow of commit ``a669e16``. In its release run, ``make
 signoff SIGNOFF_ARGS=--record`` in a clean clone of that commit, from databases of earlier stages that
 clean clones of earlier commits with the same stage inputs had built, gave SIGNOFF PASS from the sign-off
@@ -506,12 +516,13 @@ gate follows its own enable.
 Revision register
 -----------------
 
-REVISION (register 0x07) reads 0x00000101 on releases 1.1 and 1.2 (``make spare-report``, release
-run), with base-layer revision 1 in bits 15:8 and metal revision 1 in bits 7:0. REVISION counts
+REVISION (register 0x07) reads 0x00000101 on releases 1.1 and 1.2 and 0x00000102 on release 1.2.1
+(``make spare-report`` and the bench, on each release's database), with base-layer revision 1 in
+bits 15:8 and the metal revision in bits 7:0. REVISION counts
 silicon revisions, not block releases. Every release before the chip's tape-out is one silicon
 revision and reads 0x00000101, although release 1.2 changes every base layer. The first metal-only
-change on the taped-out release reads 0x00000102. Software can tell a metal revision of the block by
-it. Each of bits 15:0 comes from its own tie cell (``u_cfg.g_revision[n].u_revision_bit.u_tie_high``
+change on the taped-out release, 1.2.1, reads 0x00000102. Software can tell a metal revision of the
+block by it, and reads it before it relies on ERRORS.START_IGNORED, which 1.2 silicon reads as zero. Each of bits 15:0 comes from its own tie cell (``u_cfg.g_revision[n].u_revision_bit.u_tie_high``
 or ``u_tie_low``), with the cell of the other value placed beside it, so a metal-only change can set
 any bit either way.
 
@@ -588,29 +599,94 @@ procedure is a set of make targets on a change's patch under ``eco/``:
      - applies the patch to a copy of the RTL and testbench and synthesizes the copy
    * - ``make eco-cones``
      - compares the new netlist with the released one register by register and writes the pin moves
-       onto existing cells as an edit list (``eco/cones.py``)
+       onto existing cells as an edit list (``eco/cones.py``). A change with an edit list of its own,
+       ``eco/NAME.tcl``, uses that one
    * - ``make eco-metal-route``
      - applies the edit list to the routed database and routes only the nets whose pins changed, with
-       every other net held as special wiring, then compares the result with the start net by net
+       every other net held as special wiring, in rounds with a check of their window, then compares
+       the result with the start net by net
    * - ``make eco-layout eco-reports``
      - GDS, views, clock tree, Gray bus and spare reports of the changed block
    * - ``make eco-signoff``
      - a whole run of the change's own sign-off configuration, with the released database frozen
+   * - ``make eco-own-checks eco-power-report eco-paths``
+     - the project's own checks and the power report on the changed block, and the timing of the
+       change's own paths at SS and FF
 
-The trial change sets REVISION to 0x00000102 (``eco/revision_1_2.patch``, signed off by
-``signoff/hxe_revision_1_2.toml``). The 1.2 in those names is the silicon revision that the change
-makes, not block release 1.2. On the release 1.2 block, ``make eco-cones`` compared 11,341 registers
-and macros and found two with a changed fan-in cone (``u_cfg.response_data[0]`` and ``[1]``), which it
-mapped to two pin moves, each from one tie cell of a revision bit to the other. ``make
-eco-metal-route`` applied them to the routed and filled block and routed the four tie nets that they
-changed, with no marker. The comparison with the start found the other 53,438 of its 53,442 nets
-identical, no cell added, removed, moved or resized (163,970 at the start and at the end), and the
-104,915 fill cells, the 1,300 pins and the supply wiring unchanged. ``make eco-reports`` then passed
-its clock, Gray bus and spare reports (core tree 334.4 ps and 75.4 ps of skew at SS, as on the start,
-and REVISION reading 0x0102). ``make eco-signoff`` ran the change's own sign-off configuration on the
-changed block and gave SIGNOFF PASS (29 checks passed), with no cell added, removed, moved or resized,
-4 nets rerouted, and the base layers, pins, pin order, outline, ports and clock tree of the released
-block unchanged.
+Release 1.2.1 is such a change (``eco/revision_1_2_1.patch``, signed off by
+``signoff/hxe_revision_1_2_1.toml``, run record Release 1.2.1). The cone comparison stops on its
+added register, so its edit list ``eco/revision_1_2_1.tcl`` is written by hand, and the make targets
+take it in place of the comparison's. It uses these spares, each in place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Group
+     - Place (um)
+     - Use
+   * - ``spare_cfg_01_ff``
+     - cfg 01
+     - 71.550, 95.310
+     - the START_IGNORED register, on the ungated ``core_clk`` root and on its chain
+   * - ``spare_cfg_01_inv_0``, ``_nand2_0``, ``_ao21``
+     - cfg 01
+     - 67.878 to 70.146, 95.310 to 95.580
+     - either link busy, and the register's D
+   * - ``spare_cfg_02_inv_0``, ``_inv_1``, ``_ao21``, ``_nor2_0``, ``_nor2_1``
+     - cfg 02
+     - 87.750 to 89.370, 96.660 to 97.200
+     - set, clear and synchronous reset
+   * - ``spare_flit_rx0_04_nor2_0``, ``_ao21``
+     - flit_rx0 04
+     - 95.634 to 97.254, 126.630 to 127.170
+     - bit 7 of the ERRORS read
+
+After the change ``make spare-report`` (release run of 1.2.1, with the report of ``106122e``) counts
+11 spare gates and 1 spare flop in use, and these left free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Spare gates free (of)
+     - Spare flops free (of)
+   * - lane0 to lane3
+     - 44 (44) each
+     - 4 (4) each
+   * - flit_rx0
+     - 97 (99)
+     - 9 (9)
+   * - flit_rx1
+     - 99 (99)
+     - 9 (9)
+   * - gather
+     - 220 (220)
+     - 20 (20)
+   * - flit_tx0, flit_tx1
+     - 66 (66) each
+     - 6 (6) each
+   * - reconstruct
+     - 506 (506)
+     - 46 (46)
+   * - corner_order
+     - 121 (121)
+     - 11 (11)
+   * - cfg
+     - 69 (77)
+     - 6 (7), of which 3 on ``cfg_clk`` and 3 on ``core_clk``
+
+The used flop stays on its core-clock scan chain, and every tie cell of a group
+still drives only its own group.
+
+The metal-only route of 1.2.1 changed 26 nets. Its first round left 3 corner spacing markers against
+held wires in the window that the router's checker reads after the splice, and the second round,
+with a keepout round each, none (Mooneye-HXE specification, Metal-only ECO procedure). The
+comparison with the start found every other net, every cell (163,970) and the 104,915 fill cells
+unchanged.
+
+The earlier trial change, which set REVISION to 0x00000102 by tie cells alone, ran on the 1.1 and
+1.2 release blocks and is retired. Release 1.2.1 makes the same two tie moves.
 
 The procedure was first tried on release 1.1. There the cone comparison found the same two registers
 and two moves, and on the 1.1 release database the edits changed four nets, routed with no marker,
@@ -804,9 +880,21 @@ Open items
        at a release, since the design description holds its limit of twelve runs
      - sign-off, release run
    * - four-state simulation of the netlist
-     - a diagnostic, not a check. Unknown ``staple_data`` bits come from cell models that give X for
-       an AO21 fed a signal and its complement, not from the design.
-     - ``make xsim-netlist`` at ``13e6497``, before release 1.0
+     - 0 unknown samples on the 1.2 hand-off netlist and on the 1.2.1 one, with ``scan_out`` left
+       out, since each scan output is the last flop of a chain, which the functional reset need not
+       clear. Before release 1.0 it showed unknown ``staple_data`` bits from cell models that give X
+       for an AO21 fed a signal and its complement.
+     - ``make xsim-netlist``, 1.2 build and 1.2.1 release run
+   * - schedule written after an exchange
+     - a ``TX_COUNT`` raised after an exchange has finished starts reads of the added links without
+       a START, and keeps the links busy (interface specification, Where requests meet). Software
+       writes the schedule only before START. A fix needs a base-layer release.
+     - the bench of 1.2.1
+   * - flow timing of the ports
+     - the flow's own timing counts port budgets from a register chosen before the parasitics are
+       read, so it reads input hold at FF 3.4 ps worse and output setup at SS up to 4.7 ps better
+       than sign-off, which is the measure of record. It changes with the next base-layer release.
+     - run record Release 1.2.1
    * - current density in the grid
      - not judged, since the kit states no limits
      -
@@ -815,7 +903,9 @@ Hand-off views
 --------------
 
 ``make gds views`` builds every view from the routed database ``build/hxe/6_final.odb`` into
-``build/hxe/views``. ``make views-check`` checks them, and ``make views-check-bad`` shows that the
+``build/hxe/views``. For release 1.2.1 ``make eco-layout`` builds the same views from the revision's
+database into ``build/eco/revision_1_2_1/views``. Its GDS has SHA-256
+``2443f2cd...175a1d`` and the 1.2 GDS ``b084cd66...17c54`` (run record Release 1.2.1). ``make views-check`` checks them, and ``make views-check-bad`` shows that the
 check fails on an abstract without a pin, with a lane pin on the east edge and with a wire in a
 corridor, and on Liberty views of the wrong corner or with an arc 10 ps late. The sizes are those of
 the release 1.2 build, in MB of 1,000,000 bytes.

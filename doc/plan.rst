@@ -1295,6 +1295,6 @@ REVISION to 0x0102 on the 1.2 layout (``eco/revision_1_2_1.patch``). The cone co
 added register, so the edit list ``eco/revision_1_2_1.tcl`` is written by hand. The register is the
 spare flop of configuration group 01, on the ungated root of ``core_clk`` like the other ERRORS flops
 and on its chain. Its set, clear and synchronous reset take five gates of configuration group 02 and
-three of group 01, and the read multiplexer gains its bit through two gates and the tie-high cell of
-flit receive group 04, the group nearest the multiplexer's flop. The two REVISION bits move between
+three of group 01, and the read multiplexer gains its bit through two gates of flit receive group 04,
+the group nearest the multiplexer's flop. The two REVISION bits move between
 their tie cells as in the earlier trial, which did only that.

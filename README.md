@@ -7,87 +7,94 @@ go-back-N replay. Received face links get their third row rebuilt for the staple
 edge-region links are released in dimension order on the corner stream. The block is flat, in ASAP7
 at a 1.0 GHz core clock, with 11 SRAM macros.
 
-Release 1.2 is signed off, with the design and flow of commit `a669e16`. It keeps the function,
-die, pins and corridors of 1.1 and takes back power and hold buffers: core clock gating (33 gates
-over 4,116 flops, synthesis down from 55,847 to 48,089 cells), gated branches balanced to the
-ungated registers after the tree, SRAM clocks moved up the register tree ahead of the registers that
-launch into them, scan chains stitched again by clock leaf after the tree, one hold repair at global
-route with margins from the measured loss between stages and closing rounds after it, a Vt swap by
-setup slack, a resistance-aware global route, an ECO stage that routes the whole repaired block
-again and keeps the power grid as designed, and a last hold stage that moves logic cells on the
-remaining short paths to RVT without touching a wire. The release run (`runs/release_1_2.rst`) was
-made in four clean clones, each starting from the databases of the one before: synthesis to the
-tree stage at `d2850a4`, the stage after the tree and global route at `e5c3240`, detailed routing and
-the ECO stage at `cd5d38e`, and the hold stage to sign-off at `a669e16`. Between those commits no
-input of a copied stage changed. `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS (28 passed,
-6 not applicable), every own check passed on the same database, and `signoff run signoff/hxe.toml
---release` gave SIGNOFF PASS (29 passed, 5 not applicable) on the same build. The trial metal-only
-change, which sets REVISION to 0x0102 on that block, got SIGNOFF PASS from a whole run of its own
-configuration (29 passed), with no cell added, removed, moved or resized and its 4 nets rerouted with
-no marker. Later commits change only documents and run records. `signoff/pending` is empty. The
-notes for chip integration are in `doc/integration.rst`.
+Release 1.2.1 is the first metal-only revision of the 1.2 base layers. It adds ERRORS bit 7,
+START_IGNORED, which a START sets when it is ignored because a link is busy, and REVISION reads
+0x00000102. Software that uses the bit reads REVISION first, since 1.2 silicon reads it as zero
+(`doc/interface.rst`, Revisions). The change is `eco/revision_1_2_1.patch`, mapped onto 11 spare cells of
+three groups of the signed-off 1.2 layout by the hand-written edit list `eco/revision_1_2_1.tcl`, with
+no cell added, removed, moved or resized and only its 26 nets routed again. Its release run, a clean clone of `aab1ea3` on the released 1.2
+database, gave SIGNOFF PASS from the revision's own configuration (`signoff/hxe_revision_1_2_1.toml`,
+29 passed) and from its `--release` run (30 passed), and the revision's own checks passed with the
+exceptions listed under Open items. The record is
+`runs/release_1_2_1.rst`.
+
+Release 1.2 is signed off, with the design and flow of commit `a669e16`, and is the base of 1.2.1.
+It keeps the function, die, pins and corridors of 1.1 and takes back power and hold buffers: core
+clock gating, gated branches balanced after the tree, SRAM clocks moved up the register tree, scan
+chains stitched again by clock leaf, one hold repair at global route with closing rounds, a Vt swap
+by setup slack, a resistance-aware global route, an ECO stage that routes the whole repaired block
+again, and a last hold stage that moves logic cells on the remaining short paths to RVT
+(`runs/release_1_2.rst`). Its release run was made in four clean clones at four commits, and gave
+SIGNOFF PASS from `make signoff` and from `--release`, with every own check passed. A rebuild of 1.2 in one run
+from one clean clone of `a669e16` gave the same layout: the frozen comparison with the released
+database (`signoff/hxe_base_1_2.toml`) found no cell, connection, place or wire changed, so the
+released database stays the base of record.
 
 Release 1.1 (tag `v1.1`) was signed off with the design and flow of commit `5e18de6`
 (`runs/release_1_1.rst`), and release 1.0 at commit `4d31859` (`runs/release_1_0.rst`). Each is
 still buildable from its commit.
 
-The next table sets the 1.2 release figures beside those of release 1.1 and the goals of 1.2.
+The next table sets the 1.2.1 figures beside those of release 1.2 and the goals that 1.2.1 keeps.
+The 1.1 figures are in `runs/release_1_2.rst`.
 
-| Figure | Release 1.1 (`5e18de6`) | Release 1.2 (`a669e16`) | Goal of 1.2 |
+| Figure | Release 1.2 (`a669e16`) | Release 1.2.1 (`aab1ea3`) | Goal |
 | --- | --- | --- | --- |
-| power on the workload at TT (sign-off) | 94.9 mW | 85.6 mW | at most 92.0 mW |
-| clock network, registers, logic, hold buffers, macros (`make power-report`) | 12.96, 15.09, 7.99, 0.28, 58.61 mW | 9.10, 10.82, 7.03, 0.08, 58.60 mW | |
-| cell area (sign-off) | 9,602.55 um2 | 8,731.9 um2 | at most 9,400 um2 |
-| setup at SS, func (sign-off) | +37.7 ps | +33.2 ps | at least +25 ps |
-| hold at FF (sign-off) | +7.9 ps | +3.8 ps | at least 0 |
-| SRAM input hold at FF (`make macro-report`) | +7.9 ps | +10.7 ps | at least +7.9 ps |
-| hold buffers on the routed block, ECO included (`make hold-report`) | 4,945 | 1,440 (1,285 from global route, 155 from the ECO stage) | at most 1,500 |
-| core insertion, skew at SS (`make clock-report`) | 324.8 ps, 41.9 ps | 334.4 ps, 75.4 ps | at most 350 ps, 80 ps |
-| core port registers at SS and FF (same) | -20.4 / +12.8 ps, -15.1 / +8.2 ps | -23.8 / +11.0 ps, -15.9 / +9.8 ps | within 25 ps |
-| cells after synthesis, placed (sign-off) | 55,847, 64,347 | 48,089, 53,519 | |
-| router markers left for the ECO stage | 1 | 0 | none |
-| supply via stacks removed by the ECO stage | 1 | 0 | none |
-| static IR drop (sign-off) | 2.22% | 2.18% (15.3 mV) | at most 3% |
+| cells added, removed, moved, resized (sign-off, frozen) | | 0, 0, 0, 0 | 0 each |
+| nets rerouted (sign-off, frozen) | | 26, the edit list's nets | at most the edit list's 26 |
+| base layers, pins, pin order, outline, ports, clock tree (sign-off, frozen) | | unchanged | unchanged |
+| power on the workload at TT (sign-off) | 85.6 mW | 85.6 mW | at most 92.0 mW |
+| clock network, registers, logic, hold buffers, macros (`make power-report`) | 9.10, 10.82, 7.03, 0.08, 58.60 mW | 9.10, 10.82, 7.03, 0.08, 58.60 mW | |
+| cell area (sign-off) | 8,731.9 um2 | 8,731.9 um2 | at most 9,400 um2 |
+| setup at SS, func (sign-off) | +33.2 ps | +33.2 ps | at least +25 ps |
+| hold at SS and FF (sign-off) | +23.4 ps, +3.8 ps | +23.4 ps, +3.8 ps | at least 0 |
+| SRAM input hold at FF (`make macro-report`) | +10.7 ps | +10.7 ps | at least +7.9 ps |
+| worst setup and hold of the change's own paths, SS and FF (`make eco-paths`) | | +433.4 ps SS setup, +75.2 ps FF hold | |
+| core insertion, skew at SS (`make clock-report`) | 334.4 ps, 75.4 ps | 334.4 ps, 75.4 ps | at most 350 ps, 80 ps |
+| core port registers at SS and FF (same) | -23.8 / +11.0 ps, -15.9 / +9.8 ps | -23.8 / +11.0 ps, -15.9 / +9.8 ps | within 25 ps |
+| static IR drop (sign-off) | 2.18% (15.3 mV) | 2.18% (15.3 mV) | at most 3% |
+| spares used, left (`make spare-report`) | none | 11 gates and 1 flop used; 1,808 of 1,820 spares left, 6 of 7 flops in the configuration region | |
 
 ![Routed block, signal layers M2 to M7](runs/route.png)
 
 ## Targets and results
 
-Figures come from the 1.2 release run (`runs/release_1_2.rst`): the sign-off command ("sign-off")
-and the own checks of its `make signoff` in a clean clone of `a669e16`, on the database described
-above. The figures of releases 1.1 and 1.0 are in `runs/release_1_1.rst` and `runs/release_1_0.rst`.
-Timing rests on the typical-only SRAM views, so it is an estimate.
+Figures come from the 1.2.1 release run (`runs/release_1_2_1.rst`): the revision's sign-off
+configuration ("sign-off") and its own checks in a clean clone of `aab1ea3`, on the revision's
+database built there from the released 1.2 database. Where the layout is shared they equal the 1.2
+figures (`runs/release_1_2.rst`). The figures of releases 1.1 and 1.0 are in `runs/release_1_1.rst`
+and `runs/release_1_0.rst`. Timing rests on the typical-only SRAM views, so it is an estimate.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| `link_cycles` (sustained workload) | at most 8.01 | 8.0077 | sign-off, `a669e16` |
-| bench runs | all pass | 12 of 12, and the 2 false lock runs | sign-off, `a669e16` |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off, `a669e16` |
-| mutants caught | 85% general, 70% control | 100% (30 of 30), 95% (19 of 20) with both benches | sign-off, `a669e16` |
-| setup slack, SS 0.63 V 100 C, OCV, 30 ps | at least 0 | +33.2 ps func, +298.4 ps shift; TNS 0 at every corner | sign-off, `a669e16` |
-| hold slack at SS and FF | at least 0 | +23.4 ps SS, +3.8 ps FF, both modes | sign-off, `a669e16` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | all met, worst slew 290.7 ps against 320 (SS) | sign-off, `a669e16` |
-| insertion delay, every clock | at most 350 ps | core 334.4 ps, lanes 206.6 to 210.0 ps, cfg 128.2 ps (SS) | `make clock-report`, `a669e16` |
+| `link_cycles` (sustained workload) | at most 8.01 | 8.0077 | sign-off, `aab1ea3` |
+| bench runs | all pass | 12 of 12, and 4 more: the 2 false lock runs, START_IGNORED and the START sweep | sign-off, `aab1ea3` |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off, `aab1ea3` |
+| mutants caught | 85% general, 70% control | 100% (30 of 30), 95% (19 of 20) with both benches | sign-off, `aab1ea3` |
+| setup slack, SS 0.63 V 100 C, OCV, 30 ps | at least 0 | +33.2 ps func, +298.4 ps shift; TNS 0 at every corner | sign-off, `aab1ea3` |
+| hold slack at SS and FF | at least 0 | +23.4 ps SS, +3.8 ps FF, both modes | sign-off, `aab1ea3` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | all met, worst slew 290.7 ps against 320 (SS) | sign-off, `aab1ea3` |
+| insertion delay, every clock | at most 350 ps | core 334.4 ps, lanes 206.6 to 210.0 ps, cfg 128.2 ps (SS) | `make clock-report`, `aab1ea3` |
 | skew per domain | at most 80 ps | core 75.4 ps, lanes 9.8 to 14.2 ps, cfg 7.5 ps (SS) | same |
 | core port registers | within 25 ps of their mean | -23.8 / +11.0 ps at SS, -15.9 / +9.8 ps at FF | same |
-| Gray bus delay | at most 500 ps | 94.2 to 138.1 ps at SS, 47.6 to 71.5 ps at FF | `make gray-report`, `a669e16` |
+| Gray bus delay | at most 500 ps | 94.2 to 138.1 ps at SS, 47.6 to 71.5 ps at FF | `make gray-report`, `aab1ea3` |
 | Gray bus spread | at most 150 ps | 38.7 ps at most with clock arrivals (SS) | same |
-| receive latency at a fill of 8 | at most 18 core cycles | 13 to 15, in 10 runs at fill 8 (nominal, aligned and +-100 ppm) | `make latency`, `a669e16` |
-| scan shift through every chain | all 8 chains | pass, 8 chains (3 of 3,264 flops, 4 of 367 and 1 of 78, with the 130 spare flops), 3,392 shifts | `make scan-sim`, `a669e16` |
-| no unknown control output after reset | none | 0 unknowns in the RTL (Icarus) | `make xsim`, `a669e16` |
-| SLVT share of cells | at most 35% | 3.0% | `make cell-report`, `a669e16` |
+| receive latency at a fill of 8 | at most 18 core cycles | 13 to 15, in 10 runs at fill 8 (nominal, aligned and +-100 ppm) | `make latency`, `aab1ea3` |
+| scan shift through every chain | all 8 chains | pass, 8 chains (3 of 3,264 flops, 4 of 367 and 1 of 78, with the 130 spare flops, one of them used), 3,392 shifts | `make scan-sim`, `aab1ea3` |
+| no unknown control output after reset | none | 0 unknowns in the RTL and in the hand-off netlist (Icarus) | `make xsim xsim-netlist`, `aab1ea3` |
+| SLVT share of cells | at most 35% | 3.0% | `make cell-report`, `aab1ea3` |
 | utilization | 52% at the start | 52% at the start for the design's own cells, 55.4% routed | same |
 | M7 tracks kept free | a third | 2,173 of 3,319 tracks free; the 1,122 tracks of the 34 corridors unused | same |
-| spare cells | about 2% of the standard-cell area | 1,820 spares in 130 groups, 187.6 um2, 2.20% of the 8,544.3 um2 of the design's own cells; every lane spare in its fence | `make spare-report`, `a669e16` |
-| REVISION register | 0x0101 on releases 1.1 and 1.2 | reads 0x0101 (bench and spare report) | sign-off and `make spare-report`, `a669e16` |
-| abstract against 1.0 | same size, pins and free corridors | pass: same size, 1,300 pins, 34 corridors free; a moved pin, an obstructed corridor and an open M5 fail | `make abstract-check`, `a669e16` |
-| Liberty port arcs against the block's timing | within 5 ps (the views check's tolerance) | within 0.1 ps, 1,250 output arcs and 60 setup and hold arcs at SS and FF | `make views-check`, `a669e16` |
-| die area | at most 33,276 um2 | 32,235 um2 (212.436 x 151.740 um) | sign-off, `a669e16` |
-| static IR drop per rail | at most 3% | 2.18% (15.3 mV) | sign-off, `a669e16` |
-| DRC / LVS / router markers | none | 0 / pass (SRAMs as black boxes) / 0 | sign-off, `a669e16` |
-| cells | about 48,100 after synthesis (specification) | 48,089 after synthesis, 53,519 routed | sign-off, `a669e16` |
-| power on the workload | at most 92.0 mW (goal of 1.2) | 85.6 mW at TT, 58.6 mW of it in the 11 macros | sign-off, `a669e16` |
-| trial metal-only change | SIGNOFF PASS, no cell changed, only its nets rerouted | SIGNOFF PASS (29 passed); 0 cells added, removed, moved or resized, 4 nets rerouted; base layers, pins, outline, ports and clock tree unchanged; REVISION reads 0x0102 | `make eco-signoff`, `a669e16` |
+| spare cells | about 2% of the standard-cell area | 1,820 spares in 130 groups, 187.6 um2, 2.20% of the 8,544.3 um2 of the design's own cells; every lane spare in its fence; 11 gates and 1 flop used by 1.2.1 | `make spare-report`, `106122e` |
+| REVISION register | 0x0101 on releases 1.1 and 1.2, 0x0102 on 1.2.1 | reads 0x0102 (bench and spare report) | sign-off, `aab1ea3`, and `make spare-report`, `106122e` |
+| abstract against 1.0 | same size, pins and free corridors | pass: same size, 1,300 pins, 34 corridors free; a moved pin, an obstructed corridor and an open M5 fail | `make abstract-check`, `aab1ea3` |
+| Liberty port arcs against the block's timing | within 5 ps (the views check's tolerance) | within 0.1 ps, 1,250 output arcs and 60 setup and hold arcs at SS and FF | `make views-check`, `aab1ea3` |
+| die area | at most 33,276 um2 | 32,235 um2 (212.436 x 151.740 um) | sign-off, `aab1ea3` |
+| static IR drop per rail | at most 3% | 2.18% (15.3 mV) | sign-off, `aab1ea3` |
+| DRC / LVS / router markers | none | 0 / pass (SRAMs as black boxes) / 0 | sign-off, `aab1ea3` |
+| cells | about 48,100 after synthesis (specification) | 48,089 after synthesis, 53,519 routed | sign-off, `aab1ea3` |
+| power on the workload | at most 92.0 mW (goal of 1.2) | 85.6 mW at TT, 58.6 mW of it in the 11 macros | sign-off, `aab1ea3` |
+| metal-only revision 1.2.1 | SIGNOFF PASS, no cell added, removed, moved or resized, only the edit list's nets rerouted | SIGNOFF PASS (29 passed); 0 cells added, removed, moved or resized, 26 nets rerouted; base layers, pins, pin order, outline, ports and clock tree unchanged | sign-off, `aab1ea3` |
+| 1.2 base rebuilt in one run | the same layout as the released database | frozen comparison 25 of 25 items, no cell or net changed; DEF and netlist byte for byte the same | `signoff/hxe_base_1_2.toml`, rebuild of `a669e16` |
 
 ## RTL
 
@@ -108,8 +115,9 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement into `build/hxe/` |
 | `make route` | clock trees, global and detailed routing, the ECO on the routed database, the hold stage and fill, to `build/hxe/6_final.odb` |
 | `make gds views` | the GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
-| `make signoff` | from a clean checkout to GDS and views, then `signoff run signoff/hxe.toml` and the project's own checks |
-| `make eco-cones eco-metal-route eco-reports eco-signoff` | the metal-only change of `eco/revision_1_2.patch` (or `ECO_NAME`) on `build/hxe/6_final.odb`, in `build/eco/NAME/`, with its reports and its own sign-off |
+| `make signoff` | from a clean checkout to GDS and views, then `signoff run signoff/hxe.toml` and the project's own checks, then the same for revision 1.2.1 on that layout |
+| `make eco-layout eco-signoff eco-own-checks eco-power-report` | the metal-only revision 1.2.1 (`eco/revision_1_2_1.patch` and its edit list `eco/revision_1_2_1.tcl`, or another `ECO_NAME`) on `build/hxe/6_final.odb`, in `build/eco/NAME/`, with its own sign-off, own checks and power report |
+| `make eco-paths eco-picture` | timing of the revision's own paths at SS and FF, and the picture of the changed region in `runs/` |
 | `make hold-slack hold-loss` | hold slack at FF by endpoint class before repair, and its loss from global route to the extraction and through the ECO stage |
 | `make power-report` | sign-off's power on the workload by cell group and register bank (after `make signoff`) |
 | `make own-checks` | scan shift and four-state simulations, Gray bus, clock, cell, macro path, spare and hold buffer reports, latency, views, abstract and floorplan checks, the bench's case-file guard, each with its bad input |
@@ -136,9 +144,25 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
   against the mean arrival at the port registers, with 8 ps of hold uncertainty. The block's worst
   FF hold is on one of them, +3.8 ps from `axi_rdata[342]` (sign-off), whose path holds only an RVT
   input buffer and an RVT hold buffer, so the hold stage can do no more there.
-- The flow's own timing at FF reads the input ports worse than sign-off does: on the release run's
-  ECO database, -1.8 ps against sign-off's +1.6 ps on the same path before the hold stage. The
-  cause, in how each models the input port, was not traced. At the SRAM inputs the two agreed.
+- The flow's own timing reads every core-clock input port 3.4 ps worse for hold at FF than
+  sign-off, and output setup at SS up to 4.7 ps better (+37.9 against +33.2 ps). Its timing setup
+  (`scripts/report_setup.tcl`) reads the constraints before the parasitics, so the port budgets
+  count from a register chosen on a tree without wire delay (`runs/release_1_2_1.rst`, review Q8).
+  The 1.2 hold stage reads the same setup, so the fix waits for the next base-layer release, and
+  sign-off stays the measure of record.
+- A `TX_COUNT` raised after an exchange has finished starts reads of the added links without a
+  START and keeps the links busy (interface specification, Where requests meet; review Q7). A fix
+  of the transmit side needs a base-layer release.
+- The sign-off draw of mutants on the 1.2.1 RTL holds no mutant of the START_IGNORED logic. Six
+  mutations of it, run by hand against the two new bench runs, were all caught; they are not a make
+  target.
+- The 1.2.1 release run built the revision in one clean clone of `aab1ea3` on the released 1.2
+  database, and the rebuild of 1.2 ran in another clean clone, of `a669e16`. One checkout that
+  builds both in one run (`make signoff`, which now does) was not run: a whole run takes about five
+  hours. At `aab1ea3` the spare report failed on the used spare flop, whose QN drives its logic
+  beside the chain; the report's fix (`106122e`) passed on the same database. The latency check's
+  build was killed there for lack of memory and passed when run again in the same clone. Its new rule, that a
+  free spare flop must not drive logic, has not been seen to fail on a bad input.
 - One mutant survives the bench: link 1's odd deskew queue never dropping a word while searching
   (mutant 93). No port sequence in a zero-delay bench shows it. The runs tried were lane 3
   reset alone while lane 2 runs, lane 3 locking a frame later, lane 3 line delays of 0 to 9 words,
@@ -146,12 +170,9 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 - The false lock runs (`false_lock`, `false_far`) stand as a second bench in `signoff/hxe.toml`,
   since design.json holds its limit of twelve runs. They count for coverage and mutants but not at
   a release.
-- The four-state simulation of the synthesized netlist (`make xsim-netlist`) shows unknown
-  `staple_data` bits. They come from cell models that give X for an AO21 fed a signal and its
-  complement, not from the design (design review N4). It was not run on 1.2.
 - Timing rests on typical-only SRAM views, with a 10% derate on their delays that does not cover
   their setup and hold times. The SRAM inputs keep +10.7 ps of hold at FF
-  (`u_reconstruct.u_halo0_col2.u_macro/wd_in[49]`, `make macro-report`, `a669e16`).
+  (`u_reconstruct.u_halo0_col2.u_macro/wd_in[49]`, `make macro-report`, `a669e16` and `aab1ea3`).
 - Flat timing with the chip has not been run. The block's FF hold margin of +3.8 ps is small
   against the few ps by which hold inside a block can read worse in flat timing.
 - Global route's estimates still differ from the extraction. On the 1.2 release block the hold
@@ -162,10 +183,7 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 - Global route spent about 46 of its 70 minutes in one incremental route on one thread after the
   first closing round of the release run. Locking the cells that only changed Vt might shorten it;
   that was not tried.
-- The metal-only routing handles reconnections of existing cells. It was proven on the release 1.0
-  database with input swaps, and on the 1.1 and 1.2 release blocks with the trial's edits. Its
-  route has the same blind spot for corner spacing against held wires, which only sign-off's routing
-  check covers. The cone comparison maps only pin moves between existing cells and stops on any
-  other difference (design review E11, E14).
-- The comment and the frozen reason in `signoff/hxe_revision_1_2.toml` still name the release 1.1
-  layout, while the trial now runs on the 1.2 block; they do not change what the trial checks.
+- The metal-only route does not see corner spacing against held wires. From 1.2.1 the router's
+  checker reads the window of the changed nets after each round and the next round keeps out of each
+  new marker (review Q6). The cone comparison maps only pin moves between existing cells, so a change
+  with new logic needs a hand-written edit list (review E14, Q5).

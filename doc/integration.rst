@@ -904,11 +904,11 @@ Hand-off views
 
 ``make gds views`` builds every view from the routed database ``build/hxe/6_final.odb`` into
 ``build/hxe/views``. For release 1.2.1 ``make eco-layout`` builds the same views from the revision's
-database into ``build/eco/revision_1_2_1/views``. Its GDS has SHA-256
-``2443f2cd...175a1d`` and the 1.2 GDS ``b084cd66...17c54`` (run record Release 1.2.1). ``make views-check`` checks them, and ``make views-check-bad`` shows that the
-check fails on an abstract without a pin, with a lane pin on the east edge and with a wire in a
-corridor, and on Liberty views of the wrong corner or with an arc 10 ps late. The sizes are those of
-the release 1.2 build, in MB of 1,000,000 bytes.
+database into ``build/eco/revision_1_2_1/views``. Its GDS has SHA-256 ``2443f2cd...175a1d`` and the
+1.2 GDS ``b084cd66...17c54`` (run record Release 1.2.1). ``make views-check`` checks them, and
+``make views-check-bad`` shows that the check fails on an abstract without a pin, with a lane pin on
+the east edge and with a wire in a corridor, and on Liberty views of the wrong corner or with an arc
+10 ps late. The sizes are those of the release 1.2 build, in MB of 1,000,000 bytes.
 
 .. list-table::
    :header-rows: 1

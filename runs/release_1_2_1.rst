@@ -5,12 +5,12 @@ Release 1.2.1 is the first metal-only revision of the 1.2 base layers. It adds E
 START_IGNORED, which a START sets when it is ignored because a link is busy, and REVISION reads
 0x00000102. The change is ``eco/revision_1_2_1.patch`` on a copy of the sources, mapped onto spare
 cells of the signed-off 1.2 layout by the hand-written edit list ``eco/revision_1_2_1.tcl``, with no
-cell added, removed, moved or resized and only the 26 changed nets routed again. Release 1.2.1 is signed off: in its release run, a clean clone of
-``aab1ea3`` on the released 1.2 database, ``signoff run signoff/hxe_revision_1_2_1.toml --record``
-gave SIGNOFF PASS (29 checks passed) and ``--release`` SIGNOFF PASS (30 passed). The revision's own checks passed on its database, two of
-them on a second run: the receive latency, whose build was killed for lack of memory in the first
-(``c++: fatal error: Killed signal terminated program cc1plus``), and the spare report, with the fix
-below.
+cell added, removed, moved or resized and only the 26 changed nets routed again. Release 1.2.1 is
+signed off: in its release run, a clean clone of ``aab1ea3`` on the released 1.2 database, ``signoff
+run signoff/hxe_revision_1_2_1.toml --record`` gave SIGNOFF PASS (29 checks passed) and ``--release``
+SIGNOFF PASS (30 passed). The revision's own checks passed on its database, two of them on a second
+run: the receive latency, whose build was killed for lack of memory in the first (``c++: fatal error:
+Killed signal terminated program cc1plus``), and the spare report, with the fix below.
 
 The specification has the function (Register port) and the procedure (Metal-only ECO procedure), the
 interface specification the register (ERRORS, Revisions, Where requests meet), and the review table
@@ -41,23 +41,23 @@ whose ``6_final.gds`` is byte for byte the hand-off ``hxe.gds``. Its checksums (
      - ``d5bc5972e23603ceebbd68e27e1be59e49d378a6d1980134e8f183eb0912f7f7``
      - ``4c96d18c265456b434af727594c412f8246f37a22f17c49bf192121bfc1c2280``
 
-The 1.2 release run had been stitched from four clones at four commits (Release 1.2, The build). So
-1.2 was also rebuilt in one run: ``make signoff`` in one clean clone of ``a669e16`` with an empty build
-folder, from 20:54 UTC, with no pull during the run. Every stage database up to global route's before its hold repair
-came out byte for byte equal to the release build's. Later databases differ in bytes, but their
-layouts do not: global route's and detailed routing's DEF and guides are equal, and the final DEF
-and netlist are byte for byte those of the release build. The GDS differs only in the dates that
-each structure carries (``scripts/gds_compare.py``: 9,154,564 records, 0 different apart from the
+The 1.2 release run had been stitched from four clones at four commits (Release 1.2, The build). So 1.2
+was also rebuilt in one run: ``make signoff`` in one clean clone of ``a669e16`` with an empty build
+folder, from 20:54 UTC, with no pull during the run. Every stage database up to global route's before
+its hold repair came out byte for byte equal to the release build's. Later databases differ in bytes,
+but their layouts do not: global route's DEF and guides and detailed routing's DEF are equal, and the
+final DEF and netlist are byte for byte those of the release build. The GDS differs only in the dates
+that each structure carries (``scripts/gds_compare.py``: 9,154,564 records, 0 different apart from the
 154 dated ones). The frozen comparison of the rebuild's database with the released DEF
-(``signoff/hxe_base_1_2.toml``, ``base_1_2_comparison.txt``) passed all 25 items (netlist,
-placement, base layers, pins, pin order, outline, ports, clock tree, and the wires of every layer M1
-to M9 with their vias) with no cell added, removed, resized or moved and no net rerouted. The
-rebuild is the same layout, and the released database stays the start. In the rebuild's clean clone ``make signoff`` passed 28 checks of the
-main configuration and failed only the record, because the run-record file at ``a669e16`` still held
-the 1.1 figures (the 1.2 rows landed afterwards with the release record): cell area 8,731.9 against
-9,602.5 recorded, power 85.63 against 94.93 mW, and the synthesized cells and wire length. At
-``aab1ea3``, whose run-record file holds the 1.2 rows, ``signoff run signoff/hxe.toml`` on the
-released database gave SIGNOFF PASS (29 passed), so the main configuration still signs off the 1.2
+(``signoff/hxe_base_1_2.toml``, ``base_1_2_comparison.txt``) passed all 25 items (netlist, placement,
+base layers, pins, pin order, outline, ports, clock tree, and the wires of every layer M1 to M9 with
+their vias) with no cell added, removed, resized or moved and no net rerouted. The rebuild is the same
+layout, and the released database stays the start. In the rebuild's clean clone ``make signoff`` passed
+28 checks of the main configuration and failed only the record, because the run-record file at
+``a669e16`` still held the 1.1 figures (the 1.2 rows landed afterwards with the release record): cell
+area 8,731.9 against 9,602.5 recorded, power 85.63 against 94.93 mW, and the synthesized cells and wire
+length. At ``aab1ea3``, whose run-record file holds the 1.2 rows, ``signoff run signoff/hxe.toml`` on
+the released database gave SIGNOFF PASS (29 passed), so the main configuration still signs off the 1.2
 base.
 
 Function and testbench
@@ -183,12 +183,11 @@ all its wires, and three markers were on the buffered reset net ``net3444``, who
 routed again. The M2 marker sat between two pins of one AO21 (``_60198_``), where a keepout round
 it also blocked the pin and left a short with the keepout.
 
-So the route now runs in rounds (``flow/eco_metal_rounds.sh``): after the splice the router's
-checker reads the window of the changed nets' cells and 3 um round them on the final and on the
-start database, and each marker that the start lacks becomes a keepout of one and a half tracks
-round it on its layer (``flow/eco_keepouts.py``) for the next route. The reset is taken from the
-root of its tree. In the release run the first round left 3 new corner spacing markers in the window, all on
-M3:
+So the route now runs in rounds (``flow/eco_metal_rounds.sh``): after the splice the router's checker
+reads the window of the changed nets' cells and 3 um round them on the final and on the start database,
+and each marker that the start lacks becomes a keepout of one and a half tracks round it on its layer
+(``flow/eco_keepouts.py``) for the next route. The reset is taken from the root of its tree. In the
+release run the first round left 3 new corner spacing markers in the window, all on M3:
 
 .. code-block:: text
 
@@ -276,17 +275,19 @@ as its ``build/hxe``, the metal-only route, GDS and views made there):
      - SIGNOFF PASS, 30 passed, the record among them; not applicable: antenna, rebuilt, levels,
        faults
    * - ``make eco-own-checks``
-     - passed: scan shift through the 8 chains (SCAN PASS, 3,392 shifts) and its broken chains caught, the
-four-state simulations of the patched RTL and of the hand-off netlist (0 unknowns) and the RTL bad
-case, Gray bus, clock and cell reports with their bad cases, views and abstract checks with their
-bad cases, macro report (SRAM input hold +10.7 ps at FF) and its bad case, hold buffer report
-(1,440), spare report bad case. Failed in that run: the latency build (killed for lack of memory,
-then run again in the same clone: LATENCY PASS, 13 to 15 cycles at a fill of 8 in 10 runs) and the
-spare report (its rule, fixed in ``106122e``, then PASS on the same database)
+     - passed: scan shift through the 8 chains (SCAN PASS, 3,392 shifts) and its broken chains caught,
+       the four-state simulations of the patched RTL and of the hand-off netlist (0 unknowns) and the
+       RTL bad case, Gray bus, clock and cell reports with their bad cases, views and abstract checks
+       with their bad cases, macro report (SRAM input hold +10.7 ps at FF) and its bad case, hold
+       buffer report (1,440), spare report bad case. Failed in that run: the latency build (killed for
+       lack of memory, then run again in the same clone: LATENCY PASS, 13 to 15 cycles at a fill of 8
+       in 10 runs) and the spare report (its rule, fixed in ``106122e``, then PASS on the same
+       database)
    * - ``make eco-power-report``
      - 85.63 mW: clock network 9.10, registers 10.82, logic 7.03, hold buffers 0.08, macros 58.60
    * - ``signoff run signoff/hxe.toml`` on the released 1.2 database at ``aab1ea3``
-     - SIGNOFF PASS, 29 passed, the record among them; not applicable: frozen, antenna, rebuilt, levels, faults
+     - SIGNOFF PASS, 29 passed, the record among them; not applicable: frozen, antenna, rebuilt,
+       levels, faults
 
 Lines of the revision's sign-off: bench 20 of 20 runs, coverage 100% of 1,068 lines and 476
 branches, mutants 30 of 30 and 19 of 20 (mutant 93 of the deskew survives as in 1.2), gate-level runs

@@ -10,13 +10,13 @@ at a 1.0 GHz core clock, with 11 SRAM macros.
 Release 1.2.1 is the first metal-only revision of the 1.2 base layers. It adds ERRORS bit 7,
 START_IGNORED, which a START sets when it is ignored because a link is busy, and REVISION reads
 0x00000102. Software that uses the bit reads REVISION first, since 1.2 silicon reads it as zero
-(`doc/interface.rst`, Revisions). The change is `eco/revision_1_2_1.patch`, mapped onto 11 spare cells of
-three groups of the signed-off 1.2 layout by the hand-written edit list `eco/revision_1_2_1.tcl`, with
-no cell added, removed, moved or resized and only its 26 nets routed again. Its release run, a clean clone of `aab1ea3` on the released 1.2
-database, gave SIGNOFF PASS from the revision's own configuration (`signoff/hxe_revision_1_2_1.toml`,
-29 passed) and from its `--release` run (30 passed), and the revision's own checks passed with the
-exceptions listed under Open items. The record is
-`runs/release_1_2_1.rst`.
+(`doc/interface.rst`, Revisions). The change is `eco/revision_1_2_1.patch`, mapped onto 11 spare
+cells of three groups of the signed-off 1.2 layout by the hand-written edit list
+`eco/revision_1_2_1.tcl`, with no cell added, removed, moved or resized and only its 26 nets routed
+again. Its release run, a clean clone of `aab1ea3` on the released 1.2 database, gave SIGNOFF PASS
+from the revision's own configuration (`signoff/hxe_revision_1_2_1.toml`, 29 passed) and from its
+`--release` run (30 passed), and the revision's own checks passed with the exceptions listed under
+Open items. The record is `runs/release_1_2_1.rst`.
 
 Release 1.2 is signed off, with the design and flow of commit `a669e16`, and is the base of 1.2.1.
 It keeps the function, die, pins and corridors of 1.1 and takes back power and hold buffers: core

@@ -384,16 +384,16 @@ Input port hold in the flow against sign-off
 
 The 1.2 record left open why the flow's timing at FF read ``axi_rdata[342]`` to
 ``u_gather.r0_data[342]`` 3.4 ps worse than sign-off. On the 1.2 hand-off database the flow reads
-+0.354 ps and sign-off +3.758 ps (the -1.8 and +1.6 ps of the 1.2 record are on the database before
-the hold stage, with the same 3.404 ps between them). Both count the minimum input delay of 0 ps from
++0.354 ps and sign-off +3.758 ps (the -1.8 and +1.6 ps of the 1.2 record are on the database before the
+hold stage, with the same 3.404 ps between them). Both count the minimum input delay of 0 ps from
 ``at_mean_arrival core_clk``, the register nearest the mean clock arrival. The flow's timing setup
-(``scripts/report_setup.tcl``) reads the constraints before the parasitics, so the helper ranks the
-registers on a tree without wire delay (mean 126.2 ps at FF) and picks
+(``scripts/report_setup.tcl``) reads the constraints before the parasitics, so the ``at_mean_arrival``
+procedure ranks the registers on a tree without wire delay (mean 126.2 ps at FF) and picks
 ``u_gather.g_slot[0].contents[143]``. Sign-off reads the SPEF first, where the mean is 182.7 ps, and
-picks ``u_corner_order.occupied[53]``. The flow's register gets its early clock 3.40 ps sooner,
-so every core-clock input launches 3.40 ps earlier there. Stage by stage the two paths agree in
-driver (BUFx2, 0 ps transition), load, wires, capture clock, uncertainty and library hold time, and
-a session of the flow that reads the SPEF before the SDC gives sign-off's +3.758 ps.
+picks ``u_corner_order.occupied[53]``. The flow's register gets its early clock 3.40 ps sooner, so
+every core-clock input launches 3.40 ps earlier there. Stage by stage the two paths agree in driver
+(BUFx2, 0 ps transition), load, wires, capture clock, uncertainty and library hold time, and a session
+of the flow that reads the SPEF before the SDC gives sign-off's +3.758 ps.
 
 Over all 48,512 endpoints, the 393 core-clock input endpoints read 3.40 ps worse in the flow, the
 configuration port inputs 0.72 ps, and register to register and lane port endpoints agree within

@@ -287,7 +287,7 @@ later rows propagated clocks. A record of each run that decided something lies b
      - 8,731.9 um2 of cells, 53,519 cells placed
      - ``release_1_2.rst``
    * - 1.2 rebuild (one clean clone of ``a669e16``, one run)
-     - ``make signoff``: 28 passed, record failed (the run-record file at ``a669e16`` held the 1.1 figures); own checks in that run
+     - ``make signoff``: 28 passed, record failed (the run-record file at ``a669e16`` held the 1.1 figures); own checks passed
      - +33.2 core (sign-off, SS func)
      - 0
      - +3.8 (sign-off, FF)

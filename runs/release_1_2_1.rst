@@ -58,7 +58,7 @@ layout, and the released database stays the start. In the rebuild's clean clone 
 area 8,731.9 against 9,602.5 recorded, power 85.63 against 94.93 mW, and the synthesized cells and wire
 length. At ``aab1ea3``, whose run-record file holds the 1.2 rows, ``signoff run signoff/hxe.toml`` on
 the released database gave SIGNOFF PASS (29 passed), so the main configuration still signs off the 1.2
-base.
+base. Every own check of the rebuild's run passed.
 
 Function and testbench
 ----------------------

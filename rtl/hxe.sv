@@ -200,7 +200,7 @@ module hxe #(
   logic [1:0]        reserve_ok;
   logic [1:0]        window_empty;
   logic [1:0]        link_up;
-  logic [1:0]        link_restart;
+  logic [1:0]        link_down;
   logic [1:0]        up_on_traffic;
   logic [1:0]        replay_started;
   logic [3:0][15:0]  tx_word;                // lane order
@@ -239,6 +239,7 @@ module hxe #(
     .odd_locked          (lane_locked[1]),
     .drop_lock           (drop_lock[0]),
     .link_up             (link_up[0]),
+    .link_down           (link_down[0]),
     .up_on_traffic       (up_on_traffic[0]),
     .exchange_start      (exchange_start),
     .rx_count            (rx_count[0]),
@@ -284,6 +285,7 @@ module hxe #(
     .odd_locked          (lane_locked[3]),
     .drop_lock           (drop_lock[1]),
     .link_up             (link_up[1]),
+    .link_down           (link_down[1]),
     .up_on_traffic       (up_on_traffic[1]),
     .exchange_start      (exchange_start),
     .rx_count            (rx_count[1]),
@@ -346,7 +348,7 @@ module hxe #(
     .reserve_ok        (reserve_ok[0]),
     .window_empty      (window_empty[0]),
     .link_up           (link_up[0]),
-    .link_restart      (link_restart[0]),
+    .link_down         (link_down[0]),
     .up_on_traffic     (up_on_traffic[0]),
     .replay_started    (replay_started[0]),
     .even_txd          (tx_word[0]),
@@ -374,7 +376,7 @@ module hxe #(
     .reserve_ok        (reserve_ok[1]),
     .window_empty      (window_empty[1]),
     .link_up           (link_up[1]),
-    .link_restart      (link_restart[1]),
+    .link_down         (link_down[1]),
     .up_on_traffic     (up_on_traffic[1]),
     .replay_started    (replay_started[1]),
     .even_txd          (tx_word[2]),
@@ -421,7 +423,7 @@ module hxe #(
     .axi_rlast          (axi_rlast),
     .exchange_start     (exchange_start),
     .reserve_ok         (reserve_ok),
-    .link_restart       (link_restart),
+    .link_down          (link_down),
     .window_empty       (window_empty),
     .reserve            (reserve),
     .reads_outstanding  (reads_outstanding),
@@ -519,7 +521,8 @@ module hxe #(
     .axi_response_error (axi_response_error),
     .lock_lost          (lane_lock_lost),
     .crc_error          (crc_error),
-    .replay_started     (replay_started)
+    .replay_started     (replay_started),
+    .link_down          (link_down)
   );
 
   // SCAN

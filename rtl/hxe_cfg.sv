@@ -48,11 +48,12 @@ module hxe_cfg (
   input  logic              axi_response_error,
   input  logic [3:0]        lock_lost,
   input  logic [1:0]        crc_error,
-  input  logic [1:0]        replay_started
+  input  logic [1:0]        replay_started,
+  input  logic [1:0]        link_down
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4858_4531;
-  localparam logic [15:0] REVISION = 16'h0101;  // base-layer revision 1, metal revision 1
+  localparam logic [15:0] REVISION = 16'h0201;  // base-layer revision 2, metal revision 1
 
   localparam logic [7:0] ID_ADDRESS             = 8'h00;
   localparam logic [7:0] CONTROL_ADDRESS        = 8'h01;
@@ -110,9 +111,12 @@ module hxe_cfg (
   logic [31:0] status;
   logic [31:0] lane_fill_word;
 
-  logic [6:0]       errors;
-  logic [6:0]       error_set;
-  logic [6:0]       error_clear;
+  logic [8:0]       errors;              // ERRORS bits 9:8 and 6:0
+  logic [8:0]       error_set;
+  logic [8:0]       error_clear;
+  logic             start_write;
+  logic             start_ignored;     // ERRORS bit 7
+  logic             start_ignored_clear;
   logic [1:0][15:0] crc_errors;
   logic [1:0][15:0] replays;
 
@@ -307,21 +311,30 @@ module hxe_cfg (
 
   // START
   // The windows and read counts are taken in the cycle of the write itself.
+  assign start_write = write_strobe & (access_address == CONTROL_ADDRESS) & access_wdata[0];
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       exchange_start <= 1'b0;
     else
-      exchange_start <= write_strobe
-                      & (access_address == CONTROL_ADDRESS)
-                      & access_wdata[0]
-                      & ~link_busy[0]
-                      & ~link_busy[1];
+      exchange_start <= start_write & ~link_busy[0] & ~link_busy[1];
+  end
+
+  // START IGNORED
+  // A START write and an ERRORS write are separate accesses, so the set and the clear never meet.
+  assign start_ignored_clear = write_strobe & (access_address == ERRORS_ADDRESS) & access_wdata[7];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      start_ignored <= 1'b0;
+    else
+      start_ignored <= (start_ignored & ~start_ignored_clear) | (start_write & (link_busy[0] | link_busy[1]));
   end
 
   // STICKY ERRORS
   // A new error wins over a clear of the same bit in the same cycle.
-  assign error_set   = {lock_lost, axi_response_error, round_nan, round_saturated};
-  assign error_clear = (write_strobe & (access_address == ERRORS_ADDRESS)) ? access_wdata[6:0] : '0;
+  assign error_set   = {link_down, lock_lost, axi_response_error, round_nan, round_saturated};
+  assign error_clear = (write_strobe & (access_address == ERRORS_ADDRESS)) ? {access_wdata[9:8], access_wdata[6:0]} : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -382,7 +395,7 @@ module hxe_cfg (
     case (access_address)
       ID_ADDRESS:             read_value = BLOCK_ID;
       STATUS_ADDRESS:         read_value = status;
-      ERRORS_ADDRESS:         read_value = {25'b0, errors};
+      ERRORS_ADDRESS:         read_value = {22'b0, errors[8:7], start_ignored, errors[6:0]};
       REPLAY_TIMEOUT_ADDRESS: read_value = {16'b0, replay_timeout};
       CORNER_COUNT_ADDRESS:   read_value = {20'b0, corner_count};
       LANE_FILL_ADDRESS:      read_value = lane_fill_word;

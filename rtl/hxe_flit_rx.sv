@@ -19,6 +19,7 @@ module hxe_flit_rx (
 
   // LINK STATE AND EXCHANGE
   input  logic         link_up,
+  input  logic         link_down,            // first cycle Down after being Up
   input  logic         up_on_traffic,        // Down, but idle or data brings it Up
   input  logic         exchange_start,
 
@@ -247,36 +248,42 @@ module hxe_flit_rx (
   logic        held_valid;
   logic        error;
   logic        sequence_match;
+  logic [6:0]  sequence_distance;
+  logic        duplicate;
   logic        take_a;
   logic        complete;
   logic        out_of_sequence;
   logic        damaged;
   logic        accept;
-  logic        store;
   logic        refuse;
   logic        ask_nak;
 
   // A Down end that waits only for traffic handles that flit as an Up end,
   // because its transmitter goes Up on it.
-  assign flit_checked    = flit_done && (link_up || (up_on_traffic && flit_good && !is_control));
-  assign control_clear   = flit_done && (is_init || is_init_ack) && crc_good;
-  assign sequence_match  = flit_sequence == expected;
+  assign flit_checked  = flit_done && (link_up || (up_on_traffic && flit_good && !is_control));
+  assign control_clear = flit_done && (is_init || is_init_ack) && crc_good;
+
+  // A data flit up to 64 behind expected is a replayed copy of a link already
+  // accepted, because the sender keeps at most 64 links in its window. It is
+  // dropped without a NAK, so that replays do not chase each other.
+  assign sequence_match    = flit_sequence == expected;
+  assign sequence_distance = flit_sequence - expected;
+  assign duplicate         = sequence_distance >= 7'd64;
+
   assign take_a          = flit_checked && flit_good && (flit_type == TYPE_DATA_A) && sequence_match;
   assign complete        = flit_checked && flit_good && (flit_type == TYPE_DATA_B) && sequence_match
                            && held_valid;
-  assign out_of_sequence = flit_checked && flit_good && is_data && !take_a && !complete;
+  assign out_of_sequence = flit_checked && flit_good && is_data && !duplicate && !take_a && !complete;
   assign damaged         = flit_checked && !flit_good;
   assign ask_nak         = (out_of_sequence || damaged) && !error;
 
   // PLACEMENT STATE
   logic [11:0] position;
-  logic [11:0] stored_count;
   logic [11:0] block_offset;                 // (k div CORNER_BLOCK) * CORNER_STRIDE
   logic [11:0] block_index;                  // k mod CORNER_BLOCK
   logic [1:0]  settle;
 
   // PLACEMENT LOOKAHEAD, FIRST STAGE
-  logic        replayed;
   logic        face;
   logic        at_count;
   logic [11:0] edge_offset;
@@ -286,7 +293,6 @@ module hxe_flit_rx (
   logic [11:0] next_block_offset;
 
   always_ff @(posedge clk) begin
-    replayed          <= position < stored_count;
     face              <= position < rx_face_count;
     at_count          <= position == rx_count;
     edge_offset       <= block_offset + block_index;
@@ -320,14 +326,13 @@ module hxe_flit_rx (
   assign settled   = settle == 2'd0;
   assign armed_now = armed && !at_count;
   assign slot_free = face ? !halo_full : (!beyond_window && !occupied);
-  assign accept    = complete && settled && (replayed || (armed_now && slot_free));
-  assign store     = accept && !replayed;
+  assign accept    = complete && settled && armed_now && slot_free;
   assign refuse    = complete && !accept;
 
   // RECEIVER STATE
   // INIT and INIT acknowledge clear the receive direction in either link
   // state. The far end sends them only before its first data after a reset,
-  // so every later flit belongs to the restarted exchange.
+  // so every later flit counts again from sequence 0.
   always_ff @(posedge clk) begin
     if (!rst_n || control_clear) begin
       expected   <= 7'd0;
@@ -350,8 +355,10 @@ module hxe_flit_rx (
     end
   end
 
+  // A link that goes Down ends its exchange there, so placement starts again
+  // only from the next START.
   always_ff @(posedge clk) begin
-    if (!rst_n || control_clear || exchange_start) begin
+    if (!rst_n || link_down || exchange_start) begin
       position     <= 12'd0;
       block_offset <= 12'd0;
       block_index  <= 12'd0;
@@ -366,14 +373,7 @@ module hxe_flit_rx (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || exchange_start)
-      stored_count <= 12'd0;
-    else if (store)
-      stored_count <= stored_count + 12'd1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || control_clear || exchange_start || accept)
+    if (!rst_n || link_down || exchange_start || accept)
       settle <= 2'd3;
     else if (!settled)
       settle <= settle - 2'd1;
@@ -431,6 +431,9 @@ module hxe_flit_rx (
     else if (exchange_start) begin
       armed   <= 1'b1;
       rx_done <= 1'b0;
+    end
+    else if (link_down) begin
+      armed <= 1'b0;
     end
     else if (armed && settled && at_count) begin
       armed   <= 1'b0;
@@ -493,8 +496,8 @@ module hxe_flit_rx (
       crc_error         <= 1'b0;
     end
     else begin
-      halo_write        <= store && face;
-      corner_write      <= store && !face;
+      halo_write        <= accept && face;
+      corner_write      <= accept && !face;
       ack_valid         <= flit_done && carries_ack;
       nak_received      <= flit_done && flit_good && is_nak;
       init_received     <= flit_done && flit_good && is_init;

@@ -28,7 +28,7 @@ module hxe_flit_tx (
 
   // LINK STATE
   output logic         link_up,
-  output logic         link_restart,         // first cycle of link_up
+  output logic         link_down,            // first cycle Down after being Up
   output logic         up_on_traffic,        // Down, heard and answered: idle or data brings it Up
   output logic         replay_started,
 
@@ -122,13 +122,13 @@ module hxe_flit_tx (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_up       <= 1'b0;
-      link_restart  <= 1'b0;
+      link_down     <= 1'b0;
       heard         <= 1'b0;
       got_init_ack  <= 1'b0;
       sent_init_ack <= 1'b0;
     end
     else begin
-      link_restart <= go_up;
+      link_down <= go_down;
       if (go_up) begin
         link_up <= 1'b1;
       end
@@ -192,8 +192,10 @@ module hxe_flit_tx (
 
   // The timer is void in a cycle in which unacked moves, because that
   // restarts it, and a replay from the old unacked would put next behind it.
+  // A timeout written below the running count fires at once. The count
+  // restarts whenever it reaches the timeout, so it never wraps.
   assign timer_running = link_up && (unacked != sent);
-  assign timer_replay  = timer_running && !unacked_moves && (replay_timer == replay_timeout);
+  assign timer_replay  = timer_running && !unacked_moves && (replay_timer >= replay_timeout);
   assign replay_start  = nak_replay || timer_replay;
 
   // SLOT DECISION
@@ -202,7 +204,9 @@ module hxe_flit_tx (
   slot_kind_t slot_kind;
   logic [7:0] slot_address;
 
-  assign data_a_ready = (next != filled) && (next_distance != 7'd127);
+  // At most 64 links in flight, half the sequence space, so that the far end
+  // can tell a replayed copy from a gap. Reads may run up to 127 ahead.
+  assign data_a_ready = (next != filled) && (next_distance < 7'd64);
 
   always_comb begin
     if (!link_up && heard)
@@ -240,8 +244,11 @@ module hxe_flit_tx (
   end
 
   // WINDOW COUNTERS
+  // The window is cleared when the link goes Down, so that the exchange that
+  // ends there leaves the link idle. Nothing enters it until the link is Up
+  // again, so both directions then restart from sequence 0.
   always_ff @(posedge clk) begin
-    if (!rst_n || go_up) begin
+    if (!rst_n || go_down) begin
       unacked  <= 7'd0;
       next     <= 7'd0;
       sent     <= 7'd0;
@@ -274,7 +281,7 @@ module hxe_flit_tx (
 
   // FLIT B AND NAK REQUESTS
   always_ff @(posedge clk) begin
-    if (!rst_n || go_up)
+    if (!rst_n || go_down)
       b_pending <= 1'b0;
     else if (send_a)
       b_pending <= 1'b1;
@@ -296,17 +303,19 @@ module hxe_flit_tx (
 
   // REPLAY
   always_ff @(posedge clk) begin
-    if (!rst_n || go_up) begin
-      replay_flag    <= 1'b0;
+    if (!rst_n || go_down)
+      replay_flag <= 1'b0;
+    else if (replay_start)
+      replay_flag <= 1'b1;
+    else if (next == sent)
+      replay_flag <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
       replay_started <= 1'b0;
-    end
-    else begin
+    else
       replay_started <= replay_start;
-      if (replay_start)
-        replay_flag <= 1'b1;
-      else if (next == sent)
-        replay_flag <= 1'b0;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -364,7 +373,7 @@ module hxe_flit_tx (
   assign store_write_data = {writer_second ? TYPE_DATA_B : TYPE_DATA_A, filled, 7'd0, writer_payload, 16'd0};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || go_up)
+    if (!rst_n || go_down)
       writer_second <= 1'b0;
     else if (store_write)
       writer_second <= !writer_second;

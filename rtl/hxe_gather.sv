@@ -22,7 +22,7 @@ module hxe_gather (
   // LINK CONTROL
   input  logic              exchange_start,
   input  logic [1:0]        reserve_ok,
-  input  logic [1:0]        link_restart,
+  input  logic [1:0]        link_down,
   input  logic [1:0]        window_empty,
   output logic [1:0]        reserve,
   output logic [1:0]        reads_outstanding,
@@ -46,9 +46,15 @@ module hxe_gather (
   output logic              axi_response_error
 );
 
-  logic [1:0] restart;
+  // EXCHANGE END
+  // A link that goes Down ends its unfinished exchange there. Its reads stop
+  // until the next START, and the beats still owed to it are dropped as after
+  // a START. A finished exchange keeps its done flag.
+  logic [1:0] abandon;
+  logic [1:0] flush;
 
-  assign restart = link_restart | {2{exchange_start}};
+  assign abandon = link_down & ~tx_done;
+  assign flush   = abandon | {2{exchange_start}};
 
   // ADDRESS GENERATORS
   logic [1:0]       advance;
@@ -59,7 +65,7 @@ module hxe_gather (
     hxe_address_generator u_address_generator (
       .clk        (clk),
       .rst_n      (rst_n),
-      .restart    (restart[link]),
+      .restart    (exchange_start),
       .advance    (advance[link]),
       .base       (tx_address[link]),
       .stride     (tx_stride[link]),
@@ -74,7 +80,7 @@ module hxe_gather (
   // A link waits for its generator between reads, so it issues at most once
   // in four cycles and reserve_ok has caught up with its last reserve.
   logic [1:0]       started;
-  logic [1:0][11:0] issued;
+  logic [1:0][11:0] remaining;               // reads still to issue, from TX_COUNT at START
   logic [1:0][6:0]  outstanding;
   logic [1:0]       draining;
   logic [1:0]       eligible;
@@ -89,11 +95,11 @@ module hxe_gather (
   always_comb begin
     for (int link = 0; link < 2; link++) begin
       eligible[link] = started[link]
-                    && (issued[link] != tx_count[link])
+                    && (remaining[link] != 12'd0)
                     && !draining[link]
                     && reserve_ok[link]
                     && generator_ready[link]
-                    && !restart[link]
+                    && !flush[link]
                     && !arvalid_q;
     end
   end
@@ -130,9 +136,9 @@ module hxe_gather (
   assign axi_arsize  = 3'd6;
   assign axi_arburst = 2'b01;
 
-  // A reserve made just before a restart belongs to the old exchange, so the
-  // transmitter must not count it in the window that the restart clears.
-  assign reserve = reserve_q & ~restart;
+  // A reserve made just before a flush belongs to a read whose beat will be
+  // dropped, so the transmitter must not count it in its window.
+  assign reserve = reserve_q & ~flush;
 
   // READ DATA REGISTER
   logic         rready_q;
@@ -155,31 +161,34 @@ module hxe_gather (
     r0_data  <= axi_rdata[383:0];
   end
 
-  // Beats that return after a restart were requested by the old exchange.
-  assign r0_keep = r0_valid && !draining[r0_link] && !restart[r0_link];
+  // Beats that return after a flush were requested by the ended exchange.
+  assign r0_keep = r0_valid && !draining[r0_link] && !flush[r0_link];
 
   // EXCHANGE AND OUTSTANDING READS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       started     <= 2'b00;
-      issued      <= '0;
+      remaining   <= '0;
       outstanding <= '0;
       draining    <= 2'b00;
     end else begin
-      if (exchange_start)
-        started <= 2'b11;
       for (int link = 0; link < 2; link++) begin
-        if (restart[link])
-          issued[link] <= 12'd0;
+        if (exchange_start)
+          started[link] <= 1'b1;
+        else if (abandon[link])
+          started[link] <= 1'b0;
+
+        if (exchange_start)
+          remaining[link] <= tx_count[link];
         else if (advance[link])
-          issued[link] <= issued[link] + 12'd1;
+          remaining[link] <= remaining[link] - 12'd1;
 
         if (advance[link] && !(r0_valid && (r0_link == 1'(link))))
           outstanding[link] <= outstanding[link] + 7'd1;
         else if (!advance[link] && r0_valid && (r0_link == 1'(link)))
           outstanding[link] <= outstanding[link] - 7'd1;
 
-        if (restart[link])
+        if (flush[link])
           draining[link] <= 1'b1;
         else if (outstanding[link] == 7'd0)
           draining[link] <= 1'b0;
@@ -193,7 +202,7 @@ module hxe_gather (
     end else begin
       for (int link = 0; link < 2; link++) begin
         tx_done[link] <= started[link]
-                      && (issued[link] == tx_count[link])
+                      && (remaining[link] == 12'd0)
                       && window_empty[link]
                       && (outstanding[link] == 7'd0)
                       && !draining[link];
@@ -248,7 +257,7 @@ module hxe_gather (
   logic [15:0]       older_next;
   logic [7:0]        head_next;
 
-  assign buffer_write = s1_valid && !restart[s1_link];
+  assign buffer_write = s1_valid && !flush[s1_link];
 
   always_comb begin
     free_slot = 4'b0000;
@@ -269,7 +278,7 @@ module hxe_gather (
     end
 
     for (int slot = 0; slot < 4; slot++) begin
-      if (restart[slot_link[slot]])
+      if (flush[slot_link[slot]])
         valid_next[slot] = 1'b0;
     end
 
@@ -333,7 +342,7 @@ module hxe_gather (
 
   always_comb begin
     for (int link = 0; link < 2; link++) begin
-      link_valid[link] = (head[4*link +: 4] != 4'b0000) && !restart[link];
+      link_valid[link] = (head[4*link +: 4] != 4'b0000) && !flush[link];
       link_data[link]  = '0;
       for (int slot = 0; slot < 4; slot++) begin
         if (head[4*link+slot])

@@ -69,32 +69,33 @@ module hxe_lane_rx (
   // INPUT REGISTER
   logic [15:0] input_word;
   logic [15:0] previous_word;
+  logic [15:0] older_word;
 
   always_ff @(posedge lane_clk) begin
     input_word    <= lane_rxd;
     previous_word <= input_word;
+    older_word    <= previous_word;
   end
 
   // ALIGNER
+  // The skip pattern is matched on the newest pair and registered, and the aligned word is taken
+  // from the same pair one edge later. So a lock decided on the registered match already selects
+  // the word after the confirming skip word at the new offset.
   logic [31:0] word_pair;
-  logic [15:0] candidate [16];
+  logic [31:0] aligned_pair;
   logic [15:0] candidate_is_skip;
   logic [3:0]  lock_offset;
   logic [15:0] aligned_word;
   logic        aligned_skip;              // aligned word is the skip pattern
   logic [15:0] skip_match;                // skip pattern at each offset
 
-  assign word_pair = {previous_word, input_word};
+  assign word_pair    = {previous_word, input_word};
+  assign aligned_pair = {older_word, previous_word};
+  assign aligned_word = aligned_pair[31 - lock_offset -: 16];
 
-  always_comb begin
-    for (int offset = 0; offset < 16; offset++) begin
-      candidate[offset]         = word_pair[31 - offset -: 16];
-      candidate_is_skip[offset] = candidate[offset] == SKIP_WORD;
-    end
-  end
-
-  always_ff @(posedge lane_clk)
-    aligned_word <= candidate[lock_offset];
+  always_comb
+    for (int offset = 0; offset < 16; offset++)
+      candidate_is_skip[offset] = word_pair[31 - offset -: 16] == SKIP_WORD;
 
   always_ff @(posedge lane_clk) begin
     if (!lane_side_rst_n) begin
@@ -117,37 +118,24 @@ module hxe_lane_rx (
     .sync_out (drop_synced)
   );
 
-  // WORD LOCK
+  // FRAME POSITION
+  // The count also runs while the lane searches, since the candidates and an exclusion after a drop
+  // keep their positions in it.
   logic        locked;
-  logic        confirming;                // skip seen once, waiting one frame for the next
-  logic        excluding;                 // lock dropped, its old boundary not yet passed
-  logic [10:0] frame_count;               // frame position of the aligned word
-  logic        at_boundary;               // frame position is 0
-  logic [3:0]  first_offset;
-  logic        searching;
-  logic        counting;
-  logic        excluded;
-  logic [15:0] search_match;
+  logic        confirm;
+  logic [3:0]  due_offset;
   logic        drop;
   logic        boundary_skip;
   logic        boundary_lost;
   logic        overflow;
+  logic [10:0] frame_count;               // frame position of the aligned word
+  logic [10:0] frame_count_next;
+  logic        frame_end;
+  logic        at_boundary;               // frame position is 0
 
-  // A lane whose lock was dropped keeps counting the lost frame and ignores the
-  // skip pattern at the lost offset and boundary once, so that it cannot lock on
-  // a pattern in the data again. Any other match is taken.
-  assign excluded     = excluding && at_boundary;
-  assign search_match = skip_match & ~({16{excluded}} & (16'd1 << lock_offset));
+  assign frame_end        = frame_count == FRAME_LAST;
+  assign frame_count_next = frame_end ? '0 : frame_count + 11'd1;
 
-  always_comb begin
-    first_offset = '0;
-    for (int offset = 15; offset >= 0; offset--)
-      if (search_match[offset])
-        first_offset = 4'(offset);
-  end
-
-  assign searching     = !locked && !confirming;
-  assign counting      = !searching || excluding;
   assign drop          = locked && drop_synced;
   assign boundary_skip = at_boundary && aligned_skip;
   assign boundary_lost = locked && at_boundary && !aligned_skip;
@@ -155,37 +143,109 @@ module hxe_lane_rx (
   always_ff @(posedge lane_clk) begin
     if (!lane_side_rst_n) begin
       locked      <= 1'b0;
-      confirming  <= 1'b0;
-      excluding   <= 1'b0;
       lock_offset <= '0;
       frame_count <= '0;
       at_boundary <= 1'b0;
-    end else if (searching && |search_match) begin
-      confirming  <= 1'b1;
-      excluding   <= 1'b0;
-      lock_offset <= first_offset;
+    end else if (confirm) begin
+      locked      <= 1'b1;
+      lock_offset <= due_offset;
       frame_count <= 11'd1;
       at_boundary <= 1'b0;
-    end else if (counting) begin
-      if (frame_count == FRAME_LAST)
-        frame_count <= '0;
-      else
-        frame_count <= frame_count + 11'd1;
-      at_boundary <= frame_count == FRAME_LAST;
-
-      if (confirming && at_boundary) begin
-        confirming <= 1'b0;
-        locked     <= aligned_skip;
-      end
-
+    end else begin
+      frame_count <= frame_count_next;
+      at_boundary <= frame_end;
       if (boundary_lost || overflow || drop)
         locked <= 1'b0;
-
-      if (drop)
-        excluding <= 1'b1;
-      else if (at_boundary)
-        excluding <= 1'b0;
     end
+  end
+
+  // EXCLUSION AFTER A DROP
+  // A lane whose lock was dropped ignores the skip pattern at the lost offset and boundary once, so
+  // that it cannot lock on a pattern in the data again. Other matches are taken meanwhile, and the
+  // exclusion still lasts until the lost boundary has passed.
+  logic        excluding;
+  logic        excluded;
+  logic [15:0] search_match;
+
+  assign excluded     = excluding && at_boundary;
+  assign search_match = skip_match & ~({16{excluded}} & (16'd1 << lock_offset));
+
+  always_ff @(posedge lane_clk) begin
+    if (!lane_side_rst_n)
+      excluding <= 1'b0;
+    else if (drop)
+      excluding <= 1'b1;
+    else if (at_boundary)
+      excluding <= 1'b0;
+  end
+
+  // CANDIDATE TABLE
+  // An entry keeps one offset, because the skip word does not overlap a shifted copy of itself and
+  // a word can match at one offset only. Entries hold distinct positions, so at most one is due.
+  localparam int CANDIDATES = 4;
+
+  logic [CANDIDATES-1:0] entry_valid;
+  logic [CANDIDATES-1:0] entry_due;       // entry's position is the current word's
+  logic [CANDIDATES-1:0] entry_due_next;
+  logic [CANDIDATES-1:0] entry_write;
+  logic [3:0]            entry_offset   [CANDIDATES];
+  logic [10:0]           entry_position [CANDIDATES];
+  logic                  due_any;
+  logic                  new_candidate;
+  logic [3:0]            match_offset;
+  logic                  entry_taken;
+
+  always_comb begin
+    match_offset = '0;
+    for (int offset = 0; offset < 16; offset++)
+      if (search_match[offset])
+        match_offset = match_offset | 4'(offset);
+  end
+
+  always_comb begin
+    due_offset = '0;
+    for (int index = 0; index < CANDIDATES; index++) begin
+      entry_due_next[index] = entry_valid[index] && entry_position[index] == frame_count_next;
+      if (entry_due[index])
+        due_offset = due_offset | entry_offset[index];
+    end
+  end
+
+  assign due_any       = |entry_due;
+  assign confirm       = due_any && search_match[due_offset];
+  assign new_candidate = !locked && |search_match;
+
+  // An entry freed by its check is not reused in that cycle. Otherwise a word that matches at
+  // another offset in every frame could keep its entry for good, and a full table would never let
+  // the skip word in.
+  always_comb begin
+    entry_taken = !new_candidate;
+    for (int index = 0; index < CANDIDATES; index++) begin
+      entry_write[index] = !entry_taken && !entry_valid[index];
+      entry_taken        = entry_taken || !entry_valid[index];
+    end
+  end
+
+  // The table is empty while the lane is locked, so only a lock clears it.
+  always_ff @(posedge lane_clk) begin
+    if (!lane_side_rst_n) begin
+      entry_valid <= '0;
+      entry_due   <= '0;
+    end else if (confirm) begin
+      entry_valid <= '0;
+      entry_due   <= '0;
+    end else begin
+      entry_valid <= entry_write | (entry_valid & ~entry_due);
+      entry_due   <= entry_due_next;
+    end
+  end
+
+  for (genvar index = 0; index < CANDIDATES; index++) begin : g_candidate
+    always_ff @(posedge lane_clk)
+      if (entry_write[index]) begin
+        entry_offset[index]   <= match_offset;
+        entry_position[index] <= frame_count;
+      end
   end
 
   // WRITE SIDE FILL
@@ -218,7 +278,7 @@ module hxe_lane_rx (
   // Skip words are written only below the drop threshold. A data word that
   // finds the buffer full is not written and drops lock.
   assign overflow     = locked && !at_boundary && buffer_full;
-  assign write_enable = ((locked || confirming) && boundary_skip && !skip_drop) ||
+  assign write_enable = ((confirm || (locked && boundary_skip)) && !skip_drop) ||
                         (locked && !at_boundary && !buffer_full);
 
   assign write_pointer_next = write_pointer + 5'd1;
@@ -240,7 +300,9 @@ module hxe_lane_rx (
   logic [ENTRIES-1:0] storage_clock;
   logic [16:0]        stored_word [ENTRIES];
 
-  assign write_data = {at_boundary, aligned_word};
+  // The confirming skip word is written in the cycle that sets its offset, while the aligner still
+  // uses the old one, so the constant is written in its place. No other word is written unlocked.
+  assign write_data = locked ? {at_boundary, aligned_word} : {1'b1, SKIP_WORD};
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_storage_gate
     assign storage_enable[index] = write_enable && (write_pointer[3:0] == 4'(index));

@@ -18,8 +18,25 @@ module hxe_reconstruct #(
   output logic [287:0]      staple_data
 );
 
-  localparam int PHASES  = (24 + MULTIPLIERS - 1) / MULTIPLIERS;
-  localparam int ENTRIES = 4;
+  localparam int PHASES = (24 + MULTIPLIERS - 1) / MULTIPLIERS;
+
+  // OUTPUT QUEUE DEPTH
+  // A queue entry is a credit for one halo read. It returns when the rebuilt
+  // link leaves for an output slot, PHASES + 9 cycles after its read at the
+  // earliest, so the queue holds enough entries for one read every PHASES
+  // cycles over that loop (4 entries at 6 to 11 multipliers, 6 at 12).
+  localparam int CREDIT_LOOP = PHASES + 9;
+  localparam int ENTRIES     = (CREDIT_LOOP + PHASES - 1) / PHASES;
+  localparam int ENTRY_BITS  = $clog2(ENTRIES);
+  localparam int CREDIT_BITS = $clog2(ENTRIES + 1);
+
+  typedef logic [ENTRY_BITS-1:0] entry_t;
+
+  function automatic entry_t next_entry(entry_t entry);
+    if (entry == entry_t'(ENTRIES - 1))
+      return '0;
+    return entry + 1'b1;
+  endfunction
 
   // PRODUCT SCHEDULE
   // Product p is term p div 6 of part p mod 6 (re and im of u2[0], u2[1],
@@ -175,21 +192,21 @@ module hxe_reconstruct #(
   // The links take turns. A read that meets a write of its link waits
   // rather than passing the turn, and reads are spaced by the phases of
   // the multipliers so that the operand register is free when data returns.
-  logic [1:0]           waiting;
-  logic                 read_link;
-  logic                 read_go;
-  logic                 last_read_link;
-  logic [1:0]           read_wait;
-  logic [2:0]           credits;
-  logic [1:0]           tail;
-  logic [1:0]           head;
-  logic                 move;
-  logic                 r1_valid;
-  logic                 r1_link;
-  logic [1:0]           r1_entry;
-  logic                 r2_valid;
-  logic                 r2_link;
-  logic [1:0]           r2_entry;
+  logic [1:0]             waiting;
+  logic                   read_link;
+  logic                   read_go;
+  logic                   last_read_link;
+  logic [1:0]             read_wait;
+  logic [CREDIT_BITS-1:0] credits;
+  entry_t                 tail;
+  entry_t                 head;
+  logic                   move;
+  logic                   r1_valid;
+  logic                   r1_link;
+  entry_t                 r1_entry;
+  logic                   r2_valid;
+  logic                   r2_link;
+  entry_t                 r2_entry;
 
   always_comb begin
     for (int link = 0; link < 2; link++)
@@ -197,25 +214,25 @@ module hxe_reconstruct #(
   end
 
   assign read_link  = (waiting[0] && waiting[1]) ? !last_read_link : waiting[1];
-  assign read_go    = (waiting != 2'b00) && !halo_write[read_link] && (credits != 3'd0) && (read_wait == 2'd0);
+  assign read_go    = (waiting != 2'b00) && !halo_write[read_link] && (credits != '0) && (read_wait == 2'd0);
   assign read_issue = read_go ? (read_link ? 2'b10 : 2'b01) : 2'b00;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_read_link <= 1'b0;
       read_wait      <= 2'd0;
-      tail           <= 2'd0;
+      tail           <= '0;
       r1_valid       <= 1'b0;
       r1_link        <= 1'b0;
-      r1_entry       <= 2'd0;
+      r1_entry       <= '0;
       r2_valid       <= 1'b0;
       r2_link        <= 1'b0;
-      r2_entry       <= 2'd0;
+      r2_entry       <= '0;
     end else begin
       if (read_go) begin
         last_read_link <= read_link;
         read_wait      <= 2'(PHASES - 1);
-        tail           <= tail + 2'd1;
+        tail           <= next_entry(tail);
       end else if (read_wait != 2'd0) begin
         read_wait <= read_wait - 2'd1;
       end
@@ -233,7 +250,7 @@ module hxe_reconstruct #(
   logic [191:0] operands;
   logic         active;
   logic [1:0]   phase;
-  logic [1:0]   operand_entry;
+  entry_t       operand_entry;
   logic         operand_clock;
 
   assign returned = r2_link ? halo_read_data[1] : halo_read_data[0];
@@ -252,7 +269,7 @@ module hxe_reconstruct #(
     if (!rst_n) begin
       active        <= 1'b0;
       phase         <= 2'd0;
-      operand_entry <= 2'd0;
+      operand_entry <= '0;
     end else if (r2_valid) begin
       active        <= 1'b1;
       phase         <= 2'd0;
@@ -298,19 +315,19 @@ module hxe_reconstruct #(
 
   logic       m1_valid;
   logic [1:0] m1_phase;
-  logic [1:0] m1_entry;
+  entry_t     m1_entry;
   logic       m2_valid;
   logic [1:0] m2_phase;
-  logic [1:0] m2_entry;
+  entry_t     m2_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m1_valid <= 1'b0;
       m1_phase <= 2'd0;
-      m1_entry <= 2'd0;
+      m1_entry <= '0;
       m2_valid <= 1'b0;
       m2_phase <= 2'd0;
-      m2_entry <= 2'd0;
+      m2_entry <= '0;
     end else begin
       m1_valid <= active;
       m1_phase <= phase;
@@ -333,7 +350,7 @@ module hxe_reconstruct #(
   logic [5:0][33:0]                  accumulated_sum;
   logic [5:0][33:0]                  accumulated_carry;
   logic                              accumulated_valid;
-  logic [1:0]                        accumulated_entry;
+  entry_t                            accumulated_entry;
 
   for (genvar part = 0; part < 6; part++) begin : g_part
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
@@ -379,7 +396,7 @@ module hxe_reconstruct #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accumulated_valid <= 1'b0;
-      accumulated_entry <= 2'd0;
+      accumulated_entry <= '0;
     end else begin
       accumulated_valid <= m2_valid && (m2_phase == 2'(PHASES - 1));
       accumulated_entry <= m2_entry;
@@ -393,12 +410,12 @@ module hxe_reconstruct #(
   logic [5:0][16:0] high_sum_operand;
   logic [5:0][16:0] high_carry_operand;
   logic             low_valid;
-  logic [1:0]       low_entry;
+  entry_t           low_entry;
 
   logic [5:0][19:0] quotient;       // total divided by 2^14, rounded down
   logic [5:0]       round_up;
   logic             quotient_valid;
-  logic [1:0]       quotient_entry;
+  entry_t           quotient_entry;
   logic [5:0][16:0] high_sum;
 
   for (genvar part = 0; part < 6; part++) begin : g_final
@@ -420,9 +437,9 @@ module hxe_reconstruct #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       low_valid      <= 1'b0;
-      low_entry      <= 2'd0;
+      low_entry      <= '0;
       quotient_valid <= 1'b0;
-      quotient_entry <= 2'd0;
+      quotient_entry <= '0;
     end else begin
       low_valid      <= accumulated_valid;
       low_entry      <= accumulated_entry;
@@ -473,8 +490,8 @@ module hxe_reconstruct #(
     logic         rebuilt_clock;
     logic [95:0]  rebuilt;
 
-    assign received_enable = r2_valid && (r2_entry == 2'(entry));
-    assign rebuilt_enable  = quotient_valid && (quotient_entry == 2'(entry));
+    assign received_enable = r2_valid && (r2_entry == entry_t'(entry));
+    assign rebuilt_enable  = quotient_valid && (quotient_entry == entry_t'(entry));
 
     hxe_clock_gate u_received_gate (
       .clk         (clk),
@@ -503,29 +520,29 @@ module hxe_reconstruct #(
     if (!rst_n) begin
       entry_link <= '0;
       entry_done <= '0;
-      head       <= 2'd0;
-      credits    <= 3'(ENTRIES);
+      head       <= '0;
+      credits    <= CREDIT_BITS'(ENTRIES);
       out_full   <= '0;
       out_link   <= '0;
       write_slot <= 1'b0;
       read_slot  <= 1'b0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (r2_valid && (r2_entry == 2'(entry)))
+        if (r2_valid && (r2_entry == entry_t'(entry)))
           entry_link[entry] <= r2_link;
-        if (quotient_valid && (quotient_entry == 2'(entry)))
+        if (quotient_valid && (quotient_entry == entry_t'(entry)))
           entry_done[entry] <= 1'b1;
-        else if (move && (head == 2'(entry)))
+        else if (move && (head == entry_t'(entry)))
           entry_done[entry] <= 1'b0;
       end
 
       if (move && !read_go)
-        credits <= credits + 3'd1;
+        credits <= credits + 1'b1;
       else if (!move && read_go)
-        credits <= credits - 3'd1;
+        credits <= credits - 1'b1;
 
       if (move) begin
-        head                 <= head + 2'd1;
+        head                 <= next_entry(head);
         write_slot           <= !write_slot;
         out_link[write_slot] <= entry_link[head];
       end

@@ -158,21 +158,18 @@ include model/model.mk
 include tb/bench.mk
 include ci.mk
 include flow/views.mk
-include eco/eco.mk
-include flow/eco_metal.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include scripts/latency.mk
 
 # SIGN-OFF
 # The whole run: the flow to GDS and the views, every check of signoff in both modes, then the project's own
-# scripts, and the same for the metal-only revision on that layout (eco/eco.mk). Every part runs even when one
-# before it fails, and the target fails if any part failed.
+# scripts. Every part runs even when one before it fails, and the target fails if any part failed.
 OWN_CHECKS = scan-sim scan-sim-bad xsim xsim-bad gray-report clock-report cell-report reports-bad \
              latency latency-bad views-check views-check-bad floorcheck floorcheck-bad \
              macro-report macro-report-bad bench-cases-bad abstract-check abstract-check-bad \
              spare-report spare-report-bad hold-report hold-report-bad hold-slack hold-slack-bad hold-loss \
-             eco-cones-bad
+             reconstruct-rate
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff own-checks
@@ -185,12 +182,6 @@ signoff: gds views
 	$(MAKE) --no-print-directory power-report power-report-bad || { echo "own check power-report: FAIL"; status=1; }; \
 	wait $$checks || status=1; \
 	cat $(LOG)/own_checks.log; \
-	$(MAKE) --no-print-directory eco-layout eco-synth eco-sources || status=1; \
-	$(MAKE) --no-print-directory -k eco-own-checks > $(LOG)/eco_own_checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/hxe_$(ECO_NAME).toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-power-report || { echo "own check power-report on $(ECO_NAME): FAIL"; status=1; }; \
-	wait $$checks || status=1; \
-	cat $(LOG)/eco_own_checks.log; \
 	exit $$status
 
 own-checks:

@@ -98,3 +98,10 @@ xsim-netlist: $(XSIM_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tests/xprop_tb.sv
 	$(IVERILOG) -P xprop_tb.CHECK_SCAN_OUT=0 -o $(XSIM_DIR)/xprop_netlist.vvp -s xprop_tb $(XSIM_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tests/xprop_tb.sv \
 	  > $(XSIM_DIR)/xprop_netlist.build.log 2>&1 || (tail -20 $(XSIM_DIR)/xprop_netlist.build.log; false)
 	$(call xsim_run,xprop_netlist,pass)
+
+# RECONSTRUCTION RATE
+# The sign-off bench cannot set parameters, so the drain rate at every accepted multiplier count is checked here.
+.PHONY: reconstruct-rate
+
+reconstruct-rate:
+	scripts/reconstruct_rate.sh build/reconstruct_rate

@@ -15,7 +15,8 @@ BENCH_TB = tb/hxe_tb_pkg.sv tb/hxe_tb_lane_channel.sv tb/hxe_tb_far_end.sv tb/hx
 BENCH_CASES = tests/cases/schedule.hex tests/cases/tx_beat.hex tests/cases/rx_staple.hex
 
 BENCH_RUNS = workload ppm_slow errors stall withhold core_reset lane_reset reset_sweep far_reset ahead model_link \
-             corner_wrap false_lock false_far
+             corner_wrap false_lock false_far start_ignored start_sweep register_writes exchange_restart nak_storm \
+             word_search
 
 # Each run has its own seed, so the lanes' clock phases and bit offsets differ from run to run.
 BENCH_ARGS_workload = +seed=1
@@ -31,6 +32,12 @@ BENCH_ARGS_ahead = +seed=10
 BENCH_ARGS_model_link = +seed=11
 BENCH_ARGS_corner_wrap = +seed=12
 BENCH_ARGS_false_lock = +seed=13
+BENCH_ARGS_start_ignored = +seed=25
+BENCH_ARGS_start_sweep = +seed=26
+BENCH_ARGS_register_writes = +seed=27
+BENCH_ARGS_exchange_restart = +seed=28
+BENCH_ARGS_nak_storm = +seed=29
+BENCH_ARGS_word_search = +seed=30
 
 # A run named apart from its test selects a variant by its arguments.
 BENCH_TEST_false_far = false_lock

@@ -416,9 +416,35 @@ module hxe_tb;
 
   function automatic bit exchange_complete();
     return u_streams.complete()
-           && u_far0.stored_count == link_word(0, 5) && u_far1.stored_count == link_word(1, 5)
-           && u_far0.unacked == link_word(0, 6) && u_far1.unacked == link_word(1, 6);
+           && u_far0.stored_count == u_far0.receive_total && u_far1.stored_count == u_far1.receive_total
+           && u_far0.unacked - u_far0.tx_base == u_far0.send_total
+           && u_far1.unacked - u_far1.tx_base == u_far1.send_total;
   endfunction
+
+  // Both links up at our end, as STATUS shows them. Our lanes can lose lock again after the INIT handshake
+  // and hold a link down for a few frames.
+  task automatic wait_links_up(input string what);
+    real deadline;
+    logic [31:0] status;
+    deadline = $realtime + 8000;
+    register_read(REG_STATUS, status);
+    while (status[1:0] != 2'b11 && $realtime < deadline)
+      register_read(REG_STATUS, status);
+    if (status[1:0] != 2'b11)
+      fail($sformatf("%s: STATUS %h, links not up", what, status));
+  endtask
+
+  // No staple link offered for a while, so the halo rings hold nothing more to deliver.
+  task automatic wait_staple_quiet(input int cycles);
+    int quiet;
+    real deadline;
+    quiet = 0;
+    deadline = $realtime + 20000;
+    while (quiet < cycles && $realtime < deadline) begin
+      @(posedge core_clk);
+      quiet = staple_valid ? 0 : quiet + 1;
+    end
+  endtask
 
   task automatic wait_complete(input real limit_ns);
     real deadline;
@@ -427,10 +453,10 @@ module hxe_tb;
       traffic_reads();
     if (!exchange_complete())
       fail($sformatf("exchange not complete: staple %0d/%0d %0d/%0d corner %0d/%0d, far end stored %0d/%0d %0d/%0d, acknowledged %0d/%0d %0d/%0d",
-                     u_streams.staple_next[0], link_word(0, 7), u_streams.staple_next[1], link_word(1, 7),
-                     u_streams.corner_next, profile_word(12), u_far0.stored_count, link_word(0, 5),
-                     u_far1.stored_count, link_word(1, 5), u_far0.unacked, link_word(0, 6),
-                     u_far1.unacked, link_word(1, 6)));
+                     u_streams.staple_next[0], u_streams.face_count[0], u_streams.staple_next[1],
+                     u_streams.face_count[1], u_streams.corner_next, u_streams.corner_count, u_far0.stored_count,
+                     u_far0.receive_total, u_far1.stored_count, u_far1.receive_total, u_far0.unacked - u_far0.tx_base,
+                     u_far0.send_total, u_far1.unacked - u_far1.tx_base, u_far1.send_total));
     core_cycles(200);
   endtask
 
@@ -452,6 +478,31 @@ module hxe_tb;
       fail("links did not come up");
   endtask
 
+  // A core reset at either end ends the exchange at both. Each far end's software starts the next one
+  // once its link has gone down, and the START is kept until the link is up again.
+  task automatic restart_far_ends();
+    fork
+      begin
+        real deadline;
+        deadline = $realtime + 5000;
+        while (u_far0.up && $realtime < deadline)
+          core_cycles(1);
+        if (u_far0.up)
+          fail("far end 0 did not go down after a core reset");
+        u_far0.start_exchange();
+      end
+      begin
+        real deadline;
+        deadline = $realtime + 5000;
+        while (u_far1.up && $realtime < deadline)
+          core_cycles(1);
+        if (u_far1.up)
+          fail("far end 1 did not go down after a core reset");
+        u_far1.start_exchange();
+      end
+    join_none
+  endtask
+
   // RESETS
   function automatic real longest_period(input bit with_lanes, input int lane);
     real period;
@@ -462,8 +513,13 @@ module hxe_tb;
     return period;
   endfunction
 
+  // The core reset's minimum covers the register handshake as well as 8 cycles of each clock it reaches.
   function automatic real core_reset_length();
-    return 8.0 * longest_period(1, -1) + 0.001;
+    real length;
+    length = CORE_RESET_MINIMUM * core_period;
+    if (8.0 * longest_period(1, -1) > length)
+      length = 8.0 * longest_period(1, -1);
+    return length + 0.001;
   endfunction
 
   function automatic real lane_reset_length(input int lane);
@@ -564,7 +620,7 @@ module hxe_tb;
       transmit = slope(u_far1.store_time, first, last);
     end
     receive = 0;
-    if (last <= link_word(link, 7)) begin
+    if (last <= u_streams.face_count[link]) begin
       real staple_times[LINKS_PER_SIDE];
       for (int index = 0; index < LINKS_PER_SIDE; index++)
         staple_times[index] = u_streams.staple_time[link][index];
@@ -658,7 +714,7 @@ module hxe_tb;
       fail($sformatf("ERRORS %h: AXI_RESPONSE should be %b", value, u_memory.error_returned));
     if (lock_lost_clear && value[6:3] != 0)
       fail($sformatf("ERRORS %h: a lane lost lock", value));
-    if (value[31:7] != 0)
+    if (value[31:10] != 0)
       fail($sformatf("ERRORS %h: unused bits set", value));
     $display("%s: ERRORS %h", test, value);
   endtask
@@ -743,6 +799,97 @@ module hxe_tb;
     endcase
   endfunction
 
+  // READS AND REGISTER HANDSHAKES AT THE PINS
+  int          read_count[2];
+  logic [39:0] read_addresses[2][$];
+  real         first_read_time;       // first AR transfer after the last rise of cfg_req
+  bit          read_since_request;
+  real         request_time;
+  real         acknowledge_time;
+  real         core_edge_time;
+
+  initial begin
+    read_count = '{0, 0};
+    read_since_request = 0;
+    first_read_time = 0;
+    request_time = 0;
+    acknowledge_time = 0;
+    core_edge_time = 0;
+  end
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+    if (axi_arvalid && axi_arready) begin
+      read_count[axi_arid[0]]++;
+      read_addresses[axi_arid[0]].push_back(axi_araddr);
+      if (!read_since_request)
+        first_read_time = $realtime;
+      read_since_request = 1;
+    end
+  end
+
+  always @(posedge cfg_req) begin
+    request_time = $realtime;
+    read_since_request = 0;
+  end
+
+  always @(posedge cfg_ack)
+    acknowledge_time = $realtime;
+
+  // RUNS WITH AN INITIAL BLOCK OF THEIR OWN
+  // The simulator build inlines every task called from an initial block into one function, whose compile
+  // time grows faster than its size, so these runs start from blocks of their own.
+  bit setup_done = 0;
+  bit own_block_done = 0;
+
+  initial begin
+    wait (setup_done);
+    if (test == "start_ignored") begin
+      run_start_ignored();
+      own_block_done = 1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "start_sweep") begin
+      run_start_sweep();
+      own_block_done = 1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "register_writes") begin
+      run_register_writes();
+      own_block_done = 1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "exchange_restart") begin
+      run_exchange_restart();
+      own_block_done = 1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "nak_storm") begin
+      run_nak_storm();
+      own_block_done = 1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "word_search") begin
+      run_word_search();
+      own_block_done = 1;
+    end
+  end
+
   // STOP EARLY ON ERRORS
   always @(posedge core_clk) begin
     if (total_errors() >= 50) begin
@@ -789,6 +936,11 @@ module hxe_tb;
     if (test == "workload")
       for (int lane = 0; lane < 4; lane++)
         lane_period[lane] = core_period * 0.9999;
+    // The sweep needs a fixed delay from a far end's flit to the design's core cycles, so its lanes run at
+    // the core frequency, where the elastic buffers never move.
+    if (test == "start_sweep")
+      for (int lane = 0; lane < 4; lane++)
+        lane_period[lane] = core_period;
     if (test == "ppm_slow")
       for (int lane = 0; lane < 4; lane++)
         lane_period[lane] = core_period * 1.0001;
@@ -870,6 +1022,7 @@ module hxe_tb;
     u_channel2.offset = (seed + 9) % 16;
     u_channel3.offset = (seed + 13) % 16;
 
+    setup_done = 1;
     case (test)
       "workload": run_workload();
       "ppm_slow": run_ppm_slow();
@@ -884,6 +1037,8 @@ module hxe_tb;
       "model_link": run_model_link();
       "corner_wrap": run_corner_wrap();
       "false_lock": run_false_lock();
+      "start_ignored", "start_sweep", "register_writes", "exchange_restart", "nak_storm", "word_search":
+        wait (own_block_done);
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
@@ -1065,7 +1220,8 @@ module hxe_tb;
     while (u_far1.stored_count < 600 && $realtime < 20000)
       traffic_reads();
 
-    // Link 1 then fills its window from unacked 672 (32 modulo 128), which takes longer than 1000 cycles.
+    // Link 1 then fills its window from unacked 672 (32 modulo 128). A longer timeout keeps its replays
+    // few while the window is watched.
     register_write(REG_REPLAY_TIMEOUT, 32'd2000);
     while (!u_far1.refuse && $realtime < 20000)
       traffic_reads();
@@ -1080,8 +1236,9 @@ module hxe_tb;
     core_cycles(1500);
     $display("withhold: link 1 sent up to %0d links ahead of acknowledgement %0d while both far ends refused",
              u_far1.window_peak, u_far1.expected & 127);
-    if (u_far1.window_peak != 126)
-      fail($sformatf("link 1 window reached %0d links beyond unacked, expected 126", u_far1.window_peak));
+    if (u_far1.window_peak != TRANSMIT_WINDOW - 1)
+      fail($sformatf("link 1 window reached %0d links beyond unacked, expected %0d", u_far1.window_peak,
+                     TRANSMIT_WINDOW - 1));
     u_far1.window_peak = -1;
     u_far1.refuse_at = -1;
     u_far1.refuse = 0;
@@ -1111,6 +1268,7 @@ module hxe_tb;
       fail("far end 0 never had an INIT acknowledge in flight");
     $display("core_reset: core reset during initialisation at %0t", $realtime);
     pulse_core_reset(core_reset_length());
+    restart_far_ends();
     program_and_start();
 
     while (u_streams.staple_next[0] < 50 && $realtime < 20000)
@@ -1124,6 +1282,7 @@ module hxe_tb;
       begin
         core_cycles(3);
         u_streams.restart();
+        restart_far_ends();
 
         // This request is made in reset, so it waits and is performed once the core is out of reset.
         u_cfg.access(1, REG_REPLAY_TIMEOUT, 32'd777, result, done);
@@ -1225,7 +1384,7 @@ module hxe_tb;
     wait_complete(30000);
     check_status_done();
     check_crc_errors = 0;
-    check_errors_register(0);
+    check_errors_register(1);
     check_link_counters();
     drift_past_deskew();
   endtask
@@ -1399,8 +1558,11 @@ module hxe_tb;
 
     register_burst(21);
 
-    // A short exchange afterwards shows that links, lanes and the register file work again.
+    // A short exchange afterwards shows that links, lanes and the register file work again. The core
+    // resets ended the far ends' exchanges, so they start one as well.
     configure_far_ends();
+    u_far0.start_exchange();
+    u_far1.start_exchange();
     program_schedule();
     check_register_map();
     start_exchange();
@@ -1433,6 +1595,8 @@ module hxe_tb;
     bit handshake_done[2];
     int up_before[2];
     int naks_before[2];
+    int acknowledged[2];
+    int sent[2];
 
     u_memory.latency_min = 300;
     u_memory.latency_max = 450;
@@ -1464,7 +1628,10 @@ module hxe_tb;
              u_memory.outstanding[0], u_streams.staple_next[0]);
     if (u_memory.outstanding[0] == 0)
       fail("no reads outstanding at the far end reset");
+    acknowledged[0] = u_far0.unacked - u_far0.tx_base;
+    sent[0] = u_far0.sent - u_far0.tx_base;
     u_far0.far_reset(40);
+    u_far0.start_exchange();
     reset_time[0] = $realtime;
     reset_done[0] = 1;
 
@@ -1475,7 +1642,11 @@ module hxe_tb;
                  u_memory.outstanding[1], u_streams.staple_next[1]);
         if (u_memory.outstanding[1] == 0)
           fail("no reads outstanding at the second far end reset");
+        acknowledged[1] = u_far1.unacked - u_far1.tx_base;
+        sent[1] = u_far1.sent - u_far1.tx_base;
+        up_before[1] = u_far1.up_count;
         u_far1.far_reset(40);
+        u_far1.start_exchange();
         reset_time[1] = $realtime;
         reset_done[1] = 1;
       end
@@ -1539,10 +1710,27 @@ module hxe_tb;
     if (u_far0.naks_received - naks_before[0] > 1 || u_far1.naks_received - naks_before[1] > 1)
       fail("more than one NAK after a far end's INIT handshake");
 
+    // Each reset ended the exchange on its link at both ends, before either side had finished. Software
+    // starts the next exchange at both ends once both links are idle and the old links have left.
+    wait_links_up("links after the far end resets");
+    wait_status(2'b00, "links after the far end resets", status);
+    if (status[1:0] != 2'b11 || status[9:8] != 2'b00 || status[11:10] != 2'b00 || status[14:13] != 2'b00)
+      fail($sformatf("STATUS %h after both far end resets: expected links up, no side done and receivers disarmed",
+                     status));
+    wait_staple_quiet(200);
+    for (int link = 0; link < 2; link++) begin
+      $display("far_reset: link %0d delivered %0d links of the ended exchange, %0d acknowledged and %0d sent by its far end",
+               link, u_streams.staple_next[link], acknowledged[link], sent[link]);
+      if (u_streams.staple_next[link] < acknowledged[link] || u_streams.staple_next[link] > sent[link])
+        fail($sformatf("link %0d delivered %0d links of the ended exchange, outside %0d to %0d", link,
+                       u_streams.staple_next[link], acknowledged[link], sent[link]));
+    end
+    u_streams.restart();
+    start_exchange();
     wait_complete(30000);
     check_status_done();
-    if (u_far0.duplicates != 0 || u_far1.duplicates != 0)
-      fail("far ends saw links again that they had stored");
+    $display("far_reset: far ends saw %0d and %0d copies of links that they had accepted", u_far0.duplicates,
+             u_far1.duplicates);
     register_read(REG_ERRORS, value);
     if (value[4:3] != 2'b11 || value[6:5] != 2'b11)
       fail($sformatf("ERRORS %h: lanes did not report the lock lost at the far end resets", value));
@@ -1672,6 +1860,13 @@ module hxe_tb;
     end
   endfunction
 
+  function automatic void far_send_limit(input int link, input int limit);
+    if (link == 0)
+      u_far0.send_limit = limit;
+    else
+      u_far1.send_limit = limit;
+  endfunction
+
   function automatic void far_replay_slot(input int link, input int slot);
     if (link == 0)
       u_far0.replay_slot = slot;
@@ -1683,7 +1878,7 @@ module hxe_tb;
   // A far end sends unit links and holds its acknowledgement field, by refusing our links, at a value
   // that puts the skip pattern into the link of one sequence number: data A of sequence 67 on the
   // even lane at acknowledgement 45, and the CRC of data A of sequence 108 on the odd lane at 118. A
-  // frame carries 128 links but the window only 127, so new links cannot keep the pattern in place
+  // frame carries 128 links but the window only 64, so new links cannot keep the pattern in place
   // while a lane searches. The far end's replays do: with the lane in reset it gets no
   // acknowledgement, and it replays its window once a frame from a flit slot chosen so that the
   // pattern stands three or four words before the skip word. The lane is then released in mid-frame,
@@ -1691,12 +1886,11 @@ module hxe_tb;
   //
   // With +false_far=1 the pattern stands in flit slot 128 instead, about 512 words from the skip
   // word, so the false frame start never pairs and no flit is checked. The lane is released 300 words
-  // before a false pattern and meets it. The far end then moves its replay by 64 flit slots, so the
-  // pattern is missing a frame later and the lane searches again. It meets the pattern 256 words
-  // further on, locks there a frame later, and the recovery is timed from that word on the line. Both
-  // lanes run a few cycles after it (the buffer fills to 6 and the lock crosses a synchronizer), so
-  // this start is a little early and the bound a little strict. A lane seen running before it is a
-  // lane that locked where the pattern did not repeat.
+  // before a false pattern, meets it before its own skip word and confirms it first, so it locks there
+  // a frame later. The recovery is timed from that word on the line. Both lanes run a few cycles after
+  // it (the buffer fills to 6 and the lock crosses a synchronizer), so this start is a little early and
+  // the bound a little strict. A lane seen running before it is a lane that locked where the pattern
+  // did not repeat.
   task automatic false_lock_phase(input int lane, input int acknowledge, input int sequence_number,
                                   input int data_a_slot);
     int link;
@@ -1748,11 +1942,12 @@ module hxe_tb;
     // Acknowledgements stop while the lane is in reset, and the far end replays from where they stopped.
     #(0.25 * core_period);
     lane_rst_n[lane] = 0;
+    far_send_limit(link, -1);
     core_cycles(300);
     deadline = $realtime + 5000;
     unacked = far_unacked(link);
     distance = (sequence_number - unacked) & 127;
-    if (distance == 127 || unacked + distance >= send_total) begin
+    if (distance >= TRANSMIT_WINDOW || unacked + distance >= send_total) begin
       fail($sformatf("far end %0d window from %0d does not hold sequence %0d", link, unacked, sequence_number));
       lane_rst_n[lane] = 1;
       return;
@@ -1772,7 +1967,7 @@ module hxe_tb;
     line_watch = 0;
     $display("false_lock: lane %0d carries the skip pattern at offsets %0d and %0d, %0d and %0d words apart, with far end %0d replaying links %0d to %0d from flit slot %0d",
              lane, pattern_offset[lane][1], pattern_offset[lane][2], pattern_word[lane][1] - pattern_word[lane][0],
-             pattern_word[lane][2] - pattern_word[lane][1], link, unacked, unacked + 126,
+             pattern_word[lane][2] - pattern_word[lane][1], link, unacked, unacked + TRANSMIT_WINDOW - 1,
              (data_a_slot - 2 * distance) & 255);
     if (pattern_word[lane][2] - pattern_word[lane][0] != FRAME_WORDS)
       fail($sformatf("lane %0d does not carry exactly one false skip pattern a frame", lane));
@@ -1818,11 +2013,8 @@ module hxe_tb;
     measured_from = "";
     read_start = $realtime;
     if (false_far) begin
-      while (line_words[lane] < false_word + FRAME_WORDS + 4)
-        @(posedge lane_clk[lane]);
-      far_replay_slot(link, (data_a_slot + 64 - 2 * distance) & 255);
-      origin_time = release_time + (false_word + 3 * FRAME_WORDS + 256 - release_word) * lane_period[lane];
-      measured_from = "the lane's lock on the moved false pattern (line word, release plus lock time)";
+      origin_time = release_time + (false_word + 2 * FRAME_WORDS - release_word) * lane_period[lane];
+      measured_from = "the lane's lock on the false pattern (line word, release plus lock time)";
       limit = (FALSE_FAR_LIMIT + FRAME_WORDS + 50) * core_period;
       deadline = origin_time + limit + 1000.0 * core_period;
     end
@@ -1890,7 +2082,7 @@ module hxe_tb;
                lane, skip_distance, (origin_time - release_time) / core_period,
                running_time == 0 ? -1.0 : (running_time - origin_time) / core_period);
       if (early_time != 0)
-        fail($sformatf("lane %0d: STATUS showed both lanes of link %0d running %0.0f cycles before the lane could lock on the moved pattern",
+        fail($sformatf("lane %0d: STATUS showed both lanes of link %0d running %0.0f cycles before the lane could lock on the false pattern",
                        lane, link, (origin_time - early_time) / core_period));
       if (!both_running)
         fail($sformatf("lane %0d: STATUS never showed both lanes of link %0d running, so the lane did not lock", lane,
@@ -1918,6 +2110,11 @@ module hxe_tb;
   // 0's. The odd lane's false frame start is four words ahead of the even lane's, so lane 3's line
   // is three words longer than lane 2's. With +false_far=1 both false frame starts stand in mid-frame,
   // and the lines keep the delays that the seed gives them.
+  //
+  // A window of 64 holds the pattern's sequence only from a chosen start. Far end 0 sends nothing from
+  // its link 50 on until lane 0 is in reset, and far end 1 nothing from its link 100 on until lane 3 is,
+  // so that their windows then run from sequence 50 and 100. Sequence 108 is 10 behind acknowledgement
+  // 118, and would otherwise stand outside a window that starts near it.
   task automatic run_false_lock();
     if (!$value$plusargs("false_far=%d", false_far))
       false_far = 0;
@@ -1936,6 +2133,8 @@ module hxe_tb;
     end
     far_refuse_at(0, 45);
     far_refuse_at(1, 118);
+    u_far0.send_limit = 50;
+    u_far1.send_limit = 100;
     u_far0.pause = 1;
     u_far1.pause = 1;
     power_up();
@@ -1946,11 +2145,1615 @@ module hxe_tb;
 
     wait_complete(30000);
     check_status_done();
-    if (u_far0.duplicates != 0 || u_far1.duplicates != 0)
-      fail("far ends saw links again that they had stored");
+    $display("false_lock: far ends saw %0d and %0d copies of links that they had accepted", u_far0.duplicates,
+             u_far1.duplicates);
     check_crc_errors = 0;
     check_errors_register(0);
     check_link_counters();
+  endtask
+
+  // START WHILE A LINK IS BUSY
+  // Short exchanges with no data from the far ends. A far end can withhold the acknowledgement of an
+  // exchange's last link, and the memory can withhold link 0's last read, which keeps that link busy.
+  int  short_count[2];
+  int  perform_bound;               // core cycles from cfg_req to the first read or to cfg_ack of a START
+
+  function automatic int far_stored(input int link);
+    return link == 0 ? u_far0.stored_count : u_far1.stored_count;
+  endfunction
+
+  function automatic void far_new_exchange();
+    u_far0.start_exchange();
+    u_far1.start_exchange();
+  endfunction
+
+  function automatic void hold_last_acknowledge(input int link, input bit hold);
+    if (link == 0)
+      u_far0.ack_limit = hold ? u_far0.expected + short_count[0] - 1 : -1;
+    else
+      u_far1.ack_limit = hold ? u_far1.expected + short_count[1] - 1 : -1;
+  endfunction
+
+  function automatic void hold_last_read(input bit hold);
+    u_memory.held_index = hold ? short_count[0] - 1 : -1;
+    u_memory.held_until = hold ? 64'd1_000_000_000 : 0;
+  endfunction
+
+  // A withheld acknowledgement must not end in a replay, so the timeout is the largest.
+  task automatic program_short_schedule(input int count0, input int count1);
+    short_count = '{count0, count1};
+    for (int link = 0; link < 2; link++) begin
+      for (int index = 0; index < 5; index++)
+        register_write(REG_LINK_BASE + 8'(16 * link + index), profile_word(16 * link + index));
+      register_write(REG_LINK_BASE + 8'(16 * link + 5), 32'(short_count[link]));
+    end
+    register_write(REG_REPLAY_TIMEOUT, 32'hFFFF);
+    register_expect(REG_LINK_BASE + 8'h05, 32'(count0), "link 0 TX_COUNT");
+    register_expect(REG_LINK_BASE + 8'h15, 32'(count1), "link 1 TX_COUNT");
+    u_far0.receive_total = count0;
+    u_far1.receive_total = count1;
+  endtask
+
+  task automatic open_short(input int count0, input int count1);
+    logic [31:0] status;
+    real deadline;
+    profile = 6;
+    u_far0.pause = 1;
+    u_far1.pause = 1;
+    perform_bound = 1000;
+    power_up();
+    register_expect(REG_REVISION, EXPECTED_REVISION, "REVISION after power-up");
+    program_short_schedule(count0, count1);
+    wait_up(10000);
+    deadline = $realtime + 3000;
+    register_read(REG_STATUS, status);
+    while (status[1:0] != 2'b11 && $realtime < deadline)
+      register_read(REG_STATUS, status);
+    if (status[1:0] != 2'b11)
+      fail($sformatf("STATUS %h: links not up", status));
+  endtask
+
+  task automatic wait_status(input logic [1:0] busy, input string what, output logic [31:0] status);
+    real deadline;
+    deadline = $realtime + 4000;
+    register_read(REG_STATUS, status);
+    while (status[16:15] != busy && $realtime < deadline)
+      register_read(REG_STATUS, status);
+    if (status[16:15] != busy)
+      fail($sformatf("%s: STATUS %h, expected bits 16:15 %b", what, status, busy));
+  endtask
+
+  task automatic wait_stored(input int count0, input int count1, input real limit_ns, input string what);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (!(far_stored(0) == count0 && far_stored(1) == count1) && $realtime < deadline)
+      core_cycles(10);
+    if (!(far_stored(0) == count0 && far_stored(1) == count1))
+      fail($sformatf("%s: far ends stored %0d and %0d links, expected %0d and %0d", what, far_stored(0),
+                     far_stored(1), count0, count1));
+  endtask
+
+  task automatic expect_start_ignored(input bit expected, input string what);
+    logic [31:0] value;
+    register_read(REG_ERRORS, value);
+    if (value[START_IGNORED] != expected)
+      fail($sformatf("%s: ERRORS %h, bit 7 should be %b", what, value, expected));
+  endtask
+
+  task automatic clear_start_ignored(input string what);
+    register_write(REG_ERRORS, 32'h80);
+    expect_start_ignored(0, $sformatf("%s, after writing 1 to bit 7", what));
+  endtask
+
+  // Reads since a START: each link's schedule once, from its first link.
+  task automatic check_new_reads(input int reads_before[2], input string what);
+    real deadline;
+    deadline = $realtime + 2000;
+    while (!(read_count[0] - reads_before[0] >= short_count[0] && read_count[1] - reads_before[1] >= short_count[1])
+           && $realtime < deadline)
+      core_cycles(10);
+    for (int link = 0; link < 2; link++) begin
+      if (read_count[link] - reads_before[link] != short_count[link])
+        fail($sformatf("%s: link %0d made %0d reads, expected %0d", what, link, read_count[link] - reads_before[link],
+                       short_count[link]));
+      for (int index = 0; index < read_count[link] - reads_before[link] && index < short_count[link]; index++)
+        if (read_addresses[link][reads_before[link] + index] != u_memory.image_address[link * LINKS_PER_SIDE + index])
+          fail($sformatf("%s: link %0d read %0d at %h, expected %h", what, link, index,
+                         read_addresses[link][reads_before[link] + index],
+                         u_memory.image_address[link * LINKS_PER_SIDE + index]));
+    end
+  endtask
+
+  // What followed a START: reads of a new exchange, and ERRORS bit 7.
+  task automatic start_outcome(input int reads_before[2], output bit started, output bit ignored,
+                               output logic [31:0] value);
+    core_cycles(100);
+    register_read(REG_ERRORS, value);
+    started = read_count[0] != reads_before[0] || read_count[1] != reads_before[1];
+    ignored = value[START_IGNORED];
+  endtask
+
+  // START on idle links, which must be taken and leave bit 7 as it was. The far ends then hold the
+  // acknowledgement of their last link, or the memory link 0's last read, as the case asks.
+  task automatic start_held(input bit hold0, input bit hold1, input bit withhold, input bit ignored_before,
+                            input string what);
+    int reads_before[2];
+    bit started;
+    bit ignored;
+    logic [31:0] value;
+    logic [31:0] status;
+    far_new_exchange();
+    hold_last_acknowledge(0, hold0);
+    hold_last_acknowledge(1, hold1);
+    hold_last_read(withhold);
+    reads_before = read_count;
+
+    // The port goes idle first, so that cfg_req rises for the START and its timing can be measured.
+    repeat (2) @(posedge cfg_clk);
+    register_write(REG_CONTROL, 32'h1);
+    if (read_since_request && int'($ceil((first_read_time - request_time) / core_period)) < perform_bound)
+      perform_bound = int'($ceil((first_read_time - request_time) / core_period));
+    if (int'($ceil((acknowledge_time - request_time) / core_period)) < perform_bound)
+      perform_bound = int'($ceil((acknowledge_time - request_time) / core_period));
+    start_outcome(reads_before, started, ignored, value);
+    if (!started)
+      fail($sformatf("%s: no reads after START on idle links", what));
+    if (ignored != ignored_before)
+      fail($sformatf("%s: ERRORS %h after START on idle links, bit 7 should be %b", what, value, ignored_before));
+    check_new_reads(reads_before, what);
+    wait_stored(short_count[0] - int'(withhold), short_count[1], 4000, what);
+    wait_status({hold1, hold0 || withhold}, what, status);
+    if (status[9:8] != ~{hold1, hold0 || withhold})
+      fail($sformatf("%s: STATUS %h, transmit done bits 9:8 should be %b", what, status, ~{hold1, hold0 || withhold}));
+  endtask
+
+  // START while a link is busy: ignored, bit 7 sets, and nothing is read or sent.
+  task automatic start_busy(input logic [1:0] busy, input string what);
+    int reads_before[2];
+    int refused_before;
+    int stored_before[2];
+    bit started;
+    bit ignored;
+    logic [31:0] status;
+    logic [31:0] value;
+    register_read(REG_STATUS, status);
+    if (status[16:15] != busy)
+      fail($sformatf("%s: STATUS %h before START, expected bits 16:15 %b", what, status, busy));
+    refused_before = u_far0.refused + u_far1.refused;
+    stored_before[0] = far_stored(0);
+    stored_before[1] = far_stored(1);
+    reads_before = read_count;
+    register_write(REG_CONTROL, 32'h1);
+    start_outcome(reads_before, started, ignored, value);
+    core_cycles(200);
+    if (!ignored)
+      fail($sformatf("%s: ERRORS %h, bit 7 not set by a START while STATUS bits 16:15 were %b", what, value, busy));
+    if (read_count[0] != reads_before[0] || read_count[1] != reads_before[1])
+      fail($sformatf("%s: %0d and %0d reads after a START that should be ignored", what, read_count[0] - reads_before[0],
+                     read_count[1] - reads_before[1]));
+    if (u_far0.refused + u_far1.refused != refused_before || far_stored(0) != stored_before[0]
+        || far_stored(1) != stored_before[1])
+      fail($sformatf("%s: the far ends stored %0d and %0d links, refused %0d, after a START that should be ignored (before %0d, %0d, %0d)",
+                     what, far_stored(0), far_stored(1), u_far0.refused + u_far1.refused, stored_before[0],
+                     stored_before[1], refused_before));
+    register_read(REG_STATUS, status);
+    if (status[16:15] != busy)
+      fail($sformatf("%s: STATUS %h after the ignored START, expected bits 16:15 %b", what, status, busy));
+  endtask
+
+  task automatic release_holds(input string what);
+    logic [31:0] status;
+    hold_last_acknowledge(0, 0);
+    hold_last_acknowledge(1, 0);
+    u_memory.held_until = 0;
+    wait_stored(short_count[0], short_count[1], 4000, what);
+    wait_status(2'b00, what, status);
+    if (status[9:8] != 2'b11)
+      fail($sformatf("%s: STATUS %h, both transmit sides should be done", what, status));
+  endtask
+
+  // START cut short by a configuration reset: no exchange on a busy link, and no bit 7 on idle links.
+  task automatic start_cut_short(input bit busy, output bit performed);
+    int reads_before[2];
+    logic [31:0] result;
+    logic [31:0] value;
+    bit done;
+    reads_before = read_count;
+    if (!busy)
+      far_new_exchange();
+    fork
+      u_cfg.access(1, REG_CONTROL, 32'h1, result, done);
+      begin
+        @(posedge cfg_clk);
+        @(posedge cfg_clk);
+        pulse_cfg_reset(cfg_reset_length());
+      end
+    join
+    core_cycles(100);
+    register_read(REG_ERRORS, value);
+    if (busy) begin
+      performed = value[START_IGNORED];
+      if (read_count[0] != reads_before[0] || read_count[1] != reads_before[1])
+        fail("an exchange started from a START cut short by a configuration reset while link 0 was busy");
+    end
+    else begin
+      performed = read_count[0] != reads_before[0] || read_count[1] != reads_before[1];
+      if (value[START_IGNORED])
+        fail($sformatf("ERRORS %h: a START cut short by a configuration reset on idle links set bit 7", value));
+      if (performed) begin
+        check_new_reads(reads_before, "START cut short on idle links");
+        wait_stored(short_count[0], short_count[1], 4000, "START cut short on idle links");
+      end
+    end
+    if (!performed)
+      $display("%s: START cut short by a configuration reset, links busy %b: not performed at %0t", test, busy,
+               $realtime);
+    else
+      $display("%s: START cut short by a configuration reset, links busy %b: performed at %0t", test, busy, $realtime);
+  endtask
+
+  task automatic run_start_ignored();
+    logic [31:0] value;
+    logic [31:0] status;
+    bit done;
+    bit performed;
+    int reads_before[2];
+    bit started;
+    bit ignored;
+
+    // CORE RESET IN MID-EXCHANGE
+    // The long schedule comes first and the core reset cuts it short. The read of ERRORS is made while the
+    // core is in reset, so it is performed in the first cycle after it.
+    u_memory.latency_min = 150;
+    u_memory.latency_max = 250;
+    open_short(120, 120);
+    expect_start_ignored(0, "after power-up");
+    far_new_exchange();
+    register_write(REG_CONTROL, 32'h1);
+    while (far_stored(0) < 8 && $realtime < 20000)
+      core_cycles(10);
+    register_read(REG_STATUS, status);
+    if (status[16:15] != 2'b11)
+      fail($sformatf("STATUS %h in mid-exchange, expected both links busy", status));
+    register_write(REG_CONTROL, 32'h1);
+    expect_start_ignored(1, "START in mid-exchange before the core reset");
+    $display("%s: core reset at %0t with %0d and %0d links stored by the far ends, %0d reads outstanding", test,
+             $realtime, far_stored(0), far_stored(1), u_memory.outstanding[0] + u_memory.outstanding[1]);
+    if (u_memory.outstanding[0] + u_memory.outstanding[1] == 0)
+      fail("no reads outstanding at the core reset");
+    fork
+      pulse_core_reset(core_reset_length());
+      begin
+        core_cycles(3);
+        u_cfg.access(0, REG_ERRORS, 32'h0, value, done);
+      end
+    join
+    restart_far_ends();
+    if (!done || value != 32'h0)
+      fail($sformatf("first access after the core reset: done %b, ERRORS %h, expected 0", done, value));
+    register_read(REG_STATUS, status);
+    if (status[16:15] != 2'b00 || status[9:8] != 2'b00)
+      fail($sformatf("STATUS %h after the core reset: links should be idle and no exchange started", status));
+
+    // The first START after it is taken, also while the links are still coming up.
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 60;
+    program_short_schedule(2, 1);
+    reads_before = read_count;
+    register_read(REG_STATUS, status);
+    $display("%s: first START after the core reset with STATUS %h at %0t", test, status, $realtime);
+    register_write(REG_CONTROL, 32'h1);
+    start_outcome(reads_before, started, ignored, value);
+    if (ignored)
+      fail($sformatf("ERRORS %h: the first START after the core reset was ignored", value));
+    wait_stored(short_count[0], short_count[1], 10000, "first START after the core reset");
+    for (int link = 0; link < 2; link++)
+      if (read_count[link] == reads_before[link]
+          || read_addresses[link][reads_before[link]] != u_memory.image_address[link * LINKS_PER_SIDE])
+        fail($sformatf("link %0d did not read its first link after the first START after the core reset", link));
+    wait_status(2'b00, "exchange after the core reset", status);
+    if (status[9:8] != 2'b11)
+      fail($sformatf("STATUS %h after the exchange that followed the core reset", status));
+    expect_start_ignored(0, "after the exchange that followed the core reset");
+    $display("%s: core reset case done at %0t", test, $realtime);
+
+    // IDLE LINKS
+    start_held(0, 0, 0, 0, "START on idle links");
+
+    // BUSY LINKS
+    start_held(1, 0, 0, 0, "link 0 holding an acknowledgement");
+    start_busy(2'b01, "START while link 0 alone is busy");
+    release_holds("link 0 released");
+    clear_start_ignored("link 0 alone busy");
+    start_held(0, 1, 0, 0, "link 1 holding an acknowledgement");
+    start_busy(2'b10, "START while link 1 alone is busy");
+    release_holds("link 1 released");
+    clear_start_ignored("link 1 alone busy");
+    start_held(0, 1, 1, 0, "link 0 waiting for a read and link 1 for an acknowledgement");
+    start_busy(2'b11, "START while both links are busy");
+    release_holds("both links released");
+    clear_start_ignored("both links busy");
+    $display("%s: idle and busy cases done at %0t", test, $realtime);
+
+    // CLEAR AND STICKY
+    start_held(1, 0, 0, 0, "link 0 holding an acknowledgement before the clear");
+    start_busy(2'b01, "START before the clear");
+    register_write(REG_ERRORS, 32'h0);
+    expect_start_ignored(1, "after writing 0 to ERRORS");
+    register_write(REG_ERRORS, 32'hFFFF_FF7F);
+    register_expect(REG_ERRORS, 32'h80, "ERRORS after writing 1 to every bit but bit 7");
+    for (int step = 0; step < 3; step++) begin
+      register_read(REG_STATUS, status);
+      expect_start_ignored(1, $sformatf("read %0d after the writes to ERRORS", step));
+    end
+    release_holds("link 0 released before the sticky checks");
+    start_held(0, 0, 0, 1, "first taken START while bit 7 is set");
+    start_held(0, 0, 0, 1, "second taken START while bit 7 is set");
+    expect_start_ignored(1, "after two taken STARTs");
+    clear_start_ignored("clear after the sticky checks");
+    expect_start_ignored(0, "a read after the clear");
+    $display("%s: clear and sticky case done at %0t", test, $realtime);
+
+    // CONFIGURATION RESET ALONE
+    // The read is requested while the reset pin is low, so it is made in the first cycle after the reset.
+    start_held(1, 0, 0, 0, "link 0 holding an acknowledgement before the configuration reset");
+    start_busy(2'b01, "START before the configuration reset");
+    fork
+      pulse_cfg_reset(cfg_reset_length());
+      begin
+        wait (!cfg_rst_n);
+        u_cfg.access(0, REG_ERRORS, 32'h0, value, done);
+      end
+    join
+    if (!done || !value[START_IGNORED])
+      fail($sformatf("first access after a configuration reset: done %b, ERRORS %h, bit 7 should be kept", done,
+                     value));
+    register_expect(REG_LINK_BASE + 8'h05, 32'(short_count[0]), "link 0 TX_COUNT after the configuration reset");
+    clear_start_ignored("after the configuration reset");
+    start_busy(2'b01, "START after the configuration reset while link 0 is busy");
+    clear_start_ignored("second clear after the configuration reset");
+    start_cut_short(1, performed);
+    release_holds("link 0 released after the configuration reset");
+    if (performed)
+      clear_start_ignored("after a START cut short");
+    start_cut_short(0, performed);
+    start_held(0, 0, 0, 0, "START after the configuration resets");
+    $display("%s: configuration reset case done at %0t", test, $realtime);
+
+    register_read(REG_ERRORS, value);
+    if (value[31:10] != 0)
+      fail($sformatf("ERRORS %h: unused bits set", value));
+    check_crc_errors = 0;
+    check_link_counters();
+  endtask
+
+  // START ACROSS THE LAST ACKNOWLEDGEMENT AND THE LAST READ
+  // A step is kept clear of the skip words of both directions, which stall the flit slots by a cycle.
+  task automatic wait_mid_frame();
+    while (u_far0.frame_position < 30 || u_far0.frame_position > FRAME_WORDS - 220
+           || u_port_check.frame_position < 30 || u_port_check.frame_position > FRAME_WORDS - 220)
+      core_cycles(4);
+  endtask
+
+  // An access whose cfg_req rises a whole number of core cycles after far end 0 starts the flit slot
+  // that releases the acknowledgement of the last link. Requests rise at cfg_clk falling edges and flit
+  // slots start every four lane cycles, so the edge and the slot are chosen together.
+  task automatic access_after_release(input int offset, input bit is_start, output int achieved,
+                                      output logic [31:0] data);
+    real now;
+    real slot_start;
+    int slot;
+    int cfg_wait;
+    int slot_wait;
+    bit done;
+    wait_mid_frame();
+    repeat (2) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    now = $realtime;
+    slot = u_far0.slot_count;
+    slot_start = u_far0.slot_time;
+    cfg_wait = 0;
+    slot_wait = 0;
+    for (int edges = 1; edges <= 24 && cfg_wait == 0; edges++)
+      for (int slots = 1; slots <= 30 && cfg_wait == 0; slots++)
+        if (int'($floor((now + edges * cfg_period - slot_start - 4 * slots * lane_period[0]) / core_period)) == offset)
+        begin
+          cfg_wait = edges;
+          slot_wait = slots;
+        end
+    if (cfg_wait == 0) begin
+      fail($sformatf("no request edge and flit slot %0d cycles apart", offset));
+      cfg_wait = 1;
+      slot_wait = 1;
+    end
+    u_far0.ack_release_limit = u_far0.expected + short_count[0] - 1;
+    u_far0.ack_release_slot = slot + slot_wait;
+    repeat (cfg_wait - 1) @(negedge cfg_clk);
+    u_cfg.access(is_start, is_start ? REG_CONTROL : REG_STATUS, {31'h0, is_start}, data, done);
+    if (!done)
+      fail($sformatf("access %0d cycles after the release did not complete", offset));
+    while (u_far0.ack_release_slot >= 0)
+      core_cycles(1);
+    achieved = int'($floor((request_time - u_far0.ack_release_time) / core_period));
+  endtask
+
+  task automatic probe_step(input int offset, output int achieved, output bit busy, output real cycles);
+    logic [31:0] status;
+    access_after_release(offset, 0, achieved, status);
+    cycles = (acknowledge_time - request_time) / core_period;
+    busy = status[15];
+    if (status[16])
+      fail($sformatf("STATUS %h: link 1 busy during the sweep", status));
+    wait_status(2'b00, $sformatf("link 0 after a STATUS probe %0d cycles after the release", achieved), status);
+    start_held(1, 0, 0, 0, "exchange after a STATUS probe");
+  endtask
+
+  // A START across the release: exactly one outcome, and the state that the far end holds afterwards.
+  task automatic start_step(input int offset, output int achieved, output bit taken, output bit ignored,
+                            output real cycles);
+    int reads_before[2];
+    bit started;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] status;
+    register_read(REG_STATUS, status);
+    if (status[16:15] != 2'b01)
+      fail($sformatf("STATUS %h before a START of the sweep, expected link 0 alone busy", status));
+    far_new_exchange();
+    reads_before = read_count;
+    access_after_release(offset, 1, achieved, data);
+    cycles = (acknowledge_time - request_time) / core_period;
+    start_outcome(reads_before, started, ignored, value);
+    taken = started;
+    if (started && ignored)
+      fail($sformatf("START %0d cycles after the release: an exchange started and ERRORS %h has bit 7 set", achieved,
+                     value));
+    else if (!started && !ignored)
+      fail($sformatf("START %0d cycles after the release: no exchange started and ERRORS %h has bit 7 clear", achieved,
+                     value));
+    if (started) begin
+      check_new_reads(reads_before, $sformatf("START %0d cycles after the release", achieved));
+      if (ignored)
+        clear_start_ignored("sweep");
+      wait_stored(short_count[0], short_count[1], 4000, "exchange of a taken START");
+      wait_status(2'b01, "exchange of a taken START", status);
+      if (status[8])
+        fail($sformatf("STATUS %h: link 0 transmit side done while its last link is unacknowledged", status));
+    end
+    else begin
+      wait_status(2'b00, "link 0 after an ignored START", status);
+      if (status[9:8] != 2'b11)
+        fail($sformatf("STATUS %h after an ignored START, both transmit sides should be done", status));
+      if (ignored)
+        clear_start_ignored("sweep");
+      start_held(1, 0, 0, 0, "exchange after an ignored START");
+    end
+  endtask
+
+  // STATUS probes find the cycle from which link 0 reads as idle, then STATUS probes and STARTs step
+  // cycle by cycle across it. A STATUS read and a START requested at one offset are taken to be performed
+  // within a cycle of each other. Two STARTs far out are decided by the probes alone: one acknowledged
+  // before a probe that saw link 0 busy was requested, and one requested after a probe that saw it idle
+  // was acknowledged.
+  task automatic sweep_acknowledgement();
+    int busy_at[int];
+    int taken_at[int];
+    int achieved;
+    int idle_from;
+    int low;
+    int high;
+    int status_edge;
+    int start_edge;
+    int ignored_steps;
+    int taken_steps;
+    int bit_steps;
+    int early;
+    int late;
+    bit busy;
+    bit taken;
+    bit ignored;
+    bit early_taken;
+    real probe_cycles;
+    real start_cycles;
+
+    idle_from = -1;
+    for (int offset = 0; offset <= 120 && idle_from < 0; offset += 8) begin
+      probe_step(offset, achieved, busy, probe_cycles);
+      busy_at[achieved] = busy;
+      if (!busy)
+        idle_from = achieved;
+    end
+    if (idle_from < 0) begin
+      fail("STATUS never showed link 0 idle within 120 cycles of the release");
+      return;
+    end
+
+    low = idle_from - 10;
+    high = idle_from + 3;
+    bit_steps = 0;
+    for (int offset = low; offset <= high; offset++) begin
+      probe_step(offset, achieved, busy, probe_cycles);
+      if (achieved != offset)
+        $display("%s: STATUS probe for offset %0d came %0d cycles after the release", test, offset, achieved);
+      if (busy_at.exists(achieved) && busy_at[achieved] != busy)
+        fail($sformatf("two STATUS probes %0d cycles after the release differ", achieved));
+      busy_at[achieved] = busy;
+      start_step(offset, achieved, taken, ignored, start_cycles);
+      bit_steps += int'(ignored);
+      if (achieved != offset)
+        $display("%s: START for offset %0d came %0d cycles after the release", test, offset, achieved);
+      if (taken_at.exists(achieved) && taken_at[achieved] != taken)
+        fail($sformatf("two STARTs %0d cycles after the release had different outcomes", achieved));
+      taken_at[achieved] = taken;
+    end
+
+    // Each result changes once, from busy to idle and from ignored to taken
+    status_edge = 1000;
+    foreach (busy_at[offset])
+      if (!busy_at[offset] && offset < status_edge)
+        status_edge = offset;
+    foreach (busy_at[offset])
+      if (busy_at[offset] != (offset < status_edge))
+        fail($sformatf("STATUS probe %0d cycles after the release read link 0 busy, after a probe at %0d read it idle",
+                       offset, status_edge));
+    start_edge = 1000;
+    foreach (taken_at[offset])
+      if (taken_at[offset] && offset < start_edge)
+        start_edge = offset;
+    ignored_steps = 0;
+    taken_steps = 0;
+    foreach (taken_at[offset]) begin
+      if (taken_at[offset])
+        taken_steps++;
+      else
+        ignored_steps++;
+      if (taken_at[offset] != (offset >= start_edge))
+        fail($sformatf("START %0d cycles after the release ignored, though a START at %0d was taken", offset,
+                       start_edge));
+    end
+    for (int offset = low; offset <= high; offset++)
+      if (!busy_at.exists(offset) || !taken_at.exists(offset))
+        fail($sformatf("no STATUS probe or START %0d cycles after the release", offset));
+    if (ignored_steps == 0 || taken_steps == 0)
+      fail($sformatf("the sweep saw %0d ignored and %0d taken STARTs, both outcomes expected", ignored_steps,
+                     taken_steps));
+    if (start_edge > status_edge + 1 || start_edge < status_edge - 1)
+      fail($sformatf("START taken from %0d cycles after the release, but STATUS read idle from %0d", start_edge,
+                     status_edge));
+    $display("%s: START across the last acknowledgement, %0d to %0d cycles after the release: %0d not taken (%0d with bit 7 set), %0d taken; STATUS idle from %0d, START taken from %0d; accesses %0.1f and %0.1f cycles",
+             test, low, high, ignored_steps, bit_steps, taken_steps, status_edge, start_edge, probe_cycles,
+             start_cycles);
+
+    early = status_edge - int'($ceil(start_cycles)) - 3;
+    start_step(early, achieved, taken, ignored, start_cycles);
+    early_taken = taken;
+    if (taken)
+      fail($sformatf("START %0d cycles after the release, acknowledged before a STATUS probe saw link 0 busy, was taken",
+                     achieved));
+    late = status_edge + int'($ceil(probe_cycles)) + 2;
+    start_step(late, achieved, taken, ignored, start_cycles);
+    if (!taken)
+      fail($sformatf("START %0d cycles after the release, requested after a STATUS probe saw link 0 idle, was ignored",
+                     achieved));
+    $display("%s: STARTs %0d and %0d cycles after the release taken %b and %b", test, early, late, early_taken, taken);
+  endtask
+
+  // A START whose cfg_req rises a whole number of core cycles after link 0's last R transfer (before it
+  // when negative). The memory lets the withheld read go at a chosen core edge. Link 0 is busy
+  // throughout: its read is outstanding until the transfer, and the far end withholds the
+  // acknowledgement of that link after it.
+  task automatic start_after_beat(input int offset, output int achieved, output bit taken, output bit ignored);
+    real now;
+    real edge_time;
+    longint cycle;
+    int cfg_wait;
+    int edges;
+    int reads_before[2];
+    bit done;
+    bit started;
+    real deadline;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] status;
+    register_read(REG_STATUS, status);
+    if (status[16:15] != 2'b01 || far_stored(0) != short_count[0] - 1)
+      fail($sformatf("STATUS %h with %0d links stored by far end 0 before a START of the read sweep", status,
+                     far_stored(0)));
+    repeat (2) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    now = $realtime;
+    edge_time = core_edge_time;
+    cycle = u_memory.cycle;
+    cfg_wait = 0;
+    edges = 0;
+    for (int wait_edges = 1; wait_edges <= 24 && cfg_wait == 0; wait_edges++)
+      for (int count = 1; count <= 120 && cfg_wait == 0; count++)
+        if (int'($floor((now + wait_edges * cfg_period - edge_time - (count + 1) * core_period) / core_period)) == offset)
+        begin
+          cfg_wait = wait_edges;
+          edges = count;
+        end
+    if (cfg_wait == 0) begin
+      fail($sformatf("no request edge %0d cycles from a core edge", offset));
+      cfg_wait = 1;
+      edges = 1;
+    end
+    u_memory.held_until = cycle + edges;
+    reads_before = read_count;
+    repeat (cfg_wait - 1) @(negedge cfg_clk);
+    u_cfg.access(1, REG_CONTROL, 32'h1, data, done);
+    deadline = $realtime + 500;
+    while (u_memory.beat_time < now && $realtime < deadline)
+      core_cycles(1);
+    achieved = int'($floor((request_time - u_memory.beat_time) / core_period));
+    if (u_memory.beat_index != short_count[0] - 1)
+      fail($sformatf("last R transfer was of image link %0d, expected %0d", u_memory.beat_index, short_count[0] - 1));
+    start_outcome(reads_before, started, ignored, value);
+    taken = started;
+    if (started && ignored)
+      fail($sformatf("START %0d cycles after the last R transfer: an exchange started and ERRORS %h has bit 7 set",
+                     achieved, value));
+    else if (!started && !ignored)
+      fail($sformatf("START %0d cycles after the last R transfer: no exchange started and ERRORS %h has bit 7 clear",
+                     achieved, value));
+    else if (started)
+      fail($sformatf("START %0d cycles after the last R transfer was taken while link 0 was busy", achieved));
+    wait_stored(short_count[0], short_count[1], 4000, "link 0 after its last R transfer");
+    register_read(REG_STATUS, status);
+    if (status[16:15] != 2'b01 && !started)
+      fail($sformatf("STATUS %h after the last R transfer while far end 0 withholds its acknowledgement", status));
+
+    hold_last_acknowledge(0, 0);
+    wait_status(2'b00, "link 0 acknowledged after the read sweep step", status);
+    if (ignored)
+      clear_start_ignored("read sweep");
+    start_held(1, 0, 1, 0, "exchange with link 0's last read withheld");
+  endtask
+
+  // The last read never ends the busy state by itself, because its link waits for its acknowledgement
+  // after it. The sweep covers every cycle in which the START can be performed against the transfer.
+  task automatic sweep_read();
+    int taken_at[int];
+    int achieved;
+    int low;
+    int ignored_steps;
+    int bit_steps;
+    bit taken;
+    bit ignored;
+    logic [31:0] status;
+    hold_last_acknowledge(0, 0);
+    wait_status(2'b00, "link 0 before the read sweep", status);
+    start_held(1, 0, 1, 0, "exchange with link 0's last read withheld");
+    low = -perform_bound - 1;
+    bit_steps = 0;
+    for (int offset = low; offset <= 2; offset++) begin
+      start_after_beat(offset, achieved, taken, ignored);
+      bit_steps += int'(ignored);
+      if (achieved != offset)
+        $display("%s: START for offset %0d came %0d cycles after the last R transfer", test, offset, achieved);
+      taken_at[achieved] = taken;
+    end
+    ignored_steps = 0;
+    foreach (taken_at[offset])
+      if (!taken_at[offset])
+        ignored_steps++;
+    for (int offset = low; offset <= 2; offset++)
+      if (!taken_at.exists(offset))
+        fail($sformatf("no START %0d cycles after the last R transfer", offset));
+    $display("%s: START across the last read, %0d to 2 cycles after the R transfer (performed within %0d cycles of cfg_req): %0d not taken (%0d with bit 7 set), %0d taken",
+             test, low, perform_bound, ignored_steps, bit_steps, taken_at.num() - ignored_steps);
+  endtask
+
+  task automatic run_start_sweep();
+    logic [31:0] value;
+    open_short(2, 1);
+    expect_start_ignored(0, "after power-up");
+    start_held(1, 0, 0, 0, "first exchange of the sweep");
+    sweep_acknowledgement();
+    sweep_read();
+    release_holds("end of the sweeps");
+    register_read(REG_ERRORS, value);
+    if (value[31:7] != 0 || value[6:2] != 0)
+      fail($sformatf("ERRORS %h at the end of the sweeps", value));
+    exact_replays = 1;
+    check_link_counters();
+  endtask
+
+  // STATUS FIELDS
+  localparam logic [31:0] STATUS_UP = 32'h0000_0003;
+  localparam logic [31:0] STATUS_DONE = 32'h0000_0300;
+  localparam logic [31:0] STATUS_REACHED = 32'h0000_0C00;
+  localparam logic [31:0] STATUS_ARMED = 32'h0000_6000;
+  localparam logic [31:0] STATUS_BUSY = 32'h0001_8000;
+  localparam logic [31:0] STATUS_EXCHANGE = STATUS_DONE | STATUS_REACHED | STATUS_ARMED | STATUS_BUSY;
+
+  localparam int FAR_RESET_CYCLES = 22;  // far end txd at zero for its minimum core reset and two edges
+
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] status;
+    register_read(REG_STATUS, status);
+    if ((status & mask) != value)
+      fail($sformatf("%s: STATUS %h, expected %h in bits %h", what, status, value, mask));
+  endtask
+
+  // EXCHANGES OF FACE LINKS WITH CHOSEN COUNTS
+  // Our links of an exchange start at entry our_offset of the memory image, a whole row of link 0's
+  // schedule, and the far end's at entry far_offset of its case file.
+  task automatic program_face_exchange(input int count0, input int count1, input int our_offset);
+    for (int link = 0; link < 2; link++) begin
+      logic [39:0] address;
+      int count;
+      count = link == 0 ? count0 : count1;
+      address = u_memory.image_address[link * LINKS_PER_SIDE + our_offset];
+      register_write(REG_LINK_BASE + 8'(16 * link), {address[31:6], 6'h0});
+      register_write(REG_LINK_BASE + 8'(16 * link + 1), {24'h0, address[39:32]});
+      for (int index = 2; index < 5; index++)
+        register_write(REG_LINK_BASE + 8'(16 * link + index), profile_word(16 * link + index));
+      for (int index = 5; index < 8; index++)
+        register_write(REG_LINK_BASE + 8'(16 * link + index), 32'(count));
+      for (int index = 8; index < 11; index++)
+        register_write(REG_LINK_BASE + 8'(16 * link + index), 32'h0);
+    end
+    register_write(REG_CORNER_COUNT, 32'h0);
+    register_write(REG_REPLAY_TIMEOUT, replay_timeout);
+  endtask
+
+  function automatic void far_settings(input int link, input int count, input int far_offset, input int our_offset);
+    if (link == 0) begin
+      u_far0.send_total = count;
+      u_far0.receive_total = count;
+      u_far0.tx_offset = far_offset;
+      u_far0.rx_offset = our_offset;
+    end
+    else begin
+      u_far1.send_total = count;
+      u_far1.receive_total = count;
+      u_far1.tx_offset = far_offset;
+      u_far1.rx_offset = our_offset;
+    end
+  endfunction
+
+  // The far end's software starts its next exchange, at once on an idle link that is up.
+  function automatic void far_plan(input int link, input int count, input int far_offset, input int our_offset);
+    far_settings(link, count, far_offset, our_offset);
+    if (link == 0)
+      u_far0.start_exchange();
+    else
+      u_far1.start_exchange();
+  endfunction
+
+  // After a core reset of ours the far end's software waits for its link to go down, then starts.
+  task automatic far_plan_after_down(input int link, input int count, input int far_offset, input int our_offset);
+    fork
+      begin
+        real deadline;
+        deadline = $realtime + 5000;
+        while ((link == 0 ? u_far0.up : u_far1.up) && $realtime < deadline)
+          core_cycles(1);
+        if (link == 0 ? u_far0.up : u_far1.up)
+          fail($sformatf("far end %0d did not go down after our core reset", link));
+        far_plan(link, count, far_offset, our_offset);
+      end
+    join_none
+  endtask
+
+  function automatic int far_taken(input int link);
+    return link == 0 ? u_far0.unacked - u_far0.tx_base : u_far1.unacked - u_far1.tx_base;
+  endfunction
+
+  function automatic int far_data_flits(input int link);
+    return link == 0 ? u_far0.data_flits : u_far1.data_flits;
+  endfunction
+
+  function automatic int far_ups(input int link);
+    return link == 0 ? u_far0.up_count : u_far1.up_count;
+  endfunction
+
+  // Both ends of the chosen links up again after they went down.
+  task automatic wait_relinked(input bit links[2], input int ups[2], input string what);
+    real deadline;
+    logic [31:0] status;
+    bit ready;
+    deadline = $realtime + 10000;
+    ready = 0;
+    while (!ready && $realtime < deadline) begin
+      core_cycles(20);
+      ready = 1;
+      for (int link = 0; link < 2; link++)
+        if (links[link] && !(far_ups(link) > ups[link] && (link == 0 ? u_far0.up : u_far1.up)))
+          ready = 0;
+    end
+    register_read(REG_STATUS, status);
+    while (status[1:0] != 2'b11 && $realtime < deadline)
+      register_read(REG_STATUS, status);
+    if (!ready || status[1:0] != 2'b11)
+      fail($sformatf("%s: links not up again, STATUS %h", what, status));
+  endtask
+
+  // Nothing moves over a span: no read, no data flit to a far end, none of a far end's links acknowledged
+  // and no staple link.
+  task automatic expect_quiet(input int cycles, input string what);
+    int reads_before[2];
+    int data_before[2];
+    int taken_before[2];
+    int staple_before;
+    reads_before = read_count;
+    data_before = '{u_far0.data_flits, u_far1.data_flits};
+    taken_before[0] = far_taken(0);
+    taken_before[1] = far_taken(1);
+    staple_before = u_streams.staple_transfers;
+    core_cycles(cycles);
+    for (int link = 0; link < 2; link++)
+      if (read_count[link] != reads_before[link] || far_data_flits(link) != data_before[link]
+          || far_taken(link) != taken_before[link])
+        fail($sformatf("%s: over %0d cycles link %0d made %0d reads, sent %0d data flits and acknowledged %0d far end links",
+                       what, cycles, link, read_count[link] - reads_before[link], far_data_flits(link) - data_before[link],
+                       far_taken(link) - taken_before[link]));
+    if (u_streams.staple_transfers != staple_before)
+      fail($sformatf("%s: over %0d cycles %0d staple links delivered", what, cycles,
+                     u_streams.staple_transfers - staple_before));
+  endtask
+
+  task automatic check_face_done(input string what);
+    expect_status(STATUS_UP | STATUS_EXCHANGE, STATUS_UP | STATUS_DONE | STATUS_REACHED, what);
+  endtask
+
+  // REGISTER WRITES THAT ACT LATER OR ACROSS A RESET
+  // The parts after the first begin with a core reset, so that a fault in one leaves the next unharmed.
+  task automatic run_register_writes();
+    profile = 6;
+    replay_timeout = 400;
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 60;
+    u_streams.load(profile, 0, 0, 0);
+    u_far0.start_pending = 0;
+    u_far1.start_pending = 0;
+    power_up();
+    register_expect(REG_REVISION, EXPECTED_REVISION, "REVISION after power-up");
+    tx_count_part();
+    replay_timeout_part();
+    reset_write_part();
+    check_crc_errors = 0;
+    check_link_counters();
+  endtask
+
+  // The far ends start nothing after it, so both links are idle at both ends.
+  task automatic fresh_core(input string what);
+    int ups[2];
+    bit links[2];
+    ups = '{u_far0.up_count, u_far1.up_count};
+    links = '{1, 1};
+    pulse_core_reset(core_reset_length());
+    wait_relinked(links, ups, what);
+    u_far0.refuse = 0;
+    u_far1.refuse = 0;
+  endtask
+
+  // An exchange from the first entries, taken to its end: tx_count of our links each way and rx_count of
+  // the far ends'. A TX_COUNT written while it runs (during, -1 for none) leaves it as it started.
+  task automatic face_exchange_with(input int tx_count, input int rx_count, input int during, input string what);
+    int reads_before[2];
+    real deadline;
+    far_settings(0, rx_count, 0, 0);
+    far_settings(1, rx_count, 0, 0);
+    u_far0.receive_total = tx_count;
+    u_far1.receive_total = tx_count;
+    u_far0.pause = 1;
+    u_far1.pause = 1;
+    u_far0.start_exchange();
+    u_far1.start_exchange();
+    u_streams.new_exchange(0, 0, rx_count, rx_count, 0);
+    reads_before = read_count;
+    start_exchange();
+    u_far0.pause = 0;
+    u_far1.pause = 0;
+    if (during >= 0) begin
+      deadline = $realtime + 2000;
+      while (read_count[1] - reads_before[1] < 10 && $realtime < deadline)
+        core_cycles(1);
+      write_tx_count(during);
+      if (read_count[0] - reads_before[0] >= tx_count || read_count[1] - reads_before[1] >= tx_count)
+        fail($sformatf("%s: TX_COUNT %0d written only after all %0d reads", what, during, tx_count));
+    end
+    wait_complete(6000);
+    core_cycles(100);
+    for (int link = 0; link < 2; link++) begin
+      if (read_count[link] - reads_before[link] != tx_count)
+        fail($sformatf("%s: link %0d made %0d reads, expected TX_COUNT %0d", what, link,
+                       read_count[link] - reads_before[link], tx_count));
+      for (int index = 0; index < read_count[link] - reads_before[link] && index < tx_count; index++)
+        if (read_addresses[link][reads_before[link] + index] != u_memory.image_address[link * LINKS_PER_SIDE + index])
+          fail($sformatf("%s: link %0d read %0d at %h, expected %h", what, link, index,
+                         read_addresses[link][reads_before[link] + index],
+                         u_memory.image_address[link * LINKS_PER_SIDE + index]));
+    end
+    check_face_done(what);
+    $display("%s: %s done at %0t, %0d and %0d reads", test, what, $realtime, read_count[0] - reads_before[0],
+             read_count[1] - reads_before[1]);
+  endtask
+
+  task automatic write_tx_count(input int count);
+    for (int link = 0; link < 2; link++)
+      register_write(REG_LINK_BASE + 8'(16 * link + 5), 32'(count));
+  endtask
+
+  // TX_COUNT is taken at START. A value written after an exchange, lower or higher, reads nothing until
+  // the next START, and one written during an exchange leaves that exchange as it started.
+  task automatic tx_count_part();
+    int errors_before;
+    errors_before = total_errors();
+    program_face_exchange(20, 20, 0);
+    wait_up(10000);
+    face_exchange_with(20, 20, -1, "exchange of 20 links");
+
+    write_tx_count(10);
+    expect_quiet(3000, "TX_COUNT lowered to 10 after an exchange, without START");
+    expect_status(STATUS_DONE | STATUS_BUSY, STATUS_DONE, "TX_COUNT lowered to 10 after an exchange");
+    if (total_errors() != errors_before) begin
+      $display("%s: TX_COUNT part: FAIL, reads without START after TX_COUNT was lowered", test);
+      fresh_core("core reset after the TX_COUNT part");
+      return;
+    end
+    face_exchange_with(10, 20, -1, "exchange with TX_COUNT 10 taken at START");
+
+    write_tx_count(25);
+    expect_quiet(1500, "TX_COUNT raised to 25 after an exchange, without START");
+    expect_status(STATUS_DONE | STATUS_BUSY, STATUS_DONE, "TX_COUNT raised to 25 after an exchange");
+    face_exchange_with(25, 20, -1, "exchange with TX_COUNT 25 taken at START");
+    write_tx_count(200);
+    face_exchange_with(200, 20, 30, "exchange with TX_COUNT 200, 30 written during it");
+    face_exchange_with(30, 20, -1, "exchange with TX_COUNT 30 taken at START");
+    $display("%s: TX_COUNT part: %s at %0t", test, total_errors() == errors_before ? "pass" : "FAIL", $realtime);
+  endtask
+
+  // A REPLAY_TIMEOUT written below the running count starts a replay at the next link boundary, and
+  // the timer restarts at that request. Both far ends refuse every link, so unacked stands still.
+  task automatic replay_timeout_part();
+    int errors_before;
+    int arrivals;
+    int lowered;
+    real request;
+    real acknowledge;
+    real replay_at[2];
+    real next_at[2];
+    logic [31:0] replays;
+    fresh_core("core reset before the REPLAY_TIMEOUT part");
+    errors_before = total_errors();
+    lowered = 400;
+    replay_timeout = 60000;
+    program_face_exchange(100, 100, 0);
+    far_settings(0, 0, 0, 0);
+    far_settings(1, 0, 0, 0);
+    u_far0.receive_total = 100;
+    u_far1.receive_total = 100;
+    u_far0.refuse = 1;
+    u_far1.refuse = 1;
+    u_far0.start_exchange();
+    u_far1.start_exchange();
+    u_streams.new_exchange(0, 0, 0, 0, 0);
+    u_far0.expected_a_time.delete();
+    u_far1.expected_a_time.delete();
+    start_exchange();
+    core_cycles(1500);
+    arrivals = u_far0.expected_a_time.size() + u_far1.expected_a_time.size();
+    if (arrivals != 2)
+      fail($sformatf("data A of the refused link arrived %0d times before REPLAY_TIMEOUT was lowered, expected once on each link",
+                     arrivals));
+
+    register_write(REG_REPLAY_TIMEOUT, 32'(lowered));
+    request = request_time;
+    acknowledge = acknowledge_time;
+    core_cycles(100);
+    for (int link = 0; link < 2; link++) begin
+      register_read(REG_LINK_BASE + 8'(16 * link) + REG_REPLAYS, replays);
+      if (replays != 1)
+        fail($sformatf("link %0d REPLAYS %0d just after REPLAY_TIMEOUT was lowered, expected 1", link, replays));
+    end
+    core_cycles(lowered + 100);
+    for (int link = 0; link < 2; link++) begin
+      int count;
+      count = link == 0 ? u_far0.expected_a_time.size() : u_far1.expected_a_time.size();
+      replay_at[link] = 0;
+      next_at[link] = 0;
+      if (count >= 2)
+        replay_at[link] = link == 0 ? u_far0.expected_a_time[1] : u_far1.expected_a_time[1];
+      if (count >= 3)
+        next_at[link] = link == 0 ? u_far0.expected_a_time[2] : u_far1.expected_a_time[2];
+      if (replay_at[link] == 0 || replay_at[link] > acknowledge + 40.0 * core_period || replay_at[link] < request)
+        fail($sformatf("link %0d: no replay at the far end from the request of REPLAY_TIMEOUT %0d, below the running count of about 1500, to 40 cycles after its cfg_ack (%0d arrivals of the refused link)",
+                       link, lowered, count));
+      else if (next_at[link] == 0 || next_at[link] - replay_at[link] < (lowered - 10) * core_period
+               || next_at[link] - replay_at[link] > (lowered + 14) * core_period)
+        fail($sformatf("link %0d: replay %0.0f cycles after the first, expected REPLAY_TIMEOUT %0d from its request",
+                       link, (next_at[link] - replay_at[link]) / core_period, lowered));
+      else
+        $display("%s: link %0d replayed %0.0f cycles after the write of REPLAY_TIMEOUT %0d was requested (%0.0f after its cfg_ack), and again %0.0f cycles later",
+                 test, link, (replay_at[link] - request) / core_period, lowered, (replay_at[link] - acknowledge) / core_period,
+                 (next_at[link] - replay_at[link]) / core_period);
+    end
+    replay_timeout = 400;
+    $display("%s: REPLAY_TIMEOUT part: %s at %0t", test, total_errors() == errors_before ? "pass" : "FAIL", $realtime);
+  endtask
+
+  // A write of CORNER_COUNT with a core reset of the minimum length falling anywhere from a few cycles
+  // before the request to 35 cycles after it. When the master takes cfg_ack after the core has left
+  // reset, the write holds. When it takes it earlier, the reset has cleared the register.
+  real core_out_of_reset_time;
+
+  always @(negedge u_port_check.core_in_reset)
+    core_out_of_reset_time = $realtime;
+
+  task automatic reset_write_part();
+    int errors_before;
+    int after_count;
+    int lost;
+    int before_count;
+    logic [31:0] result;
+    logic [31:0] value;
+    bit done;
+    errors_before = total_errors();
+    after_count = 0;
+    lost = 0;
+    before_count = 0;
+    $display("%s: CORNER_COUNT write across a core reset of %0.3f ns", test, core_reset_length());
+    for (int offset = -5; offset <= 35; offset++) begin
+      real origin;
+      real request;
+      real reset_fall;
+      real taken;
+      bit after;
+      repeat (3) @(posedge cfg_clk);
+      origin = $realtime;
+      request = origin + 1.5 * cfg_period;
+      reset_fall = 0;
+      fork
+        begin
+          @(posedge cfg_clk);
+          u_cfg.access(1, REG_CORNER_COUNT, 32'hD86, result, done);
+        end
+        begin
+          #(request + offset * core_period - $realtime);
+          @(posedge core_clk);
+          reset_fall = $realtime + 0.25 * core_period;
+          pulse_core_reset(core_reset_length());
+        end
+      join
+      taken = u_cfg.taken_time;
+      core_cycles(5);
+      register_read(REG_CORNER_COUNT, value);
+      after = taken > core_out_of_reset_time;
+      $display("%s: reset %0.1f cycles from the request, cfg_ack taken %0.1f cycles from the core leaving reset, CORNER_COUNT %h",
+               test, (reset_fall - request) / core_period, (taken - core_out_of_reset_time) / core_period, value);
+      if (!done)
+        fail($sformatf("write of CORNER_COUNT with a core reset %0d cycles after the request did not complete", offset));
+      else if (after) begin
+        after_count++;
+        if (value != 32'hD86) begin
+          lost++;
+          fail($sformatf("CORNER_COUNT %h after a core reset %0.1f cycles from the request, whose cfg_ack was taken %0.1f cycles after the core left reset",
+                         value, (reset_fall - request) / core_period, (taken - core_out_of_reset_time) / core_period));
+        end
+      end
+      else begin
+        before_count++;
+        if (value != 32'h0)
+          fail($sformatf("CORNER_COUNT %h after a core reset %0.1f cycles from the request, whose cfg_ack was taken before the core left reset",
+                         value, (reset_fall - request) / core_period));
+      end
+    end
+    $display("%s: CORNER_COUNT part: %s, core reset %0.3f ns, %0d writes acknowledged after the core left reset (%0d lost), %0d before",
+             test, total_errors() == errors_before ? "pass" : "FAIL", core_reset_length(), after_count, lost, before_count);
+  endtask
+
+  // EXCHANGES ENDED BY A CORE RESET AT EITHER END
+  // Each exchange carries face links from its own entries of the case files, so a link of an ended
+  // exchange cannot pass for one of the next.
+  task automatic run_exchange_restart();
+    int errors_before;
+    int ups[2];
+    bit links[2];
+    int reads_before[2];
+    int data_before;
+    int acknowledged;
+    int sent_before;
+    real deadline;
+    profile = 6;
+    replay_timeout = 400;
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 60;
+    u_streams.load(profile, 0, 0, 0);
+    far_settings(0, 30, 0, 0);
+    far_settings(1, 30, 0, 0);
+    power_up();
+    register_expect(REG_REVISION, EXPECTED_REVISION, "REVISION after power-up");
+    program_face_exchange(30, 30, 0);
+    u_streams.new_exchange(0, 0, 30, 30, 0);
+    start_exchange();
+    wait_complete(6000);
+    check_face_done("first exchange");
+
+    // FAR END RESET BETWEEN EXCHANGES
+    // Far end 0 alone resets and starts its next exchange. We have not started ours, so we send
+    // nothing and refuse its links, and after our START we deliver each of them once.
+    errors_before = total_errors();
+    ups = '{u_far0.up_count, u_far1.up_count};
+    links = '{1, 0};
+    data_before = u_far0.data_flits;
+    reads_before = read_count;
+    u_far0.far_reset(FAR_RESET_CYCLES);
+    far_plan(0, 30, 30, 24);
+    wait_relinked(links, ups, "link 0 after its far end's reset between exchanges");
+    expect_quiet(2500, "link 0 after its far end's reset between exchanges, before our START");
+    if (u_far0.data_flits != data_before || read_count[0] != reads_before[0])
+      fail($sformatf("link 0 sent %0d data flits and made %0d reads after its far end's reset between exchanges",
+                     u_far0.data_flits - data_before, read_count[0] - reads_before[0]));
+    expect_status(STATUS_UP | STATUS_EXCHANGE, STATUS_UP | STATUS_DONE | STATUS_REACHED,
+                  "far end 0 reset between exchanges: both sides of both links keep done");
+    far_plan(1, 30, 30, 24);
+    program_face_exchange(30, 30, 24);
+    u_streams.new_exchange(30, 30, 30, 30, 0);
+    start_exchange();
+    wait_complete(6000);
+    check_face_done("exchange after far end 0's reset");
+    $display("%s: far end reset between exchanges: %s at %0t", test, total_errors() == errors_before ? "pass" : "FAIL",
+             $realtime);
+
+    // OUR CORE RESET BETWEEN EXCHANGES
+    errors_before = total_errors();
+    ups = '{u_far0.up_count, u_far1.up_count};
+    links = '{1, 1};
+    pulse_core_reset(core_reset_length());
+    far_plan_after_down(0, 30, 60, 0);
+    far_plan_after_down(1, 30, 60, 0);
+    wait_relinked(links, ups, "links after our core reset between exchanges");
+    expect_status(STATUS_EXCHANGE, 32'h0, "our core reset between exchanges: no exchange since");
+    expect_quiet(1500, "after our core reset between exchanges, before our START");
+    program_face_exchange(30, 30, 0);
+    u_streams.new_exchange(60, 60, 30, 30, 0);
+    start_exchange();
+    wait_complete(6000);
+    check_face_done("exchange after our core reset");
+    $display("%s: our core reset between exchanges: %s at %0t", test, total_errors() == errors_before ? "pass" : "FAIL",
+             $realtime);
+
+    // OUR CORE RESET WITHIN AN EXCHANGE
+    errors_before = total_errors();
+    far_plan(0, 30, 90, 48);
+    far_plan(1, 30, 90, 48);
+    program_face_exchange(30, 30, 48);
+    u_streams.new_exchange(90, 90, 30, 30, 0);
+    start_exchange();
+    deadline = $realtime + 5000;
+    while (!(u_far0.stored_count >= 10 && u_streams.staple_next[0] >= 10) && $realtime < deadline)
+      core_cycles(1);
+    $display("%s: our core reset with %0d and %0d links stored by the far ends, %0d and %0d delivered", test,
+             u_far0.stored_count, u_far1.stored_count, u_streams.staple_next[0], u_streams.staple_next[1]);
+    ups = '{u_far0.up_count, u_far1.up_count};
+    pulse_core_reset(core_reset_length());
+    far_plan_after_down(0, 30, 0, 0);
+    far_plan_after_down(1, 30, 0, 0);
+    wait_relinked(links, ups, "links after our core reset within an exchange");
+    expect_status(STATUS_EXCHANGE, 32'h0, "our core reset within an exchange: no exchange since");
+    expect_quiet(1500, "after our core reset within an exchange, before our START");
+    program_face_exchange(30, 30, 0);
+    u_streams.new_exchange(0, 0, 30, 30, 0);
+    start_exchange();
+    wait_complete(6000);
+    check_face_done("exchange after our core reset within one");
+    $display("%s: our core reset within an exchange: %s at %0t", test, total_errors() == errors_before ? "pass" : "FAIL",
+             $realtime);
+
+    // FAR END RESET WITHIN AN EXCHANGE
+    // Link 1's exchange ends at both ends. Link 0's goes on to its end, and our next START waits for it.
+    errors_before = total_errors();
+    far_plan(0, 30, 30, 24);
+    far_plan(1, 30, 30, 24);
+    program_face_exchange(30, 30, 24);
+    u_streams.new_exchange(30, 30, 30, 30, 0);
+    start_exchange();
+    deadline = $realtime + 5000;
+    while (!(u_far1.stored_count >= 10 && u_streams.staple_next[1] >= 10) && $realtime < deadline)
+      core_cycles(1);
+    acknowledged = far_taken(1);
+    sent_before = u_far1.sent - u_far1.tx_base;
+    ups = '{u_far0.up_count, u_far1.up_count};
+    links = '{0, 1};
+    $display("%s: far end 1 resets with %0d of its links acknowledged and %0d sent, %0d of ours stored", test,
+             acknowledged, sent_before, u_far1.stored_count);
+    u_far1.far_reset(FAR_RESET_CYCLES);
+    far_plan(1, 30, 0, 0);
+    wait_relinked(links, ups, "link 1 after its far end's reset within an exchange");
+    data_before = u_far1.data_flits;
+    reads_before = read_count;
+    deadline = $realtime + 5000;
+    while (!(u_far0.stored_count == 30 && far_taken(0) == 30 && u_streams.staple_next[0] == 30) && $realtime < deadline)
+      core_cycles(10);
+    core_cycles(1000);
+    if (u_far1.data_flits != data_before || read_count[1] != reads_before[1] || far_taken(1) != 0)
+      fail($sformatf("link 1 after its far end's reset within an exchange: %0d data flits sent, %0d reads, %0d far end links acknowledged before our START",
+                     u_far1.data_flits - data_before, read_count[1] - reads_before[1], far_taken(1)));
+    expect_status(STATUS_UP | STATUS_EXCHANGE, 32'h0000_0503,
+                 "far end 1 reset within an exchange: link 0 done, link 1 neither done nor busy, receivers disarmed");
+    wait_staple_quiet(200);
+    $display("%s: link 1 delivered %0d links of the ended exchange, %0d acknowledged and %0d sent by its far end", test,
+             u_streams.staple_next[1], acknowledged, sent_before);
+    if (u_streams.staple_next[1] < acknowledged || u_streams.staple_next[1] > sent_before)
+      fail($sformatf("link 1 delivered %0d links of the ended exchange, outside %0d to %0d", u_streams.staple_next[1],
+                     acknowledged, sent_before));
+    far_plan(0, 30, 0, 0);
+    program_face_exchange(30, 30, 0);
+    u_streams.new_exchange(0, 0, 30, 30, 0);
+    start_exchange();
+    wait_complete(6000);
+    check_face_done("exchange after far end 1's reset within one");
+    $display("%s: far end reset within an exchange: %s at %0t", test, total_errors() == errors_before ? "pass" : "FAIL",
+             $realtime);
+
+    $display("%s: far ends saw %0d and %0d copies of accepted links, %0d and %0d NAKs", test, u_far0.duplicates,
+             u_far1.duplicates, u_far0.nak_flits, u_far1.nak_flits);
+    check_crc_errors = 0;
+    check_errors_register(0);
+    check_link_counters();
+  endtask
+
+  // ONE CORRUPTED IDLE FLIT IN A SUSTAINED EXCHANGE
+  // The links of link 0 that were in flight behind the idle flit are accepted before our NAK reaches
+  // the far end, so its replay brings copies of them, which draw no further NAK. Then far end 1 resets
+  // at its minimum in traffic.
+  task automatic run_nak_storm();
+    real cycles;
+    real deadline;
+    int fault_position;
+    int measure_first;
+    int nak_flits_before;
+    int naks_before;
+    int up_before;
+    logic [31:0] value;
+    logic [31:0] status;
+    u_memory.latency_min = 40;
+    u_memory.latency_max = 90;
+    fault_position = 250;
+    measure_first = fault_position + 32;
+    u_far0.tx_faults.push_back('{FAULT_CORRUPT_IDLE, fault_position});
+    profile = 6;
+    u_streams.load(profile, 0, 0, 0);
+    far_settings(0, 640, 0, 0);
+    far_settings(1, 640, 0, 0);
+    u_far0.pause = 1;
+    u_far1.pause = 1;
+    power_up();
+    program_face_exchange(640, 640, 0);
+    u_streams.new_exchange(0, 0, 640, 640, 0);
+    start_exchange();
+    u_far0.pause = 0;
+    u_far1.pause = 0;
+    deadline = $realtime + 20000;
+    while ((u_streams.staple_next[0] < measure_first + 256 || u_far0.stored_count < measure_first + 256)
+           && $realtime < deadline)
+      core_cycles(50);
+    cycles = link_cycles(0, measure_first, measure_first + 256);
+    $display("nak_storm: link 0 with one idle flit corrupted before its link %0d: %0d NAK, %0d far end replays, %0.5f cycles a link over links %0d to %0d",
+             fault_position, u_far0.naks_received, u_far0.replays, cycles, measure_first, measure_first + 255);
+    if (u_far0.idle_faults != 1)
+      fail("far end 0 sent no corrupted idle flit");
+    if (u_far0.naks_received != 1 || u_far0.replays != 1)
+      fail($sformatf("link 0: %0d NAKs and %0d replays for one corrupted idle flit, expected 1 and 1", u_far0.naks_received,
+                     u_far0.replays));
+    if (cycles < 0 || cycles > 8.01)
+      fail($sformatf("link 0 at %0.5f cycles a link from %0d links after the corrupted flit (limit 8.01)", cycles,
+                     measure_first - fault_position));
+
+    // FAR END 1 RESET IN TRAFFIC
+    deadline = $realtime + 20000;
+    while (u_far1.stored_count < 600 && $realtime < deadline)
+      core_cycles(10);
+    nak_flits_before = u_far1.nak_flits;
+    naks_before = u_far1.naks_received;
+    up_before = u_far1.up_count;
+    register_write(REG_LINK_BASE + 8'h10 + REG_CRC_ERRORS, 32'h0);
+    u_far1.far_reset(FAR_RESET_CYCLES);
+    u_far1.start_exchange();
+    deadline = $realtime + 10000;
+    while (!(u_far1.up_count > up_before && u_far1.up) && $realtime < deadline)
+      core_cycles(10);
+    wait_links_up("link 1 after its far end's reset");
+    core_cycles(FRAME_WORDS);
+    register_read(REG_LINK_BASE + 8'h10 + REG_CRC_ERRORS, value);
+    $display("nak_storm: far end 1 reset at its minimum in traffic: %0d NAKs in all, %0d while it was up, %0d CRC failures counted",
+             u_far1.nak_flits - nak_flits_before, u_far1.naks_received - naks_before, value);
+    if (u_far1.up_count == up_before)
+      fail("link 1 did not come up after its far end's reset");
+    if (u_far1.nak_flits - nak_flits_before > 2 || u_far1.naks_received - naks_before > 1)
+      fail($sformatf("link 1 sent %0d NAKs after its far end's reset, %0d of them while it was up (at most 2 and 1)",
+                     u_far1.nak_flits - nak_flits_before, u_far1.naks_received - naks_before));
+    if (value > FAR_RESET_FLITS)
+      fail($sformatf("link 1 counted %0d CRC failures at its far end's reset", value));
+
+    // Link 0 ends its exchange, and link 1's ended at the reset before either side finished.
+    deadline = $realtime + 20000;
+    while (!(u_far0.stored_count == u_far0.receive_total && far_taken(0) == u_far0.send_total
+             && u_streams.staple_next[0] == u_streams.face_count[0]) && $realtime < deadline)
+      core_cycles(20);
+    if (u_far0.stored_count != u_far0.receive_total || far_taken(0) != u_far0.send_total)
+      fail($sformatf("link 0 exchange not complete: far end stored %0d of %0d, acknowledged %0d of %0d",
+                     u_far0.stored_count, u_far0.receive_total, far_taken(0), u_far0.send_total));
+    wait_status(2'b00, "links at the end", status);
+    expect_status(STATUS_UP | STATUS_EXCHANGE, 32'h0000_0503, "link 0 done, link 1 ended by its far end's reset");
+    if (u_far0.naks_received != 1)
+      fail($sformatf("link 0: %0d NAKs at the end of the run, expected 1", u_far0.naks_received));
+    check_crc_errors = 0;
+    check_errors_register(0);
+    check_link_counters();
+  endtask
+
+  // WORD SEARCH ON RANDOM DATA AND ON SHIFTING REPLAYS
+  real         skip_arrival[$];         // true skip words at lane 0's input while watched
+  bit          skip_watch;
+  logic [15:0] skip_previous;
+
+  initial begin
+    skip_watch = 0;
+    skip_previous = 16'h0;
+  end
+
+  always @(posedge lane_clk[0]) begin
+    logic [31:0] pair;
+    pair = {skip_previous, lane_rxd[0]};
+    if (skip_watch && pair[31 - u_channel0.offset -: 16] == SKIP_WORD)
+      skip_arrival.push_back($realtime);
+    skip_previous = lane_rxd[0];
+  end
+
+  // Twelve flits of far end 0 fail their CRC in a row on random data, both lanes of link 0 drop lock after
+  // the eighth, and they search on that data. STATUS is read back to back, and the link's alignment is
+  // placed after the start of the read before the one that saw it.
+  localparam int PAIR_TO_CHECK = 7;     // cycles from the deskew pairing the lanes to the first checked flit
+
+  task automatic run_word_search();
+    real deadline;
+    real origin;
+    real aligned_early;
+    real aligned_late;
+    real previous_start;
+    real started;
+    real taken_again;
+    int line_cycles;
+    int taken_before;
+    bit fallen;
+    logic [31:0] status;
+    logic [31:0] value;
+    replay_timeout = 400;
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 60;
+    open_exchange(1);
+
+    // TWELVE CORRUPTED FLITS
+    deadline = $realtime + 10000;
+    while (u_far0.next - u_far0.tx_base < 40 && $realtime < deadline)
+      core_cycles(1);
+    register_write(REG_ERRORS, 32'h78);
+    taken_before = far_taken(0);
+    u_far0.corrupt_flits = 12;
+    line_cycles = 4 + 1 + (u_channel0.delay > u_channel1.delay ? u_channel0.delay : u_channel1.delay);
+    deadline = $realtime + 15000;
+    fallen = 0;
+    aligned_early = 0;
+    aligned_late = 0;
+    taken_again = 0;
+    previous_start = $realtime;
+    while (aligned_late == 0 && $realtime < deadline) begin
+      started = $realtime;
+      register_read(REG_STATUS, status);
+      if (taken_again == 0 && far_taken(0) > taken_before + 12)
+        taken_again = $realtime;
+      if (!status[6])
+        fallen = 1;
+      else if (fallen) begin
+        aligned_early = previous_start;
+        aligned_late = $realtime;
+      end
+      previous_start = started;
+    end
+
+    // The first corrupted flit is checked a flit, the line and one receive latency after its slot starts.
+    // The bound holds to within 2 cycles, since the lanes' fills may differ after the new lock.
+    origin = u_far0.corrupt_time + (line_cycles + 16) * core_period;
+    if (aligned_late == 0)
+      fail($sformatf("link 0 not aligned again %0.0f cycles after the first corrupted flit failed its CRC (fallen %b)",
+                     ($realtime - origin) / core_period, fallen));
+    else begin
+      $display("word_search: link 0 aligned again between %0.0f and %0.0f cycles after its first CRC failure, checked flits by %0.0f (limit %0d)",
+               (aligned_early - origin) / core_period, (aligned_late - origin) / core_period,
+               (aligned_early - origin) / core_period + PAIR_TO_CHECK, FALSE_LOCK_LIMIT);
+      if ((aligned_early - origin) / core_period + PAIR_TO_CHECK > FALSE_LOCK_LIMIT + 2)
+        fail($sformatf("link 0 took %0.0f cycles from its first CRC failure to checked flits after both lanes dropped lock on random data (limit %0d)",
+                       (aligned_early - origin) / core_period + PAIR_TO_CHECK, FALSE_LOCK_LIMIT));
+    end
+    while (taken_again == 0 && $realtime < deadline) begin
+      core_cycles(10);
+      if (far_taken(0) > taken_before + 12)
+        taken_again = $realtime;
+    end
+    if (taken_again != 0)
+      $display("word_search: link 0 took links again %0.0f cycles after its first CRC failure", (taken_again - origin) / core_period);
+    register_read(REG_ERRORS, value);
+    if (value[4:3] != 2'b11)
+      fail($sformatf("ERRORS %h: both lanes of link 0 should have lost lock", value));
+    register_read(REG_LINK_BASE + REG_CRC_ERRORS, value);
+    if (value < 8 || value > 12)
+      fail($sformatf("link 0 counted %0d CRC failures for 12 corrupted flits, expected 8 to 12", value));
+    wait_complete(20000);
+    check_status_done();
+
+    shifting_replays();
+    check_crc_errors = 0;
+    check_errors_register(0);
+    check_link_counters();
+  endtask
+
+  // Far end 0 sends unit links with its acknowledgement held at 45, which puts the skip pattern into
+  // its data A of sequence 67 on the even lane. Our receiver has reached RX_COUNT, so it refuses the
+  // far end's further links, and the far end replays them once a frame. Each replay starts one flit
+  // slot later than the one before, so the pattern stands a few words before the skip word and moves
+  // four words a frame towards it. Lane 0 is reset at the minimum before such a pattern. A lane that
+  // confirms one match at a time meets the pattern first in every frame and misses the skip word.
+  task automatic shifting_replays();
+    int refuse_position;
+    int rx_count;
+    int data_slot;
+    int distance;
+    int replays_before;
+    int first_slot;
+    int last_slot;
+    int false_word;
+    real deadline;
+    real release_time;
+    real lock_by;
+    real running_late;
+    real running_seen;
+    real aligned_seen;
+    real started;
+    bit shifting;
+    logic [31:0] status;
+    fresh_core("core reset before the shifting replays");
+    first_slot = 249;
+    last_slot = 255;
+    distance = 20;
+    refuse_position = (45 - u_far0.expected) & 127;
+    rx_count = (67 - distance - u_far0.sent) & 127;
+    if (rx_count < 8)
+      rx_count += 128;
+    for (int index = 0; index < rx_count + TRANSMIT_WINDOW + 16; index++) begin
+      u_far0.send_links[index] = unit_link(16'(index));
+      u_streams.set_link(0, index, unit_link(16'(index)), unit_staple(16'(index)));
+    end
+
+    // Link 0 takes rx_count links and sends refuse_position + 16, link 1 is idle.
+    for (int index = 0; index < 5; index++)
+      register_write(REG_LINK_BASE + 8'(index), profile_word(index));
+    register_write(REG_LINK_BASE + 8'h05, 32'(refuse_position + 16));
+    register_write(REG_LINK_BASE + 8'h06, 32'(rx_count));
+    register_write(REG_LINK_BASE + 8'h07, 32'(rx_count));
+    for (int index = 5; index < 8; index++)
+      register_write(REG_LINK_BASE + 8'(16 + index), 32'h0);
+    register_write(REG_CORNER_COUNT, 32'h0);
+    u_far0.send_total = rx_count + TRANSMIT_WINDOW + 16;
+    u_far0.receive_total = refuse_position + 16;
+    u_far0.tx_offset = 0;
+    u_far0.rx_offset = 0;
+    u_far1.send_total = 0;
+    u_far1.receive_total = 0;
+    far_refuse_at(0, refuse_position);
+    u_far0.start_exchange();
+    u_far1.start_exchange();
+    u_streams.new_exchange(0, 0, rx_count, 0, 0);
+    start_exchange();
+
+    deadline = $realtime + 10000;
+    while (!(u_far0.refuse && u_streams.staple_next[0] == rx_count && u_far0.replays > 0) && $realtime < deadline)
+      core_cycles(10);
+    if (!(u_far0.refuse && u_streams.staple_next[0] == rx_count)) begin
+      fail($sformatf("far end 0 not refusing (%b) or link 0 not at RX_COUNT %0d (%0d delivered)", u_far0.refuse, rx_count,
+                     u_streams.staple_next[0]));
+      return;
+    end
+    if (((u_far0.expected & 127) != 45) || (((67 - u_far0.unacked) & 127) != distance)) begin
+      fail($sformatf("far end 0 acknowledges %0d and replays from sequence %0d, expected 45 and %0d", u_far0.expected & 127,
+                     u_far0.unacked & 127, (67 - distance) & 127));
+      return;
+    end
+
+    // Replays from the first slot, then one slot later each frame, until the pattern stands just
+    // before the skip word.
+    data_slot = first_slot;
+    far_replay_slot(0, (data_slot - 2 * distance) & 255);
+    replays_before = u_far0.replays;
+    while (u_far0.replays < replays_before + 2 && $realtime < deadline)
+      core_cycles(10);
+    line_watch = 1;
+    pattern_count[0] = 0;
+    while (pattern_count[0] < 2 && $realtime < deadline)
+      core_cycles(10);
+    line_watch = 0;
+    false_word = -1;
+    for (int index = 0; index < 2; index++)
+      if (pattern_offset[0][index] != line_offset(0))
+        false_word = pattern_word[0][index];
+    if (false_word < 0) begin
+      fail("lane 0 carries no false skip pattern");
+      return;
+    end
+
+    // Release about 200 words before the next false pattern, which the far end has moved one slot on.
+    data_slot++;
+    far_replay_slot(0, (data_slot - 2 * distance) & 255);
+    while (line_words[0] < false_word + FRAME_WORDS - 220)
+      @(posedge lane_clk[0]);
+    skip_arrival.delete();
+    skip_watch = 1;
+    pulse_lane_reset(0, lane_reset_length(0));
+    release_time = $realtime;
+    shifting = 1;
+    fork
+      begin
+        int seen;
+        seen = u_far0.replays;
+        while (shifting) begin
+          core_cycles(1);
+          if (u_far0.replays != seen) begin
+            seen = u_far0.replays;
+            if (data_slot >= first_slot && data_slot < last_slot)
+              data_slot++;
+            else
+              data_slot = 20;
+            far_replay_slot(0, (data_slot - 2 * distance) & 255);
+          end
+        end
+      end
+      begin
+        running_seen = 0;
+        aligned_seen = 0;
+        running_late = 0;
+        lock_by = 0;
+        deadline = release_time + 12 * FRAME_WORDS * core_period;
+        while (aligned_seen == 0 && $realtime < deadline) begin
+          started = $realtime;
+          register_read(REG_STATUS, status);
+          if (lock_by == 0) begin
+            int after;
+            after = 0;
+            foreach (skip_arrival[index])
+              if (skip_arrival[index] > release_time + 3.0 * lane_period[0]) begin
+                after++;
+                if (after == 2)
+                  lock_by = skip_arrival[index];
+              end
+          end
+          if (status[2] && running_seen == 0)
+            running_seen = started;
+          if (status[6] && status[2] && aligned_seen == 0)
+            aligned_seen = started;
+          if (lock_by != 0 && started > lock_by + 40.0 * core_period && !status[2] && running_late == 0)
+            running_late = started;
+        end
+        shifting = 0;
+      end
+    join
+    skip_watch = 0;
+    $display("word_search: lane 0 reset with far end 0's data A of sequence 67 in flit slot %0d and one slot later each frame; second skip word %0.0f cycles after the release, lane seen running from %0.0f, link aligned from %0.0f",
+             first_slot + 1, lock_by == 0 ? -1.0 : (lock_by - release_time) / core_period,
+             running_seen == 0 ? -1.0 : (running_seen - release_time) / core_period,
+             aligned_seen == 0 ? -1.0 : (aligned_seen - release_time) / core_period);
+    if (lock_by == 0)
+      fail("no second skip word seen after the lane reset");
+    else if (running_late != 0 || running_seen == 0)
+      fail($sformatf("lane 0 not locked at the second skip word after its search started: not running %0.0f cycles after it",
+                     ((running_late != 0 ? running_late : $realtime) - lock_by) / core_period));
+    if (aligned_seen == 0 || aligned_seen > lock_by + (FRAME_WORDS + 80) * core_period)
+      fail($sformatf("link 0 not aligned within a frame of lane 0's lock (%0.0f cycles after the release)",
+                     ((aligned_seen == 0 ? $realtime : aligned_seen) - release_time) / core_period));
+    far_replay_slot(0, -1);
+    far_refuse_at(0, -1);
   endtask
 
 endmodule

@@ -39,6 +39,8 @@ module hxe_tb_axi_memory
   int stall_period;          // cycles between stalls of the R channel, 0 for none
   int stall_length;
   int error_period;          // every so many reads answers SLVERR, 0 for none
+  int held_index;            // image index of a read that waits for held_until, -1 for none
+  longint held_until;
 
   // STATE
   read_t  queue[2][$];
@@ -53,6 +55,8 @@ module hxe_tb_axi_memory
   int     outstanding[2];
   int     outstanding_peak[2];
   int     longest_burst;
+  real    beat_time;         // last R transfer
+  int     beat_index;
   int     burst;
   int     errors;
   bit     error_returned;
@@ -97,6 +101,8 @@ module hxe_tb_axi_memory
     stall_period = 0;
     stall_length = 0;
     error_period = 0;
+    held_index = -1;
+    held_until = 0;
     cycle = 0;
     random_state = 32'h2545F491;
     arready_q = 0;
@@ -108,6 +114,8 @@ module hxe_tb_axi_memory
     outstanding = '{0, 0};
     outstanding_peak = '{0, 0};
     longest_burst = 0;
+    beat_time = 0;
+    beat_index = -1;
     burst = 0;
     errors = 0;
     error_returned = 0;
@@ -186,6 +194,8 @@ module hxe_tb_axi_memory
           error_returned = 1;
         if (current.index >= 0)
           flags_returned |= image_flags[current.index];
+        beat_time = $realtime;
+        beat_index = current.index;
         rvalid_q <= 0;
       end
       else if (!rvalid)
@@ -196,7 +206,8 @@ module hxe_tb_axi_memory
         bit ready[2];
         stalled = stall_period != 0 && (cycle % stall_period) < stall_length;
         for (int id = 0; id < 2; id++)
-          ready[id] = queue[id].size() > 0 && queue[id][0].due <= cycle;
+          ready[id] = queue[id].size() > 0 && queue[id][0].due <= cycle
+                      && !(queue[id][0].index == held_index && cycle < held_until);
         if (!stalled && (ready[0] || ready[1])) begin
           int id;
           // Links return in any order against each other, each link in its own order.

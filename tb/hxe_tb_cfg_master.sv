@@ -18,6 +18,7 @@ module hxe_tb_cfg_master (
   bit  drop_pending;
   bit  follow_on;
   int  timeout_cycles;
+  real taken_time;        // cfg_clk edge at which the last acknowledge was taken
 
   function automatic void fail(input string message);
     errors++;
@@ -36,6 +37,7 @@ module hxe_tb_cfg_master (
     drop_pending = 0;
     follow_on = 0;
     timeout_cycles = 200;
+    taken_time = 0;
   end
 
   // A configuration reset ends the request, as the port's own reset would.
@@ -77,6 +79,7 @@ module hxe_tb_cfg_master (
       if (ack) begin
         result = read_data;
         done = 1;
+        taken_time = $realtime;
         accesses++;
         if (cycles > longest)
           longest = cycles;

@@ -36,18 +36,28 @@ module hxe_tb_far_end
   bit  refuse;            // withhold acknowledgements by refusing every link
   int  refuse_at;         // start refusing at this link position, -1 for never
   bit  pause;             // send no new data
+  int  send_limit;        // send no data A of this exchange position or later, -1 for no limit
+  int  tx_offset;         // send_links entry of the exchange's first link
+  int  rx_offset;         // expect_links entry of the near end's first link
   bit  corrupt_init_acks;     // this end's INIT acknowledges until it goes up
   bit  corrupt_near_init_acks; // the near end's INIT acknowledges until this end goes up
   bit  corrupt_near_inits;     // the near end's INIT flits until this end goes up
+  int  ack_limit;         // highest acknowledgement sent while up (absolute link index), -1 for none
+  int  ack_release_slot;  // flit slot from which ack_limit takes ack_release_limit, -1 for none
+  int  ack_release_limit;
+  int  corrupt_flits;     // flits still to send with a bit flipped, whatever their kind
 
   // TRANSMIT STATE (tx_clk)
   bit          up;
   bit          heard;
   bit          received_init_ack;
   bit          sent_init_ack;
-  int          unacked;
+  int          unacked;           // absolute counts since the link came up, sequence in bits 6:0
   int          next;
   int          sent;
+  bit          tx_started;        // an exchange runs on the transmit side
+  int          tx_base;           // count of the exchange's first link
+  bit          start_pending;     // START taken while down
   bit          replay_running;
   int          replay_from;
   bit          replay_waiting;
@@ -58,6 +68,9 @@ module hxe_tb_far_end
   int          frame_position;
   int          reset_hold;
   logic [127:0] flit;
+  int          slot_count;
+  real         slot_time;         // start of flit slot slot_count
+  real         ack_release_time;
   link_event_t events[$];
   fault_t      tx_faults[$];
   fault_t      rx_faults[$];
@@ -92,7 +105,13 @@ module hxe_tb_far_end
   int    up_count;
   int    replays;
   int    refused;
-  int    duplicates;
+  int    duplicates;      // data flits 1 to 64 behind expected, copies of accepted links
+  int    data_flits;      // data flits with a good CRC from the near end, in any link state
+  int    nak_flits;       // NAK flits with a good CRC from the near end, in any link state
+  int    exchanges;
+  int    wrong_links;     // links of this exchange stored with wrong data or beyond the count
+  real   expected_a_time[$];  // arrivals of data A of the expected sequence while refusing
+  real   corrupt_time;    // first flit slot sent with a bit flipped
   int    window_peak;     // furthest data A ahead of expected while refusing, -1 when not watched
   int    stored_total;
   int    errors;
@@ -142,11 +161,15 @@ module hxe_tb_far_end
     nak_request = 0;
   endfunction
 
+  // Going down ends the exchange at this end: the receiver disarms and nothing more of it is sent.
   function automatic void go_down();
     up = 0;
     heard = 0;
     received_init_ack = 0;
     sent_init_ack = 0;
+    tx_started = 0;
+    armed = 0;
+    position = 0;
   endfunction
 
   function automatic void go_up();
@@ -158,6 +181,39 @@ module hxe_tb_far_end
     clear_window();
     clear_receiver();
     $display("far end %0d: link up at %0t", LINK, $realtime);
+    if (start_pending)
+      begin_exchange();
+  endfunction
+
+  // START OF THIS END'S SOFTWARE
+  // Taken at once on an idle link that is up, and kept while the link is down.
+  function automatic void start_exchange();
+    if (!up) begin
+      start_pending = 1;
+      return;
+    end
+    if (unacked != sent || pending_b)
+      fail($sformatf("START with links %0d to %0d unacknowledged", unacked - tx_base, sent - tx_base - 1));
+    begin_exchange();
+  endfunction
+
+  function automatic void begin_exchange();
+    start_pending = 0;
+    tx_started = 1;
+    tx_base = sent;
+    position = 0;
+    stored_count = 0;
+    armed = 1;
+    if (wrong_links > 1)
+      $display("far end %0d: %0d wrong or extra links in exchange %0d", LINK, wrong_links, exchanges);
+    wrong_links = 0;
+    exchanges++;
+    for (int index = 0; index < LINKS_PER_SIDE; index++) begin
+      store_time[index] = 0;
+      ack_time[index] = 0;
+      send_time[index] = 0;
+    end
+    $display("far end %0d: exchange %0d starts at %0t", LINK, exchanges, $realtime);
   endfunction
 
   task automatic far_reset(input int cycles);
@@ -166,8 +222,7 @@ module hxe_tb_far_end
     clear_window();
     clear_receiver();
     events.delete();
-    stored_count = 0;
-    armed = 1;
+    start_pending = 0;
     locked = 0;
     $display("far end %0d: core reset at %0t", LINK, $realtime);
   endtask
@@ -181,9 +236,29 @@ module hxe_tb_far_end
     refuse = 0;
     refuse_at = -1;
     pause = 0;
+    send_limit = -1;
+    tx_offset = 0;
+    rx_offset = 0;
+    corrupt_flits = 0;
+    corrupt_time = 0;
+    tx_started = 0;
+    tx_base = 0;
+    start_pending = 0;
+    stored_count = 0;
+    armed = 0;
+    data_flits = 0;
+    nak_flits = 0;
+    exchanges = 0;
+    wrong_links = 0;
     corrupt_init_acks = 0;
     corrupt_near_init_acks = 0;
     corrupt_near_inits = 0;
+    ack_limit = -1;
+    ack_release_slot = -1;
+    ack_release_limit = -1;
+    slot_count = 0;
+    slot_time = 0;
+    ack_release_time = 0;
     naks_received = 0;
     nak_time = 0;
     idle_faults = 0;
@@ -220,6 +295,7 @@ module hxe_tb_far_end
       send_time[index] = 0;
     end
     far_reset(20);
+    start_pending = 1;
   end
 
   // ACKNOWLEDGEMENTS AND REPLAY
@@ -229,8 +305,8 @@ module hxe_tb_far_end
     if (distance > sent - unacked)
       return 0;
     if (distance != 0) begin
-      for (int index = unacked; index < unacked + distance; index++)
-        if (index < LINKS_PER_SIDE && ack_time[index] == 0)
+      for (int index = unacked - tx_base; index < unacked - tx_base + distance; index++)
+        if (index >= 0 && index < LINKS_PER_SIDE && ack_time[index] == 0)
           ack_time[index] = $realtime;
       unacked += distance;
       timer = 0;
@@ -254,7 +330,9 @@ module hxe_tb_far_end
     replays++;
   endfunction
 
+  // The timer restarts when a replay is requested, not when it takes effect.
   function automatic void request_replay();
+    timer = 0;
     if (replay_slot < 0)
       start_replay(unacked);
     else
@@ -264,7 +342,7 @@ module hxe_tb_far_end
   function automatic void check_recovery(input bit outbound);
     for (int entry = 0; entry < fault_time.size(); entry++) begin
       bit done;
-      done = outbound ? unacked > fault_index[entry] : position > fault_index[entry];
+      done = outbound ? unacked - tx_base > fault_index[entry] : position > fault_index[entry];
       if (fault_outbound[entry] == outbound && done) begin
         real cycles;
         cycles = ($realtime - fault_time[entry]) / core_period;
@@ -339,16 +417,20 @@ module hxe_tb_far_end
       end
       return make_flit(FLIT_CONTROL, 7'd0, acknowledge, {CODE_INIT, 88'h0});
     end
+    if (ack_limit >= 0 && expected > ack_limit)
+      acknowledge = ack_limit[6:0];
 
     if (pending_b) begin
+      int index;
+      index = b_index - tx_base;
       pending_b = 0;
-      chosen = make_flit(FLIT_DATA_B, b_index[6:0], acknowledge, link_payload(send_links[b_index], 1));
-      if (take_fault(tx_faults, FAULT_CORRUPT_B, b_index)) begin
-        note_fault(b_index, 1);
+      chosen = make_flit(FLIT_DATA_B, b_index[6:0], acknowledge, link_payload(send_links[tx_offset + index], 1));
+      if (take_fault(tx_faults, FAULT_CORRUPT_B, index)) begin
+        note_fault(index, 1);
         chosen[37] = ~chosen[37];
       end
-      else if (take_fault(tx_faults, FAULT_LOSE_B, b_index)) begin
-        note_fault(b_index, 1);
+      else if (take_fault(tx_faults, FAULT_LOSE_B, index)) begin
+        note_fault(index, 1);
         chosen = make_flit(FLIT_IDLE, 7'd0, acknowledge, 96'h0);
       end
       return chosen;
@@ -364,16 +446,27 @@ module hxe_tb_far_end
       return make_flit(FLIT_CONTROL, 7'd0, acknowledge, {CODE_NAK, 88'h0});
     end
 
-    if (!pause && next < send_total && next - unacked < 127) begin
-      chosen = make_flit(FLIT_DATA_A, next[6:0], acknowledge, link_payload(send_links[next], 0));
-      if (send_time[next] == 0)
-        send_time[next] = $realtime;
-      if (take_fault(tx_faults, FAULT_CORRUPT_A, next)) begin
-        note_fault(next, 1);
+    if (tx_started && !pause && next - tx_base < send_total && (send_limit < 0 || next - tx_base < send_limit)
+        && next - unacked < TRANSMIT_WINDOW) begin
+      int index;
+      index = next - tx_base;
+
+      // An idle flit with a bit flipped takes the slot, and the link goes in the next one.
+      if (take_fault(tx_faults, FAULT_CORRUPT_IDLE, index)) begin
+        idle_faults++;
+        chosen = make_flit(FLIT_IDLE, 7'd0, acknowledge, 96'h0);
+        chosen[70] = ~chosen[70];
+        return chosen;
+      end
+      chosen = make_flit(FLIT_DATA_A, next[6:0], acknowledge, link_payload(send_links[tx_offset + index], 0));
+      if (send_time[index] == 0)
+        send_time[index] = $realtime;
+      if (take_fault(tx_faults, FAULT_CORRUPT_A, index)) begin
+        note_fault(index, 1);
         chosen[100] = ~chosen[100];
       end
-      else if (take_fault(tx_faults, FAULT_LOSE_A, next)) begin
-        note_fault(next, 1);
+      else if (take_fault(tx_faults, FAULT_LOSE_A, index)) begin
+        note_fault(index, 1);
         chosen = make_flit(FLIT_IDLE, 7'd0, acknowledge, 96'h0);
       end
       pending_b = 1;
@@ -424,11 +517,24 @@ module hxe_tb_far_end
         int slot_cycle;
         slot_cycle = (frame_position - 1) % 4;
         if (slot_cycle == 0) begin
+          slot_count++;
+          slot_time = $realtime;
+          if (ack_release_slot >= 0 && slot_count >= ack_release_slot) begin
+            ack_limit = ack_release_limit;
+            ack_release_slot = -1;
+            ack_release_time = $realtime;
+          end
           if (replay_waiting && !pending_b && (frame_position - 1) / 4 == replay_slot) begin
             replay_waiting = 0;
             start_replay(unacked);
           end
           flit = choose_flit();
+          if (corrupt_flits > 0 && up) begin
+            if (corrupt_time == 0)
+              corrupt_time = $realtime;
+            flit[37] = ~flit[37];
+            corrupt_flits--;
+          end
         end
         even_word <= flit_word(flit, 2 * slot_cycle);
         odd_word <= flit_word(flit, 2 * slot_cycle + 1);
@@ -453,24 +559,23 @@ module hxe_tb_far_end
     if (position == refuse_at)
       refuse = 1;
 
-    if (position < stored_count) begin
-      duplicates++;
-    end
-    else if (!armed || refuse) begin
+    if (!armed || refuse) begin
       refused++;
       error = 1;
       return;
     end
-    else begin
-      if (position >= receive_total)
+    // One wrong link of an exchange is reported, and the others only counted.
+    if (position >= receive_total || link !== expect_links[rx_offset + position]) begin
+      if (wrong_links == 0 && position >= receive_total)
         fail($sformatf("link %0d stored beyond TX_COUNT %0d", position, receive_total));
-      else if (link !== expect_links[position])
-        fail($sformatf("link %0d data %h, expected %h", position, link, expect_links[position]));
-      else
-        store_time[position] = $realtime;
-      stored_count++;
-      stored_total++;
+      else if (wrong_links == 0)
+        fail($sformatf("link %0d data %h, expected %h", position, link, expect_links[rx_offset + position]));
+      wrong_links++;
     end
+    else
+      store_time[position] = $realtime;
+    stored_count++;
+    stored_total++;
 
     position++;
     expected++;
@@ -566,6 +671,10 @@ module hxe_tb_far_end
       return;
     end
 
+    if (kind inside {FLIT_DATA_A, FLIT_DATA_B})
+      data_flits++;
+    if (kind == FLIT_CONTROL && code == CODE_NAK)
+      nak_flits++;
     if (kind == FLIT_CONTROL) begin
       if (code == CODE_INIT) begin
         init_count++;
@@ -593,15 +702,29 @@ module hxe_tb_far_end
         window_peak = distance;
     end
 
-    if (kind == FLIT_DATA_A && sequence_number == expected[6:0]) begin
-      held_valid = 1;
-      held_payload = checked[111:16];
-    end
-    else if (kind == FLIT_DATA_B && sequence_number == expected[6:0] && held_valid)
-      complete_link(checked[111:16]);
-    else if (kind inside {FLIT_DATA_A, FLIT_DATA_B}) begin
-      held_valid = 0;
-      request_nak();
+    // A sequence 1 to 64 behind expected, (sequence - expected) mod 128 from 64 to 127, is a replayed
+    // copy of an accepted link. Only one 1 to 63 ahead, or data B without its flit A, is a gap.
+    if (kind inside {FLIT_DATA_A, FLIT_DATA_B}) begin
+      int distance;
+      distance = (int'(sequence_number) - expected) & 127;
+      if (kind == FLIT_DATA_A && distance == 0) begin
+        held_valid = 1;
+        held_payload = checked[111:16];
+        if (refuse)
+          expected_a_time.push_back($realtime);
+      end
+      else if (kind == FLIT_DATA_B && distance == 0 && held_valid)
+        complete_link(checked[111:16]);
+      else if (distance >= 64) begin
+        if (duplicates < 3)
+          $display("far end %0d: copy of an accepted link at %0t, sequence %0d with %0d expected", LINK, $realtime,
+                   sequence_number, expected & 127);
+        duplicates++;
+      end
+      else begin
+        held_valid = 0;
+        request_nak();
+      end
     end
   endfunction
 

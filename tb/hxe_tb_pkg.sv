@@ -38,7 +38,12 @@ package hxe_tb_pkg;
   localparam logic [7:0] REG_CRC_ERRORS = 8'h0B;
   localparam logic [7:0] REG_REPLAYS = 8'h0C;
   localparam logic [31:0] BLOCK_ID = 32'h48584531;
-  localparam logic [31:0] EXPECTED_REVISION = 32'h0000_0101;  // release 1.1
+  localparam logic [31:0] EXPECTED_REVISION = 32'h0000_0201;  // base-layer revision 2, metal revision 1
+  localparam int START_IGNORED = 7;  // ERRORS bit
+
+  // LINK PROTOCOL AND RESET RULES
+  localparam int TRANSMIT_WINDOW = 64;          // links from unacked to reserved
+  localparam real CORE_RESET_MINIMUM = 20.0;    // ns of core_rst_n low at a 1.0 ns core clock
 
   // A case file that cannot be opened stops the run. $readmemh only warns, and an image left empty could meet an
   // expectation left empty.

@@ -19,6 +19,7 @@ module hxe_tb_stream_check
   logic [15:0]  corner_source[4096];
   int           face_count[2];
   int           corner_count;
+  int           link_offset[2];   // case file entry of each link's first position
 
   // PROGRESS
   int     staple_next[2];
@@ -62,6 +63,15 @@ module hxe_tb_stream_check
     corner_next = 0;
   endfunction
 
+  // A new exchange may carry other links of the case file, and other counts.
+  function automatic void new_exchange(input int offset0, input int offset1, input int faces0, input int faces1,
+                                       input int corners);
+    link_offset = '{offset0, offset1};
+    face_count = '{faces0, faces1};
+    corner_count = corners;
+    restart();
+  endfunction
+
   function automatic bit complete();
     return staple_next[0] == face_count[0] && staple_next[1] == face_count[1] && corner_next == corner_count;
   endfunction
@@ -69,6 +79,7 @@ module hxe_tb_stream_check
   initial begin
     face_count = '{0, 0};
     corner_count = 0;
+    link_offset = '{0, 0};
     staple_next = '{0, 0};
     corner_next = 0;
     errors = 0;
@@ -95,9 +106,9 @@ module hxe_tb_stream_check
       staple_transfers++;
       if (position >= face_count[link])
         fail($sformatf("staple link %0d beyond its %0d face links", link, face_count[link]));
-      else if (staple_data !== staple_expect[link * LINKS_PER_SIDE + position])
+      else if (staple_data !== staple_expect[link * LINKS_PER_SIDE + link_offset[link] + position])
         fail($sformatf("staple link %0d position %0d: %h, expected %h", link, position, staple_data,
-                       staple_expect[link * LINKS_PER_SIDE + position]));
+                       staple_expect[link * LINKS_PER_SIDE + link_offset[link] + position]));
       else
         staple_time[link][position] = $realtime;
       staple_next[link]++;
@@ -113,9 +124,9 @@ module hxe_tb_stream_check
         int position;
         link = int'(corner_source[corner_next][12]);
         position = int'(corner_source[corner_next][11:0]);
-        if (corner_data !== rx_links[link * LINKS_PER_SIDE + position])
+        if (corner_data !== rx_links[link * LINKS_PER_SIDE + link_offset[link] + position])
           fail($sformatf("corner release %0d (link %0d position %0d): %h, expected %h", corner_next, link,
-                         position, corner_data, rx_links[link * LINKS_PER_SIDE + position]));
+                         position, corner_data, rx_links[link * LINKS_PER_SIDE + link_offset[link] + position]));
       end
       corner_next++;
     end

@@ -329,7 +329,7 @@ in the register port cannot perform an access.
      - Clears
    * - ``core_rst_n``
      - ``core_clk``, ``lane0_clk`` to ``lane3_clk``
-     - 8 ns
+     - 20 ns, which covers the register handshake (specification, Minimum reset lengths)
      - every core register, both links (they start initialisation), and both sides of all four elastic
        buffers
    * - ``laneN_rst_n``
@@ -352,6 +352,9 @@ These points need the chip's attention:
 - A lane whose clock is stopped keeps its write side until its clock runs for 8 cycles with the reset
   low.
 - After a core reset, software reads STATUS before it repeats a START (specification, Register port).
+- A core reset at either end of a link ends the exchange on that link at both ends. Software at each
+  end starts the next exchange once the link is Up, and the two ends agree which links it carries
+  (specification, Link initialisation).
 - In shift mode the reset synchronizers pass their pins straight through, so every reset pin must be
   held high while the chains shift.
 

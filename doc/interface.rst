@@ -137,7 +137,9 @@ request. ``cfg_rdata`` is zero whenever ``cfg_ack`` is low.
 The port takes ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` in the cycle in which it takes the
 request. Should they change before ``cfg_ack``, the request is still performed as taken, also while
 it waits for the core to leave reset. A request raised while the port is idle is taken at the first ``cfg_clk``
-edge at which ``cfg_req`` is high.
+edge at which ``cfg_req`` is high. A request raised in the cycle after ``cfg_ack`` is taken once the port
+has seen the core's acknowledge of the previous request fall, which at the rated clocks is the second
+``cfg_clk`` edge at which ``cfg_req`` is high.
 
 A request cut short by ``cfg_rst_n`` may or may not be performed. No access starts while
 ``cfg_rst_n`` is low or within two core cycles after it rises, so when ``core_rst_n`` and
@@ -196,7 +198,7 @@ Register map
    * - 0x07
      - REVISION
      - RO
-     - 0x00000102 (0x00000101 before 1.2.1)
+     - 0x00000201 (0x00000101 before 1.2.1, 0x00000102 on 1.2.1)
      - bits 15:8 base-layer revision, bits 7:0 metal revision (see below)
    * - 0x10 + 0x10 L + 0x0
      - TX_ADDRESS_LOW
@@ -262,7 +264,9 @@ Register map
      - REPLAYS
      - RO, write clears
      - 0
-     - bits 15:0, replays started (NAK or timer), saturating
+     - bits 15:0, replay requests, saturating: every timer expiry and every NAK that is not ignored,
+       also when several wait for one link boundary (with ``REPLAY_TIMEOUT`` 1, about four for each
+       replay seen on the line)
 
 L is the link, 0 or 1, so link 0's registers are at 0x10 to 0x1C and link 1's at 0x20 to 0x2C.
 
@@ -280,9 +284,11 @@ L is the link, 0 or 1, so link 0's registers are at 0x10 to 0x1C and link 1's at
    * - 9:8
      - link n's transmit side is done
    * - 11:10
-     - link n's receiver has reached ``RX_COUNT``
+     - link n's receiver has reached ``RX_COUNT`` (reads 0 from a core reset until the first START,
+       even with ``RX_COUNT`` 0)
    * - 12
-     - the corner release has reached ``CORNER_COUNT``
+     - the corner release has reached ``CORNER_COUNT`` (reads 0 from a core reset until the first
+       START, even with ``CORNER_COUNT`` 0)
    * - 14:13
      - link n's receiver is armed
    * - 16:15
@@ -290,7 +296,8 @@ L is the link, 0 or 1, so link 0's registers are at 0x10 to 0x1C and link 1's at
 
 REVISION tells software which silicon revision it runs on. Bits 15:8 count base-layer revisions and
 bits 7:0 metal revisions, both from 1. Block releases before the chip's tape-out are one silicon
-revision and read 0x00000101, and the first metal-only revision after it reads 0x00000102. Bits 31:16 read as zero. A metal-only change can set any of bits 15:0 either way,
+revision and read 0x00000101, the first metal-only revision after it reads 0x00000102, and the second
+base-layer revision reads 0x00000201. Bits 31:16 read as zero. A metal-only change can set any of bits 15:0 either way,
 because each bit comes from its own tie cell with a cell of the other value placed beside it.
 
 .. list-table:: Revisions
@@ -305,6 +312,12 @@ because each bit comes from its own tie cell with a cell of the other value plac
    * - 0x00000102
      - 1.2.1, metal-only on the 1.2 base layers
      - ERRORS bit 7, START_IGNORED
+   * - 0x00000201
+     - 2.0, new base layers
+     - START_IGNORED as on 1.2.1, and ERRORS bits 9:8, LINK_DOWN. ``TX_COUNT`` is taken at START. A
+       core reset of either end ends the exchange on the link at both ends. A replayed copy of an
+       accepted link draws no NAK, and at most 64 links are in flight. The replay timer acts on a
+       ``REPLAY_TIMEOUT`` written below its count. ``core_rst_n`` is at least 20 ns long.
 
 Software that uses START_IGNORED reads REVISION first. On 0x00000101 the bit reads as zero, so a
 zero there cannot tell a START that was taken from one that was ignored, and STATUS bits 16:15 must
@@ -324,10 +337,13 @@ be read before each START as before.
    * - 6:3
      - LOCK_LOST: lane n lost lock or its buffer overflowed or underflowed after running. Both lanes
        of a link count as lost when it drops their lock after 8 flits failed CRC in a row or at the
-       third even-lane frame start that passed unpaired.
+       third even-lane frame start that passed unpaired. A lane reset does not set it.
    * - 7
      - START_IGNORED: a write of 1 to CONTROL.START was ignored because a link was busy (STATUS
        bits 16:15). Present from REVISION 0x00000102, zero on 0x00000101.
+   * - 9:8
+     - LINK_DOWN: link n went from Up to Down because the far end was reset, which ended the exchange
+       on that link (specification, Link initialisation). Present from REVISION 0x00000201.
 
 The busy state that decides a START is the one in the core cycle in which the write is performed
 in the register file. Each write of 1 to CONTROL.START therefore has exactly one outcome: an
@@ -370,7 +386,7 @@ other link sees none of them.
      - at most one, which the far end ignores because it is Down
      - within the same window
    * - NAK for a gap in sequence
-     - at most one, only when the lanes lose lock after both ends are Up again
+     - at most one, only when our lanes lock again after the far end has sent data
      - when the lanes lock again
    * - any other NAK or error
      - none
@@ -410,10 +426,8 @@ Where requests meet
      - a register write while an exchange runs
      - the address generator and the placement step from their current values, so a change of a
        stride, length or count during an exchange gives undefined addresses and places for the
-       rest of it; ``TX_ADDRESS`` is taken only at START or a restart. Software writes the
-       schedule before START. The transmit side reads while its count of links read differs from
-       ``TX_COUNT``, so a ``TX_COUNT`` raised after the links are done makes it read and send the
-       added links without a START, and STATUS shows the link busy until they are acknowledged
+       rest of it. ``TX_ADDRESS`` and ``TX_COUNT`` are taken only at START, so a write of either
+       takes effect at the next START. Software writes the schedule before START
    * - CONTROL.START
      - START while a link has transmit links unacknowledged or reads outstanding
      - ignored, and from REVISION 0x00000102 ERRORS.START_IGNORED is set

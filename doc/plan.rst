@@ -182,6 +182,16 @@ A reset pin must stay low for at least 8 cycles of every clock that it reaches. 
 takes two edges to assert, one more edge clears the registers, and a zero pointer then takes two
 more edges to cross each Gray synchronizer, which leaves three cycles of margin.
 
+``core_rst_n`` must also cover the register port's handshake. The core's acknowledge of a request can
+rise as late as the second core edge after the pin falls, and is cleared at the third, at most 3 ns
+after the pin falls. The first synchronizer flop in the configuration domain must take it before
+then, two more ``cfg_clk`` edges (10 ns) make ``cfg_ack``, and the master takes ``cfg_ack`` at the next
+edge, so at most 18 ns after the pin falls. The core leaves reset more than 1 ns after the pin rises. A pin
+held low for 20 ns therefore keeps the core in reset until the master has taken ``cfg_ack`` of every
+request that the core performed before the reset, and a request still held when the core leaves reset
+is performed again (see Register port). With a shorter pulse an acknowledge from before the reset can
+reach the master after the core has left reset with its registers cleared, and the write is lost.
+
 .. list-table::
    :header-rows: 1
 
@@ -189,8 +199,8 @@ more edges to cross each Gray synchronizer, which leaves three cycles of margin.
      - Clocks it reaches
      - Minimum low time
    * - ``core_rst_n``
-     - ``core_clk``, ``lane0_clk`` to ``lane3_clk``
-     - 8 ns (8 cycles of each)
+     - ``core_clk``, ``lane0_clk`` to ``lane3_clk``, and the register handshake on ``cfg_clk``
+     - 20 ns (20 cycles of each, 4 of ``cfg_clk``)
    * - ``laneN_rst_n``
      - ``laneN_clk``, ``core_clk``
      - 8 ns
@@ -277,16 +287,27 @@ The input register takes ``laneN_rxd`` at every ``laneN_clk`` edge. From the las
 aligner forms 16 candidate words, one for each bit offset o (0 to 15): candidate o is bits
 31-o:16-o of ``{previous word, current word}``.
 
-- Searching: when some candidate equals the skip word (the lowest such offset wins), the lane keeps
-  that offset and starts counting words. If the candidate at the same offset is the skip word again
-  exactly 1,025 words later, the lane locks at that word. Otherwise it searches again from the next
-  word.
+- Searching: the lane counts words modulo 1,025 and keeps a table of four candidates, each a bit
+  offset and a word position. A word at which some candidate equals the skip word is written into a
+  free entry, unless it confirms one. Exactly 1,025 words after its word each entry is checked. If
+  the candidate at its offset is the skip word again, the lane locks at that word, and otherwise the
+  entry is freed, for use from the next word on. The skip word never equals a shifted copy of itself,
+  so a word matches at one offset at most, and the entries' positions all differ.
 - Locked: the lane passes the candidate at its offset on as the aligned word. The word at frame
   position 0 must be the skip word. If it is not, the lane loses lock at once and searches again.
 - An elastic buffer overflow also drops lock, and so does a request from the flit receiver (see
   False lock recovery).
 
 Only a locked lane writes into its elastic buffer, starting with the skip word that confirmed lock.
+
+No match is ignored while another is being confirmed, so the true skip word always takes an entry
+unless four other matches fall in the 1,025 words before it, and it then confirms one frame later. A
+searching lane therefore locks at the second skip word after its search starts (within 2,049 words)
+whenever no 1,025 words hold four other matches, and random data holds about one match in 4,096
+words. Data that holds the pattern at the same position in every frame can take the lock first (see
+False lock recovery). Whatever the data holds, a refused skip word needs four entries that are all
+nearer to it than those of the frame before, so at most 1,021 skip words in a row are refused and
+the lane locks within 1,023 frames (1.05 ms).
 
 False lock recovery
 ~~~~~~~~~~~~~~~~~~~
@@ -318,8 +339,8 @@ within 7 frames (7,175 core cycles) of the moment both lanes run.
   edges of its clock, and no request can be lost. A lane that is not locked ignores the request, and
   the level that remains after the drop has no further effect.
 - A lane that drops lock on the request keeps its offset and keeps counting frame positions. Until it
-  next passes position 0 of the lost frame, a skip pattern there at the lost offset is not taken. Any
-  other match starts the search as usual and ends the exclusion.
+  next passes position 0 of the lost frame, a skip pattern there at the lost offset is not taken.
+  Other matches take entries as usual.
 - Both lanes drop lock because the core cannot tell which one is false. The true lane misses its skip
   word once and locks one frame later than a plain search would.
 
@@ -450,17 +471,25 @@ three words of it. When both heads are frame starts the link is aligned, and fro
 (even word, odd word) leaves whenever both queues hold a word. Four pairs make a flit, counted from the
 frame start. The link falls back to alignment if one head is a frame start and the other is not,
 or if a queue would overflow. An overflow loses the word that did not fit, so both queues are then
-emptied and the search waits for the next frame start. The queues absorb up to three words of skew
-between a link's lanes.
+emptied and the search waits for the next frame start. The queues absorb up to three words (48 bit
+times) between the two lanes' frame starts as the elastic buffers release them.
+
+At the pins a link absorbs less. Each buffer releases a frame start at the first core edge more than
+seven cycles after its write, so the core clock rounds the lanes' difference up to whole words, and
+both lanes drift against the core together at up to 100 ppm, so every rounding occurs. Word lock
+adds up to 15 bit times, since offset o completes its word 16 - o bit times after its last bit. A
+lane's write and read Gray pointer delays widen the release window by their sum, and the two lanes'
+clock trees by their difference. At the Gray bus bound of 500 ps a bus, a link absorbs 16 bit times
+(1.0 ns) of skew at the pins. With the delays of the release 1.2 layout at SS (255 ps for both buses
+of a lane, lane trees within 22.4 ps) it absorbs 28 bit times (1.75 ns).
 
 Checks and the receive rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each assembled flit is checked: CRC, then type and sequence. The receiver holds the expected
 sequence number ``expected`` (7 bits), a flag ``error`` (a NAK has been sent or a link was refused,
-and the receiver waits for the expected link), flit A of the expected link, the position ``position``
-of the next link in the exchange, and ``stored_count``, the number of links of this exchange already
-stored.
+and the receiver waits for the expected link), flit A of the expected link, and the position
+``position`` of the next link in the exchange.
 
 While the link is up:
 
@@ -471,26 +500,33 @@ While the link is up:
 - A NAK hands its acknowledgement field to the local transmitter as a replay request.
 - Data A whose sequence equals ``expected`` is held, replacing any held flit A.
 - Data B whose sequence equals ``expected``, with flit A of that sequence held, completes the link.
-- Any other data flit is out of sequence. It is discarded with the held flit A, and if ``error`` is
-  clear the receiver asks for one NAK and sets ``error``. While ``error`` is set, such flits are
-  discarded silently, so the flits already in flight cause no further NAKs.
+- A data flit whose sequence is 1 to 64 behind ``expected`` (``(sequence - expected) mod 128`` from
+  64 to 127) is a copy of a link already accepted, sent again by a replay. It is discarded silently.
+- Any other data flit is out of sequence: a sequence 1 to 63 ahead, or data B of ``expected`` without
+  its flit A. It is discarded with the held flit A, and if ``error`` is clear the receiver asks for one
+  NAK and sets ``error``. While ``error`` is set, such flits are discarded silently, so the flits
+  already in flight cause no further NAKs.
+
+The limit of 64 links in flight (see Transmit window and replay) keeps the two cases apart. A flit
+that arrives was sent when the sender's ``unacked`` was at most ``expected``, so it is at most 63
+ahead, and every flit that arrived before it was sent earlier, so ``expected`` is at most 64 past it.
+Without the copy rule, one corrupted flit gives a NAK for e, the links from e already in flight are
+accepted, and the replayed copies of them then count as a gap and draw a NAK for a later sequence,
+which restarts the replay again, for as long as the traffic lasts.
 
 A completed link is then placed by its position:
 
-1. ``position < stored_count``: the link was stored before a restart of the link (see Link
-   initialisation). It is acknowledged and not stored again.
-2. The receiver is not armed (see Exchange): the link is refused.
-3. ``position < RX_FACE_COUNT``: a face link, stored in the next slot of that link's 256-slot halo
+1. The receiver is not armed (see Exchange): the link is refused.
+2. ``position < RX_FACE_COUNT``: a face link, stored in the next slot of that link's 256-slot halo
    ring in the order of acceptance. It is refused if the ring is full (256 links not yet read by
    reconstruction). START does not clear the ring, so face links still unread at START are still
    delivered.
-4. Otherwise an edge-region link with edge index ``k = position - RX_FACE_COUNT`` and release
+3. Otherwise an edge-region link with edge index ``k = position - RX_FACE_COUNT`` and release
    position ``r = CORNER_BASE + (k div CORNER_BLOCK) * CORNER_STRIDE + (k mod CORNER_BLOCK)``. It
    is refused if ``r >= next release + 128`` or if entry ``r mod 128`` is occupied.
 
-An accepted link increments ``expected`` and ``position``, clears ``error``, and, when it was
-stored, increments ``stored_count``. The acknowledgement that the transmitter sends is
-``expected``, so an acknowledgement means stored. A refused link is discarded without
+An accepted link is stored. It increments ``expected`` and ``position`` and clears ``error``. The
+acknowledgement that the transmitter sends is ``expected``, so an acknowledgement means stored. A refused link is discarded without
 acknowledgement and sets ``error`` without a NAK. The sender's window and its replay timer then
 throttle it, so no link is lost however long ``staple_ready`` or ``corner_ready`` stays low.
 
@@ -525,18 +561,38 @@ An end that is Up and receives an INIT knows that the far end has been reset. It
 having heard from the far end, so it answers with INIT acknowledge. An INIT acknowledge received
 while Up is ignored.
 
-Stale INIT flits cannot restart a link: the lanes keep order, a far end stops sending INIT before it
-sends its first INIT acknowledge, and a near end goes Up only on an INIT acknowledge. So every INIT
+Stale INIT flits cannot restart a link: the lanes keep order, and a far end sends its INIT flits
+before its first INIT acknowledge, and that before its first idle or data flit, either of which is
+needed for the near end to go Up. So every INIT
 that arrives after an end went Up was sent after a new reset of the far end.
 
-When a link end goes Up:
+A link end goes Down only at a core reset of one of the two ends. The exchange that runs on the link
+then ends at both ends, since the reset end has lost it:
 
-- both directions restart from sequence 0: ``expected``, ``position``, ``error``, the held flit A and
-  the whole transmit window are cleared,
-- if an exchange has been started on that link since the last core reset, its transmit side
-  restarts from the first link of the schedule,
-- ``stored_count`` and the armed flag are kept, so links that were stored before the far end's
-  reset are acknowledged and not delivered twice when they come again.
+- When a link end goes Down, its receiver disarms and clears ``position``, its transmit window is
+  emptied and the replay timer stops, and a transmit side that is not done issues no further read
+  of that exchange. A side that had finished keeps its STATUS bit (transmit done, receiver at
+  ``RX_COUNT``) until the next START or core reset. The link reads as busy only until its
+  outstanding reads have returned. An end that goes from Up to Down sets ``ERRORS.LINK_DOWN`` of
+  that link.
+- A START while the link is Down is kept, and its exchange runs once the link is Up. So is a START
+  that takes effect in the cycle in which the link goes Down, since the START wins over the end of the
+  exchange. Whether a START is taken still depends on the busy state in the cycle of its write.
+- When a link end goes Up, both directions restart from sequence 0: ``expected``, ``error`` and the
+  held flit A are cleared. Nothing of the ended exchange is sent again.
+
+So every link that an end carries belongs to an exchange that it started after the link last went
+Down. A second reset of the far end before the link is Up again is not a separate event.
+
+Software at each end waits until the link is Up (STATUS bits 1:0) and starts the next exchange with
+START, and the two ends agree by their own means which links it carries. An exchange ended by a far
+end's reset shows as ``ERRORS.LINK_DOWN``, also when the START raced the far end's INIT, so software
+clears the bit before START and reads it when it waits for the done flags. Software then runs the
+ended exchange again in full as a new exchange, on both links, since STATUS cannot show how far
+each side got and the next START throws away the corner store's links not yet released. Face links
+delivered before the reset then leave on the staple stream a second time. The reset end can tell
+neither whether the far end had finished nor whether it had started its next exchange, so no rule
+that keeps an exchange across the reset can hold for both cases.
 
 A lane reset or a loss of lock does not touch the link state.
 
@@ -551,7 +607,11 @@ The transmitter keeps, modulo 128: ``unacked`` (oldest unacknowledged link), ``n
 to send), ``sent`` (one past the highest link sent), ``filled`` (one past the last link written into
 the replay store) and ``reserved`` (one past the last replay entry reserved by the gather). In order:
 ``unacked <= next <= sent <= filled <= reserved``, with at most 127 links from ``unacked`` to
-``reserved``.
+``reserved`` and at most 64 from ``unacked`` to ``sent``. The limit on links sent is half the sequence
+space, so that the receiver can tell a replayed copy from a gap (see Checks and the receive rules).
+Reads run ahead of it, so the AXI read latency does not count against it. 64 links in flight cover
+512 cycles at one link per 8 cycles, so the full rate holds while the wire and PHY delay stays under
+200 ns each way.
 
 - An acknowledgement a with ``(a - unacked) mod 128 <= (sent - unacked) mod 128`` moves ``unacked``
   to a, and moves ``next`` to a as well when ``next`` was behind it. Any other value is stale and
@@ -559,15 +619,17 @@ the replay store) and ``reserved`` (one past the last replay entry reserved by t
   ``next`` behind ``unacked`` and block the link.
 - A replay request (a NAK's acknowledgement field e) is taken as an acknowledgement of e, and then
   starts a replay from e (``next = e``) unless a replay from e is already running (``next`` has not
-  yet reached ``sent`` since that replay began). The sender ignores that NAK, because it was caused
-  by a flit already in flight.
+  yet reached ``sent`` since that replay began). The sender ignores that NAK, which was usually
+  caused by a flit already in flight. When the replay itself loses a flit, the timer recovers it.
 - The replay timer counts core cycles while ``unacked`` differs from ``sent``, and restarts from
-  zero whenever ``unacked`` moves or a replay starts. When it reaches ``REPLAY_TIMEOUT`` it starts a
-  replay from ``unacked``. It covers a lost NAK, lost acknowledgements and refused links.
+  zero whenever ``unacked`` moves or a replay is requested (at its expiry or by a NAK that is not
+  ignored), not when the replay takes effect at the link boundary. When it has reached or passed ``REPLAY_TIMEOUT``
+  it requests a replay from ``unacked``, so a value written below the running count acts at once. It
+  covers a lost NAK, lost acknowledgements and refused links.
 - A replay or restart takes effect at a link boundary: data B always follows its flit A in the next
   flit slot. A replay that waits for the boundary restarts from ``unacked`` as it stands at the
   boundary.
-- ``REPLAY_TIMEOUT`` must exceed the round trip. A shorter timeout is safe, but replays links whose
+- Any ``REPLAY_TIMEOUT``, 0 included, is safe. A value below the round trip replays links whose
   acknowledgements are already on the way.
 
 Flit slots and their order
@@ -579,7 +641,7 @@ the slot sequence by one cycle. In each slot the transmitter sends, in this prio
 1. while Down, INIT or INIT acknowledge,
 2. data B of the link whose flit A went in the last slot,
 3. a requested NAK, whose acknowledgement field is ``expected``,
-4. data A of link ``next`` if ``next`` differs from ``filled`` and ``(next - unacked) mod 128 < 127``,
+4. data A of link ``next`` if ``next`` differs from ``filled`` and ``(next - unacked) mod 128 < 64``,
 5. an idle flit.
 
 Every flit carries the receiver's current ``expected`` as its acknowledgement. A data flit is read
@@ -593,17 +655,20 @@ Software writes the schedule registers of both links and then sets ``CONTROL.STA
 ignored unless both links' transmit windows are empty and no reads are outstanding. It then, on
 both links:
 
-- sets the transmit position to 0 and marks the exchange started,
-- clears ``position`` and ``stored_count``, and arms the receiver,
+- sets the transmit position to 0, takes ``TX_ADDRESS`` and ``TX_COUNT``, and marks the exchange
+  started,
+- clears ``position`` and arms the receiver,
 - clears the corner store's occupied flags and sets its next release position to 0.
 
-The receiver disarms when ``position`` reaches ``RX_COUNT``. While it is not armed, data links beyond
-``stored_count`` are refused as above. That keeps a node that has not yet been configured from
+The receiver disarms when ``position`` reaches ``RX_COUNT``. While it is not armed, every data link
+is refused as above. That keeps a node that has not yet been configured from
 storing and acknowledging links at places that its reset-value schedule gives.
 
-The transmit side is done when an exchange has been started since reset, ``TX_COUNT`` reads have
-been issued since the last restart, the window is empty and no read is outstanding. STATUS shows
-both done flags, and software starts the next exchange once both ends are done.
+The transmit side is done when an exchange has been started since reset and not ended by the link
+going Down, the count taken at START has been read, the window is empty and no read is outstanding.
+A ``TX_COUNT`` written after START takes effect at the next START. STATUS shows
+both done flags, and software starts the next exchange once both ends are done and the corner
+release has reached ``CORNER_COUNT`` (STATUS bit 12), because START clears the corner store.
 
 Transmit path
 -------------
@@ -628,13 +693,15 @@ on the AR channel. A link issues a read only while it may reserve a replay entry
 read's entry is ``reserved``, and the beat is written there when it returns.
 
 An error response (``rresp`` not OKAY) still delivers its beat as a link, and sets the sticky
-``ERRORS.AXI_RESPONSE`` bit.
+``ERRORS.AXI_RESPONSE`` bit. A beat discarded because its exchange ended or a new one started (see
+below) still sets ``AXI_RESPONSE`` when its response is an error, and never sets ``SATURATED`` or
+``NAN``.
 
-Outstanding reads per link are counted from the cycle a read enters the AR register. When a link
-restarts (Up again, or START), its beats still in the rounding stages or the beat buffer are dropped,
-and every beat of that link that returns while its count is not zero is discarded. Only then does
-it issue the first read of the restarted exchange, because the interconnect still owes those beats
-and they belong to the old exchange.
+Outstanding reads per link are counted from the cycle a read enters the AR register. When a link's
+exchange ends or starts (the link goes Down, or START), its beats still in the rounding stages or the
+beat buffer are dropped, and every beat of that link that returns while its count is not zero
+is discarded. Only then does it issue the first read of the new exchange, because the interconnect
+still owes those beats and they belong to the old one.
 
 Beat buffer and store writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -697,7 +764,9 @@ the smallest count in the range.
 ``u2[0]``, ``u2[1]``, ``u2[2]``. ``staple_link`` names the link. Each link's face links leave in
 position order. When both links have a link waiting they take turns. A halo slot is free again once
 its link has been read for reconstruction, and reads are only issued while the staple output queue
-has room for them.
+has room for them. A queue entry comes back ``ceil(24 / MULTIPLIERS) + 9`` cycles after its read, so
+the queue holds ``ceil((ceil(24 / MULTIPLIERS) + 9) / ceil(24 / MULTIPLIERS))`` links to keep the
+rate: 4 at 6 to 11 multipliers and 6 at 12.
 
 Corner ordering
 ---------------
@@ -721,7 +790,9 @@ specification.
 
 A request made while the core is in reset waits until the core leaves reset and is then performed.
 A core reset that ends while a request is still held performs that request again after the reset,
-even when it was performed before. So software reads STATUS after a core reset before it repeats a
+even when it was performed before. A request answered before the core leaves reset may have been
+performed just before the reset, so a write is then cleared by the reset as every register is, and a
+read returns the value read before it. So software reads STATUS after a core reset before it repeats a
 START. A new request is never taken in the cycle of ``cfg_ack``, when the pins still hold the request
 just answered.
 A configuration reset during a request ends it, and the next request after the reset is taken only
@@ -898,7 +969,9 @@ the core 208.116 x 147.420 um (30,680 um2). The figures come from the floorplan 
 The frozen RTL at eight multipliers had a die of 215.838 x 154.170 um (33,276 um2), which stays the
 largest outline that the block may take. From release 1.2 the floorplan holds the die at
 212.436 x 151.740 um, since the chip keeps the abstract and pins of 1.0, and the smaller 1.2 netlist
-(7,149.5 um2 of cells) starts at 49.7% utilization.
+(7,149.5 um2 of cells) starts at 49.7% utilization. That misses the 52% target. The miss is listed
+among the open items of sign-off, because meeting it means a smaller outline and an abstract that
+the chip does not have.
 
 Signals are routed on M1 to M7. A third of the M7 tracks is kept free for node buses crossing the
 block, as evenly spaced vertical corridors. M8 and M9 carry only the power grid, and the M9 straps are
@@ -1189,8 +1262,8 @@ it there.
      - 3 ``cfg_clk``, 4 ``core_clk``
 
 So the block holds 260 NAND2, 260 NOR2, 260 INVx1, 130 each of BUFx2, BUFx4, AO21, XOR2, AO22 and
-scan flops, and 130 tie cells of each value, 187.6 um2 in all. The starting utilization of 52%
-counts the design's own cells only. Spare instances are named ``spare_<region>_<group>_<kind>``
+scan flops, and 130 tie cells of each value, 187.6 um2 in all. The starting utilization counts the
+design's own cells only. Spare instances are named ``spare_<region>_<group>_<kind>``
 (``spare_gather_07_nand2_1``), and ``make spare-report`` gives the counts and the area placed in each
 region from the routed database.
 

@@ -14,7 +14,10 @@ P5, V1 to V4 come from reading the 1.1 release, G1 from the first 1.2 tree, and 
 gated block at global route, G5 and G6 from the 1.2 release run's ECO stage, G7 from a scratch build of its fix, G8 to G10 from the second release run's sign-off, trial and own checks, each with its evidence from the release run, and G11 from the release run's own checks before its hold stage. The plan for release 1.2.1 (the
 first metal-only revision with a function) had the same review, which found Q1 to Q5. Q6 comes from
 the first sign-off of that revision, Q7 from writing its testbench cases, and Q8 from tracing the flow's
-input port timing against sign-off's. The specification holds the fix of every entry. The last column names
+input port timing against sign-off's. The repairs of release 2.0 had the same review: T1 to T6 come
+from driving the 1.2.1 sources through their ports with a neighbour that follows the link protocol,
+T7 to T13 from the reading of the changed rules, and T14 and T15 from checking two sign-off claims.
+The specification holds the fix of every entry. The last column names
 the test or run that covers the entry, and says so where none has run yet.
 
 Findings
@@ -718,11 +721,11 @@ Findings
      - Raising ``TX_COUNT`` after an exchange has finished makes the transmit side read and send
        the added links with no START (the bench saw 118 and 98 reads), and STATUS then shows the
        links busy, so a following START is ignored.
-     - moderate
-     - The interface states the behaviour (Where requests meet, schedule registers). A change of
-       the transmit side is a base-layer change and waits for the next such release.
-     - none; the bench's START_IGNORED run orders its cases so that no count is raised after an
-       exchange
+     - serious
+     - ``TX_COUNT`` is taken at START, and the read decision and the done flag count down from it
+       (release 2.0, ``0baa83c``). A write after START takes effect at the next START.
+     - bench run ``register_writes``: on the 1.2.1 sources 115 and 123 reads without START and STATUS
+       stuck at 0x19cff, on 2.0 no read until START and then exactly the count written
    * - Q8
      - The flow's timing reads every core-clock input port 3.4 ps worse for hold at FF than
        sign-off, and the output ports up to 4.7 ps better for setup at SS, on the same database.
@@ -735,3 +738,117 @@ Findings
        base would otherwise not rebuild unchanged.
      - the trace in ``runs/release_1_2_1.rst``: 393 core-clock input endpoints 3.40 ps apart,
        register to register endpoints within 0.001 ps
+   * - T1
+     - Nodes A and B finish an exchange of 30 links each way and B alone is reset. On going Up, A
+       restarts its finished exchange and sends its 30 old links, which B, started on its next
+       exchange, stores as new ones. A's receiver has kept ``stored_count`` at 30 and acknowledges
+       B's 30 new links as stored before the restart without delivering them. The reset end cannot
+       know whether the far end had finished or had started its next exchange.
+     - serious
+     - A link end that goes Down ends the exchange on that link: the receiver disarms, an unfinished
+       transmit side stops reading, the window is emptied, and nothing is restarted at Up.
+       ``stored_count`` is gone. ``ERRORS.LINK_DOWN`` records the event, and software runs the ended
+       exchange again as a new one. The models run two exchanges with a reset of either end at any
+       time (protocol model notes).
+     - bench run ``exchange_restart``: on the 1.2.1 sources 30 old links resent, 30 new links
+       acknowledged and none delivered; on 2.0 every part passes, with STATUS as specified;
+       ``far_reset`` and ``core_reset`` on the new rules
+   * - T2
+     - One corrupted idle flit draws a NAK for e. Links from e already in flight are accepted, and
+       their replayed copies then count as a gap and draw a NAK for a later sequence, which restarts
+       the replay: 78 NAKs and 14.7 cycles a link for the rest of the exchange.
+     - serious
+     - At most 64 links are in flight, half the sequence space, and a data flit 1 to 64 behind
+       ``expected`` is a copy, dropped without a NAK.
+     - bench run ``nak_storm``: 86 NAKs and 15.06 cycles a link on the 1.2.1 sources, 1 NAK and
+       8.0084 on 2.0
+   * - T3
+     - A write of CORNER_COUNT acknowledged after a core reset of 8 to 15 ns is lost. The core's
+       acknowledge was already in the configuration side's synchronizer when the reset cleared the
+       register file, and ``cfg_ack`` rose after the core had left reset.
+     - serious
+     - ``core_rst_n`` is at least 20 ns, derived from the handshake: the master takes ``cfg_ack`` at
+       most 18 ns after the pin falls, so the core is still in reset then (Minimum reset lengths).
+     - bench run ``register_writes``: 41 reset starts across a write, 4 writes lost at 8 ns, none at
+       20 ns; the bench's core resets use 20 ns
+   * - T4
+     - A searching lane ignores every match while it confirms one, so a skip pattern in replayed data
+       at shifting frame positions takes each search ahead of the true skip word: link 0 took links
+       again only 20,776 cycles after its first CRC failure, against a bound of 4,100.
+     - not serious
+     - The lane confirms up to four candidates at once, and the exclusion after a requested drop
+       lasts until the lost position passes. The specification gives both bounds (Word lock).
+     - bench run ``word_search``: 9,849 cycles on the 1.2.1 sources, 3,699 on 2.0; a lane reset with a
+       moving pattern, 7,434 against 1,264 cycles
+   * - T5
+     - REPLAY_TIMEOUT written below the running count (40,000 to 709) delays the next replay until
+       the 16-bit count wraps, 62,755 cycles later.
+     - not serious
+     - The timer requests a replay once it has reached or passed the timeout.
+     - bench run ``register_writes``: no replay on the 1.2.1 sources, one 25 cycles after the write
+       on 2.0
+   * - T6
+     - At 12 multipliers the staple stream drains at 2.74 cycles a link instead of 2, because the
+       4-entry output queue lets 4 links pass in the 11-cycle credit loop.
+     - not serious
+     - The queue depth follows the loop: 4 entries at 6 to 11 multipliers, 6 at 12.
+     - ``make reconstruct-rate``: 2.752 cycles a link at 12 on the 1.2.1 RTL (fail), 2.000 on 2.0
+   * - T7
+     - After a far end's reset ends one link's exchange, the rerun START clears the corner store, and
+       the other link's corner links, already acknowledged, are never released. Without a reset, a
+       START once both ends are done but with ``corner_ready`` low loses the same links.
+     - serious
+     - Software starts an exchange only once the corner release is done (STATUS bit 12), and runs an
+       exchange ended by a reset again in full on both links (Exchange, Link initialisation).
+     - none; a software rule
+   * - T8
+     - A START written while the link is still Up, just after the far end's reset, is taken and then
+       ended by the far end's INIT, and nothing tells software.
+     - serious
+     - ``ERRORS.LINK_DOWN`` of the link is set when an Up end goes Down.
+     - bench runs ``exchange_restart`` and ``far_reset`` read the bit
+   * - T9
+     - With the window on reserved entries cut to 64, a link stays in the window for the AXI read
+       latency as well as the round trip, and 300 ns of read latency with 100 ns of line delay gives
+       8.84 cycles a link against 8.01.
+     - moderate
+     - The limit of 64 applies to links sent. Reads may still run 127 ahead.
+     - bench run ``workload``: 8.0077 cycles a link
+   * - T10
+     - The window state while Down was open: a START there could be ignored or kept, and the timer
+       could count replays while Down.
+     - moderate
+     - Going Down empties the window and stops the timer, a START while Down is kept, and a START
+       taken in the cycle of Down wins over the end of the exchange.
+     - bench run ``exchange_restart`` (START while Down)
+   * - T11
+     - A START kept while Down survives a second reset of the far end before the link is Up, against
+       the claim that every link belongs to an exchange started after the reset.
+     - minor
+     - The claim is limited to the link's last Down. A second reset before Up is not a separate event.
+     - none
+   * - T12
+     - The text said a copy is "64 to 127 behind" ``expected``, the stale INIT argument named only the
+       INIT acknowledge, the far-end reset table missed a gap NAK before Up, and an ignored NAK was
+       said always to come from a flit in flight.
+     - minor
+     - Wording corrected in the specification and the interface.
+     - none
+   * - T13
+     - A read performed in the cycle before the core reset clears its registers is answered after the
+       reset with the value read before it, which the text did not say.
+     - minor
+     - Register port states it.
+     - none
+   * - T14
+     - The unread-input allowance named ``axi_rdata[3*]``, ``[4*]`` and ``[5*]``, which also matched 117
+       bits that the gather reads, so a lost input there would not be reported.
+     - moderate
+     - The allowance names bits 384 to 511 one by one.
+     - sign-off's structure check on the placed 1.2 sources: 132 listed unread inputs, 7 of 7 items
+   * - T15
+     - The README gave the starting utilization as 52%, but the 1.2 netlist starts at 49.7% on the die
+       held at the 1.0 outline.
+     - moderate
+     - Listed as a miss in ``signoff/pending``, the README and the specification (Floorplan).
+     - ``flow/floorplan.tcl`` Outline line of each run

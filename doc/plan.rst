@@ -668,7 +668,9 @@ The transmit side is done when an exchange has been started since reset and not 
 going Down, the count taken at START has been read, the window is empty and no read is outstanding.
 A ``TX_COUNT`` written after START takes effect at the next START. STATUS shows
 both done flags, and software starts the next exchange once both ends are done and the corner
-release has reached ``CORNER_COUNT`` (STATUS bit 12), because START clears the corner store.
+release has reached ``CORNER_COUNT`` (STATUS bit 12), because START clears the corner store. An
+exchange that a core reset ended never shows done, so software that waits for the done flags also
+reads ``ERRORS.LINK_DOWN`` and STATUS bits 1:0 (see Link initialisation).
 
 Transmit path
 -------------

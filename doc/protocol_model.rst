@@ -1,10 +1,10 @@
 Mooneye-HXE protocol models
 ===========================
 
-The link protocol of Mooneye-HXE (go-back-N replay, link initialisation, flow control by refusal,
-and the corner store's release rule) and the transmit pipeline that reads and writes the replay
-window are model-checked with rumur, an explicit-state Murphi checker. There are three models in
-``model/``:
+The link protocol of Mooneye-HXE (go-back-N replay with a window of half the sequence space, link
+initialisation, the end of an exchange when a link end goes Down, flow control by refusal, and the
+corner store's release rule) and the transmit pipeline that reads and writes the replay window are
+model-checked with rumur, an explicit-state Murphi checker. There are three models in ``model/``:
 
 .. list-table::
    :header-rows: 1
@@ -12,8 +12,8 @@ window are model-checked with rumur, an explicit-state Murphi checker. There are
    * - Model
      - What it checks
    * - ``link_protocol.m``
-     - two link ends exchanging flits over two lossy channels, with core resets, START, the replay
-       timer and a consumer that can stall
+     - two link ends exchanging flits over two lossy channels, with core resets, two exchanges
+       started by software at each end, the replay timer and a consumer that can stall
    * - ``transmit_pipeline.m``
      - one transmitter, cycle by cycle: flit slots, the 2-cycle store read, the writer, the
        gather's reservations, and acknowledgements and replay requests in any cycle
@@ -23,30 +23,36 @@ window are model-checked with rumur, an explicit-state Murphi checker. There are
 ``make model`` runs all of them through ``model/run_models.sh``, which needs the Debian package
 ``rumur`` and a C compiler. It translates each model, compiles the verifier with
 ``cc -O2 -mcx16 -pthread``, runs it on 4 threads pinned to CPUs 0 to 3, and fails on any error, on a
-run without a verdict and on a run past ten minutes. It is not part of CI. Every field that holds no
-value in a state (empty channel slots, free replay entries, an empty halo slot, a flit B not owed)
-is undefined, so that states differ only in what matters.
+run without a verdict and on a run past five minutes. It is not part of CI. Every field that holds
+no value in a state (empty channel slots, free replay entries, an empty halo slot, a flit B not
+owed) is undefined, so that states differ only in what matters.
 
 Message model
 -------------
 
 Each end holds the link state (Down or Up, and whether it has heard the far end, received an INIT
-acknowledge and sent one), the receiver (``expected``, ``error``, the held flit A,
-``position``, ``stored_count``, the armed flag and a NAK request), a one-slot halo, and the
-transmitter (``unacked``, ``next``, ``sent``, ``filled``, the replay store, the owed flit B and the
-running replay). Each direction is a channel that keeps order, holds up to two flits, and can lose
-a flit or turn it into a CRC failure. Every flit carries the acknowledgement field as the
+acknowledge and sent one), the receiver (``expected``, ``error``, the held flit A, ``position``,
+the armed flag, the flag that ``position`` reached ``RX_COUNT``, and a NAK request), a one-slot
+halo, the transmitter (``unacked``, ``next``, ``sent``, ``filled``, the replay store, the owed flit
+B, the running replay, and whether the exchange is still running), and the number that software
+gave its last START. Each direction is a channel that keeps order, holds up to two flits, and can
+lose a flit or turn it into a CRC failure. Every flit carries the acknowledgement field as the
 specification gives it.
+
+A link carries its exchange number and its index in the exchange. For checking it also carries
+the epoch in which its sender issued the first read of the exchange, where the epoch counts the
+Down events of both ends so far. Exchange numbers restart after a Down, so only the epoch tells a
+link of an old exchange from a link of a new one with the same number.
 
 Rules that fire in any order:
 
 - a flit slot at either end, which sends one flit by the specification's priority,
 - the receive of the oldest flit in a channel,
 - loss or corruption of any flit in flight, within a budget,
-- the replay timer, at any time while ``unacked`` differs from ``sent``,
+- the replay timer while ``unacked`` differs from ``sent`` (see the decisions below for when),
 - the consumer draining the halo slot,
-- software START,
-- a core reset of either end, within a budget,
+- software START at either end, whenever the rule in the decisions below allows it,
+- a core reset of either end at any time, within a budget,
 - the return of lock at a reset end (see the decisions below).
 
 The receive procedure handles every flit type in both link states explicitly, and a flit that the
@@ -54,17 +60,24 @@ specification does not provide for in that state stops the run as an error.
 
 Checks:
 
-- every link reaches the consumer exactly once and in order, per receiver incarnation (the
-  consumer compares the link with its own count),
-- a completed link is the one that belongs at ``position``, and flits A and B come from the same
-  link,
-- an acknowledgement only frees links that the acknowledging receiver has stored,
-- ``unacked <= next <= sent <= filled`` and at most 3 links in the window,
+- the NAKs sent by both ends never outnumber the flits lost or corrupted so far. With the budget
+  of one fault a run holds at most one NAK, and a run without faults holds none. This is the bound
+  on the NAK storm,
+- a receiver stores only links of the exchange that it has started. The exchange number matches,
+  and the sender issued the exchange's first read after the receiver last went Down,
+- a stored link is the one that belongs at ``position``, and flits A and B come from the same link,
+- the consumer takes every link once and in order, per receiver incarnation. Within an exchange
+  the index steps by one, and a new exchange begins at index 0 and is later than the last one,
+- an acknowledgement only frees links that the acknowledging receiver has stored, so with the
+  consumer check every acknowledged link is delivered exactly once unless the receiver's own core
+  reset clears its halo,
+- an end whose exchange was cut by going Down never shows both done flags before its next START,
+- ``unacked <= next <= sent <= filled``, at most 2 links from ``unacked`` to ``sent``, and at most
+  the reservation limit from ``unacked`` to ``filled``,
 - a NAK always names a sequence inside the window,
-- from every reachable state both exchanges can still complete (a liveness property: no deadlock,
-  and no state from which the links can only go round),
-- once the budgets are used up, a transmitter starts at most two NAK replays without progress (a
-  link accepted or ``unacked`` moving), which is the livelock of the design review's NAK storm.
+- from every reachable state both ends can still finish their last exchange with every stored
+  link taken by the consumer (a liveness property: no deadlock, and no state from which the links
+  can only go round).
 
 Transmit pipeline model
 -----------------------
@@ -83,8 +96,9 @@ Checks:
 - every flit sent carries the data of the link that its sequence names (no stale entry is sent),
 - the writer never writes an entry outside its reservation or one whose flit B is still owed,
 - the store sees at most one access a cycle,
-- ``unacked <= next <= sent <= filled <= returned <= reserved`` with at most 3 links reserved, and
-  every entry in the window belongs to a link.
+- ``unacked <= next <= sent <= filled <= returned <= reserved`` with at most 2 links sent, half the
+  sequence range as in the design, at most 2 links reserved (3 in ``pipeline_reads``), and every
+  entry in the window belongs to a link.
 
 Corner store model
 ------------------
@@ -100,8 +114,12 @@ property asks that every position can still be released.
 Sizes and results
 -----------------
 
-The link model is checked in three runs, because the liveness search does not finish within five
-minutes on the largest state space.
+The link model is checked in six runs and the pipeline model in two. A replay timer that may expire at any time multiplies the
+state space about tenfold, and the liveness search takes most of the run time, so no run has both
+the liveness search and that timer together with a lost flit. The main runs hold the reservations
+to the window as well. ``link_reads`` and ``pipeline_reads`` let the reads run ahead of the window,
+with up to 3 links reserved and 2 sent, as the specification allows with 127 and 64. With 2 links an exchange the
+reservations never pass 2, so the ``link_reads`` runs have one exchange of 3 links.
 
 .. list-table::
    :header-rows: 1
@@ -117,48 +135,75 @@ minutes on the largest state space.
      - under 1 s
      - pass
    * - ``transmit_pipeline``
-     - sequence modulo 4, beat buffer of 2
-     - 37,446
+     - sequence modulo 4, window of 2, beat buffer of 2
+     - 9,998
+     - under 1 s
+     - pass
+   * - ``pipeline_reads``
+     - as ``transmit_pipeline`` with up to 3 links reserved
+     - 23,888
      - 1 s
      - pass
    * - ``link_faults``
-     - 2 links each way, sequence modulo 4, 1 lost or corrupted flit, no reset, liveness
-     - 5,392,266
-     - 209 s
+     - 2 links each way, 2 exchanges at each end, sequence modulo 4, window of 2, 1 lost or
+       corrupted flit, no reset, timer after the round trip, liveness
+     - 559,520
+     - 38 s
+     - pass
+   * - ``link_early``
+     - as ``link_faults`` with the timer at any time until the fault, safety checks only
+     - 5,291,033
+     - 63 s
      - pass
    * - ``link_resets``
-     - as above with 1 core reset and no lost flit, liveness
-     - 1,635,280
-     - 44 s
+     - as ``link_faults`` with 1 core reset at any time, no lost flit, the timer at any time until
+       the reset, liveness
+     - 1,214,317
+     - 59 s
      - pass
    * - ``link_mixed``
-     - 1 lost or corrupted flit and 1 core reset, safety checks only
-     - 22,964,703
-     - 176 s
+     - 1 lost or corrupted flit and 1 core reset, timer after the round trip, safety checks only
+     - 5,101,745
+     - 57 s
+     - pass
+   * - ``link_reads``
+     - 1 exchange of 3 links each way, 3 reserved and 2 sent at most, 1 lost or corrupted flit, no
+       reset, timer after the round trip, liveness
+     - 788,485
+     - 40 s
+     - pass
+   * - ``link_reads_early``
+     - as ``link_reads`` with the timer at any time until the fault, safety checks only
+     - 8,457,987
+     - 93 s
      - pass
 
-The times are for 4 threads on an otherwise idle machine. ``link_faults`` spends most of its time in
-the liveness search and is the run closest to the limit. A full ``make model`` takes about eight
-minutes. With the flow running beside it on the same CPUs, ``link_resets`` took 74 s and
-``link_mixed`` 287 s, and ``link_faults`` passed five minutes without a verdict, so the limit is ten
-minutes. Every
-broken variant fails within 25 seconds, except ``link_traffic``, which needs the liveness search
-and is therefore run with one link each way (258,028 states, 6 s).
+The times are for 4 threads on a shared machine with a load average of about 8. A full
+``make model`` took 486 s with translation and compilation. Every broken variant fails within 2
+seconds, except ``link_software``, which needs the liveness search and therefore runs with one
+exchange at each end (469,721 states, 41 s). An earlier form of ``link_faults`` with the timer at
+any time and the liveness search took 349 s, and ``link_mixed`` with that timer took 506 s
+(40,704,505 states), so both were cut down to the runs above.
 
 What the models leave out
 -------------------------
 
-- Sequence numbers are 2 bits with a window of 3 links instead of 7 bits and 127. Each exchange has
-  2 links each way, so the sequence does not wrap within one incarnation. Wrapped and stale
-  sequence numbers still meet after a restart, which starts again from 0.
+- Sequence numbers are 2 bits with a window of 2 links instead of 7 bits and 64. Each end sends
+  at most 4 links in one Up period, so no sequence number is used twice within it, although the
+  receiver's distances wrap. Reads run ahead of the window only in ``link_reads``,
+  which has one exchange and no reset. Stale sequence numbers still meet after a restart, which
+  starts again from 0.
 - At most one lost or corrupted flit and one core reset in a run, and not both while the liveness
-  property is checked.
-- One exchange per run. Every received link is a face link and the halo has one slot. The corner
-  store is checked in its own model.
+  property is checked. The timer that may expire before the round trip is over is not combined
+  with both, nor with a fault in the liveness search.
+- Two exchanges at each end, or two more after the end has gone Down. One link per end, whereas
+  a node has two, each with its own window. Every received link is a face link and the halo has
+  one slot. The corner store is checked in its own model.
 - Lane receive, deskew, CRC, striping, skip insertion and frame timing are not modelled. A lane
   reset or a loss of lock appears only as lost flits.
 - The gather is modelled as writing every free entry at once in the message model, and the AXI read
   latency as one cycle in the pipeline model, which are the worst cases for overwriting an entry.
+  Outstanding reads of an ended exchange are not modelled, since START waits for them.
 - The pipeline model has one link and does not model the acknowledgement field or the CRC that are
   added at the output, nor the sharing of the beat buffer between links.
 
@@ -170,17 +215,31 @@ Decisions made in writing the models
   every flit that the reset end sent before its reset and has sent at least one flit since, and
   every flit sent to the reset end before lock returns is lost. This rests on the wire and PHY
   delay between the ends being far shorter than a frame.
-- The replay timer may expire at any time while ``unacked`` differs from ``sent``, which covers every
-  setting of ``REPLAY_TIMEOUT``. The NAK livelock check alone assumes a timeout longer than the
-  round trip, and lets the timer expire only with both channels empty, because a timer shorter than
-  the round trip replays links whose acknowledgement is already on the way.
+- The replay timer may expire at any time while the fault and reset budgets last, which covers
+  every setting of ``REPLAY_TIMEOUT``. After that, and in the runs that keep it to the round trip,
+  it expires only with nothing in flight and no acknowledgement or NAK owed by the far end. With
+  both channels empty the far end can still hold an acknowledgement for its next flit slot, and a
+  timeout longer than the round trip would not expire then.
 - An idle flit is only sent into an empty channel. Several idle flits in a row carry nothing that
   one does not, and this keeps the state space within the time limit.
-- Data B with no held flit A of its sequence is out of sequence. A refused link drops the held flit A.
+- Data B with no held flit A of its sequence is out of sequence. A refused link drops the held flit
+  A. A duplicate leaves the held flit A alone. It cannot fall between flits A and B of one link
+  anyway, because flit B follows its flit A in the next slot of the same sender.
 - A NAK request is cleared with the rest of the receiver when the end goes Up.
 - A replay from a sequence equal to ``sent`` replays nothing and is not a running replay.
-- After a core reset, software starts the same exchange again. START is taken once per incarnation,
-  when the window is empty.
+- Transmit done is taken as an exchange that is still running, with ``TX_COUNT`` reads issued and
+  an empty window. Receive done is the flag that ``position`` reached ``RX_COUNT``. When an end goes
+  Down, a side that is done keeps its flag, and a transmit side that is not done is ended, so that
+  its flag reads 0 although its window is empty.
+- Software at an end starts its next exchange once both of its done flags are set. After its end
+  has gone Down it starts again from exchange 1, whether or not the exchange then running was
+  done. So the exchanges pair up by their order after each end's last Down. We chose this rule over
+  a number agreed across the cut, because an end that was still initialising when the far end was
+  reset does not go Down again and keeps the exchange that it started while Down. That exchange is
+  then the first of its count.
+- The transmit window is emptied when an end goes Down, so a START while Down is taken at once. A
+  Down end sends no data and takes no acknowledgement, so the window would stay unused until Up
+  in any case.
 - In the pipeline model a skip word stalls a slot start by one cycle and never two cycles in a row,
   because skip words are a frame apart.
 
@@ -235,11 +294,60 @@ models, where a constant turns it off again. The variant commands show each fail
      - The specification states the loss of lock at a core reset and the bound on the delay
        between the ends.
      - ``variant link_relock``
+   * - The transmit done flag, defined by ``TX_COUNT`` reads issued and an empty window, reads 1
+       after a cut once every read was issued, because the cut empties the window.
+     - End 0 has stored both of end 1's links and issued both of its own reads, neither of them
+       acknowledged yet. End 1 is reset. End 0 goes Down on the INIT, and both of its done flags
+       read 1, although end 1 never received end 0's links.
+     - A transmit side that is not done when its end goes Down is ended, and its done flag reads
+       0 until the next START.
+     - ``variant link_cut``
+   * - Software that starts the next exchange only once both done flags are set never starts
+       again after a cut, since a cut exchange reads as not done.
+     - Both ends run exchange 1. End 1 has stored both of end 0's links, and end 0 has stored one
+       of end 1's. End 0 is reset, and end 1 goes Down on its INIT with its transmit side not
+       done. End 1 then shows receive done and transmit not done for good, so its software never
+       starts, and end 0 waits for end 1's links.
+     - After its end has gone Down, software starts again from the first exchange of its count
+       (see the decisions above).
+     - ``variant link_software``
+
+Two faults of the earlier rules were seen on the bench before any model showed them. The old
+message model counted only NAK replays without progress, and in the storm every replay follows
+accepted links. Each of its runs held one exchange, which software started again after a reset.
+The model now bounds the NAKs and runs two exchanges at each end, and both faults fail as variants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Counterexample
+     - Fix, checked in the model
+     - Variant command
+   * - A replayed copy of a link that was already accepted counts as a gap and draws another NAK,
+       which starts another replay (the NAK storm).
+     - End 1 is Up when end 0's first INIT acknowledge reaches it corrupted, and asks for a NAK
+       for 0. End 0 comes Up and sends link 0, which end 1 accepts. The NAK then reaches end 0,
+       which replays link 0, and end 1 takes the copy as a gap and sends a second NAK.
+     - The window holds at most half the sequence space (64 links). A data flit with
+       ``(sequence - expected) mod 128`` from 64 to 127 is a duplicate, discarded without a NAK and
+       without touching ``error``.
+     - ``variant link_duplicates``, and ``variant link_window`` for a window of 3 of 4
+   * - After a core reset of the far end, the restart rule sends a finished exchange again, and
+       ``stored_count`` acknowledges new links as links stored before the restart.
+     - Both ends finish exchange 1. End 0 is reset, starts its next exchange while Down, and comes
+       Up. End 1 goes Down on the INIT and Up again, and restarts its finished exchange from link
+       0. With ``position`` cleared and ``stored_count`` at 2, end 1 acknowledges end 0's new link
+       0 without storing it.
+     - A Down ends the exchange at that end. The receiver disarms and clears ``position``, a
+       transmit side that is not done issues no more reads, and nothing restarts at Up.
+     - ``variant link_restart`` (one exchange, reset only while both ends are done)
 
 Broken variants
 ---------------
 
-Each check is seen to fail on a variant with one rule removed:
+Each check is seen to fail on a variant with one rule removed. A variant fails on the first check
+that its shortest counterexample breaks:
 
 .. list-table::
    :header-rows: 1
@@ -248,20 +356,36 @@ Each check is seen to fail on a variant with one rule removed:
      - Rule removed
      - Failure
    * - ``link_nak_storm``
-     - one NAK per error, and ignoring a NAK for the running replay (the design review's NAK storm)
-     - NAK replays without progress
+     - one NAK per error
+     - more NAKs than lost or corrupted flits
+   * - ``link_duplicates``
+     - silent discard of duplicates
+     - more NAKs than lost or corrupted flits
+   * - ``link_window``
+     - window of half the sequence space (run with 3 links of 4)
+     - more NAKs than lost or corrupted flits
+   * - ``link_restart``
+     - end of the exchange at a Down (the old restart rule with ``stored_count``)
+     - acknowledged link not stored
+   * - ``link_cut``
+     - end of a transmit side that is not done at a Down
+     - cut exchange reads as done
+   * - ``link_software``
+     - software start after a Down
+     - liveness (the exchanges cannot complete)
    * - ``link_next``
      - ``next`` follows ``unacked``
      - window order
    * - ``link_control_ack``
      - no acknowledgement in INIT and INIT acknowledge
-     - NAK outside the window
+     - acknowledged link not stored
    * - ``link_traffic``
      - Up on idle or data after a lost INIT acknowledge
-     - liveness (the exchange cannot complete)
+     - more NAKs than lost or corrupted flits, because the Down end drops flit A of a link and
+       NAKs its flit B
    * - ``link_relock``
      - loss of the flits in flight at a core reset
-     - NAK outside the window
+     - link of an exchange begun before the last Down stored
    * - ``pipeline_next``
      - ``next`` follows ``unacked``
      - counter order
@@ -274,6 +398,10 @@ Each check is seen to fail on a variant with one rule removed:
    * - ``corner_window``
      - refusal of ``r >= next release + 128``
      - entry holds another release position
+
+The variants ``link_nak_storm``, ``link_duplicates`` and ``link_window`` keep the timer to the round
+trip, so that their counterexample starts from the lost or corrupted flit rather than from an early
+timer.
 
 Without the release rule the corner store releases a link at the wrong position, because the
 release reads whatever occupies the entry. A release that compared positions would instead stop for
@@ -295,17 +423,28 @@ Each counterexample becomes a testbench run at full size:
    goes Up first sends. Check that both link ends come Up and the exchange completes.
 4. NAK storm. At full rate corrupt flit B of one link while several links are in flight. Check
    that the far end sends one NAK, that ``REPLAYS`` counts one replay, and that every link arrives
-   once and in order.
+   once and in order. Repeat with one corrupted idle flit while the far end's links are in flight,
+   so that the NAK names a link that arrives before the replay. Check that the replayed copies are
+   discarded without a NAK and that the rate returns to one link per 8 cycles.
 5. Stale acknowledgement in an INIT acknowledge. Let the far end store several of our links, then
    reset our core. Check that our new exchange does not take the far end's INIT acknowledges as
    acknowledgements (``STATUS`` keeps the links unacknowledged until real acknowledgements arrive)
    and that every link reaches the far end once.
 6. Core reset during initialisation. Reset one core while INIT acknowledges are in flight towards
-   it, and again in mid-traffic. Check that both ends come Up, the far end goes through Down, and no
-   link is lost or delivered twice.
+   it, and again in mid-traffic. Check that both ends come Up, that the far end goes through Down
+   and ends its exchange, and that the next exchange started at both ends delivers every link
+   once.
 7. Corner wrap. Configure link 0 with ``CORNER_BASE`` 0, ``CORNER_BLOCK`` 128 and ``CORNER_STRIDE``
    256 (256 edge links), link 1 with ``CORNER_BASE`` 128, ``CORNER_BLOCK`` 128 and
    ``CORNER_STRIDE`` 256 (128 edge links), and ``CORNER_COUNT`` 384. Hold link 1's traffic back so
    that link 0 reaches release position 256 before position 128 is stored. Check that link 0's link
    at 256 is refused until the release passes 128, that the corner stream carries positions 0 to
    383 in order, and that nothing stops.
+8. Core reset after a finished exchange. Let both ends finish an exchange, reset one core, and
+   start the next exchange at both ends, at the reset end while its link is still Down. Check that
+   no link of the finished exchange is sent again, that each end stores every link of the new
+   exchange once, and that STATUS shows both done flags afterwards.
+9. Core reset after the last read. Reset one core after the far end has issued every read of its
+   exchange and before its last links are acknowledged. Check that the far end's transmit done
+   flag reads 0 once its link is Up again, that it sends none of those links again, and that a
+   new START runs a whole exchange.

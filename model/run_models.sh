@@ -43,13 +43,13 @@ check() {
 
   local start=$SECONDS
   local status=0
-  timeout 600 taskset -c 0-3 "$work_dir/$name" > "$work_dir/$name.log" 2>&1 || status=$?
+  timeout 300 taskset -c 0-3 "$work_dir/$name" > "$work_dir/$name.log" 2>&1 || status=$?
   local seconds=$((SECONDS - start))
   local states
   states=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' "$work_dir/$name.log" | tail -1 || true)
 
   if [ "$status" -eq 124 ]; then
-    echo "FAIL $name: past ten minutes" >&2
+    echo "FAIL $name: past five minutes" >&2
     return 1
   fi
   if grep -q 'No error found' "$work_dir/$name.log" && [ "$status" -eq 0 ]; then
@@ -78,7 +78,12 @@ if [ "${1:-}" = variant ]; then
     corner_window)    check corner_window corner_store.m fail RELEASE_WINDOW_RULE=false ;;
     link_next)        check link_next link_protocol.m fail PROGRESS_CHECK=false NEXT_FOLLOWS_UNACKED=false ;;
     link_relock)      check link_relock link_protocol.m fail PROGRESS_CHECK=false RESET_RELOCK=false ;;
-    link_nak_storm)   check link_nak_storm link_protocol.m fail PROGRESS_CHECK=false ONE_NAK_PER_ERROR=false IGNORE_RUNNING_REPLAY=false ;;
+    link_nak_storm)   check link_nak_storm link_protocol.m fail PROGRESS_CHECK=false RESET_LIMIT=0 EARLY_TIMER=false ONE_NAK_PER_ERROR=false ;;
+    link_duplicates)  check link_duplicates link_protocol.m fail PROGRESS_CHECK=false RESET_LIMIT=0 EARLY_TIMER=false DUPLICATES_DISCARDED=false ;;
+    link_window)      check link_window link_protocol.m fail PROGRESS_CHECK=false RESET_LIMIT=0 EARLY_TIMER=false WINDOW=3 ;;
+    link_restart)     check link_restart link_protocol.m fail PROGRESS_CHECK=false FAULT_LIMIT=0 EXCHANGE_COUNT=1 RESET_WHEN_DONE=true EXCHANGE_ENDS_AT_DOWN=false ;;
+    link_cut)         check link_cut link_protocol.m fail PROGRESS_CHECK=false FAULT_LIMIT=0 CUT_ENDS_TRANSMIT=false ;;
+    link_software)    check link_software link_protocol.m fail FAULT_LIMIT=0 EXCHANGE_COUNT=1 START_AFTER_CUT=false ;;
     link_control_ack) check link_control_ack link_protocol.m fail PROGRESS_CHECK=false CONTROL_ACK_IGNORED=false ;;
     link_traffic)     check link_traffic link_protocol.m fail LINK_COUNT=1 RESET_LIMIT=0 UP_ON_TRAFFIC=false ;;
     pipeline_next)    check pipeline_next transmit_pipeline.m fail NEXT_FOLLOWS_UNACKED=false ;;
@@ -96,9 +101,13 @@ fi
 failures=0
 check corner_store corner_store.m pass || failures=$((failures + 1))
 check transmit_pipeline transmit_pipeline.m pass || failures=$((failures + 1))
-check link_faults link_protocol.m pass RESET_LIMIT=0 || failures=$((failures + 1))
+check pipeline_reads transmit_pipeline.m pass RESERVE_LIMIT=3 || failures=$((failures + 1))
+check link_faults link_protocol.m pass RESET_LIMIT=0 EARLY_TIMER=false || failures=$((failures + 1))
+check link_early link_protocol.m pass RESET_LIMIT=0 PROGRESS_CHECK=false || failures=$((failures + 1))
 check link_resets link_protocol.m pass FAULT_LIMIT=0 || failures=$((failures + 1))
-check link_mixed link_protocol.m pass PROGRESS_CHECK=false || failures=$((failures + 1))
+check link_mixed link_protocol.m pass PROGRESS_CHECK=false EARLY_TIMER=false || failures=$((failures + 1))
+check link_reads link_protocol.m pass LINK_COUNT=3 EXCHANGE_COUNT=1 RESET_LIMIT=0 RESERVE_LIMIT=3 EARLY_TIMER=false || failures=$((failures + 1))
+check link_reads_early link_protocol.m pass LINK_COUNT=3 EXCHANGE_COUNT=1 RESET_LIMIT=0 RESERVE_LIMIT=3 PROGRESS_CHECK=false || failures=$((failures + 1))
 
 if [ "$failures" -ne 0 ]; then
   echo "MODEL CHECK FAILED: $failures run(s)" >&2

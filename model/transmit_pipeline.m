@@ -1,8 +1,9 @@
 -- SIZES AND RULE SELECTION
 
 const
-  SEQUENCE_MODULUS: 4;                  -- 7-bit sequence scaled down, window one less
-  WINDOW: SEQUENCE_MODULUS - 1;
+  SEQUENCE_MODULUS: 4;                  -- 7-bit sequence scaled down
+  WINDOW: SEQUENCE_MODULUS / 2;         -- 64 of 128 in the design
+  RESERVE_LIMIT: WINDOW;                -- most links from unacked to reserved
   LINK_IDS: 2 * SEQUENCE_MODULUS;       -- link identities, twice the sequence range to see aliasing
   BEAT_BUFFER: 2;
   NEXT_FOLLOWS_UNACKED: true;           -- an acknowledgement past next moves next with it
@@ -71,7 +72,7 @@ ruleset ack_step: 0 .. WINDOW; replay: choice_t; issue: boolean; beat: boolean; 
   rule "core cycle"
     ack_step <= distance(sent, unacked)
     & (replay != TIMER | unacked != sent)
-    & (!issue | distance(reserved, unacked) < WINDOW)
+    & (!issue | distance(reserved, unacked) < RESERVE_LIMIT)
     & (!beat | returned != reserved & distance(returned, filled) < BEAT_BUFFER)
     & (!skip | phase = 0 & !skipped)
   ==>
@@ -230,7 +231,8 @@ invariant "counter order"
   & distance(sent, unacked) <= distance(filled, unacked)
   & distance(filled, unacked) <= distance(returned, unacked)
   & distance(returned, unacked) <= distance(reserved, unacked)
-  & distance(reserved, unacked) <= WINDOW;
+  & distance(reserved, unacked) <= RESERVE_LIMIT
+  & distance(sent, unacked) <= WINDOW;
 
 invariant "window entries owned"
   forall s: sequence_t do

@@ -299,6 +299,25 @@ module hxe_tb;
       fail($sformatf("%s (register %h) reads %h, expected %h", what, register, data, expected));
   endtask
 
+  task automatic expect_link_down(input logic [1:0] expected, input string what);
+    logic [31:0] value;
+    register_read(REG_ERRORS, value);
+    if (value[LINK_DOWN +: 2] != expected)
+      fail($sformatf("%s: ERRORS %h, LINK_DOWN bits 9:8 should be %b", what, value, expected));
+  endtask
+
+  // Ones written to the chosen LINK_DOWN bits clear them and leave the other bits of ERRORS.
+  task automatic clear_link_down(input logic [1:0] chosen, input string what);
+    logic [31:0] earlier;
+    logic [31:0] later;
+    register_read(REG_ERRORS, earlier);
+    register_write(REG_ERRORS, 32'(chosen) << LINK_DOWN);
+    register_read(REG_ERRORS, later);
+    if ((later[LINK_DOWN +: 2] & chosen) != 0 || (earlier & ~later & ~(32'(chosen) << LINK_DOWN)) != 0)
+      fail($sformatf("%s: ERRORS %h after writing 1 to LINK_DOWN bits %b of %h", what, later, chosen,
+                     earlier));
+  endtask
+
   // Requests follow their predecessor's acknowledge after 0 to 6 idle cycles, where 0 keeps cfg_req high.
   task automatic register_burst(input int count);
     for (int step = 0; step < count; step++) begin
@@ -716,7 +735,7 @@ module hxe_tb;
       fail($sformatf("ERRORS %h: a lane lost lock", value));
     if (value[31:10] != 0)
       fail($sformatf("ERRORS %h: unused bits set", value));
-    $display("%s: ERRORS %h", test, value);
+    $display("%s: ERRORS %h, LINK_DOWN expected %s and %s", test, value, link_down[0].name(), link_down[1].name());
   endtask
 
   task automatic check_link_counters();
@@ -737,8 +756,10 @@ module hxe_tb;
     end
   endtask
 
+  // The last access returns at the edge at which the pin monitor judges it, so the summary waits an edge.
   task automatic finish_run();
     int count;
+    @(negedge cfg_clk);
     count = total_errors();
     if (u_far0.first_slot_faults + u_far1.first_slot_faults > 0)
       $display("%s: %0d and %0d first flit slots after a reset failed their CRC", test, u_far0.first_slot_faults,
@@ -749,6 +770,7 @@ module hxe_tb;
     $display("%s: staple %0d, corner %0d transfers, %0d staple cycles held by ready; far ends stored %0d and %0d",
              test, u_streams.staple_transfers, u_streams.corner_transfers, u_streams.staple_stalls,
              u_far0.stored_total, u_far1.stored_total);
+    $display("%s: %0d reads of ERRORS judged for LINK_DOWN", test, link_down_reads);
     $display("%s: finished at %0t", test, $realtime);
     if (count == 0)
       $display("BENCH PASS");
@@ -835,6 +857,121 @@ module hxe_tb;
 
   always @(posedge cfg_ack)
     acknowledge_time = $realtime;
+
+  // LINK_DOWN AT EVERY READ OF ERRORS
+  // Bit 8 + n reads 1 once far end n has been reset while our link n was up and has since seen our link
+  // go down, and 0 while no such reset has happened since the last clear or core reset. Between the reset
+  // and the far end seeing our link down it may read either way, and a 1 read then holds it. A run that
+  // leaves the outcome open (a far end reset while our link may be coming up, or a clear that may meet
+  // the set) fails, since it cannot judge the bit.
+  typedef enum int {DOWN_CLEAR, DOWN_PENDING, DOWN_SET, DOWN_OPEN} link_down_t;
+
+  link_down_t  link_down[2];
+  int          far_resets_seen[2];
+  int          near_downs_seen[2];
+  bit          link_down_allowed[2][2];   // values that the ERRORS access in progress may meet, by link
+  bit          access_open;
+  logic        access_write;
+  logic [7:0]  access_address;
+  logic [31:0] access_data;
+  int          link_down_reads;
+
+  initial begin
+    link_down = '{DOWN_CLEAR, DOWN_CLEAR};
+    far_resets_seen = '{0, 0};
+    near_downs_seen = '{0, 0};
+    access_open = 0;
+    link_down_reads = 0;
+  end
+
+  function automatic void allow_link_down();
+    for (int link = 0; link < 2; link++) begin
+      if (link_down[link] != DOWN_SET)
+        link_down_allowed[link][0] = 1;
+      if (link_down[link] != DOWN_CLEAR)
+        link_down_allowed[link][1] = 1;
+    end
+  endfunction
+
+  function automatic void judge_link_down(input logic [31:0] value);
+    link_down_reads++;
+    for (int link = 0; link < 2; link++) begin
+      bit shown;
+      shown = value[LINK_DOWN + link];
+      if (!link_down_allowed[link][shown] && shown)
+        fail($sformatf("ERRORS %h: LINK_DOWN of link %0d reads 1, but its far end has not been reset while our link was up since the last clear or core reset",
+                       value, link));
+      else if (!link_down_allowed[link][shown])
+        fail($sformatf("ERRORS %h: LINK_DOWN of link %0d reads 0, but its far end was reset while our link was up, and our link has gone down since",
+                       value, link));
+      else if (shown && link_down[link] == DOWN_PENDING)
+        link_down[link] = DOWN_SET;
+    end
+  endfunction
+
+  // A clear is judged against every state that the write may have met.
+  function automatic void link_down_written(input logic [1:0] ones);
+    for (int link = 0; link < 2; link++)
+      if (ones[link]) begin
+        if (link_down[link] == DOWN_PENDING || (link_down[link] == DOWN_SET && link_down_allowed[link][0])) begin
+          link_down[link] = DOWN_OPEN;
+          fail($sformatf("LINK_DOWN of link %0d cleared while its far end's reset was on its way, so the run cannot judge the bit",
+                         link));
+        end
+        else if (link_down[link] == DOWN_SET
+                 || (link_down[link] == DOWN_OPEN && !(link == 0 ? u_far0.down_pending : u_far1.down_pending)))
+          link_down[link] = DOWN_CLEAR;
+      end
+  endfunction
+
+  always @(posedge core_clk) begin
+    for (int link = 0; link < 2; link++) begin
+      int resets;
+      int downs;
+      bit near_up_at_reset;
+      resets = link == 0 ? u_far0.reset_count : u_far1.reset_count;
+      downs = link == 0 ? u_far0.near_downs : u_far1.near_downs;
+      near_up_at_reset = link == 0 ? u_far0.reset_near_up : u_far1.reset_near_up;
+      if (resets != far_resets_seen[link] && core_rst_n && link_down[link] != DOWN_SET) begin
+        if (near_up_at_reset)
+          link_down[link] = DOWN_PENDING;
+        else if (link_down[link] != DOWN_OPEN) begin
+          link_down[link] = DOWN_OPEN;
+          fail($sformatf("far end %0d reset while our link was not known to be up or down, so the run cannot judge LINK_DOWN",
+                         link));
+        end
+      end
+      if (downs != near_downs_seen[link] && link_down[link] == DOWN_PENDING)
+        link_down[link] = DOWN_SET;
+      far_resets_seen[link] = resets;
+      near_downs_seen[link] = downs;
+    end
+    if (!core_rst_n)
+      link_down = '{DOWN_CLEAR, DOWN_CLEAR};
+    if (access_open)
+      allow_link_down();
+  end
+
+  // Each access is followed from the edge that first sees its request to the edge that takes cfg_ack.
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n)
+      access_open = 0;
+    else if (access_open && cfg_ack) begin
+      if (access_address == REG_ERRORS && !access_write)
+        judge_link_down(cfg_rdata);
+      else if (access_address == REG_ERRORS)
+        link_down_written(access_data[LINK_DOWN +: 2]);
+      access_open = 0;
+    end
+    else if (!access_open && cfg_req) begin
+      access_open = 1;
+      access_write = cfg_write;
+      access_address = cfg_addr;
+      access_data = cfg_wdata;
+      link_down_allowed = '{'{0, 0}, '{0, 0}};
+      allow_link_down();
+    end
+  end
 
   // RUNS WITH AN INITIAL BLOCK OF THEIR OWN
   // The simulator build inlines every task called from an initial block into one function, whose compile
@@ -1713,6 +1850,7 @@ module hxe_tb;
     // Each reset ended the exchange on its link at both ends, before either side had finished. Software
     // starts the next exchange at both ends once both links are idle and the old links have left.
     wait_links_up("links after the far end resets");
+    expect_link_down(2'b11, "both far ends reset while their links were up");
     wait_status(2'b00, "links after the far end resets", status);
     if (status[1:0] != 2'b11 || status[9:8] != 2'b00 || status[11:10] != 2'b00 || status[14:13] != 2'b00)
       fail($sformatf("STATUS %h after both far end resets: expected links up, no side done and receivers disarmed",
@@ -3013,6 +3151,7 @@ module hxe_tb;
     tx_count_part();
     replay_timeout_part();
     reset_write_part();
+    expect_link_down(2'b00, "after our own core resets, which take both links down");
     check_crc_errors = 0;
     check_link_counters();
   endtask
@@ -3283,6 +3422,10 @@ module hxe_tb;
     u_far0.far_reset(FAR_RESET_CYCLES);
     far_plan(0, 30, 30, 24);
     wait_relinked(links, ups, "link 0 after its far end's reset between exchanges");
+    expect_link_down(2'b01, "far end 0 reset between exchanges");
+    register_write(REG_ERRORS, 32'h0);
+    register_write(REG_ERRORS, 32'h1 << (LINK_DOWN + 1));
+    expect_link_down(2'b01, "far end 0 reset between exchanges, after writes of 0 and of 1 to link 1's bit");
     expect_quiet(2500, "link 0 after its far end's reset between exchanges, before our START");
     if (u_far0.data_flits != data_before || read_count[0] != reads_before[0])
       fail($sformatf("link 0 sent %0d data flits and made %0d reads after its far end's reset between exchanges",
@@ -3295,6 +3438,7 @@ module hxe_tb;
     start_exchange();
     wait_complete(6000);
     check_face_done("exchange after far end 0's reset");
+    expect_link_down(2'b01, "exchange after far end 0's reset");
     $display("%s: far end reset between exchanges: %s at %0t", test, total_errors() == errors_before ? "pass" : "FAIL",
              $realtime);
 
@@ -3306,6 +3450,7 @@ module hxe_tb;
     far_plan_after_down(0, 30, 60, 0);
     far_plan_after_down(1, 30, 60, 0);
     wait_relinked(links, ups, "links after our core reset between exchanges");
+    expect_link_down(2'b00, "our core reset between exchanges, after link 0's bit was set");
     expect_status(STATUS_EXCHANGE, 32'h0, "our core reset between exchanges: no exchange since");
     expect_quiet(1500, "after our core reset between exchanges, before our START");
     program_face_exchange(30, 30, 0);
@@ -3333,6 +3478,7 @@ module hxe_tb;
     far_plan_after_down(0, 30, 0, 0);
     far_plan_after_down(1, 30, 0, 0);
     wait_relinked(links, ups, "links after our core reset within an exchange");
+    expect_link_down(2'b00, "our core reset within an exchange");
     expect_status(STATUS_EXCHANGE, 32'h0, "our core reset within an exchange: no exchange since");
     expect_quiet(1500, "after our core reset within an exchange, before our START");
     program_face_exchange(30, 30, 0);
@@ -3363,6 +3509,7 @@ module hxe_tb;
     u_far1.far_reset(FAR_RESET_CYCLES);
     far_plan(1, 30, 0, 0);
     wait_relinked(links, ups, "link 1 after its far end's reset within an exchange");
+    expect_link_down(2'b10, "far end 1 reset within an exchange");
     data_before = u_far1.data_flits;
     reads_before = read_count;
     deadline = $realtime + 5000;
@@ -3383,17 +3530,204 @@ module hxe_tb;
     far_plan(0, 30, 0, 0);
     program_face_exchange(30, 30, 0);
     u_streams.new_exchange(0, 0, 30, 30, 0);
+    clear_link_down(2'b10, "before the START that follows far end 1's reset");
     start_exchange();
     wait_complete(6000);
     check_face_done("exchange after far end 1's reset within one");
+    expect_link_down(2'b00, "exchange after far end 1's reset within one");
     $display("%s: far end reset within an exchange: %s at %0t", test, total_errors() == errors_before ? "pass" : "FAIL",
              $realtime);
+
+    start_ahead_of_init();
+    start_while_down();
 
     $display("%s: far ends saw %0d and %0d copies of accepted links, %0d and %0d NAKs", test, u_far0.duplicates,
              u_far1.duplicates, u_far0.nak_flits, u_far1.nak_flits);
     check_crc_errors = 0;
     check_errors_register(0);
     check_link_counters();
+  endtask
+
+  // Reads of one link since a START: count links from its first entry at our_offset, in order.
+  task automatic check_exchange_reads(input int link, input int reads_before[2], input int count, input int our_offset,
+                                      input string what);
+    if (read_count[link] - reads_before[link] != count)
+      fail($sformatf("%s: link %0d made %0d reads, expected %0d", what, link, read_count[link] - reads_before[link],
+                     count));
+    for (int index = 0; index < read_count[link] - reads_before[link] && index < count; index++)
+      if (read_addresses[link][reads_before[link] + index]
+          != u_memory.image_address[link * LINKS_PER_SIDE + our_offset + index])
+        fail($sformatf("%s: link %0d read %0d at %h, expected %h", what, link, index,
+                       read_addresses[link][reads_before[link] + index],
+                       u_memory.image_address[link * LINKS_PER_SIDE + our_offset + index]));
+  endtask
+
+  // START AHEAD OF THE FAR END'S INIT
+  // Far end 1 resets in mid-frame, at a word that puts its new flit slots out of step with ours whether a
+  // lane drops its new skip word or not. No flit of the restarted far end passes, so its INIT reaches us
+  // only once our lanes have locked on its new frames, more than a frame later. Our START is performed
+  // a few dozen cycles after the reset and is taken on both links. The INIT then ends link 1's exchange.
+  // Its 200 links cannot all be read before that, because far end 1 acknowledges none and reads stop
+  // RESERVE_LIMIT links ahead of unacked.
+  task automatic start_ahead_of_init();
+    int errors_before;
+    int ups[2];
+    bit links[2];
+    int reads_before[2];
+    int reads_ended;
+    int data_before;
+    int reset_word;
+    real deadline;
+    real reset_time;
+    real start_time;
+    logic [31:0] status;
+    logic [31:0] value;
+    errors_before = total_errors();
+    far_plan(0, 30, 120, 72);
+    far_settings(1, 200, 150, 72);
+    program_face_exchange(30, 200, 72);
+    u_streams.new_exchange(120, 150, 30, 0, 0);
+    clear_link_down(2'b11, "before the START ahead of far end 1's INIT");
+
+    @(negedge lane_clk[2]);
+    while (!(u_far1.frame_position >= 300 && u_far1.frame_position < 700 && u_far1.frame_position % 4 == 0))
+      @(negedge lane_clk[2]);
+    ups = '{u_far0.up_count, u_far1.up_count};
+    links = '{0, 1};
+    reads_before = read_count;
+    reset_word = u_far1.frame_position;
+    reset_time = $realtime;
+    u_far1.far_reset(FAR_RESET_CYCLES);
+    far_plan(1, 200, 150, 72);
+    start_exchange();
+    start_time = acknowledge_time;
+    register_read(REG_ERRORS, value);
+    register_read(REG_STATUS, status);
+    $display("%s: far end 1 reset at frame word %0d, START acknowledged %0.0f cycles later, STATUS %h read by %0.0f cycles",
+             test, reset_word, (start_time - reset_time) / core_period, status, ($realtime - reset_time) / core_period);
+    if (!status[1])
+      fail($sformatf("STATUS %h: link 1 went down within %0.0f cycles of its far end's reset, so the START did not come ahead of the INIT",
+                     status, ($realtime - reset_time) / core_period));
+    else begin
+      if (status[14:13] != 2'b11 || value[START_IGNORED])
+        fail($sformatf("STATUS %h, ERRORS %h: the START ahead of far end 1's INIT was not taken on both links", status,
+                       value));
+      if (value[LINK_DOWN +: 2] != 2'b00)
+        fail($sformatf("ERRORS %h: LINK_DOWN set while link 1 was still up", value));
+    end
+
+    // Far end 1's INIT takes link 1 down and ends its exchange.
+    deadline = $realtime + 6000;
+    while (status[1] && $realtime < deadline)
+      register_read(REG_STATUS, status);
+    if (status[1]) begin
+      fail("link 1 did not go down after its far end's reset");
+      return;
+    end
+    $display("%s: link 1 seen down %0.0f cycles after its far end's reset, %0d links read", test,
+             ($realtime - reset_time) / core_period, read_count[1] - reads_before[1]);
+    register_read(REG_STATUS, status);
+    reads_ended = read_count[1] - reads_before[1];
+    if (status[14] || status[9])
+      fail($sformatf("STATUS %h: link 1 down after far end 1's INIT, but its receiver armed or its transmit side done",
+                     status));
+    if (reads_ended >= 200)
+      fail("link 1 read all of its 200 links before far end 1's INIT, so the end of its reads was not reached");
+    expect_link_down(2'b10, "link 1 down after the START ahead of far end 1's INIT");
+
+    // Link 0's exchange goes on to its end. Link 1 reads and sends nothing more of its own.
+    wait_relinked(links, ups, "link 1 after its far end's reset");
+    data_before = u_far1.data_flits;
+    deadline = $realtime + 5000;
+    while (!(u_far0.stored_count == 30 && far_taken(0) == 30 && u_streams.staple_next[0] == 30) && $realtime < deadline)
+      core_cycles(10);
+    core_cycles(1000);
+    wait_status(2'b00, "links after far end 1's INIT ended link 1's exchange", status);
+    expect_status(STATUS_UP | STATUS_EXCHANGE, 32'h0000_0503,
+                  "START ahead of far end 1's INIT: link 0 done, link 1 neither done nor busy, receivers disarmed");
+    if (u_far1.data_flits != data_before || far_taken(1) != 0)
+      fail($sformatf("link 1 sent %0d data flits and acknowledged %0d far end links after its exchange ended",
+                     u_far1.data_flits - data_before, far_taken(1)));
+    check_exchange_reads(1, reads_before, reads_ended, 72, "exchange ended by far end 1's INIT");
+    if (reads_ended > RESERVE_LIMIT)
+      fail($sformatf("link 1 read %0d links with none acknowledged, more than %0d", reads_ended, RESERVE_LIMIT));
+    wait_staple_quiet(200);
+    expect_link_down(2'b10, "exchange ended by far end 1's INIT, link 0's side finished");
+
+    // The ended exchange runs again in full on both links. Far end 1 started its own when its link came
+    // up, and its links, refused until now, are taken from this START on.
+    clear_link_down(2'b10, "before the START that runs the ended exchange again");
+    far_plan(0, 30, 120, 72);
+    u_streams.new_exchange(120, 150, 30, 200, 0);
+    reads_before = read_count;
+    start_exchange();
+    wait_complete(8000);
+    check_face_done("exchange run again after far end 1's INIT ended it");
+    check_exchange_reads(0, reads_before, 30, 72, "exchange run again after far end 1's INIT ended it");
+    check_exchange_reads(1, reads_before, 200, 72, "exchange run again after far end 1's INIT ended it");
+    expect_link_down(2'b00, "exchange run again after far end 1's INIT ended it");
+    $display("%s: START ahead of the far end's INIT: %s at %0t", test, total_errors() == errors_before ? "pass" : "FAIL",
+             $realtime);
+  endtask
+
+  // START WHILE A LINK IS DOWN
+  // Far end 0 resets and keeps its receiver unlocked, as while its lanes search, so it sends INIT until it
+  // hears us and link 0 stays down at our end. Our START meets link 0 down and link 1 up and idle. It is
+  // kept for link 0, whose exchange runs in full once far end 0 hears us and the link is up.
+  task automatic start_while_down();
+    int errors_before;
+    int ups[2];
+    bit links[2];
+    int reads_before[2];
+    real deadline;
+    real reset_time;
+    logic [31:0] status;
+    logic [31:0] value;
+    errors_before = total_errors();
+    program_face_exchange(30, 30, 0);
+    far_plan(1, 30, 0, 0);
+    u_streams.new_exchange(60, 0, 30, 30, 0);
+    ups = '{u_far0.up_count, u_far1.up_count};
+    links = '{1, 0};
+    reset_time = $realtime;
+    u_far0.far_reset(FAR_RESET_CYCLES);
+    u_far0.hold_unlocked = 1;
+    far_plan(0, 30, 60, 0);
+    deadline = $realtime + 6000;
+    register_read(REG_STATUS, status);
+    while (status[0] && $realtime < deadline)
+      register_read(REG_STATUS, status);
+    if (status[0]) begin
+      fail("link 0 did not go down after its far end's reset");
+      u_far0.hold_unlocked = 0;
+      return;
+    end
+    $display("%s: link 0 seen down %0.0f cycles after its far end's reset", test, ($realtime - reset_time) / core_period);
+
+    reads_before = read_count;
+    start_exchange();
+    register_read(REG_ERRORS, value);
+    register_read(REG_STATUS, status);
+    if (status[0])
+      fail($sformatf("STATUS %h: link 0 up again while its far end held its receiver unlocked, so the START did not meet it down",
+                     status));
+    if (value[START_IGNORED])
+      fail($sformatf("ERRORS %h: the START while link 0 was down was ignored", value));
+    if (value[LINK_DOWN +: 2] != 2'b01)
+      fail($sformatf("ERRORS %h: LINK_DOWN bits 9:8 should be 01 with link 0 down after its far end's reset", value));
+    core_cycles(1000);
+    expect_status(STATUS_UP, 32'h0000_0002, "link 0 held down by its far end");
+
+    u_far0.hold_unlocked = 0;
+    wait_relinked(links, ups, "link 0 once its far end hears us");
+    wait_complete(6000);
+    check_face_done("exchange of the START kept while link 0 was down");
+    check_exchange_reads(0, reads_before, 30, 0, "exchange of the START kept while link 0 was down");
+    check_exchange_reads(1, reads_before, 30, 0, "exchange of the START kept while link 0 was down");
+    expect_link_down(2'b01, "exchange of the START kept while link 0 was down");
+    clear_link_down(2'b01, "after the exchange of the START kept while link 0 was down");
+    $display("%s: START while a link is down: %s at %0t", test, total_errors() == errors_before ? "pass" : "FAIL",
+             $realtime);
   endtask
 
   // ONE CORRUPTED IDLE FLIT IN A SUSTAINED EXCHANGE
@@ -3457,6 +3791,7 @@ module hxe_tb;
     while (!(u_far1.up_count > up_before && u_far1.up) && $realtime < deadline)
       core_cycles(10);
     wait_links_up("link 1 after its far end's reset");
+    expect_link_down(2'b10, "far end 1 reset in traffic");
     core_cycles(FRAME_WORDS);
     register_read(REG_LINK_BASE + 8'h10 + REG_CRC_ERRORS, value);
     $display("nak_storm: far end 1 reset at its minimum in traffic: %0d NAKs in all, %0d while it was up, %0d CRC failures counted",

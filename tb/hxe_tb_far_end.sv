@@ -46,6 +46,7 @@ module hxe_tb_far_end
   int  ack_release_slot;  // flit slot from which ack_limit takes ack_release_limit, -1 for none
   int  ack_release_limit;
   int  corrupt_flits;     // flits still to send with a bit flipped, whatever their kind
+  bit  hold_unlocked;     // the receiver takes nothing from the line, as while its lanes search after a reset
 
   // TRANSMIT STATE (tx_clk)
   bit          up;
@@ -94,6 +95,15 @@ module hxe_tb_far_end
   bit          last_valid;
   bit          first_slot;
   int          first_slot_faults;
+
+  // NEAR END LINK STATE (core_clk)
+  // A down end sends only INIT and INIT acknowledge, and an end that is up never sends them, so the
+  // near end's last good flit tells its state, a flit and the line delay late.
+  bit          near_up;
+  int          reset_count;
+  bit          reset_near_up;     // near_up at this end's last reset
+  bit          down_pending;      // this end was reset while the near end was up, which has not yet gone down
+  int          near_downs;        // near end seen going down after a reset of this end
 
   // COUNTS AND TIMES
   int    naks_received;
@@ -217,6 +227,9 @@ module hxe_tb_far_end
   endfunction
 
   task automatic far_reset(input int cycles);
+    reset_count++;
+    reset_near_up = near_up;
+    down_pending = near_up;
     reset_hold = cycles;
     go_down();
     clear_window();
@@ -240,6 +253,12 @@ module hxe_tb_far_end
     tx_offset = 0;
     rx_offset = 0;
     corrupt_flits = 0;
+    hold_unlocked = 0;
+    near_up = 0;
+    reset_count = 0;
+    reset_near_up = 0;
+    down_pending = 0;
+    near_downs = 0;
     corrupt_time = 0;
     tx_started = 0;
     tx_base = 0;
@@ -671,6 +690,17 @@ module hxe_tb_far_end
       return;
     end
 
+    // Near end link state
+    if (kind == FLIT_CONTROL && code inside {CODE_INIT, CODE_INIT_ACK}) begin
+      if (near_up && down_pending) begin
+        near_downs++;
+        down_pending = 0;
+      end
+      near_up = 0;
+    end
+    else
+      near_up = 1;
+
     if (kind inside {FLIT_DATA_A, FLIT_DATA_B})
       data_flits++;
     if (kind == FLIT_CONTROL && code == CODE_NAK)
@@ -732,8 +762,11 @@ module hxe_tb_far_end
     logic [15:0] even;
     logic [15:0] odd;
 
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       excuse_framing = 1;
+      near_up = 0;
+      down_pending = 0;
+    end
 
     line_even.push_back(dut_even_word);
     line_odd.push_back(dut_odd_word);
@@ -742,7 +775,9 @@ module hxe_tb_far_end
       odd = line_odd.pop_front();
 
       // After a near end reset its first skip words start a new frame wherever they fall.
-      if (!locked || (excuse_framing && rx_position_in_frame != 0)) begin
+      if (hold_unlocked)
+        locked = 0;
+      else if (!locked || (excuse_framing && rx_position_in_frame != 0)) begin
         if (even == SKIP_WORD && odd == SKIP_WORD) begin
           locked = 1;
           first_slot = excuse_framing;

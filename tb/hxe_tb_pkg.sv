@@ -40,9 +40,11 @@ package hxe_tb_pkg;
   localparam logic [31:0] BLOCK_ID = 32'h48584531;
   localparam logic [31:0] EXPECTED_REVISION = 32'h0000_0201;  // base-layer revision 2, metal revision 1
   localparam int START_IGNORED = 7;  // ERRORS bit
+  localparam int LINK_DOWN = 8;      // ERRORS bit of link 0, link 1's is the next
 
   // LINK PROTOCOL AND RESET RULES
-  localparam int TRANSMIT_WINDOW = 64;          // links from unacked to reserved
+  localparam int TRANSMIT_WINDOW = 64;          // links from unacked to sent
+  localparam int RESERVE_LIMIT = 127;           // links from unacked to reserved
   localparam real CORE_RESET_MINIMUM = 20.0;    // ns of core_rst_n low at a 1.0 ns core clock
 
   // A case file that cannot be opened stops the run. $readmemh only warns, and an image left empty could meet an

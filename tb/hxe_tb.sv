@@ -43,6 +43,7 @@ module hxe_tb;
   logic [7:0]   scan_out;
   logic [15:0]  far_even[2];
   logic [15:0]  far_odd[2];
+  logic         far_start[2];
 
   // RUN SETTINGS
   localparam real LANE_DRIFT = 600.0e-6;  // relative lane drift in the deskew test
@@ -136,6 +137,7 @@ module hxe_tb;
     .tx_clk        (lane_clk[0]),
     .even_word     (far_even[0]),
     .odd_word      (far_odd[0]),
+    .frame_start   (far_start[0]),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .dut_even_word (lane_txd[0]),
@@ -146,6 +148,7 @@ module hxe_tb;
     .tx_clk        (lane_clk[2]),
     .even_word     (far_even[1]),
     .odd_word      (far_odd[1]),
+    .frame_start   (far_start[1]),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .dut_even_word (lane_txd[2]),
@@ -153,31 +156,35 @@ module hxe_tb;
   );
 
   hxe_tb_lane_channel u_channel0 (
-    .source_clk  (lane_clk[0]),
-    .source_word (far_even[0]),
-    .lane_clk    (lane_clk[0]),
-    .rxd         (lane_rxd[0])
+    .source_clk   (lane_clk[0]),
+    .source_word  (far_even[0]),
+    .source_start (far_start[0]),
+    .lane_clk     (lane_clk[0]),
+    .rxd          (lane_rxd[0])
   );
 
   hxe_tb_lane_channel u_channel1 (
-    .source_clk  (lane_clk[0]),
-    .source_word (far_odd[0]),
-    .lane_clk    (lane_clk[1]),
-    .rxd         (lane_rxd[1])
+    .source_clk   (lane_clk[0]),
+    .source_word  (far_odd[0]),
+    .source_start (far_start[0]),
+    .lane_clk     (lane_clk[1]),
+    .rxd          (lane_rxd[1])
   );
 
   hxe_tb_lane_channel u_channel2 (
-    .source_clk  (lane_clk[2]),
-    .source_word (far_even[1]),
-    .lane_clk    (lane_clk[2]),
-    .rxd         (lane_rxd[2])
+    .source_clk   (lane_clk[2]),
+    .source_word  (far_even[1]),
+    .source_start (far_start[1]),
+    .lane_clk     (lane_clk[2]),
+    .rxd          (lane_rxd[2])
   );
 
   hxe_tb_lane_channel u_channel3 (
-    .source_clk  (lane_clk[2]),
-    .source_word (far_odd[1]),
-    .lane_clk    (lane_clk[3]),
-    .rxd         (lane_rxd[3])
+    .source_clk   (lane_clk[2]),
+    .source_word  (far_odd[1]),
+    .source_start (far_start[1]),
+    .lane_clk     (lane_clk[3]),
+    .rxd          (lane_rxd[3])
   );
 
   // MEMORY, REGISTER MASTER AND CHECKS
@@ -1027,6 +1034,17 @@ module hxe_tb;
     end
   end
 
+  // A run that ends with framing slips sets slips_wanted and waits for slips_done.
+  bit slips_wanted = 0;
+  bit slips_done = 0;
+
+  initial begin
+    wait (setup_done);
+    wait (slips_wanted);
+    framing_slips(8);
+    slips_done = 1;
+  end
+
   // STOP EARLY ON ERRORS
   always @(posedge core_clk) begin
     if (total_errors() >= 50) begin
@@ -1308,6 +1326,148 @@ module hxe_tb;
     register_expect(REG_LINK_BASE + 8'h10 + REG_REPLAYS, 32'h0, "REPLAYS after a write");
     register_write(REG_ERRORS, 32'h7F);
     register_expect(REG_ERRORS, 32'h0, "ERRORS after writing ones");
+
+    slips_wanted = 1;
+    wait (slips_done);
+  endtask
+
+  // FRAMING SLIPS
+  // Both lanes of each link slip one word at a frame start and move to the next bit offset one word
+  // later. Each locked lane then finds no skip word at frame position 0 and must lose lock there at
+  // once. A lane that kept its lock would be dropped only by the flit receiver, frames later. Eight
+  // steps from the offsets that the seed sets cover half of each lane's 16 offsets, so seeds 3 and 11
+  // together cover them all.
+  localparam int SLIP_LOSS_CYCLES = 24;   // core cycles from the slip to a read that must see the loss
+
+  function automatic void arm_slip(input int lane, input int words);
+    case (lane)
+      0: begin
+        u_channel0.slip_offset = (u_channel0.offset + 1) % 16;
+        u_channel0.slip = words;
+      end
+      1: begin
+        u_channel1.slip_offset = (u_channel1.offset + 1) % 16;
+        u_channel1.slip = words;
+      end
+      2: begin
+        u_channel2.slip_offset = (u_channel2.offset + 1) % 16;
+        u_channel2.slip = words;
+      end
+      default: begin
+        u_channel3.slip_offset = (u_channel3.offset + 1) % 16;
+        u_channel3.slip = words;
+      end
+    endcase
+  endfunction
+
+  function automatic bit slip_waiting(input int lane);
+    case (lane)
+      0: return u_channel0.slip != 0 || u_channel0.slip_step != 0;
+      1: return u_channel1.slip != 0 || u_channel1.slip_step != 0;
+      2: return u_channel2.slip != 0 || u_channel2.slip_step != 0;
+      default: return u_channel3.slip != 0 || u_channel3.slip_step != 0;
+    endcase
+  endfunction
+
+  function automatic real slip_time(input int lane);
+    case (lane)
+      0: return u_channel0.slip_time;
+      1: return u_channel1.slip_time;
+      2: return u_channel2.slip_time;
+      default: return u_channel3.slip_time;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] slip_word(input int lane);
+    case (lane)
+      0: return u_channel0.slip_word;
+      1: return u_channel1.slip_word;
+      2: return u_channel2.slip_word;
+      default: return u_channel3.slip_word;
+    endcase
+  endfunction
+
+  task automatic framing_slips(input int steps);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] crc_before[2];
+    logic [31:0] crc_after[2];
+    int locked_at[4];
+    real deadline;
+    real due[2];
+    real started;
+    bit checked[2];
+
+    for (int link = 0; link < 2; link++)
+      register_read(REG_LINK_BASE + 8'(16 * link) + REG_CRC_ERRORS, crc_before[link]);
+
+    for (int step = 0; step < steps; step++) begin
+      deadline = $realtime + 4 * FRAME_WORDS * core_period;
+      register_read(REG_STATUS, status);
+      while (status[5:2] != 4'hF && $realtime < deadline)
+        register_read(REG_STATUS, status);
+      if (status[5:2] != 4'hF) begin
+        fail($sformatf("framing slip %0d: STATUS %h, lanes not running before the slip", step, status));
+        return;
+      end
+
+      // Words are added and dropped in turn, so each line's delay returns to its first value.
+      register_write(REG_ERRORS, 32'h78);
+      for (int lane = 0; lane < 4; lane++) begin
+        locked_at[lane] = line_offset(lane);
+        arm_slip(lane, step % 2 == 0 ? 1 : -1);
+      end
+
+      // Each link is judged by a read started after both its lanes slipped.
+      checked = '{0, 0};
+      deadline = $realtime + 2 * FRAME_WORDS * core_period;
+      while (!(checked[0] && checked[1]) && $realtime < deadline) begin
+        @(posedge core_clk);
+        for (int link = 0; link < 2; link++) begin
+          if (checked[link] || slip_waiting(2 * link) || slip_waiting(2 * link + 1))
+            continue;
+          due[link] = (slip_time(2 * link) > slip_time(2 * link + 1) ? slip_time(2 * link) : slip_time(2 * link + 1))
+                      + SLIP_LOSS_CYCLES * core_period;
+          if ($realtime < due[link])
+            continue;
+          started = $realtime;
+          register_read(REG_ERRORS, value);
+          register_read(REG_STATUS, status);
+          checked[link] = 1;
+          for (int lane = 2 * link; lane < 2 * link + 2; lane++) begin
+            if (slip_word(lane) == SKIP_WORD)
+              fail($sformatf("framing slip %0d: lane %0d still holds the skip word at its old offset %0d, so the slip cannot be judged",
+                             step, lane, locked_at[lane]));
+            else if (!value[3 + lane] || status[2 + lane])
+              fail($sformatf("framing slip %0d: lane %0d, locked on its line's bit offset %0d, kept its lock %0.0f cycles after frame position 0 held %h (ERRORS %h, STATUS %h)",
+                             step, lane, locked_at[lane], (started - slip_time(lane)) / core_period, slip_word(lane),
+                             value, status));
+          end
+          if (status[6 + link])
+            fail($sformatf("framing slip %0d: STATUS %h, link %0d still aligned after both its lanes lost lock", step,
+                           status, link));
+        end
+      end
+      if (!(checked[0] && checked[1]))
+        fail($sformatf("framing slip %0d: the lines did not slip", step));
+    end
+
+    // The slips fell on frame starts, so no flit was cut.
+    deadline = $realtime + 4 * FRAME_WORDS * core_period;
+    register_read(REG_STATUS, status);
+    while (!(status[7:2] == 6'h3F && status[1:0] == 2'b11) && $realtime < deadline)
+      register_read(REG_STATUS, status);
+    if (!(status[7:2] == 6'h3F && status[1:0] == 2'b11))
+      fail($sformatf("STATUS %h after the framing slips: links not up, running and aligned", status));
+    for (int link = 0; link < 2; link++) begin
+      register_read(REG_LINK_BASE + 8'(16 * link) + REG_CRC_ERRORS, crc_after[link]);
+      if (crc_after[link] != crc_before[link])
+        fail($sformatf("link %0d CRC_ERRORS went from %0d to %0d over the framing slips", link, crc_before[link],
+                       crc_after[link]));
+    end
+    $display("%s: %0d framing slips, lanes now at offsets %0d %0d %0d %0d", test, steps, line_offset(0), line_offset(1),
+             line_offset(2), line_offset(3));
+    register_write(REG_ERRORS, 32'h78);
   endtask
 
   // STREAMS HELD BY READY
@@ -1940,6 +2100,9 @@ module hxe_tb;
       fail("no idle flit was corrupted");
     check_errors_register(1);
     check_link_counters();
+
+    slips_wanted = 1;
+    wait (slips_done);
   endtask
 
   // Link 0 runs 128 release positions ahead and wraps onto the entries that link 1 still needs.

@@ -8,6 +8,7 @@ module hxe_tb_far_end
   input  logic        tx_clk,          // far end clock, also the recovered clock of its lanes
   output logic [15:0] even_word,       // to lane 2 LINK
   output logic [15:0] odd_word,        // to lane 2 LINK + 1
+  output logic        frame_start,     // both words are the skip word at frame position 0
   input  logic        core_clk,
   input  logic        core_rst_n,      // near end reset pin, excuses a framing break
   input  logic [15:0] dut_even_word,
@@ -308,6 +309,7 @@ module hxe_tb_far_end
     last_a_sequence = '0;
     even_word = 16'h0;
     odd_word = 16'h0;
+    frame_start = 1'b0;
     for (int index = 0; index < LINKS_PER_SIDE; index++) begin
       store_time[index] = 0;
       ack_time[index] = 0;
@@ -526,8 +528,10 @@ module hxe_tb_far_end
       frame_position = 0;
       even_word <= 16'h0;
       odd_word <= 16'h0;
+      frame_start <= 1'b0;
     end
     else begin
+      frame_start <= frame_position == 0;
       if (frame_position == 0) begin
         even_word <= SKIP_WORD;
         odd_word <= SKIP_WORD;

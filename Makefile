@@ -13,7 +13,7 @@ YOSYS = yosys
 OPENROAD = openroad -no_init -no_splash -exit -threads 8
 LOG = $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan pdn scan place cts global-route route eco hold-swap route-report picture route-picture early floorcheck floorcheck-bad unit-cells clean
+.PHONY: all synth floorplan pdn scan place cts global-route route eco hold-swap setup-swap route-report picture route-picture early floorcheck floorcheck-bad unit-cells clean
 all: route
 
 # SYNTHESIS
@@ -76,7 +76,7 @@ route: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/6_2_global_route.odb flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl > $(LOG)/6_3_route.log 2>&1 || (tail -20 $(LOG)/6_3_route.log; false)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_5_hold_swap.odb flow/fill.tcl
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_6_setup_swap.odb flow/fill.tcl
 	$(OPENROAD) flow/fill.tcl > $(LOG)/6_4_fill.log 2>&1 || (tail -20 $(LOG)/6_4_fill.log; false)
 
 # ECO
@@ -107,6 +107,18 @@ $(BUILD_DIR)/6_5_hold_swap.odb: $(BUILD_DIR)/6_4_eco.odb flow/hold_swap.sh flow/
                                 $(SDC_FUNC)
 	rm -f $@
 	flow/hold_swap.sh $(BUILD_DIR) $(LOG)
+
+# SETUP BY VT SWAP
+# The route of the whole block in the ECO stage can leave output paths that hold RVT logic cells under the
+# release's setup goal, as it left staple_data[260] at 6.1 ps in the flow's timing. The RVT logic cells on the paths of each
+# endpoint under 30 ps at SS take back their LVT master where hold at FF through them keeps 10 ps. Footprint,
+# pins and wires stay, so the ECO stage's extraction stands (flow/setup_swap.sh).
+setup-swap: $(BUILD_DIR)/6_6_setup_swap.odb
+
+$(BUILD_DIR)/6_6_setup_swap.odb: $(BUILD_DIR)/6_5_hold_swap.odb flow/setup_swap.sh flow/setup_swap.tcl \
+                                 scripts/report_setup.tcl $(SDC_FUNC)
+	rm -f $@
+	flow/setup_swap.sh $(BUILD_DIR) $(LOG)
 
 route-report: $(BUILD_DIR)/reports/route_timing.txt
 

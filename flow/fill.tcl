@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $build/6_5_hold_swap.odb
+read_db $build/6_6_setup_swap.odb
 
 # FILL
 # Every empty site gets a filler or decap cell, which the DRC deck requires of each row.

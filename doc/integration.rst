@@ -7,6 +7,15 @@ parasitics of each corner and the constraints of both modes. What the ports do i
 interface specification (Mooneye-HXE interface specification), and the clocking and floorplan in the
 specification (Mooneye-HXE specification, Clocks and resets, Floorplan, Clocking).
 
+Release 2.0 is the second set of base layers, with the same outline, pins, corridors and abstract as
+1.0 and the repairs listed in the interface specification (Revisions), among them ERRORS bits 9:8
+(LINK_DOWN), the rule that a core reset of either end ends the exchange on the link, and a
+``core_rst_n`` of at least 20 ns. It is not signed off yet. Its layout run (run record Release 2.0)
+gave SIGNOFF PASS from sign-off, with setup +37.4 ps at SS, hold +0.9 ps at FF, power 86.52 mW and
+8,929.8 um2 of cells, but the core clock tree misses its skew and insertion targets (182.0 ps and
+351.6 ps at SS), because two SRAM clock buffers hang on the root net. The figures below are those of
+release 1.2 unless a section names another release.
+
 Release 1.2.1 is a metal-only revision of release 1.2: the same base layers, pins, abstract and
 clock trees, with ERRORS bit 7 (START_IGNORED) added on spare cells and REVISION reading 0x00000102
 (Revision register, Metal-only changes). Its release run, in a clean clone of ``aab1ea3`` on the released 1.2
@@ -352,9 +361,11 @@ These points need the chip's attention:
 - A lane whose clock is stopped keeps its write side until its clock runs for 8 cycles with the reset
   low.
 - After a core reset, software reads STATUS before it repeats a START (specification, Register port).
-- A core reset at either end of a link ends the exchange on that link at both ends. Software at each
-  end starts the next exchange once the link is Up, and the two ends agree which links it carries
-  (specification, Link initialisation).
+- A core reset at either end of a link ends the exchange on that link at both ends, and
+  ``ERRORS.LINK_DOWN`` shows it at the end that stayed up. Software at each end starts the next
+  exchange once the link is Up, and the two ends agree which links it carries (specification, Link
+  initialisation). Both ends of a link must carry release 2.0 or later for this rule, since a 1.x end
+  restarts its exchange instead.
 - In shift mode the reset synchronizers pass their pins straight through, so every reset pin must be
   held high while the chains shift.
 

@@ -806,8 +806,9 @@ write, the same sample that decides the start, so every START gives either an ex
 bit, also in the cycle in which the last acknowledgement or the last read makes the link idle. The
 bit is sticky, cleared by a write of 1 and by the core reset, and kept through a configuration reset
 like the rest of the register file. A START write and an ERRORS write are separate accesses, so a set
-and a clear never meet. The bit is added as a metal-only change on the spares of the 1.2 layout
-(Metal-only ECO procedure), so release 1.2 silicon reads it as zero.
+and a clear never meet. Release 1.2.1 added the bit as a metal-only change on the spares of the 1.2
+layout (Metal-only ECO procedure), and release 2.0 has it in its base layers. Release 1.2 silicon
+reads it as zero.
 
 Scan
 ----
@@ -971,9 +972,9 @@ the core 208.116 x 147.420 um (30,680 um2). The figures come from the floorplan 
 The frozen RTL at eight multipliers had a die of 215.838 x 154.170 um (33,276 um2), which stays the
 largest outline that the block may take. From release 1.2 the floorplan holds the die at
 212.436 x 151.740 um, since the chip keeps the abstract and pins of 1.0, and the smaller 1.2 netlist
-(7,149.5 um2 of cells) starts at 49.7% utilization. That misses the 52% target. The miss is listed
-among the open items of sign-off, because meeting it means a smaller outline and an abstract that
-the chip does not have.
+(7,149.5 um2 of cells) starts at 49.7% utilization, the release 2.0 netlist (7,300.6 um2) at 50.2%.
+That misses the 52% target. The miss is listed among the open items of sign-off, because meeting it
+means a smaller outline and an abstract that the chip does not have.
 
 Signals are routed on M1 to M7. A third of the M7 tracks is kept free for node buses crossing the
 block, as evenly spaced vertical corridors. M8 and M9 carry only the power grid, and the M9 straps are
@@ -1124,6 +1125,14 @@ the SRAM inputs then kept +10.7 ps at FF (``make macro-report``). An endpoint wh
 the input ports at FF a few ps better than the flow does (+1.6 ps against -1.8 ps on the same path
 before the swap).
 
+The same route can also take setup from paths that hold RVT cells. In the release 2.0 run it left
+``staple_data[260]`` at +6.1 ps at SS in the flow's timing, through an RVT NOR2 and AO21 behind a
+select flop with 71 loads, against the release goal of +25 ps, which sign-off reads up to 4.7 ps
+lower at the output ports. A stage after the hold stage (``flow/setup_swap.sh``) mirrors it: at SS it
+lists the RVT logic cells on the worst path of each endpoint under 30 ps, and at FF it moves each one
+that keeps more than 10 ps of hold to the LVT cell of the same footprint and pins. In that run one
+round moved 34 cells and raised setup at SS to +33.7 ps, with hold at FF unchanged at +4.2 ps.
+
 Vt recovery
 ~~~~~~~~~~~
 
@@ -1163,7 +1172,8 @@ Revision register
 REVISION (register 0x07, given in the interface specification) holds the base-layer revision in
 bits 15:8 and the metal revision in bits 7:0. It counts silicon revisions, not block releases. Every
 release before the chip's tape-out is one silicon revision, so release 1.2, which changes every base
-layer, still reads 0x0101, and the first metal-only change on the taped-out release reads 0x0102. Each bit is an instance of ``hxe_revision_bit``,
+layer, still reads 0x0101, the first metal-only change on the taped-out release reads 0x0102, and
+release 2.0, the second set of base layers, reads 0x0201. Each bit is an instance of ``hxe_revision_bit``,
 which holds a tie-high and a tie-low cell and connects the one of its value to the read
 multiplexer. Both cells are kept in synthesis, so no constant is folded into the multiplexer. The
 flow places the free cell beside the driving one and marks both dont_touch. A metal change moves
@@ -1372,4 +1382,6 @@ spare flop of configuration group 01, on the ungated root of ``core_clk`` like t
 and on its chain. Its set, clear and synchronous reset take five gates of configuration group 02 and
 three of group 01, and the read multiplexer gains its bit through two gates of flit receive group 04,
 the group nearest the multiplexer's flop. The two REVISION bits move between
-their tie cells as in the earlier trial, which did only that.
+their tie cells as in the earlier trial, which did only that. Release 2.0 carries the change in its
+base layers, so the procedure's make targets and scripts are outside the build from 2.0 and run at
+``aa3ea52`` on the 1.2 sources.

@@ -253,7 +253,7 @@ module hxe_tb;
     .corner_data  (corner_data)
   );
 
-  // HELPERS
+  // COMMON TASKS
   function automatic void fail(input string message);
     errors++;
     $display("BENCH FAIL: %s at %0t: %s", test, $realtime, message);

@@ -16,7 +16,8 @@ first metal-only revision with a function) had the same review, which found Q1 t
 the first sign-off of that revision, Q7 from writing its testbench cases, and Q8 from tracing the flow's
 input port timing against sign-off's. The repairs of release 2.0 had the same review: T1 to T6 come
 from driving the 1.2.1 sources through their ports with a neighbour that follows the link protocol,
-T7 to T13 from the reading of the changed rules, and T14 and T15 from checking two sign-off claims.
+T7 to T13 from the reading of the changed rules, T14 and T15 from checking two sign-off claims, and
+T16 and T17 from the release 2.0 layout run.
 The specification holds the fix of every entry. The last column names
 the test or run that covers the entry, and says so where none has run yet.
 
@@ -852,3 +853,19 @@ Findings
      - moderate
      - Listed as a miss in ``signoff/pending``, the README and the specification (Floorplan).
      - ``flow/floorplan.tcl`` Outline line of each run
+   * - T16
+     - The ECO stage's route of the whole block left ``staple_data[260]`` at +6.1 ps at SS in the flow's
+       timing, behind an RVT NOR2 and AO21, against the release goal of +25 ps, which sign-off reads
+       up to 4.7 ps lower at the outputs.
+     - moderate
+     - A setup stage after the hold stage moves the RVT logic cells on the paths of endpoints under
+       30 ps at SS to LVT where hold at FF keeps 10 ps (``f4a174b``).
+     - the 2.0 layout run: 34 cells moved, sign-off setup +37.4 ps at SS, hold +0.9 ps at FF
+   * - T17
+     - On the 2.0 tree the net two levels above the nearest leaf of two SRAM clock pins is the root,
+       so those SRAMs are clocked at 180.8 and 187.4 ps against about 300 ps for the rest, and the
+       core skew is 182.0 ps against 80 ps. The SRAM clock step moves buffers only to earlier nets.
+     - serious
+     - Open. The tree step must choose each SRAM buffer's source by arrival, and the layout must be
+       made again from the clock trees on.
+     - ``make clock-report`` on the 2.0 layout run (fails)

@@ -212,8 +212,9 @@ passed the scan shift (8 chains, 3,385 shifts) with its broken-chain case, the f
 of the RTL (0 unknowns) with its floating-request case, the Gray bus report (121.6 to 143.1 ps at SS,
 spread 33.5 ps at most with clock arrivals) and the cell report (SLVT 3.0%, 2,144 of 3,319 M7 tracks
 free, 0 of 1,122 corridor tracks used) and the receive latency (13 to 15 core cycles at a fill of 8
-in 10 runs, limit 18, with the fill-13 case caught), and the clock report had failed as above. The
-views check was running, and the floorplan, macro path, bench case, abstract, spare,
+in 10 runs, limit 18, with the fill-13 case caught) and the views check (Liberty arcs within 0.1 ps
+of the block's timing, its bad case caught), and the clock report had failed as above. The floorplan
+check was running, and the macro path, bench case, abstract, spare,
 hold buffer and hold slack checks and the reconstruction rate on the layout's sources had not
 started. The four-state simulation of the hand-off netlist (``make xsim-netlist``) was not run. ``make power-report`` read 9.66 mW in the clock network,
 11.09 mW in registers, 7.09 mW in logic, 0.08 mW in 1,613 hold buffers and 58.60 mW in the macros.

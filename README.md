@@ -74,7 +74,8 @@ views, so it is an estimate.
 | M7 tracks kept free | a third | 2,144 of 3,319 tracks free; the 1,122 tracks of the 34 corridors unused | same |
 | reconstruction rate at 6 to 12 multipliers | ceil(24 / MULTIPLIERS) cycles a link | every count at its rate, 2.000 at 12 | `make reconstruct-rate`, `0baa83c` (RTL of 2.0) |
 | receive latency at a fill of 8 | at most 18 core cycles | 13 to 15, in 10 runs at fill 8 (nominal, aligned and +-100 ppm); a fill of 13 caught | `make latency`, `f4a174b` |
-| SRAM input hold, views, abstract, spares, hold buffers | as on 1.2.1 | not finished on the 2.0 layout when this record was written; the 1.2.1 figures are in `runs/release_1_2_1.rst` | own checks of `f4a174b` |
+| Liberty port arcs against the block's timing | within 5 ps (the views check's tolerance) | within 0.1 ps, 1,250 output arcs and 60 setup and hold arcs at SS and FF; a 5 ps error caught | `make views-check`, `f4a174b` |
+| SRAM input hold, abstract, spares, hold buffers | as on 1.2.1 | not finished on the 2.0 layout when this record was written; the 1.2.1 figures are in `runs/release_1_2_1.rst` | own checks of `f4a174b` |
 | REVISION register | 0x0201 on release 2.0 | reads 0x0201 (bench) | sign-off, `f4a174b` |
 | die area | at most 33,276 um2 | 32,235 um2 (212.436 x 151.740 um) | sign-off, `f4a174b` |
 | static IR drop per rail | at most 3% | 2.20% VDD (15.4 mV), 2.09% VSS | sign-off, `f4a174b` |
@@ -128,8 +129,8 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 ## Open items
 
 - Release 2.0 is not signed off: the core clock tree misses its targets (below), and the own checks
-  of its layout run had not all ended when the record was written (views, abstract, spares, SRAM
-  input hold and hold buffers among them). The layout was made in two clean clones, the
+  of its layout run had not all ended when the record was written (abstract, spares, SRAM input
+  hold and hold buffers among them). The layout was made in two clean clones, the
   second at `f4a174b` on the first one's databases up to the hold stage, and `--release` was not run.
 - The core tree of the 2.0 layout misses its targets: skew 182.0 ps at SS and 122.4 ps at FF against
   80 ps, and insertion 351.6 ps at SS against 350 ps (`make clock-report`, `f4a174b`). The tree step

@@ -40,7 +40,8 @@ insert_buffer -net core_clk -buffer_cell BUFx12_ASAP7_75t_SL \
   -location [list [expr {double([$pin_box xMin]) / $dbu}] 3.0] \
   -buffer_name clkbuf_port_core_clk -net_name clknet_port_core_clk
 
-# Ungated clock nets are traced from a port through buffers. A leaf net drives a register clock pin.
+# Ungated clock nets are traced from a port through buffers. A leaf net drives a register clock pin. Nets that drive
+# only clock gates are no leaves: they hang two or three buffers below the root, ahead of every register.
 proc clock_leaf_nets {port} {
   set block [ord::get_db_block]
   set pending [list [[$block findBTerm $port] getNet]]
@@ -59,7 +60,7 @@ proc clock_leaf_nets {port} {
             lappend pending [$output getNet]
           }
         }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
         set leaf 1
       }
     }
@@ -121,6 +122,9 @@ foreach iterm $sram_clock_pins {
     utl::error FLW 31 "the net above leaf [$best getName] has no tree buffer driving it"
   }
   set parent [[$parent_driver findITerm A] getNet]
+  if {[regexp {^(core_clk$|clknet_port_|clknet_0_)} [$parent getName]]} {
+    utl::error FLW 35 "the net two levels above leaf [$best getName] is the port or root net [$parent getName]"
+  }
   set macro [$iterm getInst]
   set name [string map {. _} [$macro getName]]
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_sram_$name]
@@ -187,14 +191,14 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # GATED BRANCHES AND SRAM CLOCKS
-# Gated branches that reach their flops more than 10 ps ahead of the ungated registers' median get delay buffers
-# in front of their gates (flow/gated_branches.tcl). Then each SRAM clock moves up the register tree until it is
-# 40 ps ahead of the registers launching into it, and no more than 70 ps ahead of the latest register, against the
-# 80 ps skew limit (flow/sram_clocks.tcl).
+# Gated branches that reach their flops more than 20 ps after the ungated registers' median move one tree stage
+# up, and those more than 10 ps ahead of it get delay buffers in front of their gates (flow/gated_branches.tcl).
+# Then each SRAM clock moves up the register tree until it is 40 ps ahead of the registers launching into it, and
+# no more than 70 ps ahead of the latest register, against the 80 ps skew limit (flow/sram_clocks.tcl).
 source $::env(FLOW_DIR)/gated_branches.tcl
 source $::env(FLOW_DIR)/sram_clocks.tcl
 set before [instance_names]
-balance_gate_branches core_clk BUFx2_ASAP7_75t_L 10 3 $reports/gate_balance.txt
+balance_gate_branches core_clk BUFx2_ASAP7_75t_L 10 20 3 $reports/gate_balance.txt
 place_sram_clocks 40 70 5 $reports/sram_clocks.txt
 puts "Cells joined to lane fences after gate delay buffers: [join_fences $before]"
 estimate_parasitics -placement

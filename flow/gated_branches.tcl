@@ -57,6 +57,10 @@ proc upsize_clock_gates {port master_name} {
 # the tree allows. A branch whose mean arrival is more than the tolerance ahead of the median of the ungated
 # registers gets a delay buffer in front of its gate's clock pin, one more each round, so that flops on early
 # branches do not launch into the SRAMs and into ungated flops ahead of the clock that captures them.
+# A branch more than `late` ps after the median first moves its gate's clock pin to the net above its tree buffer,
+# one stage earlier. On the first 2.0 tree the gates of 192 flops each, with four levels of tree below them,
+# reached their flops 36 ps after the median and set the core insertion delay (351.6 ps at SS, routed). The
+# rounds of delay buffers then take back what such a move overshoots.
 
 # Clock pins below each gate of a port's tree, and the ungated register clock pins under the key "".
 proc clock_sinks_by_gate {port} {
@@ -97,18 +101,49 @@ proc median_arrival {pins} {
   return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
-proc balance_gate_branches {port cell tolerance rounds report} {
+proc gate_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc balance_gate_branches {port cell tolerance late rounds report} {
   set block [ord::get_db_block]
   set sinks [clock_sinks_by_gate $port]
   set gates [lsort [lsearch -all -inline -not -exact [dict keys $sinks] ""]]
   set median [median_arrival [dict get $sinks ""]]
   set first {}
   set added {}
+  set raised {}
   foreach gate $gates {
     if {![llength [dict get $sinks $gate]]} continue
     dict set first $gate [mean_arrival [dict get $sinks $gate]]
     dict set added $gate 0
+    dict set raised $gate 0
   }
+
+  # LATE BRANCHES
+  foreach gate [dict keys $first] {
+    if {[dict get $first $gate] - $median <= $late} continue
+    set clock [[$block findInst $gate] findITerm CLK]
+    set driver [gate_net_driver [$clock getNet]]
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [string match clkbuf_port_* [$driver getName]]} {
+      continue
+    }
+    set above [[$driver findITerm A] getNet]
+    $clock disconnect
+    $clock connect $above
+    dict set raised $gate 1
+  }
+  if {[lsearch -exact [dict values $raised] 1] >= 0} {
+    estimate_parasitics -placement
+    set median [median_arrival [dict get $sinks ""]]
+  }
+
+  # EARLY BRANCHES
   set index 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set inserted 0
@@ -134,12 +169,14 @@ proc balance_gate_branches {port cell tolerance rounds report} {
   }
   set file [open $report w]
   puts $file "Gated branches of $port against the median ungated register arrival, [format %.1f $median] ps (late, SS)"
+  puts $file "A branch more than $late ps after it first moves its gate one tree stage up (raised)."
   puts $file "A branch more than $tolerance ps ahead gets a $cell in front of its gate, one a round, $rounds rounds at most."
-  puts $file [format "%-50s %6s %9s %9s %8s" gate flops before after buffers]
+  puts $file [format "%-50s %6s %9s %9s %6s %8s" gate flops before after raised buffers]
   foreach gate [dict keys $first] {
-    puts $file [format "%-50s %6d %9.1f %9.1f %8d" $gate [llength [dict get $sinks $gate]] [dict get $first $gate] \
-      [mean_arrival [dict get $sinks $gate]] [dict get $added $gate]]
+    puts $file [format "%-50s %6d %9.1f %9.1f %6d %8d" $gate [llength [dict get $sinks $gate]] [dict get $first $gate] \
+      [mean_arrival [dict get $sinks $gate]] [dict get $raised $gate] [dict get $added $gate]]
   }
   close $file
-  puts "Gate branches: $index delay buffers on [llength [lsearch -all -not [dict values $added] 0]] gates of $port"
+  puts "Gate branches: [llength [lsearch -all [dict values $raised] 1]] gates of $port raised,\
+    $index delay buffers on [llength [lsearch -all -not [dict values $added] 0]] gates"
 }

@@ -3,8 +3,9 @@
 # launch into it. Each SRAM clock buffer starts on the net two levels above the nearest leaf (flow/cts.tcl) and
 # moves up the register tree one buffer at a time, each round timed again, until its SRAM clock pin arrives `lead`
 # ps (late, SS) ahead of the earliest register that launches into the SRAM, but no earlier than `room` ps ahead
-# of the latest register clock pin, which keeps the core skew limit: a move that goes past it is taken back. The
-# buffer stays beside its SRAM clock pin. The paths into the SRAMs have setup slack to spare, and the read paths gain what the inputs lose.
+# of the latest register clock pin, which keeps the core skew limit: a move that goes past it is taken back, and an
+# SRAM clock that starts ahead of that floor stops the stage. The buffer stays beside its SRAM clock pin. The paths
+# into the SRAMs have setup slack to spare, and the read paths gain what the inputs lose.
 
 # Registers that launch into a macro: its input nets traced back through combinational cells.
 proc sram_launch_clock_pins {macro} {
@@ -127,11 +128,15 @@ proc place_sram_clocks {lead room rounds report} {
   puts $file "SRAM clock sources: each SRAM clock pin $lead ps ahead of its earliest launching register, and no more"
   puts $file "than $room ps ahead of the latest register clock pin ([format %.1f $latest] ps); late arrivals at SS"
   puts $file [format "%-40s %9s %9s %9s %9s %9s %6s %6s  %s" macro launchers earliest target before after steps end source]
+  set early {}
   dict for {name row} $srams {
     lassign $row macro count earliest target start steps stop
     set after [sram_late_arrival [$macro getName]/clk]
     # The end is judged on the final arrivals, since later moves load the same tree nets.
-    if {$after <= $target} {
+    if {$after < $floor} {
+      set stop early
+      lappend early "[$macro getName] [format %.1f $after] ps"
+    } elseif {$after <= $target} {
       set stop met
     } elseif {$stop eq "met" || $stop eq ""} {
       set stop short
@@ -141,4 +146,8 @@ proc place_sram_clocks {lead room rounds report} {
       $start $after $steps $stop [$source getName]]
   }
   close $file
+  # A source that the tree step chose too high up cannot be mended by moving up, and breaks the skew limit.
+  if {[llength $early]} {
+    utl::error FLW 36 "SRAM clock pins more than $room ps ahead of the latest register ([format %.1f $floor] ps): [join $early {, }]"
+  }
 }

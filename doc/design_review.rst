@@ -17,7 +17,7 @@ the first sign-off of that revision, Q7 from writing its testbench cases, and Q8
 input port timing against sign-off's. The repairs of release 2.0 had the same review: T1 to T6 come
 from driving the 1.2.1 sources through their ports with a neighbour that follows the link protocol,
 T7 to T13 from the reading of the changed rules, T14 and T15 from checking two sign-off claims, and
-T16 and T17 from the release 2.0 layout run.
+T16 to T18 from the first release 2.0 layout run.
 The specification holds the fix of every entry. The last column names
 the test or run that covers the entry, and says so where none has run yet.
 
@@ -860,12 +860,24 @@ Findings
      - moderate
      - A setup stage after the hold stage moves the RVT logic cells on the paths of endpoints under
        30 ps at SS to LVT where hold at FF keeps 10 ps (``f4a174b``).
-     - the 2.0 layout run: 34 cells moved, sign-off setup +37.4 ps at SS, hold +0.9 ps at FF
+     - the second 2.0 layout run: 34 cells moved, sign-off setup +37.4 ps at SS, hold +0.9 ps at FF;
+       the release run: no endpoint under 30 ps, sign-off setup +34.2 ps
    * - T17
      - On the 2.0 tree the net two levels above the nearest leaf of two SRAM clock pins is the root,
        so those SRAMs are clocked at 180.8 and 187.4 ps against about 300 ps for the rest, and the
        core skew is 182.0 ps against 80 ps. The SRAM clock step moves buffers only to earlier nets.
      - serious
-     - Open. The tree step must choose each SRAM buffer's source by arrival, and the layout must be
-       made again from the clock trees on.
-     - ``make clock-report`` on the 2.0 layout run (fails)
+     - The nearest leaf is taken among nets that clock a register, a source on the root or port net
+       stops the tree stage, and the SRAM clock step stops on an SRAM more than 70 ps ahead of the
+       latest register (``f7e3463``).
+     - ``make clock-report`` on the 2.0 release run: core skew 74.2 ps at SS, 49.9 ps at FF; the 11
+       SRAM clock pins 272.1 to 283.5 ps at the tree stage
+   * - T18
+     - On the same tree the four reconstruction gates of 192 flops, with four tree levels below each,
+       reached their flops 36 ps after the ungated median, and the core insertion delay was 351.6 ps
+       at SS against 350 ps.
+     - moderate
+     - A gated branch more than 20 ps after the median moves its gate one tree stage up before the
+       delay buffer rounds (``f7e3463``).
+     - ``make clock-report`` on the 2.0 release run: core insertion 328.2 ps at SS; three gates
+       raised at the tree stage

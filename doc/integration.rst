@@ -10,11 +10,12 @@ specification (Mooneye-HXE specification, Clocks and resets, Floorplan, Clocking
 Release 2.0 is the second set of base layers, with the same outline, pins, corridors and abstract as
 1.0 and the repairs listed in the interface specification (Revisions), among them ERRORS bits 9:8
 (LINK_DOWN), the rule that a core reset of either end ends the exchange on the link, and a
-``core_rst_n`` of at least 20 ns. It is not signed off yet. Its layout run (run record Release 2.0)
-gave SIGNOFF PASS from sign-off, with setup +37.4 ps at SS, hold +0.9 ps at FF, power 86.52 mW and
-8,929.8 um2 of cells, but the core clock tree misses its skew and insertion targets (182.0 ps and
-351.6 ps at SS), because two SRAM clock buffers hang on the root net. The figures below are those of
-release 1.2 unless a section names another release.
+``core_rst_n`` of at least 20 ns. It is signed off, with the design and flow of ``f7e3463``. Its
+release run (run record Release 2.0), ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of that
+commit from an empty build folder, gave SIGNOFF PASS (28 checks passed), with setup +34.2 ps at SS,
+hold +1.2 ps at FF, power 86.55 mW and 8,902.4 um2 of cells, and its core tree reaches 328.2 ps with
+74.2 ps of skew at SS. The hand-off views of 2.0 come from that build (Hand-off views). The figures
+below are those of release 1.2 unless a section names another release.
 
 Release 1.2.1 is a metal-only revision of release 1.2: the same base layers, pins, abstract and
 clock trees, with ERRORS bit 7 (START_IGNORED) added on spare cells and REVISION reading 0x00000102
@@ -256,7 +257,9 @@ a gate.
 
 The core tree holds the gates, built as ICGx4, with up to three delay buffers in front of each gate
 whose branch arrives more than 10 ps ahead of the median of the ungated registers at SS (13 buffers on
-13 gates in release 1.2, tree stage report ``gate_balance.txt``). Each SRAM clock pin has a buffer of
+13 gates in release 1.2, tree stage report ``gate_balance.txt``). From release 2.0 a gate whose branch
+arrives more than 20 ps after that median is first moved one tree stage up (three gates in 2.0, with
+15 delay buffers on 14 gates). Each SRAM clock pin has a buffer of
 its own, which is moved up the register tree until the SRAM arrives 40 ps (SS) ahead of the earliest
 register that launches into it, unless that move would take the SRAM more than 70 ps ahead of the
 latest register clock pin, which keeps the core tree within its 80 ps skew limit. On the 1.2 tree,
@@ -313,7 +316,9 @@ The sinks include the spare flops (Spare cells).
      - 6.1
 
 The core tree's skew at SS is 75.4 ps against the specification's limit of 80 ps (51.1 ps in release
-1.0 and 41.9 ps in 1.1). The 1,266 core port registers lie within -23.8 and +11.0 ps of their mean
+1.0 and 41.9 ps in 1.1). On release 2.0 the core tree reaches 254.0 to 328.2 ps with 74.2 ps of skew at
+SS and 157.7 to 207.6 ps with 49.9 ps at FF, and its 1,266 port registers lie within -22.7 and +8.0 ps
+of their mean at SS (``make clock-report``, release run of 2.0). The 1,266 core port registers lie within -23.8 and +11.0 ps of their mean
 arrival of 315.2 ps at SS, and within -15.9 and +9.8 ps of 199.3 ps at FF (same run). The Liberty
 model gives the insertion from the pin without a driver and without OCV, as ``min_clock_tree_path``
 and ``max_clock_tree_path`` (269.2 ps rise at the latest for ``core_clk`` at SS, 267.6 ps in release

@@ -1036,8 +1036,14 @@ ungated registers. Flops on the early branches launched into the SRAMs and into 
 ahead of the clock that captured them. After the tree, a branch whose mean is more than 10 ps
 ahead of that median gets a BUFx2 (LVT) in front of its gate, one more each round for up to three
 rounds (``flow/gated_branches.tcl``, report ``gate_balance.txt``). On the 1.2 tree that put 13
-buffers on 13 gates and brought every gated mean within -8 and +19 ps of the median. The late
-branches are the gates' own place in the tree and stay as built.
+buffers on 13 gates and brought every gated mean within -8 and +19 ps of the median.
+
+On the first 2.0 tree the four reconstruction gates of 192 flops each, with four tree levels below
+them, reached their flops 36 ps after the median and set the core insertion delay (351.6 ps at SS
+on the routed block). So a branch more than 20 ps after the median first moves its gate's clock pin
+to the net above the gate's tree buffer, one stage earlier, and the delay buffer rounds then take
+back what that move overshoots. On the 2.0 placement three of those gates moved, and the latest
+register clock pin at the tree stage went from 357.9 to 341.3 ps at SS.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -1045,13 +1051,17 @@ SRAM clocks
 The SRAM views give a flat 50 ps hold time at every corner, from a typical view. A flop launching
 into an SRAM on the same clock arrival has about 20 ps of clock to output and wire at FF, so in
 1.1 each SRAM input needed two or three hold buffers. Each SRAM clock pin gets a buffer of its own
-beside the pin, first driven from the net two levels above the nearest leaf. On the 1.1 block and on
+beside the pin, first driven from the net two levels above the nearest register leaf. Nets that
+drive only clock gates are no candidates. They hang two or three buffers below the root, and on the
+first 2.0 tree they put two SRAM buffers on the root net, 120 ps ahead of the rest, for a core skew of
+182.0 ps at SS. A source on the root or port net stops the stage. On the 1.1 block and on
 the first gated block that still left the SRAMs among the latest sinks of the tree, since the SRAM
 buffer drives the macro's clock pin and its wire. After the tree and the gated branch balance, each
 SRAM buffer moves up the register tree one buffer at a time, each round timed again, until its SRAM
 arrives 40 ps (SS, late) ahead of the earliest register that launches into it, and no more than 70 ps
 ahead of the latest register clock pin, which keeps the core tree's 80 ps skew limit; a move past that
-floor is taken back (``flow/sram_clocks.tcl``, report ``sram_clocks.txt``). Paths into the SRAMs had
+floor is taken back, and an SRAM that still ends ahead of the floor stops the stage
+(``flow/sram_clocks.tcl``, report ``sram_clocks.txt``). Paths into the SRAMs had
 at least 219 ps of setup slack at SS in 1.1 and lose what the SRAM gains; read paths gain it.
 
 Scan order by leaf

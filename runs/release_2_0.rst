@@ -5,12 +5,17 @@ Release 2.0 is the second set of base layers. It mends seven faults that were se
 the 1.2.1 sources (the 1.2 RTL with ``eco/revision_1_2_1.patch``), driven with a neighbour that
 follows the link protocol, carries START_IGNORED of 1.2.1 in its base layers, and reads REVISION
 0x00000201. The RTL is ``0baa83c``, the bench ``ed153ee``, ``dd79143`` and ``79c255c``, the protocol models
-``5a4f2b6``, and the design and flow of the layout run are those of ``30188c8``.
+``5a4f2b6``, and the flow's last changes ``f4a174b`` (setup stage) and ``f7e3463`` (clock tree).
 
-Release 2.0 is not signed off yet. Its layout run gave SIGNOFF PASS from ``make signoff
-SIGNOFF_ARGS=--record`` (28 checks passed), but the project's clock report fails on the core tree:
-skew 182.0 ps at SS against 80 ps and insertion 351.6 ps against 350 ps. Both misses stand in
-``signoff/pending`` with the starting utilization of 50.2% against 52%.
+Release 2.0 is signed off. Its release run, ``make signoff SIGNOFF_ARGS=--record`` in a clean clone
+of ``f7e3463`` from an empty build folder, gave SIGNOFF PASS (28 checks passed), and
+``signoff run signoff/hxe.toml --release`` on the same build gave SIGNOFF PASS as a release (29 checks passed, record compared). Every own check that ``make
+signoff`` runs passed on the same build, each with its bad input. The starting utilization of 50.2% against 52% stands in ``signoff/pending`` as a miss.
+
+Two layout runs came first. The second gave SIGNOFF PASS, but the project's clock report failed on
+its core tree (skew 182.0 ps at SS against 80 ps, insertion 351.6 ps against 350 ps). The tree step
+was mended in ``f7e3463`` (Clock tree repair) and the release run made the layout again from an
+empty build folder.
 
 Faults and repairs
 ------------------
@@ -113,11 +118,11 @@ sources left lane 3's position-0 check stuck true at offset 6 (mutant 22), which
 Sign-off's structure check on the placed 1.2 sources with the new unread-input allowance, which names
 ``axi_rdata[384]`` to ``[511]`` one by one, passed 7 of 7 items with 132 listed unread inputs.
 
-Layout run
-----------
+First layout runs
+-----------------
 
-The layout was made in two clean clones. The first, of ``30188c8``, ran ``make signoff`` from an empty
-build folder from 11:34 UTC. Its stages read:
+The first layout runs were made in two clean clones. The first, of ``30188c8``, ran ``make signoff``
+from an empty build folder from 11:34 UTC. Its stages read:
 
 .. list-table::
    :header-rows: 1
@@ -195,41 +200,171 @@ The clock report of the project fails on the core tree::
     core_clk       9844    119          351.6          169.6   182.0  FAIL insertion delay over 350.0 ps
     core_clk       9844    119          222.9          100.4   122.4  FAIL skew over 80.0 ps      (FF)
 
-The tree step gives each SRAM clock pin a buffer on the net two levels above its nearest leaf. On
-this tree that net is the root ``clknet_0_core_clk`` for ``u_corner_order.u_corner_col1`` and
+The tree step gave each SRAM clock pin a buffer on the net two levels above its nearest leaf. On
+this tree that net was the root ``clknet_0_core_clk`` for ``u_corner_order.u_corner_col1`` and
 ``u_reconstruct.u_halo1_col1``, so their clocks arrive at 187.4 and 180.8 ps at SS against about 300
-ps for the other nine, and the SRAM clock step only moves a buffer to earlier nets (``sram_clocks.txt``
+ps for the other nine, and the SRAM clock step only moved a buffer to earlier nets (``sram_clocks.txt``
 of the build: "met" for both). Sign-off's own clock checks passed (22 items), and its timing passed
-with these clocks. The latest core sink is 17 ps later than on release 1.2 (334.4 ps), which was not
-traced. The fix belongs to the tree step, which must choose the SRAM buffer's source by arrival, and
-needs a run from the clock trees on.
+with these clocks. The fix belongs to the tree step and needs a run from the clock trees on. The own
+checks of this run had not all ended when the tree was traced, and they were not run further.
+
+Clock tree repair
+-----------------
+
+The latest core sinks of the second run were the flops of the four reconstruction gates of 192
+flops each (``u_reconstruct.g_entry[n].u_received_gate``), at up to 351.6 ps at SS. Each gate sits on
+a leaf of the gate tree at about 223 ps, and its own tree of four levels takes about 100 ps more. The
+tree stage had put their branches 36 ps after the median of the ungated registers, and the gated
+branch step delays only early branches. The two SRAM clock buffers on the root net had also loaded
+that net: with them moved, the same branches read 337 ps instead of 350 ps at the tree stage.
+
+``f7e3463`` mends the tree step in three places.
+
+- The nearest leaf for an SRAM clock buffer is taken among the nets that clock a register. A source
+  on the root or port net stops the stage (FLW 35).
+- The SRAM clock step judges both bounds, and an SRAM clock more than 70 ps ahead of the latest
+  register stops the stage (FLW 36). It reported the two SRAMs on the root net as met.
+- A gated branch more than 20 ps after the median moves its gate's clock pin to the net above its
+  tree buffer, one stage earlier, before the delay buffer rounds.
+
+A tree stage on the second run's placement with these scripts read the latest register clock pin at
+341.3 ps against 357.9 ps, every SRAM clock pin between 272.1 and 283.5 ps (floor 271.3 ps), three
+gates raised and the worst setup slack +24.5 ps (placement estimates, SS).
+
+Release run
+-----------
+
+The release run is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of ``f7e3463`` with an
+empty build folder, from 16:37 UTC. Synthesis gave the same netlist as the first run (49,120 cells),
+and the floorplan the same 50.2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+     - Time
+   * - synthesis to detailed placement
+     - 49,120 cells, 50.2% of the core
+     - 15 min
+   * - clock trees
+     - three gates raised, 15 delay buffers on 14 gates, gated means -9.9 to +20.1 ps from the median
+       of 314.3 ps; the 11 SRAM clock pins 20.8 to 43.1 ps ahead of their earliest launching register;
+       setup +24.5 ps, hold -17.6 ps before repair (SS and FF, estimated wires)
+     - 7 min
+   * - global route with its hold repair and closing rounds
+     - setup +40.4 ps, hold +7.5 ps; core insertion 340.6 ps and skew 69.0 ps at SS (``make
+       clock-report`` on this database, placement estimates)
+     - 26 min
+   * - detailed route
+     - 0 violations
+     - 31 min
+   * - ECO stage
+     - extraction: setup +44.3 ps, hold +2.2 ps, 0 slew and capacitance misses, 0 markers; nothing to
+       repair, the routed database stands
+     - 7 min
+   * - hold and setup stages
+     - 0 endpoints under 2 ps of hold at FF, 0 under 30 ps of setup at SS: no cell moved
+     - 2 min
+   * - GDS and views
+     -
+     - 10 min
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure (``f7e3463``)
+     - Result
+   * - verdict
+     - SIGNOFF PASS, 28 checks passed, record written (not applicable: frozen, antenna, rebuilt, levels,
+       faults)
+   * - setup at SS, func
+     - +34.2 ps at ``staple_data[76]`` (from ``u_reconstruct.read_slot``), +63.5 ps at the other
+       endpoints (from ``corner_ready``)
+   * - hold at SS and FF
+     - +21.6 ps (``u_flit_rx0.u_deskew.odd_data[1][3]`` to a scan input) and +1.2 ps
+       (``axi_rdata[75]`` to ``u_gather.r0_data[75]``)
+   * - slew, capacitance
+     - 0 pins over, worst slew 306.5 ps at SS and 299.9 ps at FF against 320 ps
+   * - power on the workload at TT
+     - 86.55 mW
+   * - cell area, cells after synthesis
+     - 8,902.4 um2, 49,109
+   * - static IR drop
+     - 2.20% on VDD (15.4 mV), 2.10% on VSS
+   * - routing, DRC, LVS
+     - 0 violations, deck of 258 rules passed, 0 shorts and 0 opens
+   * - bench, coverage, mutants
+     - 20 of 20 runs, 100% of lines and branches, 30 of 30 and 19 of 20 (93 survives)
+
+The clock report (``clock_tree_2_0_release_run.txt``)::
+
+    clock         sinks spares  insertion_max  insertion_min    skew  result
+    core_clk       9844    119          328.2          254.0    74.2  PASS      (SS)
+    core_clk       9844    119          207.6          157.7    49.9  PASS      (FF)
+    core port registers: -22.7 / +8.0 ps of the mean at SS, -13.1 / +6.0 ps at FF
+
+The lane trees read 204.5 to 206.8 ps with 9.2 to 23.2 ps of skew and the configuration tree 130.1 ps
+with 9.7 ps at SS. Against the second run, the core skew fell from 182.0 to 74.2 ps and the insertion
+from 351.6 to 328.2 ps, and the extraction left nothing for the ECO stage.
 
 Own checks
 ----------
 
-``make signoff`` ran the project's own checks beside sign-off. When this record was written they had
-passed the scan shift (8 chains, 3,385 shifts) with its broken-chain case, the four-state simulation
-of the RTL (0 unknowns) with its floating-request case, the Gray bus report (121.6 to 143.1 ps at SS,
-spread 33.5 ps at most with clock arrivals) and the cell report (SLVT 3.0%, 2,144 of 3,319 M7 tracks
-free, 0 of 1,122 corridor tracks used) and the receive latency (13 to 15 core cycles at a fill of 8
-in 10 runs, limit 18, with the fill-13 case caught) and the views check (Liberty arcs within 0.1 ps
-of the block's timing, its bad case caught), and the clock report had failed as above. The floorplan
-check was running, and the macro path, bench case, abstract, spare,
-hold buffer and hold slack checks and the reconstruction rate on the layout's sources had not
-started. The four-state simulation of the hand-off netlist (``make xsim-netlist``) was not run. ``make power-report`` read 9.66 mW in the clock network,
-11.09 mW in registers, 7.09 mW in logic, 0.08 mW in 1,613 hold buffers and 58.60 mW in the macros.
-``make reconstruct-rate`` passed on the RTL of ``0baa83c`` (2.000 cycles a link at 12 multipliers)
-and failed on the 1.2.1 RTL (2.752).
+``make signoff`` ran the project's own checks beside sign-off, and every one passed with its bad
+input (``make`` ended with status 0 at 19:40 UTC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the release run's build
+   * - ``scan-sim``
+     - 8 chains (3 of 3,257 flops, 4 of 434, 1 of 78), 3,385 shifts, no mismatch; the broken chains caught
+   * - ``xsim``
+     - 0 unknown control outputs after reset in the RTL; the floating request caught
+   * - ``gray-report``
+     - 121.3 to 142.3 ps at SS and 63.0 to 72.7 ps at FF, spread 33.1 ps at most with clock arrivals
+   * - ``clock-report``
+     - as above, 7 of 7 items at SS and at FF
+   * - ``cell-report``
+     - SLVT 3.1% (1,671 of 54,472 cells), 2,177 of 3,319 M7 tracks free, 0 of 1,122 corridor tracks used
+   * - ``latency``
+     - 13 to 15 core cycles at a fill of 8 in 10 runs, limit 18; the fill-13 case caught
+   * - ``views-check``
+     - 1,250 output arcs and 60 setup and hold arcs at SS and FF within 0.1 ps; the 5 ps error caught
+   * - ``floorcheck``
+     - 46 passed, 0 failed; the bad floorplan failed 7
+   * - ``macro-report``
+     - SRAM input hold +10.2 ps at FF (``u_reconstruct.u_halo1_col1.u_macro/wd_in[37]``), read hold
+       +142.1 ps, block hold +1.6 ps from the views
+   * - ``abstract-check``
+     - 1,300 pins against the 1.0 pin table, 34 M7 corridors free; the three bad abstracts caught
+   * - ``spare-report``
+     - 1,820 spares in 130 groups, the 16 REVISION tie cells passed; its bad cases caught
+   * - ``hold-report``, ``hold-slack``, ``hold-loss``
+     - 1,292 hold buffers (2.4% of the cells, 94.2 um2), 561 of them before SRAM inputs; hold loss at
+       FF from global route to detailed route at p99.9: 8.8 ps at input ports, 14.4 ps at SRAM inputs;
+       none through the ECO stage, which stood aside
+   * - ``bench-cases-bad``, ``reconstruct-rate``
+     - the bench without its case files stopped (``schedule.hex`` not found); every multiplier count 6
+       to 12 at its rate, 2.000 at 12
+   * - ``power-report``
+     - 9.70 mW in the clock network, 11.10 mW in registers, 7.07 mW in logic, 0.08 mW in 1,292 hold
+       buffers and 58.60 mW in the macros
+
+Outside ``make signoff``, ``make xsim-netlist`` ran the four-state simulation on the hand-off netlist
+``views/hxe.v`` of this build in a build folder of its own: 0 unknowns in 8,025 ns, 181 s.
 
 What failed or was not run
 --------------------------
 
-- The core clock tree misses its skew and insertion targets (Layout run), so release 2.0 is not
-  signed off. ``--release`` was not run.
-- The own checks had not all ended when this record was written (Own checks).
-- The layout was made in two clean clones, the second on the first one's databases up to the hold
-  stage. One run of ``make signoff`` from an empty build folder at one commit was not made.
-
+- The starting utilization is 50.2% against 52% (``signoff/pending``), since the die is held at the
+  1.0 outline.
+- Hold at FF is +1.2 ps (sign-off), at ``axi_rdata[75]``, one of the inputs that the specification
+  gives a 0 ps minimum input delay. The flow read +2.2 ps, above the hold stage's bound of 2 ps, so
+  that stage moved nothing.
+- The flow's own timing still reads the constraints before the parasitics (review Q8).
 - Mutant 93 (link 1's odd deskew queue never dropping a word while searching) still survives, as on
   1.2.
 - The check of the reset minimum rests on simulation at 20 ns and 8 ns and on the derivation. A

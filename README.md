@@ -16,13 +16,12 @@ wrap, and 12 multipliers drained the staple stream too slowly. A core reset of e
 the exchange on the link at both ends and sets the new ERRORS bits 9:8 (LINK_DOWN) at the end that
 stayed up, at most 64 links are in flight so that a replayed copy draws no NAK, and `core_rst_n` is
 at least 20 ns (`doc/interface.rst`, Revisions). START_IGNORED of 1.2.1 is in the base layers, and
-REVISION reads 0x00000201. The die, pins and corridors are those of 1.0. Release 2.0 is not signed
-off yet. Its layout run, with the design and flow of `f4a174b` on the databases that a clean clone
-of `30188c8` had built up to the hold stage, gave SIGNOFF PASS from `make signoff
-SIGNOFF_ARGS=--record` (28 checks passed), but the project's clock report fails: the core tree's
-skew is 182.0 ps at SS against 80 ps, because two SRAM clock buffers hang on the root net, and its
-insertion delay is 351.6 ps against 350 ps (`signoff/pending`). The record is
-`runs/release_2_0.rst`.
+REVISION reads 0x00000201. The die, pins and corridors are those of 1.0. Release 2.0 is signed off
+with the design and flow of `f7e3463`: its release run, `make signoff SIGNOFF_ARGS=--record` in a
+clean clone of that commit from an empty build folder, gave SIGNOFF PASS (28 checks passed), and
+`signoff run signoff/hxe.toml --release` on the same build gave SIGNOFF PASS as a release (29
+passed). Every own check that `make signoff` runs passed on that build. The starting utilization stays a listed miss (`signoff/pending`). The
+record is `runs/release_2_0.rst`.
 
 Release 1.2.1, the metal-only revision of the 1.2 base layers that added START_IGNORED on 11 spare
 cells, was signed off with the design and flow of `aab1ea3` on the released 1.2 database
@@ -33,14 +32,14 @@ still buildable from its commit.
 
 The next table sets the 2.0 figures beside those of release 1.2.1 and the goals that 2.0 keeps.
 
-| Figure | Release 1.2.1 (`aab1ea3`) | Release 2.0 (`f4a174b`) | Goal |
+| Figure | Release 1.2.1 (`aab1ea3`) | Release 2.0 (`f7e3463`) | Goal |
 | --- | --- | --- | --- |
 | power on the workload at TT (sign-off) | 85.6 mW | 86.5 mW | at most 92.0 mW |
-| cell area (sign-off) | 8,731.9 um2 | 8,929.8 um2 | at most 9,400 um2 |
+| cell area (sign-off) | 8,731.9 um2 | 8,902.4 um2 | at most 9,400 um2 |
 | cells after synthesis (sign-off) | 48,089 | 49,109 | |
-| setup at SS, func (sign-off) | +33.2 ps | +37.4 ps (output), +72.2 ps (registers) | at least +25 ps |
-| hold at SS and FF (sign-off) | +23.4 ps, +3.8 ps | +19.3 ps, +0.9 ps | at least 0 |
-| core insertion, skew at SS (`make clock-report`) | 334.4 ps, 75.4 ps | 351.6 ps, 182.0 ps (miss) | at most 350 ps, 80 ps |
+| setup at SS, func (sign-off) | +33.2 ps | +34.2 ps (output), +63.5 ps (other endpoints) | at least +25 ps |
+| hold at SS and FF (sign-off) | +23.4 ps, +3.8 ps | +21.6 ps, +1.2 ps | at least 0 |
+| core insertion, skew at SS (`make clock-report`) | 334.4 ps, 75.4 ps | 328.2 ps, 74.2 ps | at most 350 ps, 80 ps |
 | static IR drop (sign-off) | 2.18% (15.3 mV) | 2.20% (15.4 mV) | at most 3% |
 | starting utilization (`flow/floorplan.tcl`) | 49.7% (1.2 floorplan) | 50.2% (miss) | 52% |
 
@@ -48,41 +47,41 @@ The next table sets the 2.0 figures beside those of release 1.2.1 and the goals 
 
 ## Targets and results
 
-Figures come from the release 2.0 layout run (`runs/release_2_0.rst`): sign-off ("sign-off") and the
-project's own checks in a clean clone of `f4a174b`, on databases that a clean clone of `30188c8` had
-built up to the hold stage. The bench figures at `79c255c` come from the landing test. The figures
-of releases 1.2.1, 1.2, 1.1 and 1.0 are in their run records. Timing rests on the typical-only SRAM
-views, so it is an estimate.
+Figures come from the release 2.0 run (`runs/release_2_0.rst`): sign-off ("sign-off") and the
+project's own checks in a clean clone of `f7e3463` from an empty build folder. The bench figures at
+`79c255c` come from the landing test. The figures of releases 1.2.1, 1.2, 1.1 and 1.0 are in their
+run records. Timing rests on the typical-only SRAM views, so it is an estimate.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| `link_cycles` (sustained workload) | at most 8.01 | 8.0077 | sign-off, `f4a174b` |
-| bench runs | all pass | 12 of 12, and 8 more in the second bench: false locks, START_IGNORED, the 2.0 repairs | sign-off, `f4a174b`; landing test, `79c255c` |
-| coverage | 90% of lines and branches | 100% (1,090 lines) and 100% (484 branches) | sign-off, `f4a174b` |
-| mutants caught | 85% general, 70% control | 100% (30 of 30), 95% (19 of 20) | sign-off, `f4a174b`; landing test, `79c255c` |
-| setup slack, SS 0.63 V 100 C, OCV, 30 ps | at least 0 | +37.4 ps at the outputs and +72.2 ps between registers, func; +336.2 ps shift | sign-off, `f4a174b` |
-| hold slack at SS and FF | at least 0 | +19.3 ps SS, +0.9 ps FF (`axi_rdata[240]`), both modes | sign-off, `f4a174b` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | all met, worst slew 319.0 ps against 320 (FF), 302.1 ps (SS) | sign-off, `f4a174b` |
-| insertion delay, every clock | at most 350 ps | core 351.6 ps (miss), lanes 205.4 to 206.9 ps, cfg 132.1 ps (SS) | `make clock-report`, `f4a174b` |
-| skew per domain | at most 80 ps | core 182.0 ps (miss, two SRAM clock buffers on the root net), lanes 9.9 to 24.0 ps, cfg 11.1 ps (SS) | same |
-| core port registers | within 25 ps of their mean | -18.9 / +8.1 ps at SS, -11.7 / +6.6 ps at FF | same |
-| Gray bus delay | at most 500 ps | 121.6 to 143.1 ps at SS, 63.1 to 74.3 ps at FF | `make gray-report`, `f4a174b` |
-| Gray bus spread | at most 150 ps | 33.5 ps at most with clock arrivals (SS) | same |
-| scan shift through every chain | all 8 chains | pass, 8 chains (3 of 3,257 flops, 4 of 434 and 1 of 78), 3,385 shifts | `make scan-sim`, `f4a174b` |
-| no unknown control output after reset | none | 0 unknowns in the RTL (Icarus); the hand-off netlist was not run on 2.0 | `make xsim`, `f4a174b` |
-| SLVT share of cells | at most 35% | 3.0% (1,665 of 54,816 cells) | `make cell-report`, `f4a174b` |
-| M7 tracks kept free | a third | 2,144 of 3,319 tracks free; the 1,122 tracks of the 34 corridors unused | same |
-| reconstruction rate at 6 to 12 multipliers | ceil(24 / MULTIPLIERS) cycles a link | every count at its rate, 2.000 at 12 | `make reconstruct-rate`, `0baa83c` (RTL of 2.0) |
-| receive latency at a fill of 8 | at most 18 core cycles | 13 to 15, in 10 runs at fill 8 (nominal, aligned and +-100 ppm); a fill of 13 caught | `make latency`, `f4a174b` |
-| Liberty port arcs against the block's timing | within 5 ps (the views check's tolerance) | within 0.1 ps, 1,250 output arcs and 60 setup and hold arcs at SS and FF; a 5 ps error caught | `make views-check`, `f4a174b` |
-| SRAM input hold, abstract, spares, hold buffers | as on 1.2.1 | not finished on the 2.0 layout when this record was written; the 1.2.1 figures are in `runs/release_1_2_1.rst` | own checks of `f4a174b` |
-| REVISION register | 0x0201 on release 2.0 | reads 0x0201 (bench) | sign-off, `f4a174b` |
-| die area | at most 33,276 um2 | 32,235 um2 (212.436 x 151.740 um) | sign-off, `f4a174b` |
-| static IR drop per rail | at most 3% | 2.20% VDD (15.4 mV), 2.09% VSS | sign-off, `f4a174b` |
-| DRC / LVS / router markers | none | 0 / pass (SRAMs as black boxes) / 0 | sign-off, `f4a174b` |
-| cells | about 48,100 after synthesis (specification) | 49,109 after synthesis | sign-off, `f4a174b` |
-| power on the workload | at most 92.0 mW (goal of 1.2) | 86.5 mW at TT | sign-off, `f4a174b` |
-| starting utilization | 52% | 50.2% (miss, the die held at the 1.0 outline) | `flow/floorplan.tcl`, `30188c8` |
+| `link_cycles` (sustained workload) | at most 8.01 | 8.0077 | sign-off, `f7e3463` |
+| bench runs | all pass | 12 of 12, and 8 more in the second bench: false locks, START_IGNORED, the 2.0 repairs | sign-off, `f7e3463`; landing test, `79c255c` |
+| coverage | 90% of lines and branches | 100% (1,090 lines) and 100% (484 branches) | sign-off, `f7e3463` |
+| mutants caught | 85% general, 70% control | 100% (30 of 30), 95% (19 of 20) | sign-off, `f7e3463`; landing test, `79c255c` |
+| setup slack, SS 0.63 V 100 C, OCV, 30 ps | at least 0 | +34.2 ps at the outputs (`staple_data[76]`) and +63.5 ps at the other endpoints, func; +317.8 ps shift | sign-off, `f7e3463` |
+| hold slack at SS and FF | at least 0 | +21.6 ps SS, +1.2 ps FF (`axi_rdata[75]`), both modes | sign-off, `f7e3463` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | all met, worst slew 306.5 ps (SS) and 299.9 ps (FF) against 320 | sign-off, `f7e3463` |
+| insertion delay, every clock | at most 350 ps | core 328.2 ps, lanes 204.5 to 206.8 ps, cfg 130.1 ps (SS) | `make clock-report`, `f7e3463` |
+| skew per domain | at most 80 ps | core 74.2 ps, lanes 9.2 to 23.2 ps, cfg 9.7 ps (SS); core 49.9 ps (FF) | same |
+| core port registers | within 25 ps of their mean | -22.7 / +8.0 ps at SS, -13.1 / +6.0 ps at FF | same |
+| Gray bus delay | at most 500 ps | 121.3 to 142.3 ps at SS, 63.0 to 72.7 ps at FF | `make gray-report`, `f7e3463` |
+| Gray bus spread | at most 150 ps | 33.1 ps at most with clock arrivals (SS) | same |
+| scan shift through every chain | all 8 chains | pass, 8 chains (3 of 3,257 flops, 4 of 434 and 1 of 78), 3,385 shifts | `make scan-sim`, `f7e3463` |
+| no unknown control output after reset | none | 0 unknowns in the RTL and in the hand-off netlist (Icarus) | `make xsim`, `make xsim-netlist`, `f7e3463` |
+| SLVT share of cells | at most 35% | 3.1% (1,671 of 54,472 cells) | `make cell-report`, `f7e3463` |
+| M7 tracks kept free | a third | 2,177 of 3,319 tracks free; the 1,122 tracks of the 34 corridors unused | same |
+| reconstruction rate at 6 to 12 multipliers | ceil(24 / MULTIPLIERS) cycles a link | every count at its rate, 2.000 at 12 | `make reconstruct-rate`, `f7e3463` |
+| receive latency at a fill of 8 | at most 18 core cycles | 13 to 15, in 10 runs at fill 8 (nominal, aligned and +-100 ppm); a fill of 13 caught | `make latency`, `f7e3463` |
+| Liberty port arcs against the block's timing | within 5 ps (the views check's tolerance) | within 0.1 ps, 1,250 output arcs and 60 setup and hold arcs at SS and FF; a 5 ps error caught | `make views-check`, `f7e3463` |
+| SRAM input hold at FF | at least 0 | +10.2 ps (`u_reconstruct.u_halo1_col1.u_macro/wd_in[37]`) | `make macro-report`, `f7e3463` |
+| abstract against the 1.0 pins | the same pins and corridors | 1,300 pins, 34 M7 corridors free | `make abstract-check`, `f7e3463` |
+| REVISION register | 0x0201 on release 2.0 | reads 0x0201 (bench) | sign-off, `f7e3463` |
+| die area | at most 33,276 um2 | 32,235 um2 (212.436 x 151.740 um) | sign-off, `f7e3463` |
+| static IR drop per rail | at most 3% | 2.20% VDD (15.4 mV), 2.10% VSS | sign-off, `f7e3463` |
+| DRC / LVS / router markers | none | 0 / pass (SRAMs as black boxes) / 0 | sign-off, `f7e3463` |
+| cells | about 48,100 after synthesis (specification) | 49,109 after synthesis | sign-off, `f7e3463` |
+| power on the workload | at most 92.0 mW (goal of 1.2) | 86.5 mW at TT | sign-off, `f7e3463` |
+| starting utilization | 52% | 50.2% (miss, the die held at the 1.0 outline) | `flow/floorplan.tcl`, `f7e3463` |
 
 ## RTL
 
@@ -128,30 +127,19 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 
 ## Open items
 
-- Release 2.0 is not signed off: the core clock tree misses its targets (below), and the own checks
-  of its layout run had not all ended when the record was written (abstract, spares, SRAM input
-  hold and hold buffers among them). The layout was made in two clean clones, the
-  second at `f4a174b` on the first one's databases up to the hold stage, and `--release` was not run.
-- The core tree of the 2.0 layout misses its targets: skew 182.0 ps at SS and 122.4 ps at FF against
-  80 ps, and insertion 351.6 ps at SS against 350 ps (`make clock-report`, `f4a174b`). The tree step
-  gives each SRAM clock pin a buffer on the net two levels above its nearest leaf, which on this tree
-  is the root for `u_corner_order.u_corner_col1` and `u_reconstruct.u_halo1_col1` (187.4 and 180.8 ps
-  against about 300 ps for the others), and the SRAM clock step only moves buffers to earlier nets.
-  The step must choose the source by arrival, and the layout must be made again from the clock trees
-  on. On release 1.2 the skew was 75.4 ps and the insertion 334.4 ps.
 - The ECO stage's repair on placement estimates is kept, with no margin, only because
   `repair_timing` crashed without it (signal 11 in `grt::GlobalRouter::addDirtyNet`).
 - About one hold buffer per AXI read data input stays (382 flop inputs fed from input ports on the
   1.2 release block, 379 on 1.1): the specification gives those inputs a 0 ps minimum input delay
   against the mean arrival at the port registers, with 8 ps of hold uncertainty. The block's worst
-  FF hold is on one of them, +3.8 ps from `axi_rdata[342]` (sign-off), whose path holds only an RVT
-  input buffer and an RVT hold buffer, so the hold stage can do no more there.
+  FF hold is on one of them: +1.2 ps from `axi_rdata[75]` on 2.0 (sign-off), which the flow read at
+  +2.2 ps, above its hold stage's bound, and +3.8 ps from `axi_rdata[342]` on 1.2.
 - The flow's own timing reads every core-clock input port 3.4 ps worse for hold at FF than
   sign-off, and output setup at SS up to 4.7 ps better (+37.9 against +33.2 ps). Its timing setup
   (`scripts/report_setup.tcl`) reads the constraints before the parasitics, so the port budgets
   count from a register chosen on a tree without wire delay (`runs/release_1_2_1.rst`, review Q8).
-  Release 2.0 keeps the flow of 1.2 apart from its repairs, so this stays, and sign-off stays the
-  measure of record.
+  Release 2.0 keeps the flow of 1.2 apart from its setup stage and clock tree repairs, so this stays,
+  and sign-off stays the measure of record.
 - The starting utilization misses its target: 50.2% for the 2.0 netlist and 49.7% for 1.2, against
   52%, because the die stays at the outline whose abstract and pins the chip keeps
   (`signoff/pending`).
@@ -173,18 +161,18 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
   count for coverage and mutants, where every run must pass, but not in sign-off's bench check or at
   a release. `make bench` runs all twenty.
 - Timing rests on typical-only SRAM views, with a 10% derate on their delays that does not cover
-  their setup and hold times. The SRAM inputs keep +10.7 ps of hold at FF
-  (`u_reconstruct.u_halo0_col2.u_macro/wd_in[49]`, `make macro-report`, `a669e16` and `aab1ea3`).
-- Flat timing with the chip has not been run. The block's FF hold margin of +3.8 ps is small
+  their setup and hold times. The SRAM inputs keep +10.2 ps of hold at FF on 2.0
+  (`u_reconstruct.u_halo1_col1.u_macro/wd_in[37]`, `make macro-report`, `f7e3463`).
+- Flat timing with the chip has not been run. The block's FF hold margin of +1.2 ps is small
   against the few ps by which hold inside a block can read worse in flat timing.
-- Global route's estimates still differ from the extraction. On the 1.2 release block the hold
-  slack at FF lost from the end of global route to the extraction reached 17.3 ps at input ports and
-  15.3 ps at SRAM inputs at p99.9 (`runs/hold_loss_1_2_release_run.txt`), so the routed block still
-  needs the ECO stage: it added 156 cells, 155 of them hold buffers, and its route of the whole block
-  then moved hold at FF by up to 7.1 ps, which left 30 endpoints for the hold stage.
-- Global route spent about 46 of its 70 minutes in one incremental route on one thread after the
-  first closing round of the release run. Locking the cells that only changed Vt might shorten it;
-  that was not tried.
+- Global route's estimates still differ from the extraction. On the 2.0 release block the hold
+  slack at FF lost from the end of global route to the extraction reached 8.8 ps at input ports and
+  14.4 ps at SRAM inputs at p99.9 (`runs/hold_loss_2_0_release_run.txt`). There the extraction left
+  nothing to repair and the ECO stage stood aside. On 1.2 it added 156 cells, and its route of the
+  whole block then moved hold at FF by up to 7.1 ps.
+- Global route of the 1.2 release run spent about 46 of its 70 minutes in one incremental route on
+  one thread after the first closing round (26 minutes in all on 2.0). Locking the cells that only
+  changed Vt might shorten it; that was not tried.
 - The metal-only route does not see corner spacing against held wires. From 1.2.1 the router's
   checker reads the window of the changed nets after each round and the next round keeps out of each
   new marker (review Q6). The cone comparison maps only pin moves between existing cells, so a change

@@ -25,7 +25,7 @@ passed) and from the same configuration with ``--release`` (30 passed), with no 
 moved or resized and 26 nets rerouted. Its figures are those of 1.2 below unless a section names
 1.2.1: power 85.63 mW, setup +33.2 ps at SS, hold +3.8 ps at FF, SRAM input hold +10.7 ps at FF.
 The hand-off views of 1.2.1 come from ``make eco-layout`` into ``build/eco/revision_1_2_1/views``
-(Hand-off views). Run record Release 1.2.1 gives the verdicts and how the build was made.
+in a checkout of ``aa3ea52``, since this tree's build no longer includes that target (Hand-off views). Run record Release 1.2.1 gives the verdicts and how the build was made.
 
 Release 1.2 is signed off, with the design and flow of commit ``a669e16``. In its release run, ``make
 signoff SIGNOFF_ARGS=--record`` in a clean clone of that commit, from databases of earlier stages that
@@ -904,15 +904,10 @@ Open items
        clear. Before release 1.0 it showed unknown ``staple_data`` bits from cell models that give X
        for an AO21 fed a signal and its complement.
      - ``make xsim-netlist``, 1.2 build and 1.2.1 release run
-   * - schedule written after an exchange
-     - a ``TX_COUNT`` raised after an exchange has finished starts reads of the added links without
-       a START, and keeps the links busy (interface specification, Where requests meet). Software
-       writes the schedule only before START. A fix needs a base-layer release.
-     - the bench of 1.2.1
    * - flow timing of the ports
      - the flow's own timing counts port budgets from a register chosen before the parasitics are
        read, so it reads input hold at FF 3.4 ps worse and output setup at SS up to 4.7 ps better
-       than sign-off, which is the measure of record. It changes with the next base-layer release.
+       than sign-off, which is the measure of record.
      - run record Release 1.2.1
    * - current density in the grid
      - not judged, since the kit states no limits
@@ -922,8 +917,8 @@ Hand-off views
 --------------
 
 ``make gds views`` builds every view from the routed database ``build/hxe/6_final.odb`` into
-``build/hxe/views``. For release 1.2.1 ``make eco-layout`` builds the same views from the revision's
-database into ``build/eco/revision_1_2_1/views``. Its GDS has SHA-256 ``2443f2cd...175a1d`` and the
+``build/hxe/views``. For release 1.2.1 ``make eco-layout``, in a checkout of ``aa3ea52``, builds the
+same views from the revision's database into ``build/eco/revision_1_2_1/views``. Its GDS has SHA-256 ``2443f2cd...175a1d`` and the
 1.2 GDS ``b084cd66...17c54`` (run record Release 1.2.1). ``make views-check`` checks them, and
 ``make views-check-bad`` shows that the check fails on an abstract without a pin, with a lane pin on
 the east edge and with a wire in a corridor, and on Liberty views of the wrong corner or with an arc

@@ -388,6 +388,9 @@ other link sees none of them.
    * - NAK for a gap in sequence
      - at most one, only when our lanes lock again after the far end has sent data
      - when the lanes lock again
+   * - ``ERRORS.LINK_DOWN`` of that link
+     - once
+     - when the far end's INIT takes the link Down
    * - any other NAK or error
      - none
      -
@@ -425,8 +428,8 @@ Where requests meet
    * - schedule registers
      - a register write while an exchange runs
      - the address generator and the placement step from their current values, so a change of a
-       stride, length or count during an exchange gives undefined addresses and places for the
-       rest of it. ``TX_ADDRESS`` and ``TX_COUNT`` are taken only at START, so a write of either
+       stride, a row length, a corner base or block, ``RX_COUNT``, ``RX_FACE_COUNT`` or
+       ``CORNER_COUNT`` during an exchange gives undefined addresses and places for the rest of it. ``TX_ADDRESS`` and ``TX_COUNT`` are taken only at START, so a write of either
        takes effect at the next START. Software writes the schedule before START
    * - CONTROL.START
      - START while a link has transmit links unacknowledged or reads outstanding

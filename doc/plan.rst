@@ -324,10 +324,11 @@ The flit receiver counts consecutive flits that fail CRC on its link. After 8 co
 drops lock on both lanes of the link. A lane whose lock was dropped this way ignores, in its next
 search, a skip pattern at the bit offset and frame position of the lock that it lost, for one frame.
 A link whose lane locked on a false skip position receives checked flits again within 4 frames
-(4,100 core cycles) of its first CRC failure. A false frame start too far from the other lane's to be
+(4,100 core cycles) of its first CRC failure whenever no 1,025 words hold four other matches, and
+its lanes lock within 1,023 frames otherwise (see Word lock). A false frame start too far from the other lane's to be
 paired gives no CRC failures, so the flit receiver also drops lock on both lanes at the third
 even-lane frame start that passes unpaired while both lanes run. The link then receives checked flits
-within 7 frames (7,175 core cycles) of the moment both lanes run.
+within 7 frames (7,175 core cycles) of the moment both lanes run, under the same condition.
 
 - The count covers the flits that ``CRC_ERRORS`` counts, those that fail while the link is up. A flit
   that passes its CRC clears it, and the eighth failure returns it to zero. Failures while the link
@@ -365,8 +366,9 @@ frames of the moment both lanes run.
 The rule does not act in normal operation. The deskew forms flits only from a frame start on both
 lanes, so without line errors every checked flit passes its CRC. Eight failures in a row take a burst
 of errors over 32 cycles or a far end whose words stop, as at its core reset, where the lanes would
-lose lock at their next boundary anyway. The lanes then lock again within 4 frames and replay recovers
-the links that were lost, as after any loss of lock.
+lose lock at their next boundary anyway. The lanes then lock again within 4 frames whenever no 1,025
+words hold four other matches, and within 1,023 frames otherwise, and replay recovers the links that
+were lost, as after any loss of lock.
 
 Elastic buffer
 ~~~~~~~~~~~~~~

@@ -113,7 +113,9 @@ the link that was offered is lost with the rest of the core's state.
 
 On the staple stream each link's face links leave in position order, and the two links take turns
 when both have one waiting. On the corner stream edge-region links leave in release-position order
-0, 1, 2 and so on up to ``CORNER_COUNT - 1``.
+0, 1, 2 and so on up to ``CORNER_COUNT - 1``. A position that a link's exchange never brought,
+because the link went Down during it, leaves as a link whose twelve reals are all 0x8000
+(specification, Corner ordering).
 
 AXI4 read manager
 -----------------
@@ -284,8 +286,8 @@ L is the link, 0 or 1, so link 0's registers are at 0x10 to 0x1C and link 1's at
    * - 9:8
      - link n's transmit side is done
    * - 11:10
-     - link n's receiver has reached ``RX_COUNT`` (reads 0 from a core reset until the first START,
-       even with ``RX_COUNT`` 0)
+     - link n's receiver has reached ``RX_COUNT`` with links it accepted (reads 0 from a core reset
+       until the first START, even with ``RX_COUNT`` 0, and after a fill)
    * - 12
      - the corner release has reached ``CORNER_COUNT`` (reads 0 from a core reset until the first
        START, even with ``CORNER_COUNT`` 0)
@@ -343,7 +345,8 @@ be read before each START as before.
        bits 16:15). Present from REVISION 0x00000102, zero on 0x00000101.
    * - 9:8
      - LINK_DOWN: link n went from Up to Down because the far end was reset, which ended the exchange
-       on that link (specification, Link initialisation). Present from REVISION 0x00000201.
+       on that link if one was running (specification, Link initialisation). Present from REVISION
+       0x00000201.
 
 The busy state that decides a START is the one in the core cycle in which the write is performed
 in the register file. Each write of 1 to CONTROL.START therefore has exactly one outcome: an
@@ -368,7 +371,8 @@ arrives can fail. Flits of the restarted far end that fall in step with our flit
 boundary pass, and its first INIT takes the link Down.
 
 From the far end's reset on, the receiver of that link therefore sees only the events below, and the
-other link sees none of them.
+other link sees none of them. When the link goes Down during an exchange, the receiver then fills
+the rest of it (specification, Corner ordering).
 
 .. list-table::
    :header-rows: 1
@@ -419,6 +423,9 @@ Where requests meet
    * - corner store
      - two receivers' writes and the release read
      - link 0's write, then link 1's, then the read, each in its own cycle
+   * - corner flags
+     - START and a fill step of either receiver
+     - START wins, and the step is not made
    * - AR channel
      - both links ready to read
      - they take turns
@@ -429,7 +436,8 @@ Where requests meet
      - a register write while an exchange runs
      - the address generator and the placement step from their current values, so a change of a
        stride, a row length, a corner base or block, ``RX_COUNT``, ``RX_FACE_COUNT`` or
-       ``CORNER_COUNT`` during an exchange gives undefined addresses and places for the rest of it. ``TX_ADDRESS`` and ``TX_COUNT`` are taken only at START, so a write of either
+       ``CORNER_COUNT`` during an exchange or a fill gives undefined addresses and places for the rest
+       of it. ``TX_ADDRESS`` and ``TX_COUNT`` are taken only at START, so a write of either
        takes effect at the next START. Software writes the schedule before START
    * - CONTROL.START
      - START while a link has transmit links unacknowledged or reads outstanding

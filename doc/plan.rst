@@ -571,9 +571,11 @@ that arrives after an end went Up was sent after a new reset of the far end.
 A link end goes Down only at a core reset of one of the two ends. The exchange that runs on the link
 then ends at both ends, since the reset end has lost it:
 
-- When a link end goes Down, its receiver disarms and clears ``position``, its transmit window is
-  emptied and the replay timer stops, and a transmit side that is not done issues no further read
-  of that exchange. A side that had finished keeps its STATUS bit (transmit done, receiver at
+- When a link end goes Down, its receiver disarms, its transmit window is emptied and the replay
+  timer stops, and a transmit side that is not done issues no further read of that exchange. A
+  receiver that was armed fills the rest of its exchange (see Corner ordering), so that neither the
+  corner release nor the other link waits for links that will not come. A side that had finished
+  keeps its STATUS bit (transmit done, receiver at
   ``RX_COUNT``) until the next START or core reset. The link reads as busy only until its
   outstanding reads have returned. An end that goes from Up to Down sets ``ERRORS.LINK_DOWN`` of
   that link.
@@ -595,6 +597,19 @@ each side got and the next START throws away the corner store's links not yet re
 delivered before the reset then leave on the staple stream a second time. The reset end can tell
 neither whether the far end had finished nor whether it had started its next exchange, so no rule
 that keeps an exchange across the reset can hold for both cases.
+
+An end that saw ``LINK_DOWN`` starts that exchange once every link is Up, each link whose
+``LINK_DOWN`` bit is clear shows both its done flags (STATUS bits 9:8 and 11:10), and the corner
+release has reached ``CORNER_COUNT`` (STATUS bit 12), with STATUS bits 16:15 clear. The fill
+makes sure that these are reached.
+An earlier START would arm the receiver of the other link while its far end, which saw no reset,
+still sends the old exchange. Sequence numbers run on across a START, so that receiver would store
+the rest of the old exchange at the first positions of the new one. For the same reason the far
+end of the other link, which finishes the old exchange as usual, must not start its next exchange
+before it has agreed with this end that the next one is the rerun. The reset end starts once its
+links are Up, as after any core reset. Which exchange each end of the ring runs next after a reset
+is for software to agree, since no flit carries an exchange number, and a START kept while Down
+runs with whatever exchange the far end runs first after its reset.
 
 A lane reset or a loss of lock does not touch the link state.
 
@@ -780,6 +795,25 @@ the corner stream in release-position order from 0 to ``CORNER_COUNT - 1``: when
 the next release position is occupied it is read, sent as ``corner_data`` (the twelve reals as
 received) and freed. Both links' receivers and the release share the single-port store. The
 receivers each complete at most one link every 8 cycles and wait at most one cycle for the store.
+
+When a link end goes Down while its receiver is armed, the receiver fills the positions from
+``position`` up to ``RX_COUNT`` in place of the links that will not come. Its first step comes
+within 4 cycles of the Down, and it goes on after the link is Up again. It passes over face positions and marks the
+entry of each edge-region position as occupied and empty, under the same rule as a link: the
+release position lies below the next release plus 128 and its entry is free. It takes one position
+every 4 cycles, face positions included, writes the flags but not the store, refuses every link
+while it fills and leaves ``expected`` and the acknowledgements alone. The fill ends at
+``RX_COUNT``, at START or at a core reset, and START wins over a fill step in the same cycle. It
+moves ``position`` but sets no done flag, so STATUS bits 11:10 stay clear.
+
+The release takes an empty entry in its turn like any other and sends a link whose twelve reals are
+all 0x8000 (-32768) for it, a value that the rounding never gives. So every exchange still carries
+exactly ``CORNER_COUNT`` links on the corner stream in release-position order, and the consumer can
+tell the positions that an ended exchange never brought. Without the fill the release would stop
+at the first position of the ended link, the other link's receiver would refuse every link 128
+release positions beyond it, and the far end of the other link would replay its window for good.
+The fill starts only when the far end's INIT takes the link Down, so while the far end is held in
+reset the other link waits as well.
 
 Register port
 -------------

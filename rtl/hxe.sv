@@ -190,6 +190,7 @@ module hxe #(
   logic [1:0][191:0] halo_data;
   logic [1:0]        halo_full;
   logic [1:0]        corner_write;
+  logic [1:0]        corner_fill;
   logic [1:0][11:0]  corner_position;
   logic [1:0][191:0] corner_link;
   logic [1:0]        armed;
@@ -262,6 +263,7 @@ module hxe #(
     .halo_write          (halo_write[0]),
     .halo_data           (halo_data[0]),
     .corner_write        (corner_write[0]),
+    .corner_fill         (corner_fill[0]),
     .corner_position     (corner_position[0]),
     .corner_data         (corner_link[0]),
     .armed               (armed[0]),
@@ -308,6 +310,7 @@ module hxe #(
     .halo_write          (halo_write[1]),
     .halo_data           (halo_data[1]),
     .corner_write        (corner_write[1]),
+    .corner_fill         (corner_fill[1]),
     .corner_position     (corner_position[1]),
     .corner_data         (corner_link[1]),
     .armed               (armed[1]),
@@ -464,6 +467,7 @@ module hxe #(
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
     .corner_write    (corner_write),
+    .corner_fill     (corner_fill),
     .corner_position (corner_position),
     .corner_data     (corner_link),
     .exchange_start  (exchange_start),

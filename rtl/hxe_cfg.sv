@@ -53,7 +53,7 @@ module hxe_cfg (
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4858_4531;
-  localparam logic [15:0] REVISION = 16'h0201;  // base-layer revision 2, metal revision 1
+  localparam logic [15:0] REVISION = 16'h0301;  // base-layer revision 3, metal revision 1
 
   localparam logic [7:0] ID_ADDRESS             = 8'h00;
   localparam logic [7:0] CONTROL_ADDRESS        = 8'h01;

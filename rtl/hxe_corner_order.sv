@@ -6,6 +6,7 @@ module hxe_corner_order (
 
   // RECEIVER WRITES
   input  logic [1:0]        corner_write,
+  input  logic [1:0]        corner_fill,
   input  logic [1:0][11:0]  corner_position,
   input  logic [1:0][191:0] corner_data,
 
@@ -33,10 +34,14 @@ module hxe_corner_order (
   logic              occupied_enable;
   logic              occupied_clock;
 
+  logic [127:0]      empty;               // occupied entries that hold no link
+  logic [127:0]      empty_set;
+
   logic              started;
   logic              below_count;         // next_release < corner_count, one cycle late
   logic              lookup_valid;
   logic              head_occupied;       // occupied flag of the entry at next_release
+  logic              head_empty;
   logic              release_issue;
 
   logic              store_enable;
@@ -46,7 +51,9 @@ module hxe_corner_order (
   logic [191:0]      store_read_data;
 
   logic [1:0]        read_delay;
+  logic [1:0]        empty_delay;
   logic              read_arrival;
+  logic [191:0]      arrival_data;
 
   logic [1:0]        queue_count;         // links held in the queue or still being read
   logic              head_load;
@@ -91,15 +98,20 @@ module hxe_corner_order (
   end
 
   // OCCUPIED FLAGS
-  // The flags change only in a cycle of reset, START, a write or a release, so
-  // their gate opens in those cycles alone. The reset opens it because the
-  // flags are cleared synchronously.
+  // The flags change only in a cycle of reset, START, a write, a fill or a
+  // release, so their gate opens in those cycles alone. The reset opens it
+  // because the flags are cleared synchronously.
+  assign empty_set = ({127'b0, corner_fill[0]} << corner_position[0][6:0])
+                   | ({127'b0, corner_fill[1]} << corner_position[1][6:0]);
+
   assign occupied_set = ({127'b0, corner_write[0]} << corner_position[0][6:0])
-                      | ({127'b0, corner_write[1]} << corner_position[1][6:0]);
+                      | ({127'b0, corner_write[1]} << corner_position[1][6:0])
+                      | empty_set;
 
   assign occupied_clear = {127'b0, release_issue} << next_release[6:0];
 
-  assign occupied_enable = ~rst_n | exchange_start | corner_write[0] | corner_write[1] | release_issue;
+  assign occupied_enable = ~rst_n | exchange_start | corner_write[0] | corner_write[1]
+                         | corner_fill[0] | corner_fill[1] | release_issue;
 
   hxe_clock_gate u_occupied_gate (
     .clk         (clk),
@@ -109,12 +121,18 @@ module hxe_corner_order (
   );
 
   always_ff @(posedge occupied_clock) begin
-    if (!rst_n)
+    if (!rst_n) begin
       occupied <= '0;
-    else if (exchange_start)
+      empty    <= '0;
+    end
+    else if (exchange_start) begin
       occupied <= '0;
-    else
+      empty    <= '0;
+    end
+    else begin
       occupied <= (occupied & ~occupied_clear) | occupied_set;
+      empty    <= (empty & ~occupied_clear) | empty_set;
+    end
   end
 
   // RELEASE POSITION
@@ -147,9 +165,11 @@ module hxe_corner_order (
     if (!rst_n) begin
       lookup_valid  <= 1'b0;
       head_occupied <= 1'b0;
+      head_empty    <= 1'b0;
     end else begin
       lookup_valid  <= ~release_issue & ~exchange_start;
       head_occupied <= occupied[next_release[6:0]];
+      head_empty    <= empty[next_release[6:0]];
     end
   end
 
@@ -206,14 +226,20 @@ module hxe_corner_order (
   );
 
   // READ PIPELINE
+  // An empty entry is read like a link and leaves with every real at 0x8000,
+  // a value that rounding never gives.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      read_delay <= '0;
-    else
-      read_delay <= {read_delay[0], release_issue};
+    if (!rst_n) begin
+      read_delay  <= '0;
+      empty_delay <= '0;
+    end else begin
+      read_delay  <= {read_delay[0], release_issue};
+      empty_delay <= {empty_delay[0], release_issue & head_empty};
+    end
   end
 
   assign read_arrival = read_delay[1];
+  assign arrival_data = empty_delay[1] ? {12{16'h8000}} : store_read_data;
 
   // OUTPUT QUEUE
   // Two entries, counted together with the reads in flight, so a read is
@@ -244,7 +270,7 @@ module hxe_corner_order (
 
   always_ff @(posedge clk) begin
     if (head_load)
-      corner_data_out <= tail_valid ? tail_data : store_read_data;
+      corner_data_out <= tail_valid ? tail_data : arrival_data;
   end
 
   hxe_clock_gate u_tail_gate (
@@ -255,6 +281,6 @@ module hxe_corner_order (
   );
 
   always_ff @(posedge tail_clock)
-    tail_data <= store_read_data;
+    tail_data <= arrival_data;
 
 endmodule

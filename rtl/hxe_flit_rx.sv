@@ -50,6 +50,7 @@ module hxe_flit_rx (
   output logic         halo_write,
   output logic [191:0] halo_data,
   output logic         corner_write,
+  output logic         corner_fill,          // empty entry for a position of an ended exchange
   output logic [11:0]  corner_position,
   output logic [191:0] corner_data,
 
@@ -322,12 +323,19 @@ module hxe_flit_rx (
   logic settled;
   logic armed_now;
   logic slot_free;
+  logic filling;                             // ended exchange, rest of its positions placed empty
+  logic fill_step;
 
   assign settled   = settle == 2'd0;
   assign armed_now = armed && !at_count;
   assign slot_free = face ? !halo_full : (!beyond_window && !occupied);
   assign accept    = complete && settled && armed_now && slot_free;
   assign refuse    = complete && !accept;
+
+  // A fill step waits for the settled lookahead like a link, so it takes
+  // one position every four cycles. START wins over a step in its cycle.
+  assign fill_step = filling && settled && !at_count && !exchange_start
+                     && (face || (!beyond_window && !occupied));
 
   // RECEIVER STATE
   // INIT and INIT acknowledge clear the receive direction in either link
@@ -355,15 +363,14 @@ module hxe_flit_rx (
     end
   end
 
-  // A link that goes Down ends its exchange there, so placement starts again
-  // only from the next START.
+  // A link that goes Down keeps its position, from which the fill goes on.
   always_ff @(posedge clk) begin
-    if (!rst_n || link_down || exchange_start) begin
+    if (!rst_n || exchange_start) begin
       position     <= 12'd0;
       block_offset <= 12'd0;
       block_index  <= 12'd0;
     end
-    else if (accept) begin
+    else if (accept || fill_step) begin
       position <= position + 12'd1;
       if (!face) begin
         block_index  <= block_wraps ? 12'd0 : next_block_index;
@@ -373,7 +380,7 @@ module hxe_flit_rx (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || link_down || exchange_start || accept)
+    if (!rst_n || link_down || exchange_start || accept || fill_step)
       settle <= 2'd3;
     else if (!settled)
       settle <= settle - 2'd1;
@@ -441,6 +448,19 @@ module hxe_flit_rx (
     end
   end
 
+  // FILL OF AN ENDED EXCHANGE
+  // The positions that the far end will not send are placed as empty corner
+  // entries, so that the corner release and the other link do not wait for
+  // them.
+  always_ff @(posedge clk) begin
+    if (!rst_n || exchange_start)
+      filling <= 1'b0;
+    else if (link_down && armed)
+      filling <= 1'b1;
+    else if (settled && at_count)
+      filling <= 1'b0;
+  end
+
   // LINK DATA
   // Flit A waits in the low half. Flit B completes the link in the cycle
   // before the write strobe, and the next flit A is at least four cycles away.
@@ -488,6 +508,7 @@ module hxe_flit_rx (
     if (!rst_n) begin
       halo_write        <= 1'b0;
       corner_write      <= 1'b0;
+      corner_fill       <= 1'b0;
       ack_valid         <= 1'b0;
       nak_received      <= 1'b0;
       init_received     <= 1'b0;
@@ -498,6 +519,7 @@ module hxe_flit_rx (
     else begin
       halo_write        <= accept && face;
       corner_write      <= accept && !face;
+      corner_fill       <= fill_step && !face;
       ack_valid         <= flit_done && carries_ack;
       nak_received      <= flit_done && flit_good && is_nak;
       init_received     <= flit_done && flit_good && is_init;

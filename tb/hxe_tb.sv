@@ -1020,6 +1020,14 @@ module hxe_tb;
 
   initial begin
     wait (setup_done);
+    if (test == "far_reset_corner") begin
+      run_far_reset_corner();
+      own_block_done = 1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
     if (test == "nak_storm") begin
       run_nak_storm();
       own_block_done = 1;
@@ -1192,7 +1200,8 @@ module hxe_tb;
       "model_link": run_model_link();
       "corner_wrap": run_corner_wrap();
       "false_lock": run_false_lock();
-      "start_ignored", "start_sweep", "register_writes", "exchange_restart", "nak_storm", "word_search":
+      "start_ignored", "start_sweep", "register_writes", "exchange_restart", "far_reset_corner", "nak_storm",
+      "word_search":
         wait (own_block_done);
       default: fail($sformatf("unknown test %s", test));
     endcase
@@ -3891,6 +3900,235 @@ module hxe_tb;
     clear_link_down(2'b01, "after the exchange of the START kept while link 0 was down");
     $display("%s: START while a link is down: %s at %0t", test, total_errors() == errors_before ? "pass" : "FAIL",
              $realtime);
+  endtask
+
+  // FAR END RESET WITH EDGE LINKS STILL TO COME
+  // Far end 0 resets while it sends face links, so none of link 0's edge links come. Link 0's receiver
+  // fills its edge positions with empty entries, the release sends an empty link for each and goes on to
+  // far end 1's edge links, and far end 1 finishes. The far ends send their next exchange from entries 300
+  // on, so a link of the ended exchange cannot pass for one of the next.
+  localparam int CORNER_RUN_LINKS = 300;    // TX_COUNT and RX_COUNT of both links
+  localparam int CORNER_RUN_FACES = 200;    // RX_FACE_COUNT of both links
+  localparam int CORNER_RUN_OFFSET = 300;   // far end entry of the next exchange's first link
+  localparam int CORNER_RUN_EMPTY = 900;    // link 0 entries that stand for the release positions never brought
+  localparam logic [191:0] EMPTY_LINK = {12{16'h8000}};
+
+  // Link 0 goes down once our lanes have lost lock (1,050 cycles and the line delay) and locked on far end
+  // 0's new frames (4 frames, 4,100), its fill takes 4 cycles a position (1,200), and far end 1 then
+  // replays within its timeout (400) and sends at most its 300 links at 8.01 cycles (2,403) with a round
+  // trip of 100, so far end 1 finishes within 9,300 cycles of far end 0's reset.
+  localparam int CORNER_RUN_BOUND = 9300;
+
+  bit stale_watch = 0;
+
+  // Links of the ended exchange, which stand at entries 0 to 299 of each far end, and empty links.
+  always @(posedge core_clk)
+    if (stale_watch) begin
+      if (staple_valid && staple_ready)
+        for (int entry = 0; entry < CORNER_RUN_FACES; entry++)
+          if (staple_data === u_streams.staple_expect[int'(staple_link) * LINKS_PER_SIDE + entry])
+            fail($sformatf("staple link %0d carries face link %0d of the ended exchange", staple_link, entry));
+      if (corner_valid && corner_ready)
+        for (int link = 0; link < 2; link++)
+          for (int entry = CORNER_RUN_FACES; entry < CORNER_RUN_LINKS; entry++)
+            if (corner_data === u_streams.rx_links[link * LINKS_PER_SIDE + entry])
+              fail($sformatf("corner stream carries link %0d position %0d of the ended exchange", link, entry));
+      if (corner_valid && corner_ready && corner_data === EMPTY_LINK)
+        fail("corner stream carries an empty link in an exchange that every link brought in full");
+    end
+
+  // Link 0's edge links take release positions 0 to 99 and link 1's 100 to 199.
+  task automatic program_corner_schedule();
+    for (int link = 0; link < 2; link++) begin
+      for (int index = 0; index < 5; index++)
+        register_write(REG_LINK_BASE + 8'(16 * link + index), profile_word(16 * link + index));
+      register_write(REG_LINK_BASE + 8'(16 * link + 5), 32'(CORNER_RUN_LINKS));
+      register_write(REG_LINK_BASE + 8'(16 * link + 6), 32'(CORNER_RUN_LINKS));
+      register_write(REG_LINK_BASE + 8'(16 * link + 7), 32'(CORNER_RUN_FACES));
+      register_write(REG_LINK_BASE + 8'(16 * link + 8), 32'(link * (CORNER_RUN_LINKS - CORNER_RUN_FACES)));
+      register_write(REG_LINK_BASE + 8'(16 * link + 9), 32'h0);
+      register_write(REG_LINK_BASE + 8'(16 * link + 10), 32'h0);
+    end
+    register_write(REG_CORNER_COUNT, 32'(2 * (CORNER_RUN_LINKS - CORNER_RUN_FACES)));
+    register_write(REG_REPLAY_TIMEOUT, replay_timeout);
+    register_expect(REG_LINK_BASE + 8'h18, 32'(CORNER_RUN_LINKS - CORNER_RUN_FACES), "link 1 CORNER_BASE");
+    register_expect(REG_CORNER_COUNT, 32'(2 * (CORNER_RUN_LINKS - CORNER_RUN_FACES)), "CORNER_COUNT");
+  endtask
+
+  // In the ended exchange a release position that link 0 never brought leaves as a link of twelve reals
+  // 0x8000, which the expected stream takes from entries of link 0 that no exchange of this run uses.
+  function automatic void corner_order_expected(input bit ended);
+    int edges;
+    edges = CORNER_RUN_LINKS - CORNER_RUN_FACES;
+    for (int release_position = 0; release_position < 2 * edges; release_position++)
+      if (ended && release_position < edges) begin
+        u_streams.rx_links[CORNER_RUN_EMPTY + release_position] = EMPTY_LINK;
+        u_streams.corner_source[release_position] = 16'(CORNER_RUN_EMPTY + release_position);
+      end
+      else if (release_position < edges)
+        u_streams.corner_source[release_position] = 16'(CORNER_RUN_FACES + release_position);
+      else
+        u_streams.corner_source[release_position] = 16'h1000 | 16'(CORNER_RUN_FACES + release_position - edges);
+  endfunction
+
+  task automatic run_far_reset_corner();
+    int reset_after;
+    int acknowledged;
+    int sent_before;
+    int taken_before;
+    int ups[2];
+    bit links[2];
+    int reads_before[2];
+    int staple_before;
+    int corner_before;
+    real reset_time;
+    real finish_time;
+    real release_early;
+    real release_late;
+    real previous_start;
+    real started;
+    real deadline;
+    bit ended_ok;
+    logic [31:0] status;
+    logic [31:0] value;
+    profile = 6;
+    replay_timeout = 400;
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 60;
+    reset_after = 40 + random_below(111);
+    u_streams.load(profile, 0, 0, 0);
+    corner_order_expected(1);
+    u_streams.new_exchange(0, 0, CORNER_RUN_FACES, CORNER_RUN_FACES, 2 * (CORNER_RUN_LINKS - CORNER_RUN_FACES));
+    far_settings(0, CORNER_RUN_LINKS, 0, 0);
+    far_settings(1, CORNER_RUN_LINKS, 0, 0);
+    u_far0.pause = 1;
+    u_far1.pause = 1;
+    power_up();
+    register_expect(REG_REVISION, EXPECTED_REVISION, "REVISION after power-up");
+    program_corner_schedule();
+    start_exchange();
+    u_far0.pause = 0;
+    u_far1.pause = 0;
+
+    // FAR END 0 RESET AMONG ITS FACE LINKS
+    deadline = $realtime + 15000;
+    while (u_far0.sent - u_far0.tx_base < reset_after && $realtime < deadline)
+      core_cycles(1);
+    if (u_far0.sent - u_far0.tx_base < reset_after) begin
+      fail($sformatf("far end 0 sent %0d links, not the %0d chosen for its reset", u_far0.sent - u_far0.tx_base,
+                     reset_after));
+      return;
+    end
+    acknowledged = far_taken(0);
+    sent_before = u_far0.sent - u_far0.tx_base;
+    ups = '{u_far0.up_count, u_far1.up_count};
+    links = '{1, 0};
+    $display("%s: far end 0 resets after sending %0d links (%0d chosen), %0d acknowledged; far end 1 has %0d acknowledged",
+             test, sent_before, reset_after, acknowledged, far_taken(1));
+    u_far0.far_reset(FAR_RESET_CYCLES);
+    far_settings(0, CORNER_RUN_LINKS, CORNER_RUN_OFFSET, 0);
+    u_far0.start_exchange();
+    reset_time = $realtime;
+
+    // ENDED EXCHANGE RUNS OUT
+    // STATUS is read back to back, and bit 12 is placed after the start of the read before the one that
+    // saw it.
+    finish_time = 0;
+    release_early = 0;
+    release_late = 0;
+    status = 32'h0;
+    previous_start = $realtime;
+    deadline = reset_time + CORNER_RUN_BOUND * core_period;
+    while (!(finish_time != 0 && status[12] && status[9] && status[11]) && $realtime < deadline) begin
+      started = $realtime;
+      register_read(REG_STATUS, status);
+      if (finish_time == 0 && far_taken(1) == CORNER_RUN_LINKS && u_far1.stored_count == CORNER_RUN_LINKS)
+        finish_time = u_far1.ack_time[CORNER_RUN_LINKS - 1] > u_far1.store_time[CORNER_RUN_LINKS - 1]
+                      ? u_far1.ack_time[CORNER_RUN_LINKS - 1] : u_far1.store_time[CORNER_RUN_LINKS - 1];
+      if (status[12] && release_late == 0) begin
+        release_early = previous_start;
+        release_late = $realtime;
+      end
+      previous_start = started;
+    end
+    ended_ok = 1;
+    if (finish_time == 0) begin
+      fail($sformatf("far end 1 has not finished %0.0f cycles after far end 0's reset (bound %0d): %0d of its %0d links acknowledged, %0d of ours stored, %0d replays, corner release at %0d, STATUS %h",
+                     ($realtime - reset_time) / core_period, CORNER_RUN_BOUND, far_taken(1), CORNER_RUN_LINKS,
+                     u_far1.stored_count, u_far1.replays, u_streams.corner_next, status));
+      ended_ok = 0;
+    end
+    else
+      $display("FIGURE far_reset_corner_finish %0.0f", (finish_time - reset_time) / core_period);
+    if (!status[12]) begin
+      fail($sformatf("STATUS %h: bit 12 not set %0.0f cycles after far end 0's reset, the corner release has not reached CORNER_COUNT",
+                     status, ($realtime - reset_time) / core_period));
+      ended_ok = 0;
+    end
+    else
+      $display("FIGURE far_reset_corner_release %0.0f (bit 12 set between %0.0f and %0.0f cycles after far end 0's reset)",
+               (release_late - reset_time) / core_period, (release_early - reset_time) / core_period,
+               (release_late - reset_time) / core_period);
+    if (!status[9] || !status[11]) begin
+      fail($sformatf("STATUS %h: link 1 done flags (bits 9 and 11) not both set after far end 1's exchange", status));
+      ended_ok = 0;
+    end
+    if (!ended_ok)
+      return;
+
+    // Far end 1's software starts its run of the ended exchange once its own is done.
+    far_plan(1, CORNER_RUN_LINKS, CORNER_RUN_OFFSET, 0);
+
+    // ENDED EXCHANGE'S STREAMS
+    wait_relinked(links, ups, "link 0 after far end 0's reset");
+    expect_link_down(2'b01, "far end 0 reset among its face links");
+    wait_status(2'b00, "links after far end 0's reset", status);
+    expect_status(STATUS_UP | STATUS_EXCHANGE | 32'h1000, 32'h0000_1A03,
+                  "ended exchange: link 1 done on both sides, corners released, link 0 neither done nor armed");
+    wait_staple_quiet(200);
+    $display("%s: ended exchange delivered %0d face links of link 0 (%0d acknowledged, %0d sent by far end 0), %0d of link 1 and %0d corner links",
+             test, u_streams.staple_next[0], acknowledged, sent_before, u_streams.staple_next[1], u_streams.corner_next);
+    if (u_streams.staple_next[0] < acknowledged || u_streams.staple_next[0] > sent_before)
+      fail($sformatf("link 0 delivered %0d face links of the ended exchange, outside %0d to %0d",
+                     u_streams.staple_next[0], acknowledged, sent_before));
+    if (u_streams.staple_next[1] != CORNER_RUN_FACES)
+      fail($sformatf("link 1 delivered %0d face links of the ended exchange, expected %0d", u_streams.staple_next[1],
+                     CORNER_RUN_FACES));
+    if (u_streams.corner_next != 2 * (CORNER_RUN_LINKS - CORNER_RUN_FACES))
+      fail($sformatf("corner stream of the ended exchange carried %0d links, expected %0d empty ones and link 1's %0d edge links",
+                     u_streams.corner_next, CORNER_RUN_LINKS - CORNER_RUN_FACES, CORNER_RUN_LINKS - CORNER_RUN_FACES));
+
+    // ENDED EXCHANGE RUN AGAIN
+    corner_order_expected(0);
+    u_streams.new_exchange(CORNER_RUN_OFFSET, CORNER_RUN_OFFSET, CORNER_RUN_FACES, CORNER_RUN_FACES,
+                           2 * (CORNER_RUN_LINKS - CORNER_RUN_FACES));
+    clear_link_down(2'b01, "before the START that runs the ended exchange again");
+    reads_before = read_count;
+    stale_watch = 1;
+    start_exchange();
+    expect_start_ignored(0, "START that runs the ended exchange again");
+    wait_complete(10000);
+    check_status_done();
+    check_exchange_reads(0, reads_before, CORNER_RUN_LINKS, 0, "exchange run again after far end 0's reset");
+    check_exchange_reads(1, reads_before, CORNER_RUN_LINKS, 0, "exchange run again after far end 0's reset");
+    expect_link_down(2'b00, "exchange run again after far end 0's reset");
+    staple_before = u_streams.staple_transfers;
+    corner_before = u_streams.corner_transfers;
+    core_cycles(1500);
+    if (u_streams.staple_transfers != staple_before || u_streams.corner_transfers != corner_before)
+      fail($sformatf("%0d staple and %0d corner links after the end of the exchange run again",
+                     u_streams.staple_transfers - staple_before, u_streams.corner_transfers - corner_before));
+    stale_watch = 0;
+    $display("%s: exchange run again delivered %0d and %0d face links and %0d corner links; far ends saw %0d and %0d copies of accepted links",
+             test, u_streams.staple_next[0], u_streams.staple_next[1], u_streams.corner_next, u_far0.duplicates,
+             u_far1.duplicates);
+
+    register_read(REG_LINK_BASE + REG_CRC_ERRORS, value);
+    if (value > FAR_RESET_FLITS)
+      fail($sformatf("link 0 counted %0d CRC failures at its far end's reset", value));
+    check_crc_errors = 0;
+    check_errors_register(0);
+    check_link_counters();
   endtask
 
   // ONE CORRUPTED IDLE FLIT IN A SUSTAINED EXCHANGE

@@ -38,7 +38,7 @@ package hxe_tb_pkg;
   localparam logic [7:0] REG_CRC_ERRORS = 8'h0B;
   localparam logic [7:0] REG_REPLAYS = 8'h0C;
   localparam logic [31:0] BLOCK_ID = 32'h48584531;
-  localparam logic [31:0] EXPECTED_REVISION = 32'h0000_0201;  // base-layer revision 2, metal revision 1
+  localparam logic [31:0] EXPECTED_REVISION = 32'h0000_0301;  // base-layer revision 3, metal revision 1
   localparam int START_IGNORED = 7;  // ERRORS bit
   localparam int LINK_DOWN = 8;      // ERRORS bit of link 0, link 1's is the next
 

@@ -2,9 +2,10 @@ Mooneye-HXE protocol models
 ===========================
 
 The link protocol of Mooneye-HXE (go-back-N replay with a window of half the sequence space, link
-initialisation, the end of an exchange when a link end goes Down, flow control by refusal, and the
-corner store's release rule) and the transmit pipeline that reads and writes the replay window are
-model-checked with rumur, an explicit-state Murphi checker. There are three models in ``model/``:
+initialisation, the end of an exchange when a link end goes Down, flow control by refusal, the
+corner store's release rule, and the fill and rerun rules at a node with two links) and the transmit
+pipeline that reads and writes the replay window are model-checked with rumur, an explicit-state
+Murphi checker. There are four models in ``model/``:
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +20,9 @@ model-checked with rumur, an explicit-state Murphi checker. There are three mode
        gather's reservations, and acknowledgements and replay requests in any cycle
    * - ``corner_store.m``
      - two receivers sharing the wrapped corner store, with the release-position rule
+   * - ``two_links.m``
+     - one node with both links and their far ends, the corner store, a core reset of one far end,
+       the fill of an ended exchange and the software rule for running it again
 
 ``make model`` runs all of them through ``model/run_models.sh``, which needs the Debian package
 ``rumur`` and a C compiler. It translates each model, compiles the verifier with
@@ -111,10 +115,83 @@ Link 0 can therefore run two positions past link 1 and wrap onto the entries tha
 needs. The release checks that the entry holds the link of the release position, and the liveness
 property asks that every position can still be released.
 
+Two-link model
+--------------
+
+Node A has link 0 to node B and link 1 to node C. The model holds both of A's link ends, each with
+its receiver (``expected``, ``error``, ``position``, the armed flag, the done flag, the fill and
+``ERRORS.LINK_DOWN``) and its transmit side, the corner store with its release, and the far ends B
+and C, each with a go-back-N transmitter and a receiver. Each link carries 3 links an exchange in
+each direction, one face link (``RX_FACE_COUNT`` 1) and two edge-region links. Link 0 has
+``CORNER_BASE`` 0 and link 1 ``CORNER_BASE`` 2, both with ``CORNER_BLOCK`` 2, so link 0's edge links
+take release positions 0 and 1 and link 1's take 2 and 3, with ``CORNER_COUNT`` 4 and a store of 2
+entries. Link 1's edge links can therefore only be stored once the release has passed link 0's.
+Sequence numbers run modulo 4 with a window of 2 and run on across a START.
+
+The far ends work at message level. A message is a whole link with its sequence number, and the
+channel from each far end to A keeps order and loses nothing. A stored link is acknowledged at once,
+and a refused link is not, so the far end sends it again when its replay timer expires. A's links to
+B and C are stored and acknowledged in one step whenever the far receiver is armed. The link
+initialisation is abstract. A core reset of B ends B's exchange, and the links that B sent before
+it still reach A. A's link 0 goes Down when B's INIT arrives, which is after the last of those links,
+and later comes Up at both ends in one step.
+
+Rules that fire in any order:
+
+- a far end sends its next link, or its replay timer expires once nothing is in flight,
+- A's receiver of either link takes the oldest link in its channel and stores it, refuses it (not
+  armed, release position at or beyond the next release plus 2, or entry occupied) or discards it
+  as a copy,
+- A's transmit side on either link delivers its next link,
+- the fill of a receiver takes one position, passing over a face position and giving an
+  edge-region position an empty entry under the same rule as a link,
+- the release frees the entry of the next release position and sends its link, or for an empty
+  entry the empty link (twelve reals of 0x8000), and the consumer takes it at once,
+- START at A: the first exchange at any time, and the rerun once every link is Up, every link whose
+  ``LINK_DOWN`` is clear shows both done flags, and the release has reached ``CORNER_COUNT``,
+- START at B: the first exchange at any time before its reset, and after its reset the exchange
+  that A starts first after link 0 went Down,
+- START at C: the first exchange at any time, and the rerun once A has started it and C's first
+  exchange is done,
+- a core reset of B at any time, once in a run,
+- B's INIT reaching A, and link 0 coming Up.
+
+A START is taken only when neither of A's transmit sides is busy, which software sees as STATUS
+bits 16:15 clear. It arms both receivers, clears the corner store and ends a running fill. A fill
+step in the cycle of a START is not made, because START wins, and the model takes that cycle as the
+START alone.
+
+Checks:
+
+- A's receivers store only links of the exchange that A started last, at the position that they
+  belong to. On link 0 the link must have been sent before B's reset if A started the exchange
+  before link 0 went Down, and after it otherwise. So no link of C's first exchange is stored in
+  the rerun,
+- B and C store A's links of the same exchange and at the right position,
+- the release finds in each entry the link of its release position or an empty entry of a link
+  whose exchange a Down ended,
+- the corner stream of each exchange carries every release position from 0 to ``CORNER_COUNT - 1``
+  once and in order, and the consumer's count of links taken equals the next release position. Each
+  position carries its link of the exchange that A runs, or the empty link. The empty link comes
+  only for a link whose exchange a Down ended, and only at or beyond the position that the
+  receiver had reached at the Down, so never for a link that the far end still sends or that A
+  has stored. The release reaches ``CORNER_COUNT`` before the rerun by the software rule and in
+  the last exchange by the liveness property below, so every exchange carries exactly
+  ``CORNER_COUNT`` links,
+- a START finds no stored link left in the corner store,
+- ``unacked <= next <= sent <= filled`` at both far ends, with at most 2 links from ``unacked`` to
+  ``filled``, and every acknowledgement lies inside the window,
+- a link arrives out of sequence only after a refusal, with ``error`` set,
+- from every reachable state all three ends can finish. A's last exchange shows both done flags on
+  both links with ``LINK_DOWN`` clear and the release at ``CORNER_COUNT``, and B and C have finished
+  the same exchange, B after its reset if A started the exchange after link 0 went Down (a liveness
+  property). So every exchange that the reset does not end completes, C finishes, and the rerun
+  completes at all three ends.
+
 Sizes and results
 -----------------
 
-The link model is checked in six runs and the pipeline model in two. A replay timer that may expire at any time multiplies the
+The link model is checked in six runs, the pipeline model in two and the two-link model in three. A replay timer that may expire at any time multiplies the
 state space about tenfold, and the liveness search takes most of the run time, so no run has both
 the liveness search and that timer together with a lost flit. The main runs hold the reservations
 to the window as well. ``link_reads`` and ``pipeline_reads`` let the reads run ahead of the window,
@@ -177,10 +254,27 @@ reservations never pass 2, so the ``link_reads`` runs have one exchange of 3 lin
      - 8,457,987
      - 93 s
      - pass
+   * - ``two_links``
+     - 3 links an exchange on each link, 4 release positions, 2 entries, sequence modulo 4, window
+       of 2, 1 core reset of B, liveness
+     - 109,966
+     - 3 s
+     - pass
+   * - ``two_links_blocks``
+     - as ``two_links`` with 4 links an exchange and ``CORNER_BLOCK`` 1 (link 0 at release
+       positions 0, 2 and 4, link 1 at 1, 3 and 5)
+     - 266,580
+     - 6 s
+     - pass
+   * - ``two_links_window``
+     - as ``two_links`` with 4 links an exchange, sequence modulo 8 and a window of 4
+     - 1,622,594
+     - 47 s
+     - pass
 
-The times are for 4 threads on a shared machine with a load average of about 8. A full
-``make model`` took 486 s with translation and compilation. Every broken variant fails within 2
-seconds, except ``link_software``, which needs the liveness search and therefore runs with one
+The times are for 4 threads on a shared machine with a load average of about 8, and for the
+two-link runs of 4 to 7. A full run of ``model/run_models.sh`` with the two-link runs took 594 s
+with translation and compilation. Every broken variant fails within 2 seconds, except ``link_software``, which needs the liveness search and therefore runs with one
 exchange at each end (469,721 states, 41 s). An earlier form of ``link_faults`` with the timer at
 any time and the liveness search took 349 s, and ``link_mixed`` with that timer took 506 s
 (40,704,505 states), so both were cut down to the runs above.
@@ -198,7 +292,8 @@ What the models leave out
   with both, nor with a fault in the liveness search.
 - Two exchanges at each end, or two more after the end has gone Down. One link per end, whereas
   a node has two, each with its own window. Every received link is a face link and the halo has
-  one slot. The corner store is checked in its own model.
+  one slot. The corner store is checked in its own model, and both links of a node with the corner
+  store in the two-link model.
 - Lane receive, deskew, CRC, striping, skip insertion and frame timing are not modelled. A lane
   reset or a loss of lock appears only as lost flits.
 - The gather is modelled as writing every free entry at once in the message model, and the AXI read
@@ -206,6 +301,22 @@ What the models leave out
   Outstanding reads of an ended exchange are not modelled, since START waits for them.
 - The pipeline model has one link and does not model the acknowledgement field or the CRC that are
   added at the output, nor the sharing of the beat buffer between links.
+- The two-link model has whole links as messages, lossless channels, acknowledgements that take
+  effect at once and a replay timer that expires only with nothing in flight. Flits A and B, NAKs,
+  CRC failures, lost flits and the early timer are covered by the link model. The INIT handshake is
+  reduced to the order given above, so a START that races B's INIT is only modelled as falling
+  before or after A's Down, never in its cycle.
+- The two-link model has one core reset, of B only, and no reset during the rerun. A's transmit
+  sides are reduced to a count of links that the far end has stored, and the far ends' corner
+  stores and halos are not modelled. The halo ring never fills, and A's face links are checked
+  when they are stored, not on the staple stream.
+- The two-link model has 3 links an exchange on each link, 4 release positions, 2 corner entries
+  and sequence numbers modulo 4. ``two_links_blocks`` has 4 links, 6 positions and the links'
+  blocks in turn, and ``two_links_window`` 4 links and sequence numbers modulo 8. With the release
+  window equal to the number of entries, as in the design, the occupied-entry test never refuses a
+  link on its own in this model.
+- The empty link on the corner stream is a flag. Its twelve 0x8000 reals, and the rounding that
+  never gives that value, are not modelled.
 
 Decisions made in writing the models
 ------------------------------------
@@ -242,6 +353,21 @@ Decisions made in writing the models
   in any case.
 - In the pipeline model a skip word stalls a slot start by one cycle and never two cycles in a row,
   because skip words are a frame apart.
+- In the two-link model the ends agree on their exchanges as follows. After its reset B runs the
+  exchange that A starts first after its link 0 went Down. If link 0 went Down before A's first
+  START, that is A's first exchange, which is then not ended and not run again. C runs the rerun
+  once A has started it and its own first exchange is done. An end that started earlier would only
+  have its links refused until A's START.
+- A runs a second exchange whenever link 0 went Down after its first START, also when the first
+  exchange had completed before B's INIT arrived. The second exchange then stands for the
+  program's next exchange, which pairs with B's exchange after the reset in the same way.
+- Software at A clears ``LINK_DOWN`` and writes START in one step, so a set bit always means a Down
+  after the START. An INIT that arrives between the clear and the START sets the bit for an
+  exchange that was started after the Down and is not ended (see the note after the faults below).
+- A transmit side counts as busy from START until the far end has stored its last link. Its reads
+  run ahead of the window, so its window is empty only at the end of the exchange or after a Down.
+- The fill takes one position in each step, face positions included, and refuses links because the
+  receiver is disarmed while it fills.
 
 Faults found in the specification
 ---------------------------------
@@ -343,6 +469,54 @@ The model now bounds the NAKs and runs two exchanges at each end, and both fault
        transmit side that is not done issues no more reads, and nothing restarts at Up.
      - ``variant link_restart`` (one exchange, reset only while both ends are done)
 
+The two-link model checks the rules for a Down at a node with two links, where the receiver of the
+other link and the corner release depend on the link that went Down. Under the earlier rules it
+fails in two ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Counterexample
+     - Fix, checked in the model
+     - Variant command
+   * - A receiver that only disarms when its end goes Down leaves the corner release at the first
+       release position of its missing links. The receiver of the other link then refuses every link
+       whose release position lies the store size or more beyond it, and its far end replays them
+       for good.
+     - A, B and C start. A stores B's face link and its edge link at release position 0, which the
+       release sends. B is reset before it sends its edge link at position 1, and A's link 0 goes
+       Down at B's INIT with its receiver armed at position 2. The release stays at position 1,
+       so A refuses C's edge link at position 3. C replays it for good, link 1 never shows receive
+       done, and the rerun never starts.
+     - A receiver that is armed when its end goes Down fills the rest of its exchange with empty
+       corner entries, which the release sends as empty links.
+     - ``variant two_links_fill``
+   * - Software that runs the ended exchange again as soon as link 0 is Up arms the receiver of
+       link 1 while C still sends its first exchange. Sequence numbers run on across the START, so
+       that receiver stores C's old links at the first positions of the rerun.
+     - A and C start. C sends its face link (sequence 0), and A sends its three links to C, so
+       link 1's transmit side is done. B is reset, and A's link 0 goes Down at B's INIT and comes
+       Up again. Software starts the rerun. A's receiver of link 1 is armed at position 0 with
+       ``expected`` still 0 and stores C's face link of the first exchange as the first link of
+       the rerun.
+     - Software starts the rerun once every link is Up, every link whose ``LINK_DOWN`` is clear
+       shows both done flags, and the release has reached ``CORNER_COUNT``.
+     - ``variant two_links_rerun``
+
+Without the wait for ``CORNER_COUNT`` the rerun can start after link 1 has stored C's edge links
+and before the release has sent them, and START then drops them from the corner store
+(``variant two_links_release``). No check fails without the condition that every link is Up, since
+a START while a link is Down is kept. Link 1's transmit done flag follows from the busy rule of
+START. Its receive done flag follows from the release reaching ``CORNER_COUNT``, because its last
+links are edge-region links, so that flag only decides for a link without edge-region links.
+
+One case of the rule is open. Software clears ``LINK_DOWN`` and then writes START in a separate
+access. When B's INIT arrives between the two, or in the cycle of the START, the bit is set although
+the exchange began after the Down and pairs with B's exchange after its reset. Software then runs
+it again, and B must learn of that second run by the means by which the ends agree on their links.
+The model takes the clear and the START as one step and does not cover this case.
+
 Broken variants
 ---------------
 
@@ -398,6 +572,33 @@ that its shortest counterexample breaks:
    * - ``corner_window``
      - refusal of ``r >= next release + 128``
      - entry holds another release position
+   * - ``two_links_fill``
+     - fill of an armed receiver at a Down
+     - liveness (the release stops and C replays its link for good)
+   * - ``two_links_rerun``
+     - wait for the other link's done flags and the release before the rerun (the rerun starts as
+       soon as link 0 is Up)
+     - link of another exchange stored
+   * - ``two_links_release``
+     - wait for ``CORNER_COUNT`` before the rerun
+     - START drops a stored corner link
+
+The corner stream checks of the two-link model have no variant, since no rule of the specification
+stands behind them alone. They were seen to fail on copies of the model that are not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release in the copy
+     - Failure
+   * - sends link 1's stored links as empty links
+     - empty link for a link still to come
+   * - sends every entry of link 0 as an empty link after the Down, stored links too
+     - empty link for a link stored before the Down
+   * - sends nothing for an empty entry (the earlier rule)
+     - corner stream follows the release
+   * - as the previous copy, without the check that the counts are equal
+     - corner stream skips or repeats a position
 
 The variants ``link_nak_storm``, ``link_duplicates`` and ``link_window`` keep the timer to the round
 trip, so that their counterexample starts from the lost or corrupted flit rather than from an early
@@ -448,3 +649,21 @@ Each counterexample becomes a testbench run at full size:
    exchange and before its last links are acknowledged. Check that the far end's transmit done
    flag reads 0 once its link is Up again, that it sends none of those links again, and that a
    new START runs a whole exchange.
+10. Down of one link while the other waits for the release. Configure both links with face links,
+    link 0's edge-region links at release positions 0 to 127 and link 1's at 128 to 255
+    (``CORNER_COUNT`` 256). Reset the far end of link 0 after its face links and before its first
+    edge link is stored, and again in a second run after half of its edge links. Check that
+    ``ERRORS.LINK_DOWN`` of link 0 sets, that the corner stream carries 256 links in
+    release-position order, every stored edge link of link 0 and every edge link of link 1 as
+    received and a link of twelve 0x8000 reals at each missing position of link 0 and nowhere
+    else, that STATUS bit 12 sets, that link 1's far end finishes without replaying for good, and
+    that link 0's receive done flag stays 0.
+11. Rerun after a far end's reset. As in test 10, and hold back the far end of link 1 so that its
+    last links arrive after link 0 is Up again. Check that software does not write START before
+    link 1 shows both done flags and STATUS bit 12 sets, that each link of the rerun is stored
+    once on both links, that no link of link 1's first exchange appears in the rerun's halo
+    ring or corner stream, and that the rerun's corner stream carries 256 links without an empty
+    one.
+12. Release before the rerun. As in test 11, with ``corner_ready`` held low after link 1's last
+    edge link is stored. Check that software waits for STATUS bit 12 and that link 1's edge links
+    leave on the corner stream before the rerun starts.

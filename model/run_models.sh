@@ -89,6 +89,9 @@ if [ "${1:-}" = variant ]; then
     pipeline_next)    check pipeline_next transmit_pipeline.m fail NEXT_FOLLOWS_UNACKED=false ;;
     pipeline_replay)  check pipeline_replay transmit_pipeline.m fail REPLAY_FROM_UNACKED=false ;;
     pipeline_port)    check pipeline_port transmit_pipeline.m fail READ_PRIORITY=false ;;
+    two_links_fill)   check two_links_fill two_links.m fail FILL_AT_DOWN=false ;;
+    two_links_rerun)  check two_links_rerun two_links.m fail RERUN_AT_ONCE=true ;;
+    two_links_release) check two_links_release two_links.m fail RERUN_AFTER_RELEASE=false ;;
     *)
       echo "ERROR: unknown variant '${2:-}'" >&2
       exit 2
@@ -108,6 +111,9 @@ check link_resets link_protocol.m pass FAULT_LIMIT=0 || failures=$((failures + 1
 check link_mixed link_protocol.m pass PROGRESS_CHECK=false EARLY_TIMER=false || failures=$((failures + 1))
 check link_reads link_protocol.m pass LINK_COUNT=3 EXCHANGE_COUNT=1 RESET_LIMIT=0 RESERVE_LIMIT=3 EARLY_TIMER=false || failures=$((failures + 1))
 check link_reads_early link_protocol.m pass LINK_COUNT=3 EXCHANGE_COUNT=1 RESET_LIMIT=0 RESERVE_LIMIT=3 PROGRESS_CHECK=false || failures=$((failures + 1))
+check two_links two_links.m pass || failures=$((failures + 1))
+check two_links_blocks two_links.m pass EDGE_COUNT=3 CORNER_BLOCK=1 || failures=$((failures + 1))
+check two_links_window two_links.m pass SEQUENCE_MODULUS=8 EDGE_COUNT=3 || failures=$((failures + 1))
 
 if [ "$failures" -ne 0 ]; then
   echo "MODEL CHECK FAILED: $failures run(s)" >&2

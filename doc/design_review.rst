@@ -17,7 +17,9 @@ the first sign-off of that revision, Q7 from writing its testbench cases, and Q8
 input port timing against sign-off's. The repairs of release 2.0 had the same review: T1 to T6 come
 from driving the 1.2.1 sources through their ports with a neighbour that follows the link protocol,
 T7 to T13 from the reading of the changed rules, T14 and T15 from checking two sign-off claims, and
-T16 to T18 from the first release 2.0 layout run.
+T16 to T18 from the first release 2.0 layout run. The repair of release 3.0 had the same review: X1
+is the fault seen at the ports of 2.0, and X2 to X8 come from the reading of the changed rules and
+from the two-link protocol model.
 The specification holds the fix of every entry. The last column names
 the test or run that covers the entry, and says so where none has run yet.
 
@@ -881,3 +883,70 @@ Findings
        delay buffer rounds (``f7e3463``).
      - ``make clock-report`` on the 2.0 release run: core insertion 328.2 ps at SS; three gates
        raised at the tree stage
+   * - X1
+     - Node A has link 0 to B and link 1 to C, with 100 edge links on each link at release positions
+       0 to 99 and 100 to 199. B is reset after sending 40 to 150 face links. A's receiver of link 0
+       disarms, the release waits at position 0, A refuses C's edge links from position 128 on, and
+       C replays its window for good. Software that runs the exchange again at once re-arms link 1
+       while C still replays, and A stores C's old links as the first links of the new exchange.
+     - serious
+     - A receiver armed when its link goes Down fills the rest of its exchange with empty corner
+       entries, and software starts the rerun only once the other link is done and the release has
+       reached ``CORNER_COUNT`` (Link initialisation, Corner ordering).
+     - bench run ``far_reset_corner``: on the 2.0 sources C stays at 228 of 300 links acknowledged
+       with the release at 0; on 3.0 C is done 1,782 cycles after B's reset. Model ``two_links``
+       with variants ``two_links_fill`` and ``two_links_rerun``
+   * - X2
+     - The corner stream of an ended exchange carries the links of the other link and nothing for the
+       positions that never came, so a consumer that counts ``CORNER_COUNT`` links takes the first
+       links of the rerun as the rest of the ended exchange.
+     - moderate
+     - The release sends an empty entry as a link of twelve reals 0x8000, which rounding never
+       gives, so every exchange carries ``CORNER_COUNT`` links.
+     - bench runs ``far_reset_corner`` (100 empty links, then C's 100 edge links) and ``far_reset``
+       (64 of 64 positions, all empty, with both far ends reset during their face links)
+   * - X3
+     - C finishes the old exchange and starts its next one at once. A, whose conditions are met at
+       the same time, starts the rerun, and each end stores the other's links of a different
+       exchange.
+     - serious
+     - The far end of the other link starts nothing until it has agreed with this end that its next
+       exchange is the rerun. Which exchange each end runs after a reset is for software to agree,
+       since no flit carries an exchange number.
+     - model ``two_links`` (C starts the rerun only after A); bench run ``far_reset_corner``
+   * - X4
+     - Software clears ``LINK_DOWN`` and then writes START. A far end's INIT between the two sets the
+       bit for an exchange that is kept and pairs with the far end's first exchange after its reset,
+       so software that runs it again runs it once too often.
+     - serious
+     - Not mended. The specification states that software cannot tell this case by STATUS and
+       ERRORS alone. Ignoring a START while a link is Down would remove it, but changes the rule on a
+       START kept while Down that release 2.0 gives and its bench runs check.
+     - none; the model takes the clear and the START as one step
+   * - X5
+     - The reset end's ``LINK_DOWN`` bits are clear and its done flags read 0 until its first START,
+       so it could never meet the rerun rule.
+     - moderate
+     - The rule holds for an end that saw ``LINK_DOWN``. The reset end starts once its links are Up.
+     - bench run ``far_reset_corner`` (B starts after its reset)
+   * - X6
+     - The fill starts at the far end's INIT. While the far end is held in reset, A's other link
+       waits in the same way as without the fill.
+     - minor
+     - Stated in the specification (Corner ordering).
+     - none
+   * - X7
+     - A START in the cycle of a fill step could lose to the step's flag write and leave a stale
+       empty entry that the next exchange releases in place of a link.
+     - minor
+     - START wins over a fill step in its cycle, and schedule writes during a fill are undefined
+       like those during an exchange (interface, Where requests meet).
+     - none at the bench, which does not reach that cycle
+   * - X8
+     - The text left open whether the fill moves ``position``, what STATUS bits 11:10 read after it,
+       how fast it steps over face positions, whether it uses the store, and whether it goes on after
+       the link is Up again.
+     - minor
+     - The specification gives each: the fill moves ``position``, sets no done flag, takes a position
+       every 4 cycles, writes only the flags and goes on after Up.
+     - bench run ``far_reset_corner`` (STATUS after the fill)

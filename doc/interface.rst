@@ -290,7 +290,8 @@ L is the link, 0 or 1, so link 0's registers are at 0x10 to 0x1C and link 1's at
        until the first START, even with ``RX_COUNT`` 0, and after a fill)
    * - 12
      - the corner release has reached ``CORNER_COUNT`` (reads 0 from a core reset until the first
-       START, even with ``CORNER_COUNT`` 0)
+       START, even with ``CORNER_COUNT`` 0). The last links read from the store may still wait for
+       ``corner_ready``, and they leave before any link of the next exchange
    * - 14:13
      - link n's receiver is armed
    * - 16:15

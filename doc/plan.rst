@@ -611,6 +611,15 @@ links are Up, as after any core reset. Which exchange each end of the ring runs 
 is for software to agree, since no flit carries an exchange number, and a START kept while Down
 runs with whatever exchange the far end runs first after its reset.
 
+The two-link protocol model checks these rules with one reset of the far end of link 0, and
+decides the pairing as follows. After its reset the far end first runs the exchange that this end
+starts first after the link went Down. This end runs again every exchange during which the link
+went Down, also one that had completed. The far end of the other link starts the rerun only after
+its own first run is done. The model takes the clear of ``LINK_DOWN`` and the START as one step. An
+INIT that arrives between the two sets the bit for an exchange that then pairs with the far end's
+first exchange after its reset, and software cannot tell that case from an ended exchange by
+STATUS and ERRORS alone.
+
 A lane reset or a loss of lock does not touch the link state.
 
 A core reset loses every flit in flight towards the reset end: its lanes lose lock and lock again

@@ -1903,6 +1903,8 @@ module hxe_tb;
     int naks_before[2];
     int acknowledged[2];
     int sent[2];
+    int edges[2];
+    int accepted[2];
 
     u_memory.latency_min = 300;
     u_memory.latency_max = 450;
@@ -1936,6 +1938,7 @@ module hxe_tb;
       fail("no reads outstanding at the far end reset");
     acknowledged[0] = u_far0.unacked - u_far0.tx_base;
     sent[0] = u_far0.sent - u_far0.tx_base;
+    u_streams.allow_empty();
     u_far0.far_reset(40);
     u_far0.start_exchange();
     reset_time[0] = $realtime;
@@ -2017,7 +2020,8 @@ module hxe_tb;
       fail("more than one NAK after a far end's INIT handshake");
 
     // Each reset ended the exchange on its link at both ends, before either side had finished. Software
-    // starts the next exchange at both ends once both links are idle and the old links have left.
+    // starts the next exchange at both ends once both links are idle, the old face links have left and
+    // the corner release has reached CORNER_COUNT.
     wait_links_up("links after the far end resets");
     expect_link_down(2'b11, "both far ends reset while their links were up");
     wait_status(2'b00, "links after the far end resets", status);
@@ -2032,6 +2036,47 @@ module hxe_tb;
         fail($sformatf("link %0d delivered %0d links of the ended exchange, outside %0d to %0d", link,
                        u_streams.staple_next[link], acknowledged[link], sent[link]));
     end
+    wait_rerun_ready(4000, "rerun after the far end resets", status);
+
+    // ENDED EXCHANGE'S CORNER STREAM
+    // Each receiver accepted a first part of its positions and filled the rest, so a link's edge
+    // positions carry its links up to the count it accepted and empty links from there on. That count
+    // lies between the links that its far end saw acknowledged and those it sent.
+    $display("far_reset: ended exchange carried %0d of %0d corner links, %0d of them empty",
+             u_streams.corner_next, u_streams.corner_count, u_streams.corner_empties);
+    if (u_streams.corner_next != u_streams.corner_count)
+      fail($sformatf("corner stream of the ended exchange carried %0d links by STATUS %h, expected CORNER_COUNT %0d",
+                     u_streams.corner_next, status, u_streams.corner_count));
+    edges = '{0, 0};
+    for (int release_position = 0; release_position < u_streams.corner_count; release_position++) begin
+      int link;
+      link = int'(u_streams.corner_source[release_position][12]);
+      if (!u_streams.corner_empty[release_position])
+        edges[link]++;
+    end
+    for (int link = 0; link < 2; link++) begin
+      accepted[link] = u_streams.staple_next[link] + edges[link];
+      $display("far_reset: link %0d accepted %0d links of the ended exchange (%0d face, %0d edge), %0d acknowledged and %0d sent by its far end",
+               link, accepted[link], u_streams.staple_next[link], edges[link], acknowledged[link], sent[link]);
+      if (accepted[link] < acknowledged[link] || accepted[link] > sent[link])
+        fail($sformatf("link %0d accepted %0d links of the ended exchange, outside %0d to %0d", link,
+                       accepted[link], acknowledged[link], sent[link]));
+    end
+    for (int release_position = 0; release_position < u_streams.corner_next && release_position < u_streams.corner_count;
+         release_position++) begin
+      int link;
+      int position;
+      link = int'(u_streams.corner_source[release_position][12]);
+      position = int'(u_streams.corner_source[release_position][11:0]);
+      if (u_streams.corner_empty[release_position] && position < acknowledged[link])
+        fail($sformatf("corner release %0d (link %0d position %0d) empty, but far end %0d saw its link acknowledged",
+                       release_position, link, position, link));
+      else if (u_streams.corner_empty[release_position] == (position < accepted[link]))
+        fail($sformatf("corner release %0d (link %0d position %0d) %s, but link %0d accepted its first %0d links",
+                       release_position, link, position, u_streams.corner_empty[release_position] ? "empty" : "carried",
+                       link, accepted[link]));
+    end
+
     u_streams.restart();
     start_exchange();
     wait_complete(30000);
@@ -2531,6 +2576,30 @@ module hxe_tb;
       register_read(REG_STATUS, status);
     if (status[16:15] != busy)
       fail($sformatf("%s: STATUS %h, expected bits 16:15 %b", what, status, busy));
+  endtask
+
+  // Software that saw LINK_DOWN runs the exchange again once every link is up, each link without LINK_DOWN
+  // is done on both sides, the corner release has reached CORNER_COUNT and no link is busy.
+  function automatic bit rerun_ready(input logic [31:0] status, input logic [1:0] ended);
+    bit ready;
+    ready = status[1:0] == 2'b11 && status[12] && status[16:15] == 2'b00;
+    for (int link = 0; link < 2; link++)
+      if (!ended[link] && !(status[8 + link] && status[10 + link]))
+        ready = 0;
+    return ready;
+  endfunction
+
+  task automatic wait_rerun_ready(input real limit_ns, input string what, output logic [31:0] status);
+    logic [31:0] value;
+    real deadline;
+    deadline = $realtime + limit_ns;
+    register_read(REG_ERRORS, value);
+    register_read(REG_STATUS, status);
+    while (!rerun_ready(status, value[LINK_DOWN +: 2]) && $realtime < deadline)
+      register_read(REG_STATUS, status);
+    if (!rerun_ready(status, value[LINK_DOWN +: 2]))
+      fail($sformatf("%s: STATUS %h with LINK_DOWN %b, expected links up, links without LINK_DOWN done, bit 12 set and bits 16:15 clear",
+                     what, status, value[LINK_DOWN +: 2]));
   endtask
 
   task automatic wait_stored(input int count0, input int count1, input real limit_ns, input string what);

@@ -20,6 +20,10 @@ module hxe_tb_stream_check
   int           face_count[2];
   int           corner_count;
   int           link_offset[2];   // case file entry of each link's first position
+  bit           empty_allowed;    // the exchange may carry empty corner links
+  bit           corner_empty[4096];
+
+  localparam logic [191:0] EMPTY_LINK = {12{16'h8000}};
 
   // PROGRESS
   int     staple_next[2];
@@ -27,6 +31,7 @@ module hxe_tb_stream_check
   int     errors;
   int     staple_transfers;
   int     corner_transfers;
+  int     corner_empties;
   int     staple_stalls;
   longint cycle;
   real    staple_time[2][LINKS_PER_SIDE];
@@ -61,6 +66,16 @@ module hxe_tb_stream_check
   function automatic void restart();
     staple_next = '{0, 0};
     corner_next = 0;
+    empty_allowed = 0;
+    corner_empties = 0;
+    for (int index = 0; index < 4096; index++)
+      corner_empty[index] = 0;
+  endfunction
+
+  // In an exchange that a link's Down ended, each release position carries its link or an empty link,
+  // which is noted for the run to judge.
+  function automatic void allow_empty();
+    empty_allowed = 1;
   endfunction
 
   // A new exchange may carry other links of the case file, and other counts.
@@ -82,6 +97,8 @@ module hxe_tb_stream_check
     link_offset = '{0, 0};
     staple_next = '{0, 0};
     corner_next = 0;
+    empty_allowed = 0;
+    corner_empties = 0;
     errors = 0;
     staple_transfers = 0;
     corner_transfers = 0;
@@ -124,7 +141,11 @@ module hxe_tb_stream_check
         int position;
         link = int'(corner_source[corner_next][12]);
         position = int'(corner_source[corner_next][11:0]);
-        if (corner_data !== rx_links[link * LINKS_PER_SIDE + link_offset[link] + position])
+        if (empty_allowed && corner_data === EMPTY_LINK) begin
+          corner_empty[corner_next] = 1;
+          corner_empties++;
+        end
+        else if (corner_data !== rx_links[link * LINKS_PER_SIDE + link_offset[link] + position])
           fail($sformatf("corner release %0d (link %0d position %0d): %h, expected %h", corner_next, link,
                          position, corner_data, rx_links[link * LINKS_PER_SIDE + link_offset[link] + position]));
       end

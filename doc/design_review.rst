@@ -19,7 +19,7 @@ from driving the 1.2.1 sources through their ports with a neighbour that follows
 T7 to T13 from the reading of the changed rules, T14 and T15 from checking two sign-off claims, and
 T16 to T18 from the first release 2.0 layout run. The repair of release 3.0 had the same review: X1
 is the fault seen at the ports of 2.0, and X2 to X8 come from the reading of the changed rules and
-from the two-link protocol model.
+from the two-link protocol model, and X9 from the first 3.0 layout run.
 The specification holds the fix of every entry. The last column names
 the test or run that covers the entry, and says so where none has run yet.
 
@@ -950,3 +950,13 @@ Findings
      - The specification gives each: the fill moves ``position``, sets no done flag, takes a position
        every 4 cycles, writes only the flags and goes on after Up.
      - bench run ``far_reset_corner`` (STATUS after the fill)
+   * - X9
+     - The select of the corner stream's head register between the tail register and the arriving
+       data, which carries the 0x8000 link, drives 93 inputs. After the ECO stage's route of the
+       whole block 21 of them see up to 340.4 ps of slew against 320 ps, and the worst core setup
+       path ends on that register at +4.1 ps at SS against the release goal of +25 ps, before the
+       setup stage moves 41 cells to LVT.
+     - serious
+     - Open. The next layout cuts the select's fan-out in the RTL, and the ECO stage repairs slew
+       after its own route.
+     - the first 3.0 layout run (run record Release 3.0)

@@ -7,6 +7,14 @@ parasitics of each corner and the constraints of both modes. What the ports do i
 interface specification (Mooneye-HXE interface specification), and the clocking and floorplan in the
 specification (Mooneye-HXE specification, Clocks and resets, Floorplan, Clocking).
 
+Release 3.0 is the third set of base layers, with the same outline, pins, corridors and abstract as
+1.0. A receiver whose link goes Down during an exchange fills the rest of it, so a neighbour's core
+reset no longer stops the other link, and the corner stream carries a link of twelve reals 0x8000
+for each release position that the ended exchange never brought (interface specification,
+Revisions). REVISION reads 0x00000301. Release 3.0 is not signed off: its first layout run left one net of the
+corner stream's output select over the slew limit (run record Release 3.0). The views and figures below are those of releases 2.0 and 1.2, as each
+section names.
+
 Release 2.0 is the second set of base layers, with the same outline, pins, corridors and abstract as
 1.0 and the repairs listed in the interface specification (Revisions), among them ERRORS bits 9:8
 (LINK_DOWN), the rule that a core reset of either end ends the exchange on the link, and a

@@ -200,7 +200,7 @@ Register map
    * - 0x07
      - REVISION
      - RO
-     - 0x00000201 (0x00000101 before 1.2.1, 0x00000102 on 1.2.1)
+     - 0x00000301 (0x00000101 before 1.2.1, 0x00000102 on 1.2.1, 0x00000201 on 2.0)
      - bits 15:8 base-layer revision, bits 7:0 metal revision (see below)
    * - 0x10 + 0x10 L + 0x0
      - TX_ADDRESS_LOW
@@ -299,8 +299,8 @@ L is the link, 0 or 1, so link 0's registers are at 0x10 to 0x1C and link 1's at
 
 REVISION tells software which silicon revision it runs on. Bits 15:8 count base-layer revisions and
 bits 7:0 metal revisions, both from 1. Block releases before the chip's tape-out are one silicon
-revision and read 0x00000101, the first metal-only revision after it reads 0x00000102, and the second
-base-layer revision reads 0x00000201. Bits 31:16 read as zero. A metal-only change can set any of bits 15:0 either way,
+revision and read 0x00000101, the first metal-only revision after it reads 0x00000102, the second
+base-layer revision reads 0x00000201 and the third 0x00000301. Bits 31:16 read as zero. A metal-only change can set any of bits 15:0 either way,
 because each bit comes from its own tie cell with a cell of the other value placed beside it.
 
 .. list-table:: Revisions
@@ -321,6 +321,11 @@ because each bit comes from its own tie cell with a cell of the other value plac
        core reset of either end ends the exchange on the link at both ends. A replayed copy of an
        accepted link draws no NAK, and at most 64 links are in flight. The replay timer acts on a
        ``REPLAY_TIMEOUT`` written below its count. ``core_rst_n`` is at least 20 ns long.
+   * - 0x00000301
+     - 3.0, new base layers
+     - A receiver whose link goes Down during an exchange fills the rest of it, and the corner
+       stream carries a link of twelve reals 0x8000 for each position that never came (specification,
+       Corner ordering). STATUS bits 11:10 stay clear after a fill.
 
 Software that uses START_IGNORED reads REVISION first. On 0x00000101 the bit reads as zero, so a
 zero there cannot tell a START that was taken from one that was ignored, and STATUS bits 16:15 must

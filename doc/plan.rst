@@ -1228,7 +1228,8 @@ REVISION (register 0x07, given in the interface specification) holds the base-la
 bits 15:8 and the metal revision in bits 7:0. It counts silicon revisions, not block releases. Every
 release before the chip's tape-out is one silicon revision, so release 1.2, which changes every base
 layer, still reads 0x0101, the first metal-only change on the taped-out release reads 0x0102, and
-release 2.0, the second set of base layers, reads 0x0201. Each bit is an instance of ``hxe_revision_bit``,
+release 2.0, the second set of base layers, reads 0x0201, and release 3.0, the third, reads 0x0301.
+Each bit is an instance of ``hxe_revision_bit``,
 which holds a tie-high and a tie-low cell and connects the one of its value to the read
 multiplexer. Both cells are kept in synthesis, so no constant is folded into the multiplexer. The
 flow places the free cell beside the driving one and marks both dont_touch. A metal change moves

@@ -7,21 +7,23 @@ go-back-N replay. Received face links get their third row rebuilt for the staple
 edge-region links are released in dimension order on the corner stream. The block is flat, in ASAP7
 at a 1.0 GHz core clock, with 11 SRAM macros.
 
-Release 2.0 is the second set of base layers. It mends seven faults seen at the ports of release
-1.2.1: a `TX_COUNT` written after an exchange made the links read and send without START, a core
-reset of one end between exchanges mixed the links of two exchanges, one corrupted flit started a
-NAK storm, a register write acknowledged just after a short core reset was lost, a searching lane
-took moving skip patterns ahead of its skip word, a lowered REPLAY_TIMEOUT waited for the timer to
-wrap, and 12 multipliers drained the staple stream too slowly. A core reset of either end now ends
-the exchange on the link at both ends and sets the new ERRORS bits 9:8 (LINK_DOWN) at the end that
-stayed up, at most 64 links are in flight so that a replayed copy draws no NAK, and `core_rst_n` is
-at least 20 ns (`doc/interface.rst`, Revisions). START_IGNORED of 1.2.1 is in the base layers, and
-REVISION reads 0x00000201. The die, pins and corridors are those of 1.0. Release 2.0 is signed off
-with the design and flow of `f7e3463`: its release run, `make signoff SIGNOFF_ARGS=--record` in a
-clean clone of that commit from an empty build folder, gave SIGNOFF PASS (28 checks passed), and
-`signoff run signoff/hxe.toml --release` on the same build gave SIGNOFF PASS as a release (29
-passed). Every own check that `make signoff` runs passed on that build. The starting utilization stays a listed miss (`signoff/pending`). The
-record is `runs/release_2_0.rst`.
+Release 3.0 is the third set of base layers. It mends one fault seen at the ports of release 2.0:
+a core reset of one neighbour during an exchange with edge-region links stopped the corner release,
+so the other link's far end replayed for good, and the rerun that the specification gave stored
+that far end's old links as new ones. A receiver whose link goes Down during an exchange now fills
+the rest of it with empty corner entries, the corner stream carries a link of twelve reals 0x8000
+for each position that never came, and software runs the exchange again only once the other link
+is done and the release has reached `CORNER_COUNT` (`doc/plan.rst`, Link initialisation and Corner
+ordering). REVISION reads 0x00000301. The die, pins and corridors are those of 1.0, and the flow is
+that of 2.0. Release 3.0 is not signed off. Its first layout run, in a clean clone of `c2cd36c` from an empty
+build folder, left 21 pins of the corner stream's new output select over the 320 ps slew limit after
+the ECO stage's route of the whole block. The same net held the worst core setup path at +4.1 ps at
+SS until the setup stage took it to +30.4 ps in the flow's timing. The record is `runs/release_3_0.rst`.
+
+Release 2.0, the second set of base layers, was signed off with the design and flow of `f7e3463`
+(`runs/release_2_0.rst`). It mended seven faults seen at the ports of release 1.2.1, among them the
+rule that a core reset of either end ends the exchange on the link, ERRORS bits 9:8 (LINK_DOWN) and
+a `core_rst_n` of at least 20 ns (`doc/interface.rst`, Revisions).
 
 Release 1.2.1, the metal-only revision of the 1.2 base layers that added START_IGNORED on 11 spare
 cells, was signed off with the design and flow of `aab1ea3` on the released 1.2 database
@@ -30,7 +32,8 @@ scripts of 1.2.1 stay in `eco/` and run at `aa3ea52`. Release 1.1 (tag `v1.1`) w
 `5e18de6` (`runs/release_1_1.rst`) and release 1.0 at `4d31859` (`runs/release_1_0.rst`). Each is
 still buildable from its commit.
 
-The next table sets the 2.0 figures beside those of release 1.2.1 and the goals that 2.0 keeps.
+The next table sets the 2.0 figures beside those of release 1.2.1 and the goals that 2.0 keeps. The
+picture shows the signed-off 2.0 block, and `runs/route_3_0_first_run.png` the first 3.0 layout.
 
 | Figure | Release 1.2.1 (`aab1ea3`) | Release 2.0 (`f7e3463`) | Goal |
 | --- | --- | --- | --- |
@@ -47,8 +50,10 @@ The next table sets the 2.0 figures beside those of release 1.2.1 and the goals 
 
 ## Targets and results
 
-Figures come from the release 2.0 run (`runs/release_2_0.rst`): sign-off ("sign-off") and the
-project's own checks in a clean clone of `f7e3463` from an empty build folder. The bench figures at
+The sources of this tree are release 3.0, which is not signed off. Figures come from the release 2.0
+run (`runs/release_2_0.rst`): sign-off ("sign-off") and the project's own checks in a clean clone of
+`f7e3463` from an empty build folder. The first 3.0 layout run's figures are in
+`runs/release_3_0.rst`. The bench figures at
 `79c255c` come from the landing test. The figures of releases 1.2.1, 1.2, 1.1 and 1.0 are in their
 run records. Timing rests on the typical-only SRAM views, so it is an estimate.
 
@@ -98,6 +103,11 @@ the link protocol (`doc/protocol_model.rst`). Each has a bench run that fails on
 and passes on 2.0: `register_writes`, `exchange_restart`, `nak_storm` and `word_search`, and `make
 reconstruct-rate` for the rate at 12 multipliers.
 
+Release 3.0 (`c2cd36c` for the RTL) mends the stop of the corner release after a far end's reset
+(review X1), with the two-link protocol model run first (`daf0bca`) and the changed rules reviewed
+(X2 to X8). The bench run `far_reset_corner` fails on the 2.0 sources and passes on 3.0, and
+`far_reset` follows the new rerun rule (`2238647`).
+
 ## Use
 
 The tools are those installed on the build machine: Yosys, OpenROAD, Verilator, Icarus Verilog,
@@ -127,6 +137,10 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 
 ## Open items
 
+- Release 3.0 is not signed off. After the ECO stage of its first layout run, the select of the
+  corner stream's head register (93 loads, the 0x8000 link's multiplexer) saw up to 340.4 ps of
+  slew against 320 ps at 21 pins (`runs/eco_limits_3_0_first_run.txt`, review X9). The next layout
+  needs that fan-out cut in the RTL and a slew repair after the ECO stage's own route.
 - The ECO stage's repair on placement estimates is kept, with no margin, only because
   `repair_timing` crashed without it (signal 11 in `grt::GlobalRouter::addDirtyNet`).
 - About one hold buffer per AXI read data input stays (382 flop inputs fed from input ports on the
@@ -138,10 +152,10 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
   sign-off, and output setup at SS up to 4.7 ps better (+37.9 against +33.2 ps). Its timing setup
   (`scripts/report_setup.tcl`) reads the constraints before the parasitics, so the port budgets
   count from a register chosen on a tree without wire delay (`runs/release_1_2_1.rst`, review Q8).
-  Release 2.0 keeps the flow of 1.2 apart from its setup stage and clock tree repairs, so this stays,
-  and sign-off stays the measure of record.
-- The starting utilization misses its target: 50.2% for the 2.0 netlist and 49.7% for 1.2, against
-  52%, because the die stays at the outline whose abstract and pins the chip keeps
+  Releases 2.0 and 3.0 keep the flow of 1.2 apart from its setup stage and clock tree repairs, so
+  this stays, and sign-off stays the measure of record.
+- The starting utilization misses its target: 50.7% for the 3.0 netlist, 50.2% for 2.0 and 49.7% for
+  1.2, against 52%, because the die stays at the outline whose abstract and pins the chip keeps
   (`signoff/pending`).
 - The metal-only revision 1.2.1 no longer builds from these sources, since 2.0 carries its change in
   the base layers. Its patch, edit list, configuration and scripts (`eco/`, `flow/eco_metal*`,
@@ -156,10 +170,18 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
   (mutant 93). No port sequence in a zero-delay bench shows it. The runs tried were lane 3
   reset alone while lane 2 runs, lane 3 locking a frame later, lane 3 line delays of 0 to 9 words,
   false locks on lane 3 paired and unpaired, and the drift of the lane reset run.
-- Eight runs stand as a second bench in `signoff/hxe.toml`, since design.json holds its limit of
-  twelve: the false lock runs, the START_IGNORED runs and the four runs of the 2.0 repairs. They
-  count for coverage and mutants, where every run must pass, but not in sign-off's bench check or at
-  a release. `make bench` runs all twenty.
+- Nine runs stand as a second bench in `signoff/hxe.toml`, since design.json holds its limit of
+  twelve: the false lock runs, the START_IGNORED runs, the four runs of the 2.0 repairs and
+  `far_reset_corner`. They count for coverage and mutants, where every run must pass, but not in
+  sign-off's bench check or at a release. `make bench` runs all twenty-one.
+- Software that clears `ERRORS.LINK_DOWN` and then writes START cannot tell, by STATUS and ERRORS
+  alone, a far end's INIT that arrived between the two (the exchange is kept and pairs with the far
+  end's first exchange after its reset) from one that ended the exchange (review X4). Which exchange
+  each end runs after a reset is left to software, since no flit carries an exchange number.
+- The bench shows the ended exchange's corner stream with empty links only, and with C's edge links
+  after link 0's empty ones. A stream in which received edge links of the link that went Down stand
+  before its empty ones was shown only by the run's check on a bad input, and a START in the cycle of
+  a fill step (review X7) is not reached by any run.
 - Timing rests on typical-only SRAM views, with a 10% derate on their delays that does not cover
   their setup and hold times. The SRAM inputs keep +10.2 ps of hold at FF on 2.0
   (`u_reconstruct.u_halo1_col1.u_macro/wd_in[37]`, `make macro-report`, `f7e3463`).

@@ -352,7 +352,7 @@ later rows propagated clocks. A record of each run that decided something lies b
      - 8,902.4 um2 of cells, the ECO stage stood aside
      - ``release_2_0.rst``
    * - 3.0 first layout run (clean clone of ``c2cd36c``, empty build folder)
-     - GDS and views; 21 pins over the slew limit after the ECO stage; sign-off not ended when this table was written
+     - GDS and views; 21 pins over the slew limit after the ECO stage; sign-off electrical check FAIL (slew 332.1 ps SS, 346.7 ps FF), slack, LVS and bench passed, the rest not ended when this table was written
      - +30.4 core (flow, SS, after the setup stage; +4.1 before it)
      - 0
      - +2.4 (flow, FF)

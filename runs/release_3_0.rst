@@ -149,8 +149,21 @@ net over the limit, which the ECO stage reports but does not repair. The next la
 select's fan-out cut in the RTL, for example a copy of the select register for each quarter of
 the 192 bits, kept apart in synthesis, and the ECO stage to repair slew after its own route.
 
-Sign-off of this build (``signoff run signoff/hxe.toml --record`` with the project's own checks
-beside it) had not ended when this record was written.
+Sign-off of this build, ``signoff run signoff/hxe.toml -j 8 --record`` from 02:24 UTC with the
+project's own checks beside it in three groups of ``make``, failed on the slew of that net::
+
+    FAIL  electrical   7 of 13 items passed, 445 s
+            fail slew/func/SS: 18 pins over; worst _66012_/A2 0.3321 ns (at most 0.32), _65975_/A2 0.332 ns (at most 0.32)
+            fail slew/func/FF: 24 pins over; worst _66012_/A2 0.3467 ns (at most 0.32), _65975_/A2 0.3467 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 456 s
+
+When this record was written (02:55 UTC), these checks had ended: electrical failed as above, and
+lock, placement, size, structure, grid, design, equiv, parasitics, corners, slack (36 of 36),
+crossings, LVS and bench (20 of 20) passed, with frozen, antenna and rebuilt not applicable. DRC,
+routing, gatesim, coverage, mutants, power, IR, clocks and the remaining checks had not ended, so
+this build has no verdict in the record. Of the own checks, ``scan-sim``, ``xsim`` and
+``gray-report`` had passed, each with its bad input failing (Gray buses 0 of 8 failing, write
+buses up to 157.4 ps at SS), and the rest had not ended.
 
 
 What failed or was not run

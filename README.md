@@ -18,7 +18,9 @@ ordering). REVISION reads 0x00000301. The die, pins and corridors are those of 1
 that of 2.0. Release 3.0 is not signed off. Its first layout run, in a clean clone of `c2cd36c` from an empty
 build folder, left 21 pins of the corner stream's new output select over the 320 ps slew limit after
 the ECO stage's route of the whole block. The same net held the worst core setup path at +4.1 ps at
-SS until the setup stage took it to +30.4 ps in the flow's timing. The record is `runs/release_3_0.rst`.
+SS until the setup stage took it to +30.4 ps in the flow's timing. Sign-off of that build failed its
+electrical check on the same pins (332.1 ps at SS, 346.7 ps at FF, `signoff/pending`), while its
+timing, LVS and bench checks passed. The record is `runs/release_3_0.rst`.
 
 Release 2.0, the second set of base layers, was signed off with the design and flow of `f7e3463`
 (`runs/release_2_0.rst`). It mended seven faults seen at the ports of release 1.2.1, among them the

@@ -81,20 +81,15 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_6_setup_swap.odb flow/fill.tcl
 
 # ECO
 # The repair of the last slew and timing misses and router markers on the routed database. With anything
-# repaired, the whole block is routed again, each unchanged net from the guides it was first routed from
-# (flow/eco_route.sh). The hold swap below starts from the stage's database.
+# repaired, the whole block is routed again, each unchanged net from the guides it was last routed from, and a pin
+# over the slew or capacitance limit after that route takes a slew round and another such route
+# (flow/eco_stage.sh). The hold swap below starts from the stage's database.
 eco: $(BUILD_DIR)/6_4_eco.odb
 
-$(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/6_3_route.odb flow/eco.tcl flow/fence.tcl flow/eco_route.sh \
+$(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/6_3_route.odb flow/eco.tcl flow/fence.tcl flow/eco_stage.sh flow/eco_route.sh \
                           flow/eco_reroute.tcl flow/eco_def.py $(SDC_FUNC)
-	rm -rf $(BUILD_DIR)/6_4_eco $@
 	date +%s > $(LOG)/6_4_eco.start
-	ECO_STEP=extract $(OPENROAD) flow/eco.tcl > $(LOG)/6_4_eco_extract.log 2>&1 || (tail -20 $(LOG)/6_4_eco_extract.log; false)
-	ECO_STEP=repair ECO_DIR=$(BUILD_DIR)/6_4_eco $(OPENROAD) flow/eco.tcl > $(LOG)/6_4_eco.log 2>&1 || (tail -20 $(LOG)/6_4_eco.log; false)
-	grep "^ECO:" $(LOG)/6_4_eco.log
-	flow/eco_route.sh $(BUILD_DIR) $(LOG)
-	ECO_STEP=limits $(OPENROAD) flow/eco.tcl > $(LOG)/6_4_eco_limits.log 2>&1 || (tail -20 $(LOG)/6_4_eco_limits.log; false)
-	grep "^ECO:" $(LOG)/6_4_eco_limits.log
+	flow/eco_stage.sh $(BUILD_DIR) $(LOG)
 	echo "ECO: stage took $$(( ($$(date +%s) - $$(cat $(LOG)/6_4_eco.start) + 30) / 60 )) minutes"
 
 # HOLD BY VT SWAP

@@ -1,8 +1,9 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/fence.tcl
 
-if {$::env(ECO_STEP) eq "limits"} {
-  read_db $build/6_4_eco.odb
+# The limits and the slew round read the database of the last route of the stage.
+if {$::env(ECO_STEP) in {limits slew}} {
+  read_db $::env(ECO_DB)
 } else {
   read_db $build/6_3_route.odb
 }
@@ -25,8 +26,10 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
-# LIMITS AFTER THE ECO
-# A report for the stage's log, read before fill and sign-off, which extract and judge the block themselves
+# LIMITS AFTER THE ROUTE
+# The extraction of each route of the stage is judged against the slew and capacitance limits, with the scan
+# mode free. A pin over them takes the slew round below (flow/eco_stage.sh). Sign-off extracts and judges the
+# block itself.
 if {$::env(ECO_STEP) eq "limits"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -37,19 +40,210 @@ if {$::env(ECO_STEP) eq "limits"} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
   set log [utl::teeStringEnd]
-  set file [open $reports/eco_limits.rpt w]
+  set report $reports/eco_limits_$::env(ECO_ROUND).rpt
+  set file [open $report w]
   puts $file $log
   close $file
-  puts "ECO: [regexp -all {VIOLATED} $log] pins over the slew or capacitance limit after the ECO, see $reports/eco_limits.rpt"
-  # Timing after the ECO, with the SRAM clock pins' 8 ps more hold uncertainty of the decision below
+  puts "ECO: [regexp -all {VIOLATED} $log] pins over the slew or capacitance limit after route $::env(ECO_ROUND), see $report"
+  # Timing after the route, with the SRAM clock pins' 8 ps more hold uncertainty of the decision below
   set_case_analysis 0 [get_ports scan_mode]
   set setup_slack [worst_slack -max]
   set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
   set_clock_uncertainty -hold 16 $sram_clock_pins
   set hold_slack [worst_slack -min]
-  puts "ECO: after the ECO, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
+  puts "ECO: after route $::env(ECO_ROUND), setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
   exit
 }
+
+# PROCEDURES
+# EXTRACTED SLEW
+# The release run's extraction read two nets over the slew limit that the placement estimates read under it: a
+# 67 um net whose AOI21x1 driver is over the limit at its own pin, and the far end of a fanout-81 select net whose
+# BUFx10 meets the limit at its pin. A buffer goes beside a driver that is over the limit, and otherwise at the
+# centre of the loads as far from the driver as the nearest load that is over, driving those loads.
+proc buffer_limit_misses {buffer_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  unset_case_analysis [get_ports scan_mode]
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set log [utl::teeStringEnd]
+  set_case_analysis 0 [get_ports scan_mode]
+  set over {}
+  foreach line [split $log \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        utl::error FLW 116 "pin $name of the limit report not found"
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend over [[$iterm getNet] getName] $iterm
+    } elseif {[string match *VIOLATED* $line]} {
+      utl::error FLW 117 "unparsed line of the limit report: $line"
+    }
+  }
+  set slew_buffers 0
+  dict for {name iterms} $over {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]]} {
+      utl::error FLW 118 "net $name is over a limit and has a port or no cell driver"
+    }
+    lassign [$driver getAvgXY] - driver_x driver_y
+    if {[lsearch -exact $iterms $driver] >= 0} {
+      set far $loads
+      set x $driver_x
+      set y $driver_y
+      set cell BUFx4_ASAP7_75t_L
+    } else {
+      set reach inf
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] - load_x load_y
+        set reach [expr {min($reach, abs($load_x - $driver_x) + abs($load_y - $driver_y))}]
+      }
+      set far {}
+      set x 0
+      set y 0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] - load_x load_y
+        if {abs($load_x - $driver_x) + abs($load_y - $driver_y) >= $reach} {
+          lappend far $iterm
+          set x [expr {$x + $load_x}]
+          set y [expr {$y + $load_y}]
+        }
+      }
+      set x [expr {$x / [llength $far]}]
+      set y [expr {$y / [llength $far]}]
+      set cell BUFx6f_ASAP7_75t_L
+    }
+    # insert_buffer crashes in naming when given no names
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set sta_net [get_nets [string map {\\ ""} $name]]
+    if {[llength $far] == [llength $loads]} {
+      insert_buffer -buffer_cell $cell -net $sta_net -location $location -buffer_name $buffer_name -net_name $buffer_name
+    } else {
+      set pins {}
+      foreach iterm $far {
+        lappend pins [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      }
+      insert_buffer -buffer_cell $cell -net $sta_net -load_pins $pins -location $location -buffer_name $buffer_name \
+        -net_name $buffer_name
+    }
+    puts [format "ECO: %s over a limit at %d pins, %s at (%.2f, %.2f) um drives %d of its %d loads" $name \
+      [llength $iterms] $cell {*}$location [llength $far] [llength $loads]]
+    incr slew_buffers
+  }
+  return $slew_buffers
+}
+
+# The guides of the routed block, which every net whose pins the repair leaves in place follows when the block is
+# routed again, and the place and master of each cell before the repair
+proc start_repair {eco_dir} {
+  global places masters
+  file mkdir $eco_dir
+  write_guides $eco_dir/start.guide
+  set places {}
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# WRITE THE REPAIR
+# Only new and resized cells are legalized. The first run let legalization move their neighbours too, and
+# 2,022 nets lost their wires.
+proc write_repair {eco_dir round} {
+  global places masters reports
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets of new, resized or moved cells take new guides for the route of the whole block (flow/eco_route.sh).
+  set touched {}
+  set added 0
+  set resized 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name]} {
+      incr added
+    } else {
+      if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+      }
+      if {[dict get $places $name] ne [$inst getLocation]} {
+        incr moved
+      }
+    }
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "ECO: $added cells added, $resized resized, $moved moved, [dict size $touched] nets with changed or moved pins"
+  check_placement -verbose
+  global_connect
+  check_supplies
+
+  # The routing step reads these
+  set file [open $eco_dir/touched_nets.txt w]
+  foreach name [lsort [dict keys $touched]] {
+    puts $file $name
+  }
+  close $file
+  write_db $eco_dir/patched.odb
+
+  # GUIDES
+  # The nets whose pins changed take their guides from a global route of the whole repaired block, after the
+  # database is written.
+  set_global_routing_layer_adjustment M2-M7 0.25
+  pin_access
+  global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $reports/congestion_eco_$round.rpt
+
+  write_guides $eco_dir/route.guide
+}
+
+# SLEW ROUND
+# A pin over a limit after a route of the stage takes a buffer by the rule above, on that route's extraction, and
+# the block is routed again whole. In the first 3.0 layout run the route after the repair took a select net of
+# 92 loads, whose loads had all read under 280 ps on the detailed route's extraction, to 340 ps at 21 of them.
+if {$::env(ECO_STEP) eq "slew"} {
+  read_spef -corner slow $build/6_4_eco.spef
+  read_spef -corner fast $build/6_4_eco.spef
+  start_repair $::env(ECO_DIR)
+  set before [instance_names]
+  set buffers [buffer_limit_misses eco_slew_round$::env(ECO_ROUND)]
+  puts "ECO: $buffers buffers for nets over a limit after route $::env(ECO_ROUND)"
+  if {$buffers == 0} {
+    utl::error FLW 128 "the limits after route $::env(ECO_ROUND) were missed, but no net was found to buffer"
+  }
+  puts "Cells joined to lane fences: [join_fences $before]"
+  write_repair $::env(ECO_DIR) $::env(ECO_ROUND)
+  exit
+}
+
 read_spef -corner slow $build/6_3_route.spef
 read_spef -corner fast $build/6_3_route.spef
 report_worst_slack -max
@@ -82,7 +276,7 @@ close $file
 puts "ECO: $markers markers left by the detailed router"
 if {$electrical == 0 && $setup_slack >= 0 && $hold_slack >= 0 && $markers == 0} {
   puts "ECO: nothing to repair, the routed database stands"
-  write_db $build/6_4_eco.odb
+  write_db $::env(ECO_OUT)
   exit
 }
 
@@ -91,103 +285,9 @@ if {$electrical == 0 && $setup_slack >= 0 && $hold_slack >= 0 && $markers == 0} 
 # and the stage fails if the router cannot clear it.
 
 # REPAIR
-# The guides of the routed block, which every net whose pins the repair leaves in place follows when the block is
-# routed again
-set eco_dir $::env(ECO_DIR)
-file mkdir $eco_dir
-write_guides $eco_dir/start.guide
-set dbu [$block getDbUnitsPerMicron]
+start_repair $::env(ECO_DIR)
 set before [instance_names]
-set places {}
-set masters {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# EXTRACTED SLEW
-# The release run's extraction read two nets over the slew limit that the placement estimates read under it: a
-# 67 um net whose AOI21x1 driver is over the limit at its own pin, and the far end of a fanout-81 select net whose
-# BUFx10 meets the limit at its pin. A buffer goes beside a driver that is over the limit, and otherwise at the
-# centre of the loads as far from the driver as the nearest load that is over, driving those loads.
-unset_case_analysis [get_ports scan_mode]
-utl::teeStringBegin
-report_check_types -max_slew -max_capacitance -violators
-set log [utl::teeStringEnd]
-set_case_analysis 0 [get_ports scan_mode]
-set over {}
-foreach line [split $log \n] {
-  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      utl::error FLW 116 "pin $name of the limit report not found"
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend over [[$iterm getNet] getName] $iterm
-  } elseif {[string match *VIOLATED* $line]} {
-    utl::error FLW 117 "unparsed line of the limit report: $line"
-  }
-}
-set slew_buffers 0
-dict for {name iterms} $over {
-  set net [$block findNet $name]
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set driver $iterm
-    } else {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || [llength [$net getBTerms]]} {
-    utl::error FLW 118 "net $name is over a limit and has a port or no cell driver"
-  }
-  lassign [$driver getAvgXY] - driver_x driver_y
-  if {[lsearch -exact $iterms $driver] >= 0} {
-    set far $loads
-    set x $driver_x
-    set y $driver_y
-    set cell BUFx4_ASAP7_75t_L
-  } else {
-    set reach inf
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] - load_x load_y
-      set reach [expr {min($reach, abs($load_x - $driver_x) + abs($load_y - $driver_y))}]
-    }
-    set far {}
-    set x 0
-    set y 0
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] - load_x load_y
-      if {abs($load_x - $driver_x) + abs($load_y - $driver_y) >= $reach} {
-        lappend far $iterm
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-      }
-    }
-    set x [expr {$x / [llength $far]}]
-    set y [expr {$y / [llength $far]}]
-    set cell BUFx6f_ASAP7_75t_L
-  }
-  # insert_buffer crashes in naming when given no names
-  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  set sta_net [get_nets [string map {\\ ""} $name]]
-  if {[llength $far] == [llength $loads]} {
-    insert_buffer -buffer_cell $cell -net $sta_net -location $location -buffer_name eco_slew -net_name eco_slew
-  } else {
-    set pins {}
-    foreach iterm $far {
-      lappend pins [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-    }
-    insert_buffer -buffer_cell $cell -net $sta_net -load_pins $pins -location $location -buffer_name eco_slew \
-      -net_name eco_slew
-  }
-  puts [format "ECO: %s over a limit at %d pins, %s at (%.2f, %.2f) um drives %d of its %d loads" $name \
-    [llength $iterms] $cell {*}$location [llength $far] [llength $loads]]
-  incr slew_buffers
-}
-puts "ECO: $slew_buffers buffers for nets over a limit in the extraction"
+puts "ECO: [buffer_limit_misses eco_slew] buffers for nets over a limit in the extraction"
 
 # SLEW
 # The limits are judged on the extraction, with the scan mode free, and the nets over them buffered above. In
@@ -215,64 +315,4 @@ repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 puts "Cells joined to lane fences: [join_fences $before]"
 
-# Only new and resized cells are legalized. The first run let legalization move their neighbours too, and
-# 2,022 nets lost their wires.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Nets of new, resized or moved cells take new guides for the route of the whole block (flow/eco_route.sh).
-set touched {}
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places $name]} {
-    incr added
-  } else {
-    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-      incr resized
-    }
-    if {[dict get $places $name] ne [$inst getLocation]} {
-      incr moved
-    }
-  }
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-puts "ECO: $added cells added, $resized resized, $moved moved, [dict size $touched] nets with changed or moved pins"
-check_placement -verbose
-global_connect
-check_supplies
-
-# The routing step reads these
-set file [open $eco_dir/touched_nets.txt w]
-foreach name [lsort [dict keys $touched]] {
-  puts $file $name
-}
-close $file
-write_db $eco_dir/patched.odb
-
-# GUIDES
-# The nets whose pins changed take their guides from a global route of the whole repaired block, after the
-# database is written.
-set_global_routing_layer_adjustment M2-M7 0.25
-pin_access
-global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $reports/congestion_eco.rpt
-
-write_guides $eco_dir/route.guide
+write_repair $::env(ECO_DIR) 1

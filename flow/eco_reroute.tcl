@@ -51,4 +51,4 @@ foreach net [$block getNets] {
 if {$unrouted} {
   utl::error FLW 127 "$unrouted nets have no wire after the route of the repaired block"
 }
-write_db $build/6_4_eco.odb
+write_db $::env(ECO_OUT)

@@ -11,7 +11,8 @@ top = "hxe_tb"
 files = ["tb/hxe_tb_pkg.sv", "tb/hxe_tb_lane_channel.sv", "tb/hxe_tb_far_end.sv", "tb/hxe_tb_axi_memory.sv", "tb/hxe_tb_cfg_master.sv", "tb/hxe_tb_port_check.sv", "tb/hxe_tb_stream_check.sv", "tb/hxe_tb.sv"]
 plusargs = ["+test=false_lock +seed=13", "+test=false_lock +seed=24 +false_far=1", "+test=start_ignored +seed=25",
             "+test=start_sweep +seed=26", "+test=register_writes +seed=27", "+test=exchange_restart +seed=28",
-            "+test=nak_storm +seed=29", "+test=word_search +seed=30", "+test=far_reset_corner +seed=31"]
+            "+test=nak_storm +seed=29", "+test=word_search +seed=30", "+test=far_reset_corner +seed=31",
+            "+test=far_reset_mixed +seed=32", "+test=fill_start +seed=33 +watchdog_ns=200000"]
 timescale = "1ns/1fs"
 
 [files]

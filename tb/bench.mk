@@ -16,7 +16,7 @@ BENCH_CASES = tests/cases/schedule.hex tests/cases/tx_beat.hex tests/cases/rx_st
 
 BENCH_RUNS = workload ppm_slow errors stall withhold core_reset lane_reset reset_sweep far_reset ahead model_link \
              corner_wrap false_lock false_far start_ignored start_sweep register_writes exchange_restart far_reset_corner \
-             nak_storm word_search
+             nak_storm word_search far_reset_mixed fill_start
 
 # Each run has its own seed, so the lanes' clock phases and bit offsets differ from run to run.
 BENCH_ARGS_workload = +seed=1
@@ -39,6 +39,8 @@ BENCH_ARGS_exchange_restart = +seed=28
 BENCH_ARGS_nak_storm = +seed=29
 BENCH_ARGS_word_search = +seed=30
 BENCH_ARGS_far_reset_corner = +seed=31
+BENCH_ARGS_far_reset_mixed = +seed=32
+BENCH_ARGS_fill_start = +seed=33 +watchdog_ns=200000
 
 # A run named apart from its test selects a variant by its arguments.
 BENCH_TEST_false_far = false_lock

@@ -1028,6 +1028,22 @@ module hxe_tb;
 
   initial begin
     wait (setup_done);
+    if (test == "far_reset_mixed") begin
+      run_far_reset_mixed();
+      own_block_done = 1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test == "fill_start") begin
+      run_fill_start();
+      own_block_done = 1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
     if (test == "nak_storm") begin
       run_nak_storm();
       own_block_done = 1;
@@ -1144,8 +1160,12 @@ module hxe_tb;
   end
 
   // WATCHDOG
+  // A long run sets its own limit.
   initial begin
-    #60000;
+    real limit;
+    if (!$value$plusargs("watchdog_ns=%f", limit))
+      limit = 60000;
+    #(limit);
     $display("BENCH FAIL: watchdog at %0t", $realtime);
     $finish;
   end
@@ -1201,7 +1221,7 @@ module hxe_tb;
       "corner_wrap": run_corner_wrap();
       "false_lock": run_false_lock();
       "start_ignored", "start_sweep", "register_writes", "exchange_restart", "far_reset_corner", "nak_storm",
-      "word_search":
+      "word_search", "far_reset_mixed", "fill_start":
         wait (own_block_done);
       default: fail($sformatf("unknown test %s", test));
     endcase
@@ -4195,6 +4215,601 @@ module hxe_tb;
     register_read(REG_LINK_BASE + REG_CRC_ERRORS, value);
     if (value > FAR_RESET_FLITS)
       fail($sformatf("link 0 counted %0d CRC failures at its far end's reset", value));
+    check_crc_errors = 0;
+    check_errors_register(0);
+    check_link_counters();
+  endtask
+
+  // CORNER STREAM RECORD
+  bit           corner_log_on = 0;
+  logic [191:0] corner_log[$];
+  real          corner_log_time[$];
+
+  always @(posedge core_clk)
+    if (corner_log_on && corner_valid && corner_ready) begin
+      corner_log.push_back(corner_data);
+      corner_log_time.push_back($realtime);
+    end
+
+  function automatic void corner_log_clear();
+    corner_log.delete();
+    corner_log_time.delete();
+  endfunction
+
+  // OUR FLITS ON LINK 0
+  // Once own_init_time is cleared, the acknowledgement fields of our flits on lanes 0 and 1 are kept until
+  // our first INIT or INIT acknowledge.
+  bit           own_watch = 0;
+  int           own_word = -1;            // data words since the skip word, -1 while searching
+  logic [127:0] own_flit;
+  logic [6:0]   own_acknowledge[$];
+  real          own_acknowledge_time[$];
+  real          own_init_time = 0;
+
+  always @(posedge core_clk) begin
+    if (!own_watch || !core_rst_n)
+      own_word = -1;
+    else if (own_word < 0 || own_word == FRAME_WORDS - 1)
+      own_word = lane_txd[0] == SKIP_WORD && lane_txd[1] == SKIP_WORD ? 0 : -1;
+    else begin
+      own_flit[127 - 32 * (own_word % 4) -: 16] = lane_txd[0];
+      own_flit[111 - 32 * (own_word % 4) -: 16] = lane_txd[1];
+      if (own_word % 4 == 3 && flit_crc_ok(own_flit) && own_init_time == 0) begin
+        if (own_flit[127:126] == FLIT_CONTROL && own_flit[111:104] inside {CODE_INIT, CODE_INIT_ACK})
+          own_init_time = $realtime;
+        else begin
+          own_acknowledge.push_back(own_flit[118:112]);
+          own_acknowledge_time.push_back($realtime);
+        end
+      end
+      own_word++;
+    end
+  end
+
+  // FAR END RESET AMONG ITS EDGE LINKS
+  // As in the run above, but far end 0 resets once we have taken part of its edge links. The ended
+  // exchange's corner stream must then carry link 0's edge links up to the count that we accepted, an
+  // empty link for each later position of link 0 and far end 1's edge links, 200 links in release order.
+  // Our acknowledgements on link 0 before its first INIT give the accepted count.
+  task automatic run_far_reset_mixed();
+    int edges;
+    int edge_target;
+    int base_before;
+    int acknowledged;
+    int sent_before;
+    int other_before;
+    int accepted;
+    int others;
+    int taken;
+    int wrong;
+    int empties;
+    int ups[2];
+    bit links[2];
+    int reads_before[2];
+    int staple_before;
+    int corner_before;
+    real reset_time;
+    real finish_time;
+    real release_time;
+    real accepted_time;
+    real deadline;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [191:0] expected_link;
+    string expected_name;
+
+    edges = CORNER_RUN_LINKS - CORNER_RUN_FACES;
+    profile = 6;
+    replay_timeout = 400;
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 60;
+    edge_target = 10 + random_below(31);
+    u_streams.load(profile, 0, 0, 0);
+    corner_order_expected(0);
+    u_streams.new_exchange(0, 0, CORNER_RUN_FACES, CORNER_RUN_FACES, 2 * edges);
+    u_streams.allow_empty();
+    far_settings(0, CORNER_RUN_LINKS, 0, 0);
+    far_settings(1, CORNER_RUN_LINKS, 0, 0);
+    u_far0.pause = 1;
+    u_far1.pause = 1;
+    own_watch = 1;
+    power_up();
+    register_expect(REG_REVISION, EXPECTED_REVISION, "REVISION after power-up");
+    program_corner_schedule();
+    corner_log_clear();
+    corner_log_on = 1;
+    start_exchange();
+    u_far0.pause = 0;
+    u_far1.pause = 0;
+
+    // FAR END 0 RESET AMONG ITS EDGE LINKS
+    deadline = $realtime + 15000;
+    while (far_taken(0) < CORNER_RUN_FACES + edge_target && $realtime < deadline)
+      core_cycles(1);
+    if (far_taken(0) < CORNER_RUN_FACES + edge_target) begin
+      fail($sformatf("far end 0 saw %0d links acknowledged, not the %0d chosen for its reset", far_taken(0),
+                     CORNER_RUN_FACES + edge_target));
+      return;
+    end
+    base_before = u_far0.tx_base;
+    acknowledged = far_taken(0);
+    sent_before = u_far0.sent - u_far0.tx_base;
+    other_before = far_taken(1);
+    ups = '{u_far0.up_count, u_far1.up_count};
+    links = '{1, 0};
+    $display("%s: far end 0 resets with %0d links acknowledged (%0d chosen) and %0d sent; far end 1 has %0d acknowledged",
+             test, acknowledged, CORNER_RUN_FACES + edge_target, sent_before, other_before);
+    own_acknowledge.delete();
+    own_acknowledge_time.delete();
+    own_init_time = 0;
+    u_far0.far_reset(FAR_RESET_CYCLES);
+    far_settings(0, CORNER_RUN_LINKS, CORNER_RUN_OFFSET, 0);
+    u_far0.start_exchange();
+    reset_time = $realtime;
+
+    // ENDED EXCHANGE RUNS OUT
+    finish_time = 0;
+    release_time = 0;
+    status = 32'h0;
+    deadline = reset_time + CORNER_RUN_BOUND * core_period;
+    while (!(finish_time != 0 && status[12] && status[9] && status[11]) && $realtime < deadline) begin
+      register_read(REG_STATUS, status);
+      if (finish_time == 0 && far_taken(1) == CORNER_RUN_LINKS && u_far1.stored_count == CORNER_RUN_LINKS)
+        finish_time = $realtime;
+      if (status[12] && release_time == 0)
+        release_time = $realtime;
+    end
+    if (finish_time == 0 || !status[12] || !status[9] || !status[11]) begin
+      fail($sformatf("ended exchange not run out %0.0f cycles after far end 0's reset (bound %0d): far end 1 has %0d of its %0d links acknowledged and %0d of ours stored, corner release at %0d, STATUS %h",
+                     ($realtime - reset_time) / core_period, CORNER_RUN_BOUND, far_taken(1), CORNER_RUN_LINKS,
+                     u_far1.stored_count, u_streams.corner_next, status));
+      return;
+    end
+    $display("FIGURE far_reset_mixed_finish %0.0f (far end 1 done, cycles after far end 0's reset, bound %0d)",
+             (finish_time - reset_time) / core_period, CORNER_RUN_BOUND);
+    $display("FIGURE far_reset_mixed_release %0.0f (STATUS bit 12 seen, cycles after far end 0's reset)",
+             (release_time - reset_time) / core_period);
+
+    // Far end 1's software starts its run of the ended exchange once its own is done.
+    far_plan(1, CORNER_RUN_LINKS, CORNER_RUN_OFFSET, 0);
+
+    // ENDED EXCHANGE'S STREAMS
+    wait_relinked(links, ups, "link 0 after far end 0's reset");
+    expect_link_down(2'b01, "far end 0 reset among its edge links");
+    wait_status(2'b00, "links after far end 0's reset", status);
+    expect_status(STATUS_UP | STATUS_EXCHANGE | 32'h1000, 32'h0000_1A03,
+                  "ended exchange: link 1 done on both sides, corners released, link 0 neither done nor armed");
+    wait_staple_quiet(200);
+    if (u_streams.staple_next[0] != CORNER_RUN_FACES || u_streams.staple_next[1] != CORNER_RUN_FACES)
+      fail($sformatf("ended exchange delivered %0d and %0d face links, expected %0d on each link",
+                     u_streams.staple_next[0], u_streams.staple_next[1], CORNER_RUN_FACES));
+
+    // LINKS THAT WE ACCEPTED
+    // Our acknowledgement is the accepted count modulo 128, and the count lies between the links that far
+    // end 0 saw acknowledged and those that it sent, fewer than 64 apart. The highest count that our flits
+    // showed before the INIT is the accepted count. Flits already chosen when the link went down can leave
+    // with another field, which is reported and not used.
+    accepted = -1;
+    others = 0;
+    foreach (own_acknowledge[index]) begin
+      int count;
+      count = -1;
+      for (int candidate = acknowledged; candidate <= sent_before; candidate++)
+        if (7'(base_before + candidate) == own_acknowledge[index])
+          count = candidate;
+      if (count < 0) begin
+        others++;
+        $display("%s: our flit at %0.0f cycles after far end 0's reset carries acknowledgement %0d, none of far end 0's counts %0d to %0d",
+                 test, (own_acknowledge_time[index] - reset_time) / core_period, own_acknowledge[index],
+                 acknowledged, sent_before);
+      end
+      else if (count > accepted) begin
+        accepted = count;
+        accepted_time = own_acknowledge_time[index];
+      end
+    end
+    if (own_init_time == 0)
+      fail("no INIT from link 0 after far end 0's reset");
+    if (accepted < 0) begin
+      fail($sformatf("none of our %0d flits before the INIT carries one of far end 0's counts %0d to %0d",
+                     own_acknowledge.size(), acknowledged, sent_before));
+      return;
+    end
+    taken = accepted - CORNER_RUN_FACES;
+    $display("%s: link 0 accepted %0d links of the ended exchange (%0d edge links) by our acknowledgement from %0.0f cycles after far end 0's reset; first INIT %0.0f cycles after it, %0d of %0d flits before it with another field",
+             test, accepted, taken, (accepted_time - reset_time) / core_period,
+             (own_init_time - reset_time) / core_period, others, own_acknowledge.size());
+    if (taken < 1 || taken >= edges)
+      fail($sformatf("far end 0 reset with %0d of its %0d edge links taken, so the run does not mix links and empty links",
+                     taken, edges));
+
+    // ENDED EXCHANGE'S CORNER STREAM, LINK BY LINK
+    if (corner_log.size() != 2 * edges)
+      fail($sformatf("corner stream of the ended exchange carried %0d links, expected CORNER_COUNT %0d",
+                     corner_log.size(), 2 * edges));
+    wrong = 0;
+    empties = 0;
+    for (int release_position = 0; release_position < corner_log.size() && release_position < 2 * edges;
+         release_position++) begin
+      if (release_position < taken) begin
+        expected_link = u_streams.rx_links[CORNER_RUN_FACES + release_position];
+        expected_name = $sformatf("link 0 position %0d", CORNER_RUN_FACES + release_position);
+      end
+      else if (release_position < edges) begin
+        expected_link = EMPTY_LINK;
+        expected_name = "an empty link";
+      end
+      else begin
+        expected_link = u_streams.rx_links[LINKS_PER_SIDE + CORNER_RUN_FACES + release_position - edges];
+        expected_name = $sformatf("link 1 position %0d", CORNER_RUN_FACES + release_position - edges);
+      end
+      if (corner_log[release_position] === EMPTY_LINK)
+        empties++;
+      if (corner_log[release_position] !== expected_link) begin
+        wrong++;
+        if (wrong <= 3)
+          fail($sformatf("ended exchange's corner release %0d is %h, expected %s", release_position,
+                         corner_log[release_position], expected_name));
+      end
+    end
+    if (wrong > 3)
+      fail($sformatf("%0d corner releases of the ended exchange differ in all", wrong));
+    $display("%s: ended exchange's corner stream: %0d links, %0d empty, %0d of them wrong; release positions 0 to %0d carry link 0, %0d to %0d are empty, %0d to %0d carry link 1",
+             test, corner_log.size(), empties, wrong, taken - 1, taken, edges - 1, edges, 2 * edges - 1);
+    $display("FIGURE far_reset_mixed_corner %0d carried, %0d empty, %0d wrong", corner_log.size() - empties, empties, wrong);
+    corner_log_on = 0;
+
+    // ENDED EXCHANGE RUN AGAIN BY THE RULE
+    wait_rerun_ready(4000, "rerun after far end 0's reset", status);
+    u_streams.new_exchange(CORNER_RUN_OFFSET, CORNER_RUN_OFFSET, CORNER_RUN_FACES, CORNER_RUN_FACES, 2 * edges);
+    clear_link_down(2'b01, "before the START that runs the ended exchange again");
+    reads_before = read_count;
+    stale_watch = 1;
+    start_exchange();
+    expect_start_ignored(0, "START that runs the ended exchange again");
+    wait_complete(10000);
+    check_status_done();
+    check_exchange_reads(0, reads_before, CORNER_RUN_LINKS, 0, "exchange run again after far end 0's reset");
+    check_exchange_reads(1, reads_before, CORNER_RUN_LINKS, 0, "exchange run again after far end 0's reset");
+    expect_link_down(2'b00, "exchange run again after far end 0's reset");
+    staple_before = u_streams.staple_transfers;
+    corner_before = u_streams.corner_transfers;
+    core_cycles(1500);
+    if (u_streams.staple_transfers != staple_before || u_streams.corner_transfers != corner_before)
+      fail($sformatf("%0d staple and %0d corner links after the end of the exchange run again",
+                     u_streams.staple_transfers - staple_before, u_streams.corner_transfers - corner_before));
+    stale_watch = 0;
+    $display("%s: exchange run again delivered %0d and %0d face links and %0d corner links; far ends stored %0d and %0d and saw %0d and %0d copies of accepted links",
+             test, u_streams.staple_next[0], u_streams.staple_next[1], u_streams.corner_next, u_far0.stored_count,
+             u_far1.stored_count, u_far0.duplicates, u_far1.duplicates);
+
+    register_read(REG_LINK_BASE + REG_CRC_ERRORS, value);
+    if (value > FAR_RESET_FLITS)
+      fail($sformatf("link 0 counted %0d CRC failures at its far end's reset", value));
+    check_crc_errors = 0;
+    check_errors_register(0);
+    check_link_counters();
+  endtask
+
+  // START WHILE A RECEIVER FILLS
+  // Far end 0 resets among its face links, and link 0's receiver fills the rest of the exchange: its face
+  // positions, 10 edge positions whose empty links leave on the corner stream, and 120 edge positions whose
+  // release positions lie past CORNER_COUNT, which are marked but never leave. The release reaches
+  // CORNER_COUNT with those 120 steps still to come, so software may start the ended exchange again by the
+  // rule while the fill runs. The START request goes a chosen number of core cycles after a fill step,
+  // counted every 4 cycles from the last empty link, and consecutive counts meet each phase of a step. The
+  // exchange that the START opens runs to its end and must carry only its own links.
+
+  // Far end 0 resets in mid-frame with its new flit slots out of step with ours, as in the START ahead of
+  // the INIT above. Its INIT then takes link 0 down only once our lanes have locked on its new frames, and
+  // the link is up again well within the fill of the face positions left.
+  localparam int FILL_FACES = 200;    // link 0 RX_FACE_COUNT
+  localparam int FILL_SHOWN = 10;     // link 0 edge links at release positions 10 to 19
+  localparam int FILL_BEYOND = 120;   // link 0 edge links at release positions 20 to 139
+  localparam int FILL_LINKS = FILL_FACES + FILL_SHOWN + FILL_BEYOND;
+  localparam int FILL_OTHER = 10;     // link 1 face links, and its edge links at release positions 0 to 9
+  localparam int FILL_CORNERS = FILL_OTHER + FILL_SHOWN;
+  localparam int FILL_SENT = 20;      // TX_COUNT of both links
+  localparam int FILL_OFFSET = 500;   // far end entry of the first link of each new exchange
+  localparam int FILL_COUNTS = 12;    // START requests, one core cycle apart against the fill steps
+
+  // While ended_watch is set, no staple or corner link may be an empty link or one of the ended exchange's,
+  // which stand at entries 0 to ended_links - 1 of each far end, face links first.
+  bit ended_watch = 0;
+  int ended_faces[2];
+  int ended_links[2];
+
+  always @(posedge core_clk)
+    if (ended_watch) begin
+      if (staple_valid && staple_ready)
+        for (int entry = 0; entry < ended_faces[int'(staple_link)]; entry++)
+          if (staple_data === u_streams.staple_expect[int'(staple_link) * LINKS_PER_SIDE + entry])
+            fail($sformatf("staple link %0d carries face link %0d of the ended exchange", staple_link, entry));
+      if (corner_valid && corner_ready) begin
+        for (int link = 0; link < 2; link++)
+          for (int entry = ended_faces[link]; entry < ended_links[link]; entry++)
+            if (corner_data === u_streams.rx_links[link * LINKS_PER_SIDE + entry])
+              fail($sformatf("corner stream carries link %0d position %0d of the ended exchange", link, entry));
+        if (corner_data === EMPTY_LINK)
+          fail("corner stream carries an empty link in an exchange that no link ended");
+      end
+    end
+
+  int  fill_achieved[$];      // core cycles from a fill step to the START request
+  int  fill_left[$];          // fill steps still to come at the START request
+  real fill_down[$];          // core cycles from far end 0's reset to LINK_DOWN seen
+  real fill_rule[$];          // core cycles from the last empty link to the STATUS read that met the rule
+
+  task automatic program_fill_schedule();
+    for (int link = 0; link < 2; link++) begin
+      for (int index = 0; index < 5; index++)
+        register_write(REG_LINK_BASE + 8'(16 * link + index), profile_word(16 * link + index));
+      register_write(REG_LINK_BASE + 8'(16 * link + 5), 32'(FILL_SENT));
+      register_write(REG_LINK_BASE + 8'(16 * link + 9), 32'h0);
+      register_write(REG_LINK_BASE + 8'(16 * link + 10), 32'h0);
+    end
+    register_write(REG_LINK_BASE + 8'h06, 32'(FILL_LINKS));
+    register_write(REG_LINK_BASE + 8'h07, 32'(FILL_FACES));
+    register_write(REG_LINK_BASE + 8'h08, 32'(FILL_OTHER));
+    register_write(REG_LINK_BASE + 8'h16, 32'(2 * FILL_OTHER));
+    register_write(REG_LINK_BASE + 8'h17, 32'(FILL_OTHER));
+    register_write(REG_LINK_BASE + 8'h18, 32'h0);
+    register_write(REG_CORNER_COUNT, 32'(FILL_CORNERS));
+    register_write(REG_REPLAY_TIMEOUT, replay_timeout);
+    register_expect(REG_LINK_BASE + 8'h06, 32'(FILL_LINKS), "link 0 RX_COUNT");
+    register_expect(REG_LINK_BASE + 8'h08, 32'(FILL_OTHER), "link 0 CORNER_BASE");
+    register_expect(REG_CORNER_COUNT, 32'(FILL_CORNERS), "CORNER_COUNT");
+  endtask
+
+  // A far end takes our FILL_SENT links and sends its own from entry far_offset.
+  function automatic void fill_far_plan(input int link, input int far_offset);
+    far_settings(link, link == 0 ? FILL_LINKS : 2 * FILL_OTHER, far_offset, 0);
+    if (link == 0)
+      u_far0.receive_total = FILL_SENT;
+    else
+      u_far1.receive_total = FILL_SENT;
+  endfunction
+
+  // One exchange ended by far end 0's reset, and the START, count core cycles after a fill step, that opens
+  // the next one.
+  task automatic fill_start_step(input int count, input bit first, output bit stop);
+    int reset_after;
+    int sent_before;
+    int reads_before[2];
+    int cfg_wait;
+    int steps;
+    int achieved;
+    int wrong;
+    real reset_time;
+    real down_time;
+    real last_empty;
+    real spacing;
+    real now;
+    real deadline;
+    bit done;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [191:0] expected_link;
+    string what;
+
+    stop = 1;
+    what = $sformatf("START %0d cycles after a fill step", count);
+
+    // ENDED EXCHANGE
+    // Far end 0 sends its first links alone, and waits for them to be acknowledged and for link 1's
+    // exchange to end.
+    u_streams.new_exchange(0, 0, FILL_FACES, FILL_OTHER, FILL_CORNERS);
+    u_streams.allow_empty();
+    corner_log_clear();
+    register_write(REG_LINK_BASE + REG_CRC_ERRORS, 32'h0);
+    reset_after = 20 + random_below(31);
+    start_exchange();
+    if (!first) begin
+      fill_far_plan(0, 0);
+      fill_far_plan(1, 0);
+    end
+    u_far0.send_limit = reset_after;
+    if (first) begin
+      u_far0.pause = 0;
+      u_far1.pause = 0;
+    end
+    else begin
+      u_far0.start_exchange();
+      u_far1.start_exchange();
+    end
+    deadline = $realtime + 10000;
+    register_read(REG_STATUS, status);
+    while (!(far_taken(0) == reset_after && u_far0.stored_count == FILL_SENT && u_streams.corner_next == FILL_OTHER
+             && status[11:8] == 4'b1011) && $realtime < deadline)
+      register_read(REG_STATUS, status);
+    if (!(far_taken(0) == reset_after && u_far0.stored_count == FILL_SENT && u_streams.corner_next == FILL_OTHER
+          && status[11:8] == 4'b1011)) begin
+      fail($sformatf("%s: far end 0 saw %0d of its %0d links acknowledged and stored %0d of ours, %0d corner links left, STATUS %h; expected link 0 transmit done and link 1 done on both sides",
+                     what, far_taken(0), reset_after, u_far0.stored_count, u_streams.corner_next, status));
+      return;
+    end
+
+    // Far end 0 resets at a frame word that is a multiple of 4 in mid-frame.
+    @(negedge lane_clk[0]);
+    while (!(u_far0.frame_position >= 300 && u_far0.frame_position < 700 && u_far0.frame_position % 4 == 0))
+      @(negedge lane_clk[0]);
+    sent_before = u_far0.sent - u_far0.tx_base;
+    u_far0.far_reset(FAR_RESET_CYCLES);
+    u_far0.send_limit = -1;
+    fill_far_plan(0, FILL_OFFSET);
+    u_far0.start_exchange();
+    reset_time = $realtime;
+
+    // RULE FOR THE RERUN
+    // LINK_DOWN is cleared once seen, so that the START can follow the STATUS read that meets the rule.
+    deadline = $realtime + 10000;
+    register_read(REG_ERRORS, value);
+    while (!value[LINK_DOWN] && $realtime < deadline)
+      register_read(REG_ERRORS, value);
+    if (!value[LINK_DOWN]) begin
+      fail($sformatf("%s: ERRORS %h, LINK_DOWN of link 0 not set after far end 0's reset", what, value));
+      return;
+    end
+    down_time = $realtime;
+    clear_link_down(2'b01, what);
+    register_read(REG_STATUS, status);
+    while (!rerun_ready(status, 2'b01) && $realtime < deadline)
+      register_read(REG_STATUS, status);
+    if (!rerun_ready(status, 2'b01)) begin
+      fail($sformatf("%s: STATUS %h, the rule for the rerun not met", what, status));
+      return;
+    end
+    if ((status & (STATUS_UP | STATUS_EXCHANGE | 32'h1000)) != 32'h0000_1B03)
+      fail($sformatf("%s: STATUS %h at the rule: expected link 1 done on both sides, corners released, link 0 transmit done as before the reset, its receiver neither at RX_COUNT nor armed",
+                     what, status));
+    while (corner_log.size() < FILL_CORNERS && $realtime < deadline)
+      core_cycles(1);
+
+    // ENDED EXCHANGE'S CORNER STREAM
+    // Link 1's edge links, then an empty link for each of link 0's positions 10 to 19, each left as the fill
+    // marked it, one every 4 cycles.
+    if (corner_log.size() != FILL_CORNERS) begin
+      fail($sformatf("%s: ended exchange's corner stream carried %0d links, expected %0d", what, corner_log.size(),
+                     FILL_CORNERS));
+      return;
+    end
+    wrong = 0;
+    for (int release_position = 0; release_position < FILL_CORNERS; release_position++) begin
+      expected_link = release_position < FILL_OTHER
+                      ? u_streams.rx_links[LINKS_PER_SIDE + FILL_OTHER + release_position] : EMPTY_LINK;
+      if (corner_log[release_position] !== expected_link)
+        wrong++;
+    end
+    if (wrong != 0)
+      fail($sformatf("%s: %0d of the ended exchange's %0d corner links differ from link 1's edge links and %0d empty links",
+                     what, wrong, FILL_CORNERS, FILL_SHOWN));
+    for (int release_position = FILL_OTHER + 1; release_position < FILL_CORNERS; release_position++) begin
+      spacing = (corner_log_time[release_position] - corner_log_time[release_position - 1]) / core_period;
+      if (spacing < 3.99 || spacing > 4.01) begin
+        fail($sformatf("%s: empty links at release positions %0d and %0d left %0.2f cycles apart, not at the fill's one position every 4 cycles",
+                       what, release_position - 1, release_position, spacing));
+        return;
+      end
+    end
+    last_empty = corner_log_time[FILL_CORNERS - 1];
+    if (u_streams.staple_next[0] != reset_after || sent_before != reset_after)
+      fail($sformatf("%s: link 0 delivered %0d face links of the ended exchange, and far end 0 sent %0d, expected %0d",
+                     what, u_streams.staple_next[0], sent_before, reset_after));
+    fill_down.push_back((down_time - reset_time) / core_period);
+    fill_rule.push_back(($realtime - last_empty) / core_period);
+
+    // START AGAINST A FILL STEP
+    // Requests rise at cfg_clk falling edges, five core cycles apart, and the steps come every 4 cycles, so
+    // the edge and the step are chosen together.
+    u_streams.new_exchange(FILL_OFFSET, FILL_OFFSET, FILL_FACES, FILL_OTHER, FILL_CORNERS);
+    ended_watch = 1;
+    reads_before = read_count;
+    repeat (2) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    now = $realtime;
+    cfg_wait = 0;
+    steps = 0;
+    for (int edges = 1; edges <= 8 && cfg_wait == 0; edges++)
+      for (int step = 1; step <= FILL_BEYOND - 16 && cfg_wait == 0; step++)
+        if (int'($floor((now + edges * cfg_period - last_empty) / core_period)) - 4 * step == count) begin
+          cfg_wait = edges;
+          steps = step;
+        end
+    if (cfg_wait == 0) begin
+      fail($sformatf("%s: no request edge that many cycles after one of the fill's next %0d steps", what,
+                     FILL_BEYOND - 16));
+      return;
+    end
+    repeat (cfg_wait - 1) @(negedge cfg_clk);
+    u_cfg.access(1, REG_CONTROL, 32'h1, data, done);
+    if (!done)
+      fail($sformatf("%s: write of CONTROL did not complete", what));
+    achieved = int'($floor((request_time - last_empty) / core_period)) - 4 * steps;
+    fill_achieved.push_back(achieved);
+    fill_left.push_back(FILL_BEYOND - steps);
+    fill_far_plan(1, FILL_OFFSET);
+    u_far1.start_exchange();
+
+    // NEW EXCHANGE
+    register_read(REG_STATUS, status);
+    if ((status & 32'h0000_7F03) != 32'h0000_6003)
+      fail($sformatf("%s: STATUS %h after the START, expected links up, both receivers armed, bit 12 clear and no side done or at RX_COUNT",
+                     what, status));
+    register_read(REG_ERRORS, value);
+    if (value[START_IGNORED] || value[LINK_DOWN +: 2] != 2'b00)
+      fail($sformatf("%s: ERRORS %h after the START, expected START_IGNORED and LINK_DOWN clear", what, value));
+    wait_complete(15000);
+    check_status_done();
+    check_exchange_reads(0, reads_before, FILL_SENT, 0, what);
+    check_exchange_reads(1, reads_before, FILL_SENT, 0, what);
+    ended_watch = 0;
+    register_read(REG_LINK_BASE + REG_CRC_ERRORS, value);
+    if (value > FAR_RESET_FLITS)
+      fail($sformatf("%s: link 0 counted %0d CRC failures at its far end's reset", what, value));
+    $display("%s: %s: far end 0 reset after %0d links, LINK_DOWN seen %0.0f cycles later, rule met %0.0f cycles after the last empty link, request %0d cycles after fill step %0d of %0d past it; new exchange delivered %0d and %0d face links and %0d corner links",
+             test, what, reset_after, fill_down[$], fill_rule[$], achieved, steps, FILL_BEYOND,
+             u_streams.staple_next[0], u_streams.staple_next[1], u_streams.corner_next);
+    stop = 0;
+  endtask
+
+  task automatic run_fill_start();
+    bit stop;
+    bit seen[int];
+    int least_left;
+    int longest_run;
+    int current_run;
+    real latest_rule;
+    profile = 6;
+    replay_timeout = 400;
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 60;
+    u_streams.load(profile, 0, 0, 0);
+    for (int release_position = 0; release_position < FILL_CORNERS; release_position++)
+      u_streams.corner_source[release_position] = release_position < FILL_OTHER
+                                                  ? 16'h1000 | 16'(FILL_OTHER + release_position)
+                                                  : 16'(FILL_FACES + release_position - FILL_OTHER);
+    ended_faces = '{FILL_FACES, FILL_OTHER};
+    ended_links = '{FILL_LINKS, 2 * FILL_OTHER};
+    fill_far_plan(0, 0);
+    fill_far_plan(1, 0);
+    u_far0.pause = 1;
+    u_far1.pause = 1;
+    power_up();
+    register_expect(REG_REVISION, EXPECTED_REVISION, "REVISION after power-up");
+    program_fill_schedule();
+    corner_log_on = 1;
+    for (int count = 0; count < FILL_COUNTS; count++) begin
+      fill_start_step(count, count == 0, stop);
+      if (stop)
+        break;
+    end
+
+    // The requests must fall on at least 8 consecutive cycles against the fill steps.
+    foreach (fill_achieved[index])
+      seen[fill_achieved[index]] = 1;
+    longest_run = 0;
+    current_run = 0;
+    for (int offset = -4; offset < FILL_COUNTS + 4; offset++) begin
+      current_run = seen.exists(offset) ? current_run + 1 : 0;
+      if (current_run > longest_run)
+        longest_run = current_run;
+    end
+    if (longest_run < 8)
+      fail($sformatf("START requests fell on %0d consecutive cycles against the fill steps, fewer than 8", longest_run));
+    least_left = FILL_BEYOND;
+    foreach (fill_left[index])
+      if (fill_left[index] < least_left)
+        least_left = fill_left[index];
+    latest_rule = 0;
+    foreach (fill_rule[index])
+      if (fill_rule[index] > latest_rule)
+        latest_rule = fill_rule[index];
+    $display("FIGURE fill_start_requests %0d, %0d consecutive cycles after a fill step", fill_achieved.size(), longest_run);
+    $display("FIGURE fill_start_steps_left %0d (fewest fill steps still to come at a START request, of %0d)",
+             least_left, FILL_BEYOND);
+    $display("FIGURE fill_start_rule %0.0f (most cycles from the last empty link to the STATUS read that met the rule)",
+             latest_rule);
     check_crc_errors = 0;
     check_errors_register(0);
     check_link_counters();

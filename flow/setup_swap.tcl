@@ -1,6 +1,8 @@
 # Setup by Vt swap on the hold stage's database, one corner a session with the ECO stage's extraction.
-# SETUP_SWAP_STEP list (SS): the RVT logic cells on the worst setup path of each endpoint under the target.
-# SETUP_SWAP_STEP swap (FF): those with room for hold take the LVT cell of the same footprint, pins and wires.
+# SETUP_SWAP_STEP list (SS): the RVT logic cells on the worst setup path of each endpoint under the target, or its
+# LVT logic cells where the path holds no RVT one.
+# SETUP_SWAP_STEP swap (FF): those with room for hold take the next faster cell of the same footprint, pins and
+# wires.
 source $::env(FLOW_DIR)/../scripts/report_setup.tcl
 
 set step $::env(SETUP_SWAP_STEP)
@@ -13,20 +15,39 @@ set setup_target 30.0
 set hold_room 10.0
 unset_case_analysis [get_ports scan_en]
 
-# The LVT master of a combinational RVT cell, or nothing for a register, clock gate, macro or other cell
-proc lvt_master {inst} {
+# The master of Vt `to` for a combinational cell of Vt `from`, or nothing for a register, clock gate, macro or
+# other cell
+proc faster_master {inst from to} {
   set name [[$inst getMaster] getName]
-  if {![regexp {^(.+)_ASAP7_75t_R$} $name -> base]} {
+  if {![regexp "^(.+)_ASAP7_75t_${from}\$" $name -> base]} {
     return ""
   }
   if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $base]} {
     return ""
   }
-  set master [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster ${base}_ASAP7_75t_${to}]
   if {$master eq "NULL"} {
     return ""
   }
   return $master
+}
+
+# The cells of a path that could take a faster master of Vt `to`, as a dict of name and master
+proc path_cells {path from to} {
+  set cells [dict create]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    # A port has no instance terminal.
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [faster_master $inst $from $to]
+    if {$master ne ""} {
+      dict set cells [$inst getName] [$master getName]
+    }
+  }
+  return $cells
 }
 
 if {$step eq "list"} {
@@ -37,26 +58,19 @@ if {$step eq "list"} {
   set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_target]
   set candidates [dict create]
   set bare 0
+  # A path that the LVT swap has left under the target, as the corner stream's head register after the ECO
+  # stage's slew buffer on its load enable, moves its LVT logic cells to SLVT.
   foreach path $paths {
-    set found 0
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      # A port has no instance terminal.
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || $iterm eq ""} continue
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [lvt_master $inst]
-      if {$master ne ""} {
-        dict set candidates [$inst getName] [$master getName]
-        incr found
-      }
+    set cells [path_cells $path R L]
+    set endpoint "[get_full_name [get_property $path endpoint]], [format %.1f [get_property $path slack]] ps"
+    if {![dict size $cells]} {
+      set cells [path_cells $path L SL]
+      puts "SETUP SWAP: no RVT logic cell on the path to $endpoint, [dict size $cells] LVT cells to try"
     }
-    if {!$found} {
+    if {![dict size $cells]} {
       incr bare
-      puts "SETUP SWAP: no RVT logic cell on the path to [get_full_name [get_property $path endpoint]],\
-        [format %.1f [get_property $path slack]] ps"
     }
+    set candidates [dict merge $candidates $cells]
   }
   set file [open $list_file w]
   dict for {name master} $candidates {
@@ -103,7 +117,7 @@ if {$step eq "list"} {
     $inst swapMaster $master
   }
   set after [worst_slack -min]
-  puts "SETUP SWAP: [expr {[llength $moves] / 2}] cells moved to LVT, $kept kept for hold; hold at FF\
+  puts "SETUP SWAP: [expr {[llength $moves] / 2}] cells moved to a faster Vt, $kept kept for hold; hold at FF\
     [format %.1f $before] ps before, [format %.1f $after] ps after"
   write_db $::env(SETUP_SWAP_OUT)
 } else {

@@ -582,8 +582,11 @@ then ends at both ends, since the reset end has lost it:
 - A START while the link is Down is kept, and its exchange runs once the link is Up. So is a START
   that takes effect in the cycle in which the link goes Down, since the START wins over the end of the
   exchange. Whether a START is taken still depends on the busy state in the cycle of its write.
-- When a link end goes Up, both directions restart from sequence 0: ``expected``, ``error`` and the
-  held flit A are cleared. Nothing of the ended exchange is sent again.
+- When a link end goes Up, both directions restart from sequence 0. The receive direction's
+  ``expected``, ``error`` and held flit A are cleared by each INIT or INIT acknowledge that arrives,
+  so a data flit already leaving when the far end's INIT takes the link Down may carry
+  acknowledgement 0, which the far end, Down by then, ignores. Nothing of the ended exchange is sent
+  again.
 
 So every link that an end carries belongs to an exchange that it started after the link last went
 Down. A second reset of the far end before the link is Up again is not a separate event.
@@ -810,7 +813,8 @@ When a link end goes Down while its receiver is armed, the receiver fills the po
 within 4 cycles of the Down, and it goes on after the link is Up again. It passes over face positions and marks the
 entry of each edge-region position as occupied and empty, under the same rule as a link: the
 release position lies below the next release plus 128 and its entry is free. It takes one position
-every 4 cycles, face positions included, writes the flags but not the store, refuses every link
+every 4 cycles, face positions included, and waits at an edge-region position that the rule does not
+yet allow until the release has moved on. It writes the flags but not the store, refuses every link
 while it fills and leaves ``expected`` and the acknowledgements alone. The fill ends at
 ``RX_COUNT``, at START or at a core reset, and START wins over a fill step in the same cycle. It
 moves ``position`` but sets no done flag, so STATUS bits 11:10 stay clear.

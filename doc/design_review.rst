@@ -941,7 +941,11 @@ Findings
      - minor
      - START wins over a fill step in its cycle, and schedule writes during a fill are undefined
        like those during an exchange (interface, Where requests meet).
-     - none at the bench, which does not reach that cycle
+     - bench run ``fill_start``: START on 12 consecutive cycles after a fill step, with over 100 steps
+       still to come, each new exchange clean. Its steps lie over face positions and positions at or
+       past ``CORNER_COUNT``, since under the rerun rule an ordinary schedule has no flag-writing step
+       left at START. That one START meets a step rests on the fill's delay being the same in each
+       trial, since the steps are not seen at the ports.
    * - X8
      - The text left open whether the fill moves ``position``, what STATUS bits 11:10 read after it,
        how fast it steps over face positions, whether it uses the store, and whether it goes on after
@@ -951,12 +955,15 @@ Findings
        every 4 cycles, writes only the flags and goes on after Up.
      - bench run ``far_reset_corner`` (STATUS after the fill)
    * - X9
-     - The select of the corner stream's head register between the tail register and the arriving
-       data, which carries the 0x8000 link, drives 93 inputs. After the ECO stage's route of the
-       whole block 21 of them see up to 340.4 ps of slew against 320 ps, and the worst core setup
-       path ends on that register at +4.1 ps at SS against the release goal of +25 ps, before the
-       setup stage moves 41 cells to LVT.
+     - The load enable of the corner stream's head register, ``~corner_valid | corner_ready``,
+       reaches the 192 bits of ``corner_data_out`` through seven placement buffers, one of them a
+       BUFx10 with 92 loads. After the ECO stage's route of the whole block 21 of them see up to
+       340.4 ps of slew against 320 ps, where the detailed route's extraction had read under 280 ps.
+       The ECO stage reports the miss but does not repair it.
      - serious
-     - Open. The next layout cuts the select's fan-out in the RTL, and the ECO stage repairs slew
-       after its own route.
-     - the first 3.0 layout run (run record Release 3.0)
+     - The ECO stage judges the extraction of each of its routes and buffers a net over a limit, then
+       routes the block again (``5e2fb86``). The second 3.0 layout run's slew round put a BUFx6f on
+       85 of the loads, and the setup stage now takes LVT cells to SLVT on paths with no RVT cell
+       (``90a658e``), since that buffer left ``corner_data_out[88]`` at +22.0 ps. The RTL is
+       unchanged: release 2.0 has the same enable.
+     - the first and second 3.0 layout runs (run record Release 3.0)

@@ -11,9 +11,12 @@ Release 3.0 is the third set of base layers, with the same outline, pins, corrid
 1.0. A receiver whose link goes Down during an exchange fills the rest of it, so a neighbour's core
 reset no longer stops the other link, and the corner stream carries a link of twelve reals 0x8000
 for each release position that the ended exchange never brought (interface specification,
-Revisions). REVISION reads 0x00000301. Release 3.0 is not signed off: its first layout run left one net of the
-corner stream's output select over the slew limit (run record Release 3.0). The views and figures below are those of releases 2.0 and 1.2, as each
-section names.
+Revisions). REVISION reads 0x00000301. It is signed off, with the design and flow of ``7fe9955``:
+SIGNOFF PASS (28 checks passed) on the build of the second 3.0 layout run (run record Release 3.0),
+with setup +39.7 ps at SS, hold +2.8 ps at FF, power 86.53 mW and 9,075.5 um2 of cells, and its core
+tree reaches 327.7 ps with 76.5 ps of skew at SS. The hand-off views of 3.0 come from that build.
+Its GDS has SHA-256 ``1c9658f5...52025a``. The figures below are those of releases 2.0 and 1.2, as
+each section names.
 
 Release 2.0 is the second set of base layers, with the same outline, pins, corridors and abstract as
 1.0 and the repairs listed in the interface specification (Revisions), among them ERRORS bits 9:8

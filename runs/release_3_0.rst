@@ -4,14 +4,20 @@ Release 3.0
 Release 3.0 is the third set of base layers. It mends one fault seen at the ports of release 2.0: a
 core reset of one neighbour during an exchange with edge-region links stopped the other link for
 good, and the rerun that the specification gave then stored the other neighbour's old links as new
-ones. REVISION reads 0x00000301. The RTL is ``c2cd36c``, the bench ``c2cd36c`` and ``2238647``, and
-the two-link protocol model ``daf0bca``. The flow is unchanged from release 2.0.
+ones. REVISION reads 0x00000301. The RTL is ``c2cd36c``, the bench ``c2cd36c``, ``2238647`` and
+``f951656``, and the two-link protocol model ``daf0bca``. The flow is that of release 2.0 with two
+changes that the first layout run called for: the ECO stage repairs slew after its own route
+(``5e2fb86``), and the setup stage moves LVT cells to SLVT on paths that hold no RVT cell
+(``90a658e``).
 
-Release 3.0 is not signed off. Its first layout run, in a clean clone from an empty build folder,
-reached GDS and views, but the ECO stage's route of the whole block left 21 pins of one net over
-the 320 ps slew limit, the select of the corner stream's new output multiplexer (First layout run).
-The same net put the worst core setup path at +4.1 ps at SS, which the setup stage took to +30.4 ps
-in the flow's timing.
+Release 3.0 is signed off. Its first layout run, in a clean clone of ``c2cd36c`` from an empty
+build folder, left 21 pins of the corner stream's head-register enable over the 320 ps slew limit
+after the ECO stage's route of the whole block, which the stage reported but did not repair (First
+layout run). The ECO stage now repairs slew after its own route, and the second layout run took the
+first run's build on from that route (Second layout run). In the checkout of ``7fe9955``,
+``signoff run signoff/hxe.toml -j 8 --record`` gave SIGNOFF PASS (28 checks passed), and ``signoff
+run signoff/hxe.toml -j 8 --release`` on the same build gave SIGNOFF PASS as a release (29 checks
+passed, record compared).
 
 The fault
 ---------
@@ -64,6 +70,13 @@ puts the 0x8000 link in place of the store's data at the end of the read pipelin
    * - ``far_reset`` (both far ends reset during their face links)
      - passes under the old rule
      - follows the new rerun rule; the ended exchange carries 64 of 64 positions, all empty
+   * - ``far_reset_mixed`` (seed 32, B reset after 17 of its edge links)
+     - not run
+     - C done and bit 12 set 3,955 cycles after B's reset; the ended exchange carries B's 17 links,
+       83 empty links and C's 100 links in release order; the rerun delivers every link once
+   * - ``fill_start`` (seed 33, START on 12 consecutive cycles after a fill step)
+     - not run
+     - each new exchange starts clean, with no link of the ended exchange and no empty link
 
 Protocol model and review
 -------------------------
@@ -125,16 +138,21 @@ that of release 2.0.
        +2.4 ps before and after
      - 3 min
 
-All 21 pins over the limit are loads of one net, ``net3605``, which a placement buffer drives to 93
-inputs in ``hxe_corner_order``: the select of the head register's input between the tail register and
-the arriving data, which carries the 0x8000 link in place of an empty entry. The ECO stage's limit
-check after its route::
+All 21 pins over the limit are loads of one net, ``net3605``, which a placement buffer (BUFx10)
+drives to 92 inputs in ``hxe_corner_order``: the load enable of the corner stream's head register,
+``~corner_valid | corner_ready``, which reaches the 192 bits of ``corner_data_out``. Release 2.0 has
+the same enable. The ECO stage's limit check after its route::
 
     Pin                                    Limit    Slew   Slack
     _66012_/A2                            320.00  340.43  -20.43 (VIOLATED)
     _65975_/A2                            320.00  340.39  -20.39 (VIOLATED)
     _65617_/B                             320.00  337.45  -17.45 (VIOLATED)
     _65698_/B                             320.00  320.04   -0.04 (VIOLATED)
+
+On the detailed route's extraction every load of the net read under 280 ps. The net kept its driver, its 92
+loads and 17.0 fF of wire through the ECO stage, but the route of the whole block gave it another
+shape: at ``_66012_/A2`` the slew at SS rose from 272.7 to 327.7 ps, with the BUFx10's output at
+130.6 and 124.9 ps.
 
 The project's own timing (``scripts/report_setup.tcl`` at SS, on the ECO stage's database with its
 parasitics) puts the worst core endpoints on the same register::
@@ -143,11 +161,9 @@ parasitics) puts the worst core endpoints on the same register::
     u_corner_order.corner_data_out[187]/D (SDFHx1_ASAP7_75t_L) 1217.57 1211.38    6.19 (MET)
 
 The setup stage then moved 41 cells on these paths to LVT, which the slew of the net does not
-depend on. The release 2.0 block had no such net: its extraction left nothing for the ECO stage. Here the
-extraction before the ECO already read setup +10.9 ps, and the route of the whole block then took the
-net over the limit, which the ECO stage reports but does not repair. The next layout needs the
-select's fan-out cut in the RTL, for example a copy of the select register for each quarter of
-the 192 bits, kept apart in synthesis, and the ECO stage to repair slew after its own route.
+depend on. The release 2.0 block had no such net: its extraction left nothing for the ECO stage. Here
+the extraction before the ECO read hold -3.7 ps, and the route of the whole block then took the net
+over the limit, which the ECO stage reported but did not repair.
 
 Sign-off of this build, ``signoff run signoff/hxe.toml -j 8 --record`` from 02:24 UTC with the
 project's own checks beside it in three groups of ``make``, failed on the slew of that net::
@@ -163,21 +179,135 @@ crossings, LVS and bench (20 of 20) passed, with frozen, antenna and rebuilt not
 routing, gatesim, coverage, mutants, power, IR, clocks and the remaining checks had not ended, so
 this build has no verdict in the record. Of the own checks, ``scan-sim``, ``xsim`` and
 ``gray-report`` had passed, each with its bad input failing (Gray buses 0 of 8 failing, write
-buses up to 157.4 ps at SS), and the rest had not ended.
+buses up to 157.4 ps at SS), and the rest had not ended. The session ended before them, and the
+second layout run took on this build.
+
+Second layout run
+-----------------
+
+The ECO stage of ``5e2fb86`` (``flow/eco_stage.sh``) judges the extraction of each of its routes
+against the slew and capacitance limits. A pin over them takes a slew round: buffers by the stage's
+rule on that extraction, legalization of the new cells only, guides from a global route and another
+route of the whole block, each unchanged net from the guides it was last routed from. The stage
+fails if a pin is over after the second slew round.
+
+The second run continued the first run's build in ``/work/r43``. Up to the ECO stage's first route
+the inputs of ``5e2fb86`` are those of ``c2cd36c`` in content (``git diff`` of the RTL, constraints and
+flow lists only the ECO stage's scripts, the setup stage and the ``Makefile``), so the first run's
+databases stand. ``make eco ECO_RESUME=1`` started the stage at the limits of the first run's
+route, which read the same 21 pins and setup -13.0 ps as before. The setup stage of ``90a658e``
+followed, and ``make gds views`` at ``3de153c``. The ECO and hold stages' inputs are the same in
+content at ``3de153c`` as at ``5e2fb86``, so their databases were given one new time stamp after the
+checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+     - Time
+   * - ECO stage, limits after the first route
+     - 21 pins over the slew limit (as in the first run), setup -13.0 ps and hold +3.5 ps in the
+       stage's own timing
+     - 4 min
+   * - slew round
+     - ``net3605`` over at 20 pins: a BUFx6f at (203.20, 47.12) um drives 85 of its 92 loads;
+       ``_17978_`` over at its one load: a BUFx6f beside it; 2 cells added, 4 nets with changed pins,
+       the whole block routed again with 0 markers
+     - 61 min
+   * - ECO stage, limits after the second route
+     - 0 pins over the slew or capacitance limit, setup -27.7 ps and hold +1.4 ps in the stage's own
+       timing
+     - 3 min
+   * - hold stage
+     - 12 cells to RVT, hold at FF from +0.1 to +1.4 ps (SRAM clock pins at 8 ps more), setup at SS
+       -10.1 ps before and after
+     - 4 min
+   * - setup stage
+     - first round 59 cells on 22 endpoints to LVT, setup at SS from -10.1 to +22.0 ps; second round
+       29 cells to SLVT on the 9 endpoints under 30 ps, 7 of them with no RVT cell left; setup at SS
+       +33.5 ps, hold at FF +2.1 ps before and after
+     - 9 min
+   * - fill, GDS and views
+     -
+     - 17 min
+
+The slew round's buffer on the head register's enable lengthened the path from ``corner_ready``
+to ``corner_data_out``. With the setup stage of ``5e2fb86`` it stopped at +22.0 ps at SS on
+``corner_data_out[88]``, under the release goal of +25 ps, with only LVT and SLVT cells on seven
+such paths. The setup stage of ``90a658e`` takes the LVT logic cells of a path that holds no RVT
+cell to SLVT, with the same 10 ps of hold room at FF.
+
+Sign-off of this build ran in the checkout of ``7fe9955``, which removes the pending row of the
+slew miss, with the project's own checks beside it in three groups of ``make`` (the list of ``make
+signoff``), from 05:45 UTC. A first start at ``3de153c`` was stopped once its electrical check had
+passed, since the pending row then named a failure that no longer occurred.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure (``7fe9955``)
+     - Result
+   * - verdict
+     - SIGNOFF PASS, 28 checks passed, record written (not applicable: frozen, antenna, rebuilt, levels,
+       faults); ``--release`` from 06:31 UTC: SIGNOFF PASS, 29 checks passed, record compared
+   * - setup at SS, func
+     - +39.7 ps at ``staple_data[75]`` (from ``u_reconstruct.read_slot``), +59.2 ps at the other
+       endpoints (``corner_ready`` to ``u_corner_order.corner_data_out[165]``)
+   * - hold at SS and FF
+     - +24.1 ps (``axi_rdata[115]`` to ``u_gather.r0_data[115]``) and +2.8 ps (``axi_rdata[233]`` to
+       ``u_gather.r0_data[233]``)
+   * - slew, capacitance
+     - 0 pins over, worst slew 304.4 ps at SS and 298.7 ps at FF against 320 ps
+   * - power on the workload at TT
+     - 86.53 mW, 58.60 mW of it in the SRAMs
+   * - cell area, cells after synthesis
+     - 9,075.5 um2, 50,678
+   * - static IR drop
+     - 2.19% on VDD (15.4 mV), 2.10% on VSS
+   * - routing, DRC, LVS
+     - 0 violations, deck of 258 rules passed, 0 shorts and 0 opens
+   * - bench, coverage, mutants
+     - 12 of 12 runs and the 11 runs of the second bench, 100% of 1,109 lines and 490 branches, 30 of
+       30 and 19 of 20 (93 survives)
+
+Every own check of ``make signoff`` passed, each with its bad input failing: core insertion 327.7 ps
+and skew 76.5 ps at SS (``clock_tree_3_0_second_run.txt``), Gray buses 125.2 to 176.6 ps at SS,
+8 scan chains in 3,430 shifts, 0 unknowns in the four-state simulation of the RTL, latency 13 to 15
+cycles at fill 8, views within 0.1 ps of the block's timing, SRAM input hold +9.4 ps at FF, the
+abstract against the 1.0 pins, and the reconstruction rate at every multiplier count. Outside ``make
+signoff``, ``make xsim-netlist XSIM_NETLIST=build/hxe/views/hxe.v`` ran the four-state simulation on
+the hand-off netlist: 0 unknowns in 8,025 ns, 213 s. The hand-off GDS has SHA-256
+``1c9658f5...52025a``.
+
+``make hold-loss`` reads the ECO stage's loss of hold at FF from the
+detailed route's extraction to the stage's last one as 7.3 ps at most at input ports, 2.6 ps at SRAM
+inputs and 7.5 ps on scan shift paths.
+
+A clean run of ``3de153c`` from an empty build folder, started at 03:43 UTC on 6 of the 15 cores,
+gave the same synthesis netlist, but its placed DEF puts one flop
+(``u_lane_rx1.entry_position[2][1]``) in orientation S where the first run has FS, so its route
+differs (634,013 vias against 634,088). It had reached the ECO stage when this record was written
+and stands behind no figure. With the cores cut to 6 the placement did not repeat the first run's;
+whether a clean run on all 15 cores repeats it was not tried for this release.
 
 
 What failed or was not run
 --------------------------
 
-- Release 3.0 is not signed off. The first layout run left 21 pins of the corner stream's output
-  select over the 320 ps slew limit after the ECO stage (review X9).
+- The layout of record is not one clean run. Its stages up to the ECO stage's first route come from
+  the first run's clean clone of ``c2cd36c``, the slew round and the hold stage from ``5e2fb86``,
+  and the setup stage, GDS and views from ``3de153c``, each with the same stage inputs in content as
+  ``7fe9955``. The clean run of ``3de153c`` on 6 cores placed one flop differently and had not
+  ended.
+- The ECO stage's failure after a second slew round has not been seen: the second run needed one
+  round.
 - The starting utilization is 50.7% against 52% (``signoff/pending``), since the die is held at the
   1.0 outline.
 - A far end's INIT between software's clear of ``LINK_DOWN`` and its START (review X4) is not
   mended, and the model takes the two as one step.
-- The bench shows an ended exchange's corner stream with empty links only, and with C's edge links
-  after link 0's empty ones. Received edge links of the link that went Down before its empty ones
-  were shown only by ``far_reset``'s check on a bad input. A START in the cycle of a fill step
-  (review X7) is not reached by any run.
-- The landing test on ``2238647`` passed (6 passed, 0 failed): bench 12 of 12 and the second bench,
-  coverage 100% of lines and branches, mutants 30 of 30 and 19 of 20 (93 survives, as on 2.0).
+- A START in the cycle of a fill step that writes corner flags (review X7) is not reached at the
+  bench. ``fill_start`` meets steps over face positions and positions at or past ``CORNER_COUNT``,
+  and that one of its 12 STARTs meets a step rests on the fill's delay being the same in each trial.
+- The landing test on ``3de153c`` passed (6 passed, 0 failed): bench 12 of 12 and the second bench
+  of 11, coverage 100% of lines and branches, mutants 30 of 30 and 19 of 20 (93 survives, as on 2.0).

@@ -14,13 +14,16 @@ that far end's old links as new ones. A receiver whose link goes Down during an 
 the rest of it with empty corner entries, the corner stream carries a link of twelve reals 0x8000
 for each position that never came, and software runs the exchange again only once the other link
 is done and the release has reached `CORNER_COUNT` (`doc/plan.rst`, Link initialisation and Corner
-ordering). REVISION reads 0x00000301. The die, pins and corridors are those of 1.0, and the flow is
-that of 2.0. Release 3.0 is not signed off. Its first layout run, in a clean clone of `c2cd36c` from an empty
-build folder, left 21 pins of the corner stream's new output select over the 320 ps slew limit after
-the ECO stage's route of the whole block. The same net held the worst core setup path at +4.1 ps at
-SS until the setup stage took it to +30.4 ps in the flow's timing. Sign-off of that build failed its
-electrical check on the same pins (332.1 ps at SS, 346.7 ps at FF, `signoff/pending`), while its
-timing, LVS and bench checks passed. The record is `runs/release_3_0.rst`.
+ordering). REVISION reads 0x00000301. The die, pins and corridors are those of 1.0.
+
+Release 3.0 is signed off with the design and flow of `7fe9955`: SIGNOFF PASS, 28 checks passed,
+and SIGNOFF PASS as a release with `--release`, 29 checks passed, record compared
+(`runs/release_3_0.rst`). The layout is that of the second 3.0 layout run. Its stages up to the ECO
+stage's first route ran in a clean clone of `c2cd36c` from an empty build folder, and their inputs
+are the same in content at `7fe9955`. The flow is that of 2.0 with two changes. The ECO stage now
+buffers a net that its own route takes over the slew limit and routes the block again (`5e2fb86`),
+which the first run's route called for on the corner stream's head-register enable. The setup stage
+now takes LVT cells to SLVT on paths that hold no RVT cell (`90a658e`).
 
 Release 2.0, the second set of base layers, was signed off with the design and flow of `f7e3463`
 (`runs/release_2_0.rst`). It mended seven faults seen at the ports of release 1.2.1, among them the
@@ -34,61 +37,60 @@ scripts of 1.2.1 stay in `eco/` and run at `aa3ea52`. Release 1.1 (tag `v1.1`) w
 `5e18de6` (`runs/release_1_1.rst`) and release 1.0 at `4d31859` (`runs/release_1_0.rst`). Each is
 still buildable from its commit.
 
-The next table sets the 2.0 figures beside those of release 1.2.1 and the goals that 2.0 keeps. The
-picture shows the signed-off 2.0 block, and `runs/route_3_0_first_run.png` the first 3.0 layout.
+The next table sets the 3.0 figures beside those of release 2.0 and the goals that 3.0 keeps. The
+picture shows the signed-off 3.0 block.
 
-| Figure | Release 1.2.1 (`aab1ea3`) | Release 2.0 (`f7e3463`) | Goal |
+| Figure | Release 2.0 (`f7e3463`) | Release 3.0 (`7fe9955`) | Goal |
 | --- | --- | --- | --- |
-| power on the workload at TT (sign-off) | 85.6 mW | 86.5 mW | at most 92.0 mW |
-| cell area (sign-off) | 8,731.9 um2 | 8,902.4 um2 | at most 9,400 um2 |
-| cells after synthesis (sign-off) | 48,089 | 49,109 | |
-| setup at SS, func (sign-off) | +33.2 ps | +34.2 ps (output), +63.5 ps (other endpoints) | at least +25 ps |
-| hold at SS and FF (sign-off) | +23.4 ps, +3.8 ps | +21.6 ps, +1.2 ps | at least 0 |
-| core insertion, skew at SS (`make clock-report`) | 334.4 ps, 75.4 ps | 328.2 ps, 74.2 ps | at most 350 ps, 80 ps |
-| static IR drop (sign-off) | 2.18% (15.3 mV) | 2.20% (15.4 mV) | at most 3% |
-| starting utilization (`flow/floorplan.tcl`) | 49.7% (1.2 floorplan) | 50.2% (miss) | 52% |
+| power on the workload at TT (sign-off) | 86.5 mW | 86.5 mW | at most 92.0 mW |
+| cell area (sign-off) | 8,902.4 um2 | 9,075.5 um2 | at most 9,400 um2 |
+| cells after synthesis (sign-off) | 49,109 | 50,678 | |
+| setup at SS, func (sign-off) | +34.2 ps (output), +63.5 ps (other endpoints) | +39.7 ps (output), +59.2 ps (other endpoints) | at least +25 ps |
+| hold at SS and FF (sign-off) | +21.6 ps, +1.2 ps | +24.1 ps, +2.8 ps | at least 0 |
+| core insertion, skew at SS (`make clock-report`) | 328.2 ps, 74.2 ps | 327.7 ps, 76.5 ps | at most 350 ps, 80 ps |
+| static IR drop (sign-off) | 2.20% (15.4 mV) | 2.19% (15.4 mV) | at most 3% |
+| starting utilization (`flow/floorplan.tcl`) | 50.2% (miss) | 50.7% (miss) | 52% |
 
-![Routed block of release 2.0, signal layers M2 to M7](runs/route.png)
+![Routed block of release 3.0, signal layers M2 to M7](runs/route.png)
 
 ## Targets and results
 
-The sources of this tree are release 3.0, which is not signed off. Figures come from the release 2.0
-run (`runs/release_2_0.rst`): sign-off ("sign-off") and the project's own checks in a clean clone of
-`f7e3463` from an empty build folder. The first 3.0 layout run's figures are in
-`runs/release_3_0.rst`. The bench figures at
-`79c255c` come from the landing test. The figures of releases 1.2.1, 1.2, 1.1 and 1.0 are in their
-run records. Timing rests on the typical-only SRAM views, so it is an estimate.
+The sources of this tree are release 3.0. Figures come from its sign-off ("sign-off") and the
+project's own checks on the build of the second 3.0 layout run, in the checkout of `7fe9955`
+(`runs/release_3_0.rst`). The landing-test figures are those of `3de153c`. The figures of releases
+2.0, 1.2.1, 1.2, 1.1 and 1.0 are in their run records. Timing rests on the typical-only SRAM views,
+so it is an estimate.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| `link_cycles` (sustained workload) | at most 8.01 | 8.0077 | sign-off, `f7e3463` |
-| bench runs | all pass | 12 of 12, and 8 more in the second bench: false locks, START_IGNORED, the 2.0 repairs | sign-off, `f7e3463`; landing test, `79c255c` |
-| coverage | 90% of lines and branches | 100% (1,090 lines) and 100% (484 branches) | sign-off, `f7e3463` |
-| mutants caught | 85% general, 70% control | 100% (30 of 30), 95% (19 of 20) | sign-off, `f7e3463`; landing test, `79c255c` |
-| setup slack, SS 0.63 V 100 C, OCV, 30 ps | at least 0 | +34.2 ps at the outputs (`staple_data[76]`) and +63.5 ps at the other endpoints, func; +317.8 ps shift | sign-off, `f7e3463` |
-| hold slack at SS and FF | at least 0 | +21.6 ps SS, +1.2 ps FF (`axi_rdata[75]`), both modes | sign-off, `f7e3463` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | all met, worst slew 306.5 ps (SS) and 299.9 ps (FF) against 320 | sign-off, `f7e3463` |
-| insertion delay, every clock | at most 350 ps | core 328.2 ps, lanes 204.5 to 206.8 ps, cfg 130.1 ps (SS) | `make clock-report`, `f7e3463` |
-| skew per domain | at most 80 ps | core 74.2 ps, lanes 9.2 to 23.2 ps, cfg 9.7 ps (SS); core 49.9 ps (FF) | same |
-| core port registers | within 25 ps of their mean | -22.7 / +8.0 ps at SS, -13.1 / +6.0 ps at FF | same |
-| Gray bus delay | at most 500 ps | 121.3 to 142.3 ps at SS, 63.0 to 72.7 ps at FF | `make gray-report`, `f7e3463` |
-| Gray bus spread | at most 150 ps | 33.1 ps at most with clock arrivals (SS) | same |
-| scan shift through every chain | all 8 chains | pass, 8 chains (3 of 3,257 flops, 4 of 434 and 1 of 78), 3,385 shifts | `make scan-sim`, `f7e3463` |
-| no unknown control output after reset | none | 0 unknowns in the RTL and in the hand-off netlist (Icarus) | `make xsim`, `make xsim-netlist`, `f7e3463` |
-| SLVT share of cells | at most 35% | 3.1% (1,671 of 54,472 cells) | `make cell-report`, `f7e3463` |
-| M7 tracks kept free | a third | 2,177 of 3,319 tracks free; the 1,122 tracks of the 34 corridors unused | same |
-| reconstruction rate at 6 to 12 multipliers | ceil(24 / MULTIPLIERS) cycles a link | every count at its rate, 2.000 at 12 | `make reconstruct-rate`, `f7e3463` |
-| receive latency at a fill of 8 | at most 18 core cycles | 13 to 15, in 10 runs at fill 8 (nominal, aligned and +-100 ppm); a fill of 13 caught | `make latency`, `f7e3463` |
-| Liberty port arcs against the block's timing | within 5 ps (the views check's tolerance) | within 0.1 ps, 1,250 output arcs and 60 setup and hold arcs at SS and FF; a 5 ps error caught | `make views-check`, `f7e3463` |
-| SRAM input hold at FF | at least 0 | +10.2 ps (`u_reconstruct.u_halo1_col1.u_macro/wd_in[37]`) | `make macro-report`, `f7e3463` |
-| abstract against the 1.0 pins | the same pins and corridors | 1,300 pins, 34 M7 corridors free | `make abstract-check`, `f7e3463` |
-| REVISION register | 0x0201 on release 2.0 | reads 0x0201 (bench) | sign-off, `f7e3463` |
-| die area | at most 33,276 um2 | 32,235 um2 (212.436 x 151.740 um) | sign-off, `f7e3463` |
-| static IR drop per rail | at most 3% | 2.20% VDD (15.4 mV), 2.10% VSS | sign-off, `f7e3463` |
-| DRC / LVS / router markers | none | 0 / pass (SRAMs as black boxes) / 0 | sign-off, `f7e3463` |
-| cells | about 48,100 after synthesis (specification) | 49,109 after synthesis | sign-off, `f7e3463` |
-| power on the workload | at most 92.0 mW (goal of 1.2) | 86.5 mW at TT | sign-off, `f7e3463` |
-| starting utilization | 52% | 50.2% (miss, the die held at the 1.0 outline) | `flow/floorplan.tcl`, `f7e3463` |
+| `link_cycles` (sustained workload) | at most 8.01 | 8.0077 | sign-off, `7fe9955` |
+| bench runs | all pass | 12 of 12, and 11 more in the second bench: false locks, START_IGNORED, the 2.0 repairs, the 3.0 fill | sign-off, `7fe9955`; landing test, `3de153c` |
+| coverage | 90% of lines and branches | 100% (1,109 lines) and 100% (490 branches) | sign-off, `7fe9955` |
+| mutants caught | 85% general, 70% control | 100% (30 of 30), 95% (19 of 20) | sign-off, `7fe9955`; landing test, `3de153c` |
+| setup slack, SS 0.63 V 100 C, OCV, 30 ps | at least 0 | +39.7 ps at the outputs (`staple_data[75]`) and +59.2 ps at the other endpoints (`corner_ready` to `corner_data_out[165]`), func; +314.8 ps shift | sign-off, `7fe9955` |
+| hold slack at SS and FF | at least 0 | +24.1 ps SS (`axi_rdata[115]`), +2.8 ps FF (`axi_rdata[233]`), both modes | sign-off, `7fe9955` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | all met, worst slew 304.4 ps (SS) and 298.7 ps (FF) against 320 | sign-off, `7fe9955` |
+| insertion delay, every clock | at most 350 ps | core 327.7 ps, lanes 203.4 to 208.5 ps, cfg 138.6 ps (SS) | `make clock-report`, `7fe9955` |
+| skew per domain | at most 80 ps | core 76.5 ps, lanes 7.3 to 26.9 ps, cfg 12.1 ps (SS); core 53.7 ps (FF) | same |
+| core port registers | within 25 ps of their mean | -24.0 / +12.2 ps at SS, -15.1 / +8.7 ps at FF | same |
+| Gray bus delay | at most 500 ps | 125.2 to 176.6 ps at SS, 65.0 to 82.3 ps at FF | `make gray-report`, `7fe9955` |
+| Gray bus spread | at most 150 ps | 70.9 ps at most with clock arrivals (SS) | same |
+| scan shift through every chain | all 8 chains | pass, 8 chains (3 of 3,302 flops, 4 of 434 and 1 of 78), 3,430 shifts | `make scan-sim`, `7fe9955` |
+| no unknown control output after reset | none | 0 unknowns in the RTL and in the hand-off netlist (Icarus) | `make xsim`, `make xsim-netlist`, `7fe9955` |
+| SLVT share of cells | at most 35% | 3.0% (1,677 of 56,065 cells) | `make cell-report`, `7fe9955` |
+| M7 tracks kept free | a third | 2,234 of 3,319 tracks free; the 1,122 tracks of the 34 corridors unused | same |
+| reconstruction rate at 6 to 12 multipliers | ceil(24 / MULTIPLIERS) cycles a link | every count at its rate, 2.000 at 12 | `make reconstruct-rate`, `7fe9955` |
+| receive latency at a fill of 8 | at most 18 core cycles | 13 to 15, in 10 runs at fill 8 (nominal, aligned and +-100 ppm); a fill of 13 caught | `make latency`, `7fe9955` |
+| Liberty port arcs against the block's timing | within 5 ps (the views check's tolerance) | within 0.1 ps, 1,250 output arcs and 60 setup and hold arcs at SS and FF; a 5 ps error caught | `make views-check`, `7fe9955` |
+| SRAM input hold at FF | at least 0 | +9.4 ps (`u_reconstruct.u_halo1_col1.u_macro/wd_in[50]`) | `make macro-report`, `7fe9955` |
+| abstract against the 1.0 pins | the same pins and corridors | 1,300 pins, 34 M7 corridors free | `make abstract-check`, `7fe9955` |
+| REVISION register | 0x0301 on release 3.0 | reads 0x0301 (bench) | sign-off, `7fe9955` |
+| die area | at most 33,276 um2 | 32,235 um2 (212.436 x 151.740 um) | sign-off, `7fe9955` |
+| static IR drop per rail | at most 3% | 2.19% VDD (15.4 mV), 2.10% VSS | sign-off, `7fe9955` |
+| DRC / LVS / router markers | none | 0 / pass (SRAMs as black boxes) / 0 | sign-off, `7fe9955` |
+| cells | about 48,100 after synthesis (specification) | 50,678 after synthesis | sign-off, `7fe9955` |
+| power on the workload | at most 92.0 mW (goal of 1.2) | 86.5 mW at TT | sign-off, `7fe9955` |
+| starting utilization | 52% | 50.7% (miss, the die held at the 1.0 outline) | `flow/floorplan.tcl`, `c2cd36c` |
 
 ## RTL
 
@@ -108,7 +110,8 @@ reconstruct-rate` for the rate at 12 multipliers.
 Release 3.0 (`c2cd36c` for the RTL) mends the stop of the corner release after a far end's reset
 (review X1), with the two-link protocol model run first (`daf0bca`) and the changed rules reviewed
 (X2 to X8). The bench run `far_reset_corner` fails on the 2.0 sources and passes on 3.0, and
-`far_reset` follows the new rerun rule (`2238647`).
+`far_reset` follows the new rerun rule (`2238647`). `far_reset_mixed` checks an ended exchange's
+corner stream of received and empty links, and `fill_start` a START close to fill steps (`f951656`).
 
 ## Use
 
@@ -139,23 +142,24 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 
 ## Open items
 
-- Release 3.0 is not signed off. After the ECO stage of its first layout run, the select of the
-  corner stream's head register (93 loads, the 0x8000 link's multiplexer) saw up to 340.4 ps of
-  slew against 320 ps at 21 pins (`runs/eco_limits_3_0_first_run.txt`, review X9). The next layout
-  needs that fan-out cut in the RTL and a slew repair after the ECO stage's own route.
+- The ECO stage's slew round buffers a net that its own route takes over a limit and routes the
+  whole block again, about an hour each time. On 3.0 one round served. Its buffer on the corner
+  stream's head-register enable cost those paths about 14 ps at SS in the flow's timing, which the
+  setup stage won back with SLVT cells. The enable keeps its fan-out of 192 in the RTL.
 - The ECO stage's repair on placement estimates is kept, with no margin, only because
   `repair_timing` crashed without it (signal 11 in `grt::GlobalRouter::addDirtyNet`).
 - About one hold buffer per AXI read data input stays (382 flop inputs fed from input ports on the
   1.2 release block, 379 on 1.1): the specification gives those inputs a 0 ps minimum input delay
   against the mean arrival at the port registers, with 8 ps of hold uncertainty. The block's worst
-  FF hold is on one of them: +1.2 ps from `axi_rdata[75]` on 2.0 (sign-off), which the flow read at
-  +2.2 ps, above its hold stage's bound, and +3.8 ps from `axi_rdata[342]` on 1.2.
+  FF hold is on one of them: +2.8 ps from `axi_rdata[233]` on 3.0 (sign-off), +1.2 ps from
+  `axi_rdata[75]` on 2.0, which the flow read at +2.2 ps, above its hold stage's bound, and +3.8 ps
+  from `axi_rdata[342]` on 1.2.
 - The flow's own timing reads every core-clock input port 3.4 ps worse for hold at FF than
   sign-off, and output setup at SS up to 4.7 ps better (+37.9 against +33.2 ps). Its timing setup
   (`scripts/report_setup.tcl`) reads the constraints before the parasitics, so the port budgets
   count from a register chosen on a tree without wire delay (`runs/release_1_2_1.rst`, review Q8).
-  Releases 2.0 and 3.0 keep the flow of 1.2 apart from its setup stage and clock tree repairs, so
-  this stays, and sign-off stays the measure of record.
+  Releases 2.0 and 3.0 keep the flow of 1.2 apart from the setup stage, the clock tree repairs and
+  the ECO stage's slew round, so this stays, and sign-off stays the measure of record.
 - The starting utilization misses its target: 50.7% for the 3.0 netlist, 50.2% for 2.0 and 49.7% for
   1.2, against 52%, because the die stays at the outline whose abstract and pins the chip keeps
   (`signoff/pending`).
@@ -172,22 +176,22 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
   (mutant 93). No port sequence in a zero-delay bench shows it. The runs tried were lane 3
   reset alone while lane 2 runs, lane 3 locking a frame later, lane 3 line delays of 0 to 9 words,
   false locks on lane 3 paired and unpaired, and the drift of the lane reset run.
-- Nine runs stand as a second bench in `signoff/hxe.toml`, since design.json holds its limit of
-  twelve: the false lock runs, the START_IGNORED runs, the four runs of the 2.0 repairs and
-  `far_reset_corner`. They count for coverage and mutants, where every run must pass, but not in
-  sign-off's bench check or at a release. `make bench` runs all twenty-one.
+- Eleven runs stand as a second bench in `signoff/hxe.toml`, since design.json holds its limit of
+  twelve: the false lock runs, the START_IGNORED runs, the four runs of the 2.0 repairs and the
+  three runs of the 3.0 fill. They count for coverage and mutants, where every run must pass, but not
+  in sign-off's bench check or at a release. `make bench` runs all twenty-three.
 - Software that clears `ERRORS.LINK_DOWN` and then writes START cannot tell, by STATUS and ERRORS
   alone, a far end's INIT that arrived between the two (the exchange is kept and pairs with the far
   end's first exchange after its reset) from one that ended the exchange (review X4). Which exchange
   each end runs after a reset is left to software, since no flit carries an exchange number.
-- The bench shows the ended exchange's corner stream with empty links only, and with C's edge links
-  after link 0's empty ones. A stream in which received edge links of the link that went Down stand
-  before its empty ones was shown only by the run's check on a bad input, and a START in the cycle of
-  a fill step (review X7) is not reached by any run.
+- A START in the cycle of a fill step that writes corner flags (review X7) is not reached at the
+  bench. Under the rerun rule an ordinary schedule has no such step left at START, so `fill_start`
+  meets steps over face positions and positions at or past `CORNER_COUNT`, and that one of its 12
+  STARTs meets a step rests on the fill's delay being the same in each trial.
 - Timing rests on typical-only SRAM views, with a 10% derate on their delays that does not cover
-  their setup and hold times. The SRAM inputs keep +10.2 ps of hold at FF on 2.0
-  (`u_reconstruct.u_halo1_col1.u_macro/wd_in[37]`, `make macro-report`, `f7e3463`).
-- Flat timing with the chip has not been run. The block's FF hold margin of +1.2 ps is small
+  their setup and hold times. The SRAM inputs keep +9.4 ps of hold at FF on 3.0
+  (`u_reconstruct.u_halo1_col1.u_macro/wd_in[50]`, `make macro-report`, `7fe9955`).
+- Flat timing with the chip has not been run. The block's FF hold margin of +2.8 ps is small
   against the few ps by which hold inside a block can read worse in flat timing.
 - Global route's estimates still differ from the extraction. On the 2.0 release block the hold
   slack at FF lost from the end of global route to the extraction reached 8.8 ps at input ports and

@@ -287,8 +287,10 @@ inputs and 7.5 ps on scan shift paths.
 A clean run of ``3de153c`` from an empty build folder, started at 03:43 UTC on 6 of the 15 cores,
 gave the same synthesis netlist, but its placed DEF puts one flop
 (``u_lane_rx1.entry_position[2][1]``) in orientation S where the first run has FS, so its route
-differs (634,013 vias against 634,088). It had reached the ECO stage when this record was written
-and stands behind no figure. With the cores cut to 6 the placement did not repeat the first run's;
+differs (634,013 vias against 634,088). Its detailed route's extraction already read the
+head-register enable over the slew limit at 17 pins, and its ECO stage's repair put the same
+BUFx6f on 85 of the enable's loads, with 201 cells added in all. The run was stopped in the ECO
+stage's route and stands behind no figure. With the cores cut to 6 the placement did not repeat the first run's;
 whether a clean run on all 15 cores repeats it was not tried for this release.
 
 
@@ -298,8 +300,8 @@ What failed or was not run
 - The layout of record is not one clean run. Its stages up to the ECO stage's first route come from
   the first run's clean clone of ``c2cd36c``, the slew round and the hold stage from ``5e2fb86``,
   and the setup stage, GDS and views from ``3de153c``, each with the same stage inputs in content as
-  ``7fe9955``. The clean run of ``3de153c`` on 6 cores placed one flop differently and had not
-  ended.
+  ``7fe9955``. The clean run of ``3de153c`` on 6 cores placed one flop differently and was stopped
+  in its ECO stage.
 - The ECO stage's failure after a second slew round has not been seen: the second run needed one
   round.
 - The starting utilization is 50.7% against 52% (``signoff/pending``), since the die is held at the

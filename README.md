@@ -145,7 +145,9 @@ KLayout, rumur (for `make model`) and the project's sign-off command `signoff`.
 - The ECO stage's slew round buffers a net that its own route takes over a limit and routes the
   whole block again, about an hour each time. On 3.0 one round served. Its buffer on the corner
   stream's head-register enable cost those paths about 14 ps at SS in the flow's timing, which the
-  setup stage won back with SLVT cells. The enable keeps its fan-out of 192 in the RTL.
+  setup stage won back with SLVT cells. The enable keeps its fan-out of 192 in the RTL, and a clean
+  run on 6 cores, whose placement differed by one flop, read it over the limit already after
+  detailed route (`runs/release_3_0.rst`).
 - The ECO stage's repair on placement estimates is kept, with no margin, only because
   `repair_timing` crashed without it (signal 11 in `grt::GlobalRouter::addDirtyNet`).
 - About one hold buffer per AXI read data input stays (382 flop inputs fed from input ports on the
